@@ -1,0 +1,544 @@
+Sakata-MLE interface
+====================
+
+Sakata-MLE (level and top module ``mle``) matches parsed receive headers
+against posted receive entries, carves each matched message's buffer offset
+from its entry, tracks the message's bytes until the DMA write engines report
+them written, and unlinks an entry once it is exhausted and idle. This page
+gives everything that is visible at the ports and in the registers. The
+reference model (``tb/mle_ref_pkg.sv``) and the testbench are written from it.
+
+Ports
+-----
+
+Every bus uses a valid/ready handshake. A transfer takes place at a rising
+edge of its clock where both valid and ready are 1. A sender must hold valid
+and data stable until the transfer. All inputs are sampled into flip-flops and
+all outputs come from flip-flops, except the reset gating described under
+Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
+     - in, in, out
+     - 1, 256, 1
+     - ``clk``
+     - west
+     - parsed headers from the receive parser
+   * - ``post_valid``, ``post_data``, ``post_ready``
+     - in, in, out
+     - 1, 128, 1
+     - ``clk``
+     - south
+     - receive entries from the command processor
+   * - ``cpl0_valid``, ``cpl0_data``, ``cpl0_ready``
+     - in, in, out
+     - 1, 64, 1
+     - ``clk``
+     - south
+     - completions from DMA write engine 0 (message IDs 0 to 127)
+   * - ``cpl1_valid``, ``cpl1_data``, ``cpl1_ready``
+     - in, in, out
+     - 1, 64, 1
+     - ``clk``
+     - south
+     - completions from DMA write engine 1 (message IDs 128 to 255)
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - out, out, in
+     - 1, 192, 1
+     - ``clk``
+     - east
+     - match results to the DMA engine
+   * - ``unlink_valid``, ``unlink_data``, ``unlink_ready``
+     - out, out, in
+     - 1, 64, 1
+     - ``clk``
+     - east
+     - unlink and refusal events to the command processor
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ``ring_clk``
+     - north
+     - register ring, from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ``ring_clk``
+     - north
+     - register ring, to the next node
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - north
+     - scan shift enable and scan mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``, ``ring_clk``
+     - north
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+
+The register ring has no ready. A node takes one word per ``ring_clk`` cycle
+from its neighbour.
+
+Field layouts
+-------------
+
+Entries have 48 match bits (a 16-bit context over a 32-bit tag), a 16-bit
+source and a 32-bit buffer limit. Offsets, lengths and byte counts are 32-bit
+unsigned byte counts.
+
+Header (``hdr_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - tag
+   * - 47:32
+     - context
+   * - 63:48
+     - source
+   * - 95:64
+     - message length in bytes
+   * - 159:96
+     - opaque, returned in the result
+   * - 255:160
+     - parser fields that the block does not use; ignored
+
+Post (``post_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - tag
+   * - 47:32
+     - context
+   * - 63:48
+     - source; ``16'hFFFF`` matches any source
+   * - 95:64
+     - buffer limit in bytes
+   * - 127:96
+     - ignore bits, one for each tag bit; a 1 makes that tag bit match anything
+
+Completion (``cpl0_data``, ``cpl1_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - bytes written
+   * - 39:32
+     - message ID
+   * - 63:40
+     - DMA engine fields that the block does not use; ignored
+
+Result (``res_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - status: 0 matched, 1 truncated, 2 no match, 3 disabled
+   * - 9:2
+     - message ID
+   * - 20:10
+     - entry handle
+   * - 31:21
+     - reserved, always 0
+   * - 63:32
+     - offset, the entry's offset before this message
+   * - 95:64
+     - granted length in bytes
+   * - 127:96
+     - posting sequence of the entry
+   * - 191:128
+     - opaque field of the header
+
+For status 2 and 3 every field but the status and the opaque field is 0. A
+result whose granted length is 0 has a message ID field of 0, because such a
+message takes no ID.
+
+Unlink event (``unlink_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - code: 0 unlinked, 1 post refused, 2 matching disabled
+   * - 12:2
+     - entry handle (0 for codes 1 and 2)
+   * - 31:13
+     - posting sequence, bits 18:0
+   * - 63:32
+     - final offset of the entry (0 for codes 1 and 2)
+
+Ring word (``ring_in_data``, ``ring_out_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Answer
+   * - 31:0
+     - write data
+     - read data (0 for a write)
+   * - 39:32
+     - register address
+     - register address
+   * - 45:40
+     - hop count
+     - status: 0 done, 1 core in reset, 2 no such register, 3 busy
+   * - 46
+     - 1 for a write
+     - copied from the request
+   * - 47
+     - 0
+     - 1
+
+Handles
+-------
+
+Every live entry has an 11-bit handle, unique among live entries. A table
+entry's handle is ``{1'b0, way[1:0], set[7:0]}``. A wildcard-list entry's
+handle is ``{1'b1, 6'b0, slot[3:0]}``. A handle is reused once its entry has
+unlinked. The bench identifies an entry by its posting sequence and checks
+that handles are consistent; which way or slot a post takes is not part of the
+interface.
+
+Posting sequence
+----------------
+
+A 32-bit posting sequence counter gives every post that is taken from the
+post bus the next sequence value, whether the post is placed or refused. Each
+header takes a snapshot of the counter when it is taken from the header bus.
+A header and a post taken at the same edge count as the header first, so the
+header's snapshot is the post's sequence. An entry whose sequence is not
+before a header's snapshot never matches that header. Sequences are compared
+by serial-number arithmetic: ``a`` is before ``b`` when ``b - a``, as a signed
+32-bit number, is positive.
+
+Posts
+-----
+
+A post whose ignore bits are all 0 and whose source is not ``16'hFFFF`` is an
+exact post. It goes into the match table, in the set that the seeded hash of
+its match bits and source selects, at the lowest way of that set that holds no
+live entry. If all four ways of the set are live, it goes into the wildcard
+list as an entry with no ignore bits. Any other post is a wildcard post and
+goes into a free slot of the wildcard list. The list has 8 slots.
+
+A post is refused, and raises an event, in three cases.
+
+* Matching is disabled. The event code is 1.
+* The post fits neither in its set nor in the wildcard list. Matching is then
+  disabled (``CONTROL.enable`` is cleared) and the event code is 2.
+* Its sequence lies in the quarter of the sequence space (bits 31:30) that is
+  two quarters after a quarter that still holds a live entry. Matching is
+  disabled and the event code is 2.
+
+A placed post raises no event. Its entry starts with offset 0, no outstanding
+messages, and is valid (it can match).
+
+Matching
+--------
+
+A header with match bits ``m``, source ``s`` and snapshot ``q`` matches a
+valid entry with match bits ``M``, ignore bits ``I``, source ``S`` and
+sequence ``p`` when all of these hold.
+
+* ``(m ^ M) & ~{16'h0, I}`` is 0.
+* ``S`` is ``16'hFFFF`` or equal to ``s``.
+* ``p`` is before ``q``.
+
+Of all entries that match, the one with the earliest sequence wins. While
+matching is disabled every header gets status 3 and nothing else happens.
+With no match the status is 2.
+
+Reservation
+-----------
+
+The winning entry has limit ``L``, offset ``o`` and ``n`` is the header's
+length. The free space is ``L - o``. The granted length ``g`` is ``n`` if
+``n`` is at most the free space (status 0), else the free space (status 1,
+truncated). The result carries ``o`` and ``g``, and the entry's offset becomes
+``o + g``. The entry becomes exhausted, and never matches again, when the
+message was truncated or when the free space left, ``L - o - g``, is less
+than ``MIN_FREE``.
+
+A message with ``g`` greater than 0 takes a message ID, adds one to the
+entry's outstanding count and is in flight until its bytes are completed. A
+message with ``g`` equal to 0 takes no ID and no count.
+
+Reservations on one entry happen exactly in header arrival order, so offsets
+are contiguous in that order.
+
+Completions and retirement
+--------------------------
+
+A message with ID ``i`` must be completed on channel ``i[7]``. A completion
+subtracts its byte count from the message's remaining bytes (initially
+``g``). When the remaining count reaches 0 the message retires. A completion
+larger than the remaining count is counted in ``CPL_ERRORS`` and retires the
+message. A completion for an ID that is not in flight, or that arrives on the
+other channel, is dropped and counted in ``CPL_DROPPED``. A retirement frees
+the ID and subtracts one from its entry's outstanding count.
+
+An entry unlinks when it is exhausted and its outstanding count is 0. This
+happens at the retirement of its last message, or at the reservation that
+exhausts it when that reservation takes no ID. The entry's handle is then free
+and an event with code 0, the handle, the sequence and the final offset is
+sent.
+
+Results and events
+------------------
+
+Every header gets exactly one result, and results leave in header arrival
+order. Every refused post and every unlink gets exactly one event. Events of
+refused posts leave in posting order. Each entry unlinks once. Other orders
+between events are free.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the core domain. The ring node only
+carries accesses to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 1
+     - bit 0 enable: 1 lets headers match and posts be placed; flow control clears it
+   * - 0x01
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0 seed write refused, bit 1 sequence write refused (both sticky)
+   * - 0x02
+     - ``MIN_FREE``
+     - RW
+     - 0
+     - min-free threshold in bytes
+   * - 0x03
+     - ``SEED_LO``
+     - RW
+     - 0
+     - low half of the hash seed (see below)
+   * - 0x04
+     - ``SEED_HI``
+     - RW
+     - 0
+     - high half of the hash seed (see below)
+   * - 0x05
+     - ``SEQUENCE``
+     - RW
+     - 0
+     - the sequence that the next post takes
+   * - 0x06
+     - ``IN_USE``
+     - RO
+     - 0
+     - number of live entries
+   * - 0x10
+     - ``HEADERS``
+     - RC
+     - 0
+     - headers taken
+   * - 0x11
+     - ``MATCHES``
+     - RC
+     - 0
+     - results with status 0 or 1
+   * - 0x12
+     - ``MISSES``
+     - RC
+     - 0
+     - results with status 2
+   * - 0x13
+     - ``TRUNCATIONS``
+     - RC
+     - 0
+     - results with status 1
+   * - 0x14
+     - ``POSTS``
+     - RC
+     - 0
+     - posts placed
+   * - 0x15
+     - ``REFUSALS``
+     - RC
+     - 0
+     - posts refused
+   * - 0x16
+     - ``UNLINKS``
+     - RC
+     - 0
+     - entries unlinked
+   * - 0x17
+     - ``REPLAYS``
+     - RC
+     - 0
+     - pipeline replays
+   * - 0x18
+     - ``RETIRE_CONFLICTS``
+     - RC
+     - 0
+     - cycles in which a header waited for a retirement on its offset bank
+   * - 0x19
+     - ``COMPLETIONS``
+     - RC
+     - 0
+     - completions taken
+   * - 0x1A
+     - ``CPL_DROPPED``
+     - RC
+     - 0
+     - completions dropped
+   * - 0x1B
+     - ``CPL_ERRORS``
+     - RC
+     - 0
+     - completions larger than the bytes remaining
+
+RC counters wrap and are cleared by a write of any value. A read of any other
+address answers status 2 with data 0, and a write there changes nothing.
+
+A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
+applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
+and no post is in flight in the pipeline. Otherwise the seed is unchanged and
+``STATUS`` bit 0 is set. Reads of both return the applied seed. A write to
+``SEQUENCE`` follows the same rule and sets ``STATUS`` bit 1 when refused. The
+answer status is 0 in both cases. Writing 1 to ``CONTROL`` bit 0 re-enables
+matching after flow control.
+
+Register ring node
+------------------
+
+A request whose hop count is not 0 is passed on with the hop count reduced by
+one. A request with hop count 0 is for this node. Answers from other nodes
+are passed on unchanged. Words are passed on one ``ring_clk`` cycle after they
+arrive. The node sends its own answer in a cycle with no word to pass on. The
+ring master has at most one access outstanding at this node, and a second
+request that arrives before the first is answered gets status 3. An access
+crosses to the core domain and back, so its answer comes a few ``ring_clk``
+cycles later. The order of the answer relative to words passed on is free.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are
+asserted asynchronously and released through a two-stage synchronizer in
+their own domain, so the logic leaves reset two cycles of its clock after the
+input rises. While its domain is in reset, each ready and valid output of the
+domain is 0 from the cycle the reset input falls, so no transfer happens in
+the cycle that a reset arrives.
+
+A core reset clears every entry, every message in flight, every queue and
+every register, configuration included. The DMA engines must drop their
+messages in flight at a core reset, because message IDs are reused. While the
+core is in reset the ring node answers every access at once with status 1.
+
+A ring reset clears only the ring node. While it lasts ``ring_out_valid`` is 0
+and ``ring_in_valid`` is ignored. An access that was crossing to the core
+completes there and its answer is dropped. The core keeps running with its
+configuration.
+
+In ``scan_mode`` both synchronizers pass their reset input straight through,
+so that the tester controls reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A header and a post taken at one edge
+     - The header goes first. It does not see the post.
+   * - A post, then a header in the next cycle that matches it
+     - The header sees the post, for a table entry and for a wildcard entry.
+   * - Back-to-back headers to one entry (E, E, E), and E, F, E
+     - Each reservation sees every earlier one. Offsets are contiguous in arrival order.
+   * - A retirement and a header on one offset bank in one cycle
+     - The retirement goes first and the header waits one cycle. Both updates land.
+   * - Two completions to one message in consecutive cycles
+     - Both are subtracted, in arrival order.
+   * - A post and an unlink in one set
+     - The post may or may not use the freed way. It never takes a way that holds a live entry.
+   * - An entry exhausted while younger headers that selected it are in flight
+     - The younger headers take the next matching entry, or no match, as if they had arrived after the exhaustion. Results stay in arrival order and each replay counts in ``REPLAYS``.
+   * - A seed or sequence write with entries live or a post in flight
+     - Refused, and flagged in ``STATUS``.
+   * - A completion for an ID not in flight, or on the wrong channel
+     - Dropped and counted in ``CPL_DROPPED``. No state changes.
+   * - A completion larger than the bytes remaining
+     - Counted in ``CPL_ERRORS``. The message retires.
+   * - A core reset in mid-traffic
+     - Every entry, message and queue is cleared. Results and events not yet sent are lost. The ring answers status 1 until the core is out of reset.
+   * - A ring reset in mid-traffic
+     - Headers, posts and completions run on. An access in flight has its answer dropped.
+   * - A transfer in the first cycle after a reset ends
+     - Taken normally, once the domain's ready rises two cycles after the reset input.
+
+Throughput and latency
+----------------------
+
+With no contention a header taken at edge 0 has its result taken at edge 8 if
+``res_ready`` is 1, which is 8 cycles of the 9-cycle budget. The block takes
+one header and one completion on each channel every cycle. A header slot is
+lost for each post, and for each retirement that meets a header on its offset
+bank. A replay costs up to six header slots.
