@@ -1,0 +1,217 @@
+Sakata-MLE design review
+========================
+
+The architecture of Sakata-MLE was reviewed before design work began, by
+working concrete cases through it and recomputing its budgets. Each finding
+below gives the case that failed, its severity as found, the fix now in
+"Sakata-MLE specification" and "Sakata-MLE interface", and the test or run
+that covers it. Findings R1 to R21 come from the first review. S1 and S2 come
+from a second review of the changed architecture. Runs written as
+``+test=NAME`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Under the virus load both completion channels are busy, so each
+       tracker write port is taken every cycle. Init words can leave only by
+       merging into their first completion about 128 cycles later, both
+       16-entry buffers fill after 32 headers, and the header rate falls to
+       about 25%.
+     - Serious
+     - A completion that retires its message gives its dead write slot to an
+       init word. A new message goes to the bank with the emptier buffer. The
+       virus run completes each message's packets back to back.
+     - ``+test=completions`` (first completions lagging by more than 32
+       cycles), and the header and completion rates of ``+test=virus``
+   * - R2
+     - Use-once entries E1, E2, E3 with one key and headers H1, H2, H3 back
+       to back. H1 exhausts E1 at stage 6 while H2 has selected it, H2 is
+       replayed, and then H3 is replayed again. The stream runs at one header
+       in seven.
+     - Serious
+     - A fresh entry's exhaustion is decided at stage 4, where its valid bit
+       is cleared. Replays remain only for an entry that is not fresh, at up
+       to six slots once in its life, counted in ``REPLAYS``. The residual
+       cost is open (see below).
+     - ``+test=order``
+   * - R3
+     - Wildcard entry W is exhausted by header A while header B, which
+       compared against the list earlier, is outside the squash window. B
+       carves from an exhausted entry.
+     - Serious
+     - The list is compared at stage 3 against the flags as they stand, and
+       stage 4 masks every hit again with its current valid bit.
+     - ``+test=order``
+   * - R4
+     - Post P with ignore bits is taken at edge a and header H, matching
+       only P, at edge a+1. H compared before P was written and got no
+       match.
+     - Serious
+     - A wildcard post is written at stage 2 and headers compare at stage 3.
+     - ``+test=order``
+   * - R5
+     - Five receives with one source and tag hash to one set. The fifth is
+       refused to software, a later wildcard W is placed, and the fifth
+       header matches W although the refused receive is older.
+     - Serious
+     - An exact post whose set is full goes to the wildcard list. A post
+       that fits nowhere disables matching, and later posts are refused and
+       headers answered with status 3 until software enables matching again.
+     - ``+test=overflow``
+   * - R6
+     - After a core reset alone, a completion for a message from before the
+       reset retires a new message early or wraps its entry's count. A
+       completion larger than the bytes remaining wraps the count and leaks
+       the ID and the entry.
+     - Serious
+     - A completion for an ID not in flight is dropped and counted. An
+       oversized one is counted as an error and retires the message. The DMA
+       engines must drop their messages at a core reset.
+     - ``+test=completions``
+   * - R7
+     - An entry posted at sequence s stays unmatched across 2^31 later
+       posts. Serial compare then puts it after every header, so it never
+       matches or unlinks.
+     - Serious
+     - Live entries are counted per quarter of the sequence space, and a
+       post two quarters past a live entry is refused and disables matching.
+       ``SEQUENCE`` can be written while no entry is live.
+     - ``+test=overflow``
+   * - R8
+     - Configuration is written, then the ring alone is reset. The registers
+       return to their reset values in the ring domain while the core keeps
+       its copy, so a read returns the wrong value.
+     - Serious
+     - Configuration and status live in the core domain, and a ring reset
+       clears only the ring node.
+     - ``+test=reset_ring``
+   * - R9
+     - ``res_ready`` is 1 in cycle n and 0 in cycle n-1. Judged a cycle late,
+       the result is sent twice, and in the reverse case one is lost.
+     - Serious
+     - A received ready acts in the cycle it is sampled, as the enable of
+       the output register.
+     - ``+test=backpressure``
+   * - R10
+     - With ``unlink_ready`` low and the unlink queue full, a refused post or
+       an unlinking retirement has nowhere to put its event.
+     - Serious
+     - Posts and retirements reserve an event slot before they start. A
+       full queue drops the post and completion readies.
+     - ``+test=overflow``
+   * - R11
+     - With no entry live, a post is hashed under seed S at stage 1 and the
+       new seed is applied at the next edge. The post is stored under S
+       while headers look under the new seed.
+     - Serious
+     - A seed write is applied only with no entry live and no post in the
+       pipeline, with ``post_ready`` held low. Otherwise it is refused and
+       flagged in ``STATUS``.
+     - ``+test=registers``
+   * - R12
+     - Headers to E, F, E back to back, with a read two cycles ahead of its
+       write. The second E reads the old word and both messages get the
+       same offset.
+     - Serious
+     - Every bank operation reads at one edge and writes at the next, and a
+       read that meets a write to its handle at that edge takes the value
+       being written, retirements included.
+     - ``+test=order``
+   * - R13
+     - A header of length 0, or one truncated to 0, takes an ID and an
+       outstanding count that no completion will clear.
+     - Serious
+     - Such a message takes no count and its ID is handed back at once.
+     - ``+test=order``
+   * - R14
+     - A header reads count c and waits at stage 7 for an ID while a
+       retirement on the same handle also reads c. One update is lost, and
+       the entry can unlink with a message in flight.
+     - Serious
+     - ID, init slot, unlink slot and result credit are reserved at stage 4,
+       where retirement conflicts are also resolved, so nothing waits between
+       a bank read and its write.
+     - ``+test=order``
+   * - R15
+     - The 694 ps output delay on ``hdr_ready`` leaves 338 ps after
+       uncertainty, and a west-edge flop on a late clock branch would use
+       them up.
+     - Minor
+     - Budgets count from the mean clock arrival. The clock root is at the
+       west end of the north edge and the port flops stay off late branches.
+     - Slack at ``hdr_ready`` and the port-register skew check at sign-off
+   * - R16
+     - Hold at about 2,000 SRAM inputs needs some five buffers each, about
+       10,000 cells and 125 to 175 ps on every SRAM input path.
+     - Minor
+     - The SRAM clock pins are fed from a tap about 50 ps ahead of the
+       register leaves.
+     - Hold at FF on the SRAM pins, and the hold-buffer count in the run
+       records
+   * - R17
+     - Forwarding, a 250 ps add and 250 ps of compares in series come to
+       about 1,050 ps of the 1,067 ps cycle.
+     - Minor
+     - The limit and min-free tests are carry-save compares beside the add,
+       straight from the bank output.
+     - Placed timing at SS
+   * - R18
+     - Three stacked rows of 33.6 um offset banks leave 17 um of the core
+       height for logic, and their pins are on the vertical edges.
+     - Minor
+     - Two rows of four banks in facing pairs across vertical channels, with
+       the tracker banks beside the completion pins.
+     - The floorplan check script and the placed layout picture
+   * - R19
+     - The bank field draws about twice the average current density and
+       holds the SRAMs' leaf clock buffers.
+     - Minor
+     - The grid there is sized for 2% at twice the average density, with M8
+       and M9 straps covering 40% or more per net.
+     - The sign-off static drop and the clock-buffer drop script
+   * - R20
+     - A result loaded at edge 8 and taken at edge 9 meets the 9-cycle
+       budget with no margin.
+     - Minor
+     - The add works straight from the bank output, so the result is loaded
+       at edge 7 and taken at edge 8.
+     - ``header_latency_cycles`` of ``+test=latency``
+   * - R21
+     - The result FIFO has 12 entries where the stall path needs only a few.
+     - Minor
+     - FIFO entries are credits reserved at stage 4, and the FIFO has 5
+       entries.
+     - ``+test=backpressure``
+   * - S1
+     - An exact post whose set is full has no handle and no offset word,
+       because a wildcard entry's handle was a free slot of that same full
+       set.
+     - Serious
+     - Every wildcard slot has its own handle and its own offset word, in
+       flops beside the offset banks.
+     - ``+test=overflow``
+   * - S2
+     - A replay does not undo what the squashed headers did at stage 4. A
+       fresh entry stays invalid, and the message ID, init slot, unlink-queue
+       slot and result credit stay taken.
+     - Serious
+     - On a squash all of these are restored before any replayed header
+       reaches stage 3.
+     - ``+test=order``
+
+Open items
+----------
+
+R2 is fixed only in part. A replay still costs up to six header slots, and
+the throughput target allows slots to be lost only to posts, unlinks and
+retirements that meet a header on its offset bank. The replay cost therefore
+stays open against the throughput target. One way to remove it is to select
+again at stage 4 from the saved hits instead of replaying from stage 1, where
+timing allows.

@@ -1,0 +1,229 @@
+Sakata-MLE integration notes
+============================
+
+The chip gets Sakata-MLE as one hard block (level and top module ``mle``)
+and places two instances, one per 800G port. The instances are identical.
+The block has no parameters, straps or instance IDs, because the register
+ring addresses each node by its hop count. The ports, fields, registers and
+reset behaviour are defined in "Sakata-MLE interface", and the block's
+internals in "Sakata-MLE specification".
+
+Placement
+---------
+
+The planned core is about 237 x 118 um, with the long edges north and south.
+The exact outline, pin positions and obstructions are in the LEF. The block
+uses every routing layer from M1 to M9 (M8 and M9 for power only), so no
+chip wiring can pass over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Neighbour
+   * - West
+     - ``hdr_*``
+     - receive parser
+   * - South, west half
+     - ``post_*``
+     - command processor
+   * - South, east half
+     - ``cpl0_*``, ``cpl1_*``
+     - DMA write engines 0 and 1
+   * - East
+     - ``res_*``
+     - DMA engine
+   * - East
+     - ``unlink_*``
+     - command processor
+   * - North
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
+       ``scan_*``
+     - clock and reset controller, register ring, scan controller
+
+The header bus is the tight one. The parser's last stage has 694 ps of the
+1,067 ps cycle, so its output flops should sit close to the block's west
+edge. The block may be placed at R0, MX, MY or R180. These keep the
+direction of the block's M4 macro pins and of its M8 and M9 straps. A
+rotation by 90 degrees is not allowed. A mirrored instance has its port
+edges mirrored too, so the second port's instance at MY has its header pins
+on the east.
+
+Clocks
+------
+
+``clk`` is the port's core clock at 937.5 MHz and enters at the west end of
+the north edge. ``ring_clk`` runs at 100 MHz and needs no phase relation to
+``clk``. In scan shift both clocks run at 100 MHz.
+
+The external delays in the table below are the parts of the cycle left to
+each neighbour. They are counted from the mean arrival of ``clk`` at the
+block's port flops, which the Liberty model gives as the clock insertion
+delay. The chip's clock tree must balance each neighbour's port flops
+against that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour's part of the cycle, in and out
+   * - ``hdr_*``
+     - 694 ps
+   * - ``post_*``, ``cpl0_*``, ``cpl1_*``
+     - 480 ps
+   * - ``res_*``, ``unlink_*``
+     - 427 ps
+   * - ``ring_*``
+     - 4 ns
+   * - ``scan_*``
+     - 20% of the period
+
+Every input goes straight into a flop and every output comes from a flop,
+except for the reset gating of readies and valids. ``res_ready`` and
+``unlink_ready`` act in the cycle they are sampled and may change in any
+cycle.
+
+Resets
+------
+
+Both resets are asynchronous on assertion and are released through a
+two-flop synchronizer inside the block, so the logic leaves reset two cycles
+of its own clock after the input rises. The logic itself is reset
+synchronously. Each clock must therefore keep running while its reset is low,
+for at least 4 cycles.
+
+At power-up, hold both resets low with both clocks running and release them
+in either order. Releasing ``rst_n`` first avoids answers with status 1 from
+the ring. Configuration then goes through the ring before the first post,
+because the seed and the sequence can only be written while no entry is
+live. The reset values are ``CONTROL`` = 1 (matching enabled), ``MIN_FREE`` =
+0 and a seed of 0. Headers may flow as soon as ``hdr_ready`` is high, and
+with no entries posted they are answered with status 2.
+
+A core reset alone clears every entry, message, queue and register. Results
+and events not yet sent are lost. The neighbours must do the following:
+
+* The DMA write engines drop all messages in flight and send no completion
+  for them after the reset. Message IDs are reused at once, so a late
+  completion can land on a new message with the same ID.
+* The DMA engine drops the payload of every header that got no result before
+  the reset.
+* The command processor treats all its posted receives as gone, because no
+  unlink event will come for them, and posts again after configuring the
+  block.
+
+A ring reset alone clears only the ring node, and the core keeps running on
+its configuration. An access that was already crossing to the core completes
+there but gets no answer, and one that had only reached the node is dropped.
+The ring master must therefore treat every access outstanding at a ring
+reset as lost, and a write among them may or may not have taken effect. In
+``scan_mode`` both synchronizers pass their reset input straight through.
+
+What the neighbours must do
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Duties
+   * - Receive parser
+     - Sends headers in the layout of "Sakata-MLE interface", section Field
+       layouts, and holds valid and data until the transfer.
+   * - DMA engine
+     - Takes results in header order. Drops the payload of a result with
+       status 2 or 3. Writes only the granted length at the given offset,
+       which is less than the message length for status 1. A result with a
+       granted length of 0 has no message ID and gets no completion.
+   * - DMA write engines
+     - Send every completion of message ID ``i`` on channel ``i[7]``, with
+       byte counts that add up to the granted length. Packets of one message
+       may complete in any order. Drop all messages at a core reset.
+   * - Command processor
+     - Posts receive entries, and takes an unlink event for every unlinked
+       entry and every refused post. After an event with code 2 it keeps the
+       refused receive and every later one in software, recovers, and writes
+       1 to ``CONTROL`` bit 0 to enable matching again. Headers answered with
+       status 3 in that time have had their payload dropped.
+   * - Ring master
+     - Addresses each instance by hop count and keeps at most one access
+       outstanding at a node. Retries after status 3. Status 1 means the core
+       is in reset.
+
+``CPL_DROPPED`` and ``CPL_ERRORS`` count completions that break these rules.
+A count above zero points at a fault in a write engine or at a reset that was
+not followed through.
+
+A receive that stays posted while the sequence counter moves on into the
+second quarter after its own (between 2^30 and 2^31 later posts) blocks
+posting. The next post is then refused with code 2 and matching is disabled,
+so software should not leave a receive posted that long.
+
+Register ring
+-------------
+
+A request carries a hop count. Each node that sees a nonzero count passes the
+request on with the count reduced by one, one ``ring_clk`` cycle later, and
+the node that sees 0 takes it. The master addresses an instance by the
+number of nodes in front of it. For example, on a ring that runs from the
+master to port 0's block, then to port 1's block and back, port 0's block is
+hop 0 and port 1's block is hop 1. The ``ring_out_*`` ports of one node drive
+the ``ring_in_*`` ports of the next, and the ring has no ready.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and
+chain 7 by ``ring_clk``, and each has its own ``scan_in`` and ``scan_out``
+bit. The chip's scan controller drives ``scan_en`` and ``scan_mode`` high for
+shift, at 100 MHz on both clocks. Capture uses the functional timing.
+
+Power and IR drop
+-----------------
+
+The block expects VDD and VSS bumps on a 50 um checkerboard directly above
+it, feeding its M9 straps. Strap positions and the bump alignment are given
+in "Sakata-MLE power grid". We estimate 75 to 100 mW per instance under the
+virus load, or about 134 to 179 mA per rail at 1.25 times that power and
+0.7 V.
+
+The static drop of the block and the drop above it add up. The specification's
+limit for the block is 3% per rail at 1.25 times its virus power, and 2% at
+every clock buffer, measured from ideal supplies at its bump pads. The chip
+must keep its own drop up to those pads (package, bumps and any redistribution
+layer) within what the chip's total budget leaves after the block's 3%. For
+example, a 5% chip budget leaves 2% for everything above the pads. The two
+instances have separate bumps, so neither adds to the other's drop inside the
+block.
+
+Hand-off views
+--------------
+
+The repository's Makefile builds every view from a checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Layout with the cells and macros merged in
+   * - LEF
+     - Outline, pins, routing obstructions from M1 to M9, power pins on M9
+   * - Liberty
+     - Port timing at SS (setup and hold) and FF (hold), with the clock
+       insertion delay
+   * - Netlist
+     - Routed Verilog netlist
+   * - SPEF
+     - Parasitics of the routed block
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes
+   * - IR maps
+     - Static drop of each rail under the virus load, as pictures and
+       figures
+
+The SRAMs have only a typical timing view, so internal figures that run
+through them are estimates. No port path runs through an SRAM, so the port
+arcs in the Liberty model do not depend on them.
