@@ -246,7 +246,7 @@ Handles
 
 Every live entry has an 11-bit handle, unique among live entries. A table
 entry's handle is ``{1'b0, way[1:0], set[7:0]}``. A wildcard-list entry's
-handle is ``{1'b1, 6'b0, slot[3:0]}``. A handle is reused once its entry has
+handle is ``{1'b1, 6'b0, slot[3:0]}`` (slots 0 to 5). A handle is reused once its entry has
 unlinked. The bench identifies an entry by its posting sequence and checks
 that handles are consistent; which way or slot a post takes is not part of the
 interface.
@@ -271,7 +271,7 @@ exact post. It goes into the match table, in the set that the seeded hash of
 its match bits and source selects, at the lowest way of that set that holds no
 live entry. If all four ways of the set are live, it goes into the wildcard
 list as an entry with no ignore bits. Any other post is a wildcard post and
-goes into a free slot of the wildcard list. The list has 8 slots.
+goes into a free slot of the wildcard list. The list has 6 slots.
 
 A post is refused, and raises an event, in three cases.
 
