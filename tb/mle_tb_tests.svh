@@ -1,0 +1,1659 @@
+// Common tasks and tests of the top-level testbench, included in mle_tb
+
+  // Kept in a class so that every test and task stays one routine of its own
+  class mle_tests;
+    // Power workload shape
+    localparam int PHASES = 4;
+    localparam int BATCH = 128;
+    localparam bit [31:0] EVEN_LENGTH = 32'h0000_0180;
+    localparam bit [31:0] ODD_LIMIT = 32'h0000_01E5;
+    localparam bit [63:0] OPAQUE = 64'h0F1E_2D3C_4B5A_6978;
+    localparam bit [95:0] UNUSED = 96'h3355_AACC_0FF0_6699_C3C3_1E1E;
+
+    // Waiting
+    task ticks(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task ring_ticks(int count);
+      repeat (count) @(negedge ring_clk);
+    endtask
+
+    function bit inputs_idle();
+      return header_items.size() == 0 && post_items.size() == 0 && !hdr_valid && !post_valid;
+    endfunction
+
+    task wait_inputs_idle(int limit = 20000);
+      int waited;
+      waited = 0;
+      while (!inputs_idle() && waited < limit) begin
+        ticks(1);
+        waited++;
+      end
+      if (!inputs_idle())
+        fail($sformatf("inputs not taken after %0d cycles (headers %0d, posts %0d queued)", limit,
+                       header_items.size(), post_items.size()));
+    endtask
+
+    task wait_results(int limit = 20000);
+      int waited;
+      wait_inputs_idle(limit);
+      ticks(2);
+      waited = 0;
+      while (model.results_taken < model.headers_taken && waited < limit) begin
+        ticks(1);
+        waited++;
+      end
+      if (model.results_taken < model.headers_taken)
+        fail($sformatf("%0d results missing after %0d cycles", model.headers_taken - model.results_taken, limit));
+    endtask
+
+    // Every request answered, every message completed, every event seen
+    task drain(string where, int limit = 20000);
+      int waited;
+      wait_inputs_idle(limit);
+      ticks(12);
+      wait_results(limit);
+      waited = 0;
+      while (!dma_idle() && waited < limit) begin
+        ticks(1);
+        waited++;
+      end
+      if (!dma_idle())
+        fail($sformatf("%s: messages still not completed after %0d cycles", where, limit));
+      waited = 0;
+      while (model.events_due() > 0 && waited < 400) begin
+        ticks(1);
+        waited++;
+      end
+      ticks(24);
+      model.check_quiet(where);
+    endtask
+
+    // Stimulus
+    // Unique by the counter in tag bits 27:16, spread by random bits elsewhere
+    function bit [63:0] fresh_key();
+      bit [63:0] key;
+      key_counter++;
+      key[31:0] = {4'h7, 12'(key_counter), 16'(stimulus_rng.next())} & 32'hFFFF_FF00;
+      key[47:32] = 16'(stimulus_rng.next());
+      key[63:48] = {1'b0, 15'(stimulus_rng.next())};
+      return key;
+    endfunction
+
+    function bit [127:0] post_for(bit [63:0] key, bit [31:0] limit, bit [31:0] ignore = '0);
+      return make_post(key[31:0], key[47:32], key[63:48], limit, ignore);
+    endfunction
+
+    function bit [255:0] header_for(bit [63:0] key, bit [31:0] length);
+      opaque_counter++;
+      return make_header(key[31:0], key[47:32], key[63:48], length, {32'hC0DE_0000 + opaque_counter,
+                         ~opaque_counter}, {3{opaque_counter}});
+    endfunction
+
+    function int random_gap();
+      if (gap_percent == 0 || !stimulus_rng.chance(gap_percent))
+        return 0;
+      return stimulus_rng.range(1, 3);
+    endfunction
+
+    task send_header(bit [255:0] data, int gap = 0);
+      header_item_t item;
+      item.data = data;
+      item.gap = gap + random_gap();
+      header_items.push_back(item);
+    endtask
+
+    task send_post(bit [127:0] data, int gap = 0);
+      post_item_t item;
+      item.data = data;
+      item.gap = gap + random_gap();
+      post_items.push_back(item);
+    endtask
+
+    // Register ring accesses
+    task ring_send(bit [47:0] word);
+      ring_item_t item;
+      item.word = word;
+      item.pass = 0;
+      ring_words.push_back(item);
+    endtask
+
+    // A word for another node, which must come out once, in order
+    task ring_send_pass(bit [47:0] word, bit [47:0] passed);
+      ring_item_t item;
+      item.word = word;
+      item.pass = 1;
+      ring_words.push_back(item);
+      ring_pass_expected.push_back(passed);
+    endtask
+
+    task ring_wait_answer(output bit [47:0] answer, output bit found, input int limit);
+      int waited;
+      waited = 0;
+      found = 0;
+      answer = '0;
+      while (ring_answers.size() == 0 && waited < limit) begin
+        ring_ticks(1);
+        waited++;
+      end
+      if (ring_answers.size() > 0) begin
+        answer = ring_answers.pop_front();
+        found = 1;
+      end
+    endtask
+
+    task ring_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                               output bit [5:0] status, output bit [31:0] value, input int limit = 64);
+      bit [47:0] answer;
+      bit found;
+      ring_send(make_ring_request(write, address, data));
+      status = 6'h3F;
+      value = '0;
+      forever begin
+        ring_wait_answer(answer, found, limit);
+        if (!found) begin
+          fail($sformatf("no ring answer to the %s of %s", write ? "write" : "read", reg_name(address)));
+          return;
+        end
+        if (answer[39:32] == address && answer[46] == write)
+          break;
+        fail($sformatf("ring answer %h fits no access (waiting for the %s of %s)", answer,
+                       write ? "write" : "read", reg_name(address)));
+      end
+      status = answer[45:40];
+      value = answer[31:0];
+      if (write && value != 0)
+        fail($sformatf("ring answer to a write carries data: %h", answer));
+    endtask
+
+    task reg_read(input bit [7:0] address, output bit [31:0] value);
+      bit [5:0] status;
+      bit [31:0] expected;
+      bit [31:0] mask;
+      ring_access(0, address, 0, status, value);
+      expected = model.read_value(address, mask);
+      if (!is_register(address)) begin
+        if (status != RING_NO_REG || value != 0)
+          fail($sformatf("read of %s: status %0d data %h, expected no such register", reg_name(address), status,
+                         value));
+        return;
+      end
+      if (status != RING_DONE)
+        fail($sformatf("read of %s: status %0d", reg_name(address), status));
+      else if (((value ^ expected) & mask) != 0)
+        fail($sformatf("read of %s: %0d (0x%08h), expected %0d (0x%08h)", reg_name(address), value, value,
+                       expected, expected));
+    endtask
+
+    task reg_check(bit [7:0] address);
+      bit [31:0] value;
+      reg_read(address, value);
+    endtask
+
+    task reg_peek(input bit [7:0] address, output bit [31:0] value);
+      bit [5:0] status;
+      ring_access(0, address, 0, status, value);
+      if (status != RING_DONE)
+        fail($sformatf("read of %s: status %0d", reg_name(address), status));
+    endtask
+
+    task reg_write(bit [7:0] address, bit [31:0] data);
+      bit [5:0] status;
+      bit [31:0] value;
+      ring_access(1, address, data, status, value);
+      if (!is_register(address)) begin
+        if (status != RING_NO_REG)
+          fail($sformatf("write of %s: status %0d, expected no such register", reg_name(address), status));
+        return;
+      end
+      if (status != RING_DONE)
+        fail($sformatf("write of %s: status %0d", reg_name(address), status));
+      model.write_taken(address, data);
+    endtask
+
+    // Every register but the two that count pipeline events
+    task check_registers();
+      for (int address = 0; address <= REG_IN_USE; address++)
+        reg_check(address);
+      for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++)
+        if (address != REG_REPLAYS && address != REG_RETIRE_CONFLICTS)
+          reg_check(address);
+    endtask
+
+    task check_configuration();
+      for (int address = 0; address <= REG_IN_USE; address++)
+        reg_check(address);
+    endtask
+
+    task clear_counters();
+      for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++)
+        reg_write(address, stimulus_rng.next());
+    endtask
+
+    // Resets
+    task start_up();
+      rst_n = 0;
+      ring_rst_n = 0;
+      ticks(6);
+      ring_ticks(2);
+      #0.31;
+      ring_rst_n = 1;
+      ticks(3);
+      #0.4;
+      rst_n = 1;
+      ticks(4);
+      ring_ticks(3);
+      if (hdr_ready !== 1'b1 || post_ready !== 1'b1 || cpl_ready !== 2'b11)
+        fail($sformatf("readies not up after reset (hdr %b post %b cpl %b)", hdr_ready, post_ready, cpl_ready));
+    endtask
+
+    // The DMA engines drop their messages with a core reset
+    task core_reset_begin();
+      rst_n = 0;
+      model.core_reset();
+      dma_flush();
+    endtask
+
+    task core_reset_end();
+      rst_n = 1;
+    endtask
+
+    // Verdict: the last line is BENCH PASS or BENCH FAIL
+    task finish_bench();
+      ring_ticks(4);
+      foreach (ring_answers[i])
+        fail($sformatf("ring answer with no request: %h", ring_answers[i]));
+      foreach (ring_pass_expected[i])
+        fail($sformatf("ring word never passed on: %h", ring_pass_expected[i]));
+      $display("%t test %s: %0d headers, %0d results, %0d posts, %0d completions, %0d events, %0d cycles",
+               $realtime, test_name, model.headers_taken, model.results_taken, posts_seen, completions_seen,
+               events_seen, cycle);
+      if (model.errors > 0) begin
+        $display("%0d errors", model.errors);
+        $display("BENCH FAIL");
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish(0);
+    endtask
+
+    // Random traffic
+    task make_pool(int size);
+      key_pool.delete();
+      for (int i = 0; i < size; i++) begin
+        bit [63:0] key;
+        key[31:0] = {4'h1, 8'(i), 20'(stimulus_rng.next())} & 32'hFFFF_FFF0;
+        key[47:32] = 16'h0100 + i % 3;
+        key[63:48] = 16'h0010 + i % 4;
+        key_pool.push_back(key);
+      end
+    endtask
+
+    // Entries of one key that are live or still on their way
+    function int key_load(bit [63:0] key, bit masked);
+      int load;
+      load = masked ? model.wild.size() : model.live_with_key(key);
+      foreach (model.ops[i])
+        if (model.ops[i].kind == OP_POST && (masked ? !model.ops[i].entry.exact : model.ops[i].entry.key == key))
+          load++;
+      foreach (post_items[i])
+        if (masked ? (post_items[i].data[127:96] != 0 || post_items[i].data[63:48] == 16'hFFFF)
+                     : post_items[i].data[63:0] == key)
+          load++;
+      return load;
+    endfunction
+
+    function bit [31:0] random_limit();
+      int pick;
+      pick = stimulus_rng.range(0, 99);
+      if (pick < 4)
+        return 0;
+      if (pick < 30)
+        return stimulus_rng.range(1, 100);
+      if (pick < 85)
+        return stimulus_rng.range(100, 2000);
+      return stimulus_rng.range(2000, 9000);
+    endfunction
+
+    function bit [31:0] random_length();
+      int pick;
+      pick = stimulus_rng.range(0, 99);
+      if (pick < 6)
+        return 0;
+      if (pick < 40)
+        return stimulus_rng.range(1, 64);
+      if (pick < 90)
+        return stimulus_rng.range(65, 700);
+      return stimulus_rng.range(700, 4000);
+    endfunction
+
+    task random_post();
+      bit [63:0] key;
+      int kind;
+      key = key_pool[stimulus_rng.range(0, key_pool.size() - 1)];
+      kind = stimulus_rng.range(0, 99);
+      if (kind < 72) begin
+        if (key_load(key, 0) < 3)
+          send_post(post_for(key, random_limit()));
+      end else if (key_load(key, 1) < 3) begin
+        if (kind < 86)
+          send_post(post_for(key, random_limit(), 32'h0000_000F));
+        else
+          send_post(make_post(key[31:0], key[47:32], 16'hFFFF, random_limit()));
+      end
+    endtask
+
+    task random_header();
+      bit [63:0] key;
+      int kind;
+      key = key_pool[stimulus_rng.range(0, key_pool.size() - 1)];
+      kind = stimulus_rng.range(0, 99);
+      if (kind < 20)
+        key[3:0] = stimulus_rng.range(1, 15);
+      else if (kind < 28)
+        key[63:48] = 16'h0020 + stimulus_rng.range(0, 3);
+      else if (kind < 36)
+        key = {16'h0040, 16'h7777, stimulus_rng.next()};
+      send_header(header_for(key, random_length()));
+    endtask
+
+    task random_traffic(int operations, int post_percent = 35);
+      traffic_running++;
+      for (int n = 0; n < operations; n++) begin
+        while (header_items.size() + post_items.size() > 3)
+          ticks(1);
+        if (stimulus_rng.chance(post_percent) && model.live_count() < 56)
+          random_post();
+        else
+          random_header();
+        if (stimulus_rng.chance(8))
+          ticks(stimulus_rng.range(1, 5));
+      end
+      traffic_running--;
+    endtask
+
+    task wait_traffic();
+      while (traffic_running > 0)
+        ticks(1);
+    endtask
+
+    task random_settings(int res_percent, int unlink_percent);
+      res_ready_mode = READY_RANDOM;
+      unlink_ready_mode = READY_RANDOM;
+      res_ready_percent = res_percent;
+      unlink_ready_percent = unlink_percent;
+      dma_mode = DMA_RANDOM;
+      cpl_gap_percent = 20;
+      cpl_split_percent = 40;
+      cpl_wrong_percent = 2;
+      cpl_oversize_percent = 3;
+      gap_percent = 25;
+    endtask
+
+    task quiet_settings();
+      res_ready_mode = READY_ON;
+      unlink_ready_mode = READY_ON;
+      dma_mode = DMA_RANDOM;
+      cpl_gap_percent = 0;
+      cpl_split_percent = 0;
+      cpl_wrong_percent = 0;
+      cpl_oversize_percent = 0;
+      gap_percent = 0;
+    endtask
+
+    // Handle in the result taken in position index
+    function bit [10:0] handle_of(int index);
+      return result_log[index][20:10];
+    endfunction
+
+    // Latency: one uncontended header, from its edge to its result's edge
+    task test_latency();
+      bit [63:0] key;
+      int first;
+      longint latency;
+      longint other;
+      watchdog_ns = 20000.0;
+      quiet_settings();
+      key = fresh_key();
+      send_post(post_for(key, 4096));
+      ticks(16);
+
+      first = header_cycles.size();
+      send_header(header_for(key, 64));
+      wait_results();
+      latency = result_cycles[first] - header_cycles[first];
+
+      // A miss and two back-to-back matches take the same time
+      ticks(16);
+      first = header_cycles.size();
+      send_header(header_for(fresh_key(), 10));
+      send_header(header_for(key, 32));
+      send_header(header_for(key, 32));
+      wait_results();
+      for (int i = 0; i < 3; i++) begin
+        other = result_cycles[first + i] - header_cycles[first + i];
+        if (other != latency)
+          fail($sformatf("header %0d of a short burst took %0d cycles, the first alone %0d", i, other, latency));
+      end
+      drain("latency");
+      check_registers();
+      $display("FIGURE header_latency_cycles %0d", latency);
+      if (latency > 9)
+        fail($sformatf("header latency %0d cycles exceeds the specification's limit of 9", latency));
+    endtask
+
+    // Power workload
+    function bit [63:0] virus_key(bit odd, int index);
+      bit [63:0] key;
+      key = {16'h5AC3, 16'h3C5A, 32'hA5F0_0000 ^ 32'(index)};
+      return odd ? ~key : key;
+    endfunction
+
+    task test_virus();
+      int need;
+      int learned;
+      int set_of_key[2][$];
+      int used[256];
+      int uses[2][2][$];
+      int first_result;
+      bit enough;
+      longint from_cycle;
+      longint to_cycle;
+      longint window;
+      longint headers_in_window;
+      longint completions_in_window;
+      longint idle;
+      longint stalled;
+      longint log_base;
+      real from_ns;
+      real to_ns;
+      bit [31:0] value;
+
+      watchdog_ns = 60000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1);
+      reg_write(REG_SEED_LO, 32'h9E37_79B9);
+      reg_write(REG_SEED_HI, 32'h7F4A_7C15);
+      need = VIRUS_PHASE / 2 * PHASES / 2;
+
+      // Learn the set of each candidate key from its handle; one use-once entry per key
+      learned = 0;
+      for (int batch = 0; batch < 3; batch++) begin
+        first_result = result_log.size();
+        for (int i = 0; i < BATCH; i++) begin
+          send_post(post_for(virus_key(0, learned + i), 16));
+          send_post(post_for(virus_key(1, learned + i), 16));
+        end
+        wait_inputs_idle();
+        for (int i = 0; i < BATCH; i++) begin
+          send_header(header_for(virus_key(0, learned + i), 16));
+          send_header(header_for(virus_key(1, learned + i), 16));
+        end
+        drain("virus learning");
+        for (int i = 0; i < BATCH; i++)
+          for (int odd = 0; odd < 2; odd++) begin
+            bit [10:0] handle;
+            handle = handle_of(first_result + 2 * i + odd);
+            set_of_key[odd].push_back(handle[10] ? -1 : int'(handle[7:0]));
+          end
+        learned += BATCH;
+
+        // Give each key up to four ways of its set, until every group and parity has enough
+        foreach (used[s])
+          used[s] = 0;
+        for (int group = 0; group < 2; group++)
+          for (int odd = 0; odd < 2; odd++)
+            uses[group][odd].delete();
+        for (int i = 0; i < learned; i++)
+          for (int odd = 0; odd < 2; odd++) begin
+            int set;
+            int group;
+            int take;
+            set = set_of_key[odd][i];
+            if (set < 0)
+              continue;
+            group = (set >> 2) & 1;
+            take = TABLE_WAYS - used[set];
+            if (take > need - uses[group][odd].size())
+              take = need - uses[group][odd].size();
+            for (int n = 0; n < take; n++)
+              uses[group][odd].push_back(i);
+            if (take > 0)
+              used[set] += take;
+          end
+        enough = 1;
+        for (int group = 0; group < 2; group++)
+          for (int odd = 0; odd < 2; odd++)
+            if (uses[group][odd].size() < need)
+              enough = 0;
+        if (enough)
+          break;
+      end
+      if (!enough) begin
+        fail("virus: too few keys in each half of the offset banks");
+        return;
+      end
+
+      // Spread each list over its sets
+      for (int group = 0; group < 2; group++)
+        for (int odd = 0; odd < 2; odd++)
+          for (int i = need - 1; i > 0; i--) begin
+            int j;
+            int swap;
+            j = stimulus_rng.range(0, i);
+            swap = uses[group][odd][i];
+            uses[group][odd][i] = uses[group][odd][j];
+            uses[group][odd][j] = swap;
+          end
+
+      // Post every entry of the window ahead of it, because posts cost header slots
+      for (int i = 0; i < need; i++)
+        for (int group = 0; group < 2; group++)
+          for (int odd = 0; odd < 2; odd++)
+            send_post(post_for(virus_key(odd, uses[group][odd][i]), odd ? ODD_LIMIT : EVEN_LENGTH));
+      drain("virus posts");
+
+      // Window: a header every cycle, fields inverted each cycle, banks 0-3 and 4-7 by phase
+      reg_write(REG_RETIRE_CONFLICTS, 0);
+      virus_phases = PHASES;
+      virus_first_header = model.headers_taken;
+      virus_first_result = model.results_taken;
+      virus_t0 = -1;
+      foreach (virus_known[i])
+        virus_known[i] = 0;
+      log_base = cycle + 1;
+      virus_on = 1;
+      dma_mode = DMA_VIRUS;
+      for (int phase = 0; phase < PHASES; phase++)
+        for (int h = 0; h < VIRUS_PHASE; h++) begin
+          bit [63:0] key;
+          int odd;
+          odd = h % 2;
+          key = virus_key(odd, uses[phase % 2][odd].pop_front());
+          if (odd)
+            send_header(make_header(key[31:0], key[47:32], key[63:48], ~EVEN_LENGTH, ~OPAQUE, ~UNUSED));
+          else
+            send_header(make_header(key[31:0], key[47:32], key[63:48], EVEN_LENGTH, OPAQUE, UNUSED));
+        end
+      wait_inputs_idle();
+      wait_results();
+      while (!dma_idle() && cycle < log_base + VIRUS_PHASE * (PHASES + 4))
+        ticks(1);
+      virus_on = 0;
+      dma_mode = DMA_RANDOM;
+      drain("virus");
+
+      // Rates over the steady window: phases 1 to the last, with both channels busy
+      from_cycle = header_cycles[virus_first_header + VIRUS_PHASE];
+      to_cycle = header_cycles[virus_first_header + VIRUS_PHASE * PHASES - 1];
+      window = to_cycle - from_cycle + 1;
+      headers_in_window = VIRUS_PHASE * (PHASES - 1);
+      completions_in_window = 0;
+      idle = 0;
+      stalled = 0;
+      for (longint c = from_cycle; c <= to_cycle; c++) begin
+        bit [5:0] state;
+        state = cpl_per_cycle[c - log_base];
+        completions_in_window += state[0] + state[3];
+        idle += state[1] + state[4];
+        stalled += state[2] + state[5];
+      end
+      from_ns = edge_times[from_cycle - log_base];
+      to_ns = edge_times[to_cycle - log_base] + period_ns;
+      $display("virus window: completion slots idle %0d, stalled %0d", idle, stalled);
+      reg_peek(REG_RETIRE_CONFLICTS, value);
+      $display("virus window: %0d cycles, %0d headers, %0d completions, %0d retirement conflicts", window,
+               headers_in_window, completions_in_window, value);
+      check_registers();
+      $display("FIGURE header_rate_pct %0.2f", 100.0 * headers_in_window / window);
+      $display("FIGURE completion_rate_pct %0.2f", 100.0 * completions_in_window / (2.0 * window));
+      $display("FIGURE virus_from_ns %0.1f", from_ns);
+      $display("FIGURE virus_to_ns %0.1f", to_ns);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Random traffic, random back-pressure and gaps, configuration changed between rounds
+    task test_random();
+      bit [31:0] value;
+      watchdog_ns = 60000.0;
+      make_pool(20);
+      for (int round = 0; round < 5; round++) begin
+        int pick;
+        quiet_settings();
+        pick = stimulus_rng.range(0, 3);
+        reg_write(REG_MIN_FREE, pick == 0 ? 0 : pick == 1 ? 1 : pick == 2 ? 48 : 400);
+        if (stimulus_rng.chance(40)) begin
+          reg_write(REG_SEED_LO, stimulus_rng.next());
+          reg_write(REG_SEED_HI, stimulus_rng.next());
+          reg_check(REG_STATUS);
+          reg_write(REG_STATUS, 3);
+        end
+        random_settings(stimulus_rng.range(40, 95), stimulus_rng.range(40, 95));
+        random_traffic(170);
+
+        // Matching switched off for a while
+        if (stimulus_rng.chance(35)) begin
+          drain("random round");
+          quiet_settings();
+          reg_write(REG_CONTROL, 0);
+          random_settings(70, 70);
+          random_traffic(20, 40);
+          drain("random, disabled");
+          quiet_settings();
+          reg_write(REG_CONTROL, 1);
+          random_settings(70, 70);
+          random_traffic(40);
+        end
+        drain("random round");
+        quiet_settings();
+        if (round % 2 == 1) begin
+          check_registers();
+          if (stimulus_rng.chance(50))
+            clear_counters();
+        end
+      end
+
+      // Consume what is left, so that every entry unlinks
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 32'hFFFF_FFFF);
+      foreach (key_pool[i]) begin
+        for (int n = 0; n < 4; n++)
+          send_header(header_for(key_pool[i], 0));
+        send_header(header_for(key_pool[i], 1));
+        for (int n = 0; n < 4; n++) begin
+          bit [63:0] key;
+          key = key_pool[i];
+          key[3:0] = n + 1;
+          send_header(header_for(key, 1));
+          key[63:48] = 16'h0020 + n;
+          send_header(header_for(key, 1));
+        end
+      end
+      drain("random end");
+      reg_peek(REG_REPLAYS, value);
+      $display("replays seen: %0d", value);
+      check_registers();
+    endtask
+
+    // Arrival order: same-edge and next-cycle posts, streams, replays, forwarding, zero lengths
+    task test_order();
+      bit [63:0] key;
+      bit [63:0] other;
+      bit [31:0] value;
+      bit [31:0] replays;
+      int first;
+      int hits;
+      int zero_lengths[6] = '{0, 60, 0, 40, 0, 5};
+      watchdog_ns = 60000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1);
+
+      // A header and a post at one edge: the header does not see the post
+      hits = 0;
+      for (int rep = 0; rep < 4; rep++) begin
+        key = fresh_key();
+        wait_inputs_idle();
+        ticks(2);
+        send_post(post_for(key, 100));
+        send_header(header_for(key, 10));
+        wait_inputs_idle();
+        if (header_cycles[header_cycles.size() - 1] == last_post_cycle)
+          hits++;
+        send_header(header_for(key, 100));
+      end
+      if (hits == 0)
+        fail("no header and post were taken at one edge");
+      drain("same edge");
+
+      // A post, then a header in the next cycle that matches it
+      hits = 0;
+      for (int rep = 0; rep < 6; rep++) begin
+        bit [127:0] post;
+        bit [255:0] header;
+        key = fresh_key();
+        other = key;
+        case (rep % 3)
+          0: post = post_for(key, 100);
+          1: begin
+            post = post_for(key, 100, 32'h0000_00F0);
+            other[7:4] = 4'hA;
+          end
+          default: begin
+            post = make_post(key[31:0], key[47:32], 16'hFFFF, 100);
+            other[63:48] = 16'h0BAD;
+          end
+        endcase
+        header = header_for(other, 100);
+        wait_inputs_idle();
+        ticks(2);
+        send_post(post);
+        send_header(header, 1);
+        wait_inputs_idle();
+        if (header_cycles[header_cycles.size() - 1] == last_post_cycle + 1)
+          hits++;
+      end
+      if (hits < 6)
+        fail($sformatf("only %0d of 6 headers came in the cycle after their post", hits));
+      drain("next cycle");
+
+      // A stream of headers to one key over use-once entries: one result per cycle, no replay
+      reg_peek(REG_REPLAYS, replays);
+      key = fresh_key();
+      for (int i = 0; i < 10; i++)
+        send_post(post_for(key, 64));
+      wait_inputs_idle();
+      ticks(8);
+      first = header_cycles.size();
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(key, 64));
+      drain("use-once stream");
+      for (int i = 1; i < 10; i++)
+        if (result_cycles[first + i] != result_cycles[first] + i || header_cycles[first + i] != header_cycles[first] + i)
+          fail($sformatf("use-once stream: header %0d taken at +%0d and its result at +%0d", i,
+                         header_cycles[first + i] - header_cycles[first], result_cycles[first + i] - result_cycles[first]));
+      reg_peek(REG_REPLAYS, value);
+      if (value != replays)
+        fail($sformatf("use-once stream caused %0d replays", value - replays));
+
+      // A managed entry exhausted with a header one, two and three cycles behind
+      for (int gap = 1; gap <= 3; gap++) begin
+        key = fresh_key();
+        send_post(post_for(key, 300));
+        send_post(post_for(key, 5000));
+        wait_inputs_idle();
+        ticks(4);
+        send_header(header_for(key, 100));
+        send_header(header_for(key, 100));
+        send_header(header_for(key, 100));
+        send_header(header_for(key, 50), gap - 1);
+        send_header(header_for(key, 32'hFFFF));
+        drain("managed entry");
+      end
+
+      // A wildcard entry exhausted with matching headers one to five cycles behind
+      for (int gap = 1; gap <= 5; gap++) begin
+        bit [63:0] probe;
+        key = fresh_key();
+        probe = key;
+        send_post(post_for(key, 200, 32'h0000_0F00));
+        send_post(post_for(key, 5000, 32'h0000_0F00));
+        wait_inputs_idle();
+        ticks(4);
+        probe[11:8] = 4'h3;
+        send_header(header_for(probe, 100));
+        probe[11:8] = 4'h5;
+        send_header(header_for(probe, 100));
+        probe[11:8] = 4'h9;
+        send_header(header_for(probe, 40), gap - 1);
+        send_header(header_for(probe, 32'hFFFF));
+        drain("wildcard exhausted");
+      end
+      for (int gap = 1; gap <= 2; gap++) begin
+        key = fresh_key();
+        send_post(post_for(key, 100, 32'h0000_00FF));
+        send_post(post_for(key, 100, 32'h0000_00FF));
+        wait_inputs_idle();
+        ticks(4);
+        send_header(header_for(key, 100));
+        send_header(header_for(key, 100), gap - 1);
+        send_header(header_for(key, 100));
+        drain("fresh wildcard");
+      end
+
+      // E, F, E and E, E, E with retirements landing on the same handles
+      begin
+        bit [63:0] e_key;
+        bit [63:0] f_key;
+        e_key = fresh_key();
+        f_key = fresh_key();
+        send_post(post_for(e_key, 2000000));
+        send_post(post_for(f_key, 2000000));
+        wait_inputs_idle();
+        ticks(4);
+        cpl_split_percent = 50;
+        for (int rep = 0; rep < 12; rep++) begin
+          case (rep % 3)
+            0: begin
+              send_header(header_for(e_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(f_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(e_key, stimulus_rng.range(1, 300)));
+            end
+            1: begin
+              send_header(header_for(e_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(e_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(e_key, stimulus_rng.range(1, 300)));
+            end
+            default: begin
+              send_header(header_for(f_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(e_key, 0));
+              send_header(header_for(f_key, stimulus_rng.range(1, 300)));
+              send_header(header_for(f_key, stimulus_rng.range(1, 300)));
+            end
+          endcase
+          wait_inputs_idle();
+          ticks(stimulus_rng.range(0, 8));
+        end
+        send_header(header_for(e_key, 32'hFFFF_0000));
+        send_header(header_for(f_key, 32'hFFFF_0000));
+        cpl_split_percent = 0;
+        drain("forwarding");
+      end
+
+      // Zero lengths and truncation to zero, then the unlink
+      reg_write(REG_MIN_FREE, 0);
+      key = fresh_key();
+      send_post(post_for(key, 100));
+      other = fresh_key();
+      send_post(post_for(other, 0));
+      wait_inputs_idle();
+      ticks(4);
+      foreach (zero_lengths[i])
+        send_header(header_for(key, zero_lengths[i]));
+      send_header(header_for(other, 0));
+      send_header(header_for(other, 10));
+      key = fresh_key();
+      send_post(post_for(key, 50));
+      send_header(header_for(key, 50), 1);
+      send_header(header_for(key, 0));
+      send_header(header_for(key, 1));
+      drain("zero lengths");
+      reg_write(REG_MIN_FREE, 1);
+
+      // No free ID while retirements land on the entries that headers wait for
+      begin
+        bit [63:0] keys[4];
+        int base;
+        foreach (keys[i]) begin
+          keys[i] = fresh_key();
+          send_post(post_for(keys[i], 3000000));
+        end
+        wait_inputs_idle();
+        ticks(4);
+        dma_mode = DMA_HOLD;
+        base = model.results_taken;
+        for (int i = 0; i < 280; i++)
+          send_header(header_for(keys[i % 4], 16 + i % 5));
+        ticks(500);
+        if (model.results_taken - base != 256)
+          fail($sformatf("with no completions, %0d results came for 280 headers, expected 256",
+                         model.results_taken - base));
+        dma_mode = DMA_RANDOM;
+        cpl_gap_percent = 30;
+        cpl_split_percent = 30;
+        for (int i = 0; i < 40; i++)
+          send_header(header_for(keys[i % 4], 8));
+        wait_results();
+        foreach (keys[i])
+          send_header(header_for(keys[i], 32'hFFFF_FFFF));
+        drain("no free ID");
+        quiet_settings();
+      end
+
+      // A non-fresh entry exhausted with the next header on it and a fresh entry behind
+      reg_write(REG_REPLAYS, 0);
+      cpl_split_percent = 30;
+      for (int rep = 0; rep < 200; rep++) begin
+        bit [63:0] fresh;
+        key = fresh_key();
+        fresh = fresh_key();
+        send_post(post_for(key, 200));
+        send_post(post_for(fresh, 40));
+        send_header(header_for(key, 100), 1);
+        send_header(header_for(key, 100), 4);
+        send_header(header_for(key, 30));
+        send_header(header_for(fresh, 40));
+        wait_inputs_idle();
+      end
+      drain("replays");
+      quiet_settings();
+      reg_peek(REG_REPLAYS, value);
+      $display("replays after 200 exhaustions with a header behind: %0d", value);
+      if (value != 200)
+        fail($sformatf("REPLAYS counts %0d after 200 replays", value));
+      check_registers();
+
+      // Nothing leaked: every ID and slot can still be used
+      key = fresh_key();
+      send_post(post_for(key, 3000000));
+      wait_inputs_idle();
+      ticks(4);
+      dma_mode = DMA_HOLD;
+      first = model.results_taken;
+      for (int i = 0; i < 270; i++)
+        send_header(header_for(key, 4));
+      ticks(500);
+      if (model.results_taken - first != 256)
+        fail($sformatf("after the replays, %0d results came with no completions, expected 256",
+                       model.results_taken - first));
+      dma_mode = DMA_RANDOM;
+      send_header(header_for(key, 32'hFFFF_FFFF));
+      drain("after replays");
+      check_registers();
+    endtask
+
+    // Overflow: a key past its set, a full wildcard list, flow control, a full unlink queue, sequences
+    task test_overflow();
+      bit [63:0] key;
+      bit [63:0] wild_keys[8];
+      bit [63:0] placed[$];
+      int first;
+      int stalls;
+      bit [31:0] value;
+      bit disabled;
+      bit [31:0] starts[3] = '{32'h3FFF_FFFA, 32'h7FFF_FFFC, 32'hFFFF_FFFC};
+      watchdog_ns = 80000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1);
+
+      // Six posts of one key before any match: four ways, then the wildcard list
+      key = fresh_key();
+      for (int i = 0; i < 6; i++)
+        send_post(post_for(key, 64));
+      wait_inputs_idle();
+      ticks(6);
+      first = result_log.size();
+      for (int i = 0; i < 6; i++)
+        send_header(header_for(key, 64));
+      drain("six of one key");
+      for (int i = 0; i < 6; i++) begin
+        bit [10:0] handle;
+        bit [10:0] first_handle;
+        handle = handle_of(first + i);
+        first_handle = handle_of(first);
+        if ((i < 4) == handle[10])
+          fail($sformatf("post %0d of one key has handle 0x%03h", i, handle));
+        if (i < 4 && handle[7:0] != first_handle[7:0])
+          fail($sformatf("post %0d of one key is in set %0d, the first in set %0d", i, handle[7:0],
+                         first_handle[7:0]));
+        for (int j = 0; j < i; j++)
+          if (handle_of(first + j) == handle)
+            fail($sformatf("posts %0d and %0d of one key share handle 0x%03h", j, i, handle));
+      end
+
+      // The same with entries that take two messages each, so offsets show
+      key = fresh_key();
+      for (int i = 0; i < 5; i++)
+        send_post(post_for(key, 200));
+      wait_inputs_idle();
+      ticks(6);
+      first = result_log.size();
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(key, 100));
+      drain("five of one key");
+      begin
+        bit [10:0] fifth;
+        fifth = handle_of(first + 8);
+        if (!fifth[10] || handle_of(first + 9) != fifth)
+          fail("the fifth entry of one key is not one wildcard-list entry");
+      end
+
+      // Full wildcard list, then a full set: the next post disables matching
+      for (int i = 0; i < 8; i++) begin
+        wild_keys[i] = fresh_key();
+        send_post(post_for(wild_keys[i], 64, 32'h0000_000F));
+      end
+      key = fresh_key();
+      for (int i = 0; i < 4; i++)
+        send_post(post_for(key, 64));
+      send_post(post_for(key, 64));
+      send_post(post_for(fresh_key(), 64));
+      send_post(post_for(wild_keys[0], 64, 32'h0000_000F));
+      wait_inputs_idle();
+      ticks(6);
+      send_header(header_for(key, 64));
+      send_header(header_for(wild_keys[3], 64));
+      drain("list and set full");
+      check_registers();
+      reg_write(REG_CONTROL, 1);
+      for (int i = 0; i < 5; i++)
+        send_header(header_for(key, 64));
+      for (int i = 0; i < 8; i++)
+        send_header(header_for(wild_keys[i] | 64'h5, 64));
+      drain("after re-enable");
+      check_registers();
+
+      // Refused posts with unlink_ready low: the event queue fills and post_ready drops
+      reg_write(REG_CONTROL, 0);
+      unlink_ready_mode = READY_OFF;
+      for (int i = 0; i < 120; i++)
+        send_post(post_for(fresh_key(), 10));
+      stalls = 0;
+      for (int i = 0; i < 250; i++) begin
+        ticks(1);
+        if (post_valid && !post_ready)
+          stalls++;
+      end
+      $display("refusals held: post_ready low in %0d of 250 cycles", stalls);
+      unlink_ready_mode = READY_ON;
+      drain("refusals held");
+      reg_write(REG_CONTROL, 1);
+
+      // Unlinks with unlink_ready low: the completion readies drop
+      placed.delete();
+      for (int i = 0; i < 120; i++) begin
+        placed.push_back(fresh_key());
+        send_post(post_for(placed[i], 32));
+      end
+      wait_inputs_idle();
+      ticks(6);
+      dma_mode = DMA_HOLD;
+      foreach (placed[i])
+        send_header(header_for(placed[i], 32));
+      wait_inputs_idle();
+      wait_results();
+      unlink_ready_mode = READY_OFF;
+      dma_mode = DMA_RANDOM;
+      stalls = 0;
+      for (int i = 0; i < 250; i++) begin
+        ticks(1);
+        if ((cpl_valid[0] && !cpl_ready[0]) || (cpl_valid[1] && !cpl_ready[1]))
+          stalls++;
+      end
+      $display("unlinks held: a completion ready low in %0d of 250 cycles", stalls);
+      unlink_ready_mode = READY_ON;
+      drain("unlinks held");
+      check_registers();
+
+      // Fill the table until a post fits nowhere
+      placed.delete();
+      disabled = 0;
+      for (int burst = 0; burst < 40 && !disabled; burst++) begin
+        for (int i = 0; i < 32; i++) begin
+          placed.push_back(fresh_key());
+          send_post(post_for(placed[placed.size() - 1], 24));
+        end
+        wait_inputs_idle();
+        first = result_log.size();
+        send_header(header_for(fresh_key(), 1));
+        wait_inputs_idle();
+        wait_results();
+        disabled = result_log[first][1:0] == ST_DISABLED;
+      end
+      if (!disabled)
+        fail($sformatf("the table took %0d posts without a refusal", placed.size()));
+      drain("table full");
+      $display("table full after %0d posts, %0d entries live", placed.size(), model.live_count());
+      check_registers();
+      reg_write(REG_CONTROL, 1);
+      foreach (placed[i])
+        send_header(header_for(placed[i], 24));
+      drain("table emptied");
+      check_registers();
+
+      // Sequences across a quarter boundary, the sign boundary and the wrap, with an old entry live
+      foreach (starts[n]) begin
+        bit [63:0] old;
+        bit [63:0] common;
+        reg_write(REG_SEQUENCE, starts[n]);
+        reg_check(REG_SEQUENCE);
+        old = fresh_key();
+        common = fresh_key();
+        send_post(post_for(old, 1000000));
+        for (int i = 0; i < 8; i++)
+          send_post(post_for(common, 50));
+        send_post(post_for(common, 50, 32'h0000_00F0));
+        wait_inputs_idle();
+        ticks(4);
+        send_header(header_for(old, 10));
+        for (int i = 0; i < 9; i++)
+          send_header(header_for(common, 50));
+        send_header(header_for(old, 10));
+        drain("sequence boundary");
+        reg_check(REG_SEQUENCE);
+        send_header(header_for(old, 32'hFFFF_FFFF));
+        drain("sequence boundary end");
+      end
+      check_registers();
+    endtask
+
+    // Completions: full ID pools, init buffers that fill, and every error case
+    task test_completions();
+      bit [63:0] key;
+      bit [63:0] single;
+      int first;
+      int held;
+      int fillers;
+      bit [7:0] id;
+      bit [31:0] conflicts;
+      watchdog_ns = 60000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1);
+      key = fresh_key();
+      send_post(post_for(key, 32'hF000_0000));
+      wait_inputs_idle();
+      ticks(4);
+
+      // Every message ID in use
+      dma_mode = DMA_HOLD;
+      first = model.results_taken;
+      for (int i = 0; i < 300; i++)
+        send_header(header_for(key, 8));
+      ticks(600);
+      if (model.results_taken - first != 256)
+        fail($sformatf("with no completions, %0d results came for 300 headers, expected 256",
+                       model.results_taken - first));
+      $display("ID pools full: %0d IDs on channel 0, %0d on channel 1", dma_ids[0].size(), dma_ids[1].size());
+      dma_mode = DMA_RANDOM;
+      wait_results();
+      drain("ID pools");
+
+      // Both channels busy with packets that retire nothing, while new messages wait for their first
+      dma_mode = DMA_HOLD;
+      fillers = 0;
+      for (int i = 0; i < 4 && (lag_filler[0] < 0 || lag_filler[1] < 0); i++) begin
+        first = result_log.size();
+        for (int n = 0; n < 4; n++)
+          send_header(header_for(key, 100000));
+        wait_results();
+        for (int n = 0; n < 4; n++) begin
+          id = result_log[first + n][9:2];
+          if (lag_filler[id[7]] < 0)
+            lag_filler[id[7]] = id;
+        end
+      end
+      if (lag_filler[0] < 0 || lag_filler[1] < 0)
+        fail("no long message landed on one of the channels");
+      dma_mode = DMA_LAG;
+      ticks(4);
+      first = model.results_taken;
+      for (int i = 0; i < 96; i++)
+        send_header(header_for(key, 16));
+      ticks(200);
+      held = model.results_taken - first;
+      $display("init buffers: %0d of 96 results came while both channels were busy", held);
+      dma_mode = DMA_RANDOM;
+      lag_filler[0] = -1;
+      lag_filler[1] = -1;
+      cpl_split_percent = 10;
+      drain("lagging completions");
+      quiet_settings();
+
+      // A completion for an ID not in flight, on either channel
+      cpl_forced[0].push_back(make_completion(8'd3, 10));
+      cpl_forced[1].push_back(make_completion(8'd200, 10));
+      ticks(20);
+
+      // On the wrong channel, then oversized, then for the retired ID
+      single = fresh_key();
+      send_post(post_for(single, 100));
+      wait_inputs_idle();
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      send_header(header_for(single, 100));
+      wait_results();
+      id = result_log[first][9:2];
+      dma_finish(id);
+      cpl_forced[!id[7]].push_back(make_completion(id, 50));
+      ticks(10);
+      cpl_forced[id[7]].push_back(make_completion(id, 40));
+      cpl_forced[id[7]].push_back(make_completion(id, 100));
+      ticks(10);
+      cpl_forced[id[7]].push_back(make_completion(id, 10));
+      ticks(20);
+
+      // Two and three completions to one message in consecutive cycles
+      first = result_log.size();
+      send_header(header_for(key, 10));
+      send_header(header_for(key, 10));
+      wait_results();
+      for (int m = 0; m < 2; m++) begin
+        id = result_log[first + m][9:2];
+        dma_finish(id);
+        if (m == 0) begin
+          cpl_forced[id[7]].push_back(make_completion(id, 3));
+          cpl_forced[id[7]].push_back(make_completion(id, 7));
+        end else begin
+          cpl_forced[id[7]].push_back(make_completion(id, 3));
+          cpl_forced[id[7]].push_back(make_completion(id, 3));
+          cpl_forced[id[7]].push_back(make_completion(id, 4));
+        end
+      end
+      dma_mode = DMA_RANDOM;
+      drain("error cases");
+      check_registers();
+
+      // Retirements on the bank that a stream of headers uses: headers wait, and the waits are counted
+      reg_write(REG_RETIRE_CONFLICTS, 0);
+      single = fresh_key();
+      send_post(post_for(single, 32'hF000_0000));
+      wait_inputs_idle();
+      ticks(4);
+      for (int i = 0; i < 300; i++)
+        send_header(header_for(single, 4));
+      send_header(header_for(single, 32'hFFFF_FFFF));
+      drain("retirement conflicts");
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts);
+      $display("retirement conflicts with one entry streaming: %0d", conflicts);
+      if (conflicts == 0 || conflicts > 301)
+        fail($sformatf("RETIRE_CONFLICTS counts %0d for 301 retirements on the bank of a header stream", conflicts));
+      reg_write(REG_RETIRE_CONFLICTS, 0);
+      ticks(40);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts);
+      if (conflicts != 0)
+        fail($sformatf("RETIRE_CONFLICTS counts %0d with no traffic", conflicts));
+
+      // Both channels at full rate with split packets
+      cpl_split_percent = 60;
+      for (int i = 0; i < 200; i++)
+        send_header(header_for(key, stimulus_rng.range(1, 400)));
+      send_header(header_for(key, 32'hFFFF_FFFF));
+      drain("split packets");
+      check_registers();
+    endtask
+
+    // Core reset alone, in mid-traffic, twice
+    task test_reset_core();
+      bit [5:0] status;
+      bit [31:0] value;
+      bit [7:0] stale;
+      longint release_cycle;
+      longint header_count;
+      longint post_count;
+      longint completion_count;
+      watchdog_ns = 60000.0;
+      make_pool(16);
+      for (int rep = 0; rep < 2; rep++) begin
+        quiet_settings();
+        reg_write(REG_MIN_FREE, 20 + rep);
+        reg_write(REG_SEED_LO, 32'h1234_5678);
+        reg_write(REG_SEED_HI, 32'h9ABC_DEF0);
+        random_settings(80, 80);
+        fork
+          random_traffic(400);
+        join_none
+        ticks(300 + 50 * rep);
+
+        // Remember one ID in flight, for a stale completion after the reset
+        stale = 8'hFF;
+        if (dma_ids[0].size() > 0)
+          stale = dma_ids[0][0];
+        else if (dma_ids[1].size() > 0)
+          stale = dma_ids[1][0];
+        @(posedge clk);
+        #(period_ns * 0.3);
+        core_reset_begin();
+        ticks(rep == 0 ? 12 : 3);
+
+        // The ring answers at once while the core is in reset
+        if (rep == 0) begin
+          ring_access(0, REG_CONTROL, 0, status, value, 16);
+          if (status != RING_IN_RESET)
+            fail($sformatf("read of CONTROL during a core reset answers status %0d", status));
+          ring_access(1, REG_MIN_FREE, 5, status, value, 16);
+          if (status != RING_IN_RESET)
+            fail($sformatf("write of MIN_FREE during a core reset answers status %0d", status));
+        end
+
+        // A header, a post and a stale completion wait for the first cycle after the reset
+        send_header(header_for(key_pool[0], 10));
+        send_post(post_for(key_pool[1], 100));
+        cpl_forced[stale[7]].push_back(make_completion(stale, 1));
+        header_count = model.headers_taken;
+        post_count = posts_seen;
+        completion_count = completions_seen;
+        ticks(2);
+        #(period_ns * 0.2);
+        core_reset_end();
+        release_cycle = cycle;
+        ticks(6);
+        if (model.headers_taken == header_count || posts_seen == post_count || completions_seen == completion_count)
+          fail("a header, post or completion waiting at the end of the core reset was not taken");
+        else if (header_cycles[header_count] - release_cycle > 4)
+          fail($sformatf("first header taken %0d cycles after the core reset ended",
+                         header_cycles[header_count] - release_cycle));
+        else
+          $display("core reset %0d: first header taken %0d cycles after the reset input rose", rep,
+                   header_cycles[header_count] - release_cycle);
+        wait_traffic();
+        quiet_settings();
+        drain("after core reset");
+        check_registers();
+
+        // Traffic runs on as before
+        random_settings(80, 80);
+        random_traffic(150);
+        drain("traffic after core reset");
+        quiet_settings();
+        check_registers();
+      end
+    endtask
+
+    // Ring reset alone, with an access crossing and traffic running
+    task test_reset_ring();
+      bit [47:0] answer;
+      bit found;
+      bit [31:0] value;
+      watchdog_ns = 60000.0;
+      make_pool(16);
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 5);
+      reg_write(REG_SEED_LO, 32'hCAFE_F00D);
+      reg_write(REG_SEED_HI, 32'h0BAD_BEEF);
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      check_registers();
+
+      for (int rep = 0; rep < 2; rep++) begin
+        random_settings(80, 80);
+        fork
+          random_traffic(300);
+        join_none
+        ticks(100);
+
+        // A write of the value MIN_FREE already has is crossing when the ring reset arrives
+        ring_send(make_ring_request(1, REG_MIN_FREE, 5));
+        ring_ticks(rep + 1);
+        #2.7;
+        ring_rst_n = 0;
+        ring_answers.delete();
+        ring_ticks(3);
+        ring_send(make_ring_request(0, REG_CONTROL, 0));
+        ring_ticks(4);
+        #1.9;
+        ring_rst_n = 1;
+
+        // An access in the first cycle after the ring reset ends
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_send(make_ring_request(0, REG_MIN_FREE, 0));
+        ring_wait_answer(answer, found, 40);
+        if (!found)
+          fail("no answer to the access in the first cycle after the ring reset");
+        else if (answer[39:32] != REG_MIN_FREE || answer[46] || answer[45:40] != RING_DONE || answer[31:0] != 5)
+          fail($sformatf("first answer after the ring reset is %h, expected MIN_FREE read as 5", answer));
+        ring_ticks(20);
+        foreach (ring_answers[i])
+          fail($sformatf("answer %h after a ring reset belongs to no access", ring_answers[i]));
+        ring_answers.delete();
+
+        // The core ran on: check it and read every register
+        wait_traffic();
+        drain("ring reset");
+        quiet_settings();
+        check_registers();
+      end
+
+      // A write that changes MIN_FREE, crossing at the reset with the core idle
+      ring_send(make_ring_request(1, REG_MIN_FREE, 9));
+      ring_ticks(2);
+      #1.3;
+      ring_rst_n = 0;
+      ring_ticks(5);
+      ring_rst_n = 1;
+      ring_ticks(3);
+      ring_answers.delete();
+      reg_peek(REG_MIN_FREE, value);
+      if (value != 5 && value != 9)
+        fail($sformatf("MIN_FREE reads %0d after a write crossed at a ring reset", value));
+      $display("write crossing at a ring reset: MIN_FREE is %0d", value);
+      model.min_free = value;
+      check_registers();
+      random_settings(70, 70);
+      random_traffic(100);
+      drain("after ring reset");
+      quiet_settings();
+      check_registers();
+    endtask
+
+    // Register map, ring protocol and refused seed and sequence writes
+    task test_registers();
+      bit [31:0] value;
+      bit [5:0] status;
+      bit [47:0] answers[2];
+      bit found;
+      bit [63:0] key;
+      bit [63:0] old_seed;
+      int refused;
+      bit [31:0] patterns[2] = '{32'hA5A5_A5A5, 32'h5A5A_5A5A};
+      bit [7:0] missing[6] = '{8'h07, 8'h0F, 8'h1C, 8'h20, 8'h80, 8'hFF};
+      watchdog_ns = 150000.0;
+      quiet_settings();
+      check_registers();
+
+      // Writable registers
+      foreach (patterns[i]) begin
+        reg_write(REG_MIN_FREE, patterns[i]);
+        reg_check(REG_MIN_FREE);
+        reg_write(REG_SEQUENCE, patterns[i]);
+        reg_check(REG_SEQUENCE);
+      end
+      reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+      reg_check(REG_CONTROL);
+      reg_write(REG_CONTROL, 32'h0000_0001);
+      reg_check(REG_CONTROL);
+      reg_write(REG_SEED_LO, 32'h0123_4567);
+      reg_check(REG_SEED_LO);
+      reg_write(REG_SEED_HI, 32'h89AB_CDEF);
+      reg_check(REG_SEED_LO);
+      reg_check(REG_SEED_HI);
+      reg_write(REG_STATUS, 3);
+      reg_check(REG_STATUS);
+
+      // Addresses with no register
+      foreach (missing[i]) begin
+        reg_check(missing[i]);
+        reg_write(missing[i], 32'hFFFF_FFFF);
+      end
+      check_configuration();
+
+      // Seed and sequence writes with an entry live are refused and flagged
+      key = fresh_key();
+      send_post(post_for(key, 1000));
+      send_header(header_for(key, 10), 2);
+      drain("one entry live");
+      reg_write(REG_SEED_LO, 32'h1111_2222);
+      reg_write(REG_SEED_HI, 32'h3333_4444);
+      reg_check(REG_STATUS);
+      reg_check(REG_SEED_LO);
+      reg_check(REG_SEED_HI);
+      reg_write(REG_SEQUENCE, 32'h0000_0100);
+      reg_check(REG_STATUS);
+      reg_check(REG_SEQUENCE);
+      reg_check(REG_IN_USE);
+      reg_write(REG_STATUS, 1);
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 2);
+      reg_check(REG_STATUS);
+      send_header(header_for(key, 32'hFFFF_FFFF));
+      drain("entry consumed");
+      reg_write(REG_SEED_LO, 32'h1111_2222);
+      reg_write(REG_SEED_HI, 32'h3333_4444);
+      check_configuration();
+
+      // Every counter counts and clears
+      reg_write(REG_MIN_FREE, 1);
+      key = fresh_key();
+      send_post(post_for(key, 100));
+      send_header(header_for(key, 60), 2);
+      send_header(header_for(key, 60));
+      send_header(header_for(fresh_key(), 60));
+      wait_inputs_idle();
+      dma_mode = DMA_HOLD;
+      wait_results();
+      for (int i = 0; i < 2; i++) begin
+        bit [7:0] id;
+        id = result_log[result_log.size() - 3 + i][9:2];
+        dma_finish(id);
+        cpl_forced[!id[7]].push_back(make_completion(id, 1));
+        cpl_forced[id[7]].push_back(make_completion(id, i == 0 ? 70 : 40));
+      end
+      dma_mode = DMA_RANDOM;
+      drain("counters");
+      reg_write(REG_CONTROL, 0);
+      send_post(post_for(fresh_key(), 10));
+      drain("refusal");
+      reg_write(REG_CONTROL, 1);
+      check_registers();
+      for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++) begin
+        reg_write(address, stimulus_rng.next());
+        reg_check(address);
+      end
+      for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++)
+        reg_check(address);
+
+      // A second request before the first is answered is busy
+      ring_send(make_ring_request(0, REG_MIN_FREE, 0));
+      ring_send(make_ring_request(0, REG_SEQUENCE, 0));
+      ring_wait_answer(answers[0], found, 64);
+      ring_wait_answer(answers[1], found, 64);
+      if (!found)
+        fail("two requests back to back did not get two answers");
+      else begin
+        bit first_busy;
+        first_busy = answers[0][39:32] == REG_SEQUENCE;
+        if (answers[first_busy][39:32] != REG_MIN_FREE || answers[first_busy][45:40] != RING_DONE
+            || answers[first_busy][31:0] != model.min_free)
+          fail($sformatf("first of two requests answered %h", answers[first_busy]));
+        if (answers[!first_busy][39:32] != REG_SEQUENCE || answers[!first_busy][45:40] != RING_BUSY)
+          fail($sformatf("second of two requests answered %h, expected busy", answers[!first_busy]));
+      end
+
+      // Seed writes racing a post: applied with the post placed under the new seed, or refused
+      refused = 0;
+      reg_write(REG_SEED_LO, 32'h5EED_0000);
+      for (int offset = 4; offset < 12; offset++) begin
+        bit [31:0] status_value;
+        bit [31:0] high;
+        bit [63:0] new_seed;
+        key = fresh_key();
+        old_seed = model.seed;
+        new_seed = {stimulus_rng.next(), 32'h5EED_0000};
+        ring_send(make_ring_request(1, REG_SEED_HI, new_seed[63:32]));
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ticks(offset * 3);
+        send_post(post_for(key, 40));
+        wait_inputs_idle();
+        ring_wait_answer(answers[0], found, 64);
+        if (!found || answers[0][45:40] != RING_DONE)
+          fail($sformatf("seed write racing a post answered %h", answers[0]));
+        reg_peek(REG_STATUS, status_value);
+        reg_peek(REG_SEED_HI, high);
+        if (status_value[0] ? high != old_seed[63:32] : high != new_seed[63:32])
+          fail($sformatf("seed write racing a post: STATUS %0d and SEED_HI %h (old %h, new %h)", status_value,
+                         high, old_seed[63:32], new_seed[63:32]));
+        if (status_value[0]) begin
+          refused++;
+          model.status[0] = 1;
+          reg_write(REG_STATUS, 1);
+        end else begin
+          model.key_set.delete();
+          model.seed = new_seed;
+        end
+        send_header(header_for(key, 40));
+        drain("seed race");
+      end
+      $display("seed writes racing a post: %0d of 8 refused", refused);
+
+      // Sequence writes racing a post: the post takes the new sequence only when the write applies
+      refused = 0;
+      for (int offset = 4; offset < 12; offset++) begin
+        bit [31:0] status_value;
+        bit [31:0] target;
+        ref_entry racing;
+        key = fresh_key();
+        target = 32'h0100_0000 * (offset + 1);
+        ring_send(make_ring_request(1, REG_SEQUENCE, target));
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ticks(offset * 3);
+        send_post(post_for(key, 40));
+        wait_inputs_idle();
+        racing = last_post_entry;
+        ring_wait_answer(answers[0], found, 64);
+        if (!found || answers[0][45:40] != RING_DONE)
+          fail($sformatf("sequence write racing a post answered %h", answers[0]));
+        reg_peek(REG_STATUS, status_value);
+        if (status_value[1]) begin
+          refused++;
+          model.status[1] = 1;
+        end else begin
+          racing.seq = target;
+          model.sequence_counter = target + 1;
+        end
+        reg_check(REG_SEQUENCE);
+        if (status_value[1])
+          reg_write(REG_STATUS, 2);
+        send_header(header_for(key, 40));
+        drain("sequence race");
+      end
+      $display("sequence writes racing a post: %0d of 8 refused", refused);
+      check_registers();
+
+      // Requests for other nodes and answers from them pass through
+      for (int hops = 1; hops < 6; hops++)
+        ring_send_pass(make_ring_request(hops[0], 8'h40 + hops, 32'hAB00 + hops, hops),
+                       make_ring_request(hops[0], 8'h40 + hops, 32'hAB00 + hops, hops - 1));
+      for (int n = 0; n < 3; n++)
+        ring_send_pass({1'b1, 1'b0, 6'(n), 8'(8'hE0 + n), 32'(32'hF00D_0000 + n)},
+                       {1'b1, 1'b0, 6'(n), 8'(8'hE0 + n), 32'(32'hF00D_0000 + n)});
+      ring_ticks(8);
+      ring_send(make_ring_request(0, REG_CONTROL, 0));
+      for (int n = 0; n < 4; n++)
+        ring_send_pass({1'b1, 1'b1, 6'(n), 8'(8'hF0 + n), 32'(32'hBEEF_0000 + n)},
+                       {1'b1, 1'b1, 6'(n), 8'(8'hF0 + n), 32'(32'hBEEF_0000 + n)});
+      ring_wait_answer(answers[0], found, 64);
+      if (!found || answers[0] != {1'b1, 1'b0, RING_DONE, REG_CONTROL, 32'h1})
+        fail($sformatf("read of CONTROL among passing words answered %h", answers[0]));
+      ring_ticks(8);
+      if (ring_pass_expected.size() != 0)
+        fail($sformatf("%0d ring words were not passed on", ring_pass_expected.size()));
+      $display("ring words pass in %0d ring cycles", ring_pass_latency);
+    endtask
+
+    // Random back-pressure on results and events, then long stretches with each ready low
+    task test_backpressure();
+      int stalls;
+      watchdog_ns = 60000.0;
+      make_pool(20);
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 32);
+      random_settings(50, 50);
+      random_traffic(500);
+      drain("random readies");
+      quiet_settings();
+      check_registers();
+
+      // Readies that toggle every cycle
+      random_settings(50, 50);
+      res_ready_mode = READY_RANDOM;
+      res_ready_percent = 50;
+      random_traffic(200, 30);
+      drain("toggling readies");
+      quiet_settings();
+
+      // Results held for long stretches: headers stop, nothing is lost
+      random_settings(100, 80);
+      for (int rep = 0; rep < 3; rep++) begin
+        res_ready_mode = READY_OFF;
+        stalls = 0;
+        fork
+          random_traffic(120, 20);
+        join_none
+        for (int i = 0; i < 250; i++) begin
+          ticks(1);
+          if (hdr_valid && !hdr_ready)
+            stalls++;
+        end
+        if (stalls == 0)
+          fail("hdr_ready never dropped while results could not leave");
+        res_ready_mode = READY_ON;
+        wait_traffic();
+        drain("results held");
+      end
+
+      // Events held for long stretches
+      for (int rep = 0; rep < 2; rep++) begin
+        unlink_ready_mode = READY_OFF;
+        fork
+          random_traffic(150, 40);
+        join_none
+        ticks(300);
+        unlink_ready_mode = READY_ON;
+        wait_traffic();
+        drain("events held");
+      end
+      quiet_settings();
+      check_registers();
+    endtask
+  endclass
