@@ -1,0 +1,81 @@
+# Testbench runs in Verilator, as sign-off builds the bench, and in Poppy with four states
+
+BENCH_TOP := mle_tb
+BENCH_FILES := tb/mle_ref_pkg.sv tb/mle_tb.sv
+BENCH_INCLUDES := tb/mle_tb_tests.svh
+BENCH_INC := tb
+BENCH_RTL := $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv)
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_PERIOD_NS := 1.067
+BENCH_DIR := build/tb
+
+# One entry a run; commas separate the plusargs of a run
+BENCH_RUNS := test=virus test=latency test=random,seed=1 test=random,seed=2 test=order test=overflow \
+	test=completions test=reset_core test=reset_ring test=registers test=backpressure
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+BENCH_THREADS ?= 4
+
+bench_plusargs = +$(subst $(comma), +,$(1)) +period_ns=$(BENCH_PERIOD_NS)
+comma := ,
+
+.PHONY: bench bench-poppy bench-xprop bench-run bench-clean FORCE
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_THREADS) \
+		-I$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) -v $(BENCH_CELLS) \
+		--Mdir $(BENCH_DIR)/verilator/obj -o ../$(BENCH_TOP) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+		|| (tail -n 40 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+# Rewritten every time, so that added or removed design files are seen
+$(BENCH_DIR)/poppy/files.f: FORCE
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' +incdir+$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) "-v $(BENCH_CELLS)" > $@
+
+FORCE:
+
+# A run passes when its last line of its own is BENCH PASS and nothing failed
+bench_verdict = grep -v '^- ' $(2) | tail -n 1 | grep -qx 'BENCH PASS' \
+	&& ! grep -qE 'BENCH FAIL|%Error|ERROR' $(2) \
+	&& echo "PASS $(1)" || (echo "FAIL $(1) (see $(2))"; exit 1)
+
+bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@status=0; for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/verilator/$$run.log; \
+		start=$$(date +%s%N); \
+		./$(BENCH_DIR)/verilator/$(BENCH_TOP) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) \
+			> $$log 2>&1; \
+		printf '%6d ms  ' $$(( ($$(date +%s%N) - start) / 1000000 )); \
+		{ $(call bench_verdict,$$run,$$log); } || status=1; \
+	done; exit $$status
+
+bench-poppy: $(BENCH_DIR)/poppy/files.f
+	@status=0; for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/poppy/$$run.log; \
+		start=$$(date +%s%N); \
+		$(POPPY) sim -f $< --top $(BENCH_TOP) --seed 1 $$(echo "+$$run" | sed 's/,/ +/g') \
+			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
+		printf '%6d ms  ' $$(( ($$(date +%s%N) - start) / 1000000 )); \
+		{ $(call bench_verdict,$$run,$$log); } || status=1; \
+	done; exit $$status
+
+bench-xprop:
+	mkdir -p $(BENCH_DIR)/poppy
+	$(POPPY) sim $(BENCH_RTL) -v $(BENCH_CELLS) tb/mle_xprop_tb.sv --top mle_xprop_tb --seed 1 \
+		> $(BENCH_DIR)/poppy/xprop.log 2>&1 || true
+	@tail -n 1 $(BENCH_DIR)/poppy/xprop.log | grep -qx 'XPROP PASS' && echo "PASS xprop" \
+		|| (grep -E 'ERROR|XPROP' $(BENCH_DIR)/poppy/xprop.log | head -n 20; echo "FAIL xprop"; exit 1)
+
+RUN ?= test=random,seed=1
+SIM ?= verilator
+bench-run: $(if $(filter poppy,$(SIM)),$(BENCH_DIR)/poppy/files.f,$(BENCH_DIR)/verilator/$(BENCH_TOP))
+ifeq ($(SIM),poppy)
+	$(POPPY) sim -f $< --top $(BENCH_TOP) --seed 1 $(call bench_plusargs,$(RUN))
+else
+	./$< $(call bench_plusargs,$(RUN))
+endif
+
+bench-clean:
+	rm -rf $(BENCH_DIR)
