@@ -1,7 +1,7 @@
 // Sakata-MLE receive match engine and buffer offset manager
 
 module mle #(
-  parameter int WILDCARD_ENTRIES = 8
+  parameter int WILDCARD_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,6 +63,17 @@ module mle #(
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_n_port)
+  );
+
+  // The completion ports sit at the far end of the south edge, so they get
+  // a synchronizer of their own rather than a long branch of the header one
+  logic rst_n_completion;
+
+  mle_reset_sync u_completion_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_n_completion)
   );
 
   // Posting sequence
@@ -145,6 +156,7 @@ module mle #(
   mle_tracker u_tracker (
     .clk               (clk),
     .rst_n_sync        (rst_n_sync),
+    .rst_n_port        (rst_n_completion),
     .scan_en           (scan_en),
     .cpl0_valid        (cpl0_valid),
     .cpl0_data         (cpl0_data),

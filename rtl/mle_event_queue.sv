@@ -6,7 +6,7 @@
 
 module mle_event_queue #(
   parameter int PIPELINE_DEPTH = 6,
-  parameter int RETIRE_DEPTH = 5
+  parameter int RETIRE_DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n_sync,
@@ -60,6 +60,14 @@ module mle_event_queue #(
     push_data_q <= push_data;
   end
 
+  // A retirement lane holds its slot from the issue of the retirement until
+  // its event leaves the FIFO, six cycles at the least and one or two more
+  // while the other lane has the port. Eight slots let one lane retire every
+  // cycle, which a single busy completion channel asks for.
+  localparam int RETIRE_COUNT_BITS = $clog2(RETIRE_DEPTH + 1);
+
+  logic [1:0][RETIRE_COUNT_BITS-1:0] retire_free;
+
   for (genvar source = 0; source < 3; source++) begin : g_source
     localparam int DEPTH = (source == 0) ? PIPELINE_DEPTH : RETIRE_DEPTH;
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -101,21 +109,44 @@ module mle_event_queue #(
     end
 
     assign slot_ok[source] = slot_ok_q;
+
+    if (source > 0) begin : g_retire_free
+      assign retire_free[source - 1] = free_q;
+    end
   end
 
-  // Round-robin pick of a FIFO head
+  // Pick of a FIFO head
+  // The pipeline FIFO has the first claim in one turn of three and the
+  // retirement lanes in the other two. Between the lanes, the one with fewer
+  // free slots goes first, and they alternate on a tie. A lane that retires
+  // every cycle then gets its slots back sooner than its share of the turns
+  // would allow while the other lane's slots lie unused.
   logic [2:0] pick;
-
   logic [2:0] ready_source;
+  logic [2:0] lane_pick;
+  logic       second_lane_first;
+  logic       last_lane_q;
 
   assign ready_source = ~source_empty;
 
+  assign second_lane_first = (retire_free[1] < retire_free[0]) | ((retire_free[1] == retire_free[0]) & ~last_lane_q);
+
   always_comb begin
-    case (turn_q)
-      2'd1: pick = ready_source[1] ? 3'b010 : (ready_source[2] ? 3'b100 : {2'b00, ready_source[0]});
-      2'd2: pick = ready_source[2] ? 3'b100 : (ready_source[0] ? 3'b001 : {1'b0, ready_source[1], 1'b0});
-      default: pick = ready_source[0] ? 3'b001 : (ready_source[1] ? 3'b010 : {ready_source[2], 2'b00});
-    endcase
+    if (ready_source[1] && ready_source[2]) begin
+      lane_pick = second_lane_first ? 3'b100 : 3'b010;
+    end else begin
+      lane_pick = {ready_source[2], ready_source[1], 1'b0};
+    end
+  end
+
+  always_comb begin
+    if (turn_q == 2'd0 && ready_source[0]) begin
+      pick = 3'b001;
+    end else if (|ready_source[2:1]) begin
+      pick = lane_pick;
+    end else begin
+      pick = {2'b00, ready_source[0]};
+    end
   end
 
   assign source_pop = spare_valid_q ? 3'b000 : pick;
@@ -129,6 +160,7 @@ module mle_event_queue #(
       output_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
       turn_q <= 2'd0;
+      last_lane_q <= 1'b0;
     end else begin
       if (output_open) begin
         output_valid_q <= spare_valid_q | fetch;
@@ -137,7 +169,10 @@ module mle_event_queue #(
         spare_valid_q <= spare_valid_q | fetch;
       end
       if (fetch) begin
-        turn_q <= source_pop[0] ? 2'd1 : (source_pop[1] ? 2'd2 : 2'd0);
+        turn_q <= (turn_q == 2'd2) ? 2'd0 : turn_q + 2'd1;
+      end
+      if (source_pop[1] || source_pop[2]) begin
+        last_lane_q <= source_pop[2];
       end
     end
   end

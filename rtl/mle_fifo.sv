@@ -96,10 +96,24 @@ module mle_fifo #(
     end
   end
 
+  // Ring read
+  // The ring need not be a power of two, so the read is an AND-OR over the
+  // entries that exist rather than an index that could pass the end.
+  logic [WIDTH-1:0] ring_head;
+
+  always_comb begin
+    ring_head = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      if (read_pointer_q == POINTER_BITS'(entry)) begin
+        ring_head = ring_head | ring_q[entry];
+      end
+    end
+  end
+
   // Data flops
   always_ff @(posedge clk) begin
     if (head_from_ring) begin
-      head_q <= ring_q[read_pointer_q];
+      head_q <= ring_head;
     end else if (head_from_push) begin
       head_q <= push_data;
     end

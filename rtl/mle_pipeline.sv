@@ -8,7 +8,7 @@
 // header buffer.
 
 module mle_pipeline #(
-  parameter int WILDCARD_ENTRIES = 8
+  parameter int WILDCARD_ENTRIES = 6
 ) (
   input  logic              clk,
   input  logic              rst_n_sync,
@@ -653,8 +653,26 @@ module mle_pipeline #(
   assign winner_fresh4 = |(winner4 & s4_fresh_q);
   assign winner_exhausts4 = |(winner4 & s4_exhausts_q);
 
+  // A table way wins unless some wildcard hit is older than every table hit.
+  // Only the pairwise age flops are used, not the winner, to keep the stall short.
+  logic [WILDCARD_ENTRIES-1:0] wild_beats_table4;
+  logic                        table_wins4;
+
+  always_comb begin
+    for (int slot = 0; slot < WILDCARD_ENTRIES; slot++) begin
+      wild_beats_table4[slot] = s4_hit_q[4 + slot];
+      for (int way = 0; way < 4; way++) begin
+        wild_beats_table4[slot] = wild_beats_table4[slot] & ~(s4_hit_q[way] & s4_older_q[way][4 + slot]);
+      end
+    end
+  end
+
+  assign table_wins4 = table_hit4 & ~(|wild_beats_table4);
+
   // Go condition
-  // It is built from flops only, because the stall fans out to every stage behind.
+  // It is built from flops only, because the stall fans out to every stage
+  // behind. A post never waits for the offset banks, because the retirements
+  // keep clear of the bank that its initial word goes to.
   logic        result_slot_ok;
   logic [2:0]  event_slot_ok;
   logic [7:0]  bank_busy;
@@ -662,12 +680,11 @@ module mle_pipeline #(
   logic        header_go4;
   logic        post_go4;
 
-  assign bank_conflict4 = s4_post_q ? (s4_placed_q & ~s4_handle_q[10] & bank_busy[s4_handle_q[2:0]])
-                                    : (table_hit4 & bank_busy[s4_set_q[2:0]]);
+  assign bank_conflict4 = table_wins4 & bank_busy[s4_set_q[2:0]];
 
   assign header_go4 = result_slot_ok
                     & (~matched4 | (event_slot_ok[0] & (~s4_length_nonzero_q | alloc_ready) & ~bank_conflict4));
-  assign post_go4 = (~s4_refused_q | event_slot_ok[0]) & ~bank_conflict4;
+  assign post_go4 = ~s4_refused_q | event_slot_ok[0];
 
   assign stall = live4 & ~(s4_post_q ? post_go4 : header_go4);
   assign advance = ~stall;
@@ -676,6 +693,17 @@ module mle_pipeline #(
   assign clear_valid4 = matched4 & winner_fresh4 & winner_exhausts4;
   assign clear_fresh4 = matched4 & winner_fresh4;
   assign alloc_take = advance4 & matched4 & s4_length_nonzero_q;
+
+  // Banks that a placed table post in stage 3 or 4 will write its initial
+  // word to. A retirement does not claim them, so the post never waits.
+  logic [7:0] post_bank_hold;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      post_bank_hold[bank] = (live3 & s3_post_q & s3_placed_q & ~s3_handle_q[10] & (s3_handle_q[2:0] == 3'(bank)))
+                           | (live4 & s4_post_q & s4_placed_q & ~s4_handle_q[10] & (s4_handle_q[2:0] == 3'(bank)));
+    end
+  end
 
   // Stage 5: offset-bank read
   logic        s5_valid_q;
@@ -806,6 +834,7 @@ module mle_pipeline #(
     .retire_handle       (retire_handle),
     .cpl_enable          (cpl_enable),
     .bank_busy           (bank_busy),
+    .post_bank_hold      (post_bank_hold),
     .retire_event_ok     (event_slot_ok[2:1]),
     .retire_event_take   (retire_event_take),
     .retire_event_return (retire_event_return)

@@ -375,8 +375,10 @@ module mle_regs (
       ADDRESS_SEQUENCE: read_data = sequence_now;
       ADDRESS_IN_USE: read_data = {21'd0, in_use_count};
       default: begin
-        if (is_counter) begin
-          read_data = counter_q[counter_index];
+        for (int index = 0; index < COUNTERS; index++) begin
+          if (is_counter && counter_index == 4'(index)) begin
+            read_data = counter_q[index];
+          end
         end
       end
     endcase

@@ -5,11 +5,12 @@
 // channel, each reading at one edge and computing the new word in the next
 // cycle. The word reaches its bank through a write register, and a read on a
 // handle with a write not yet landed takes that word instead. Retirements
-// claim their bank a cycle ahead and the header waits, so no bank serves two
-// lanes in one cycle.
+// claim their bank a cycle ahead, a header on that bank waits and a
+// retirement waits for a post on its bank, so no bank serves two lanes in one
+// cycle.
 
 module mle_reservation #(
-  parameter int WILDCARD_ENTRIES = 8,
+  parameter int WILDCARD_ENTRIES = 6,
   parameter int RETIRE_DEPTH = 8
 ) (
   input  logic             clk,
@@ -43,6 +44,7 @@ module mle_reservation #(
   input  logic [1:0][10:0] retire_handle,
   output logic             cpl_enable,
   output logic [7:0]       bank_busy,
+  input  logic [7:0]       post_bank_hold,
 
   // Event slots of the retirement lanes
   input  logic [1:0]       retire_event_ok,
@@ -96,9 +98,18 @@ module mle_reservation #(
 
   end
 
+  // A retirement issued now writes its bank in the same cycle as a post that
+  // is in stage 3 or 4 now, so it waits for such a post instead of the post
+  // waiting for it.
+  logic [1:0] post_blocks;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_post_block
+    assign post_blocks[lane] = ~queue_head[lane][10] & post_bank_hold[queue_head[lane][2:0]];
+  end
+
   assign same_bank = ~queue_head[0][10] & ~queue_head[1][10] & (queue_head[0][2:0] == queue_head[1][2:0]);
-  assign issue[0] = ~queue_empty[0] & retire_event_ok[0];
-  assign issue[1] = ~queue_empty[1] & retire_event_ok[1] & ~(issue[0] & same_bank);
+  assign issue[0] = ~queue_empty[0] & retire_event_ok[0] & ~post_blocks[0];
+  assign issue[1] = ~queue_empty[1] & retire_event_ok[1] & ~post_blocks[1] & ~(issue[0] & same_bank);
   assign retire_event_take = issue;
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@
 module mle_tracker (
   input  logic             clk,
   input  logic             rst_n_sync,
+  input  logic             rst_n_port,
   input  logic             scan_en,
 
   input  logic             cpl0_valid,
@@ -134,6 +135,9 @@ module mle_tracker (
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
 
     // Channel skid buffer
+    // It is reset from the port synchronizer, so the ready output is gated
+    // by a small net rather than the core reset tree. What it takes before
+    // the core leaves reset waits there, because cpl_enable is still 0.
     logic        skid_valid;
     logic [39:0] skid_data;
 
@@ -141,7 +145,7 @@ module mle_tracker (
       .WIDTH (40)
     ) u_skid (
       .clk        (clk),
-      .rst_n_sync (rst_n_sync),
+      .rst_n_sync (rst_n_port),
       .hold       (1'b0),
       .in_valid   (port_valid[channel]),
       .in_data    (port_data[channel]),
@@ -379,8 +383,11 @@ module mle_tracker (
 
     assign free_entry = lowest_entry(~entry_valid_q);
     assign free_index = free_entry[3:0];
+    // The ID of an init is always pending, since it was taken at stage 4 and
+    // an ID is either released or initialized, never both. So the pending
+    // bit is not looked up here, which keeps init_id off a 128-way mux.
     assign init_here = init_valid & (init_id[7] == 1'(channel));
-    assign init_accept = init_here & free_entry[4] & pending_q[init_id[6:0]];
+    assign init_accept = init_here & free_entry[4];
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       logic        entry_clock;

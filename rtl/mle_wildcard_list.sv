@@ -5,7 +5,7 @@
 // younger than every live entry.
 
 module mle_wildcard_list #(
-  parameter int WILDCARD_ENTRIES = 8
+  parameter int WILDCARD_ENTRIES = 6
 ) (
   input  logic                                             clk,
   input  logic                                             rst_n_sync,
