@@ -1,0 +1,184 @@
+# Sakata-MLE build
+# A stage is redone when the content of what it reads changes: each stage has
+# a stamp in build/stamps with the sum of its inputs, rewritten only when the
+# sum moves.
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD = build/mle
+STAMPS = build/stamps
+EQUIV_DIR = $(BUILD)/equiv
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/mle.v
+REPORTS = $(BUILD)/reports
+FLOW_SDC = $(BUILD)/mle_flow.sdc
+ORFS_WORK = build/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/mle/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/mle/base
+RTL_SYNTH_FILES = $(sort $(wildcard rtl/*.sv))
+STAMP = $(PYTHON) flow/stamp.py
+
+include tools/flow.mk
+-include tools/bench.mk
+
+# The platform's own list overwrites a design's, so ours goes on the command
+# line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) MLE_FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
+ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
+
+.PHONY: all ci synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-fails \
+  slvt slvt-fails cts route final gds views signoff outline model FORCE
+all: place
+
+FORCE:
+
+# Stamps
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(RTL_SYNTH_FILES) tools/synth.tcl constraints/mle_func.sdc -- $(THREADS)
+
+$(FLOW_SDC): constraints/mle_func.sdc flow/layout.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(STAMPS)/synth_odb.sha: $(SYNTH_NETLIST) $(FLOW_SDC) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk -- $(ORFS_SETTINGS)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth_odb.sha FORCE
+	@$(STAMP) $@ $< flow/pins.tcl flow/macros.tcl flow/port_regions.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@$(STAMP) $@ $< flow/cts_pre.tcl flow/cts_post.tcl -- $(CTS_TOOL_ARGS)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	@$(STAMP) $@ $<
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	@$(STAMP) $@ $< flow/final_pre.tcl
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+outline: $(SYNTH_NETLIST)
+	OUTLINE_NETLIST=$(SYNTH_NETLIST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+# Layout stages
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth_odb.sha
+	$(ORFS) do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Reports of a stage: timing at the slow corner, DEF and picture
+$(REPORTS)/%.timing: $(RESULTS)/%.odb
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$* REPORT_STAGE=$* > $(REPORTS)/$*.log 2>&1
+	cp $(ORFS_REPORTS)/timing_$*.rpt $@
+	head -1 $@
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=def_$* DEF_STAGE=$*
+
+$(REPORTS)/%.png: $(RESULTS)/%.def
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
+	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
+
+$(REPORTS)/%.congestion: $(RESULTS)/%.odb
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$* REPORT_STAGE=$* > $@ 2>&1
+	grep -E "Total|overflow" $@ | tail -4
+
+synth_odb: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.png
+place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.timing $(REPORTS)/3_place.png
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts.timing
+route: $(RESULTS)/5_route.odb $(REPORTS)/5_route.timing
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+# Checks
+# The flow through placement, held to its constraints, macros and supplies
+ci-checks: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_place
+
+ci-flow: place ci-checks check-floorplan check-floorplan-fails slvt slvt-fails equivalence early
+
+ci:
+	signoff run signoff/mle.toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+$(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
+	mkdir -p $(dir $@)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/equiv_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist_$* \
+	  NETLIST_STAGE=$* NETLIST_OUT=$(abspath $@)
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/mle.toml --early $(RESULTS)/3_place.def
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
+
+# The same check on a database spoiled by tests/cases/floorplan_spoiled.tcl
+# must fail, and for each of the four faults planted there.
+check-floorplan-fails: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spoiled \
+	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	  CHECK_SPOIL=$(CURDIR)/tests/cases/floorplan_spoiled.tcl > $(REPORTS)/check_floorplan_spoiled.log 2>&1
+	grep -q "is turned R90" $(REPORTS)/check_floorplan_spoiled.log
+	grep -q "5.00 um from the south core edge" $(REPORTS)/check_floorplan_spoiled.log
+	grep -q "port hdr_valid is on the east edge" $(REPORTS)/check_floorplan_spoiled.log
+	grep -q "chain 0 forks or breaks" $(REPORTS)/check_floorplan_spoiled.log
+	@echo "check-floorplan-fails: the spoiled database fails as it must"
+
+slvt: $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
+	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
+
+slvt-fails:
+	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v; test $$? -eq 1
+
+constraints/mle_views.sdc: constraints/mle_func.sdc
+	sed -e '/^# Drivers and loads/,/^set_load/{/set_driving_cell/d}' \
+	  -e '1s/.*/# Sakata-MLE functional mode for timing views, without port drivers/' $< > $@
+
+# Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist
+# and constraints
+VIEWS = $(BUILD)/views
+views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
+	mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc VIEW_DIR=$(abspath $(VIEWS)) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
+
+signoff:
+	signoff run signoff/mle.toml
+
+model:
+	$(MAKE) -C models

@@ -1,0 +1,97 @@
+# After the clock tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc rise_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return ""
+  }
+  return $arrival
+}
+
+# Mean clock arrival at the registers of clk
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} continue
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+set register_latency [expr {$sum / $count}]
+set target [expr {$register_latency - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "clock tree: registers at %.1f ps, SRAM clock pins aimed at %.1f ps" $register_latency $target]
+
+# Taps: outputs of the tree's buffers, with their place and arrival
+set taps {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|CKINV|INV)} $master_name]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set arrival [rise_arrival [get_pins [$inst getName]/Y]]
+  if {$arrival eq ""} continue
+  lassign [$inst getLocation] x y
+  lappend taps [list $net $x $y $arrival]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the
+# nearest tap whose arrival lies within 25 ps of the aim less the buffer's own
+# delay. The pins' 25 fF then load no tree net, and their 50 ps of hold are
+# met without buffers on every input.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffer_delay 25.0
+set pins_by_macro [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm old_net_name
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {macro_name iterms} $pins_by_macro {
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_cost 1e18
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set lateness [expr {abs($arrival + $buffer_delay - $target)}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$lateness <= 25.0 && $lateness * 4.0 + $distance < $best_cost} {
+      set best $net
+      set best_cost [expr {$lateness * 4.0 + $distance}]
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tap within 25 ps of [format %.1f $target] ps for $macro_name"
+  }
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${index}_buf"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: $index SRAM clock buffers"
+
+# Timing repair with the constraints read again, now against the built tree
+set ::clock_tree_built 1
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ fake*}] -filter {lib_pin_name =~ *clk}]
+source $::env(MLE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
