@@ -1,0 +1,15 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place_first,place,-124.0,-29292,-2.4,,,20348
+place_reset_kept,place,-30.2,-55.0,0.8,,,19931
+place_header_region,place,-3.4,-3.4,4.7,,,20000
+place_bypass_cover,place,-3088.6,-136685,4.6,,,
+place_lost_exceptions,place,-197.1,-14917,3.7,,,
+place_exceptions_reread,place,-15.3,-15.3,0.8,,,20428
+place_rtl_update,place,-43.0,-212.2,0.4,,,20170
+cts_rvt_tree,cts,0.5,0,15.0,,,
+cts_lvt_tree,cts,32.7,0,15.0,,,
+place_east_region,place,-57.2,-114.8,-1.2,,,20170
+cts_east_region,cts,25.1,0,14.2,,,
+route_off_track,grt,,,,,,
+place_on_track,place,-72.3,-83.1,2.0,,,20322
+place_repair,place,62.0,0,3.8,,,20302
