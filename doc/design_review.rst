@@ -3,11 +3,11 @@ Sakata-MLE design review
 
 The architecture of Sakata-MLE was reviewed before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
-below gives the case that failed, its severity as found, the fix now in
-"Sakata-MLE specification" and "Sakata-MLE interface", and the test or run
-that covers it. Findings R1 to R21 come from the first review. S1 and S2 come
-from a second review of the changed architecture. Runs written as
-``+test=NAME`` are runs of the top-level testbench.
+below gives the case that failed, its severity as found, the fix as it was
+built (described in "Sakata-MLE specification" and "Sakata-MLE interface"),
+and the test or run that covers it. Findings R1 to R21 come from the first
+review. S1 and S2 come from a second review of the changed architecture. Runs
+written as ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,12 @@ from a second review of the changed architecture. Runs written as
        about 25%.
      - Serious
      - A completion that retires its message gives its dead write slot to an
-       init word. A new message goes to the bank with the emptier buffer. The
-       virus run completes each message's packets back to back.
+       init word, and a new message goes to the bank with the emptier
+       buffer. Each channel has an 8-entry retirement queue and a retirement
+       lane with 8 event slots of its own. The tracker takes completions only
+       while both queues hold 3 or fewer, because retirements keep coming for
+       up to 5 edges after it stops. The virus run completes each message's
+       packets back to back.
      - ``+test=completions`` (first completions lagging by more than 32
        cycles), and the header and completion rates of ``+test=virus``
    * - R2
@@ -46,15 +50,18 @@ from a second review of the changed architecture. Runs written as
        compared against the list earlier, is outside the squash window. B
        carves from an exhausted entry.
      - Serious
-     - The list is compared at stage 3 against the flags as they stand, and
-       stage 4 masks every hit again with its current valid bit.
+     - The list is compared at stage 3 against the valid flags as they
+       stand. Every hit that enters or waits in stage 4 is masked with the
+       valid clears decided or landing in that cycle.
      - ``+test=order``
    * - R4
      - Post P with ignore bits is taken at edge a and header H, matching
        only P, at edge a+1. H compared before P was written and got no
        match.
      - Serious
-     - A wildcard post is written at stage 2 and headers compare at stage 3.
+     - A wildcard post is written into its slot at stage 2, a table post is
+       bypassed into the lookups until its flags land, and headers compare
+       at stage 3.
      - ``+test=order``
    * - R5
      - Five receives with one source and tag hash to one set. The fifth is
@@ -103,8 +110,11 @@ from a second review of the changed architecture. Runs written as
      - With ``unlink_ready`` low and the unlink queue full, a refused post or
        an unlinking retirement has nowhere to put its event.
      - Serious
-     - Posts and retirements reserve an event slot before they start. A
-       full queue drops the post and completion readies.
+     - Each source has its own event FIFO and reserves a slot before the
+       operation that may raise an event. A refused post and a matching
+       header reserve at stage 4, a retirement before it issues. A full FIFO
+       holds stage 4 or the retirement queue, which in turn drops the post
+       or completion readies.
      - ``+test=overflow``
    * - R11
      - With no entry live, a post is hashed under seed S at stage 1 and the
@@ -112,17 +122,18 @@ from a second review of the changed architecture. Runs written as
        while headers look under the new seed.
      - Serious
      - A seed write is applied only with no entry live and no post in the
-       pipeline, with ``post_ready`` held low. Otherwise it is refused and
-       flagged in ``STATUS``.
+       pipeline, with the post skid buffer held for the two cycles of the
+       write. Otherwise it is refused and flagged in ``STATUS``.
      - ``+test=registers``
    * - R12
      - Headers to E, F, E back to back, with a read two cycles ahead of its
        write. The second E reads the old word and both messages get the
        same offset.
      - Serious
-     - Every bank operation reads at one edge and writes at the next, and a
-       read that meets a write to its handle at that edge takes the value
-       being written, retirements included.
+     - Every bank operation reads at one edge, computes in the next cycle and
+       writes from a write register at the edge after. A read takes the word
+       of any write to its handle that has not yet landed, retirements
+       included.
      - ``+test=order``
    * - R13
      - A header of length 0, or one truncated to 0, takes an ID and an
@@ -135,7 +146,7 @@ from a second review of the changed architecture. Runs written as
        retirement on the same handle also reads c. One update is lost, and
        the entry can unlink with a message in flight.
      - Serious
-     - ID, init slot, unlink slot and result credit are reserved at stage 4,
+     - ID, init slot, event slot and result credit are reserved at stage 4,
        where retirement conflicts are also resolved, so nothing waits between
        a bank read and its write.
      - ``+test=order``
@@ -144,37 +155,43 @@ from a second review of the changed architecture. Runs written as
        uncertainty, and a west-edge flop on a late clock branch would use
        them up.
      - Minor
-     - Budgets count from the mean clock arrival. The clock root is at the
-       west end of the north edge and the port flops stay off late branches.
+     - Budgets count from the mean clock arrival of the built tree. The clock
+       root is at the west end of the north edge, and the header port
+       registers are held in a 20 um region along the west edge.
      - Slack at ``hdr_ready`` and the port-register skew check at sign-off
    * - R16
      - Hold at about 2,000 SRAM inputs needs some five buffers each, about
        10,000 cells and 125 to 175 ps on every SRAM input path.
      - Minor
-     - The SRAM clock pins are fed from a tap about 50 ps ahead of the
-       register leaves.
+     - Each SRAM's clock pins hang on a buffer of their own, fed from a tree
+       tap about 50 ps ahead of the register leaves.
      - Hold at FF on the SRAM pins, and the hold-buffer count in the run
        records
    * - R17
      - Forwarding, a 250 ps add and 250 ps of compares in series come to
        about 1,050 ps of the 1,067 ps cycle.
      - Minor
-     - The limit and min-free tests are carry-save compares beside the add,
+     - The limit less the length, and less ``MIN_FREE``, are formed at stage
+       5, so both limit tests are compares of the offset beside the add,
        straight from the bank output.
      - Placed timing at SS
    * - R18
      - Three stacked rows of 33.6 um offset banks leave 17 um of the core
        height for logic, and their pins are on the vertical edges.
      - Minor
-     - Two rows of four banks in facing pairs across vertical channels, with
-       the tracker banks beside the completion pins.
+     - Two rows of four offset banks flush with the north and south edges,
+       64.6 um apart. In each row two pairs face each other across 19.4 um
+       channels and the middle banks stand back to back. The tracker banks
+       stand on the south edge beside the completion pins, facing across a
+       19.4 um channel.
      - The floorplan check script and the placed layout picture
    * - R19
      - The bank field draws about twice the average current density and
        holds the SRAMs' leaf clock buffers.
      - Minor
-     - The grid there is sized for 2% at twice the average density, with M8
-       and M9 straps covering 40% or more per net.
+     - The bank field keeps the full grid and is checked at twice the
+       average density. The M8 and M9 straps cover a third of each layer per
+       net, the most that the deck's width and spacing rules allow.
      - The sign-off static drop and the clock-buffer drop script
    * - R20
      - A result loaded at edge 8 and taken at edge 9 meets the 9-cycle
@@ -186,8 +203,8 @@ from a second review of the changed architecture. Runs written as
    * - R21
      - The result FIFO has 12 entries where the stall path needs only a few.
      - Minor
-     - FIFO entries are credits reserved at stage 4, and the FIFO has 5
-       entries.
+     - Result places are credits reserved at stage 4. The result path has a
+       4-entry FIFO, an output register and a spare, and 6 credits.
      - ``+test=backpressure``
    * - S1
      - An exact post whose set is full has no handle and no offset word,
@@ -195,15 +212,16 @@ from a second review of the changed architecture. Runs written as
        set.
      - Serious
      - Every wildcard slot has its own handle and its own offset word, in
-       flops beside the offset banks.
+       flops in the reservation unit.
      - ``+test=overflow``
    * - S2
      - A replay does not undo what the squashed headers did at stage 4. A
        fresh entry stays invalid, and the message ID, init slot, unlink-queue
        slot and result credit stay taken.
      - Serious
-     - On a squash all of these are restored before any replayed header
-       reaches stage 3.
+     - On a squash the flags are restored through the stage-4 flag port in
+       the two cycles after it, and the IDs, event slots and result credits
+       are returned, all before any replayed header reaches stage 3.
      - ``+test=order``
 
 Open items

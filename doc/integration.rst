@@ -11,10 +11,10 @@ internals in "Sakata-MLE specification".
 Placement
 ---------
 
-The planned core is about 237 x 118 um, with the long edges north and south.
-The exact outline, pin positions and obstructions are in the LEF. The block
-uses every routing layer from M1 to M9 (M8 and M9 for power only), so no
-chip wiring can pass over it.
+The die is 267.894 x 136.080 um, with the long edges north and south, and
+the core sits 2.16 um inside it on every side. The exact outline, pin
+positions and obstructions are in the LEF. The block uses every routing layer
+from M1 to M9 (M8 and M9 for power only), so no chip wiring can pass over it.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +42,15 @@ chip wiring can pass over it.
        ``scan_*``
      - clock and reset controller, register ring, scan controller
 
-The header bus is the tight one. The parser's last stage has 694 ps of the
-1,067 ps cycle, so its output flops should sit close to the block's west
-edge. The block may be placed at R0, MX, MY or R180. These keep the
-direction of the block's M4 macro pins and of its M8 and M9 straps. A
-rotation by 90 degrees is not allowed. A mirrored instance has its port
-edges mirrored too, so the second port's instance at MY has its header pins
-on the east.
+Each port group is spread evenly over a stretch of its edge, as listed in
+"Sakata-MLE specification", section Pins. The header bus is the tight one. The
+parser's last stage has 694 ps of the 1,067 ps cycle, so its output flops
+should sit close to the block's west edge, where the header pins cover the
+middle 80% of the edge. The block may be placed at R0, MX, MY or R180. These
+keep the direction of the block's M4 macro pins and of its M8 and M9 straps. A
+rotation by 90 degrees is not allowed. A mirrored instance has its port edges
+mirrored too, so the second port's instance at MY has its header pins on the
+east.
 
 Clocks
 ------
@@ -91,7 +93,10 @@ Both resets are asynchronous on assertion and are released through a
 two-flop synchronizer inside the block, so the logic leaves reset two cycles
 of its own clock after the input rises. The logic itself is reset
 synchronously. Each clock must therefore keep running while its reset is low,
-for at least 4 cycles.
+for at least 4 cycles. The readies of the port skid buffers are registers, so
+``hdr_ready``, ``post_ready``, ``cpl0_ready`` and ``cpl1_ready`` first rise at
+the third ``clk`` edge after ``rst_n`` rises, and the first transfer can be
+taken at the fourth.
 
 At power-up, hold both resets low with both clocks running and release them
 in either order. Releasing ``rst_n`` first avoids answers with status 1 from
@@ -182,11 +187,11 @@ shift, at 100 MHz on both clocks. Capture uses the functional timing.
 Power and IR drop
 -----------------
 
-The block expects VDD and VSS bumps on a 50 um checkerboard directly above
-it, feeding its M9 straps. Strap positions and the bump alignment are given
-in "Sakata-MLE power grid". We estimate 75 to 100 mW per instance under the
-virus load, or about 134 to 179 mA per rail at 1.25 times that power and
-0.7 V.
+The block expects VDD and VSS bumps on a 50 um checkerboard directly above it,
+feeding its M9 straps. Strap positions and the bump alignment are given in
+"Sakata-MLE power grid". The M8 and M9 straps of each net cover a third of
+their layer. We estimate 75 to 100 mW per instance under the virus load, or
+about 134 to 179 mA per rail at 1.25 times that power and 0.7 V.
 
 The static drop of the block and the drop above it add up. The specification's
 limit for the block is 3% per rail at 1.25 times its virus power, and 2% at

@@ -298,6 +298,9 @@ sequence ``p`` when all of these hold.
 
 Of all entries that match, the one with the earliest sequence wins. While
 matching is disabled every header gets status 3 and nothing else happens.
+A header is judged enabled or disabled in arrival order with the posts
+around it. Whether a header taken within a few cycles of a ring write to
+``CONTROL`` sees the old or the new setting is free.
 With no match the status is 2.
 
 Reservation
@@ -441,7 +444,7 @@ carries accesses to them.
      - ``COMPLETIONS``
      - RC
      - 0
-     - completions taken
+     - completions taken, dropped ones included
    * - 0x1A
      - ``CPL_DROPPED``
      - RC
@@ -514,7 +517,7 @@ Where requests meet
    * - Back-to-back headers to one entry (E, E, E), and E, F, E
      - Each reservation sees every earlier one. Offsets are contiguous in arrival order.
    * - A retirement and a header on one offset bank in one cycle
-     - The retirement goes first and the header waits one cycle. Both updates land.
+     - The retirement goes first and the header waits while retirements hold the bank. Both updates land.
    * - Two completions to one message in consecutive cycles
      - Both are subtracted, in arrival order.
    * - A post and an unlink in one set
@@ -532,7 +535,7 @@ Where requests meet
    * - A ring reset in mid-traffic
      - Headers, posts and completions run on. An access in flight has its answer dropped.
    * - A transfer in the first cycle after a reset ends
-     - Taken normally, once the domain's ready rises two cycles after the reset input.
+     - Taken normally. A ready of the core domain rises at the third rising edge after ``rst_n`` rises.
 
 Throughput and latency
 ----------------------

@@ -1,5 +1,5 @@
-Power grid
-==========
+Sakata-MLE power grid
+=====================
 
 The block is fed from above. The chip places VDD and VSS bumps on a 50 um
 array in a checkerboard, and each bump lands on the M9 straps under its pad.

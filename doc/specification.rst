@@ -10,8 +10,9 @@ entry once the entry is used up and no message on it is still being written.
 One instance serves one port, and the die carries two identical instances.
 
 The block is one flat hardened level (level and top module ``mle``) in ASAP7.
-It runs at 937.5 MHz and holds about 48,000 cells (an estimate) and 14 SRAM
-macros. Everything visible at the ports and in the registers is defined in the
+It runs at 937.5 MHz and holds about 72,000 cells (72,136 in the synthesis of
+commit 106003a) and 14 SRAM macros, on a die of 267.894 x 136.080 um.
+Everything visible at the ports and in the registers is defined in the
 document "Sakata-MLE interface". This document says how the block produces
 that behaviour.
 
@@ -30,8 +31,8 @@ Where the block sits
                  (posts, south)       (completions, south)
 
 Headers arrive one per cycle on the west edge and results leave in the same
-order on the east edge, one per header. Posts come in on the west half of the
-south edge, completions on its east half, and unlink and refusal events leave
+order on the east edge, one per header. Posts come in on the west part of the
+south edge, completions on its east part, and unlink and refusal events leave
 on the east edge. Configuration and counters are reached through the register
 ring on the north edge. The data flows from west to east, and the floorplan
 follows it.
@@ -82,10 +83,37 @@ for the ring node). A reset is asserted asynchronously and released through a
 two-flop synchronizer in its own domain. The logic behind it uses a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset,
 so each clock must run while its reset is low (see "Sakata-MLE integration
-notes", section Resets). The ready and valid outputs of a domain are gated low
-straight from its synchronizer output, which falls as soon as the reset input
-falls. This way no transfer is taken in the cycle that a reset arrives. In
-``scan_mode`` both synchronizers pass their reset input straight through to
+notes", section Resets).
+
+``rst_n`` feeds three synchronizers on ``clk``. The core synchronizer resets
+the logic. The ports have two of their own, so that their ready and valid
+outputs are gated by a small net each rather than by the core reset tree.
+The ring node has two more on ``ring_clk``, one for ``ring_rst_n`` and one
+that tells it whether the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Resets
+     - Gates
+   * - Core
+     - the rest of the core
+     -
+   * - Header and post side
+     - header and post skid buffers, posting sequence counter
+     - ``hdr_ready``, ``post_ready``, ``res_valid``, ``unlink_valid``
+   * - Completion side
+     - completion skid buffers
+     - ``cpl0_ready``, ``cpl1_ready``
+
+A synchronizer's output falls as soon as ``rst_n`` falls, so no transfer is
+taken in the cycle that a reset arrives. The three may leave reset a cycle
+apart. The skid buffers then hold what they take until the core is out of
+reset, and an output whose register is still in reset stays 0. A skid
+buffer's ready is a register, so a port's ready first rises one cycle after
+its synchronizer releases, at the third edge after ``rst_n`` rises. In
+``scan_mode`` every synchronizer passes its reset input straight through to
 give the tester control of reset.
 
 What each reset clears is stated in "Sakata-MLE interface", section Resets.
@@ -105,11 +133,11 @@ Pipeline
 --------
 
 Headers and posts travel down one pipeline in arrival order, and a post costs
-exactly one header slot. The arbiter at stage 0 sends the post first only when
-its sequence is before the header's snapshot, that is when the post was taken
-at an earlier edge. A header and a post taken at the same edge therefore go
-header first. Latency is counted from the edge that takes a header to the edge
-that takes its result with ``res_ready`` high.
+exactly one header slot. At stage 0 the post goes first unless its sequence
+equals the header's snapshot, which happens only when the header was taken at
+the post's edge or earlier. A header and a post taken at the same edge
+therefore go header first. Latency is counted from the edge that takes a
+header to the edge that takes its result with ``res_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -118,31 +146,33 @@ that takes its result with ``res_ready`` high.
      - Work
    * - 0
      - Header and post skid buffers at their edges. A header takes its
-       snapshot of the posting sequence counter and a post its sequence.
-       The arbiter picks the older of the two heads for stage 1.
+       snapshot of the posting sequence counter and a post its sequence. The
+       arbiter picks one of the two heads for stage 1. A header also takes a
+       slot in the 8-entry header buffer, which keeps its fields until it
+       leaves stage 6.
    * - 1
      - Seeded hash of match bits and source to an 8-bit set.
    * - 2
      - Set address presented to all four way SRAMs. A post picks its way or
-       wildcard slot here, writes it, and sets its flags.
+       wildcard slot here and writes it. A header fixes its disabled status.
    * - 3
-     - Way words and the wildcard list compared with the header. Flags are
-       read as they stand. Candidates ordered by age (serial compares for
-       the ways, a matrix of flops for the wildcard slots).
+     - Way words and the wildcard list compared with the header, against the
+       valid flags as they stand. Candidates ordered by age (serial compares
+       for the ways, a matrix of flops for the wildcard slots).
    * - 4
-     - Every hit masked again by its entry's current valid bit, and the
-       oldest hit selected. A fresh entry that this message will exhaust has
-       its valid bit cleared. Message ID, init-buffer slot, unlink-queue slot
-       and result credit reserved.
+     - Oldest hit selected. A fresh winner that this message will exhaust
+       has its valid flag cleared. Message ID, event slot and result credit
+       reserved.
    * - 5
      - Offset bank read address presented (bank ``handle[2:0]``, row
-       ``handle[9:3]``).
+       ``handle[9:3]``). The limit less the length, and less ``MIN_FREE``
+       too, are formed for stage 6.
    * - 6
-     - Forwarding select and 32-bit add straight from the bank output, with
-       the limit and min-free compares beside the add. The new offset word
-       is written at the next edge and the result register is loaded.
+     - Forwarding select, 32-bit add and the two limit compares straight from
+       the bank output. The new offset word goes into the bank's write
+       register and the result into the output register at the next edge.
    * - 7
-     - Result register drives ``res_*``.
+     - Output register drives ``res_*``.
 
 A header taken at edge 0 has its result loaded at edge 7 and taken at edge 8,
 which is 8 cycles of the 9-cycle budget.
@@ -167,7 +197,7 @@ is taken at edge 0, when the sequence counter stands at 117.
      - What happens to H1
    * - 0
      - 0
-     - H1 sits in the west skid flops with snapshot 117. No older post is
+     - H1 sits in the header skid buffer with snapshot 117. No older post is
        waiting, so the arbiter moves it to stage 1 at edge 1.
    * - 1
      - 1
@@ -175,25 +205,25 @@ is taken at edge 0, when the sequence counter stands at 117.
    * - 2
      - 2
      - Address ``0x5A`` goes to all four ways, which read at edge 3.
+       Matching is enabled, so H1 is not disabled.
    * - 3
      - 3
      - Way 2 hits, because its match bits and source agree, 100 is before
        117 and E's valid flag is set. No other way or wildcard slot hits.
    * - 4
      - 4
-     - E is selected. E is fresh, 3,000 is within the limit and
-       8,192 - 3,000 = 5,192 is not below 1,024, so E stays valid. E's fresh
-       bit is cleared. Message ID 5 (bank 0), an init slot, an unlink slot
-       and a result credit are reserved.
+     - E is selected. E is fresh, and 3,000 + 1,024 is not above 8,192, so E
+       stays valid. E's fresh flag is cleared. Message ID 5 (tracker bank 0),
+       an event slot and a result credit are reserved.
    * - 5
      - 5
      - Bank 2 gets row 75 and reads at edge 6.
    * - 6
      - 6
      - The word holds offset 0 and count 0. The new word (offset 3,000,
-       count 1) is written at edge 7, the result register is loaded at
-       edge 7, and the init word (3,000 bytes, handle ``0x25A``) goes to
-       tracker bank 0's init buffer.
+       count 1) goes into bank 2's write register at edge 7 and into the bank
+       at edge 8. The result is loaded at edge 7, and the init word (3,000
+       bytes, handle ``0x25A``) goes to tracker bank 0's init buffer.
    * - 7
      - 7
      - ``res_valid`` is high with status 0, ID 5, handle ``0x25A``, offset
@@ -210,56 +240,71 @@ stays linked.
 Later H2 arrives with the same key and a length of 4,500 bytes. Because E is
 no longer fresh, stage 4 cannot tell whether H2 exhausts it. At stage 6 the
 free space is 5,192, so H2 is granted all 4,500 bytes at offset 3,000, and the
-692 bytes left are below ``MIN_FREE``. E becomes exhausted and its valid bit
-is cleared at edge 7. If a header H3 with the same key came one cycle behind
-H2, it has already selected E at stage 4. H3 is squashed and replayed (see
-Replays below) and takes the next matching entry or gets no match. When H2's
-message retires, E's count reaches 0 and E unlinks with an event of code 0,
-handle ``0x25A``, sequence 100 and final offset 7,500.
+692 bytes left are below ``MIN_FREE``. E becomes exhausted. Its valid flag is
+cleared a cycle later, and the headers behind H2 have their hits on E masked
+in the meantime. If a header H3 with the same key came one cycle behind H2, it
+has already selected E at stage 4. H3 is squashed and replayed (see Replays
+below) and takes the next matching entry or gets no match. When H2's message
+retires, E's count reaches 0 and E unlinks with an event of code 0, handle
+``0x25A``, sequence 100 and final offset 7,500.
 
 Stalls
 ~~~~~~
 
-A header waits at stage 4, and holds every stage behind it, when it cannot
-reserve what it needs:
+Only stage 4 waits, and it holds stages 0 to 3 behind it. A header waits
+there when it cannot reserve what it needs:
 
-* a retirement takes its offset bank in that cycle,
-* no message ID with a free init-buffer slot is left,
-* the unlink queue has no free slot,
-* the result FIFO has no credit.
+* every header needs a result credit,
+* a matching header (one with a hit that is not disabled) needs a slot in the
+  pipeline's event FIFO, in case it unlinks its entry,
+* a matching header with a nonzero length needs a message ID with a free
+  init-buffer slot,
+* a matching header whose winner is a table way waits while a retirement has
+  claimed that way's offset bank.
 
-A post at stage 4 waits only for its offset bank.
+A post waits only when it is refused and the event FIFO has no slot for its
+event. A placed post never waits, because retirements keep clear of the bank
+that its initial word goes to (see Reservation unit).
 
-Stall decisions come from a flop loaded a cycle ahead, because they fan out to
-every pipeline register. While the pipeline holds, the way SRAMs are not
-enabled and keep their read data, and stage 3 compares again against the flags
-as they stand. A post never writes at stage 2 in a held cycle. Nothing waits
-between stage 5 and stage 6, and every bank read is followed by its write at
-the next edge.
+The go condition is built from flops alone (the credit and slot flags, the
+tracker's offered ID, the bank claims, and stage 4's hit and age flops),
+because the stall fans out to every register of stages 0 to 3. While the
+pipeline holds, the way SRAMs are not enabled and keep their read data, and
+stage 4 drops any hit on an entry that is exhausted in the meantime. A post
+never writes at stage 2 in a held cycle. Nothing waits after stage 4.
 
 Replays
 ~~~~~~~
 
 A replay is needed only when an entry that is not fresh is exhausted at stage
 6 while a younger header in stage 4 or 5 has already selected it. The squash
-is registered and takes effect one cycle later. It cancels the header then at
-stage 6 (its bank write and its result) and clears the headers in stages 1 to
-5. The squashed headers are fed again into stage 1 from a replay buffer, in
-arrival order, with their original snapshots. None of them can therefore match
-anything posted since it arrived. Posts in the squashed window are not
-squashed and carry on. None of the headers that such a post overtakes could
-match its entry anyway, because the post is younger than all of them. A replay
-costs up to six header slots, and each one adds 1 to ``REPLAYS``.
+is registered and takes effect one cycle later. It then cancels every header
+in stages 1 to 6. The one in stage 6 loses its bank write and its result, and
+the others are dropped. The first squashed header issues again from the
+header buffer in the cycle after the squash is decided, as the squash takes
+effect, and the rest follow in arrival order with their original snapshots.
+A replay costs up to six header slots, and each one adds 1 to ``REPLAYS``.
 
-Before the first replayed header reaches stage 3, everything that the squashed
-headers reserved or changed at stage 4 is put back: a fresh entry's cleared
-valid and fresh bits, the message ID, the init-buffer slot, the unlink-queue
-slot and the result credit. A replayed header therefore sees the tables
-exactly as if it had arrived after the exhaustion.
+Posts are not squashed and carry on. A header sees an entry only when the
+entry's sequence is before its snapshot, so a replayed header sees exactly the
+posts it would have seen the first time, whether or not they have been placed
+since.
+
+Only the two headers that were in stages 4 and 5 when the squash was decided
+had reserved or changed anything, and all of it is put back before the first
+replayed header reaches stage 3. Their cleared valid and fresh flags are
+restored through the stage-4 flag port in the two cycles after the squash, one
+header a cycle. Their message IDs go back to the tracker on release ports of
+their own, and their result credits and event slots return to the counts. A
+replayed header therefore sees the tables exactly as if it had arrived after
+the exhaustion. It keeps the disabled status it was given when it first passed
+stage 2.
 
 A fresh entry never causes a replay, because stage 4 knows its offset is 0 and
-decides its exhaustion there. The decision is carried to stage 6 to avoid a
-``MIN_FREE`` write in between making the two stages disagree.
+decides its exhaustion there. Stage 6 reaches the same decision, because the
+header's length plus ``MIN_FREE`` is formed once, as the header enters stage
+3, and carried down, so a ``MIN_FREE`` write in between cannot make the two
+stages disagree.
 
 Units
 -----
@@ -268,11 +313,20 @@ Hash unit
 ~~~~~~~~~
 
 The key is the 48 match bits and the 16-bit source. Stage 1 XORs the key with
-the 64-bit seed, mixes the result with a nonlinear step and a rotation, and
-XOR-folds the 64 bits to 8. The step must be nonlinear, because with a linear
-hash a new seed would only move colliding keys together to another set. The
-hash fits in stage 1 with room to spare. A wildcard post is not hashed into a
-set, but it still goes through stage 1 to keep its place in the pipeline.
+the 64-bit seed and mixes the result in two rounds. Each round XORs the word
+with two rotations of itself (by 19 and 41 bits in the first round, by 7 and
+50 in the second) and then applies a chi step, in which every bit is XORed
+with the AND of the next bit inverted and the bit after that. Each of the 8
+set bits is then the parity of the mixed word under its own fixed mask of 16
+bits, and the eight masks are linearly independent.
+
+The chi steps are the nonlinear part, and they must be there. With a linear
+hash a new seed would only move a group of colliding keys together to another
+set. At commit 106003a the hash spread 256 sequential tags over about 162
+sets, about what a random assignment gives, where the earlier single round
+with an XOR fold to eight bits reached only 128. A wildcard post is not hashed
+into a set, but it still goes through stage 1 to keep its place in the
+pipeline.
 
 Match table
 ~~~~~~~~~~~
@@ -296,46 +350,59 @@ set[7:0]}``. Each word holds:
      - buffer limit
 
 Every header reads all four ways of its set at stage 2. A post writes its way
-at stage 2 instead, and the port is busy every cycle with either a read or a
-write. An exact post takes the lowest way of its set whose in-use flag is
-clear.
+at stage 2 instead, so the port serves either a read or a write in a cycle.
+An exact post takes the lowest way of its set whose in-use flag is clear.
 
 Valid, in-use and fresh flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the 1,024 table slots and 8 wildcard slots has three flags in flops.
-In-use is set when a post is placed and cleared when the entry unlinks. Valid
-is set with in-use and cleared when the entry is exhausted. An exhausted entry
-stops matching but keeps its slot until its messages retire. Fresh is set when
-a post is placed and cleared by the first header that selects the entry.
-Because the flags are flops, an exhaustion or an unlink clears an entry
-without an SRAM write, and a header one stage behind sees the change at once.
+Each of the 1,024 table slots has three flags in flops (the flag array), and
+each wildcard slot has its own three in the wildcard list. In-use is set when
+a post is placed and cleared when the entry unlinks. Valid is set with in-use
+and cleared when the entry is exhausted. An exhausted entry stops matching but
+keeps its slot until its messages retire. Fresh is set when a post is placed
+and cleared by the first header that selects the entry. Because the flags are
+flops, an exhaustion or an unlink clears an entry without an SRAM write.
 
-Stage 3 reads the valid flags of the set's four ways and of all wildcard slots
-as they stand, and stage 4 reads them again for the re-mask. Stage 2 reads the
-set's in-use flags to place a post.
+Stage 2 reads the in-use flags of its set to place a post, and stage 3 reads
+the valid and fresh flags of its set. Every write to the flag array lands a
+cycle after it is decided, to keep the decode of 1,024 slots off the stage-4
+and stage-6 paths. This holds for placements, for the selections of stage 4
+and their undo, for exhaustions at stage 6 and for unlinks. The gap is covered
+where it matters:
+
+* A table placement is bypassed into both lookups until it lands, so the next
+  post does not take the same way and the next header can match the new
+  entry.
+* The hits that enter stage 4 are masked with the valid clears that stages 4
+  and 6 decide in that cycle and with the ones that land at that edge. While
+  stage 4 holds, its hits are masked with every new exhaustion.
+* An unlink that has not landed only keeps a way in use a cycle longer.
+
+The wildcard list takes its placements at once and its other flag writes on
+the same late schedule.
 
 Wildcard list
 ~~~~~~~~~~~~~
 
-The wildcard list holds 8 entries in flops. The size is a parameter that may
-lie between 6 and 10, and 8 is planned until the first synthesis shows its
-cell count. Each slot holds match bits, 32 ignore bits over the tag, source,
-sequence, limit, and its own offset word. A slot's handle is ``{1'b1, 6'b0,
-slot[3:0]}``. The slot owns its handle and its offset state and never borrows
-a table slot. The offset words sit in flops beside the offset banks (bank W in
-the drawing) and are read and written on the same schedule as a bank.
+The wildcard list holds 6 entries in flops. The size is the parameter
+``WILDCARD_ENTRIES``, which may lie between 6 and 10. The first synthesis with
+8 entries came to far more cells than planned, so the list takes the smallest
+size allowed (see Size). Each slot holds match bits, 32 ignore bits over the
+tag, source, sequence and limit, loaded through a clock gate of its own. A
+slot's handle is ``{1'b1, 6'b0, slot[3:0]}``. The slot owns its handle and its
+offset state and never borrows a table slot. Its offset word sits in flops in
+the reservation unit.
 
 A wildcard post and an exact post whose set is full both take the lowest free
 slot. Slots never move, because a handle must stay fixed while its entry
-lives. The age order among slots and ways comes from the sequence compares,
-not from slot positions. A post is written into its slot at stage 2, and the
-header right behind it, which compares against the list at stage 3, sees the
-post.
+lives. The age order among slots comes from a matrix of flops that is updated
+when a slot is written, because a new post is younger than every live entry.
+A post is written into its slot at stage 2, and the header right behind it,
+which compares against the list at stage 3, sees the post.
 
 Every slot compares its masked match bits, source and sequence with every
-header, and is ordered by age against the four ways. The list therefore sets
-the size of the block more than any other unit.
+header, and is ordered by age against the four ways.
 
 Post path
 ~~~~~~~~~
@@ -345,35 +412,36 @@ sequence value, whether it is placed or refused. It enters the pipeline in
 arrival order and is hashed at stage 1. At stage 2 it is placed or refused:
 
 * While matching is disabled the post is refused with event code 1.
-* A post that fails the quarter guard is refused with event code 2 and
-  disables matching.
+* A post whose quarter is blocked (see Sequence-quarter guard) is refused with
+  event code 2 and disables matching.
 * An exact post goes to the lowest free way of its set, or to the lowest free
   wildcard slot if all four ways are in use.
 * A wildcard post goes to the lowest free wildcard slot.
 * A post that fits nowhere is refused with event code 2 and disables
   matching.
 
-A placed post writes its way or slot and sets its in-use, valid and fresh
-flags at stage 2. It carries on to stage 6, where it writes its initial offset
-word (offset 0, count 0, not exhausted) into its bank, like any other bank
-operation.
+A placed post writes its way or slot at stage 2, and its flags follow as
+described above. It carries on to stage 6, where it writes its initial offset
+word (offset 0, count 0, not exhausted) into its bank like any other bank
+operation. A refused post reserves a slot in the pipeline's event FIFO at
+stage 4, waiting there if none is free, and pushes its event at stage 6. All
+refusal events pass through that one FIFO in pipeline order, so they leave in
+posting order.
 
 Refusing and disabling follow Portals flow control. Once a post fits nowhere,
 software holds that post and all later ones, so an older receive never sits
-outside the block while a younger one can match. Disabling keeps the
-earliest-posted rule exact. Every header taken after the disabling post gets
-status 3 until software writes 1 to ``CONTROL`` bit 0.
+outside the block while a younger one can match. A refusal with code 2 clears
+``CONTROL`` bit 0, and the pipeline holds matching off by itself until the
+register has done so. If a ring write to ``CONTROL`` comes in the same cycle
+as the refusal, matching stays disabled.
 
-A replay can send an older header through stage 4 after a younger post has
-disabled matching. To keep that header's answer right, the block records the
-sequence of the post that disabled matching. A header gets status 3 only if
-matching is disabled and that post is before the header's snapshot. A ring
-write of 0 to ``CONTROL`` bit 0 records the sequence counter less one, so
-every header taken after the write is answered as disabled.
-
-Every post reserves a slot in the unlink queue when it is taken, which gives
-its refusal event room. ``post_ready`` falls when the unlink queue has no slot
-left to reserve.
+A header's disabled status is fixed when it first passes stage 2, from the
+enable as it stands then. Headers and posts pass stage 2 in arrival order, so
+every header taken before the disabling post is answered normally, and every
+header taken after it gets status 3 until software sets the enable again. The
+header buffer keeps the status, and a replayed header is answered with it even
+if the enable has changed since. A ring write that clears the enable disables
+every header that reaches stage 2 after the write.
 
 Sequence-quarter guard
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -385,35 +453,35 @@ bits 31:30). A post whose quarter is two quarters after a quarter with a live
 entry is refused and disables matching. Live entries then span at most two
 neighbouring quarters, less than 2^31 apart.
 
-The counters change when a post is placed and when an entry unlinks. A write
-to ``SEQUENCE`` lets the testbench start the counter just below a quarter
-boundary. It follows the same rule as a seed write (see Register ring node and
-crossing).
+The counters change a cycle after a post is placed and a cycle after an entry
+unlinks. The next post's test cannot miss a placement, because consecutive
+sequences are never two quarters apart, and a late unlink only keeps a quarter
+blocked for one more cycle. A write to ``SEQUENCE`` lets the testbench start
+the counter just below a quarter boundary. It follows the same rule as a seed
+write (see Register ring node and crossing).
 
 Oldest-hit select
 ~~~~~~~~~~~~~~~~~
 
-Up to 12 candidates can hit a header: four ways and eight wildcard slots. At
+Up to 10 candidates can hit a header, four ways and six wildcard slots. At
 stage 3 each candidate is tested for a hit (match bits under its ignore mask,
 source or any source, sequence before the header's snapshot, valid flag), and
-the candidates are ordered by age. Pairs of wildcard slots need no compare. A
-new post is younger than every live entry, so the list keeps the age order of
-its slots in a matrix of flops that is updated when a slot is written. The
-other 38 pairs (the ways among themselves and each way against each slot) are
-serial compares of 32 bits, placed next to the ways' compare logic.
+the candidates are ordered by age. Pairs of wildcard slots take their order
+from the list's age matrix. The other 30 pairs (6 among the ways and 24
+between a way and a slot) are serial compares of 32 bits.
 
-At stage 4 each hit is masked again with its valid flag as it stands, and an
-entry that stage 6 exhausted in the meantime drops out. The winner is the
-candidate that hits and is older than every other remaining hit. Because the
-full pairwise matrix is kept, removing a hit at stage 4 leaves the next oldest
-as the winner without another compare.
+Stage 4 takes the candidate that hits and is older than every other remaining
+hit. Because the full pairwise order is kept in flops, a hit that is masked at
+stage 4 leaves the next oldest as the winner without another compare. Whether
+a table way wins, which decides the wait for a bank claim, is worked out from
+the hits and the way-against-slot order alone, to keep that wait short.
 
 Stage 4 also looks ahead for a fresh winner. With its offset at 0, it is
-exhausted when the header's length exceeds the limit, or when the limit less
-the length is below ``MIN_FREE``. In that case its valid flag is cleared at
-the end of stage 4, and the next header, one stage behind, already skips it. A
-stream of headers to one key over use-once entries thus runs at one result per
-cycle.
+exhausted when the limit is below the header's length plus ``MIN_FREE``, and
+every candidate is tested for that at stage 3. In that case its valid flag is
+cleared at the end of stage 4, and the next header, one stage behind, already
+skips it. A stream of headers to one key over use-once entries thus runs at
+one result per cycle.
 
 Reservation unit
 ~~~~~~~~~~~~~~~~
@@ -440,36 +508,52 @@ offset words. An offset word holds these fields:
 The sequence bits give the unlink event its sequence field and tell which
 quarter counter to lower when the entry unlinks.
 
-A table entry's word is in bank ``handle[2:0]`` at row ``handle[9:3]``, and
-the four ways of a set all live in one bank. Three lanes operate on the words.
-The header lane (stages 5 and 6) carries reservations and the posts' initial
-words, and one retirement lane per completion channel carries decrements.
-Every lane reads at one edge and writes at the next. Two lanes never use one
-bank in the same cycle. A retirement claims its bank a cycle ahead, the header
-waits at stage 4, and the second retirement lane waits when the first one
-takes the same bank.
+A table entry's word is in bank ``handle[2:0]`` at row ``handle[9:3]``, so the
+four ways of a set share one bank. Three lanes operate on the words. The
+header lane (stages 5 and 6) carries reservations and the posts' initial
+words, and one retirement lane per completion channel carries decrements. A
+lane presents its read at one edge, computes the new word in the next cycle
+and loads it into the bank's write register, which writes the bank at the
+edge after. Two lanes never use a port of one bank in the same cycle:
 
-When an operation reads a handle that another operation is writing at the same
-edge, the read data is replaced by the value being written. The unit keeps a
-copy of each lane's last write and its handle, and compares handles a cycle
-ahead to drive the select from flops. Reads two or more cycles after a write
-see the bank contents, so E, F, E needs no forwarding and E, E, E does.
+* A retirement claims its bank a cycle before its read. A header at stage 4
+  whose winner is a table way on that bank waits, and one whose winner is a
+  wildcard slot does not.
+* A retirement does not issue while a placed table post in stage 3 or 4 will
+  write its initial word to the retirement's bank, because the two writes
+  would meet. The post never waits for a retirement.
+* The second retirement lane waits when the first issues on the same bank.
 
-For a header with length ``n``, the unit computes from the forwarded word
-(offset ``o``) and the entry's limit ``L``:
+The wildcard words are flops and need no port, so every lane that meets a
+slot in one cycle merges its change there. A header changes the offset and
+the exhausted flag, and each lane moves the count. The header lane works out a
+wildcard word in a copy of its arithmetic that reads the slot flops alone, to
+keep the bank outputs out of that merge.
+
+A read takes the word of any write to its handle that has not yet landed.
+At the read stage the unit compares the read's handle with the word being
+computed and with the word in the write register, and registers the select,
+so the forwarding mux is driven from flops. The newer of the two wins. For
+headers to E, E the second takes the first word from the write register. For
+E, F, E the second E reads at the edge where the first word is written, where
+the bank still returns the old word, so it takes the word that has just
+landed. Only reads three or more cycles apart see the bank. Retirements
+forward in the same way.
+
+For a header with length ``n`` on an entry with limit ``L``, stage 5 forms
+``L - n`` and ``L - n - MIN_FREE`` as signed numbers. Stage 6 then computes
+from the forwarded offset ``o``:
 
 * ``o + n``, the new offset when the message fits,
 * ``L - o``, the granted length when it does not,
-* the truncation test ``o + n > L``, as a carry-save compare,
-* the min-free test ``o + n + MIN_FREE > L``, as a second carry-save
-  compare.
+* the truncation test ``o > L - n``,
+* the min-free test ``o > L - n - MIN_FREE``.
 
-All four run side by side from the bank output, 34 bits wide so that no sum
-wraps, and the truncation test then selects the granted length, the new offset
-and the status. The entry is exhausted when it was truncated or the min-free
-test holds. An exhausted entry's valid flag is cleared at the same edge as the
-write. A message whose granted length is 0 takes no outstanding count, and its
-reserved ID and init slot are handed back at once.
+All four run side by side from the bank output, and the truncation test then
+selects the granted length, the new offset and the status. The entry is
+exhausted when it was truncated or the min-free test holds, and its valid flag
+is cleared a cycle later. A message whose granted length is 0 takes no
+outstanding count, and its reserved ID goes back to the tracker.
 
 The forwarding select, the add and the compares are placed together in the
 channels between the banks. Their budget is derived under Sizes and margins.
@@ -478,32 +562,49 @@ Message-ID pools
 ~~~~~~~~~~~~~~~~
 
 Message IDs 0 to 127 belong to tracker bank 0 and complete on channel 0, and
-IDs 128 to 255 belong to bank 1 and channel 1. Each bank has a bitmap of free
-IDs and picks the lowest free one a cycle ahead. Stage 4 gives a new message
-to the bank whose init buffer holds fewer words, among banks that have both a
-free ID and a free init slot, and to bank 0 on a tie. An ID is in flight from
-stage 4 until its message retires, or until stage 6 finds a granted length of
-0.
+IDs 128 to 255 belong to bank 1 and channel 1. The tracker offers one ID a
+cycle ahead of stage 4. It picks the lowest free ID of the bank whose init
+buffer holds fewer words and reservations, among banks that have both a free
+ID and room in their init buffer, and bank 0 on a tie. The next offer is
+worked out both ways, as if the current one is taken and as if it is not, so
+stage 4's take drives only the last select.
+
+An ID is reserved at stage 4 and becomes live when its init word reaches the
+tracker. It is free again when its message retires. An ID whose message gets
+a granted length of 0, or whose header is squashed, is released instead. A
+release is checked against the reserved IDs and registered before it takes
+effect.
 
 Tracker and init buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each tracker bank is a 128 x 64 register file holding one word per ID, with
-the remaining byte count in bits 31:0 and the entry's handle in bits 42:32. A
-completion reads the word at row ``ID[6:0]`` while the in-flight bitmap and
-the init buffer are searched by ID. It then takes the word from the init
-buffer on a hit, from a write to the same ID that has not yet reached the
-bank, or else from the bank, subtracts its byte count and writes the word
-back.
+the remaining byte count in bits 31:0 and the entry's handle in bits 42:32.
+Each completion channel has a skid buffer at the port, and a completion goes
+through the tracker in three steps:
 
-A completion whose ID is not in flight, or whose ``ID[7]`` is not its channel,
-is dropped and counted, and changes nothing. A completion larger than the
-bytes remaining is counted as an error and retires the message.
+1. While it waits at the skid buffer's output, it is looked up a cycle before
+   it is taken. Its ID's live bit is read and the 16 init-buffer entries are
+   searched by ID.
+2. At the take edge the bank reads row ``ID[6:0]``. In the next cycle the word
+   comes from the completion just ahead on the same ID, from a write that
+   landed at the last edge, from the init buffer on a hit, or else from the
+   bank, and the byte count is subtracted.
+3. The new word is written back one cycle later, unless the completion
+   retires the message.
+
+A completion taken at edge ``n`` that retires its message raises a
+retirement at edge ``n + 2``.
+
+A completion whose ID is not live, or whose ``ID[7]`` is not its channel, is
+dropped and counted, and changes nothing. A completion right behind the one
+that retired its message is dropped in the same way. A completion larger
+than the bytes remaining is counted as an error and retires the message.
 
 Because both channels can deliver a completion every cycle, each bank's write
 port can be busy every cycle. A new message's initial word therefore waits in
-a 16-entry init buffer per bank, in flops. It leaves the buffer in one of
-three ways:
+a 16-entry init buffer per bank, in flops behind a clock gate per entry. It
+leaves the buffer in one of three ways:
 
 * it merges into its message's first completion, which takes a copy of it at
   the search,
@@ -511,50 +612,74 @@ three ways:
   word is dead and is not written back,
 * it takes a cycle with no completion on that channel.
 
-Every message has one init and one retirement, and the free slots keep pace
-with new messages. The first way matters most when completions lag new
-messages, and the second when both channels are full.
+The lowest valid entry takes a free write slot and stays in the buffer until
+its write has landed. Every message has one init and one retirement, so the
+free slots keep pace with new messages. The first way matters most when
+completions lag new messages, and the second when both channels are full.
 
-Retirement and unlink queues
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Retirement queues
+~~~~~~~~~~~~~~~~~
 
-A retirement frees its ID and queues a decrement of the entry's outstanding
+A retirement frees its ID and queues a decrement of its entry's outstanding
 count. Each completion channel has its own retirement queue of 8 entries,
-which feeds its retirement lane in the reservation unit. A retirement starts
-its lane operation only after it has reserved a slot in the unlink queue, so
-it always has room for its event. When the count reaches 0 on an exhausted
-entry, the entry unlinks. Its in-use flag and any wildcard slot are freed,
-``IN_USE`` and its quarter's counter drop by one, and an event with code 0 is
-written. A header whose granted length is 0 and that exhausts an entry with no
-outstanding message unlinks it in the same way at stage 6, using the slot it
-reserved at stage 4.
+which feeds its retirement lane in the reservation unit. A retirement issues
+only after its lane has reserved a slot in the event queue, so it always has
+room for its event, and only when the bank rules above let it.
 
-Both completion readies fall while either retirement queue has fewer free
-entries than the retirements that can still arrive after the readies fall,
-counting those already in the tracker of both channels. A retirement that
-waits for an unlink-queue slot keeps its queue from draining, which drops the
-completion readies in turn.
+When the count reaches 0 on an exhausted entry, the entry unlinks. Its in-use
+flag and any wildcard slot are freed, ``IN_USE`` and its quarter's counter drop
+by one, and an event with code 0 is written. A header whose granted length is
+0 and that exhausts an entry with no outstanding message unlinks it in the
+same way at stage 6, using the event slot it reserved at stage 4.
 
-The unlink queue takes events from three sources: the pipeline (refused posts
-and zero-length unlinks) and the two retirement lanes. Because all three can
-raise an event in one cycle, each has a FIFO of its own, 8 entries for the
-pipeline and 4 for each lane. A source reserves a slot before the operation
-that may raise the event starts, and gives it back if no event comes. The
-heads take turns at the output register. Events of refused posts come from one
-source and leave in posting order, and any other order between events is free.
+The tracker takes completions from its skid buffers only while ``cpl_enable``
+is high. This flop is set while both retirement queues hold 3 entries or
+fewer. After it falls, the tracker can still deliver retirements at up to 5
+edges (four from completions already inside it or at its output, and one from
+the completion taken with it), and 3 + 5 fills a queue exactly. Once a skid
+buffer is full, its ready falls. A retirement that waits for an event slot
+keeps its queue from draining, which stops the completions in turn.
+
+Event queue
+~~~~~~~~~~~
+
+The event queue (the unlink queue of the interface) takes events from three
+sources, the pipeline (refused posts and zero-length unlinks) and the two
+retirement lanes. All three can raise an event in one cycle, so each has a
+FIFO of its own, 6 entries for the pipeline and 8 for each lane. A source
+reserves a slot before the operation that may raise the event starts, and
+gives it back if no event comes. Events and returned slots reach the FIFOs a
+cycle late, off the stage-6 paths. They need no room check, because their
+slots are already reserved.
+
+The FIFO heads are popped into an output register that drives ``unlink_*``,
+with a spare register behind it. The pipeline FIFO has the first claim in one
+turn of three and the lanes in the other two. Between the lanes, the one with
+fewer free slots goes first, and they alternate on a tie, so a lane that
+retires every cycle gets its slots back sooner than its share of the turns
+would allow. Refusal events all come through the pipeline FIFO and leave in
+posting order, and any other order between events is free.
+
 ``unlink_ready`` acts in the cycle it is sampled, as the enable of the output
 register, because a registered ready would send an event twice or lose one.
+The FIFOs fill the spare from flops alone, to keep the port off their logic.
 
 Result FIFO and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Results leave through a 5-entry FIFO whose head is the output register that
-drives ``res_*``. A header reserves a credit at stage 4 and the credit comes
-back when its result is taken. Headers past stage 4 therefore always have a
-FIFO entry to go to, and the pipeline never needs to hold after stage 4.
-``res_ready`` acts in the cycle it is sampled, as the enable of the output
-register, for the same reason as ``unlink_ready``. The depth is derived under
-Sizes and margins.
+Results leave through a 4-entry FIFO, an output register that drives ``res_*``
+and a spare register. ``res_ready`` only enables the output register. A result
+moves into the output stage from the FIFO, or straight from stage 6 while the
+FIFO is empty, whenever the spare is free, so the FIFO never waits on the
+port. ``res_ready`` acts in the cycle it is sampled, for the same reason as
+``unlink_ready``.
+
+A header reserves one of 6 credits at stage 4, one for each place a result
+can be (four FIFO entries, the output register and the spare). The credit
+comes back when its result is taken, or when the header is squashed. Headers
+past stage 4 therefore always have a place to go, and the pipeline never
+needs to hold after stage 4. The number of credits is derived under Sizes and
+margins.
 
 Register ring node and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,25 +699,31 @@ with no word to pass on. The core lowers the acknowledge when it sees the
 request fall, and the next access can cross once the acknowledge is low again.
 Address, data and answer stay stable while they are sampled across, so the
 crossing is a qualified one. A second request that arrives before the first is
-answered gets status 3.
+answered gets status 3, in the slot that the request itself leaves empty.
 
-The node also has a third reset synchronizer, on ``ring_clk`` and fed by
+The node also has a reset synchronizer on ``ring_clk`` that is fed by
 ``rst_n``. Its output falls as soon as ``rst_n`` falls and rises two ring
 cycles after ``rst_n`` rises, which is always after the core has left reset.
 While it is low, every access is answered at once with status 1.
 
-A write to ``SEED_HI`` or ``SEQUENCE`` is applied only when ``IN_USE`` is 0
-and no post is anywhere in the pipeline, skid buffer included. While the core
-applies it, ``post_ready`` is held low for that cycle so no post can slip in.
-Otherwise the write is refused and flagged in ``STATUS``, because entries
-already stored depend on the old seed or the old sequence count.
+A write to ``SEED_LO`` only stages the low half of the seed. A write to
+``SEED_HI`` or ``SEQUENCE`` takes two core cycles, during which the post skid
+buffer is held, so ``post_ready`` falls and no post issues. At the end of the
+second cycle the write is applied if ``IN_USE`` is 0 and no post is in the
+skid buffer's head, in stages 1 and 2, or placed and not yet counted.
+Otherwise it is refused and flagged in ``STATUS``, because entries already
+stored depend on the old seed or the old sequence count.
 
-The counters in "Sakata-MLE interface", section Registers, count these events:
-``HEADERS`` and ``COMPLETIONS`` when a transfer is taken, ``MATCHES``,
-``MISSES`` and ``TRUNCATIONS`` when a result is loaded, ``POSTS`` and
-``REFUSALS`` at stage 2, ``UNLINKS`` when an event of code 0 is written,
-``REPLAYS`` once a squash, and ``RETIRE_CONFLICTS`` once a cycle in which a
-header waits at stage 4 for a retirement.
+The counters in "Sakata-MLE interface", section Registers, count these
+events. ``HEADERS`` counts transfers on the header port and ``COMPLETIONS``
+the completions that the tracker takes from its skid buffers. ``MATCHES``,
+``MISSES`` and ``TRUNCATIONS`` count at stage 6, ``POSTS`` and ``REFUSALS`` at
+stage 2, and ``UNLINKS`` when an unlink is found in any lane. ``REPLAYS``
+counts once a squash, and ``RETIRE_CONFLICTS`` once a cycle in which a
+matching header waits at stage 4 for a retirement's claim on its bank.
+``CPL_DROPPED`` and ``CPL_ERRORS`` count in the tracker's second step. Every
+increment is registered before the counters' adders, and a clear keeps the
+increment of its own cycle.
 
 Memories
 --------
@@ -611,7 +742,7 @@ Memories
      - 4
      - 256 x 128
      - 16.72 x 84.0
-     - single port, a read or a write every cycle
+     - single port, a read or a write in a cycle
    * - Offset banks (O0 to O7)
      - ``fakeregfile_128x64``
      - 8
@@ -628,206 +759,333 @@ Memories
 Each SRAM sits behind a wrapper of our own, with a behavioural model of our
 own, because the register file's shipped model has the wrong ports. The write
 mask of the register files is tied to all ones. Both macros have their pins on
-M4 along one long edge (the west edge when unrotated).
+M4 along one long edge (the west edge when unrotated), on a 0.288 um pitch,
+and block M1 to M4.
 
 The typical view gives 218 ps from clock to output and 50 ps of setup and
 hold. With the 10% derate we count 240 ps and 55 ps. For IR analysis each 256
 x 128 macro is taken at 5 mW and each register file at 3 mW, both estimates.
 
+Size
+----
+
+This specification first put the block at about 48,000 cells, an estimate.
+The first synthesis of the complete RTL, with 8 wildcard slots, gave 71,575
+cells, 15,615 of them flip-flops, and 18,760 um2 with the macros (run
+place_first). The wildcard list may have 6 to 10 slots, and 6 slots bring the
+block nearest the planned size, so the list was set to 6. With that and the
+later fixes, the design synthesizes to about 72,100 cells (72,136 cells and
+15,830 registers at commit 106003a). We therefore plan for about 72,000
+cells. The outline was computed from the first synthesis (see Floorplan).
+
+The wildcard list is not where most of the cells go. A hierarchical synthesis
+of the 8-entry RTL puts them as below. The figures are approximate, because
+synthesis shares less logic across a hierarchy than in a flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (approximate)
+   * - Flag array of the 1,024 table slots
+     - 19,000
+   * - Pipeline stages, header buffer and age compares
+     - 15,000
+   * - Tracker
+     - 11,700
+   * - Reservation unit
+     - 8,300
+   * - Registers and ring node
+     - 3,200
+
+The wildcard list, the event queues, the skid buffers and the result FIFO
+make up the rest. The flag array is the largest part because each of its
+3,072 flops has a write decode of its own, and the lookups of stages 2 and 3
+read it through 256-way multiplexers.
+
 Floorplan
 ---------
 
-The core area follows from the cell and macro area at the specification's
-starting utilization of 54%:
+The outline is sized from a synthesized netlist, as a 2:1 core at a starting
+utilization of 54%. From the first synthesis this gave a core of 265.194 x
+132.570 um (run place_first). The router then could not reach the macro pins
+that lay off the M4 tracks (run route_off_track), so the core height is now
+rounded to a multiple of eight rows (2.16 um, also 45 tracks of M4). Both core
+edges then lie on the M4 grid, and so do the pins of macros flush with them.
+This gives a core of 488 rows, 263.574 x 131.760 um, which the synthesized
+design fills to 54.4% (run route_pin_access). The die adds eight rows (2.16
+um) on every side for the pins, 267.894 x 136.080 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Cells, 48,000 at about 0.14 um2 (estimate)
-     - 6,720
    * - Way macros, 4 x 16.72 x 84.0
      - 5,618
    * - Register files, 10 x 8.36 x 33.6
      - 2,809
-   * - Total
-     - 15,147
+   * - Cells and macros, first synthesis
+     - 18,760
    * - Core at 54%
-     - 28,050
+     - 34,740
+   * - Core as built, 263.574 x 131.760
+     - 34,729
 
-A 2:1 outline gives a core of about 237 x 118 um, with the short edges west
-and east. These are planned values, to be worked out again from the cell area
-of the first synthesis. Outside the macros the cells occupy about 34% of the
-free area, which leaves room for the buffers that the compare fanout needs.
+After placement and repair the design covers 20,302 um2, 58% of the core (run
+place_repair).
 
 ::
 
-          north: clk (west end), rst_n, ring_clk, ring_rst_n, ring_*, scan_*
-        +--------------------------------------------------------------------------------+
-        |                     ring node              +--+  +--++--+  +--+                |
-        |        +--+   +--+             +--+   +--+ |O0|  |O1||O2|  |O3|                |
-  hdr_* | skid   |W0| A |W1|      S      |W2| B |W3| +--+  +--++--+  +--+                |
-        | hash   |  |   |  | age compares|  |   |  |  reservation           result FIFO  | res_*
-        | wild-  |  |   |  | oldest hit  |  |   |  |  unit, bank W          unlink queue | unlink_*
-        | card   |  |   |  |             |  |   |  |  queues                             |
-        |        +--+   +--+             +--+   +--+ +--+  +--++--+  +--+ +--+ +--+      |
-        |                                            |O4|  |O5||O6|  |O7| |T0| |T1|      |
-        +--------------------------------------------------------------------------------+
-          south: post_* (west half)                  cpl0_*, cpl1_* (east half)
+           north: clk (west end), rst_n, scan_*, ring_*
+          +----------------------------------------------------------------------------------------+
+          |                                             +--+     +--++--+     +--+                 |
+          |                                             |O0|     |O1||O2|     |O3|                 |
+          |       +----+    +----+   +----+    +----+   +--+     +--++--+     +--+                 |
+          | west  |    |    |    |   |    |    |    |                                        east  | res_*
+    hdr_* | port  | W0 | A  | W1 | S | W2 | B  | W3 |                                        port  |
+          | region|    |    |    |   |    |    |    |                                        region| unlink_*
+          |       |    |    |    |   |    |    |    |                                              |
+          |       +----+    +----+   +----+    +----+   +--+     +--++--+     +--++--+     +--+    |
+          |                                             |O4|     |O5||O6|     |O7||T0|     |T1|    |
+          |                                             +--+     +--++--+     +--++--+     +--+    |
+          +----------------------------------------------------------------------------------------+
+            south: post_* (west part)                      cpl0_*, cpl1_* (east part)
 
-Planned positions for the 237 um core, west to east, with x in um from the
-west core edge. A wider core widens the logic fields and channels, while the
-macro columns keep their order.
+The floorplan script places the macros in columns from west to east, in the
+order of the data flow. The table gives each macro's lower-left corner from
+the core's lower-left corner, as the script places it on this core.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
-     - x from
-     - x to
-     - Contents
-   * - West field
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+     - Pins face
+   * - W0
+     - MY
+     - 21.384
+     - 23.760
+     - east, channel A
+   * - W1
+     - R0
+     - 53.676
+     - 23.760
+     - west, channel A
+   * - W2
+     - MY
+     - 80.136
+     - 23.760
+     - east, channel B
+   * - W3
+     - R0
+     - 112.428
+     - 23.760
+     - west, channel B
+   * - O0 (north), O4 (south)
+     - MY
+     - 140.832
+     - 98.160, 0
+     - east
+   * - O1 (north), O5 (south)
+     - R0
+     - 168.642
+     - 98.160, 0
+     - west
+   * - O2 (north), O6 (south)
+     - MY
+     - 177.012
+     - 98.160, 0
+     - east
+   * - O3 (north), O7 (south)
+     - R0
+     - 204.822
+     - 98.160, 0
+     - west
+   * - T0
+     - MY
+     - 216.108
      - 0
-     - 30
-     - header and post skid buffers, arbiter, hash, wildcard list
-   * - W0 (MY, pins east)
-     - 30.0
-     - 46.7
-     - way 0
-   * - Channel A
-     - 46.7
-     - 58.7
-     - compare logic of ways 0 and 1
-   * - W1 (R0, pins west)
-     - 58.7
-     - 75.4
-     - way 1
-   * - Channel S
-     - 75.4
-     - 91.4
-     - pairwise age compares, oldest-hit select, ring node at the north end
-   * - W2 (MY), channel B, W3 (R0)
-     - 91.4
-     - 136.9
-     - ways 2 and 3 around a 12 um compare channel
-   * - Offset field
-     - 138.9
-     - 191.3
-     - O0 to O3 north, O4 to O7 south, each row in two facing pairs across
-       8 um channels, with the reservation unit, the wildcard offset words
-       (bank W) and the retirement queues between the rows
-   * - Tracker banks
-     - 194.3
-     - 219.0
-     - T0 (MY) and T1 (R0) facing across an 8 um channel, flush with the
-       south edge, with the ID bitmaps and init buffers above them
-   * - East field
-     - 219.0
-     - 237
-     - result FIFO, unlink queue and output registers
+     - east
+   * - T1
+     - R0
+     - 243.918
+     - 0
+     - west
 
-The way macros stand upright and are centred in height, 17 um from the north
-and south edges. The offset banks stand upright flush with the north and south
-edges, which leaves 50.8 um between the rows for the reservation unit. The
-tracker banks sit next to the completion pins. Every macro is flush with a
-core edge or at least 14 um from it, and keeps a halo for the buffers at its
-pins. Macros are turned only by R0, MX, MY and R180 to keep their M4 pins
-horizontal.
+The way macros stand upright, centred in height on a multiple of 2.16 um, so
+their pins lie on the M4 tracks too. Facing pairs share a 15.6 um channel (A
+and B) for their compare logic, and 9.7 um separate the pairs (S). The offset
+banks form a north row and a south row flush with the core edges, which leaves
+64.6 um between the rows. In each row the banks stand in two pairs that face
+each other across a channel, and the two middle banks stand back to back so
+that no sliver of rows is left between them. The tracker banks sit on the
+south edge next to the completion pins, facing across a channel of their own.
 
-Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to
-M4 only, so the header fields and the post data cross the way field on M5 to
-M7 above the macros. Synthesis maps to the ASAP7 7.5-track cells, and SLVT
-cells stay within the specification's limit of 25% of all cells.
+A register file brings about six pins to each um of its pin edge, twice as
+many as a way. At 11.7 um, the channels between facing register files left
+the detailed router 2,056 violations, almost all at those pin edges (run
+route_narrow_channels). The column weights now give each of the three
+register-file channels 19.4 um, about a quarter more than a way channel,
+taken from the logic fields.
+
+The cells are placed freely, except for the port registers that have little
+time left. The registers within three gates of the header inputs (324 of them
+in run place_header_region) are held in an inclusive region 20 um wide along
+the west edge, because the header bus leaves 338 ps inside the block. In the
+same way, the registers within three gates of ``res_ready`` and
+``unlink_ready`` are held in a region 20 um wide along the east edge. Rows
+stop 1 um short of every macro, and the macros' power grids keep a halo of 0.5
+um inside that. Well taps stand at most 24 um apart. Every macro is flush with
+the north or south core edge or at least 14 um from both, because rows
+narrower than that next to a macro would get no taps.
+
+Macros are turned only by R0, MX, MY and R180, to keep their M4 pins
+horizontal. Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9
+carry only power. The macros block M1 to M4 only, so the header fields and the
+post data cross the way field on M5 to M7 above the macros. Synthesis maps to
+the ASAP7 7.5-track cells in three threshold voltages, and SLVT cells stay
+within the specification's limit of 25% of all cells (4.5% after synthesis and
+5.1% after placement in run place_header_region).
 
 Pins
 ~~~~
+
+Each port group is spread evenly over its stretch of the die edge. The
+stretches are given as shares of the edge, from its west or south end.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Length (um)
      - Ports
      - Pins
+     - Stretch
      - um per pin
    * - West
-     - 118
      - ``hdr_*``
      - 258
+     - 10% to 90%, 108.9 um
+     - 0.42
+   * - East
+     - ``res_*``
+     - 194
+     - 30% to 95%, 88.5 um
      - 0.46
    * - East
-     - 118
-     - ``res_*``, ``unlink_*``
-     - 260
-     - 0.45
-   * - South, west half
-     - 118
+     - ``unlink_*``
+     - 66
+     - 5% to 28%, 31.3 um
+     - 0.47
+   * - South
      - ``post_*``
      - 130
-     - 0.91
-   * - South, east half
-     - 118
+     - 8% to 45%, 99.1 um
+     - 0.76
+   * - South
      - ``cpl0_*``, ``cpl1_*``
      - 132
-     - 0.90
+     - 62% to 96%, 91.1 um
+     - 0.69
    * - North
-     - 237
-     - clocks, resets, ``ring_*``, ``scan_*``
-     - 120
-     - 2.0
+     - ``clk``
+     - 1
+     - 1% to 2%
+     -
+   * - North
+     - ``rst_n``, ``scan_en``, ``scan_mode``
+     - 3
+     - 3% to 6%
+     -
+   * - North
+     - ``scan_in``, ``scan_out``
+     - 16
+     - 6% to 20%
+     -
+   * - North
+     - ``ring_clk``, ``ring_rst_n``, ``ring_*``
+     - 100
+     - 22% to 55%, 88.4 um
+     - 0.88
 
 The block has 900 pins. The west and east pins sit on M4, whose 48 nm pitch
-gives about ten tracks for each pin, and the south and north pins sit on M5
-and are far from full. ``clk`` sits at the west end of the north edge, and the
-ring pins sit above the ring node.
+gives about nine tracks for each pin, and the south and north pins sit on M5
+and are far from full. ``clk`` sits at the west end of the north edge, close
+to the header port registers.
 
 Clock tree
 ----------
 
-The clock root enters at the west end of the north edge, close to the header
-port flops, and the tree to the west edge is short. Because the sign-off
-budgets for the ports count from the mean clock arrival, the port flops on
-every edge are kept off the early and late branches and close to that mean.
-This matters most on the header bus, which has only 338 ps inside the block.
+The clock enters at the west end of the north edge. The tree is built from
+LVT buffers (BUFx8, BUFx12f and BUFx16f), with clusters of up to 30 sinks
+within 50 um. On place run 10 it reached 15,743 sinks in 9 levels with 660
+buffers, a latency of 297 to 319 ps and a skew of 22.3 ps (run cts_lvt_tree).
+The first tree, of RVT BUFx10, needed 11 levels and 424 to 438 ps. The 5%
+derates on that latency cost about 43 ps on the header inputs, which is why
+the tree now uses LVT buffers.
 
-The SRAM clock pins hang on a tap of the register tree about 50 ps ahead of
-the register leaves. The 50 ps hold of the SRAM inputs is then met without
-rows of hold buffers on some 2,000 inputs, which would cost about 10,000
-cells. SRAM read paths gain the 50 ps, and the short register-to-SRAM address
-and data paths lose them. The paths from a bank's output back to its own write
-pins start and end on the early tap, and the tap does not change them.
+The port budgets count from the mean clock arrival at the registers. After
+the tree is built, timing repair runs with the constraints read again, so the
+budgets count from the built tree's mean. This matters most on the header
+bus, which has only 338 ps inside the block.
 
-Clock gates are ICG cells behind a wrapper, one per register group that loads
-rarely (wildcard slots, init-buffer entries, FIFO entries, configuration and
-counters) and one per pipeline stage. The ring clock has its own small tree
-from the north edge to the ring node. Clock buffers are kept away from the
-grid's weakest points, because they must stay within 2% of static drop.
+The SRAM clock pins are taken off the clock net before the tree is built, so
+the builder does not give them a tree of their own. Afterwards each SRAM gets
+a buffer (BUFx4) beside its clock pins, fed from the nearest tree buffer whose
+output, with the new buffer's own 25 ps, arrives within 25 ps of a point 50 ps
+ahead of the registers' mean. The 50 ps hold of the SRAM inputs is then met
+without rows of hold buffers on some 2,000 inputs, which would cost about
+10,000 cells (an estimate). SRAM read paths gain the 50 ps, and the short
+register-to-SRAM address and data paths lose them. Until the tree exists, the
+constraints let the SRAM clock pins arrive the same 50 ps early, so that
+placement sees the read paths as the tree will build them.
+
+Hold is repaired to a margin of 15 ps. With the LVT tree, setup was met by
+32.7 ps and hold by 15.0 ps (run cts_lvt_tree), and on the placement with the
+east port region by 25.1 ps and 14.2 ps (run cts_east_region). Both use
+estimated wires.
+
+Clock gates are ICG cells behind a wrapper. The synthesis of commit 106003a
+has 42 of them, one for each wildcard slot and each init-buffer entry, whose
+registers load rarely, and four for the configuration registers. The ring
+clock has its own small tree from the north edge to the ring node.
 
 Power grid
 ----------
 
 The grid is described in the document "Sakata-MLE power grid". In short, the
-cells get M1 and M2 rails, and M5 to M7 straps bring power down from wide M8
-and M9 straps that carry only power. The M9 straps are fed from VDD and VSS
-bumps on a 50 um checkerboard. The specification's limits are 3% static drop
-per rail at 1.25 times the virus power (2.4% at the virus power itself) and 2%
-at every clock buffer (1.6% at the virus power). The macro field draws about
-twice the average current density and holds the SRAMs' leaf clock buffers, so
-its grid is sized for 2% at twice the average density while leaving the M5 to
-M7 tracks that the compare fanout needs.
+cells get M1 and M2 rails, and M5 to M7 straps bring power down from M8 and M9
+straps that carry only power. The M9 straps are fed from VDD and VSS bumps on
+a 50 um checkerboard. The M8 and M9 straps are 2 um wide at 1 um spacing and
+cover a third of each layer per net, the most that the deck's width and
+spacing rules allow. Over the ways the M5 to M7 straps are thinned to leave
+tracks for the compare fanout, while the bank field keeps the full grid and is
+checked at twice the average current density.
+
+The specification's limits are 3% static drop per rail at 1.25 times the
+virus power (2.4% at the virus power itself) and 2% at every clock buffer
+(1.6% at the virus power). The estimate on an earlier clocked placement, at
+100 mW, is a worst drop of 1.19% on VDD and 1.20% on VSS, and 1.20% at the
+worst clock cell ("Sakata-MLE power grid", section Estimated drop).
 
 Test
 ----
 
 The design has full scan with eight chains, seven on ``clk`` and one on
-``ring_clk``. The chains are stitched by location after global placement and
-balanced within each clock. No chain ends on the first stage of a
-synchronizer. Every clock gate has its test enable on ``scan_en``. In
-``scan_mode`` the reset synchronizers are bypassed so that the tester drives
-reset. We estimate about 13,000 flops, which puts about 1,800 flops in each
-``clk`` chain, and one pattern shifts in about 18 us at 100 MHz. The ring
-chain holds the few hundred flops of the ring node and is much shorter.
+``ring_clk``. After the floorplan every plain flop is swapped for its scan
+twin. The reset synchronizers' flops have no scan twin and stay off the
+chains. The chains are stitched by location after global placement. Each
+``clk`` chain covers a vertical strip of the core and starts and ends near the
+scan pins on the north edge, and no chain ends on the first stage of a
+synchronizer. Every clock gate has its test enable on ``scan_en``, which
+reaches its loads through a two-level buffer tree. In ``scan_mode`` the reset
+synchronizers are bypassed so that the tester drives reset.
+
+The synthesis of commit 106003a has 15,830 registers, which puts about 2,200
+flops in each ``clk`` chain, and one pattern shifts in about 22 us at 100 MHz
+(estimates). The ring chain holds the ring node's flops and is much shorter.
 
 Protocol models
 ---------------
@@ -872,30 +1130,32 @@ Port budgets
 
 The parser's field-extract logic is on the far side of the receive pipeline,
 so the header bus keeps only 35% of the cycle. The 338 ps that remain are
-enough for an input buffer, the wire to a flop next to the west edge and its
-setup, or for a flop, the reset gate and an output buffer on ``hdr_ready``. No
-logic can go in front of the skid flops or behind the ready flop.
-``res_ready`` and ``unlink_ready`` are the only inputs that drive more than
-one flop. Each feeds a buffer tree to the enables of its output register and
-FIFO pointer, which fits the 605 ps that the east budget leaves.
+enough for an input buffer, the wire to a register in the west port region and
+its setup, or for a register, the reset gate and an output buffer on
+``hdr_ready``. No logic can go in front of the skid registers or behind the
+ready register. ``res_ready`` and ``unlink_ready`` have the widest fanout of
+the inputs. Each feeds a buffer tree to the enables of its output register,
+192 and 64 bits wide, which fits the 605 ps that the east budget leaves.
 
 Latency
 ~~~~~~~
 
 A header taken at edge 0 reaches stage 1 at edge 1, and each stage takes one
-cycle. The result register is loaded at edge 7 and taken at edge 8, which
-makes the latency without contention 8 cycles against the 9-cycle budget.
-Table read, compare and oldest-hit select each have a full stage. The one
-cycle of margin comes from running the add straight from the bank output,
-which loads the result register in the same cycle as the bank's write. Waits
-at stage 4 add to the latency cycle for cycle.
+cycle. The result is loaded at edge 7 and taken at edge 8, which makes the
+latency without contention 8 cycles against the 9-cycle budget. Table read,
+compare and oldest-hit select each have a full stage. The one cycle of margin
+comes from running the add straight from the bank output, which loads the
+result in the same cycle as the new word goes into the bank's write register.
+Waits at stage 4 add to the latency cycle for cycle.
 
 Reservation cycle
 ~~~~~~~~~~~~~~~~~
 
-The tightest path runs from a bank's output through forwarding, the add and
-the truncation select back to the bank's write pins, within one cycle. Launch
-and capture are both on the early SRAM tap. Estimated at SS:
+The tightest path of the reservation unit runs from a bank's output through
+forwarding, the add or a limit compare and the truncation select into the
+write register and the result's output register, within one cycle. The bank
+launches on the early SRAM clock and the registers capture on the register
+tree. Estimated at SS:
 
 .. list-table::
    :header-rows: 1
@@ -908,40 +1168,68 @@ and capture are both on the early SRAM tap. Estimated at SS:
      - -35
    * - Bank clock to output, with 10% derate
      - -240
-   * - Bank write setup, with 10% derate
-     - -55
+   * - Early SRAM clock
+     - +50
+   * - Register setup
+     - -30
    * - Left for logic and wire
-     - 737
+     - 812
    * - Bank select, forwarding mux and wire into the channel
      - 100
-   * - Two carry-save levels
-     - 60
    * - 32-bit add or compare
      - 250
-   * - Truncation select and write-data mux
+   * - Truncation select and write-word mux
      - 80
-   * - Wire back to the write pins
-     - 40
+   * - Wire to the write and output registers
+     - 60
    * - Logic and wire, total
-     - 530
+     - 490
    * - Margin before OCV on the logic
-     - 207
+     - 322
 
-With 5% OCV on the logic the margin is about 180 ps. Had the compares run
-after the add, a second 250 ps term would take all of that margin and more.
-The path to the result register is easier by the 50 ps of the early tap.
+With 5% OCV on the logic the margin is about 300 ps. Because ``L - n`` and
+``L - n - MIN_FREE`` are formed at stage 5, both limit tests are plain
+compares of the offset that run beside the add. Had they run after the add, a
+second 250 ps term would take most of the margin. The write register then
+writes the bank over a short register-to-SRAM path. After placement and
+repair the whole block had a worst setup slack of +62.0 ps (run place_repair),
+on a path outside this one.
 
-Result FIFO depth
+Result credits
+~~~~~~~~~~~~~~
+
+A header takes a result credit at stage 4, and the credit comes back at the
+edge where its result is taken. The flag that stage 4 sees is loaded from the
+count after that edge's takes and returns. At one header a cycle with
+``res_ready`` high, the result of a header that is at stage 4 in one cycle is
+taken at the fourth edge after. While stage 4 decides, the headers at stages 5
+and 6 and the result in the output register therefore each hold a credit, and
+the header at stage 4 needs a fourth. Four credits would keep headers flowing
+with ``res_ready`` high. The block has 6, one for every place a result can be,
+so a header past stage 4 always finds a place, and the two above four ride out
+short gaps in ``res_ready``.
+
+Event slots
+~~~~~~~~~~~
+
+The pipeline's event FIFO is counted the same way. A matching header holds a
+slot from stage 4 until its give-back reaches the count, two edges after stage
+6, so four slots keep matching headers flowing, and the other two hold events
+that wait for ``unlink_ready``. A retirement lane holds its slot from the
+cycle a retirement issues until its event leaves the FIFO, six cycles at the
+least and one or two more while the other lane has the port. Eight slots let
+one lane issue a retirement every cycle, which a single busy completion
+channel asks for.
+
+Retirement queues
 ~~~~~~~~~~~~~~~~~
 
-With ``res_ready`` high, a header holds a credit from stage 4 until its result
-is taken. The headers at stages 5 and 6 and the result in the head register
-each hold one, and the header at stage 4 needs a fourth. The stall that the
-credit count drives is decided a cycle ahead, so the count it sees does not
-yet include the credit returned at the current edge. That takes one more, and
-5 entries keep headers flowing at one a cycle with ``res_ready`` high. A
-larger FIFO would only ride out longer gaps in ``res_ready``, and the credits
-already stop headers safely at stage 4.
+A channel delivers at most one retirement a cycle, and its lane issues at
+most one. The queue absorbs the cycles in which the lane waits, for the other
+lane's claim on the same bank, for a post on its bank, or for an event slot.
+The tracker stops taking completions while a queue holds more than 3
+entries, and up to 5 more retirements can still arrive, so 8 entries never
+overflow.
 
 Init buffer size
 ~~~~~~~~~~~~~~~~
@@ -952,8 +1240,8 @@ new messages, for instance at the start of a burst. At one header a cycle,
 with new messages split between the two banks, 16 entries per bank ride out 32
 cycles of lag before stage 4 has to wait. After that headers wait and nothing
 is lost. A deeper buffer would also lengthen the search by ID that every
-completion makes in its first cycle, which at 16 entries is 16 compares of 7
-bits.
+completion makes in the cycle before it is taken, which at 16 entries is 16
+compares of 7 bits.
 
 Throughput
 ~~~~~~~~~~
@@ -969,8 +1257,11 @@ are lost to the following:
      - Header slots lost
    * - Post
      - 1
-   * - Retirement that meets a header on its offset bank
+   * - Retirement that meets a header on its offset bank, when a table way
+       wins
      - 1
+   * - Retirement that meets a post on its bank
+     - 0 (the retirement waits)
    * - Unlink
      - 0 (it clears flops only)
    * - Replay
@@ -989,13 +1280,14 @@ completions a cycle between them, 1.875 billion a second.
 The virus run of the testbench sends a header every cycle to a distinct entry,
 with all header fields inverting each cycle, and keeps both completion
 channels full, all within 20,000 cycles. It alternates the headers between
-banks 0 to 3 and 4 to 7 in phases of 128 headers, and completes each phase's
-messages during the next one, each message's packets back to back on its
-channel. No retirement then meets a header on its bank, and retirements keep
-pace with new messages, so both rates should be 100%. The run reports
-``header_rate_pct``, ``completion_rate_pct``, ``virus_from_ns`` and
-``virus_to_ns``, and the goals are 99% or more for both rates. The latency run
-reports ``header_latency_cycles``.
+banks 0 to 3 and 4 to 7 in phases, and completes each phase's messages during
+the next one, each message's packets back to back on its channel. No
+retirement then meets a header on its bank, and retirements keep pace with new
+messages, so both rates should be 100%. The run reports ``header_rate_pct``,
+``completion_rate_pct``, ``virus_from_ns`` and ``virus_to_ns``, and the goals
+are 99% or more for both rates. At commit 106003a, eight event slots per
+retirement lane and the lane order above raised the completion rate from 85%
+to 100%. The latency run reports ``header_latency_cycles``.
 
 Virus power
 ~~~~~~~~~~~
@@ -1009,15 +1301,16 @@ Virus power
      - 20
    * - Register files, 10 x 3 mW
      - 30
-   * - Clock tree and flop clock pins, about 13,000 flops
+   * - Clock tree and register clock pins, about 15,800 registers (commit
+       106003a)
      - 10 to 15
    * - Logic and wires under the virus load
      - 15 to 35
    * - Total
      - 75 to 100
 
-About two thirds of the power is in the macros and the clock. At 1.25
-times and the 0.7 V nominal supply, each rail carries about 134 to 179 mA.
-About a dozen bump sites fall over the block on the 50 um checkerboard,
-roughly six per rail, and each bump carries 22 to 36 mA. These are estimates
-until the virus run's activity and the extracted layout are available.
+About two thirds of the power is in the macros and the clock. At 1.25 times
+and the 0.7 V nominal supply, each rail carries about 134 to 179 mA. The bump
+array over the die gives each rail 9 bumps ("Sakata-MLE power grid", section
+Bumps), so each bump carries about 15 to 20 mA. These are estimates until the
+virus run's activity and the extracted layout are available.
