@@ -57,21 +57,24 @@ proc macro_height {inst} {
 
 # Columns, west to east
 # Each entry is a macro column or a logic gap with its weight. The width left
-# over by the macros is shared among the gaps by weight. The two pairs of
-# offset banks stand back to back, so no sliver of rows is left between them.
+# over by the macros is shared among the gaps by weight. A register file
+# brings twice the pins of a way to each um of its edge, so the channels
+# between facing register files get about a third more width than those
+# between ways. The two pairs of offset banks stand back to back, so no
+# sliver of rows is left between them.
 set way_width [macro_width [lindex $ways 0]]
 set bank_width [macro_width [lindex $offset_banks 0]]
 set columns [list \
-  gap 2.6 \
+  gap 2.2 \
   way0 $way_width gap 1.6 way1 $way_width \
-  gap 1.2 \
+  gap 0.9 \
   way2 $way_width gap 1.6 way3 $way_width \
-  gap 1.4 \
-  bank0 $bank_width gap 1.1 bank1 $bank_width \
-  bank2 $bank_width gap 1.1 bank3 $bank_width \
-  gap 0.8 \
-  tracker0 $bank_width gap 1.0 tracker1 $bank_width \
-  gap 1.4]
+  gap 1.0 \
+  bank0 $bank_width gap 2.0 bank1 $bank_width \
+  bank2 $bank_width gap 2.0 bank3 $bank_width \
+  gap 0.3 \
+  tracker0 $bank_width gap 2.0 tracker1 $bank_width \
+  gap 1.5]
 
 set macro_sum 0.0
 set weight_sum 0.0
@@ -101,11 +104,17 @@ foreach {name size} $columns {
 }
 
 # Macros sit flush with a core edge or at least 14 um from it, because rows
-# narrower than that next to a macro get no taps. Their pins are on M4, so
-# each macro's lower edge lies on the M4 track grid (0.048 um): the core edges
-# do, and the ways stand on a multiple of 2.16 um, a whole number of rows and
-# of tracks. place_macro then moves a macro only to put its pins on tracks
-# across.
+# narrower than that next to a macro get no taps.
+set east_gap [expr {$core_x1 - $column_x(tracker1) - $bank_width}]
+set west_gap [expr {$column_x(way0) - $core_x0}]
+if {$east_gap < 14.0 || $west_gap < 14.0} {
+  error [format "macros stand %.1f um from the west and %.1f um from the east core edge, under 14 um" $west_gap $east_gap]
+}
+
+# The macros' pins are on M4, so each macro's lower edge lies on the M4
+# track grid (0.048 um): the core edges do, and the ways stand on a multiple
+# of 2.16 um, a whole number of rows and of tracks. place_macro then moves a
+# macro only to put its pins on tracks across.
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }

@@ -13,3 +13,7 @@ cts_east_region,cts,25.1,0,14.2,,,
 route_off_track,grt,,,,,,
 place_on_track,place,-72.3,-83.1,2.0,,,20322
 place_repair,place,62.0,0,3.8,,,20302
+cts_place_repair,cts,24.7,0,15.0,,,
+route_narrow_channels,route,,,,206,2056,
+place_wide_channels,place,21.6,0,11.1,,,20301
+cts_wide_channels,cts,12.2,0,15.0,,,
