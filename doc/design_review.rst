@@ -224,6 +224,23 @@ written as ``+test=NAME`` are runs of the top-level testbench.
        are returned, all before any replayed header reaches stage 3.
      - ``+test=order``
 
+   * - M1
+     - A header whose snapshot is exactly 2^31 after a live entry's sequence
+       took a younger entry, because a signed distance of 2^31 is negative
+       (message model counterexample).
+     - Serious
+     - A distance of 1 to 2^31 counts as before.
+     - ``make -C models as-written``; not reachable in simulation at 32 bits
+   * - M2
+     - Refused posts take sequence values, so more than 2^30 refusals while
+       an entry stays live carry the counter past it, and it no longer
+       matches (message model counterexample).
+     - Minor
+     - None in hardware. Posts are numbered at the port, before the refusal
+       is known. The interface makes it a rule for software, and the row
+       stays open.
+     - ``make -C models as-written``
+
 Open items
 ----------
 
@@ -233,3 +250,7 @@ retirements that meet a header on its offset bank. The replay cost therefore
 stays open against the throughput target. One way to remove it is to select
 again at stage 4 from the saved hits instead of replaying from stage 1, where
 timing allows.
+
+M2 stays open for the reason in its row. The bench does not yet replay the
+models' three pipeline traces as separate directed cases with their exact
+timing; ``+test=order`` covers the same patterns with its own timing.

@@ -260,8 +260,12 @@ header takes a snapshot of the counter when it is taken from the header bus.
 A header and a post taken at the same edge count as the header first, so the
 header's snapshot is the post's sequence. An entry whose sequence is not
 before a header's snapshot never matches that header. Sequences are compared
-by serial-number arithmetic: ``a`` is before ``b`` when ``b - a``, as a signed
-32-bit number, is positive.
+by serial-number arithmetic: ``a`` is before ``b`` when ``b - a``, taken
+modulo 2^32, lies between 1 and 2^31. The quarter rule below keeps every live
+entry within 2^31 of the counter, as long as fewer than 2^30 posts are refused
+while an entry stays live. Refused posts take sequence values too, so a flood
+of refusals beyond that could carry the counter past an old entry, which then
+no longer matches. Software must not leave matching disabled for that long.
 
 Posts
 -----

@@ -1091,12 +1091,45 @@ Protocol models
 ---------------
 
 The matching, reservation and unlink rules are checked in two Murphi models at
-the smallest size at which requests collide. The first models the messages
-between the block and its neighbours, and a message that a state does not
-expect is an error. The second models the pipeline cycle by cycle, with its
-tables and only the stalls, forwarding and replay described above. Both check
-ownership of entries and IDs, offsets, result order and deadlock. No results
-from the models are recorded here yet.
+the smallest size at which requests collide (see the models' own README for
+sizes, properties and what they leave out). The message model takes every
+request whole and in arrival order. A message that a state does not expect is
+an error. The pipeline model runs stages 1 to 7 cycle by cycle with the flags,
+the offset words, forwarding, the retirement queue and replay with its undo,
+and compares every result and unlink with an atomic reference. Both pass
+(``make model``: 840,820 and 6,425,610 states, 41 to 110 s each on 4 threads),
+and seven deliberately broken variants each give a counterexample.
+
+The message model found two cases where the sequence rules as first written
+let a header miss an older live entry.
+
+* A header whose snapshot lies exactly 2^31 after a live entry's sequence
+  treated that entry as younger. The quarter rule lets the counter reach that
+  distance, so a distance of 2^31 now counts as before (``mle_entry_compare``).
+* Refused posts take sequence values, so a long run of refusals while matching
+  is disabled can carry the counter more than 2^31 past an entry that stays
+  live. This needs over 2^30 refused posts, and the fix the model proposes
+  (refused posts take no value) does not fit a design that numbers posts at the
+  port. It is left open and stated in the interface as a rule for software.
+
+Neither case can be reached in simulation at 32 bits, since both need about
+2^31 posts and ``SEQUENCE`` can be written only with the table empty.
+``make -C models as-written`` replays both on the models' 3-bit counter.
+
+The models also settled points that the plan left open, and the RTL follows
+them. A post writes its entry only as it leaves stage 2, because a write while
+stage 4 holds would revive a stale hit. A waiting header selects again every
+cycle and does its stage-4 work only when it leaves. The undo of a replay
+restores fresh bits as well as valid bits, and a restore wins over a clear at
+the same edge. Any selection clears the fresh bit, zero-length messages
+included. A "live" entry for the quarter rule is a linked one, exhausted
+entries with messages out included. Each header carries the ``MIN_FREE`` it
+used at prediction on to stage 6, so a threshold written in between cannot
+clear a valid bit that stage 6 does not confirm.
+
+The models' three pipeline traces (forwarding from a header's write to a
+retirement's read, the E, E, F replay with undo, and a post written while the
+pipeline is held) are directed cases of ``+test=order``.
 
 Sizes and margins
 -----------------

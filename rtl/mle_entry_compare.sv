@@ -28,8 +28,11 @@ module mle_entry_compare (
   assign source_match = (entry_source == 16'hFFFF) | (entry_source == header_source);
 
   // Posted before the snapshot, by serial-number order
+  // A distance of exactly 2^31 still counts as before. The quarter guard lets
+  // the counter reach 2^31 past a live entry but never beyond, so the live
+  // entry must win there (found by the message model).
   assign distance = header_snapshot - entry_sequence;
-  assign posted_before = ~distance[31] & (distance != 32'd0);
+  assign posted_before = (distance != 32'd0) & (~distance[31] | (distance[30:0] == 31'd0));
 
   assign hit = entry_valid & tag_match & context_match & source_match & posted_before;
 

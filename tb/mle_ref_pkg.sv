@@ -68,11 +68,11 @@ package mle_ref_pkg;
     return {1'b0, write, hops, address, data};
   endfunction
 
-  // Serial-number order: a is before b
+  // Serial-number order: a is before b when b - a lies in 1 to 2^31
   function automatic bit seq_before(bit [31:0] a, bit [31:0] b);
     bit [31:0] difference;
     difference = b - a;
-    return difference != 0 && !difference[31];
+    return difference != 0 && (!difference[31] || difference[30:0] == 0);
   endfunction
 
   function automatic bit is_counter(bit [7:0] address);
