@@ -22,7 +22,7 @@ RTL_SYNTH_FILES = $(sort $(wildcard rtl/*.sv))
 STAMP = $(PYTHON) flow/stamp.py
 
 include tools/flow.mk
--include tools/bench.mk
+include tools/bench.mk
 
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
@@ -128,7 +128,7 @@ ci-checks: $(RESULTS)/3_place.odb
 ci-flow: place ci-checks check-floorplan check-floorplan-fails slvt slvt-fails equivalence early
 
 ci:
-	signoff run signoff/mle.toml --only lock,design,bench
+	signoff run signoff/mle.toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
@@ -177,7 +177,7 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
 
-signoff:
+signoff: gds views check-floorplan slvt equivalence
 	signoff run signoff/mle.toml
 
 model:
