@@ -60,12 +60,12 @@ proc macro_height {inst} {
 # over by the macros is shared among the gaps by weight. A register file
 # brings twice the pins of a way to each um of its edge, so the channels
 # between facing register files get about a third more width than those
-# between ways. The two pairs of offset banks stand back to back, so no
-# sliver of rows is left between them.
+# between ways. The two pairs of offset banks stand back to back, with no
+# row between them.
 set way_width [macro_width [lindex $ways 0]]
 set bank_width [macro_width [lindex $offset_banks 0]]
 set columns [list \
-  gap 2.2 \
+  gap 1.9 \
   way0 $way_width gap 1.6 way1 $way_width \
   gap 0.9 \
   way2 $way_width gap 1.6 way3 $way_width \
@@ -74,7 +74,7 @@ set columns [list \
   bank2 $bank_width gap 2.0 bank3 $bank_width \
   gap 0.3 \
   tracker0 $bank_width gap 2.0 tracker1 $bank_width \
-  gap 1.5]
+  gap 1.8]
 
 set macro_sum 0.0
 set weight_sum 0.0
@@ -90,17 +90,68 @@ if {$spare < 60} {
   error "core too narrow for the macro columns: [format %.1f $spare] um left for logic"
 }
 
-# Column starts snap up to the site grid, so macros that abut never overlap.
+# Pin edge of a master in its own x, as {low high} in um
+proc pin_span {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low 1e9
+  set high -1e9
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set low [expr {min($low, [$shape xMin] / double($dbu))}]
+        set high [expr {max($high, [$shape xMax] / double($dbu))}]
+      }
+    }
+  }
+  list $low $high
+}
+
+# A register file's pins are 24 nm wide and end 24 nm from its M4 supply
+# stripes. Where an M5 track crosses them, the router reaches them from above
+# and cannot close the spacing to the stripes, so these columns move by whole
+# sites until no M5 track crosses their pin edge.
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+proc crosses_track {low high} {
+  upvar track_origin origin track_step step dbu dbu
+  set low [expr {round($low * $dbu) - 4}]
+  set high [expr {round($high * $dbu) + 4}]
+  set first [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
+  expr {$first <= $high}
+}
+set register_file [[lindex $offset_banks 0] getMaster]
+lassign [pin_span $register_file] pin_low pin_high
+set column_orientation [dict create bank0 MY bank1 R0 bank2 MY bank3 R0 tracker0 MY tracker1 R0]
+
+# Column starts snap up to the site grid. Macros that stand back to back
+# keep four sites apart, as their obstructions on M1 to M3 reach their edges
+# and a gap under the spacing rule is a fault.
 set site 0.054
 set x $core_x0
+set previous_end -1e9
 foreach {name size} $columns {
   if {$name eq "gap"} {
     set x [expr {$x + $spare * $size / $weight_sum}]
-  } else {
-    set x [expr {$core_x0 + ceil(($x - $core_x0) / $site - 1e-6) * $site}]
-    set column_x($name) $x
-    set x [expr {$x + $size}]
+    continue
   }
+  set x [expr {max($x, $previous_end + 4 * $site)}]
+  set x [expr {$core_x0 + ceil(($x - $core_x0) / $site - 1e-6) * $site}]
+  if {[dict exists $column_orientation $name]} {
+    set start $x
+    foreach step {0 1 2 3 4 5 6 7 8} {
+      set x [expr {$start + $step * $site}]
+      if {[dict get $column_orientation $name] eq "R0"} {
+        set edge [list [expr {$x + $pin_low}] [expr {$x + $pin_high}]]
+      } else {
+        set edge [list [expr {$x + $size - $pin_high}] [expr {$x + $size - $pin_low}]]
+      }
+      if {![crosses_track {*}$edge]} break
+    }
+  }
+  set column_x($name) $x
+  set x [expr {$x + $size}]
+  set previous_end $x
 }
 
 # Macros sit flush with a core edge or at least 14 um from it, because rows

@@ -8,7 +8,13 @@ load_design $stage.odb $stage.sdc
 if {[string match {[4-6]*} $stage]} {
   set_propagated_clock [all_clocks]
 }
-if {[string match {[5-6]*} $stage]} {
+# The final stage has extracted parasitics; earlier stages are estimated.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[string match {6*} $stage] && [file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string match {5*} $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

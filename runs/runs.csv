@@ -17,3 +17,9 @@ cts_place_repair,cts,24.7,0,15.0,,,
 route_narrow_channels,route,,,,206,2056,
 place_wide_channels,place,21.6,0,11.1,,,20301
 cts_wide_channels,cts,12.2,0,15.0,,,
+route_wide_channels,route,29.1,0,14.9,217,884,21009
+place_track_clear,place,41.5,0,8.5,,,
+cts_track_clear,cts,9.3,0,15.0,,,
+route_track_clear,route,15.5,0,14.9,301,6,20962
+route_clean,route,40.7,0,15.0,701,0,21322
+final_first,final,46.2,0,9.6,701,0,21322
