@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-fails \
+.PHONY: all ci synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -143,6 +143,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
+# The same on the final layout, whose routes it holds to M2 to M7
+check-floorplan-final: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
+
 # The same check on a database spoiled by tests/cases/floorplan_spoiled.tcl
 # must fail, and for each of the four faults planted there.
 check-floorplan-fails: $(RESULTS)/3_place.odb
@@ -177,8 +182,47 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
 
-signoff: gds views check-floorplan slvt equivalence
+signoff: gds views check-floorplan-final slvt equivalence
 	signoff run signoff/mle.toml
 
 model:
 	$(MAKE) -C models
+
+# Scan shift check
+# The stage's netlist is written from its DEF, every chain is traced from
+# scan_in to scan_out, and all chains are flushed at once in shift mode.
+SCAN_STAGE ?= 6_final
+SCAN_DIR = build/scan/$(SCAN_STAGE)
+OPENROAD ?= openroad
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+SCAN_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --macros $(wildcard rtl/macros/*.sv) \
+  --testbench scripts/scan/scan_shift_tb.sv --threads 4
+
+.PHONY: scan-shift scan-shift-fails
+
+$(SCAN_DIR)/mle.v: $(RESULTS)/$(SCAN_STAGE).def scripts/scan/netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	SCAN_LEFS='$(SCAN_LEFS)' SCAN_DEF=$< SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit -threads 4 \
+	  scripts/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
+
+scan-shift: $(SCAN_DIR)/mle.v
+	$(SCAN_SHIFT) --netlist $< --work $(SCAN_DIR)/shift
+
+# Copies of the netlist with one SI moved, a synchronizer's first stage at a
+# chain end, and one SE tied low must fail: the first two in the trace, the
+# last in the simulation.
+scan-shift-fails: $(SCAN_DIR)/mle.v
+	sed -f tests/cases/scan_si_moved.sed $< > $(SCAN_DIR)/si_moved.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_DIR)/si_moved.v --work $(SCAN_DIR)/si_moved > $(SCAN_DIR)/si_moved.log 2>&1
+	grep -E "^trace: chain [0-9]+ (is broken|forks)" $(SCAN_DIR)/si_moved.log
+	$(PYTHON) tests/cases/scan_sync_last.py $< $(SCAN_DIR)/sync_last.v
+	! $(SCAN_SHIFT) --trace-only --netlist $(SCAN_DIR)/sync_last.v --work $(SCAN_DIR)/sync_last > $(SCAN_DIR)/sync_last.log 2>&1
+	grep "^trace: chain 0 ends on synchronizer first stage" $(SCAN_DIR)/sync_last.log
+	sed -f tests/cases/scan_se_tied.sed $< > $(SCAN_DIR)/se_tied.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_DIR)/se_tied.v --work $(SCAN_DIR)/se_tied > $(SCAN_DIR)/se_tied.log 2>&1
+	! grep "^trace:" $(SCAN_DIR)/se_tied.log
+	grep "^chain .* [1-9][0-9]* mismatches" $(SCAN_DIR)/se_tied.log
+	@echo "scan-shift-fails: the broken netlists fail as they must"

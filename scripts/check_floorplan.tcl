@@ -200,14 +200,16 @@ if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_RO
 }
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > $top_signal} {
       fault "net [$net getName] is routed on [$layer getName]"
       break
     }

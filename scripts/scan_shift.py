@@ -16,6 +16,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w+_ASAP7_75t_\w+$")
 
+# Testbench timing in ns
 PERIOD = 10.0
 SAMPLE_OFFSET = 4.0
 DRIVE_TIME = 2.0
@@ -262,7 +263,7 @@ def trace(netlist, chains, faults):
 
 
 def audit(netlist, results, on_chain, problems):
-    """Structural rules that leave the chains shiftable: reported, and the simulation still runs."""
+    """Rules whose breach still leaves the chains shiftable, so the simulation runs anyway."""
     flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
     missing = [name for name in flops if name not in on_chain]
     if missing:
@@ -344,12 +345,14 @@ def write_parameters(path, results, seed):
         parameters.write(f"localparam int unsigned SEED = {seed};\n")
 
 
-def run(command, log_path, timeout, cwd=None):
+def run(command, log_path, timeout):
     with open(log_path, "w") as log:
         try:
-            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
+            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             return "timeout"
+        except OSError as error:
+            return str(error)
 
 
 CLOCK_GATE_MODEL = """
@@ -406,12 +409,12 @@ def simulate(arguments, models, work):
     elapsed = time.monotonic() - start
     lines = open(log_path).read().splitlines()
     for line in lines:
-        if line.startswith(("chain", "mismatch", "SCAN")):
+        if line.startswith(("chain", "mismatch", "FLUSH")):
             print(line)
     print(f"shift simulation ran in {elapsed:.0f} s")
     own = [line for line in lines if line and not line.startswith("- ")]
-    passed = (status == 0 and own and own[-1] == "SCAN SHIFT PASS"
-              and not any("%Error" in line or "SCAN SHIFT FAIL" in line for line in lines))
+    passed = (status == 0 and own and own[-1] == "FLUSH PASS"
+              and not any("%Error" in line or "FLUSH FAIL" in line for line in lines))
     if status != 0:
         print(f"shift simulation exit {status}, see {log_path}")
     return passed
@@ -430,6 +433,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--trace-only", action="store_true", help="trace and check the chains without simulation")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
@@ -440,7 +444,7 @@ def main():
         models = cell_models(arguments, arguments.work)
         netlist = Netlist(arguments.netlist, cell_pins([models] + arguments.macros))
     except (Finding, OSError) as error:
-        print(f"trace: {error}")
+        print(f"error: {error}")
         print("SCAN SHIFT FAIL")
         return 1
     results, on_chain = trace(netlist, arguments.chains, faults)
@@ -457,6 +461,10 @@ def main():
         print(f"chain {result['chain']}: {flops} flops, {len(elements) - flops} latches on {clocks}, "
               f"{'inverting' if result['inverted'] else 'non-inverting'}")
     print(f"traced {total} scan flops in {time.monotonic() - start:.0f} s")
+    plain = collections.Counter(re.sub(r"_ASAP7_75t_\w+$", "", cell) for name, cell in netlist.cells.items()
+                                if re.match(r"^(DFF|DHL|DLL)", cell) and name not in on_chain)
+    if plain:
+        print("flops and latches without scan: " + ", ".join(f"{count} {cell}" for cell, count in sorted(plain.items())))
     for problem in faults + problems:
         print(f"trace: {problem}")
     write_report(os.path.join(arguments.work, "chains.rpt"), results)
@@ -464,8 +472,11 @@ def main():
         print("SCAN SHIFT FAIL")
         return 1
 
-    write_parameters(os.path.join(arguments.work, "scan_shift_chains.svh"), results, arguments.seed)
-    passed = simulate(arguments, models, arguments.work) and not problems
+    if arguments.trace_only:
+        passed = not problems
+    else:
+        write_parameters(os.path.join(arguments.work, "scan_shift_chains.svh"), results, arguments.seed)
+        passed = simulate(arguments, models, arguments.work) and not problems
     print(f"total {time.monotonic() - start:.0f} s")
     print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
     return 0 if passed else 1

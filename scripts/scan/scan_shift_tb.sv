@@ -6,8 +6,9 @@ module scan_shift_tb;
 
   `include "scan_shift_chains.svh"
 
-  // Rising edges at 10n + 10, falling at 10n + 5; scan_in changes at 10n + 2 and
-  // scan_out is sampled at 10n + 4 and 10n + 9, half a cycle apart.
+  // In cycle n the clocks fall at 10n + 5 ns and rise at 10n + 10 ns. scan_in
+  // changes at 10n + 2 ns, and scan_out is sampled at 10n + 4 ns and 10n + 9 ns,
+  // so a chain's delay is counted in half-cycles.
   localparam int SEGMENT = LONGEST + 16;
   localparam int PATTERNS = 4;
   localparam int CYCLES = (PATTERNS + 1) * SEGMENT;
@@ -134,9 +135,9 @@ module scan_shift_tb;
       end
     end
     if (failures == 0) begin
-      $display("SCAN SHIFT PASS");
+      $display("FLUSH PASS");
     end else begin
-      $display("SCAN SHIFT FAIL");
+      $display("FLUSH FAIL");
     end
   endtask
 
