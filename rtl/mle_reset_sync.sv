@@ -21,6 +21,22 @@ module mle_reset_sync (
   end
 
   // Scan bypass so the tester controls reset
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Built from kit cells so that synthesis cannot turn the select into a
+  // hazard-covered mux, whose cover term lets the raw reset reach the logic
+  // in functional mode, where scan_mode is held at 0.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
