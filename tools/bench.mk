@@ -5,7 +5,8 @@ BENCH_FILES := tb/mle_ref_pkg.sv tb/mle_tb.sv
 BENCH_INCLUDES := tb/mle_tb_tests.svh
 BENCH_INC := tb
 BENCH_RTL := $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv)
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_PERIOD_NS := 1.067
 BENCH_DIR := build/tb
 
@@ -25,14 +26,14 @@ comma := ,
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_THREADS) \
-		-I$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) -v $(BENCH_CELLS) \
+		-I$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) \
 		--Mdir $(BENCH_DIR)/verilator/obj -o ../$(BENCH_TOP) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 		|| (tail -n 40 $(BENCH_DIR)/verilator/build.log; exit 1)
 
 # Rewritten every time, so that added or removed design files are seen
 $(BENCH_DIR)/poppy/files.f: FORCE
 	mkdir -p $(BENCH_DIR)/poppy
-	printf '%s\n' +incdir+$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) "-v $(BENCH_CELLS)" > $@
+	printf '%s\n' +incdir+$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) $(foreach cell,$(BENCH_CELLS),"-v $(cell)") > $@
 
 FORCE:
 
@@ -63,7 +64,7 @@ bench-poppy: $(BENCH_DIR)/poppy/files.f
 
 bench-xprop:
 	mkdir -p $(BENCH_DIR)/poppy
-	$(POPPY) sim $(BENCH_RTL) -v $(BENCH_CELLS) tb/mle_xprop_tb.sv --top mle_xprop_tb --seed 1 \
+	$(POPPY) sim $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) tb/mle_xprop_tb.sv --top mle_xprop_tb --seed 1 \
 		> $(BENCH_DIR)/poppy/xprop.log 2>&1 || true
 	@tail -n 1 $(BENCH_DIR)/poppy/xprop.log | grep -qx 'XPROP PASS' && echo "PASS xprop" \
 		|| (grep -E 'ERROR|XPROP' $(BENCH_DIR)/poppy/xprop.log | head -n 20; echo "FAIL xprop"; exit 1)

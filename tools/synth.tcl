@@ -39,7 +39,7 @@ read_rtl -top mle {*}$rtl_files
 # The reset synchronizers keep their own bypass multiplexer. Merged into the
 # logic behind it, a reset input would reach that logic past the case
 # analysis on scan_mode that the functional mode relies on.
-set_dont_touch [get_cells {*_reset}]
+set_dont_touch [get_cells -hierarchical {*_reset}]
 
 read_sdc -read_dir /opt/signoff $sdc
 
