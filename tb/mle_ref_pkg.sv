@@ -47,6 +47,14 @@ package mle_ref_pkg;
   typedef enum int {OP_HEADER, OP_POST, OP_WRITE} op_kind_e;
   typedef enum int {DECIDE_PLACE, DECIDE_REFUSE, DECIDE_OPEN} decision_e;
 
+  typedef struct {
+    int list_lower;
+    int list_upper;
+    int set_surely;
+    int set_maybe;
+    int quarter;
+  } post_view_t;
+
   // Field builders
   function automatic bit [255:0] make_header(bit [31:0] tag, bit [15:0] context_bits, bit [15:0] source,
                                              bit [31:0] length, bit [63:0] opaque,
@@ -159,6 +167,8 @@ package mle_ref_pkg;
     bit done = 0;
     bit unlinked = 0;
     int results = 0;
+    longint taken = 0;
+    longint unlink_seen = 0;
 
     placement_e placement = PLACE_UNKNOWN;
     bit table_possible = 1;
@@ -251,6 +261,12 @@ package mle_ref_pkg;
     ref_msg msgs[256];
     bit [7:0] key_set[bit [63:0]];
     int unsigned next_uid = 0;
+    ref_entry viewed_post = null;
+    post_view_t viewed;
+
+    // Entries whose unlink event came after a post that the model has not applied yet was taken. The
+    // design placed or refused that post while they may still have been live, so it is judged with them.
+    ref_entry departed[$];
 
     // Arrival order and what has been seen of it
     ref_op ops[$];
@@ -289,6 +305,7 @@ package mle_ref_pkg;
       foreach (counter[i])
         counter[i] = 0;
       live.delete();
+      departed.delete();
       by_key.delete();
       wild.delete();
       foreach (msgs[i])
@@ -328,6 +345,7 @@ package mle_ref_pkg;
       op = new();
       op.kind = OP_POST;
       op.entry = new(next_uid++, sequence_counter, data);
+      op.entry.taken = cycle;
       op.cycle = cycle;
       sequence_counter += 1;
       ops.push_back(op);
@@ -452,18 +470,22 @@ package mle_ref_pkg;
         results.delete();
       end
       match_unlinks();
+      forget_departed();
     endfunction
 
-    // Wildcard-list occupancy, as far as it is known
-    function int list_lower();
-      int n;
-      n = 0;
-      foreach (live[i])
-        if (live[i].surely_live() && live[i].placement == PLACE_LIST)
-          n++;
-      return n;
+    function void forget_departed();
+      longint oldest;
+      oldest = cycle + 1;
+      foreach (ops[i])
+        if (ops[i].kind == OP_POST) begin
+          oldest = ops[i].entry.taken;
+          break;
+        end
+      while (departed.size() > 0 && departed[0].unlink_seen < oldest)
+        void'(departed.pop_front());
     endfunction
 
+    // Wildcard-list entries that may be live
     function int list_upper();
       int n;
       n = 0;
@@ -489,71 +511,83 @@ package mle_ref_pkg;
       return -1;
     endfunction
 
-    // Entries that hold a way of this key's set for sure
-    function int set_surely_used(bit [63:0] key);
-      int n;
+    // What a post's placement depends on, in one pass over the live entries, because with a full table
+    // this is the model's main cost: the wildcard list's occupancy as far as it is known, the ways of the
+    // post's set that are used for sure and that may be used, and the quarter rule (2 when a live entry
+    // two quarters behind refuses the post for sure, 1 when one may still be live). Every entry in live
+    // is placed and has not unlinked, so it may be live, and it is live for sure until it is done.
+    function post_view_t post_view(ref_entry post);
+      post_view_t view;
       int set;
-      set = key_set_of(key);
-      n = 0;
-      foreach (live[i])
-        if (live[i].surely_live() && live[i].exact && live[i].placement == PLACE_TABLE
-            && (live[i].key == key || (set >= 0 && set_of(live[i]) == set)))
-          n++;
-      return n;
-    endfunction
-
-    // Entries that may hold a way of this key's set
-    function int set_maybe_used(bit [63:0] key);
-      int n;
-      int set;
-      int other;
-      set = key_set_of(key);
-      n = 0;
-      foreach (live[i]) begin
-        if (!live[i].maybe_live() || !live[i].exact || live[i].placement == PLACE_LIST)
-          continue;
-        other = set_of(live[i]);
-        if (live[i].key == key || set < 0 || other < 0 || other == set)
-          n++;
-      end
-      return n;
-    endfunction
-
-    // Quarter rule: a live entry two quarters behind refuses the post
-    function int quarter_conflict(bit [31:0] seq);
       bit [1:0] behind;
-      int found;
-      behind = seq[31:30] - 2'd2;
-      found = 0;
+      view = '{default: 0};
+      set = post.exact ? key_set_of(post.key) : -1;
+      behind = post.seq[31:30] - 2'd2;
       foreach (live[i]) begin
-        if (live[i].seq[31:30] != behind)
-          continue;
-        if (live[i].surely_live())
-          return 2;
-        if (live[i].maybe_live())
-          found = 1;
+        ref_entry entry;
+        entry = live[i];
+        if (entry.placement != PLACE_TABLE) begin
+          view.list_upper++;
+          if (!entry.done && entry.placement == PLACE_LIST)
+            view.list_lower++;
+        end
+        if (entry.seq[31:30] == behind) begin
+          if (!entry.done)
+            view.quarter = 2;
+          else if (view.quarter == 0)
+            view.quarter = 1;
+        end
+        if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
+          int other;
+          other = set;
+          if (entry.key != post.key && set >= 0)
+            other = set_of(entry);
+          if (set < 0 || other < 0 || other == set)
+            view.set_maybe++;
+          if (!entry.done && entry.placement == PLACE_TABLE
+              && (entry.key == post.key || (set >= 0 && other == set)))
+            view.set_surely++;
+        end
       end
-      return found;
+      foreach (departed[i]) begin
+        ref_entry entry;
+        entry = departed[i];
+        if (entry.unlink_seen < post.taken)
+          continue;
+        if (entry.placement != PLACE_TABLE)
+          view.list_upper++;
+        if (entry.seq[31:30] == behind && view.quarter == 0)
+          view.quarter = 1;
+        if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
+          int other;
+          other = entry.key == post.key ? set : set_of(entry);
+          if (set < 0 || other < 0 || other == set)
+            view.set_maybe++;
+        end
+      end
+      return view;
     endfunction
 
     // Placed or refused; open where the design's hash or unlink timing decides
     function decision_e decide_post(ref_entry entry);
-      int quarter;
+      post_view_t view;
       bit certain_refuse;
       bit certain_place;
       if (!enable)
         return DECIDE_REFUSE;
-      quarter = quarter_conflict(entry.seq);
+      view = post_view(entry);
+      viewed_post = entry;
+      viewed = view;
       if (!entry.exact) begin
-        certain_refuse = list_lower() >= LIST_SLOTS;
-        certain_place = list_upper() < LIST_SLOTS;
+        certain_refuse = view.list_lower >= LIST_SLOTS;
+        certain_place = view.list_upper < LIST_SLOTS;
       end else begin
-        certain_refuse = list_lower() >= LIST_SLOTS && set_surely_used(entry.key) >= TABLE_WAYS;
-        certain_place = list_upper() < LIST_SLOTS || set_maybe_used(entry.key) < TABLE_WAYS;
+        certain_refuse = view.list_lower >= LIST_SLOTS && view.set_surely >= TABLE_WAYS;
+        certain_place = view.list_upper < LIST_SLOTS || view.set_maybe < TABLE_WAYS;
       end
-      if (quarter == 2 || certain_refuse)
+      if (view.quarter == 2 || certain_refuse)
         return DECIDE_REFUSE;
-      if (quarter == 0 && certain_place)
+      if (view.quarter == 0 && certain_place)
         return DECIDE_PLACE;
       return resolve_post(entry);
     endfunction
@@ -580,14 +614,27 @@ package mle_ref_pkg;
     endfunction
 
     function void apply_post(ref_entry entry, decision_e decision);
+      post_view_t view;
+
+      // The view that decided the post still holds, as apply_post follows decide_post at once
+      if (decision == DECIDE_REFUSE && !enable)
+        view = '{default: 0};
+      else if (entry == viewed_post)
+        view = viewed;
+      else
+        view = post_view(entry);
+      viewed_post = null;
       if (decision == DECIDE_REFUSE) begin
-        if (enable && quarter_conflict(entry.seq) == 0) begin
+        if (enable && view.quarter == 0) begin
           ref_claim claim;
           claim = new();
           claim.post = entry;
           foreach (live[i])
             if (live[i].maybe_live())
               claim.present.push_back(live[i]);
+          foreach (departed[i])
+            if (departed[i].unlink_seen >= entry.taken)
+              claim.present.push_back(departed[i]);
           claims.push_back(claim);
         end
         entry.refused = 1;
@@ -602,8 +649,8 @@ package mle_ref_pkg;
       entry.placed = 1;
       count(REG_POSTS);
       if (entry.exact) begin
-        entry.table_possible = !(list_lower() < LIST_SLOTS && set_surely_used(entry.key) >= TABLE_WAYS);
-        entry.list_possible = list_lower() < LIST_SLOTS && set_maybe_used(entry.key) >= TABLE_WAYS;
+        entry.table_possible = !(view.list_lower < LIST_SLOTS && view.set_surely >= TABLE_WAYS);
+        entry.list_possible = view.list_lower < LIST_SLOTS && view.set_maybe >= TABLE_WAYS;
         if (!entry.list_possible)
           entry.placement = PLACE_TABLE;
         else if (!entry.table_possible)
@@ -874,7 +921,9 @@ package mle_ref_pkg;
                          found.handle, found.offset, found.describe()));
         unlink_events.delete(i);
         found.unlinked = 1;
+        found.unlink_seen = cycle;
         live.delete(position);
+        departed.push_back(found);
         forget(found);
       end
     endfunction

@@ -10,6 +10,10 @@
     localparam bit [63:0] OPAQUE = 64'h0F1E_2D3C_4B5A_6978;
     localparam bit [95:0] UNUSED = 96'h3355_AACC_0FF0_6699_C3C3_1E1E;
 
+    // Keys that the table has shown to sit in a set, at most four a set
+    bit [63:0] table_keys[$];
+    int set_fill[256];
+
     // Waiting
     task ticks(int count);
       repeat (count) @(negedge clk);
@@ -890,7 +894,9 @@
         quiet_settings();
       end
 
-      // A non-fresh entry exhausted with the next header on it and a fresh entry behind
+      // A non-fresh entry exhausted with the next header on it and a fresh entry behind. The squashed
+      // header on the fresh entry cleared its fresh bit, which the replay must restore, so that the header
+      // after it skips the entry at once and causes no second replay.
       reg_write(REG_REPLAYS, 0);
       cpl_split_percent = 30;
       for (int rep = 0; rep < 200; rep++) begin
@@ -903,6 +909,7 @@
         send_header(header_for(key, 100), 4);
         send_header(header_for(key, 30));
         send_header(header_for(fresh, 40));
+        send_header(header_for(fresh, rep % 3 == 0 ? 0 : 25));
         wait_inputs_idle();
       end
       drain("replays");
@@ -1105,6 +1112,370 @@
         drain("sequence boundary end");
       end
       check_registers();
+
+      // Nearly every table slot filled, used and filled again, then a core reset
+      reg_write(REG_MIN_FREE, 0);
+      $display("table phase from cycle %0d", cycle);
+      learn_table(1000, 2400);
+      table_refusal();
+      cycle_table();
+      check_registers();
+      stale_after_reset();
+    endtask
+
+    // Wildcard-list slots that may be taken, counting every post whose place is not yet known
+    function int list_risk();
+      int risk;
+      risk = model.list_upper() + post_items.size() + (post_valid ? 1 : 0);
+      foreach (model.ops[i])
+        if (model.ops[i].kind == OP_POST)
+          risk++;
+      return risk;
+    endfunction
+
+    task wait_headers_taken();
+      while (header_items.size() > 0 || hdr_valid)
+        ticks(1);
+    endtask
+
+    // Posts of new keys with a limit of 0, each followed by a zero-length header whose result gives the
+    // entry's handle and leaves it live. An entry that went to the wildcard list is dropped at once by a
+    // header that truncates it to 0 bytes. No more posts are in flight than the list could take, so none
+    // is refused.
+    task learn_table(int target, int budget);
+      bit is_probe[$];
+      bit [63:0] keys[$];
+      int base;
+      int done;
+      int posted;
+      int probes;
+      int idle;
+      table_keys.delete();
+      foreach (set_fill[s])
+        set_fill[s] = 0;
+      wait_results();
+      base = result_log.size();
+      done = 0;
+      posted = 0;
+      probes = 0;
+      idle = 0;
+      while ((table_keys.size() + probes < target && posted < budget) || done < keys.size()) begin
+        int room;
+        if (result_log.size() == base + done) begin
+          idle++;
+          if (idle > 2000) begin
+            fail($sformatf("table learning: no result for %0d cycles", idle));
+            return;
+          end
+        end
+        // Results in arrival order
+        while (result_log.size() > base + done) begin
+          bit [191:0] result;
+          bit [10:0] handle;
+          result = result_log[base + done];
+          handle = result[20:10];
+          idle = 0;
+          if (is_probe[done]) begin
+            probes--;
+            if (result[1:0] == ST_NO_MATCH) begin
+              // The probe was taken at the post's edge, so it did not see the post
+              send_header(header_for(keys[done], 0), 1);
+              is_probe.push_back(1);
+              keys.push_back(keys[done]);
+              probes++;
+            end else if (result[1:0] != ST_MATCHED) begin
+              fail($sformatf("table learning: probe answered with status %0d", result[1:0]));
+              return;
+            end else if (handle[10]) begin
+              send_header(header_for(keys[done], 1));
+              is_probe.push_back(0);
+              keys.push_back(keys[done]);
+            end else begin
+              table_keys.push_back(keys[done]);
+              set_fill[handle[7:0]]++;
+            end
+          end
+          done++;
+        end
+
+        // New keys while the list has room
+        room = table_keys.size() + probes < target && posted < budget ? LIST_SLOTS - list_risk() : 0;
+        if (room > 0) begin
+          for (int i = 0; i < room; i++) begin
+            bit [63:0] key;
+            key = fresh_key();
+            send_post(post_for(key, 0));
+            send_header(header_for(key, 0), i == 0 ? 1 : 0);
+            is_probe.push_back(1);
+            keys.push_back(key);
+          end
+          posted += room;
+          probes += room;
+        end
+        ticks(1);
+      end
+      drain("table learning");
+      begin
+        int ways[5] = '{0, 0, 0, 0, 0};
+        foreach (set_fill[s])
+          ways[set_fill[s]]++;
+        $display("table learned from %0d posts by cycle %0d: %0d entries, sets with 0 to 4 ways %0d %0d %0d %0d %0d",
+                 posted, cycle, table_keys.size(), ways[0], ways[1], ways[2], ways[3], ways[4]);
+      end
+    endtask
+
+    // With every way of a set and every list slot live, a post to that set is refused and disables matching
+    task table_refusal();
+      bit [63:0] wild[LIST_SLOTS];
+      bit [63:0] full_key;
+      bit found;
+      found = 0;
+      foreach (table_keys[i])
+        if (!found && set_fill[model.key_set_of(table_keys[i])] == TABLE_WAYS) begin
+          full_key = table_keys[i];
+          found = 1;
+        end
+      if (!found) begin
+        fail("no set of the table is known to be full");
+        return;
+      end
+      for (int slot = 0; slot < LIST_SLOTS; slot++) begin
+        wild[slot] = fresh_key();
+        send_post(post_for(wild[slot], 0, 32'h0000_00FF));
+      end
+      send_post(post_for(full_key, 0));
+      send_header(header_for(full_key, 0), LIST_SLOTS + 3);
+      drain("table and list full");
+      reg_check(REG_CONTROL);
+      reg_write(REG_CONTROL, 1);
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        send_header(header_for(wild[slot], 1));
+      drain("list emptied");
+    endtask
+
+    // Each probed entry is exhausted at the reservation, as it is not fresh, with a header right behind
+    // it, so the pipeline replays. Once all probed entries of a set have unlinked, the set's keys are
+    // posted again in one go as fresh entries with real limits, and they take its ways in order. A header
+    // that uses up such an entry rides in a squashed window, and the undo must restore the entry's valid
+    // and fresh bits. When the header runs again, the next header to the key then skips the entry without
+    // a second replay. REPLAYS must count exactly one replay for each probed entry.
+    task cycle_table();
+      bit [63:0] order[$];
+      bit [63:0] set_keys[256][$];
+      int killed[256];
+      int full_sets[$];
+      bit [63:0] ready[$];
+      bit [31:0] limits[bit [63:0]];
+      int squashes;
+      int used;
+      int groups;
+      longint group_start;
+      bit [31:0] replays;
+      foreach (killed[set])
+        killed[set] = 0;
+      foreach (table_keys[i])
+        set_keys[model.key_set_of(table_keys[i])].push_back(table_keys[i]);
+
+      // Sets in random order, so that each set's fresh entries are ready soon after its probed ones go
+      begin
+        int sets[256];
+        foreach (sets[set])
+          sets[set] = set;
+        for (int i = 255; i > 0; i--) begin
+          int j;
+          int swap;
+          j = stimulus_rng.range(0, i);
+          swap = sets[i];
+          sets[i] = sets[j];
+          sets[j] = swap;
+        end
+        foreach (sets[n]) begin
+          bit [63:0] keys[$];
+          keys = set_keys[sets[n]];
+          shuffle(keys);
+          foreach (keys[k])
+            order.push_back(keys[k]);
+        end
+      end
+      reg_write(REG_REPLAYS, 0);
+      quiet_settings();
+      dma_mode = DMA_HOLD;
+      cpl_split_percent = 40;
+      squashes = 0;
+      used = 0;
+      groups = 0;
+      group_start = 0;
+      while (order.size() > 0 || full_sets.size() > 0 || ready.size() > 0) begin
+        // Completions only between groups of headers, because a retirement on the bank of the header
+        // that uses a fresh entry would stall it at stage 4 and keep it out of the squashed window
+        groups++;
+        if (groups % 24 == 0) begin
+          wait_results();
+          dma_mode = DMA_RANDOM;
+          ticks(8);
+          while (!dma_idle())
+            ticks(1);
+          ticks(6);
+          dma_mode = DMA_HOLD;
+        end
+        // The pair that squashes must enter the pipeline back to back. A header held in the skid buffer
+        // while the last replay runs could trail its pair by a cycle, and stage 4 would then drop the
+        // exhausted entry without a replay, so each group waits until the last one has replayed.
+        wait_inputs_idle();
+        while (cycle < group_start + 12)
+          ticks(1);
+        group_start = cycle + 1;
+        if (order.size() > 0) begin
+          bit [63:0] key;
+          int set;
+          key = order.pop_front();
+          send_header(header_for(key, 1));
+          send_header(header_for(key, 0));
+          squashes++;
+          set = model.key_set_of(key);
+          killed[set]++;
+          if (killed[set] == set_keys[set].size())
+            full_sets.push_back(set);
+        end else if (ready.size() > 0) begin
+          // Wildcard entries, touched once, squash for the last fresh entries
+          bit [63:0] key;
+          key = fresh_key();
+          send_post(post_for(key, 0, 32'h0000_000F));
+          wait_inputs_idle();
+          send_header(header_for(key, 0));
+          wait_results();
+          send_header(header_for(key, 1));
+          send_header(header_for(key, 0));
+          squashes++;
+        end
+        if (ready.size() > 0) begin
+          bit [63:0] key;
+          key = ready.pop_front();
+          send_header(header_for(key, limits[key] + 1));
+          send_header(header_for(key, stimulus_rng.range(0, 9)));
+          used++;
+        end
+        wait_headers_taken();
+
+        // Post again the keys of a set whose probed entries have all unlinked
+        for (int i = 0; i < full_sets.size();) begin
+          bit [63:0] keys[$];
+          bit gone;
+          keys = set_keys[full_sets[i]];
+          gone = 1;
+          foreach (keys[n])
+            if (model.live_with_key(keys[n]) != 0)
+              gone = 0;
+          if (gone) begin
+            foreach (keys[n]) begin
+              limits[keys[n]] = stimulus_rng.range(1, 3000);
+              send_post(post_for(keys[n], limits[keys[n]]));
+              ready.push_back(keys[n]);
+            end
+            full_sets.delete(i);
+          end else begin
+            i++;
+          end
+        end
+      end
+      quiet_settings();
+      drain("table cycled");
+      reg_peek(REG_REPLAYS, replays);
+      $display("table cycled by cycle %0d: %0d replays for %0d squashing headers, %0d fresh entries used up",
+               cycle, replays, squashes, used);
+      if (replays != squashes)
+        fail($sformatf("REPLAYS counts %0d after %0d exhaustions with a header behind", replays, squashes));
+    endtask
+
+    function void shuffle(ref bit [63:0] keys[$]);
+      for (int i = keys.size() - 1; i > 0; i--) begin
+        int j;
+        bit [63:0] swap;
+        j = stimulus_rng.range(0, i);
+        swap = keys[i];
+        keys[i] = keys[j];
+        keys[j] = swap;
+      end
+    endfunction
+
+    // The table is filled once more with sequences just before 0, and every entry in turn is used up and
+    // its key posted again once it has unlinked, while the other ways of its set stay live. Then the core
+    // is reset. The table SRAMs still hold the old words, whose sequences are before the counter's new
+    // start, and no header may match them.
+    task stale_after_reset();
+      bit [63:0] order[$];
+      bit [63:0] waiting[$];
+      bit [63:0] wild[LIST_SLOTS];
+      reg_write(REG_SEQUENCE, 32'hFFFF_F000);
+      foreach (table_keys[i])
+        send_post(post_for(table_keys[i], stimulus_rng.range(1, 2000)));
+      drain("table filled again");
+
+      // Used up and posted again
+      cpl_split_percent = 20;
+      order = table_keys;
+      shuffle(order);
+      while (order.size() > 0 || waiting.size() > 0) begin
+        if (order.size() > 0 && header_items.size() < 2) begin
+          send_header(header_for(order[0], 32'h0001_0000));
+          waiting.push_back(order.pop_front());
+        end
+        ticks(1);
+        for (int i = 0; i < waiting.size();) begin
+          if (model.live_with_key(waiting[i]) == 0) begin
+            send_post(post_for(waiting[i], stimulus_rng.range(1, 2000)));
+            waiting.delete(i);
+          end else begin
+            i++;
+          end
+        end
+      end
+      for (int slot = 0; slot < LIST_SLOTS; slot++) begin
+        wild[slot] = fresh_key();
+        send_post(post_for(wild[slot], 100, 32'h0000_FFFF));
+      end
+      drain("table used and filled again");
+      reg_check(REG_IN_USE);
+
+      // Core reset, then the old keys
+      @(posedge clk);
+      #(period_ns * 0.3);
+      core_reset_begin();
+      ticks(4);
+      #(period_ns * 0.2);
+      core_reset_end();
+      ticks(6);
+      foreach (table_keys[i])
+        send_header(header_for(table_keys[i], 10));
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        send_header(header_for(wild[slot] | 64'h1234, 10));
+      drain("old words after a core reset");
+      reg_check(REG_IN_USE);
+      reg_check(REG_MISSES);
+    endtask
+
+    // All 256 message IDs in flight at once, half of them on each channel, with the DMA engines held
+    task every_id(bit [63:0] key, string where, int gap);
+      int first;
+      int on_channel[2];
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      for (int i = 0; i < 264; i++)
+        send_header(header_for(key, 4 + i % 7), gap > 0 ? stimulus_rng.range(gap, gap + 1) : 0);
+      for (int waited = 0; waited < 1200 && result_log.size() - first < 256; waited++)
+        ticks(1);
+      ticks(100);
+      if (result_log.size() - first != 256)
+        fail($sformatf("%s: %0d results came for 264 headers with no completions, expected 256", where,
+                       result_log.size() - first));
+      on_channel = '{0, 0};
+      for (int i = first; i < result_log.size(); i++)
+        on_channel[result_log[i][9]]++;
+      if (on_channel[0] != 128 || on_channel[1] != 128)
+        fail($sformatf("%s: %0d IDs in flight on channel 0 and %0d on channel 1", where, on_channel[0],
+                       on_channel[1]));
+      dma_mode = DMA_RANDOM;
+      drain(where);
     endtask
 
     // Completions: full ID pools, init buffers that fill, and every error case
@@ -1113,7 +1484,6 @@
       bit [63:0] single;
       int first;
       int held;
-      int fillers;
       bit [7:0] id;
       bit [31:0] conflicts;
       watchdog_ns = 60000.0;
@@ -1138,22 +1508,11 @@
       wait_results();
       drain("ID pools");
 
+      // Every ID handed out again with idle cycles between headers, so that each offer is made without a take
+      every_id(key, "ID pools with gaps", 1);
+
       // Both channels busy with packets that retire nothing, while new messages wait for their first
-      dma_mode = DMA_HOLD;
-      fillers = 0;
-      for (int i = 0; i < 4 && (lag_filler[0] < 0 || lag_filler[1] < 0); i++) begin
-        first = result_log.size();
-        for (int n = 0; n < 4; n++)
-          send_header(header_for(key, 100000));
-        wait_results();
-        for (int n = 0; n < 4; n++) begin
-          id = result_log[first + n][9:2];
-          if (lag_filler[id[7]] < 0)
-            lag_filler[id[7]] = id;
-        end
-      end
-      if (lag_filler[0] < 0 || lag_filler[1] < 0)
-        fail("no long message landed on one of the channels");
+      start_fillers(key);
       dma_mode = DMA_LAG;
       ticks(4);
       first = model.results_taken;
@@ -1168,6 +1527,28 @@
       cpl_split_percent = 10;
       drain("lagging completions");
       quiet_settings();
+
+      // Ten init words wait on each channel, then no completion comes at all, so each buffer drains in
+      // index order, past its upper half. Split packets then follow for every message.
+      start_fillers(key);
+      dma_mode = DMA_LAG;
+      ticks(4);
+      first = model.results_taken;
+      for (int i = 0; i < 20; i++)
+        send_header(header_for(key, 24 + i));
+      for (int waited = 0; waited < 200 && model.results_taken - first < 20; waited++)
+        ticks(1);
+      dma_mode = DMA_HOLD;
+      lag_filler[0] = -1;
+      lag_filler[1] = -1;
+      ticks(40);
+      dma_mode = DMA_RANDOM;
+      cpl_split_percent = 60;
+      drain("init buffers drained in order");
+      quiet_settings();
+
+      // The init buffers have drained in their own order, and every ID can still be had
+      every_id(key, "after the init buffers", 0);
 
       // A completion for an ID not in flight, on either channel
       cpl_forced[0].push_back(make_completion(8'd3, 10));
@@ -1240,6 +1621,121 @@
       send_header(header_for(key, 32'hFFFF_FFFF));
       drain("split packets");
       check_registers();
+
+      // Managed entries in every wildcard slot, retiring in every order
+      for (int round = 0; round < 4; round++)
+        wildcard_counts(round);
+      check_registers();
+    endtask
+
+    // One long message on each channel, for DMA_LAG to send one-byte packets to
+    task start_fillers(bit [63:0] key);
+      int first;
+      bit [7:0] id;
+      dma_mode = DMA_HOLD;
+      for (int i = 0; i < 4 && (lag_filler[0] < 0 || lag_filler[1] < 0); i++) begin
+        first = result_log.size();
+        for (int n = 0; n < 4; n++)
+          send_header(header_for(key, 100000));
+        wait_results();
+        for (int n = 0; n < 4; n++) begin
+          id = result_log[first + n][9:2];
+          if (lag_filler[id[7]] < 0)
+            lag_filler[id[7]] = id;
+        end
+      end
+      if (lag_filler[0] < 0 || lag_filler[1] < 0)
+        fail("no long message landed on one of the channels");
+    endtask
+
+    // Complete one message now, through the DMA engine's forced queue
+    task complete_now(bit [7:0] id, bit [31:0] bytes);
+      dma_finish(id);
+      cpl_forced[id[7]].push_back(make_completion(id, bytes));
+    endtask
+
+    // Two messages retiring in one cycle, which needs one on each channel
+    task complete_pair(bit [7:0] first_id, bit [7:0] second_id, bit [31:0] bytes);
+      while (cpl_forced[0].size() > 0 || cpl_forced[1].size() > 0)
+        ticks(1);
+      complete_now(first_id, bytes);
+      complete_now(second_id, bytes);
+    endtask
+
+    // Six wildcard entries, each with two messages of 100 bytes that use up its limit of 200, so that with
+    // MIN_FREE at 0 the entry stays valid. Each slot then meets its exhausting header (a truncation to
+    // zero, which takes no ID) and its two retirements in an order of its own: before both, between them,
+    // after both, or before both with the second message retiring first.
+    task wildcard_counts(int round);
+      bit [63:0] keys[LIST_SLOTS];
+      bit [7:0] ids[LIST_SLOTS][2];
+      int order[LIST_SLOTS];
+      int first;
+      int pairs;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 0);
+      for (int slot = 0; slot < LIST_SLOTS; slot++) begin
+        keys[slot] = fresh_key();
+        order[slot] = (slot + round) % 4;
+        send_post(post_for(keys[slot], 200, 32'h0000_00FF));
+      end
+      wait_inputs_idle();
+      ticks(4);
+
+      // Two messages on each entry, back to back or interleaved
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      for (int n = 0; n < 2 * LIST_SLOTS; n++) begin
+        int slot;
+        slot = round % 2 == 0 ? n / 2 : n % LIST_SLOTS;
+        send_header(header_for(keys[slot] | 64'(stimulus_rng.range(0, 255)), 100));
+      end
+      wait_results();
+      for (int n = 0; n < 2 * LIST_SLOTS; n++) begin
+        int slot;
+        slot = round % 2 == 0 ? n / 2 : n % LIST_SLOTS;
+        ids[slot][round % 2 == 0 ? n % 2 : n / LIST_SLOTS] = result_log[first + n][9:2];
+      end
+
+      // Exhausted with both messages outstanding
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        if (order[slot] == 0 || order[slot] == 3)
+          send_header(header_for(keys[slot], 9));
+      wait_results();
+      ticks(4);
+
+      // First retirements, a pair on two channels in one cycle
+      pairs = 0;
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        case (order[slot])
+          1: complete_now(ids[slot][0], 100);
+          3: complete_now(ids[slot][1], 100);
+          default: begin
+            if (ids[slot][0][7] != ids[slot][1][7]) begin
+              complete_pair(ids[slot][0], ids[slot][1], 100);
+              pairs++;
+            end else begin
+              complete_now(ids[slot][0], 100);
+              complete_now(ids[slot][1], 100);
+            end
+          end
+        endcase
+      ticks(20);
+
+      // Exhausted with one or no message outstanding, then the last retirements
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        if (order[slot] == 1 || order[slot] == 2)
+          send_header(header_for(keys[slot], 9));
+      wait_results();
+      ticks(4);
+      for (int slot = 0; slot < LIST_SLOTS; slot++)
+        if (order[slot] == 1)
+          complete_now(ids[slot][1], 100);
+        else if (order[slot] == 3)
+          complete_now(ids[slot][0], 100);
+      dma_mode = DMA_RANDOM;
+      drain("wildcard counts");
+      $display("wildcard round %0d: %0d pairs retired in one cycle", round, pairs);
     endtask
 
     // Core reset alone, in mid-traffic, twice
