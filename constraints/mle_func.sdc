@@ -87,24 +87,6 @@ set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# With scan_mode at 0 the synchronizers' scan bypass passes neither reset on.
-# Synthesis builds that multiplexer with a hazard cover that reads the reset
-# input a second time, which case analysis cannot close, so these paths to
-# the logic behind the synchronizers and to the ports are false. The clear
-# pins, which the timer counts among the data pins, keep their bound.
-set clear_pins [dict create]
-foreach pin [all_registers -async_pins] {
-  dict set clear_pins [get_full_name $pin] 1
-}
-set logic_pins {}
-foreach pin [all_registers -data_pins] {
-  if {![dict exists $clear_pins [get_full_name $pin]]} {
-    lappend logic_pins $pin
-  }
-}
-set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to $logic_pins
-set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
-
 # Crossings between clk and ring_clk
 # The two clocks are asynchronous. Every crossing between their registers is
 # a two-flop synchronizer or data held stable behind a synchronized request

@@ -1,6 +1,7 @@
 # Scan stitching by location
 # Chains 0 to SCAN_CORE_CHAINS-1 hold the clk flops and the last chain the
-# ring_clk flops, as the scan ports are assigned. Each core chain takes a
+# ring_clk flops, as the scan ports are assigned. No chain crosses between
+# clocks, so none needs a lockup latch for that. Each core chain takes a
 # vertical strip of the core and runs down its west half and back up its east
 # half, so it starts and ends near the scan pins on the north edge.
 

@@ -25,9 +25,11 @@ hazard cover, an OA222 that reads the reset input a second time::
              .C1(rst_n), .C2(stage2))
 
 With ``scan_mode`` at 0 the output is ``stage2`` alone, but the timer cannot
-close the path through C1. Those paths, to the logic behind the synchronizers
-and to the ports, now carry a setup false path with that reason. Instantiating
-the bypass from kit cells in ``mle_reset_sync`` would remove the need.
+close the path through C1. For the following runs those paths, to the logic
+behind the synchronizers and to the ports, carried a setup false path with
+that reason. The RTL has since built the bypass from kit cells (an AO22 and an
+inverter in ``mle_reset_sync``), which the case analysis closes, and the false
+paths are gone from the constraints.
 
 Two faults of the flow itself turned up on the way. The scan swap rebuilds
 each flop, and the timer then drops the rebuilt flops from every exception

@@ -23,3 +23,4 @@ cts_track_clear,cts,9.3,0,15.0,,,
 route_track_clear,route,15.5,0,14.9,301,6,20962
 route_clean,route,40.7,0,15.0,701,0,21322
 final_first,final,46.2,0,9.6,701,0,21322
+final_removal_timed,final,35.9,0,8.8,,0,21322
