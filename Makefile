@@ -128,7 +128,7 @@ ci-checks: $(RESULTS)/3_place.odb
 ci-flow: place ci-checks check-floorplan check-floorplan-fails slvt slvt-fails equivalence early
 
 ci:
-	signoff run signoff/mle.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
@@ -182,8 +182,26 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
 
+# The whole sign-off, then the project's own checks on its results: the
+# drop at every clock buffer and an IR map of each rail from its voltage
+# files, and the scan shift through every chain of the final netlist.
+SIGNOFF_OUT = build/signoff/mle
+IR_FIGURES = build/mle/ir
+
 signoff: gds views check-floorplan-final slvt equivalence
-	signoff run signoff/mle.toml
+	signoff run signoff/mle.toml; status=$$?; \
+	$(MAKE) --no-print-directory clock-drop ir-maps scan-shift scan-shift-fails || status=1; \
+	exit $$status
+
+clock-drop:
+	mkdir -p $(IR_FIGURES)
+	$(PYTHON) flow/ir/clock_drop.py --power-csv $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	  --ground-csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv --report $(IR_FIGURES)/clock_drop.txt $(RESULTS)/6_final.def
+
+ir-maps:
+	mkdir -p $(IR_FIGURES)
+	$(PYTHON) flow/ir/irmap.py --net VDD --nominal 0.7 $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IR_FIGURES)/VDD.png
+	$(PYTHON) flow/ir/irmap.py --net VSS --nominal 0.0 --supply 0.7 $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_FIGURES)/VSS.png
 
 model:
 	$(MAKE) -C models
@@ -201,7 +219,7 @@ SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --macros $(wildcard rtl/macros/*.sv) \
   --testbench scripts/scan/scan_shift_tb.sv --threads 4
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails clock-drop ir-maps
 
 $(SCAN_DIR)/mle.v: $(RESULTS)/$(SCAN_STAGE).def scripts/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
