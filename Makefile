@@ -54,7 +54,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth_odb.sha FORCE
 	@$(STAMP) $@ $< flow/pins.tcl flow/macros.tcl flow/port_regions.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_buffers.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
+	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(STAMP) $@ $< flow/cts_pre.tcl flow/cts_post.tcl -- $(CTS_TOOL_ARGS)
@@ -196,7 +196,7 @@ signoff: gds views check-floorplan-final slvt equivalence
 clock-drop:
 	mkdir -p $(IR_FIGURES)
 	$(PYTHON) flow/ir/clock_drop.py --power-csv $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	  --ground-csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv --report $(IR_FIGURES)/clock_drop.txt $(RESULTS)/6_final.def
+	  --ground-csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv --report $(IR_FIGURES)/clock_drop.txt $(SIGNOFF_OUT)/layout/final.def
 
 ir-maps:
 	mkdir -p $(IR_FIGURES)
