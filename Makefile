@@ -190,7 +190,7 @@ IR_FIGURES = build/mle/ir
 
 signoff: gds views check-floorplan-final slvt equivalence
 	signoff run signoff/mle.toml; status=$$?; \
-	$(MAKE) --no-print-directory clock-drop ir-maps scan-shift scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory clock-drop ir-maps clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
 
 clock-drop:
@@ -244,3 +244,27 @@ scan-shift-fails: $(SCAN_DIR)/mle.v
 	! grep "^trace:" $(SCAN_DIR)/se_tied.log
 	grep "^chain .* [1-9][0-9]* mismatches" $(SCAN_DIR)/se_tied.log
 	@echo "scan-shift-fails: the broken netlists fail as they must"
+
+# Clock tree report
+# Insertion delay and skew of the final layout at the slow corner, and the
+# same run on the placed layout, which has no tree yet, must fail.
+CLOCK_DIR = $(BUILD)/clock
+CLOCK_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+CLOCK_REPORT_RUN = CLOCK_LEFS='$(SCAN_LEFS)' CLOCK_LIBERTY='$(CLOCK_LIBERTY)' CLOCK_SDC=constraints/mle_func.sdc \
+  CLOCK_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-fails
+
+clock-report: $(RESULTS)/6_final.def
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DEF=$< CLOCK_REPORT=$(CLOCK_DIR)/6_final.rpt $(CLOCK_REPORT_RUN) > $(CLOCK_DIR)/6_final.log 2>&1 \
+	  || (tail -20 $(CLOCK_DIR)/6_final.log; exit 1)
+	grep -E "^(group|clk|ring_clk|FIGURE)" $(CLOCK_DIR)/6_final.log
+
+clock-report-fails: $(RESULTS)/3_place.def
+	mkdir -p $(CLOCK_DIR)
+	! CLOCK_DEF=$< CLOCK_REPORT=$(CLOCK_DIR)/3_place.rpt $(CLOCK_REPORT_RUN) > $(CLOCK_DIR)/3_place.log 2>&1
+	grep "clock tree is not built" $(CLOCK_DIR)/3_place.log
+	test ! -e $(CLOCK_DIR)/3_place.rpt
+	@echo "clock-report-fails: the placed layout fails as it must"

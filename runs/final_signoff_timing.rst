@@ -27,6 +27,27 @@ after the clock tree pads the resets to the synchronizers. After the tree the
 tightest of them, ``u_completion_reset.stage1``, had 26.8 ps of removal slack
 at the fast corner in the flow's timing.
 
+The RTL then built the synchronizers' scan bypass from kit cells, the reset
+false paths left the constraints, and the layout was rebuilt
+(final_kit_bypass). On it sign-off passed every slack item, in both modes and
+at all three corners::
+
+    PASS  slack        45 of 45 items passed, 627 s
+    figures: period_ns=1.067 setup_slack_ns=0.022072 hold_slack_ns=0.005252
+
+and failed one electrical item::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: res_ready
+
+``res_ready`` enables the result output register and sits on a tight path, so
+timing repair had removed its input buffer and rebuilt the logic behind it
+(four gates now read the port). A step after global placement that marked
+every port buffer dont_touch and gave a buffer to any port without one was
+tried (final_port_buffers). It gave ``scan_mode`` a buffer but renamed no net,
+so in the written netlist the buffer drove the port's own net, and sign-off's
+structure check found an undriven pin and a net with two drivers. The step
+was taken out again, and ``res_ready`` stays open in ``signoff/pending``.
+
 .. list-table::
    :header-rows: 1
 
@@ -43,10 +64,19 @@ at the fast corner in the flow's timing.
    * - final_removal_timed (flow timing)
      - +35.9
      - +8.8
-     - not run yet
+     - not run
+     - 0
+   * - final_kit_bypass (flow timing)
+     - +16.8
+     - +6.1
+     -
+     - 0
+   * - final_kit_bypass (sign-off, worst mode and corner)
+     - +22.1
+     - +5.3
+     - met
      - 0
 
-The sign-off run of final_removal_timed's layout, and the checks beyond slack
-and electrical (clocks, routing, DRC, LVS, power and drop), were not run by
-this record. Paths into and out of the SRAMs rest on their typical-only
-views with a 10% derate and are estimates.
+Clocks, routing, DRC, LVS, power and drop were not run by this record. Paths
+into and out of the SRAMs rest on their typical-only views with a 10% derate
+and are estimates.

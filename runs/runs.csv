@@ -24,3 +24,10 @@ route_track_clear,route,15.5,0,14.9,301,6,20962
 route_clean,route,40.7,0,15.0,701,0,21322
 final_first,final,46.2,0,9.6,701,0,21322
 final_removal_timed,final,35.9,0,8.8,,0,21322
+place_kit_bypass,place,48.3,0,3.1,,,20485
+cts_kit_bypass,cts,-6.3,-6.3,15.0,,,
+route_kit_bypass,route,0.1,0,14.8,236,0,21408
+final_kit_bypass,final,16.8,0,6.1,,0,21408
+signoff_slack_kit_bypass,final,22.1,0,5.3,,0,21408
+final_port_buffers,final,,,,,0,
+signoff_full2,signoff,22.1,0,5.3,,DRC_FULL2,21408
