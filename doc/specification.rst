@@ -777,6 +777,8 @@ block nearest the planned size, so the list was set to 6. With that and the
 later fixes, the design synthesizes to about 72,100 cells (72,136 cells and
 15,830 registers at commit 106003a). We therefore plan for about 72,000
 cells. The outline was computed from the first synthesis (see Floorplan).
+The frozen RTL below synthesizes to 74,942 cells (flow run of the frozen RTL,
+record final_signoff_timing).
 
 The wildcard list is not where most of the cells go. A hierarchical synthesis
 of the 8-entry RTL puts them as below. The figures are approximate, because
@@ -802,6 +804,15 @@ The wildcard list, the event queues, the skid buffers and the result FIFO
 make up the rest. The flag array is the largest part because each of its
 3,072 flops has a write decode of its own, and the lookups of stages 2 and 3
 read it through 256-way multiplexers.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1e8f808, after the first whole sign-off run had
+called for its last change (the reset synchronizers' scan bypass built from
+kit cells, so that no raw reset reaches the logic in functional mode). From
+then on continuous integration also runs coverage, and any later change to
+``rtl/`` names its reason: a report, a review finding or a failing test.
 
 Floorplan
 ---------

@@ -30,9 +30,16 @@ What full2 reported
     PASS  drc          3 of 3 items passed
             note: 144143 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The remaining groups of the run (mutants, clocks, sdc, constrained,
-exceptions, goals, record) are in ``runs/signoff.csv`` as the run recorded
-them, and every item that failed is in ``signoff/pending``.
+The later groups passed too (mutants, exceptions, constrained, clocks, sdc,
+goals), and the run ended::
+
+    figures: ... synth_cells=74928 die_area_um2=36455 core_area_um2=34729
+      cell_area_um2=12785 power_mw=146.71 period_ns=1.067
+      setup_slack_ns=0.022072 hold_slack_ns=0.005252 ...
+    SIGNOFF FAIL mle (not signed off): 27 passed; failed: electrical
+
+Its figures are in ``runs/signoff.csv`` (``--record``), and both misses are in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
