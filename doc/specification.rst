@@ -777,8 +777,9 @@ block nearest the planned size, so the list was set to 6. With that and the
 later fixes, the design synthesizes to about 72,100 cells (72,136 cells and
 15,830 registers at commit 106003a). We therefore plan for about 72,000
 cells. The outline was computed from the first synthesis (see Floorplan).
-The frozen RTL below synthesizes to 74,942 cells (flow run of the frozen RTL,
-record final_signoff_timing).
+The frozen RTL below synthesizes to 74,942 cells by the synthesis log, and
+sign-off counts 74,928 in the same netlist (run full2), which is within the
+specification's bar of 1.5 times 96,000.
 
 The wildcard list is not where most of the cells go. A hierarchical synthesis
 of the 8-entry RTL puts them as below. The figures are approximate, because
