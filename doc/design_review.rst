@@ -192,7 +192,10 @@ written as ``+test=NAME`` are runs of the top-level testbench.
      - The bank field keeps the full grid and is checked at twice the
        average density. The M8 and M9 straps cover a third of each layer per
        net, the most that the deck's width and spacing rules allow.
-     - The sign-off static drop and the clock-buffer drop script
+     - The sign-off static drop and the clock-buffer drop script. In run
+       full2 the rails dropped 2.12% and 2.07% against 2.4%, but six clock
+       buffers beside the offset banks reached 1.66% against 1.6%, which
+       stays open.
    * - R20
      - A result loaded at edge 8 and taken at edge 9 meets the 9-cycle
        budget with no margin.
