@@ -25,18 +25,29 @@ set register_latency [expr {$sum / $count}]
 set target [expr {$register_latency - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "clock tree: registers at %.1f ps, SRAM clock pins aimed at %.1f ps" $register_latency $target]
 
-# Taps: outputs of the tree's buffers, with their place and arrival
-set taps {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(BUF|CKINV|INV)} $master_name]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set arrival [rise_arrival [get_pins [$inst getName]/Y]]
-  if {$arrival eq ""} continue
-  lassign [$inst getLocation] x y
-  lappend taps [list $net $x $y $arrival]
+# Taps: outputs of the buffers that the tree grew from a clock net, through
+# buffers alone, with their place and arrival. A tap behind a clock gate or
+# an inverter would gate or invert the SRAM's clock.
+proc tree_taps {root} {
+  set taps {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set arrival [rise_arrival [get_pins [$inst getName]/Y]]
+      if {$arrival ne ""} {
+        lassign [$inst getLocation] x y
+        lappend taps [list $output $x $y $arrival]
+      }
+      lappend nets $output
+    }
+  }
+  return $taps
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
@@ -48,11 +59,15 @@ set buffer_delay 25.0
 set pins_by_macro [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm old_net_name
-  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+  dict lappend pins_by_macro [list [[$iterm getInst] getName] $old_net_name] $entry
 }
 set index 0
-dict for {macro_name iterms} $pins_by_macro {
-  set pin_box [[lindex $iterms 0] getBBox]
+dict for {key entries} $pins_by_macro {
+  lassign $key macro_name old_net_name
+  set first_iterm [lindex $entries 0 0]
+  set iterms [lmap entry $entries { lindex $entry 0 }]
+  set taps [tree_taps [$block findNet $old_net_name]]
+  set pin_box [$first_iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
