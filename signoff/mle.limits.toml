@@ -102,3 +102,14 @@ min = 99.0
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 9
+
+# Header rate while entries are exhausted with younger headers close behind,
+# counted against the slots that posts, unlinks and retirement conflicts may take
+[[goal]]
+figure = "bench_exhaustion_header_rate_pct"
+min = 99.0
+
+# Outline at RTL freeze: 2:1 at 54% starting utilization (die 267.894 x 136.080 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36460.0
