@@ -36,7 +36,7 @@ Fixes
 Synthesis now keeps the three reset synchronizers as written
 (``set_dont_touch`` on ``*_reset``), so their bypass stays one gate that the
 case analysis closes. The flow's constraints also give the SRAM clock pins
-their planned 50 ps lead until the clock tree exists, so that placement sees
+their planned 50 ps advance until the clock tree exists, so that placement sees
 the read paths as the tree will build them. The reset's delay bound now ends
 at the synchronizers' clear pins, and the outputs that the reset gates are
 timed as ordinary paths of their clock.

@@ -29,9 +29,9 @@ cts_kit_bypass,cts,-6.3,-6.3,15.0,,,
 route_kit_bypass,route,0.1,0,14.8,236,0,21408
 final_kit_bypass,final,16.8,0,6.1,,0,21408
 signoff_slack_kit_bypass,final,22.1,0,5.3,,0,21408
-final_port_buffers,final,,,,,0,
 signoff_full2,signoff,22.1,0,5.3,,0,21408
 place_port_buffers,place,34.0,0,6.1,,,20485
 cts_port_buffers,cts,30.8,0,14.9,,,
 route_port_buffers,route,14.8,0,15.0,267,0,21259
 final_port_buffers,final,20.9,0,13.1,,0,21259
+port_buffers_trial,final,17.1,0,9.9,,0,21469
