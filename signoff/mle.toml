@@ -72,12 +72,50 @@ reason = "answer held stable by the core while the acknowledge is high; the ring
 # Header bits that the block does not use
 [[allow]]
 what = "unread_input"
-names = ["hdr_data[16*]", "hdr_data[17*]", "hdr_data[18*]", "hdr_data[19*]", "hdr_data[2*]"]
+names = [
+  "hdr_data[255]", "hdr_data[254]", "hdr_data[253]", "hdr_data[252]",
+  "hdr_data[251]", "hdr_data[250]", "hdr_data[249]", "hdr_data[248]",
+  "hdr_data[247]", "hdr_data[246]", "hdr_data[245]", "hdr_data[244]",
+  "hdr_data[243]", "hdr_data[242]", "hdr_data[241]", "hdr_data[240]",
+  "hdr_data[239]", "hdr_data[238]", "hdr_data[237]", "hdr_data[236]",
+  "hdr_data[235]", "hdr_data[234]", "hdr_data[233]", "hdr_data[232]",
+  "hdr_data[231]", "hdr_data[230]", "hdr_data[229]", "hdr_data[228]",
+  "hdr_data[227]", "hdr_data[226]", "hdr_data[225]", "hdr_data[224]",
+  "hdr_data[223]", "hdr_data[222]", "hdr_data[221]", "hdr_data[220]",
+  "hdr_data[219]", "hdr_data[218]", "hdr_data[217]", "hdr_data[216]",
+  "hdr_data[215]", "hdr_data[214]", "hdr_data[213]", "hdr_data[212]",
+  "hdr_data[211]", "hdr_data[210]", "hdr_data[209]", "hdr_data[208]",
+  "hdr_data[207]", "hdr_data[206]", "hdr_data[205]", "hdr_data[204]",
+  "hdr_data[203]", "hdr_data[202]", "hdr_data[201]", "hdr_data[200]",
+  "hdr_data[199]", "hdr_data[198]", "hdr_data[197]", "hdr_data[196]",
+  "hdr_data[195]", "hdr_data[194]", "hdr_data[193]", "hdr_data[192]",
+  "hdr_data[191]", "hdr_data[190]", "hdr_data[189]", "hdr_data[188]",
+  "hdr_data[187]", "hdr_data[186]", "hdr_data[185]", "hdr_data[184]",
+  "hdr_data[183]", "hdr_data[182]", "hdr_data[181]", "hdr_data[180]",
+  "hdr_data[179]", "hdr_data[178]", "hdr_data[177]", "hdr_data[176]",
+  "hdr_data[175]", "hdr_data[174]", "hdr_data[173]", "hdr_data[172]",
+  "hdr_data[171]", "hdr_data[170]", "hdr_data[169]", "hdr_data[168]",
+  "hdr_data[167]", "hdr_data[166]", "hdr_data[165]", "hdr_data[164]",
+  "hdr_data[163]", "hdr_data[162]", "hdr_data[161]", "hdr_data[160]"
+]
 reason = "header bits 255:160 are parser fields that the block ignores"
 
 [[allow]]
 what = "unread_input"
-names = ["cpl0_data[4*]", "cpl0_data[5*]", "cpl0_data[6*]", "cpl1_data[4*]", "cpl1_data[5*]", "cpl1_data[6*]"]
+names = [
+  "cpl0_data[63]", "cpl0_data[62]", "cpl0_data[61]", "cpl0_data[60]",
+  "cpl0_data[59]", "cpl0_data[58]", "cpl0_data[57]", "cpl0_data[56]",
+  "cpl0_data[55]", "cpl0_data[54]", "cpl0_data[53]", "cpl0_data[52]",
+  "cpl0_data[51]", "cpl0_data[50]", "cpl0_data[49]", "cpl0_data[48]",
+  "cpl0_data[47]", "cpl0_data[46]", "cpl0_data[45]", "cpl0_data[44]",
+  "cpl0_data[43]", "cpl0_data[42]", "cpl0_data[41]", "cpl0_data[40]",
+  "cpl1_data[63]", "cpl1_data[62]", "cpl1_data[61]", "cpl1_data[60]",
+  "cpl1_data[59]", "cpl1_data[58]", "cpl1_data[57]", "cpl1_data[56]",
+  "cpl1_data[55]", "cpl1_data[54]", "cpl1_data[53]", "cpl1_data[52]",
+  "cpl1_data[51]", "cpl1_data[50]", "cpl1_data[49]", "cpl1_data[48]",
+  "cpl1_data[47]", "cpl1_data[46]", "cpl1_data[45]", "cpl1_data[44]",
+  "cpl1_data[43]", "cpl1_data[42]", "cpl1_data[41]", "cpl1_data[40]"
+]
 reason = "completion bits 63:40 are DMA engine fields that the block ignores"
 
 [power]
