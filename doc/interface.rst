@@ -487,24 +487,101 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are
-asserted asynchronously and released through a two-stage synchronizer in
-their own domain, so the logic leaves reset two cycles of its clock after the
-input rises. While its domain is in reset, each ready and valid output of the
-domain is 0 from the cycle the reset input falls, so no transfer happens in
-the cycle that a reset arrives.
+asynchronous inputs, and each is taken into its domain by a synchronizer, so
+the block acts on a reset a few cycles after the input changes. Each must stay
+low for at least 5 ``ring_clk`` cycles (50 ns), with both clocks running.
+
+Edges below are rising edges of the domain's clock, counted from 1 at the
+first edge after the reset input changes. An input that changes less than
+0.5 ns before an edge may be seen one edge later, which moves every count by
+one. A testbench should change the inputs away from the edges.
+
+.. list-table:: Core ports (``clk`` edges)
+   :header-rows: 1
+
+   * - Edge
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - 1 to 3
+     - The ports work normally. A transfer at these edges takes place, and
+       its effect is then lost with the rest of the core's state.
+     - Still in reset. Every ready and valid is 0.
+   * - 3
+     - Just after it ``hdr_ready``, ``post_ready``, ``cpl0_ready``,
+       ``cpl1_ready``, ``res_valid`` and ``unlink_valid`` fall to 0.
+     - The core leaves reset just after it.
+   * - 4
+     - Every core register takes its reset value, here and at every later
+       edge while ``rst_n`` is low. No transfer takes place.
+     - The core runs. ``hdr_ready``, ``post_ready``, ``cpl0_ready`` and
+       ``cpl1_ready`` rise just after it.
+   * - 5
+     -
+     - The first transfer can be taken. ``res_valid`` and ``unlink_valid``
+       stay 0 until there is a result or an event.
+
+.. list-table:: Ring ports (``ring_clk`` edges)
+   :header-rows: 1
+
+   * - Edge
+     - After ``ring_rst_n`` falls
+     - After ``ring_rst_n`` rises
+   * - 1 to 3
+     - The node takes words as usual. Words that it puts out before edge 3
+       (those taken at edges 1 and 2, and answers) are sent normally.
+     - Still in reset. ``ring_out_valid`` is 0 and ``ring_in_valid`` is
+       ignored.
+   * - 3
+     - Just after it ``ring_out_valid`` falls to 0. A word taken at edge 3 is
+       not passed on and gets no answer.
+     - The node leaves reset just after it.
+   * - 4
+     - The node's ring side takes its reset value, here and at every later
+       edge while ``ring_rst_n`` is low. ``ring_in_valid`` is ignored.
+     - The first word is taken. ``ring_out_valid`` can rise just after it.
+
+The node sees the core's reset through its own synchronizer on ``ring_clk``,
+with the same count. A request for this node taken at ``ring_clk`` edge 4
+after ``rst_n`` falls, or at any edge up to edge 3 after ``rst_n`` rises, is
+answered at once with status 1. From edge 4 after ``rst_n`` rises the node
+carries accesses to the core again.
 
 A core reset clears every entry, every message in flight, every queue and
 every register, configuration included. The DMA engines must drop their
-messages in flight at a core reset, because message IDs are reused. While the
-core is in reset the ring node answers every access at once with status 1.
+messages in flight at a core reset, because message IDs are reused.
 
-A ring reset clears only the ring node. While it lasts ``ring_out_valid`` is 0
-and ``ring_in_valid`` is ignored. An access that was crossing to the core
-completes there and its answer is dropped. The core keeps running with its
-configuration.
+A ring reset clears only the ring node's own state. The core keeps running
+with its configuration.
 
-In ``scan_mode`` both synchronizers pass their reset input straight through,
+In ``scan_mode`` the synchronizers pass their reset input straight through,
 so that the tester controls reset.
+
+A ring access that meets a reset ends as follows. An access is open from the
+edge where the node takes it until its answer leaves the node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Answer
+     - Registers afterwards
+   * - Core reset while an access is open
+     - Exactly one. It is the normal answer if the core finished the access
+       before the node saw the reset, otherwise status 1 with data 0.
+     - Every register holds its reset value, whatever the answer.
+   * - Request taken while the node sees the core in reset
+     - Status 1 with data 0, at once.
+     - Unchanged (reset values).
+   * - Ring reset while an access is open
+     - None, unless the answer left the node before edge 3.
+     - A write either has no effect or is performed with exactly the
+       address and data sent (a counter is cleared or not). A read changes
+       nothing.
+   * - Request taken at edge 4 after ``ring_rst_n`` rises
+     - The normal answer. If a write or read from before the reset is still
+       crossing, it waits for that to finish, so it can come later than
+       usual.
+     - As for any access.
 
 Where requests meet
 -------------------
@@ -535,11 +612,11 @@ Where requests meet
    * - A completion larger than the bytes remaining
      - Counted in ``CPL_ERRORS``. The message retires.
    * - A core reset in mid-traffic
-     - Every entry, message and queue is cleared. Results and events not yet sent are lost. The ring answers status 1 until the core is out of reset.
+     - Transfers at the first three ``clk`` edges after ``rst_n`` falls take place and are then lost. Every entry, message and queue is cleared at the fourth. Results and events not yet sent are lost. The ring answers status 1 while the node sees the core in reset.
    * - A ring reset in mid-traffic
-     - Headers, posts and completions run on. An access in flight has its answer dropped.
+     - Headers, posts and completions run on. An access in flight ends as listed under Resets.
    * - A transfer in the first cycle after a reset ends
-     - Taken normally. A ready of the core domain rises at the third rising edge after ``rst_n`` rises.
+     - Taken normally. A ready of the core domain rises just after the fourth ``clk`` edge after ``rst_n`` rises, and the first transfer is taken at the fifth. The ring node takes its first word at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Throughput and latency
 ----------------------

@@ -79,55 +79,105 @@ In ``shift`` both are 1 and both clocks run at 100 MHz. Capture is timed as
 ``func``.
 
 Each clock domain has its own reset (``rst_n`` for the core, ``ring_rst_n``
-for the ring node). A reset is asserted asynchronously and released through a
-two-flop synchronizer in its own domain. The logic behind it uses a
-synchronous reset, because ASAP7 has no scan flop with an asynchronous reset,
-so each clock must run while its reset is low (see "Sakata-MLE integration
-notes", section Resets).
+for the ring node). Both inputs are asynchronous to the clocks. The logic
+behind them uses a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset, so each clock must run while its reset is low (see
+"Sakata-MLE integration notes", section Resets).
 
-``rst_n`` feeds three synchronizers on ``clk``. The core synchronizer resets
-the logic. The ports have two of their own, so that their ready and valid
-outputs are gated by a small net each rather than by the core reset tree.
-The ring node has two more on ``ring_clk``, one for ``ring_rst_n`` and one
-that tells it whether the core is in reset.
+A reset input enters its domain through a reset synchronizer. Two flops
+sample the input on the domain's clock, and the second one loads one or more
+registered copies. The logic of the domain and the gating of its port outputs
+take their reset from these copies. All copies load from the same flop, so a
+domain enters and leaves reset at one clock edge, and the paths from a copy to
+the reset gates and to the ports are ordinary register paths, timed like any
+other. The raw input reaches only the first flop (and the scan bypass below),
+so no gate ever sees it change at an untimed moment.
+
+We use two synchronizing flops rather than one. One flop would leave the
+copies most of a 1,067 ps cycle for it to settle, which is probably enough,
+but we have no characterized settling constant for the kit's flops to show
+it. The second flop costs one cycle at each edge of a reset, which nothing in
+the design depends on.
 
 .. list-table::
    :header-rows: 1
 
    * - Synchronizer
+     - Clock and input
+     - Copy
      - Resets
      - Gates
    * - Core
+     - ``clk``, ``rst_n``
+     - core
      - the rest of the core
      -
-   * - Header and post side
+   * -
+     -
+     - header and post side
      - header and post skid buffers, posting sequence counter
      - ``hdr_ready``, ``post_ready``, ``res_valid``, ``unlink_valid``
-   * - Completion side
+   * -
+     -
+     - completion side
      - completion skid buffers
      - ``cpl0_ready``, ``cpl1_ready``
+   * - Ring node
+     - ``ring_clk``, ``ring_rst_n``
+     - one
+     - the ring side of the node
+     - ``ring_out_valid``, ``ring_in_valid`` (ignored)
+   * - Core seen from the ring
+     - ``ring_clk``, ``rst_n``
+     - one
+     - the crossing side of the node
+     - answers with status 1
 
-A synchronizer's output falls as soon as ``rst_n`` falls, so no transfer is
-taken in the cycle that a reset arrives. The three may leave reset a cycle
-apart. The skid buffers then hold what they take until the core is out of
-reset, and an output whose register is still in reset stays 0. A skid
-buffer's ready is a register, so a port's ready first rises one cycle after
-its synchronizer releases, at the third edge after ``rst_n`` rises. In
-``scan_mode`` every synchronizer passes its reset input straight through to
-give the tester control of reset.
+The two port copies keep the ready and valid gating on small nets near the
+ports, away from the core reset tree, and keep those port paths short.
 
-What each reset clears is stated in "Sakata-MLE interface", section Resets.
-Two cases at the crossing needed a decision here:
+The timing is counted in rising edges of the domain's clock, with edge 1 the
+first edge after the reset input changes. The first flop takes the new level
+at edge 1, the second at edge 2 and the copies at edge 3. After ``rst_n``
+falls, the ports therefore work normally up to edge 3. Every register of the
+core takes its reset value at edge 4 and at each later edge while ``rst_n``
+stays low, and the gated readies and valids are 0 from just after edge 3.
+After ``rst_n`` rises, the copies rise at edge 3 and the core runs from edge
+4. A skid buffer's ready is a register, so a port's ready first rises at edge
+4 and the first transfer can be taken at edge 5. The ring node and its view
+of the core follow the same count on ``ring_clk``. An input that changes less
+than 0.5 ns before an edge (the wire from the pin to the first flop, bounded
+at 400 ps, plus its setup) may be taken at that edge or at the next, so every count can be
+one edge later. In ``scan_mode`` every copy passes its reset input straight
+through, to give the tester control of reset. The bypass is built from kit
+cells so that synthesis cannot turn the select into a hazard-covered mux,
+whose cover term would let the raw reset reach the logic in functional mode.
 
-* A ring reset while an access is crossing to the core does not clear the
-  crossing handshake. The core completes the access, the handshake runs to
-  its end, and the node drops the answer. A request that arrives after the
-  ring reset ends is held in the node until the old handshake is over, and is
-  then handled normally.
-* A core reset while an access is crossing answers that access with status 1.
-  The core's side of the handshake is cleared with the core, and the node
-  sees the core in reset through its own synchronizer (see Register ring node
-  and crossing below).
+What each reset clears, and the exact edges at the ports, are stated in
+"Sakata-MLE interface", section Resets. Three cases at the crossing needed a
+decision here:
+
+* A ring reset does not clear the crossing handshake, which belongs to the
+  crossing side of the node and is cleared only by the core reset. An access
+  that the node accepted before the ring reset acted either crosses and is
+  performed in the core with the address and data that were sent, or is
+  dropped before it crosses. Its answer is dropped in both cases. A request
+  that arrives after the ring reset ends is held in the node until an old
+  handshake is over, and is then handled normally.
+* A core reset while an access is crossing answers that access exactly once.
+  If the core's acknowledge reaches the node before the node sees the core in
+  reset, the node sends the normal answer. Otherwise it clears its crossing
+  side and answers with status 1. Either way the core's own side of the
+  handshake is cleared with the core, so no access crosses into a core that
+  has just left reset.
+* The node sees the core reset through its own synchronizer, three
+  ``ring_clk`` edges late, while the core is reset at the fourth ``clk`` edge.
+  In between the node may still launch an access into the core in reset. That
+  access then waits until the node sees the reset and gets status 1. This
+  works only if ``rst_n`` stays low long enough for the node to clear its
+  request before the core leaves reset. The integration notes therefore ask
+  for at least 5 ``ring_clk`` cycles (50 ns), which covers the three edges,
+  one edge of settling and the edge that clears the request.
 
 Pipeline
 --------
@@ -702,9 +752,36 @@ crossing is a qualified one. A second request that arrives before the first is
 answered gets status 3, in the slot that the request itself leaves empty.
 
 The node also has a reset synchronizer on ``ring_clk`` that is fed by
-``rst_n``. Its output falls as soon as ``rst_n`` falls and rises two ring
-cycles after ``rst_n`` rises, which is always after the core has left reset.
-While it is low, every access is answered at once with status 1.
+``rst_n``. Its copy falls at the third ``ring_clk`` edge after ``rst_n`` falls
+and rises at the third edge after ``rst_n`` rises, which is always after the
+core has left reset at the fourth ``clk`` edge. While it is low, the crossing
+side of the node (the launch flag, the request and the acknowledge
+synchronizer's output) is cleared, an access that was open is answered with
+status 1, and every new access is answered at once with status 1.
+
+The crossing side is not cleared by the ring reset, and the ring side
+(pending access, answer ready, output valid) is not cleared by the core
+reset. An access for this node goes through these steps, each at a
+``ring_clk`` edge:
+
+#. It is accepted and held when the node is out of reset, the node sees the
+   core out of reset and no access is open.
+#. It is launched (address, data and write bit copied into the launch
+   register) once the crossing is idle and the node sees the core out of
+   reset. This step does not look at the ring reset, so an access that was
+   accepted before the ring reset acted is launched at the edge where the
+   reset clears the pending flag, if the crossing is idle then.
+#. The request rises at the next edge and stays high until the acknowledge
+   returns.
+#. The answer is copied when the synchronized acknowledge is high, and sent if
+   the node still holds the access that it launched. A ring reset since the
+   launch has dropped it, and the copied answer is then discarded.
+
+Address, data and write bit never change while the request is high, and the
+core's answer never changes while its acknowledge is high, so the crossing
+stays a qualified one across both resets. A core reset clears the core's
+access state and acknowledge but not its answer register, so an answer
+captured while the core is in reset is the one the core prepared before.
 
 A write to ``SEED_LO`` only stages the low half of the seed. A write to
 ``SEED_HI`` or ``SEQUENCE`` takes two core cycles, during which the post skid
@@ -1087,13 +1164,15 @@ Test
 
 The design has full scan with eight chains, seven on ``clk`` and one on
 ``ring_clk``. After the floorplan every plain flop is swapped for its scan
-twin. The reset synchronizers' flops have no scan twin and stay off the
-chains. The chains are stitched by location after global placement. Each
-``clk`` chain covers a vertical strip of the core and starts and ends near the
-scan pins on the north edge, and no chain ends on the first stage of a
-synchronizer. Every clock gate has its test enable on ``scan_en``, which
-reaches its loads through a two-level buffer tree. In ``scan_mode`` the reset
-synchronizers are bypassed so that the tester drives reset.
+twin, except the flops of the reset synchronizers. They are plain flops now,
+so the swap step leaves them out by name: a reset synchronizer must not be a
+scan cell, and a chain must never end on its first stage. The chains are
+stitched by location after global placement. Each ``clk`` chain covers a
+vertical strip of the core and starts and ends near the scan pins on the north
+edge, and no chain ends on the first stage of a synchronizer. Every clock gate
+has its test enable on ``scan_en``, which reaches its loads through a
+two-level buffer tree. In ``scan_mode`` the reset synchronizers are bypassed
+so that the tester drives reset.
 
 The synthesis of commit 106003a has 15,830 registers, which puts about 2,200
 flops in each ``clk`` chain, and one pattern shifts in about 22 us at 100 MHz
