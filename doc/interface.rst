@@ -547,8 +547,12 @@ answered at once with status 1. From edge 4 after ``rst_n`` rises the node
 carries accesses to the core again.
 
 A core reset clears every entry, every message in flight, every queue and
-every register, configuration included. The DMA engines must drop their
-messages in flight at a core reset, because message IDs are reused.
+every register, configuration included. For the neighbours the reset counts
+from the moment ``rst_n`` falls. Headers, posts and completions taken at
+edges 1 to 3 are lost, and results and events taken there are void. The DMA
+engines must drop every message whose result was taken before edge 4,
+including those at edges 1 to 3, and send no completion for it, because
+message IDs are reused.
 
 A ring reset clears only the ring node's own state. The core keeps running
 with its configuration.
