@@ -43,37 +43,21 @@ module mle #(
 );
 
   // Core reset
-  // The port front end (skid buffers, sequence counter, valid gating) has a
-  // synchronizer of its own, so the ready and valid outputs are gated by a
-  // small net rather than the core reset tree. Either one may leave reset a
-  // cycle before the other: the front end holds what it takes until the core
-  // is out of reset, and an output whose flop is still in reset stays 0.
+  // One synchronizer with three registered copies, so the core, the header
+  // and post ports and the completion ports enter and leave reset at one
+  // edge. The port copies drive small gating nets of their own rather than a
+  // branch of the core reset tree, to keep the ready and valid paths short.
   logic rst_n_sync;
   logic rst_n_port;
-
-  mle_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_n_sync)
-  );
-
-  mle_reset_sync u_port_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_n_port)
-  );
-
-  // The completion ports sit at the far end of the south edge, so they get
-  // a synchronizer of their own rather than a long branch of the header one
   logic rst_n_completion;
 
-  mle_reset_sync u_completion_reset (
+  mle_reset_sync #(
+    .COPIES (3)
+  ) u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_n_completion)
+    .rst_out_n ({rst_n_completion, rst_n_port, rst_n_sync})
   );
 
   // Posting sequence
@@ -115,7 +99,7 @@ module mle #(
     .in_ready   (hdr_ready),
     .out_valid  (header_valid),
     .out_data   (header_data),
-    .out_ready  (header_take & rst_n_sync)
+    .out_ready  (header_take)
   );
 
   mle_skid #(
@@ -129,7 +113,7 @@ module mle #(
     .in_ready   (post_ready),
     .out_valid  (post_head_valid),
     .out_data   (post_head_data),
-    .out_ready  (post_take & rst_n_sync)
+    .out_ready  (post_take)
   );
 
   // Parser fields that the block does not use

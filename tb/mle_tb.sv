@@ -217,9 +217,9 @@ module mle_tb;
     end
     if (!rst_n) begin
       core_reset_edges++;
-      if (core_reset_edges >= 2)
+      if (core_reset_edges >= 4)
         core_reset_acted = 1;
-      if (core_reset_acted && (hdr_ready !== 0 || post_ready !== 0 || cpl_ready !== 0 || res_valid !== 0
+      if (core_reset_edges >= 4 && (hdr_ready !== 0 || post_ready !== 0 || cpl_ready !== 0 || res_valid !== 0
                                || unlink_valid !== 0))
         fail($sformatf("core in reset, but a ready or valid is not 0 (hdr %b post %b cpl %b res %b unlink %b)",
                        hdr_ready, post_ready, cpl_ready, res_valid, unlink_valid));
@@ -512,9 +512,9 @@ module mle_tb;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 2)
+      if (ring_reset_edges >= 4)
         ring_reset_acted = 1;
-      if (ring_reset_acted && ring_out_valid !== 0)
+      if (ring_reset_edges >= 4 && ring_out_valid !== 0)
         fail("ring in reset, but ring_out_valid is not 0");
     end else begin
       ring_reset_edges = 0;

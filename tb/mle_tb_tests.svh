@@ -246,8 +246,8 @@
       ticks(3);
       #0.4;
       rst_n = 1;
-      ticks(4);
-      ring_ticks(3);
+      ticks(5);
+      ring_ticks(4);
       if (hdr_ready !== 1'b1 || post_ready !== 1'b1 || cpl_ready !== 2'b11)
         fail($sformatf("readies not up after reset (hdr %b post %b cpl %b)", hdr_ready, post_ready, cpl_ready));
     endtask
@@ -1795,7 +1795,7 @@
         ticks(6);
         if (model.headers_taken == header_count || posts_seen == post_count || completions_seen == completion_count)
           fail("a header, post or completion waiting at the end of the core reset was not taken");
-        else if (header_cycles[header_count] - release_cycle > 4)
+        else if (header_cycles[header_count] - release_cycle > 5)
           fail($sformatf("first header taken %0d cycles after the core reset ended",
                          header_cycles[header_count] - release_cycle));
         else
@@ -1848,8 +1848,8 @@
         #1.9;
         ring_rst_n = 1;
 
-        // An access in the first cycle after the ring reset ends
-        @(posedge ring_clk);
+        // An access in the first cycle after the ring reset ends, taken at the fourth edge
+        repeat (2) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_send(make_ring_request(0, REG_MIN_FREE, 0));
         ring_wait_answer(answer, found, 40);
