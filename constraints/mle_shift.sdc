@@ -10,8 +10,8 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Shift holds scan enable, and scan mode passes the reset inputs straight to
-# the logic so the tester controls reset.
+# Shift holds scan enable, and scan mode passes the reset inputs past the
+# synchronizers' copies straight to the logic so the tester controls reset.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -60,7 +60,9 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift. No chain crosses between them, and
 # the register-to-register crossings keep the bound of functional mode. The
-# reset inputs are ordinary inputs here and keep their hold checks.
+# reset inputs are ordinary inputs here, timed at a fifth of the period like
+# the other ports into the logic and into the synchronizers' first stages,
+# and keep their hold checks.
 set core_registers [all_registers -clock clk]
 set ring_registers [all_registers -clock ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers

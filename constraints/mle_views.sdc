@@ -78,12 +78,22 @@ set_output_delay {*}$ring_edge -max $ring_scan [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-# The resets assert asynchronously and are released through two-flop
-# synchronizers, so every path from them is bounded instead of timed against
-# the clock, and the hold check is dropped.
+# rst_n and ring_rst_n are asynchronous. With scan_mode at 0 each reaches only
+# the first flop of its reset synchronizers (rst_n on clk and on ring_clk,
+# ring_rst_n on ring_clk), and the crossing check's reset scheme holds the
+# netlist to that. The logic is reset from registered copies, whose paths are
+# timed as ordinary register paths. The input delays only give the ports a
+# clock for the setup checks.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# A first stage samples its reset input at any moment and may go metastable,
+# which the second stage absorbs, so it has no setup or hold relation to the
+# clock. The wire to it is bounded at 400 ps, so that a change is taken at
+# the edge that the interface counts from, or the next, and it has no hold
+# check. The bench's reset_core and reset_ring runs change the inputs between
+# edges and check the edge at which the ports fall and rise.
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk

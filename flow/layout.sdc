@@ -17,7 +17,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # times it at sign-off, where both clocks run at 10 ns.
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
-# In shift the reset inputs are timed ports, and removal at the reset
-# synchronizers' clear pins is checked there. The flow times it here too, so
+# In shift the reset inputs are timed ports, and hold at the reset
+# synchronizers' first stages is checked there. The flow times it here too, so
 # that hold repair pads those paths.
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]

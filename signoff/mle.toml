@@ -39,23 +39,25 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by p
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "resets assert asynchronously and are released through two-flop reset synchronizers in each domain"
+reason = "each reset input reaches only the first stage of a two-flop reset synchronizer in its domain (rst_n on clk and on ring_clk, ring_rst_n on ring_clk); the logic and the port gating take their reset from registered copies of the second stage, which change together on one clock edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "in scan mode the reset synchronizers are bypassed, so the tester drives reset straight into the logic"
+reason = "in scan mode a kit-cell bypass behind each synchronizer copy passes the reset input straight into the logic, so the tester drives reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_ring_node.request_q*"]
-reason = "ring access request, a level held until acknowledged, into the core through u_regs.u_request_sync"
+gated_by = ["u_core_reset.copy_q*"]
+reason = "ring access request, a level held until acknowledged, into the core through u_regs.u_request_sync, whose second stage is cleared by the core reset copy"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.acknowledge_q*"]
-reason = "core acknowledge, a level held until the request falls, into the ring domain through u_regs.u_ring_node.u_acknowledge_sync"
+gated_by = ["u_regs.u_ring_node.u_core_reset.copy_q*"]
+reason = "core acknowledge, a level held until the request falls, into the ring domain through u_regs.u_ring_node.u_acknowledge_sync, whose second stage is cleared while the node sees the core in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,8 +84,3 @@ reason = "completion bits 63:40 are DMA engine fields that the block ignores"
 
 [power]
 mode = "func"
-
-# Mutants
-[[mutants.keep]]
-module = "mle_reset_sync"
-reason = "its asynchronous clear is its function, and the mutant simulation drops asynchronous behaviour, so the ports would not fall in the cycle that reset arrives"
