@@ -1,7 +1,6 @@
 # Scan flop swap
 # Every plain flop becomes its scan twin of the same drive and threshold
-# voltage. SDFH has only QN, as DFFHQN does, so the logic is unchanged. The
-# reset synchronizers' flops have no scan twin and stay as they are.
+# voltage. SDFH has only QN, as DFFHQN does, so the logic is unchanged.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -11,11 +10,20 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive vt]} {
     continue
   }
+
+  # A reset synchronizer must not be a scan cell, nor a chain end on its
+  # first stage, so its flops stay plain and off the chains
+  if {[regexp {_reset\\?[./](stage[12]|copy_q)} [$inst getName]]} {
+    incr kept
+    continue
+  }
+
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "no scan twin for $master_name"
@@ -46,7 +54,10 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $kept reset synchronizer flops kept"
+if {$kept == 0} {
+  error "no reset synchronizer flop found by name"
+}
 
 # Exceptions that named the plain flops lost them when the flops were
 # rebuilt, so the constraints are read again.

@@ -313,8 +313,12 @@ proc source_register {iterm} {
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^DFF[HL]QN} $master_name]} {
+  set synchronizer [regexp {_reset\\?[./](stage[12]|copy_q)} [$inst getName]]
+  if {[regexp {^DFF[HL]QN} $master_name] && !$synchronizer} {
     fault "flop [$inst getName] ($master_name) was not swapped for a scan flop"
+  }
+  if {[string match SDF* $master_name] && $synchronizer} {
+    fault "reset synchronizer flop [$inst getName] is a scan flop"
   }
   if {[string match SDF* $master_name]} {
     lappend scan_flops $inst
