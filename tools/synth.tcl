@@ -38,7 +38,9 @@ read_rtl -top mle {*}$rtl_files
 
 # The reset synchronizers keep their own bypass multiplexer. Merged into the
 # logic behind it, a reset input would reach that logic past the case
-# analysis on scan_mode that the functional mode relies on.
+# analysis on scan_mode that the functional mode relies on. The core
+# synchronizer's three copies are equal registers, and each keeps its own
+# small net to its loads.
 set_dont_touch [get_cells -hierarchical {*_reset}]
 
 read_sdc -read_dir /opt/signoff $sdc
