@@ -82,21 +82,50 @@ against that point.
      - 20% of the period
 
 Every input goes straight into a flop and every output comes from a flop,
-except for the reset gating of readies and valids. ``res_ready`` and
+except for the reset gating of readies and valids, which is a gate between
+two flops. ``res_ready`` and
 ``unlink_ready`` act in the cycle they are sampled and may change in any
 cycle.
 
 Resets
 ------
 
-Both resets are asynchronous on assertion and are released through a
-two-flop synchronizer inside the block, so the logic leaves reset two cycles
-of its own clock after the input rises. The logic itself is reset
-synchronously. Each clock must therefore keep running while its reset is low,
-for at least 4 cycles. The readies of the port skid buffers are registers, so
-``hdr_ready``, ``post_ready``, ``cpl0_ready`` and ``cpl1_ready`` first rise at
-the third ``clk`` edge after ``rst_n`` rises, and the first transfer can be
-taken at the fourth.
+Both resets are asynchronous inputs. Inside the block each goes through a
+reset synchronizer on its own clock, and the logic and the port gating are
+reset from registered copies of it, so the block acts on a reset three edges
+of the domain's clock after the input changes, on assertion and on release.
+The logic itself is reset synchronously, so each clock must keep running
+while its reset is low. Each reset input must stay low for at least 5
+``ring_clk`` cycles (50 ns) with both clocks running. That also covers
+``rst_n``, because the ring node sees the core reset through its own
+synchronizer on ``ring_clk`` and must clear an access it had sent to the
+core before the core leaves reset.
+
+The edges for each domain are given in "Sakata-MLE interface", section
+Resets. In short, counting rising edges from 1 at the first edge after the
+input changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - After the input falls
+     - After the input rises
+   * - Core (``clk``, ``rst_n``)
+     - Transfers at edges 1 to 3 still take place. Readies and valids are 0
+       from just after edge 3, and the core is reset at edge 4.
+     - Readies rise just after edge 4, and the first transfer is at edge 5.
+   * - Ring node (``ring_clk``, ``ring_rst_n``)
+     - Words at edges 1 to 3 are taken. ``ring_out_valid`` is 0 from just
+       after edge 3.
+     - The first word is taken at edge 4.
+   * - Core as the ring node sees it (``ring_clk``, ``rst_n``)
+     - Requests for the node taken from edge 4 on are answered with status 1.
+     - Requests taken from edge 4 on reach the core again.
+
+An input that changes less than 0.5 ns before an edge may be seen one edge
+later. The clock and reset controller needs no relation between a reset and
+its clock, but must not shorten a reset below the minimum.
 
 At power-up, hold both resets low with both clocks running and release them
 in either order. Releasing ``rst_n`` first avoids answers with status 1 from
@@ -106,24 +135,32 @@ live. The reset values are ``CONTROL`` = 1 (matching enabled), ``MIN_FREE`` =
 0 and a seed of 0. Headers may flow as soon as ``hdr_ready`` is high, and
 with no entries posted they are answered with status 2.
 
-A core reset alone clears every entry, message, queue and register. Results
-and events not yet sent are lost. The neighbours must do the following:
+A core reset alone clears every entry, message, queue and register. For the
+neighbours it counts from the moment ``rst_n`` falls, even though the ports
+run on for three more edges. Results, events and completions transferred at
+those edges are void. The neighbours must do the following:
 
-* The DMA write engines drop all messages in flight and send no completion
-  for them after the reset. Message IDs are reused at once, so a late
-  completion can land on a new message with the same ID.
+* The DMA write engines drop all messages in flight, including those whose
+  result was taken at edges 1 to 3, and send no completion for them after
+  the reset. Message IDs are reused at once, so a late completion can land
+  on a new message with the same ID.
 * The DMA engine drops the payload of every header that got no result before
-  the reset.
+  ``rst_n`` fell, and of every result taken at edges 1 to 3.
 * The command processor treats all its posted receives as gone, because no
   unlink event will come for them, and posts again after configuring the
-  block.
+  block. Events taken at edges 1 to 3 can be ignored.
+
+An access that the ring master has open at a core reset gets exactly one
+answer, either its normal one or status 1, and the registers hold their
+reset values afterwards in both cases.
 
 A ring reset alone clears only the ring node, and the core keeps running on
-its configuration. An access that was already crossing to the core completes
-there but gets no answer, and one that had only reached the node is dropped.
-The ring master must therefore treat every access outstanding at a ring
-reset as lost, and a write among them may or may not have taken effect. In
-``scan_mode`` both synchronizers pass their reset input straight through.
+its configuration. An access that the node had accepted and not yet answered
+gets no answer. It may still have been performed in the core with exactly
+the address and data sent. The ring master must therefore treat every access
+outstanding at a ring reset as lost, and read back a register whose write may
+or may not have taken effect. In ``scan_mode`` the synchronizers pass their
+reset input straight through.
 
 What the neighbours must do
 ---------------------------
