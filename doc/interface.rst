@@ -435,10 +435,10 @@ carries accesses to them.
      - 0
      - entries unlinked
    * - 0x17
-     - ``REPLAYS``
+     - ``RESELECTS``
      - RC
      - 0
-     - pipeline replays
+     - exhaustions that made a younger header select again
    * - 0x18
      - ``RETIRE_CONFLICTS``
      - RC
@@ -527,7 +527,7 @@ Where requests meet
    * - A post and an unlink in one set
      - The post may or may not use the freed way. It never takes a way that holds a live entry.
    * - An entry exhausted while younger headers that selected it are in flight
-     - The younger headers take the next matching entry, or no match, as if they had arrived after the exhaustion. Results stay in arrival order and each replay counts in ``REPLAYS``.
+     - The younger headers take the next matching entry, or no match, as if they had arrived after the exhaustion. They keep their message IDs, event slots and result credits, and one that ends with no match gets status 2. Results stay in arrival order. Each such exhaustion costs one header slot and counts once in ``RESELECTS``.
    * - A seed or sequence write with entries live or a post in flight
      - Refused, and flagged in ``STATUS``.
    * - A completion for an ID not in flight, or on the wrong channel
@@ -548,4 +548,8 @@ With no contention a header taken at edge 0 has its result taken at edge 8 if
 ``res_ready`` is 1, which is 8 cycles of the 9-cycle budget. The block takes
 one header and one completion on each channel every cycle. A header slot is
 lost for each post, and for each retirement that meets a header on its offset
-bank. A replay costs up to six header slots.
+bank. An exhaustion at stage 6 of an entry that a younger header has already
+selected costs one header slot and adds a cycle to the latency of the headers
+then in flight behind it, so a header that is itself reselected takes 9
+cycles when nothing else delays it (see the specification, section
+Reselection).

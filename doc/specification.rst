@@ -147,9 +147,7 @@ header to the edge that takes its result with ``res_ready`` high.
    * - 0
      - Header and post skid buffers at their edges. A header takes its
        snapshot of the posting sequence counter and a post its sequence. The
-       arbiter picks one of the two heads for stage 1. A header also takes a
-       slot in the 8-entry header buffer, which keeps its fields until it
-       leaves stage 6.
+       arbiter picks one of the two heads for stage 1.
    * - 1
      - Seeded hash of match bits and source to an 8-bit set.
    * - 2
@@ -162,11 +160,12 @@ header to the edge that takes its result with ``res_ready`` high.
    * - 4
      - Oldest hit selected. A fresh winner that this message will exhaust
        has its valid flag cleared. Message ID, event slot and result credit
-       reserved.
+       reserved. The hits, their order and their fresh bits go on to stage 5.
    * - 5
      - Offset bank read address presented (bank ``handle[2:0]``, row
        ``handle[9:3]``). The limit less the length, and less ``MIN_FREE``
-       too, are formed for stage 6.
+       too, are formed for stage 6. The runner-up (the oldest remaining hit
+       after the winner) is selected for stage 6.
    * - 6
      - Forwarding select, 32-bit add and the two limit compares straight from
        the bank output. The new offset word goes into the bank's write
@@ -243,16 +242,17 @@ free space is 5,192, so H2 is granted all 4,500 bytes at offset 3,000, and the
 692 bytes left are below ``MIN_FREE``. E becomes exhausted. Its valid flag is
 cleared a cycle later, and the headers behind H2 have their hits on E masked
 in the meantime. If a header H3 with the same key came one cycle behind H2, it
-has already selected E at stage 4. H3 is squashed and replayed (see Replays
-below) and takes the next matching entry or gets no match. When H2's message
+has already selected E at stage 4. H3 selects again from the hits it holds
+(see Reselection below) and takes the next matching entry or gets no match,
+one cycle later than it would have. When H2's message
 retires, E's count reaches 0 and E unlinks with an event of code 0, handle
 ``0x25A``, sequence 100 and final offset 7,500.
 
 Stalls
 ~~~~~~
 
-Only stage 4 waits, and it holds stages 0 to 3 behind it. A header waits
-there when it cannot reserve what it needs:
+Stage 4 waits when a header cannot reserve what it needs, and it holds stages
+0 to 3 behind it:
 
 * every header needs a result credit,
 * a matching header (one with a hit that is not disabled) needs a slot in the
@@ -262,49 +262,128 @@ there when it cannot reserve what it needs:
 * a matching header whose winner is a table way waits while a retirement has
   claimed that way's offset bank.
 
+Stages 0 to 4 also hold while a reselection is under way (see Reselection
+below): in the cycle after the exhaustion that causes it, and in every cycle
+in which a reselected header waits for its bank.
+
 A post waits only when it is refused and the event FIFO has no slot for its
 event. A placed post never waits, because retirements keep clear of the bank
 that its initial word goes to (see Reservation unit).
 
 The go condition is built from flops alone (the credit and slot flags, the
-tracker's offered ID, the bank claims, and stage 4's hit and age flops),
-because the stall fans out to every register of stages 0 to 3. While the
-pipeline holds, the way SRAMs are not enabled and keep their read data, and
-stage 4 drops any hit on an entry that is exhausted in the meantime. A post
-never writes at stage 2 in a held cycle. Nothing waits after stage 4.
+tracker's offered ID, the bank claims, stage 4's hit and age flops, and the
+reselection flags of stages 5 and 6), because the stall fans out to every
+register of stages 0 to 3. While the pipeline holds, the way SRAMs are not
+enabled and keep their read data, and stage 4 drops any hit on an entry that
+is exhausted in the meantime. A post never writes at stage 2 in a held cycle.
+Stages 5 and 6 never hold for a stall of stage 4.
 
-Replays
-~~~~~~~
+Reselection
+~~~~~~~~~~~
 
-A replay is needed only when an entry that is not fresh is exhausted at stage
-6 while a younger header in stage 4 or 5 has already selected it. The squash
-is registered and takes effect one cycle later. It then cancels every header
-in stages 1 to 6. The one in stage 6 loses its bank write and its result, and
-the others are dropped. The first squashed header issues again from the
-header buffer in the cycle after the squash is decided, as the squash takes
-effect, and the rest follow in arrival order with their original snapshots.
-A replay costs up to six header slots, and each one adds 1 to ``REPLAYS``.
+A header can lose its winner after it has left stage 4. When a header at stage
+6 exhausts an entry that stage 4 did not clear, a younger header may already
+have selected that entry. That header then selects again from the hits it
+still holds, with the result it would have had if it had arrived after the
+exhaustion. No header goes back to an earlier stage.
 
-Posts are not squashed and carry on. A header sees an entry only when the
-entry's sequence is before its snapshot, so a replayed header sees exactly the
-posts it would have seen the first time, whether or not they have been placed
-since.
+For this, each header carries its stage-4 state into stage 5: the hits, the
+pairwise age order, the fresh and fresh-exhaust bits of every candidate, the
+set, and the sequence and limit of each way. In stage 5 the hits are masked
+every cycle with the exhaustions of stage 6 (a cycle after they are decided)
+and with the flag clears of an older header that selects again, and the fresh
+bits with the latter. Clears made by younger headers are never applied, so a
+header that selects again never loses an entry to a header that arrived after
+it. A header in stage 5 also selects its runner-up, the oldest of its
+remaining hits other than its winner, and takes it into stage 6.
 
-Only the two headers that were in stages 4 and 5 when the squash was decided
-had reserved or changed anything, and all of it is put back before the first
-replayed header reaches stage 3. Their cleared valid and fresh flags are
-restored through the stage-4 flag port in the two cycles after the squash, one
-header a cycle. Their message IDs go back to the tracker on release ports of
-their own, and their result credits and event slots return to the counts. A
-replayed header therefore sees the tables exactly as if it had arrived after
-the exhaustion. It keeps the disabled status it was given when it first passed
-stage 2.
+Take header A at stage 6 in cycle t exhausting entry E, header B in stage 5
+and header C leaving stage 4. The exhaustion causes a reselection when B or
+C has E as its winner. It is registered, and in cycle t+1 three things
+happen:
 
-A fresh entry never causes a replay, because stage 4 knows its offset is 0 and
-decides its exhaustion there. Stage 6 reaches the same decision, because the
-header's length plus ``MIN_FREE`` is formed once, as the header enters stage
-3, and carried down, so a ``MIN_FREE`` write in between cannot make the two
-stages disagree.
+* If B's winner is E, B is now in stage 6 and presents the bank read of its
+  runner-up in place of stage 5. The stage-6 work of B's first read is
+  dropped, so B writes no offset word and loads no result in t+1. B computes
+  at stage 6 in t+2 and its result is loaded at the end of t+2. If B has no
+  runner-up, it ends with no match.
+* Stage 5, which now holds C, presents no read. C selects again from its
+  remaining hits, which by then exclude E and any entry that B's new winner
+  made invalid, and presents its read in t+2. A C whose winner survives keeps
+  it, and its fresh bit is cleared if B's new winner is that entry.
+* Stages 0 to 4 hold, so the header in stage 4 takes its winner only in t+2,
+  after both B and C have chosen.
+
+A reselection therefore costs exactly one header slot, whether B, C or both
+had selected E. Results stay in arrival order. B and C, and every header that
+was in stages 1 to 4 in cycle t+1, have their results one cycle later than
+without the reselection. A header taken when no reselection is under way, and
+that meets none, keeps its latency of 8 cycles. Holds add up, so a header
+held by one reselection and then reselected itself takes 10 cycles.
+
+A new winner is treated as at stage 4. A fresh one has its fresh flag
+cleared, and its valid flag too when its fresh-exhaust bit is set. B's clears
+go through the stage-4 flag port in t+1, which stage 4 does not use while it
+holds. C's go through the exhaustion port in t+1, which is free because B's
+stage-6 work is dropped, or through the stage-4 port when B was not
+reselected. Both land at the end of t+2. The header held in stage 4 has its
+hits and fresh bits masked with both at the end of t+1, and a header that
+enters stage 4 at the end of t+2 is masked with them as they land.
+
+A new winner that is a table way needs its bank's read port in the cycle that
+it presents. When a retirement has claimed that bank for the same cycle, the
+header does not present. It waits a cycle and tries again, and stages 0 to 4
+hold with it. Every cycle in which a reselected header waits for a claim
+counts once in ``RETIRE_CONFLICTS``, together with the waits at stage 4. A
+wildcard winner never waits. C waits for B, so B's waits also delay C.
+
+A header in stage 5 that has not yet presented its read when its winner is
+exhausted is handled as C is. It presents no read in the next cycle and
+selects again, and stages 0 to 4 hold. This only happens when a wait for a
+bank follows a reselection.
+
+The message ID, event slot and result credit that a header reserved at stage
+4 stay with it. A header that ends with no match gets status 2, and releases
+its ID and its event slot at stage 6 as a header with a zero-length grant
+does. Each exhaustion that causes a reselection adds 1 to ``RESELECTS``.
+
+A fresh entry never causes a reselection, because stage 4 knows its offset is
+0 and decides its exhaustion there. Stage 6 reaches the same decision,
+because the header's length plus ``MIN_FREE`` is formed once, as the header
+enters stage 3, and carried down with the fresh-exhaust bits of every
+candidate. A new winner is judged with the same sum, so a ``MIN_FREE`` write
+while a header is between stages 3 and 6 cannot make stage 4, a reselection
+and stage 6 disagree.
+
+Take ``MIN_FREE`` = 1,024 and four entries E1 to E4 of one key, posted in that
+order, each with a limit of 8,192. Eight headers H1 to H8 of that key, each of
+4,096 bytes, are taken at edges 0 to 7 with ``res_ready`` high. Each entry
+takes two messages, and the second one exhausts it at stage 6 (4,096 + 4,096
+leaves 0 bytes, below ``MIN_FREE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - 7
+     - H2 exhausts E1 at stage 6. H3 in stage 5 and H4 leaving stage 4 both
+       have E1 as their winner.
+   * - 8
+     - H3 presents its runner-up E2, which is fresh, and clears E2's fresh
+       flag. H4 selects again and takes E2, no longer fresh. Stages 0 to 4
+       hold.
+   * - 9
+     - H3 is at stage 6 (offset 0) and H4 presents E2. H5 leaves stage 4 with
+       E2 as its winner, and H6 enters stage 4.
+   * - 10
+     - H4 exhausts E2 at stage 6, with H5 and H6 on E2. The same steps follow
+       with E3, and again from cycle 13 with E4.
+
+The results are loaded at edges 7, 8, 10, 11, 13, 14, 16 and 17, against 7 to
+14 without reselection, so three header slots are lost and ``RESELECTS``
+counts 3. H1 to H8 take 8, 8, 9, 9, 10, 10, 11 and 11 cycles. Every entry
+grants offsets 0 and 4,096 and ends exhausted.
 
 Units
 -----
@@ -367,16 +446,18 @@ flops, an exhaustion or an unlink clears an entry without an SRAM write.
 Stage 2 reads the in-use flags of its set to place a post, and stage 3 reads
 the valid and fresh flags of its set. Every write to the flag array lands a
 cycle after it is decided, to keep the decode of 1,024 slots off the stage-4
-and stage-6 paths. This holds for placements, for the selections of stage 4
-and their undo, for exhaustions at stage 6 and for unlinks. The gap is covered
-where it matters:
+and stage-6 paths. This holds for placements, for the selections of stage 4,
+for the new winners of a reselection, for exhaustions at stage 6 and for
+unlinks. The gap is covered where it matters:
 
 * A table placement is bypassed into both lookups until it lands, so the next
   post does not take the same way and the next header can match the new
   entry.
 * The hits that enter stage 4 are masked with the valid clears that stages 4
   and 6 decide in that cycle and with the ones that land at that edge. While
-  stage 4 holds, its hits are masked with every new exhaustion.
+  stage 4 holds, its hits are masked with every new exhaustion and with the
+  new winners of a reselection.
+* The hits carried in stage 5 are masked as described under Reselection.
 * An unlink that has not landed only keeps a way in use a cycle longer.
 
 The wildcard list takes its placements at once and its other flag writes on
@@ -438,9 +519,8 @@ as the refusal, matching stays disabled.
 A header's disabled status is fixed when it first passes stage 2, from the
 enable as it stands then. Headers and posts pass stage 2 in arrival order, so
 every header taken before the disabling post is answered normally, and every
-header taken after it gets status 3 until software sets the enable again. The
-header buffer keeps the status, and a replayed header is answered with it even
-if the enable has changed since. A ring write that clears the enable disables
+header taken after it gets status 3 until software sets the enable again. A
+disabled header never matches, so it is never reselected. A ring write that clears the enable disables
 every header that reaches stage 2 after the write.
 
 Sequence-quarter guard
@@ -472,7 +552,9 @@ between a way and a slot) are serial compares of 32 bits.
 
 Stage 4 takes the candidate that hits and is older than every other remaining
 hit. Because the full pairwise order is kept in flops, a hit that is masked at
-stage 4 leaves the next oldest as the winner without another compare. Whether
+stage 4 leaves the next oldest as the winner without another compare. The
+same flops go on to stage 5, where the same select gives the runner-up and,
+for a header that must select again, its new winner (see Reselection). Whether
 a table way wins, which decides the wait for a bank claim, is worked out from
 the hits and the way-against-slot order alone, to keep that wait short.
 
@@ -519,9 +601,12 @@ edge after. Two lanes never use a port of one bank in the same cycle:
 * A retirement claims its bank a cycle before its read. A header at stage 4
   whose winner is a table way on that bank waits, and one whose winner is a
   wildcard slot does not.
-* A retirement does not issue while a placed table post in stage 3 or 4 will
-  write its initial word to the retirement's bank, because the two writes
-  would meet. The post never waits for a retirement.
+* A retirement does not issue while a placed table post in stage 3 or 4, or
+  one held in stage 5 by a reselection, will write its initial word to the
+  retirement's bank, because the two writes would meet. The post never waits
+  for a retirement.
+* A reselected header whose new winner is a table way waits while a
+  retirement has claimed its bank (see Reselection).
 * The second retirement lane waits when the first issues on the same bank.
 
 The wildcard words are flops and need no port, so every lane that meets a
@@ -571,7 +656,8 @@ stage 4's take drives only the last select.
 
 An ID is reserved at stage 4 and becomes live when its init word reaches the
 tracker. It is free again when its message retires. An ID whose message gets
-a granted length of 0, or whose header is squashed, is released instead. A
+a granted length of 0, or whose header ends with no match after a
+reselection, is released instead. A
 release is checked against the reserved IDs and registered before it takes
 effect.
 
@@ -676,7 +762,7 @@ port. ``res_ready`` acts in the cycle it is sampled, for the same reason as
 
 A header reserves one of 6 credits at stage 4, one for each place a result
 can be (four FIFO entries, the output register and the spare). The credit
-comes back when its result is taken, or when the header is squashed. Headers
+comes back when its result is taken. Headers
 past stage 4 therefore always have a place to go, and the pipeline never
 needs to hold after stage 4. The number of credits is derived under Sizes and
 margins.
@@ -718,9 +804,10 @@ The counters in "Sakata-MLE interface", section Registers, count these
 events. ``HEADERS`` counts transfers on the header port and ``COMPLETIONS``
 the completions that the tracker takes from its skid buffers. ``MATCHES``,
 ``MISSES`` and ``TRUNCATIONS`` count at stage 6, ``POSTS`` and ``REFUSALS`` at
-stage 2, and ``UNLINKS`` when an unlink is found in any lane. ``REPLAYS``
-counts once a squash, and ``RETIRE_CONFLICTS`` once a cycle in which a
-matching header waits at stage 4 for a retirement's claim on its bank.
+stage 2, and ``UNLINKS`` when an unlink is found in any lane. ``RESELECTS``
+counts once each exhaustion that causes a reselection, and
+``RETIRE_CONFLICTS`` once a cycle in which a matching header at stage 4, or a
+reselected header, waits for a retirement's claim on its bank.
 ``CPL_DROPPED`` and ``CPL_ERRORS`` count in the tracker's second step. Every
 increment is registered before the counters' adders, and a clear keeps the
 increment of its own cycle.
@@ -1107,8 +1194,9 @@ the smallest size at which requests collide (see the models' own README for
 sizes, properties and what they leave out). The message model takes every
 request whole and in arrival order. A message that a state does not expect is
 an error. The pipeline model runs stages 1 to 7 cycle by cycle with the flags,
-the offset words, forwarding, the retirement queue and replay with its undo,
-and compares every result and unlink with an atomic reference. Both pass
+the offset words, forwarding, the retirement queue and the replay with its
+undo that the frozen RTL used, and compares every result and unlink with an
+atomic reference. Both pass
 (``make model``: 840,820 and 6,425,610 states, 41 to 110 s each on 4 threads),
 and seven deliberately broken variants each give a counterexample.
 
@@ -1133,7 +1221,9 @@ them. A post writes its entry only as it leaves stage 2, because a write while
 stage 4 holds would revive a stale hit. A waiting header selects again every
 cycle and does its stage-4 work only when it leaves. The undo of a replay
 restores fresh bits as well as valid bits, and a restore wins over a clear at
-the same edge. Any selection clears the fresh bit, zero-length messages
+the same edge. Reselection has replaced the replay, and the pipeline model
+has not yet been brought up to date with it, so reselection is checked only
+by the testbench. Any selection clears the fresh bit, zero-length messages
 included. A "live" entry for the quarter rule is a linked one, exhausted
 entries with messages out included. Each header carries the ``MIN_FREE`` it
 used at prediction on to stage 6, so a threshold written in between cannot
@@ -1191,7 +1281,8 @@ latency without contention 8 cycles against the 9-cycle budget. Table read,
 compare and oldest-hit select each have a full stage. The one cycle of margin
 comes from running the add straight from the bank output, which loads the
 result in the same cycle as the new word goes into the bank's write register.
-Waits at stage 4 add to the latency cycle for cycle.
+Waits at stage 4 add to the latency cycle for cycle, and so does each
+reselection to the headers that select again and to those held behind them.
 
 Reservation cycle
 ~~~~~~~~~~~~~~~~~
@@ -1309,8 +1400,9 @@ are lost to the following:
      - 0 (the retirement waits)
    * - Unlink
      - 0 (it clears flops only)
-   * - Replay
-     - up to 6, once in an entry's life at most
+   * - Reselection (an entry that is not fresh, exhausted with a younger
+       header on it)
+     - 1, once in an entry's life at most, plus any wait for a bank
    * - Completion
      - 0 (two per cycle on their own paths)
 
