@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the case that failed, its severity as found, the fix as it was
 built (described in "Sakata-MLE specification" and "Sakata-MLE interface"),
 and the test or run that covers it. Findings R1 to R21 come from the first
-review. S1 and S2 come from a second review of the changed architecture. Runs
-written as ``+test=NAME`` are runs of the top-level testbench.
+review. S1 and S2 come from a second review of the changed architecture. V2,
+V4, V10 and V12 come from a review of the change from replay to reselection.
+Runs written as ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +42,9 @@ written as ``+test=NAME`` are runs of the top-level testbench.
        in seven.
      - Serious
      - A fresh entry's exhaustion is decided at stage 4, where its valid bit
-       is cleared. Replays remain only for an entry that is not fresh, at up
-       to six slots once in its life, counted in ``REPLAYS``. The residual
-       cost is open (see below).
+       is cleared. For an entry that is not fresh, the younger headers
+       select again from the hits they carry (reselection), at one slot,
+       counted in ``RESELECTS``. The residual cost is open (see below).
      - ``+test=order``
    * - R3
      - Wildcard entry W is exhausted by header A while header B, which
@@ -225,7 +226,38 @@ written as ``+test=NAME`` are runs of the top-level testbench.
      - On a squash the flags are restored through the stage-4 flag port in
        the two cycles after it, and the IDs, event slots and result credits
        are returned, all before any replayed header reaches stage 3.
+       Reselection later removed the replay, and nothing is undone.
      - ``+test=order``
+   * - V2
+     - A retirement that reads E in the cycle after a reselection could take
+       the dropped stage-6 word of the reselected header as the newer word,
+       and E's count would never reach 0.
+     - Serious
+     - A dropped stage-6 computation loads no write register and is no
+       forwarding source.
+     - none yet
+   * - V4
+     - The reselection text said that a held stage-5 header selects again
+       only after a bank wait, and that a fresh entry never causes a
+       reselection. Both are false, so ``RESELECTS`` could not be predicted.
+     - Minor
+     - Both cases are described, with their counts.
+     - none yet
+   * - V10
+     - The reservation unit's text formed the min-free difference from the
+       register, so a ``MIN_FREE`` write before a reselection onto a fresh
+       entry could leave it invalid but not exhausted.
+     - Minor
+     - The difference is formed from the sum carried from stage 3, for a
+       new winner too.
+     - none yet
+   * - V12
+     - How ``RETIRE_CONFLICTS`` counts while a reselection holds stage 4 was
+       not stated.
+     - Minor
+     - One count a cycle in which a moved read waits for a claim or the
+       stage-4 winner's bank is claimed.
+     - none yet
 
    * - M1
      - A header whose snapshot is exactly 2^31 after a live entry's sequence
@@ -247,12 +279,12 @@ written as ``+test=NAME`` are runs of the top-level testbench.
 Open items
 ----------
 
-R2 is fixed only in part. A replay still costs up to six header slots, and
-the throughput target allows slots to be lost only to posts, unlinks and
-retirements that meet a header on its offset bank. The replay cost therefore
-stays open against the throughput target. One way to remove it is to select
-again at stage 4 from the saved hits instead of replaying from stage 1, where
-timing allows.
+R2 is fixed only in part. The replay has given way to reselection, which
+costs one header slot for each exhaustion at stage 6 that meets a younger
+header on its entry, against up to six before. The throughput target allows
+slots to be lost only to posts, unlinks and retirements that meet a header on
+its offset bank, so this one slot stays open against it. The pipeline model
+still describes the replay and has not been brought up to date.
 
 M2 stays open for the reason in its row. The bench does not yet replay the
 models' three pipeline traces as separate directed cases with their exact

@@ -549,7 +549,10 @@ With no contention a header taken at edge 0 has its result taken at edge 8 if
 one header and one completion on each channel every cycle. A header slot is
 lost for each post, and for each retirement that meets a header on its offset
 bank. An exhaustion at stage 6 of an entry that a younger header has already
-selected costs one header slot and adds a cycle to the latency of the headers
-then in flight behind it, so a header that is itself reselected takes 9
-cycles when nothing else delays it (see the specification, section
+selected (a reselection) also costs one header slot, and it adds one cycle to
+the latency of the headers then in flight behind the exhausting one. Like a
+wait for a retirement's claim, which adds a cycle for each cycle waited, it
+is contention for the 9-cycle budget. A header's latency is 8 cycles plus one
+for each reselection or stall it meets, so a header that is reselected with
+nothing else in its way takes 9 cycles (see the specification, section
 Reselection).

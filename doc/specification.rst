@@ -303,10 +303,12 @@ C has E as its winner. It is registered, and in cycle t+1 three things
 happen:
 
 * If B's winner is E, B is now in stage 6 and presents the bank read of its
-  runner-up in place of stage 5. The stage-6 work of B's first read is
-  dropped, so B writes no offset word and loads no result in t+1. B computes
-  at stage 6 in t+2 and its result is loaded at the end of t+2. If B has no
-  runner-up, it ends with no match.
+  runner-up in place of stage 5, with both limit differences formed for the
+  new winner. The stage-6 work of B's first read is dropped. It loads no
+  result and no write register, and it is no forwarding source, so a read of
+  E in t+1 takes A's word from the write register and a read in t+2 takes
+  the word that has just landed. B computes at stage 6 in t+2 and its result
+  is loaded at the end of t+2. If B has no runner-up, it ends with no match.
 * Stage 5, which now holds C, presents no read. C selects again from its
   remaining hits, which by then exclude E and any entry that B's new winner
   made invalid, and presents its read in t+2. A C whose winner survives keeps
@@ -330,30 +332,42 @@ reselected. Both land at the end of t+2. The header held in stage 4 has its
 hits and fresh bits masked with both at the end of t+1, and a header that
 enters stage 4 at the end of t+2 is masked with them as they land.
 
-A new winner that is a table way needs its bank's read port in the cycle that
-it presents. When a retirement has claimed that bank for the same cycle, the
-header does not present. It waits a cycle and tries again, and stages 0 to 4
-hold with it. Every cycle in which a reselected header waits for a claim
-counts once in ``RETIRE_CONFLICTS``, together with the waits at stage 4. A
-wildcard winner never waits. C waits for B, so B's waits also delay C.
+A read that a reselection has moved, B's new one or C's whether its winner
+changed or not, needs the bank's read port in the cycle that it presents.
+When its winner is a table way and a retirement has claimed that bank for the
+same cycle, the header does not present. It waits a cycle and tries again,
+and stages 0 to 4 hold with it. A wildcard winner never waits. C waits for
+B, so B's waits also delay C. ``RETIRE_CONFLICTS`` counts once each cycle in
+which such a read waits for a claim, or in which the matching header at stage
+4 has a table winner whose bank is claimed, whether or not something else
+holds stage 4 too.
 
 A header in stage 5 that has not yet presented its read when its winner is
 exhausted is handled as C is. It presents no read in the next cycle and
-selects again, and stages 0 to 4 hold. This only happens when a wait for a
-bank follows a reselection.
+selects again, and stages 0 to 4 hold. This happens after a wait for a bank,
+and also when C's new winner is exhausted at stage 6 in t+1 by B or, when B
+kept its winner, by B's own read. For example, C selects again in t+1 onto
+an entry F that B exhausts at stage 6 in that cycle, selects again in t+2
+and, with no other hit, ends with no match. That costs two slots and counts
+2 in ``RESELECTS``.
 
 The message ID, event slot and result credit that a header reserved at stage
 4 stay with it. A header that ends with no match gets status 2, and releases
 its ID and its event slot at stage 6 as a header with a zero-length grant
 does. Each exhaustion that causes a reselection adds 1 to ``RESELECTS``.
 
-A fresh entry never causes a reselection, because stage 4 knows its offset is
-0 and decides its exhaustion there. Stage 6 reaches the same decision,
-because the header's length plus ``MIN_FREE`` is formed once, as the header
-enters stage 3, and carried down with the fresh-exhaust bits of every
-candidate. A new winner is judged with the same sum, so a ``MIN_FREE`` write
-while a header is between stages 3 and 6 cannot make stage 4, a reselection
-and stage 6 disagree.
+An exhaustion decided ahead, at stage 4 or at a reselection, never causes a
+reselection, because the valid flag is cleared before any younger header can
+select the entry. That happens when the entry is fresh for the header (its
+offset is 0) and its fresh-exhaust bit is set. Stage 6 reaches the same
+decision, because the header's length plus ``MIN_FREE`` is formed once, as
+the header enters stage 3, and carried down with the fresh-exhaust bits of
+every candidate. A new winner is judged with the same sum, so a ``MIN_FREE``
+write while a header is between stages 3 and 6 cannot make stage 4, a
+reselection and stage 6 disagree. An entry that was fresh can still cause a
+reselection later. When a reselected B takes a fresh entry that C had
+already selected, C's fresh bit for it is cleared, and C's exhaustion of it
+at stage 6 is then like any other.
 
 Take ``MIN_FREE`` = 1,024 and four entries E1 to E4 of one key, posted in that
 order, each with a limit of 8,192. Eight headers H1 to H8 of that key, each of
@@ -626,7 +640,9 @@ landed. Only reads three or more cycles apart see the bank. Retirements
 forward in the same way.
 
 For a header with length ``n`` on an entry with limit ``L``, stage 5 forms
-``L - n`` and ``L - n - MIN_FREE`` as signed numbers. Stage 6 then computes
+``L - n`` and ``L - (n + MIN_FREE)`` as signed numbers, from the sum that was
+formed as the header entered stage 3. A reselected header forms both for its
+new winner, from the same sum, in the cycle it presents its read. Stage 6 then computes
 from the forwarded offset ``o``:
 
 * ``o + n``, the new offset when the message fits,
@@ -1400,9 +1416,9 @@ are lost to the following:
      - 0 (the retirement waits)
    * - Unlink
      - 0 (it clears flops only)
-   * - Reselection (an entry that is not fresh, exhausted with a younger
-       header on it)
-     - 1, once in an entry's life at most, plus any wait for a bank
+   * - Reselection (an exhaustion at stage 6 with a younger header on the
+       entry)
+     - 1, plus any wait for a bank
    * - Completion
      - 0 (two per cycle on their own paths)
 
