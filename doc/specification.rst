@@ -147,7 +147,8 @@ header to the edge that takes its result with ``res_ready`` high.
    * - 0
      - Header and post skid buffers at their edges. A header takes its
        snapshot of the posting sequence counter and a post its sequence. The
-       arbiter picks one of the two heads for stage 1.
+       arbiter picks one of the two heads for stage 1. A header's opaque
+       field waits in an 8-entry buffer until stage 6 loads its result.
    * - 1
      - Seeded hash of match bits and source to an 8-bit set.
    * - 2
@@ -371,7 +372,8 @@ at stage 6 is then like any other.
 
 Take ``MIN_FREE`` = 1,024 and four entries E1 to E4 of one key, posted in that
 order, each with a limit of 8,192. Eight headers H1 to H8 of that key, each of
-4,096 bytes, are taken at edges 0 to 7 with ``res_ready`` high. Each entry
+4,096 bytes, are taken at edges 0 to 7 with ``res_ready`` high, and no
+message completes until the last result is loaded. Each entry
 takes two messages, and the second one exhausts it at stage 6 (4,096 + 4,096
 leaves 0 bytes, below ``MIN_FREE``).
 
