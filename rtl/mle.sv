@@ -145,8 +145,8 @@ module mle #(
   logic [7:0]       init_id;
   logic [31:0]      init_bytes;
   logic [10:0]      init_handle;
-  logic [2:0]       release_valid;
-  logic [2:0][7:0]  release_id;
+  logic             release_valid;
+  logic [7:0]       release_id;
   logic [1:0]       retire_valid;
   logic [1:0][10:0] retire_handle;
   logic [1:0]       count_completions;
@@ -195,7 +195,7 @@ module mle #(
   logic [3:0]  count_post;
   logic [3:0]  count_refusal;
   logic [3:0]  count_unlink;
-  logic [3:0]  count_replay;
+  logic [3:0]  count_reselect;
   logic [3:0]  count_retire_conflict;
 
   mle_pipeline #(
@@ -243,7 +243,7 @@ module mle #(
     .count_post            (count_post),
     .count_refusal         (count_refusal),
     .count_unlink          (count_unlink),
-    .count_replay          (count_replay),
+    .count_reselect        (count_reselect),
     .count_retire_conflict (count_retire_conflict)
   );
 
@@ -294,7 +294,7 @@ module mle #(
     .count_post            (count_post),
     .count_refusal         (count_refusal),
     .count_unlink          (count_unlink),
-    .count_replay          (count_replay),
+    .count_reselect        (count_reselect),
     .count_retire_conflict (count_retire_conflict),
     .count_completions     (count_completions),
     .count_dropped         (count_dropped),

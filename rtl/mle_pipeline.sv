@@ -2,10 +2,9 @@
 // stage 2, and a header reads the four ways at stage 2, compares them and the
 // wildcard list at stage 3, takes the oldest hit and its reservations at stage
 // 4 and has its offset carved by the reservation unit at stages 5 and 6. Only
-// stage 4 can wait, and it holds stages 0 to 3 behind it. When a header
-// exhausts an entry that a younger header has already selected, every younger
-// header is squashed, its stage-4 work is undone, and it issues again from the
-// header buffer.
+// stage 4 waits for resources. When a header exhausts an entry that a younger
+// header has already selected, that header selects again from the hits it
+// carries into stage 5, and stages 0 to 4 hold for the cycle this takes.
 
 module mle_pipeline #(
   parameter int WILDCARD_ENTRIES = 6
@@ -41,8 +40,8 @@ module mle_pipeline #(
   output logic [7:0]        init_id,
   output logic [31:0]       init_bytes,
   output logic [10:0]       init_handle,
-  output logic [2:0]        release_valid,
-  output logic [2:0][7:0]   release_id,
+  output logic              release_valid,
+  output logic [7:0]        release_id,
   input  logic [1:0]        retire_valid,
   input  logic [1:0][10:0]  retire_handle,
   output logic              cpl_enable,
@@ -62,12 +61,11 @@ module mle_pipeline #(
   output logic [3:0]        count_post,
   output logic [3:0]        count_refusal,
   output logic [3:0]        count_unlink,
-  output logic [3:0]        count_replay,
+  output logic [3:0]        count_reselect,
   output logic [3:0]        count_retire_conflict
 );
 
   localparam int CANDIDATES = 4 + WILDCARD_ENTRIES;
-  localparam int BUFFER = 8;
   localparam int RESULT_FIFO_DEPTH = 4;
   localparam int RESULT_DEPTH = RESULT_FIFO_DEPTH + 2;
 
@@ -81,25 +79,28 @@ module mle_pipeline #(
   // Signals shared across stages
   logic        stall;
   logic        advance;
-  logic        squash_q;
-  logic [2:0]  squash_slot_q;
   logic        enable_effective;
+  logic        lane_hold;
 
   // Stage 6 to earlier stages
   logic        exhaust6;
+  logic        exhaust_hit6;
   logic [10:0] exhaust6_handle;
 
   // Flag writes land a cycle after they are decided, to keep the decode to
   // 1,024 flops off the stage-4 and stage-6 paths. Stages 3 and 4 mask
-  // their hits with both the decided and the landing writes.
+  // their hits with both the decided and the landing writes. The select
+  // port takes stage-4 selections and new winners, the clear port takes
+  // exhaustions and the new winner of a stage-5 header while stage 6 reselects.
   logic        flag_write_q;
   logic [10:0] flag_handle_q;
   logic        flag_clear_valid_q;
   logic        flag_clear_fresh_q;
-  logic        flag_restore_valid_q;
-  logic        flag_restore_fresh_q;
-  logic        exhaust_q;
-  logic [10:0] exhaust_handle_q;
+  logic        clear_q;
+  logic [10:0] clear_handle_q;
+  logic        clear_valid_q;
+  logic        clear_fresh_q;
+  logic        clear_exhaustion_q;
 
   // Stage 4 to stage 3
   logic                  advance4;
@@ -110,73 +111,57 @@ module mle_pipeline #(
   logic [CANDIDATES-1:0] s4_fresh_q;
   logic [CANDIDATES-1:0] s4_exhausts_q;
 
-  // Header buffer
-  // Every header in flight keeps its fields here until it leaves stage 6, so a
-  // squashed header can be issued again in order.
-  logic [BUFFER-1:0][63:0] buffer_key_q;
-  logic [BUFFER-1:0][31:0] buffer_length_q;
-  logic [BUFFER-1:0][63:0] buffer_opaque_q;
-  logic [BUFFER-1:0][31:0] buffer_snapshot_q;
-  logic [BUFFER-1:0]       buffer_passed_q;
-  logic [BUFFER-1:0]       buffer_disabled_q;
-  logic [2:0]              issue_q;
-  logic [2:0]              tail_q;
-  logic [3:0]              buffer_count_q;
+  // New winners of stages 5 and 6 to stage 4
+  logic        redo_clear_valid;
+  logic        redo_clear_fresh;
+  logic        pick_clear_valid5;
+  logic        pick_clear_fresh5;
+  logic [10:0] pick_handle5;
+  logic [10:0] redo_handle6;
 
-  logic [2:0] replay_slot;
-  logic replaying;
-  logic issue_replay;
+  // Stage 0: arbitration
   logic issue_header;
   logic issue_post;
   logic post_first;
-  logic buffer_room;
-  logic free_slot6;
-
-  // The first squashed header issues again in the cycle after the squash
-  assign replay_slot = squash_q ? squash_slot_q + 3'd1 : issue_q;
-  assign replaying = (replay_slot != tail_q);
-  assign buffer_room = (buffer_count_q != 4'(BUFFER));
 
   // A post goes first unless the header was taken at or before the post's edge
   assign post_first = post_valid & (~header_valid | (post_data[159:128] != header_data[191:160]));
 
-  assign issue_replay = advance & replaying;
-  assign issue_header = advance & ~squash_q & ~replaying & header_valid & ~post_first & buffer_room;
-  assign issue_post = advance & ~squash_q & ~replaying & post_first & ~post_hold;
+  assign issue_header = advance & header_valid & ~post_first;
+  assign issue_post = advance & post_first & ~post_hold;
 
   assign header_take = issue_header;
   assign post_take = issue_post;
 
+  // Opaque fields
+  // Only stage 6 needs them, so they wait here in arrival order instead of
+  // riding the stages. The head of the header skid is written into the tail
+  // slot every cycle, whether or not it issues, to keep the stall off these
+  // enables. At most six headers are in stages 1 to 6, so eight slots never
+  // fill.
+  logic [7:0][63:0] opaque_q;
+  logic [2:0]       opaque_tail_q;
+  logic [2:0]       opaque_head_q;
+  logic             opaque_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      issue_q <= 3'd0;
-      tail_q <= 3'd0;
-      buffer_count_q <= 4'd0;
+      opaque_tail_q <= 3'd0;
+      opaque_head_q <= 3'd0;
     end else begin
-      if (issue_replay || issue_header) begin
-        issue_q <= replay_slot + 3'd1;
-      end else begin
-        issue_q <= replay_slot;
-      end
       if (issue_header) begin
-        tail_q <= tail_q + 3'd1;
+        opaque_tail_q <= opaque_tail_q + 3'd1;
       end
-      buffer_count_q <= buffer_count_q + 4'(issue_header) - 4'(free_slot6);
+      if (opaque_pop) begin
+        opaque_head_q <= opaque_head_q + 3'd1;
+      end
     end
   end
 
-  // The head of the header skid is written into the free slot at the tail
-  // every cycle, whether or not it issues, to keep the stall off these
-  // enables. The slot only counts once the header issues.
-  for (genvar slot = 0; slot < BUFFER; slot++) begin : g_buffer
-    logic load;
-    assign load = header_valid & buffer_room & (tail_q == 3'(slot));
+  for (genvar slot = 0; slot < 8; slot++) begin : g_opaque
     always_ff @(posedge clk) begin
-      if (load) begin
-        buffer_key_q[slot] <= header_data[63:0];
-        buffer_length_q[slot] <= header_data[95:64];
-        buffer_opaque_q[slot] <= header_data[159:96];
-        buffer_snapshot_q[slot] <= header_data[191:160];
+      if (header_valid && opaque_tail_q == 3'(slot)) begin
+        opaque_q[slot] <= header_data[159:96];
       end
     end
   end
@@ -184,25 +169,20 @@ module mle_pipeline #(
   // Stage 1: seeded hash
   logic        s1_valid_q;
   logic        s1_post_q;
-  logic [2:0]  s1_slot_q;
   logic [63:0] s1_key_q;
   logic [31:0] s1_first_q;
   logic [31:0] s1_second_q;
   logic [31:0] s1_sequence_q;
-  logic        s1_passed_q;
-  logic        s1_disabled_q;
   logic        live1;
   logic [7:0]  set1;
 
-  assign live1 = s1_valid_q & ~(squash_q & ~s1_post_q);
+  assign live1 = s1_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       s1_valid_q <= 1'b0;
     end else if (advance) begin
-      s1_valid_q <= issue_replay | issue_header | issue_post;
-    end else begin
-      s1_valid_q <= live1;
+      s1_valid_q <= issue_header | issue_post;
     end
   end
 
@@ -211,31 +191,16 @@ module mle_pipeline #(
     if (advance) begin
       if (issue_post) begin
         s1_post_q <= 1'b1;
-        s1_slot_q <= 3'd0;
         s1_key_q <= post_data[63:0];
         s1_first_q <= post_data[95:64];
         s1_second_q <= post_data[127:96];
         s1_sequence_q <= post_data[159:128];
-        s1_passed_q <= 1'b0;
-        s1_disabled_q <= 1'b0;
-      end else if (issue_replay) begin
-        s1_post_q <= 1'b0;
-        s1_slot_q <= replay_slot;
-        s1_key_q <= buffer_key_q[replay_slot];
-        s1_first_q <= buffer_length_q[replay_slot];
-        s1_second_q <= buffer_snapshot_q[replay_slot];
-        s1_sequence_q <= 32'd0;
-        s1_passed_q <= buffer_passed_q[replay_slot];
-        s1_disabled_q <= buffer_disabled_q[replay_slot];
       end else begin
         s1_post_q <= 1'b0;
-        s1_slot_q <= tail_q;
         s1_key_q <= header_data[63:0];
         s1_first_q <= header_data[95:64];
         s1_second_q <= header_data[191:160];
         s1_sequence_q <= 32'd0;
-        s1_passed_q <= 1'b0;
-        s1_disabled_q <= 1'b0;
       end
     end
   end
@@ -249,62 +214,43 @@ module mle_pipeline #(
   // Stage 2: table access and post placement
   logic        s2_valid_q;
   logic        s2_post_q;
-  logic [2:0]  s2_slot_q;
   logic [63:0] s2_key_q;
   logic [31:0] s2_first_q;
   logic [31:0] s2_second_q;
   logic [31:0] s2_sequence_q;
-  logic        s2_passed_q;
-  logic        s2_disabled_q;
   logic [7:0]  s2_set_q;
   logic        live2;
 
-  assign live2 = s2_valid_q & ~(squash_q & ~s2_post_q);
+  assign live2 = s2_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       s2_valid_q <= 1'b0;
     end else if (advance) begin
       s2_valid_q <= live1;
-    end else begin
-      s2_valid_q <= live2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       s2_post_q <= s1_post_q;
-      s2_slot_q <= s1_slot_q;
       s2_key_q <= s1_key_q;
       s2_first_q <= s1_first_q;
       s2_second_q <= s1_second_q;
       s2_sequence_q <= s1_sequence_q;
-      s2_passed_q <= s1_passed_q;
-      s2_disabled_q <= s1_disabled_q;
       s2_set_q <= set1;
     end
   end
 
-  // Disabled status is fixed the first time a header passes stage 2, which
-  // keeps it in arrival order with the posts that disable matching
+  // Disabled status is fixed as a header passes stage 2, which keeps it in
+  // arrival order with the posts that disable matching
   logic disabled2;
   logic header_go2;
   logic post_go2;
 
-  assign disabled2 = s2_passed_q ? s2_disabled_q : ~enable_effective;
+  assign disabled2 = ~enable_effective;
   assign header_go2 = live2 & ~s2_post_q & advance;
   assign post_go2 = live2 & s2_post_q & advance;
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < BUFFER; slot++) begin
-      if (header_valid && buffer_room && tail_q == 3'(slot)) begin
-        buffer_passed_q[slot] <= 1'b0;
-      end else if (header_go2 && s2_slot_q == 3'(slot)) begin
-        buffer_passed_q[slot] <= 1'b1;
-        buffer_disabled_q[slot] <= disabled2;
-      end
-    end
-  end
 
   // Post placement
   logic [3:0]  set_in_use;
@@ -392,10 +338,10 @@ module mle_pipeline #(
     );
   end
 
+
   // Stage 3: compare
   logic        s3_valid_q;
   logic        s3_post_q;
-  logic [2:0]  s3_slot_q;
   logic [63:0] s3_key_q;
   logic [31:0] s3_snapshot_q;
   logic [31:0] s3_length_q;
@@ -409,22 +355,21 @@ module mle_pipeline #(
   logic [31:0] s3_sequence_q;
   logic        live3;
 
-  assign live3 = s3_valid_q & ~(squash_q & ~s3_post_q);
+  assign live3 = s3_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       s3_valid_q <= 1'b0;
     end else if (advance) begin
       s3_valid_q <= live2;
-    end else begin
-      s3_valid_q <= live3;
     end
   end
 
+  // Length plus MIN_FREE is formed once here and carried to stage 6, so a
+  // MIN_FREE write in between cannot make the stages disagree
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_post_q <= s2_post_q;
-      s3_slot_q <= s2_slot_q;
       s3_key_q <= s2_key_q;
       s3_snapshot_q <= s2_second_q;
       s3_length_q <= s2_first_q;
@@ -495,6 +440,7 @@ module mle_pipeline #(
     end
   end
 
+
   // Clears that land at this edge, applied to what stage 4 takes next
   logic [CANDIDATES-1:0] hit3;
   logic [CANDIDATES-1:0] fresh3;
@@ -503,6 +449,8 @@ module mle_pipeline #(
   logic [CANDIDATES-1:0] select_clear3_fresh;
   logic [CANDIDATES-1:0] exhaust_clear3;
   logic [CANDIDATES-1:0] exhaust_clear4;
+  logic [CANDIDATES-1:0] reselect_clear4_valid;
+  logic [CANDIDATES-1:0] reselect_clear4_fresh;
   logic [7:0]            s4_set;
   logic                  same_set34;
 
@@ -536,21 +484,29 @@ module mle_pipeline #(
   logic [CANDIDATES-1:0] landing_clear3_valid;
   logic [CANDIDATES-1:0] landing_clear3_fresh;
   logic [CANDIDATES-1:0] landing_entry3;
+  logic [CANDIDATES-1:0] clear_entry3;
 
   assign landing_entry3 = entry_mask(flag_handle_q, s3_set_q);
-  assign landing_clear3_valid = (flag_write_q & flag_clear_valid_q) ? landing_entry3 : '0;
-  assign landing_clear3_fresh = (flag_write_q & flag_clear_fresh_q) ? landing_entry3 : '0;
+  assign clear_entry3 = entry_mask(clear_handle_q, s3_set_q);
+  assign landing_clear3_valid = ((flag_write_q & flag_clear_valid_q) ? landing_entry3 : '0)
+                              | ((clear_q & clear_valid_q) ? clear_entry3 : '0);
+  assign landing_clear3_fresh = ((flag_write_q & flag_clear_fresh_q) ? landing_entry3 : '0)
+                              | ((clear_q & clear_fresh_q) ? clear_entry3 : '0);
 
   assign exhaust_clear3 = (exhaust6 ? entry_mask(exhaust6_handle, s3_set_q) : '0)
-                        | (exhaust_q ? entry_mask(exhaust_handle_q, s3_set_q) : '0)
                         | landing_clear3_valid;
   assign exhaust_clear4 = (exhaust6 ? entry_mask(exhaust6_handle, s4_set) : '0)
-                        | (exhaust_q ? entry_mask(exhaust_handle_q, s4_set) : '0);
+                        | ((clear_q & clear_valid_q) ? entry_mask(clear_handle_q, s4_set) : '0);
+
+  // New winners chosen at stages 5 and 6 while stage 4 holds
+  assign reselect_clear4_valid = (redo_clear_valid ? entry_mask(redo_handle6, s4_set) : '0)
+                               | (pick_clear_valid5 ? entry_mask(pick_handle5, s4_set) : '0);
+  assign reselect_clear4_fresh = (redo_clear_fresh ? entry_mask(redo_handle6, s4_set) : '0)
+                               | (pick_clear_fresh5 ? entry_mask(pick_handle5, s4_set) : '0);
 
   // Stage 4: oldest hit and reservations
   logic                                  s4_valid_q;
   logic                                  s4_post_q;
-  logic [2:0]                            s4_slot_q;
   logic [31:0]                           s4_length_q;
   logic                                  s4_length_nonzero_q;
   logic [32:0]                           s4_need_q;
@@ -567,7 +523,7 @@ module mle_pipeline #(
   logic [31:0]                           s4_sequence_q;
   logic                                  live4;
 
-  assign live4 = s4_valid_q & ~(squash_q & ~s4_post_q);
+  assign live4 = s4_valid_q;
   assign s4_set = s4_set_q;
 
   always_ff @(posedge clk) begin
@@ -575,15 +531,12 @@ module mle_pipeline #(
       s4_valid_q <= 1'b0;
     end else if (advance) begin
       s4_valid_q <= live3;
-    end else begin
-      s4_valid_q <= live4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_post_q <= s3_post_q;
-      s4_slot_q <= s3_slot_q;
       s4_length_q <= s3_length_q;
       s4_length_nonzero_q <= (s3_length_q != 32'd0);
       s4_need_q <= s3_need_q;
@@ -603,7 +556,8 @@ module mle_pipeline #(
       s4_code_q <= s3_code_q;
       s4_sequence_q <= s3_sequence_q;
     end else begin
-      s4_hit_q <= s4_hit_q & ~exhaust_clear4;
+      s4_hit_q <= s4_hit_q & ~exhaust_clear4 & ~reselect_clear4_valid;
+      s4_fresh_q <= s4_fresh_q & ~reselect_clear4_fresh;
     end
   end
 
@@ -669,6 +623,7 @@ module mle_pipeline #(
 
   assign table_wins4 = table_hit4 & ~(|wild_beats_table4);
 
+
   // Go condition
   // It is built from flops only, because the stall fans out to every stage
   // behind. A post never waits for the offset banks, because the retirements
@@ -686,7 +641,7 @@ module mle_pipeline #(
                     & (~matched4 | (event_slot_ok[0] & (~s4_length_nonzero_q | alloc_ready) & ~bank_conflict4));
   assign post_go4 = ~s4_refused_q | event_slot_ok[0];
 
-  assign stall = live4 & ~(s4_post_q ? post_go4 : header_go4);
+  assign stall = (live4 & ~(s4_post_q ? post_go4 : header_go4)) | lane_hold;
   assign advance = ~stall;
   assign advance4 = live4 & ~stall;
 
@@ -694,106 +649,293 @@ module mle_pipeline #(
   assign clear_fresh4 = matched4 & winner_fresh4;
   assign alloc_take = advance4 & matched4 & s4_length_nonzero_q;
 
-  // Banks that a placed table post in stage 3 or 4 will write its initial
-  // word to. A retirement does not claim them, so the post never waits.
+  // Stage 5: offset-bank read
+  // A header brings its hits, their order and their fresh bits from stage 4.
+  // In a cycle in which it presents its read it picks its runner-up for
+  // stage 6, and in a cycle in which it waits it picks its winner again.
+  logic                                  s5_valid_q;
+  logic                                  s5_post_q;
+  logic                                  s5_matched_q;
+  logic                                  s5_event_taken_q;
+  logic [1:0]                            s5_status_q;
+  logic [10:0]                           s5_handle_q;
+  logic [31:0]                           s5_length_q;
+  logic [32:0]                           s5_need_q;
+  logic [31:0]                           s5_limit_q;
+  logic [31:0]                           s5_sequence_q;
+  logic [7:0]                            s5_id_q;
+  logic                                  s5_id_taken_q;
+  logic                                  s5_cleared_valid_q;
+  logic                                  s5_placed_q;
+  logic                                  s5_refused_q;
+  logic [1:0]                            s5_code_q;
+  logic [7:0]                            s5_set_q;
+  logic [CANDIDATES-1:0]                 s5_hit_q;
+  logic [CANDIDATES-1:0]                 s5_winner_q;
+  logic [CANDIDATES-1:0]                 s5_fresh_q;
+  logic [CANDIDATES-1:0]                 s5_exhausts_q;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] s5_older_q;
+  logic [3:0][31:0]                      s5_way_sequence_q;
+  logic [3:0][31:0]                      s5_way_limit_q;
+  logic                                  s5_reselect_q;
+  logic                                  s5_blocked_q;
+  logic                                  live5;
+  logic                                  present5;
+  logic                                  hold5;
+
+  // Stage 6 registers used by stage 5
+  logic        s6_redo_q;
+  logic        s6_first_q;
+  logic        s6_blocked_q;
+  logic [10:0] s6_handle_q;
+  logic        s6_alt_matched_q;
+  logic [10:0] s6_alt_handle_q;
+  logic        s6_alt_fresh_q;
+  logic        s6_alt_exhausts_q;
+
+  assign live5 = s5_valid_q;
+  assign present5 = live5 & ~s6_redo_q & ~s5_reselect_q & ~s5_blocked_q;
+  assign hold5 = live5 & ~present5;
+  assign lane_hold = s6_redo_q | (live5 & (s5_reselect_q | s5_blocked_q));
+
+  // The first cycle of a stage-6 reselection clears the flags of its new
+  // winner, and every header behind it sees that at once
+  assign redo_handle6 = s6_alt_handle_q;
+  assign redo_clear_fresh = s6_first_q & s6_alt_matched_q & s6_alt_fresh_q;
+  assign redo_clear_valid = redo_clear_fresh & s6_alt_exhausts_q;
+
+  // Stage-5 hits lose the entries exhausted at stage 6 and the new winner of
+  // an older header that reselects. Clears by younger headers are not
+  // applied, so a header never loses an entry to one that arrived after it.
+  logic [CANDIDATES-1:0] exhaust_clear5;
+  logic [CANDIDATES-1:0] redo_clear5_valid;
+  logic [CANDIDATES-1:0] redo_clear5_fresh;
+  logic [CANDIDATES-1:0] hits5;
+  logic [CANDIDATES-1:0] fresh5;
+  logic [CANDIDATES-1:0] candidates5;
+  logic [CANDIDATES-1:0] pick5;
+
+  assign exhaust_clear5 = (clear_q & clear_exhaustion_q) ? entry_mask(clear_handle_q, s5_set_q) : '0;
+  assign redo_clear5_valid = redo_clear_valid ? entry_mask(redo_handle6, s5_set_q) : '0;
+  assign redo_clear5_fresh = redo_clear_fresh ? entry_mask(redo_handle6, s5_set_q) : '0;
+  assign hits5 = s5_hit_q & ~exhaust_clear5 & ~redo_clear5_valid;
+  assign fresh5 = s5_fresh_q & ~redo_clear5_fresh;
+  assign candidates5 = present5 ? (hits5 & ~s5_winner_q) : hits5;
+
+  mle_oldest_select #(
+    .CANDIDATES (CANDIDATES)
+  ) u_select5 (
+    .hits   (candidates5),
+    .older  (s5_older_q),
+    .winner (pick5)
+  );
+
+  logic        pick_any5;
+  logic        pick_table5;
+  logic [31:0] pick_sequence5;
+  logic [31:0] pick_limit5;
+  logic        pick_fresh5;
+  logic        pick_exhausts5;
+  logic        pick_changed5;
+
+  always_comb begin
+    pick_handle5 = '0;
+    pick_sequence5 = '0;
+    pick_limit5 = '0;
+    for (int way = 0; way < 4; way++) begin
+      if (pick5[way]) begin
+        pick_handle5 = pick_handle5 | {1'b0, 2'(way), s5_set_q};
+        pick_sequence5 = pick_sequence5 | s5_way_sequence_q[way];
+        pick_limit5 = pick_limit5 | s5_way_limit_q[way];
+      end
+    end
+    for (int slot = 0; slot < WILDCARD_ENTRIES; slot++) begin
+      if (pick5[4 + slot]) begin
+        pick_handle5 = pick_handle5 | {7'b1000000, 4'(slot)};
+        pick_sequence5 = pick_sequence5 | wild_sequence[slot];
+        pick_limit5 = pick_limit5 | wild_limit[slot];
+      end
+    end
+  end
+
+  assign pick_any5 = |pick5;
+  assign pick_table5 = |pick5[3:0];
+  assign pick_fresh5 = |(pick5 & fresh5);
+  assign pick_exhausts5 = |(pick5 & s5_exhausts_q);
+
+  // A waiting header whose winner changes treats the new one as stage 4 does
+  assign pick_changed5 = hold5 & s5_matched_q & (pick5 != s5_winner_q);
+  assign pick_clear_fresh5 = pick_changed5 & pick_fresh5;
+  assign pick_clear_valid5 = pick_clear_fresh5 & pick_exhausts5;
+
+  // Reselection triggers
+  // The stage-6 exhaustion arrives late, so only registered flags and the
+  // count take it. The header in stage 5 that presented its read reselects
+  // from stage 6, and one that waits or has just left stage 4 does it in
+  // stage 5.
+  logic same5_present;
+  logic same5_hold;
+  logic same4;
+  logic redo_trigger;
+  logic reselect;
+
+  assign same5_present = present5 & s5_matched_q & (s5_handle_q == s6_handle_q);
+  assign same5_hold = hold5 & s5_matched_q & pick_any5 & (pick_handle5 == s6_handle_q);
+  assign same4 = advance4 & matched4 & (winner_handle4 == s6_handle_q);
+  assign redo_trigger = exhaust_hit6 & same5_present;
+  assign reselect = exhaust_hit6 & (same5_present | same5_hold | same4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      s5_valid_q <= 1'b0;
+      s5_reselect_q <= 1'b0;
+      s5_blocked_q <= 1'b0;
+    end else begin
+      s5_valid_q <= hold5 | advance4;
+      s5_reselect_q <= exhaust_hit6 & (same5_hold | same4);
+      s5_blocked_q <= hold5 & pick_table5 & bank_busy[s5_set_q[2:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold5) begin
+      if (s5_matched_q) begin
+        s5_hit_q <= hits5;
+        s5_fresh_q <= fresh5;
+        s5_winner_q <= pick5;
+        s5_matched_q <= pick_any5;
+        s5_handle_q <= pick_handle5;
+        s5_limit_q <= pick_limit5;
+        s5_sequence_q <= pick_sequence5;
+        if (pick_changed5) begin
+          s5_cleared_valid_q <= pick_clear_valid5;
+        end
+      end
+    end else begin
+      s5_post_q <= s4_post_q;
+      s5_matched_q <= matched4;
+      s5_event_taken_q <= matched4;
+      s5_status_q <= s4_disabled_q ? 2'd3 : 2'd2;
+      s5_handle_q <= s4_post_q ? s4_handle_q : winner_handle4;
+      s5_length_q <= s4_length_q;
+      s5_need_q <= s4_need_q;
+      s5_limit_q <= winner_limit4;
+      s5_sequence_q <= s4_post_q ? s4_sequence_q : winner_sequence4;
+      s5_id_q <= alloc_id;
+      s5_id_taken_q <= matched4 & s4_length_nonzero_q;
+      s5_cleared_valid_q <= clear_valid4;
+      s5_placed_q <= s4_placed_q;
+      s5_refused_q <= s4_refused_q;
+      s5_code_q <= s4_code_q;
+      s5_set_q <= s4_set_q;
+      s5_hit_q <= header_match4 ? s4_hit_q : '0;
+      s5_winner_q <= winner4;
+      s5_fresh_q <= s4_fresh_q;
+      s5_exhausts_q <= s4_exhausts_q;
+      s5_older_q <= s4_older_q;
+      s5_way_sequence_q <= s4_way_sequence_q;
+      s5_way_limit_q <= s4_way_limit_q;
+    end
+  end
+
+  // Banks that a placed table post will write its initial word to, from
+  // stage 3, stage 4, or stage 5 while it waits there. A retirement does not
+  // claim them, so the post never waits.
   logic [7:0] post_bank_hold;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       post_bank_hold[bank] = (live3 & s3_post_q & s3_placed_q & ~s3_handle_q[10] & (s3_handle_q[2:0] == 3'(bank)))
-                           | (live4 & s4_post_q & s4_placed_q & ~s4_handle_q[10] & (s4_handle_q[2:0] == 3'(bank)));
+                           | (live4 & s4_post_q & s4_placed_q & ~s4_handle_q[10] & (s4_handle_q[2:0] == 3'(bank)))
+                           | (hold5 & s5_post_q & s5_placed_q & ~s5_handle_q[10] & (s5_handle_q[2:0] == 3'(bank)));
     end
-  end
-
-  // Stage 5: offset-bank read
-  logic        s5_valid_q;
-  logic        s5_post_q;
-  logic [2:0]  s5_slot_q;
-  logic        s5_matched_q;
-  logic [1:0]  s5_status_q;
-  logic [10:0] s5_handle_q;
-  logic [31:0] s5_length_q;
-  logic [32:0] s5_need_q;
-  logic [31:0] s5_limit_q;
-  logic [31:0] s5_sequence_q;
-  logic [7:0]  s5_id_q;
-  logic        s5_id_taken_q;
-  logic        s5_cleared_valid_q;
-  logic        s5_cleared_fresh_q;
-  logic        s5_placed_q;
-  logic        s5_refused_q;
-  logic [1:0]  s5_code_q;
-  logic        live5;
-
-  assign live5 = s5_valid_q & ~(squash_q & ~s5_post_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      s5_valid_q <= 1'b0;
-    end else begin
-      s5_valid_q <= advance4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s5_post_q <= s4_post_q;
-    s5_slot_q <= s4_slot_q;
-    s5_matched_q <= matched4;
-    s5_status_q <= s4_disabled_q ? 2'd3 : 2'd2;
-    s5_handle_q <= s4_post_q ? s4_handle_q : winner_handle4;
-    s5_length_q <= s4_length_q;
-    s5_need_q <= s4_need_q;
-    s5_limit_q <= winner_limit4;
-    s5_sequence_q <= s4_post_q ? s4_sequence_q : winner_sequence4;
-    s5_id_q <= alloc_id;
-    s5_id_taken_q <= matched4 & s4_length_nonzero_q;
-    s5_cleared_valid_q <= clear_valid4;
-    s5_cleared_fresh_q <= clear_fresh4;
-    s5_placed_q <= s4_placed_q;
-    s5_refused_q <= s4_refused_q;
-    s5_code_q <= s4_code_q;
   end
 
   // Stage 6: carve the offset, load the result
+  // A header whose winner was exhausted while it was in stage 5 stays here
+  // and presents its runner-up's read, then computes in the next cycle.
   logic        s6_valid_q;
   logic        s6_post_q;
-  logic [2:0]  s6_slot_q;
   logic        s6_matched_q;
+  logic        s6_event_taken_q;
   logic [1:0]  s6_status_q;
-  logic [10:0] s6_handle_q;
+  logic [31:0] s6_length_q;
+  logic [32:0] s6_need_q;
   logic [31:0] s6_sequence_q;
   logic [7:0]  s6_id_q;
   logic        s6_id_taken_q;
   logic        s6_cleared_valid_q;
-  logic        s6_cleared_fresh_q;
   logic        s6_refused_q;
   logic [1:0]  s6_code_q;
+  logic [31:0] s6_alt_limit_q;
+  logic [31:0] s6_alt_sequence_q;
   logic        live6;
+  logic        redo_present6;
 
-  assign live6 = s6_valid_q & ~(squash_q & ~s6_post_q);
+  assign live6 = s6_valid_q;
+  assign redo_present6 = s6_redo_q & ~s6_blocked_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       s6_valid_q <= 1'b0;
+      s6_redo_q <= 1'b0;
+      s6_first_q <= 1'b0;
+      s6_blocked_q <= 1'b0;
     end else begin
-      s6_valid_q <= live5;
+      s6_valid_q <= present5 | s6_redo_q;
+      s6_redo_q <= redo_trigger | (s6_redo_q & s6_blocked_q);
+      s6_first_q <= redo_trigger;
+      if (present5) begin
+        s6_blocked_q <= pick_table5 & bank_busy[s5_set_q[2:0]];
+      end else begin
+        s6_blocked_q <= s6_alt_matched_q & ~s6_alt_handle_q[10] & bank_busy[s6_alt_handle_q[2:0]];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    s6_post_q <= s5_post_q;
-    s6_slot_q <= s5_slot_q;
-    s6_matched_q <= s5_matched_q;
-    s6_status_q <= s5_status_q;
-    s6_handle_q <= s5_handle_q;
-    s6_sequence_q <= s5_sequence_q;
-    s6_id_q <= s5_id_q;
-    s6_id_taken_q <= s5_id_taken_q;
-    s6_cleared_valid_q <= s5_cleared_valid_q;
-    s6_cleared_fresh_q <= s5_cleared_fresh_q;
-    s6_refused_q <= s5_refused_q;
-    s6_code_q <= s5_code_q;
+    if (present5) begin
+      s6_post_q <= s5_post_q;
+      s6_matched_q <= s5_matched_q;
+      s6_event_taken_q <= s5_event_taken_q;
+      s6_status_q <= s5_status_q;
+      s6_handle_q <= s5_handle_q;
+      s6_length_q <= s5_length_q;
+      s6_need_q <= s5_need_q;
+      s6_sequence_q <= s5_sequence_q;
+      s6_id_q <= s5_id_q;
+      s6_id_taken_q <= s5_id_taken_q;
+      s6_cleared_valid_q <= s5_cleared_valid_q;
+      s6_refused_q <= s5_refused_q;
+      s6_code_q <= s5_code_q;
+      s6_alt_matched_q <= pick_any5;
+      s6_alt_handle_q <= pick_handle5;
+      s6_alt_limit_q <= pick_limit5;
+      s6_alt_sequence_q <= pick_sequence5;
+      s6_alt_fresh_q <= pick_fresh5;
+      s6_alt_exhausts_q <= pick_exhausts5;
+    end else if (redo_present6) begin
+      s6_matched_q <= s6_alt_matched_q;
+      s6_handle_q <= s6_alt_handle_q;
+      s6_sequence_q <= s6_alt_sequence_q;
+      s6_cleared_valid_q <= s6_alt_matched_q & s6_alt_fresh_q & s6_alt_exhausts_q;
+    end
   end
+
+  // Header lane read: the reselected stage-6 header, or stage 5
+  logic        op5_valid;
+  logic        op5_init;
+  logic [10:0] op5_handle;
+  logic [31:0] op5_length;
+  logic [31:0] op5_limit;
+  logic [32:0] op5_need;
+
+  assign op5_valid = redo_present6 ? s6_alt_matched_q : present5 & (s5_matched_q | (s5_post_q & s5_placed_q));
+  assign op5_init = ~redo_present6 & s5_post_q;
+  assign op5_handle = redo_present6 ? s6_alt_handle_q : s5_handle_q;
+  assign op5_length = redo_present6 ? s6_length_q : s5_length_q;
+  assign op5_limit = redo_present6 ? s6_alt_limit_q : s5_limit_q;
+  assign op5_need = redo_present6 ? s6_need_q : s5_need_q;
 
   // Reservation unit
   logic [31:0]      offset6;
@@ -808,19 +950,21 @@ module mle_pipeline #(
   logic [1:0]       retire_event_take;
   logic [1:0]       retire_event_return;
 
+  // The first read of a reselected header is dropped at stage 6, so it
+  // neither writes nor forwards
   mle_reservation #(
     .WILDCARD_ENTRIES (WILDCARD_ENTRIES)
   ) u_reservation (
     .clk                 (clk),
     .rst_n_sync          (rst_n_sync),
-    .op5_valid           (live5 & (s5_matched_q | (s5_post_q & s5_placed_q))),
-    .op5_init            (s5_post_q),
-    .op5_handle          (s5_handle_q),
-    .op5_length          (s5_length_q),
-    .op5_limit           (s5_limit_q),
-    .op5_need            (s5_need_q),
+    .op5_valid           (op5_valid),
+    .op5_init            (op5_init),
+    .op5_handle          (op5_handle),
+    .op5_length          (op5_length),
+    .op5_limit           (op5_limit),
+    .op5_need            (op5_need),
     .op5_sequence        ({s5_sequence_q[31:30], s5_sequence_q[18:0]}),
-    .op6_kill            (squash_q),
+    .op6_kill            (s6_first_q),
     .op6_offset          (offset6),
     .op6_granted         (granted6),
     .op6_truncated       (truncated6),
@@ -843,100 +987,60 @@ module mle_pipeline #(
   logic header6;
   logic matched6;
 
-  assign header6 = live6 & ~s6_post_q;
+  assign header6 = live6 & ~s6_post_q & ~s6_redo_q;
   assign matched6 = header6 & s6_matched_q;
-  assign free_slot6 = header6;
+  assign opaque_pop = header6;
 
+  // An entry whose valid bit was cleared when it was selected cannot have
+  // been selected by a younger header since
   assign exhaust6 = matched6 & exhausted6;
   assign exhaust6_handle = s6_handle_q;
+  assign exhaust_hit6 = exhaust6 & ~s6_cleared_valid_q;
 
-  // Replay when a younger header has already selected the entry just used up.
-  // An entry whose valid bit was cleared at stage 4 cannot have been selected since.
-  logic same5;
-  logic same4;
-  logic squash;
-
-  assign same5 = live5 & ~s5_post_q & s5_matched_q & (s5_handle_q == s6_handle_q);
-  assign same4 = advance4 & matched4 & (winner_handle4 == s6_handle_q);
-  assign squash = exhaust6 & ~s6_cleared_valid_q & (same5 | same4);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      squash_q <= 1'b0;
-    end else begin
-      squash_q <= squash;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    squash_slot_q <= s6_slot_q;
-  end
-
-  // Squashed headers: the one now in stage 6 is undone at once, the one in
-  // stage 5 in the next cycle, both through the stage-4 flag port
-  logic        killed6;
-  logic        killed5;
-  logic        restore_pending_q;
-  logic [10:0] restore_handle_q;
-  logic        restore_valid_q;
-  logic        restore_fresh_q;
-
-  assign killed6 = squash_q & s6_valid_q & ~s6_post_q;
-  assign killed5 = squash_q & s5_valid_q & ~s5_post_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      restore_pending_q <= 1'b0;
-    end else begin
-      restore_pending_q <= killed5 & (s5_cleared_valid_q | s5_cleared_fresh_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    restore_handle_q <= s5_handle_q;
-    restore_valid_q <= s5_cleared_valid_q;
-    restore_fresh_q <= s5_cleared_fresh_q;
-  end
-
+  // Flag ports
+  // Select port: a stage-6 reselection's new winner in its first cycle, then
+  // a waiting stage-5 header's new winner, then stage 4. Clear port: a
+  // stage-6 exhaustion, or the stage-5 new winner while stage 6 reselects.
   logic        flag_port_enable;
   logic [10:0] flag_port_handle;
   logic        flag_clear_valid;
   logic        flag_clear_fresh;
-  logic        flag_restore_valid;
-  logic        flag_restore_fresh;
+  logic        clear_port_enable;
+  logic [10:0] clear_port_handle;
+  logic        clear_port_valid;
+  logic        clear_port_fresh;
 
   always_comb begin
-    if (killed6 && (s6_cleared_valid_q || s6_cleared_fresh_q)) begin
-      flag_port_enable = 1'b1;
-      flag_port_handle = s6_handle_q;
-      flag_clear_valid = 1'b0;
-      flag_clear_fresh = 1'b0;
-      flag_restore_valid = s6_cleared_valid_q;
-      flag_restore_fresh = s6_cleared_fresh_q;
-    end else if (restore_pending_q) begin
-      flag_port_enable = 1'b1;
-      flag_port_handle = restore_handle_q;
-      flag_clear_valid = 1'b0;
-      flag_clear_fresh = 1'b0;
-      flag_restore_valid = restore_valid_q;
-      flag_restore_fresh = restore_fresh_q;
+    if (s6_first_q) begin
+      flag_port_enable = redo_clear_fresh;
+      flag_port_handle = redo_handle6;
+      flag_clear_valid = redo_clear_valid;
+      flag_clear_fresh = redo_clear_fresh;
+    end else if (hold5 && !s6_redo_q) begin
+      flag_port_enable = pick_clear_fresh5;
+      flag_port_handle = pick_handle5;
+      flag_clear_valid = pick_clear_valid5;
+      flag_clear_fresh = pick_clear_fresh5;
     end else begin
       flag_port_enable = advance4 & clear_fresh4;
       flag_port_handle = winner_handle4;
       flag_clear_valid = clear_valid4;
       flag_clear_fresh = clear_fresh4;
-      flag_restore_valid = 1'b0;
-      flag_restore_fresh = 1'b0;
     end
   end
+
+  assign clear_port_enable = exhaust6 | (s6_redo_q & pick_clear_fresh5);
+  assign clear_port_handle = s6_redo_q ? pick_handle5 : exhaust6_handle;
+  assign clear_port_valid = s6_redo_q ? pick_clear_valid5 : 1'b1;
+  assign clear_port_fresh = s6_redo_q & pick_clear_fresh5;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       flag_write_q <= 1'b0;
-      exhaust_q <= 1'b0;
+      clear_q <= 1'b0;
     end else begin
       flag_write_q <= flag_port_enable;
-      exhaust_q <= exhaust6;
+      clear_q <= clear_port_enable;
     end
   end
 
@@ -944,9 +1048,10 @@ module mle_pipeline #(
     flag_handle_q <= flag_port_handle;
     flag_clear_valid_q <= flag_clear_valid;
     flag_clear_fresh_q <= flag_clear_fresh;
-    flag_restore_valid_q <= flag_restore_valid;
-    flag_restore_fresh_q <= flag_restore_fresh;
-    exhaust_handle_q <= exhaust6_handle;
+    clear_handle_q <= clear_port_handle;
+    clear_valid_q <= clear_port_valid;
+    clear_fresh_q <= clear_port_fresh;
+    clear_exhaustion_q <= ~s6_redo_q;
   end
 
   // Result
@@ -962,7 +1067,7 @@ module mle_pipeline #(
 
   always_comb begin
     result6 = '0;
-    result6[191:128] = buffer_opaque_q[s6_slot_q];
+    result6[191:128] = opaque_q[opaque_head_q];
     if (s6_matched_q) begin
       result6[1:0] = truncated6 ? 2'd1 : 2'd0;
       result6[9:2] = nonzero6 ? s6_id_q : 8'd0;
@@ -1038,6 +1143,7 @@ module mle_pipeline #(
 
   assign res_data = output_data_q;
 
+
   // Result slots are handed out at stage 4 and come back when a result leaves
   logic [3:0] result_free_q;
   logic       result_take4;
@@ -1047,7 +1153,7 @@ module mle_pipeline #(
   logic [3:0] result_free_next;
   logic       result_slot_ok_q;
 
-  assign result_free_next = result_free_q - 4'(result_take4) + 4'(result_pop) + 4'(killed6) + 4'(killed5);
+  assign result_free_next = result_free_q - 4'(result_take4) + 4'(result_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -1061,21 +1167,24 @@ module mle_pipeline #(
 
   assign result_slot_ok = result_slot_ok_q;
 
+
   // Tracker init and releases
+  // A header that reserved an ID and ends with no message, a zero-length
+  // grant or no match after a reselection, gives it back.
   logic        init_valid_q;
   logic [7:0]  init_id_q;
   logic [31:0] init_bytes_q;
   logic [10:0] init_handle_q;
-  logic        release_zero_q;
-  logic [7:0]  release_zero_id_q;
+  logic        release_q;
+  logic [7:0]  release_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       init_valid_q <= 1'b0;
-      release_zero_q <= 1'b0;
+      release_q <= 1'b0;
     end else begin
       init_valid_q <= matched6 & nonzero6;
-      release_zero_q <= matched6 & s6_id_taken_q & ~nonzero6;
+      release_q <= header6 & s6_id_taken_q & ~(s6_matched_q & nonzero6);
     end
   end
 
@@ -1083,20 +1192,15 @@ module mle_pipeline #(
     init_id_q <= s6_id_q;
     init_bytes_q <= granted6;
     init_handle_q <= s6_handle_q;
-    release_zero_id_q <= s6_id_q;
+    release_id_q <= s6_id_q;
   end
 
   assign init_valid = init_valid_q;
   assign init_id = init_id_q;
   assign init_bytes = init_bytes_q;
   assign init_handle = init_handle_q;
-
-  assign release_valid[0] = release_zero_q;
-  assign release_id[0] = release_zero_id_q;
-  assign release_valid[1] = killed6 & s6_id_taken_q;
-  assign release_id[1] = s6_id_q;
-  assign release_valid[2] = killed5 & s5_id_taken_q;
-  assign release_id[2] = s5_id_q;
+  assign release_valid = release_q;
+  assign release_id = release_id_q;
 
   // Events
   logic [2:0]       event_take;
@@ -1113,14 +1217,12 @@ module mle_pipeline #(
   assign event_push[0] = (matched6 & unlink[0]) | (post6 & s6_refused_q);
   assign event_data[0] = post6 ? {32'd0, s6_sequence_q[18:0], 11'd0, s6_code_q}
                                : {unlink_offset[0], unlink_sequence[0][18:0], unlink_handle[0], 2'd0};
-  logic give_back_done6;
-  logic give_back_killed6;
-  logic give_back_killed5;
 
-  assign give_back_done6 = matched6 & ~unlink[0];
-  assign give_back_killed6 = killed6 & s6_matched_q;
-  assign give_back_killed5 = killed5 & s5_matched_q;
-  assign event_give_back[0] = 2'(give_back_done6) + 2'(give_back_killed6) + 2'(give_back_killed5);
+  // The event slot taken at stage 4 comes back unless the entry unlinks
+  logic give_back6;
+
+  assign give_back6 = header6 & s6_event_taken_q & ~unlink[0];
+  assign event_give_back[0] = 2'(give_back6);
 
   for (genvar lane = 1; lane < 3; lane++) begin : g_retire_event
     assign event_push[lane] = unlink[lane];
@@ -1230,10 +1332,10 @@ module mle_pipeline #(
     .select_slot          (flag_handle_q[9:0]),
     .select_clear_valid   (flag_clear_valid_q),
     .select_clear_fresh   (flag_clear_fresh_q),
-    .select_restore_valid (flag_restore_valid_q),
-    .select_restore_fresh (flag_restore_fresh_q),
-    .exhaust_enable       (exhaust_q & ~exhaust_handle_q[10]),
-    .exhaust_slot         (exhaust_handle_q[9:0]),
+    .clear_enable         (clear_q & ~clear_handle_q[10]),
+    .clear_slot           (clear_handle_q[9:0]),
+    .clear_valid          (clear_valid_q),
+    .clear_fresh          (clear_fresh_q),
     .unlink_enable        (unlink_table),
     .unlink_slot          (unlink_table_slot)
   );
@@ -1256,10 +1358,10 @@ module mle_pipeline #(
     .select_slot          (flag_handle_q[3:0]),
     .select_clear_valid   (flag_clear_valid_q),
     .select_clear_fresh   (flag_clear_fresh_q),
-    .select_restore_valid (flag_restore_valid_q),
-    .select_restore_fresh (flag_restore_fresh_q),
-    .exhaust_enable       (exhaust_q & exhaust_handle_q[10]),
-    .exhaust_slot         (exhaust_handle_q[3:0]),
+    .clear_enable         (clear_q & clear_handle_q[10]),
+    .clear_slot           (clear_handle_q[3:0]),
+    .clear_valid          (clear_valid_q),
+    .clear_fresh          (clear_fresh_q),
     .unlink_enable        (unlink_wildcard),
     .unlink_slot          (unlink_wildcard_slot),
     .header_key           (s3_key_q),
@@ -1337,13 +1439,32 @@ module mle_pipeline #(
 
   assign update_window = update_window_q;
 
+
+  // Checks
+  // The header lane takes one read a cycle, so a reselecting stage 6 and
+  // stage 5 never present together, and stage 4 never leaves while either
+  // of them selects again, because the flag port and its masks are theirs.
+  assert property (@(posedge clk) disable iff (!rst_n_sync) !(present5 && redo_present6));
+  assert property (@(posedge clk) disable iff (!rst_n_sync) !(redo_trigger && s6_redo_q));
+  assert property (@(posedge clk) disable iff (!rst_n_sync) !(advance4 && (s6_redo_q || hold5)));
+  assert property (@(posedge clk) disable iff (!rst_n_sync) !(exhaust6 && s6_redo_q));
+
+  // Results stay in arrival order: nothing is loaded while stage 6 reselects,
+  // and a header that has presented its read leaves stage 6 next cycle.
+  assert property (@(posedge clk) disable iff (!rst_n_sync) result_push |-> !s6_redo_q);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) redo_present6 |=> header6);
+
   // Counter increments
+  // A retirement conflict is a cycle in which the stage-4 winner's bank is
+  // claimed or a read moved by a reselection waits for a claim.
   logic retire_conflict4;
+  logic retire_conflict56;
   logic miss6;
 
   assign miss6 = header6 & ~s6_matched_q & (s6_status_q == 2'd2);
 
   assign retire_conflict4 = live4 & ~s4_post_q & matched4 & bank_conflict4;
+  assign retire_conflict56 = (s6_redo_q & s6_blocked_q) | (live5 & ~s6_redo_q & ~s5_reselect_q & s5_blocked_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -1353,7 +1474,7 @@ module mle_pipeline #(
       count_post <= 4'd0;
       count_refusal <= 4'd0;
       count_unlink <= 4'd0;
-      count_replay <= 4'd0;
+      count_reselect <= 4'd0;
       count_retire_conflict <= 4'd0;
     end else begin
       count_match <= 4'(matched6);
@@ -1362,8 +1483,8 @@ module mle_pipeline #(
       count_post <= 4'(placed2);
       count_refusal <= 4'(post_go2 & refuse2);
       count_unlink <= 4'(unlink_total);
-      count_replay <= 4'(squash);
-      count_retire_conflict <= 4'(retire_conflict4);
+      count_reselect <= 4'(reselect);
+      count_retire_conflict <= 4'(retire_conflict4 | retire_conflict56);
     end
   end
 

@@ -13,16 +13,16 @@ module mle_slot_flags (
   input  logic            place_enable,
   input  logic [9:0]      place_slot,
 
-  // One port sets or clears valid and fresh: stage-4 selection, or the undo of a squashed one
+  // Two ports clear valid and fresh: selections, and exhaustions or new winners
   input  logic            select_enable,
   input  logic [9:0]      select_slot,
   input  logic            select_clear_valid,
   input  logic            select_clear_fresh,
-  input  logic            select_restore_valid,
-  input  logic            select_restore_fresh,
 
-  input  logic            exhaust_enable,
-  input  logic [9:0]      exhaust_slot,
+  input  logic            clear_enable,
+  input  logic [9:0]      clear_slot,
+  input  logic            clear_valid,
+  input  logic            clear_fresh,
 
   input  logic [2:0]      unlink_enable,
   input  logic [2:0][9:0] unlink_slot
@@ -40,12 +40,12 @@ module mle_slot_flags (
   for (genvar set = 0; set < 256; set++) begin : g_set
     logic       place_row;
     logic       select_row;
-    logic       exhaust_row;
+    logic       clear_row;
     logic [2:0] unlink_row;
 
     assign place_row = place_enable & (place_slot[7:0] == 8'(set));
     assign select_row = select_enable & (select_slot[7:0] == 8'(set));
-    assign exhaust_row = exhaust_enable & (exhaust_slot[7:0] == 8'(set));
+    assign clear_row = clear_enable & (clear_slot[7:0] == 8'(set));
     for (genvar port = 0; port < 3; port++) begin : g_port
       assign unlink_row[port] = unlink_enable[port] & (unlink_slot[port][7:0] == 8'(set));
     end
@@ -53,12 +53,12 @@ module mle_slot_flags (
     for (genvar way = 0; way < 4; way++) begin : g_way
       logic place_here;
       logic select_here;
-      logic exhaust_here;
+      logic clear_here;
       logic unlink_here;
 
       assign place_here = place_row & (place_slot[9:8] == 2'(way));
       assign select_here = select_row & (select_slot[9:8] == 2'(way));
-      assign exhaust_here = exhaust_row & (exhaust_slot[9:8] == 2'(way));
+      assign clear_here = clear_row & (clear_slot[9:8] == 2'(way));
       assign unlink_here = (unlink_row[0] & (unlink_slot[0][9:8] == 2'(way)))
                          | (unlink_row[1] & (unlink_slot[1][9:8] == 2'(way)))
                          | (unlink_row[2] & (unlink_slot[2][9:8] == 2'(way)));
@@ -77,18 +77,14 @@ module mle_slot_flags (
 
           if (place_here) begin
             valid_q[set][way] <= 1'b1;
-          end else if (exhaust_here || (select_here && select_clear_valid)) begin
+          end else if ((clear_here && clear_valid) || (select_here && select_clear_valid)) begin
             valid_q[set][way] <= 1'b0;
-          end else if (select_here && select_restore_valid) begin
-            valid_q[set][way] <= 1'b1;
           end
 
           if (place_here) begin
             fresh_q[set][way] <= 1'b1;
-          end else if (select_here && select_clear_fresh) begin
+          end else if ((clear_here && clear_fresh) || (select_here && select_clear_fresh)) begin
             fresh_q[set][way] <= 1'b0;
-          end else if (select_here && select_restore_fresh) begin
-            fresh_q[set][way] <= 1'b1;
           end
         end
       end

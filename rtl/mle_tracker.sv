@@ -31,8 +31,8 @@ module mle_tracker (
   input  logic [31:0]      init_bytes,
   input  logic [10:0]      init_handle,
 
-  input  logic [2:0]       release_valid,
-  input  logic [2:0][7:0]  release_id,
+  input  logic             release_valid,
+  input  logic [7:0]       release_id,
 
   output logic [1:0]       retire_valid,
   output logic [1:0][10:0] retire_handle,
@@ -99,19 +99,15 @@ module mle_tracker (
   // Releases are checked against the pending IDs and registered first, to
   // keep the lookup off the allocation path. Only a pending ID is released.
   logic [1:0][127:0] pending_ids;
-  logic [2:0]        release_valid_q;
-  logic [2:0][7:0]   release_id_q;
-  logic [2:0]        release_ok;
+  logic              release_valid_q;
+  logic [7:0]        release_id_q;
+  logic              release_ok;
 
-  always_comb begin
-    for (int port = 0; port < 3; port++) begin
-      release_ok[port] = release_valid[port] & pending_ids[release_id[port][7]][release_id[port][6:0]];
-    end
-  end
+  assign release_ok = release_valid & pending_ids[release_id[7]][release_id[6:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      release_valid_q <= '0;
+      release_valid_q <= 1'b0;
     end else begin
       release_valid_q <= release_ok;
     end
@@ -440,21 +436,11 @@ module mle_tracker (
     end
 
     // Releases
-    logic [2:0]   release_here;
+    logic         release_here;
     logic [127:0] release_clear;
-    logic [1:0]   release_count;
 
-    always_comb begin
-      release_clear = '0;
-      for (int port = 0; port < 3; port++) begin
-        release_here[port] = release_valid_q[port] & (release_id_q[port][7] == 1'(channel));
-        if (release_here[port]) begin
-          release_clear[release_id_q[port][6:0]] = 1'b1;
-        end
-      end
-    end
-
-    assign release_count = {1'b0, release_here[0]} + {1'b0, release_here[1]} + {1'b0, release_here[2]};
+    assign release_here = release_valid_q & (release_id_q[7] == 1'(channel));
+    assign release_clear = release_here ? 128'(1) << release_id_q[6:0] : '0;
 
     // ID state update
     logic         take_here;
@@ -483,7 +469,7 @@ module mle_tracker (
     // Words and reservations held against the buffer
     logic [4:0] occupancy_q;
 
-    assign occupancy_base[channel] = occupancy_q - 5'(release_count) - 5'(leaves);
+    assign occupancy_base[channel] = occupancy_q - 5'(release_here) - 5'(leaves);
 
     always_ff @(posedge clk) begin
       if (!rst_n_sync) begin

@@ -25,11 +25,11 @@ module mle_wildcard_list #(
   input  logic [3:0]                                       select_slot,
   input  logic                                             select_clear_valid,
   input  logic                                             select_clear_fresh,
-  input  logic                                             select_restore_valid,
-  input  logic                                             select_restore_fresh,
 
-  input  logic                                             exhaust_enable,
-  input  logic [3:0]                                       exhaust_slot,
+  input  logic                                             clear_enable,
+  input  logic [3:0]                                       clear_slot,
+  input  logic                                             clear_valid,
+  input  logic                                             clear_fresh,
 
   input  logic [2:0]                                       unlink_enable,
   input  logic [2:0][3:0]                                  unlink_slot,
@@ -69,13 +69,13 @@ module mle_wildcard_list #(
   for (genvar slot = 0; slot < WILDCARD_ENTRIES; slot++) begin : g_slot
     logic place_here;
     logic select_here;
-    logic exhaust_here;
+    logic clear_here;
     logic unlink_here;
     logic slot_clock;
 
     assign place_here = place_enable & (place_slot == 4'(slot));
     assign select_here = select_enable & (select_slot == 4'(slot));
-    assign exhaust_here = exhaust_enable & (exhaust_slot == 4'(slot));
+    assign clear_here = clear_enable & (clear_slot == 4'(slot));
     assign unlink_here = (unlink_enable[0] & (unlink_slot[0] == 4'(slot)))
                        | (unlink_enable[1] & (unlink_slot[1] == 4'(slot)))
                        | (unlink_enable[2] & (unlink_slot[2] == 4'(slot)));
@@ -120,18 +120,14 @@ module mle_wildcard_list #(
 
         if (place_here) begin
           valid_q[slot] <= 1'b1;
-        end else if (exhaust_here || (select_here && select_clear_valid)) begin
+        end else if ((clear_here && clear_valid) || (select_here && select_clear_valid)) begin
           valid_q[slot] <= 1'b0;
-        end else if (select_here && select_restore_valid) begin
-          valid_q[slot] <= 1'b1;
         end
 
         if (place_here) begin
           fresh_q[slot] <= 1'b1;
-        end else if (select_here && select_clear_fresh) begin
+        end else if ((clear_here && clear_fresh) || (select_here && select_clear_fresh)) begin
           fresh_q[slot] <= 1'b0;
-        end else if (select_here && select_restore_fresh) begin
-          fresh_q[slot] <= 1'b1;
         end
       end
     end
