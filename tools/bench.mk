@@ -25,7 +25,7 @@ comma := ,
 
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)/verilator
-	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_THREADS) \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_THREADS) \
 		-I$(BENCH_INC) $(BENCH_FILES) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) \
 		--Mdir $(BENCH_DIR)/verilator/obj -o ../$(BENCH_TOP) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 		|| (tail -n 40 $(BENCH_DIR)/verilator/build.log; exit 1)
