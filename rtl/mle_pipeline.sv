@@ -116,6 +116,8 @@ module mle_pipeline #(
   logic        redo_clear_fresh;
   logic        pick_clear_valid5;
   logic        pick_clear_fresh5;
+  logic [CANDIDATES-1:0] pick_clear4_valid;
+  logic [CANDIDATES-1:0] pick_clear4_fresh;
   logic [10:0] pick_handle5;
   logic [10:0] redo_handle6;
 
@@ -499,10 +501,8 @@ module mle_pipeline #(
                         | ((clear_q & clear_valid_q) ? entry_mask(clear_handle_q, s4_set) : '0);
 
   // New winners chosen at stages 5 and 6 while stage 4 holds
-  assign reselect_clear4_valid = (redo_clear_valid ? entry_mask(redo_handle6, s4_set) : '0)
-                               | (pick_clear_valid5 ? entry_mask(pick_handle5, s4_set) : '0);
-  assign reselect_clear4_fresh = (redo_clear_fresh ? entry_mask(redo_handle6, s4_set) : '0)
-                               | (pick_clear_fresh5 ? entry_mask(pick_handle5, s4_set) : '0);
+  assign reselect_clear4_valid = (redo_clear_valid ? entry_mask(redo_handle6, s4_set) : '0) | pick_clear4_valid;
+  assign reselect_clear4_fresh = (redo_clear_fresh ? entry_mask(redo_handle6, s4_set) : '0) | pick_clear4_fresh;
 
   // Stage 4: oldest hit and reservations
   logic                                  s4_valid_q;
@@ -763,10 +763,24 @@ module mle_pipeline #(
   assign pick_fresh5 = |(pick5 & fresh5);
   assign pick_exhausts5 = |(pick5 & s5_exhausts_q);
 
-  // A waiting header whose winner changes treats the new one as stage 4 does
+  // A waiting header treats its winner as stage 4 does. A winner that has
+  // not changed clears nothing new, so the clears are not gated by a
+  // change, which keeps a compare off the path to stage 4's hits.
+  logic same_set54;
+
+  assign same_set54 = (s5_set_q == s4_set_q);
   assign pick_changed5 = hold5 & s5_matched_q & (pick5 != s5_winner_q);
-  assign pick_clear_fresh5 = pick_changed5 & pick_fresh5;
+  assign pick_clear_fresh5 = hold5 & s5_matched_q & pick_fresh5;
   assign pick_clear_valid5 = pick_clear_fresh5 & pick_exhausts5;
+
+  always_comb begin
+    for (int index = 0; index < CANDIDATES; index++) begin
+      logic same_entry;
+      same_entry = (index < 4) ? same_set54 : 1'b1;
+      pick_clear4_fresh[index] = hold5 & s5_matched_q & pick5[index] & fresh5[index] & same_entry;
+      pick_clear4_valid[index] = pick_clear4_fresh[index] & s5_exhausts_q[index];
+    end
+  end
 
   // Reselection triggers
   // The stage-6 exhaustion arrives late, so only registered flags and the
