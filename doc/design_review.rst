@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the case that failed, its severity as found, the fix as it was
 built (described in "Sakata-MLE specification" and "Sakata-MLE interface"),
 and the test or run that covers it. Findings R1 to R21 come from the first
-review. S1 and S2 come from a second review of the changed architecture. V2,
+review. S1 to S3 come from a second review of the changed architecture. V2,
 V4, V10 and V12 come from a review of the change from replay to reselection.
 Runs written as ``+test=NAME`` are runs of the top-level testbench.
 
@@ -258,6 +258,21 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - One count a cycle in which a moved read waits for a claim or the
        stage-4 winner's bank is claimed.
      - none yet
+   * - S3
+     - A receive stays posted while others are posted and consumed. After
+       2^30 to 2^31 posts (107 to 215 s at 10 million posts a second) the
+       next post lands two quarters past it, is refused and disables
+       matching, and only a core reset recovers. The requirements set no
+       limit on how long a receive may stay posted.
+     - Serious
+     - The counter skips the first 2,048 values of each quarter. While the
+       quarter before the counter's holds live entries, a renumbering engine
+       moves them, youngest first, into the reserved block, through scan and
+       rewrite operations in the pipeline. The quarter guard stays, and
+       ``SEQUENCE`` can be written with entries live under a stated rule.
+     - ``+test=overflow`` crosses quarter boundaries with entries live.
+       Directed runs that check the new numbers and reach the guard through
+       the ring are still to be written.
 
    * - M1
      - A header whose snapshot is exactly 2^31 after a live entry's sequence
@@ -271,10 +286,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
        an entry stays live carry the counter past it, and it no longer
        matches (message model counterexample).
      - Minor
-     - None in hardware. Posts are numbered at the port, before the refusal
-       is known. The interface makes it a rule for software, and the row
-       stays open.
-     - ``make -C models as-written``
+     - Closed by the fix of S3, since renumbering moves old entries on at
+       every quarter crossing, whether the posts in between are placed or
+       refused.
+     - ``make -C models as-written`` (the models do not contain the
+       renumbering)
 
 Open items
 ----------
@@ -286,6 +302,11 @@ slots to be lost only to posts, unlinks and retirements that meet a header on
 its offset bank, so this one slot stays open against it. The pipeline model
 still describes the replay and has not been brought up to date.
 
-M2 stays open for the reason in its row. The bench does not yet replay the
-models' three pipeline traces as separate directed cases with their exact
-timing; ``+test=order`` covers the same patterns with its own timing.
+S3 adds a cost of the same kind. While entries are being renumbered, the
+engine takes at most one header slot in 1,024 when headers and posts leave it
+no gap, which is within the 0.3% of headroom that the smallest frames leave
+but is not on the requirement's list either.
+
+The bench does not yet replay the models' three pipeline traces as separate
+directed cases with their exact timing; ``+test=order`` covers the same
+patterns with its own timing.

@@ -101,8 +101,8 @@ taken at the fourth.
 At power-up, hold both resets low with both clocks running and release them
 in either order. Releasing ``rst_n`` first avoids answers with status 1 from
 the ring. Configuration then goes through the ring before the first post,
-because the seed and the sequence can only be written while no entry is
-live. The reset values are ``CONTROL`` = 1 (matching enabled), ``MIN_FREE`` =
+because the seed can only be written while no entry is live, and the
+sequence only under the rule in "Sakata-MLE interface", section Registers. The reset values are ``CONTROL`` = 1 (matching enabled), ``MIN_FREE`` =
 0 and a seed of 0. Headers may flow as soon as ``hdr_ready`` is high, and
 with no entries posted they are answered with status 2.
 
@@ -160,10 +160,12 @@ What the neighbours must do
 A count above zero points at a fault in a write engine or at a reset that was
 not followed through.
 
-A receive that stays posted while the sequence counter moves on into the
-second quarter after its own (between 2^30 and 2^31 later posts) blocks
-posting. The next post is then refused with code 2 and matching is disabled,
-so software should not leave a receive posted that long.
+A receive may stay posted for any number of later posts. As the sequence
+counter enters a new quarter, the block renumbers the entries left in the
+quarter before, so a result or an unlink event of a long-lived receive can
+carry a sequence different from the one it was posted with. Software that
+keeps its own record of a receive should find it by handle, which never
+changes while the entry lives, rather than by sequence.
 
 Register ring
 -------------

@@ -193,7 +193,7 @@ Result (``res_data``)
    * - 95:64
      - granted length in bytes
    * - 127:96
-     - posting sequence of the entry
+     - sequence of the entry (see Posting sequence)
    * - 191:128
      - opaque field of the header
 
@@ -213,7 +213,8 @@ Unlink event (``unlink_data``)
    * - 12:2
      - entry handle (0 for codes 1 and 2)
    * - 31:13
-     - posting sequence, bits 18:0
+     - bits 18:0 of the entry's sequence at the unlink, or of the refused
+       post's sequence
    * - 63:32
      - final offset of the entry (0 for codes 1 and 2)
 
@@ -261,11 +262,37 @@ A header and a post taken at the same edge count as the header first, so the
 header's snapshot is the post's sequence. An entry whose sequence is not
 before a header's snapshot never matches that header. Sequences are compared
 by serial-number arithmetic: ``a`` is before ``b`` when ``b - a``, taken
-modulo 2^32, lies between 1 and 2^31. The quarter rule below keeps every live
-entry within 2^31 of the counter, as long as fewer than 2^30 posts are refused
-while an entry stays live. Refused posts take sequence values too, so a flood
-of refusals beyond that could carry the counter past an old entry, which then
-no longer matches. Software must not leave matching disabled for that long.
+modulo 2^32, lies between 1 and 2^31.
+
+The counter never gives a post a value whose bits 29:0 are below 2,048. These
+values form the reserved block at the start of each quarter (bits 31:30). An
+increment that would enter a new quarter goes to the quarter's base plus
+2,048, so the post after ``0x3FFF_FFFF`` takes ``0x4000_0800`` and the post
+after ``0xFFFF_FFFF`` takes ``0x0000_0800``. A ``SEQUENCE`` write with no
+entry live may set any value, and the posts after it count up from there.
+
+An entry stays matchable, in posting order, however many posts follow it.
+When the counter is in quarter q, the entries still live in quarter q-1
+(modulo 4) are renumbered into q's reserved block, youngest first. The entry
+renumbered gets base(q) + c - 1, where base(q) has bits 29:0 at 0 and c is
+the number of live entries in quarter q-1 at that moment, itself included. As
+a result:
+
+* renumbered entries keep their order among themselves and stay before every
+  post of quarter q,
+* every renumbering gives a lower number than the one before it in the same
+  quarter,
+* if none of them unlinks meanwhile, n entries live in quarter q-1 take
+  base(q) to base(q) + n - 1 in posting order.
+
+Renumbering never changes which entries a header matches or which one wins,
+and it goes on while matching is disabled and posts are refused. On an idle
+block each entry takes about 270 cycles, and under a full header load at most
+about 1,024 x 257 cycles. ``STATUS`` bit 2 is 1 while quarter q-1 still holds
+a live entry. A result and an unlink event carry the entry's sequence as it
+stands, which is the renumbered one once the entry has been renumbered.
+Whether a result of a header in flight while its entry is renumbered carries
+the old or the new sequence is free.
 
 Posts
 -----
@@ -284,7 +311,9 @@ A post is refused, and raises an event, in three cases.
   disabled (``CONTROL.enable`` is cleared) and the event code is 2.
 * Its sequence lies in the quarter of the sequence space (bits 31:30) that is
   two quarters after a quarter that still holds a live entry. Matching is
-  disabled and the event code is 2.
+  disabled and the event code is 2. Since renumbering keeps up with any rate
+  of posts, this happens only after a ``SEQUENCE`` write has moved the
+  counter close to the next quarter before the renumbering was done.
 
 A placed post raises no event. Its entry starts with offset 0, no outstanding
 messages, and is valid (it can match).
@@ -373,7 +402,9 @@ carries accesses to them.
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0 seed write refused, bit 1 sequence write refused (both sticky)
+     - bit 0 seed write refused, bit 1 sequence write refused (both sticky);
+       bit 2 renumbering, read-only: 1 while the quarter before the
+       counter's quarter holds a live entry
    * - 0x02
      - ``MIN_FREE``
      - RW
@@ -466,10 +497,23 @@ address answers status 2 with data 0, and a write there changes nothing.
 A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
 applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
 and no post is in flight in the pipeline. Otherwise the seed is unchanged and
-``STATUS`` bit 0 is set. Reads of both return the applied seed. A write to
-``SEQUENCE`` follows the same rule and sets ``STATUS`` bit 1 when refused. The
-answer status is 0 in both cases. Writing 1 to ``CONTROL`` bit 0 re-enables
-matching after flow control.
+``STATUS`` bit 0 is set. Reads of both return the applied seed.
+
+A write of value V to ``SEQUENCE`` is applied when no post is in flight in
+the pipeline and either no entry is live or all of these hold:
+
+* V[29:0] is 2,048 or more,
+* V is not before the counter, that is V minus the counter, modulo 2^32, is
+  below 2^31 (V may equal the counter),
+* every quarter that holds a live entry is V's quarter or the quarter before
+  it.
+
+Otherwise the counter is unchanged and ``STATUS`` bit 1 is set. For example,
+with one entry live at ``0x0000_1000`` and the counter at ``0x0000_1001``, a
+write of ``0x7FFF_FFF0`` is applied, and writes of ``0x8000_0900`` (two
+quarters on), ``0x4000_0100`` (reserved block) and ``0x0000_0F00`` (before
+the counter) are refused. The answer status is 0 in every case. Writing 1 to
+``CONTROL`` bit 0 re-enables matching after flow control.
 
 Register ring node
 ------------------
@@ -528,8 +572,26 @@ Where requests meet
      - The post may or may not use the freed way. It never takes a way that holds a live entry.
    * - An entry exhausted while younger headers that selected it are in flight
      - The younger headers take the next matching entry, or no match, as if they had arrived after the exhaustion. They keep their message IDs, event slots and result credits, and one that ends with no match gets status 2. Results stay in arrival order. Each such exhaustion costs one header slot and counts once in ``RESELECTS``.
-   * - A seed or sequence write with entries live or a post in flight
+   * - A seed write with entries live or a post in flight
      - Refused, and flagged in ``STATUS``.
+   * - A sequence write with entries live or a post in flight
+     - Applied or refused by the rule under Registers. A refusal is flagged
+       in ``STATUS``.
+   * - A renumbering while headers are in flight
+     - Each header matches the same entries, and the same winner, as it would
+       without the renumbering. A result may carry the old or the new
+       sequence of its entry.
+   * - A renumbering and a post
+     - Posts taken before the counter entered its quarter are placed or
+       refused before any entry is renumbered. No post takes a reserved value.
+       Ages follow posting order.
+   * - A renumbering and the unlink of the same entry
+     - The entry unlinks once. Its event carries the sequence it has at the
+       unlink, old or new, and ``IN_USE`` and the quarter rule stay exact.
+   * - A sequence write that changes the counter's quarter during a
+       renumbering
+     - Only possible when the rule allows it. Renumbering goes on from the new
+       quarter.
    * - A completion for an ID not in flight, or on the wrong channel
      - Dropped and counted in ``CPL_DROPPED``. No state changes.
    * - A completion larger than the bytes remaining
@@ -555,4 +617,5 @@ wait for a retirement's claim, which adds a cycle for each cycle waited, it
 is contention for the 9-cycle budget. A header's latency is 8 cycles plus one
 for each reselection or stall it meets, so a header that is reselected with
 nothing else in its way takes 9 cycles (see the specification, section
-Reselection).
+Reselection). While ``STATUS`` bit 2 is 1, renumbering may take one header slot in every
+1,024 cycles in which headers or posts wait without a gap.

@@ -139,6 +139,11 @@ the post's edge or earlier. A header and a post taken at the same edge
 therefore go header first. Latency is counted from the edge that takes a
 header to the edge that takes its result with ``res_ready`` high.
 
+The renumbering engine (see Sequence renumbering) uses the same pipeline for
+its scan and rewrite operations. Stage 0 issues one when no replay, header or
+post can issue, and also lets one go ahead of a waiting header or post once
+an operation has waited 1,024 cycles.
+
 .. list-table::
    :header-rows: 1
 
@@ -147,30 +152,38 @@ header to the edge that takes its result with ``res_ready`` high.
    * - 0
      - Header and post skid buffers at their edges. A header takes its
        snapshot of the posting sequence counter and a post its sequence. The
-       arbiter picks one of the two heads for stage 1. A header's opaque
-       field waits in an 8-entry buffer until stage 6 loads its result.
+       arbiter picks one of the two heads, or a renumbering operation, for
+       stage 1. A header's opaque field waits in an 8-entry buffer until
+       stage 6 loads its result.
    * - 1
-     - Seeded hash of match bits and source to an 8-bit set.
+     - Seeded hash of match bits and source to an 8-bit set. A renumbering
+       operation carries its own set and skips the hash.
    * - 2
      - Set address presented to all four way SRAMs. A post picks its way or
        wildcard slot here and writes it. A header fixes its disabled status.
+       A scan reads the set like a header, and a rewrite writes its way word
+       or the sequence flops of its wildcard slot.
    * - 3
      - Way words and the wildcard list compared with the header, against the
        valid flags as they stand. Candidates ordered by age (serial compares
-       for the ways, a matrix of flops for the wildcard slots).
+       for the ways, a matrix of flops for the wildcard slots). A scan's way
+       words go to the renumbering engine, and the scan leaves the pipeline.
    * - 4
      - Oldest hit selected. A fresh winner that this message will exhaust
        has its valid flag cleared. Message ID, event slot and result credit
        reserved. The hits, their order and their fresh bits go on to stage 5.
+       A rewrite passes like a placed post.
    * - 5
      - Offset bank read address presented (bank ``handle[2:0]``, row
        ``handle[9:3]``). The limit less the length, and less ``MIN_FREE``
        too, are formed for stage 6. The runner-up (the oldest remaining hit
-       after the winner) is selected for stage 6.
+       after the winner) is selected for stage 6. A rewrite reads its entry's
+       offset word here.
    * - 6
      - Forwarding select, 32-bit add and the two limit compares straight from
        the bank output. The new offset word goes into the bank's write
-       register and the result into the output register at the next edge.
+       register and the result into the output register at the next edge. A
+       rewrite replaces only the word's sequence bits.
    * - 7
      - Output register drives ``res_*``.
 
@@ -505,8 +518,10 @@ Post path
 ~~~~~~~~~
 
 A post is taken into the post skid buffer on the south edge and gets the next
-sequence value, whether it is placed or refused. It enters the pipeline in
-arrival order and is hashed at stage 1. At stage 2 it is placed or refused:
+sequence value, whether it is placed or refused. The counter skips the first
+2,048 values of every quarter, which are kept for renumbered entries (see
+Sequence renumbering). The post enters the pipeline in arrival order and is
+hashed at stage 1. At stage 2 it is placed or refused:
 
 * While matching is disabled the post is refused with event code 1.
 * A post whose quarter is blocked (see Sequence-quarter guard) is refused with
@@ -539,22 +554,143 @@ header taken after it gets status 3 until software sets the enable again. A
 disabled header never matches, so it is never reselected. A ring write that clears the enable disables
 every header that reaches stage 2 after the write.
 
+Sequence renumbering
+^^^^^^^^^^^^^^^^^^^^
+
+Ages are compared by serial-number arithmetic, which is exact only while every
+live entry lies within 2^31 of every snapshot. A receive may stay posted for
+any number of later posts, so the block gives old entries new, later numbers
+as the counter moves on, without changing their order.
+
+The counter never gives a post the first 2,048 values of a quarter (sequence
+bits 31:30), which form the quarter's reserved block. An increment that
+crosses into a new quarter jumps to the quarter's base plus 2,048, so the post
+after 0x3FFF_FFFF takes 0x4000_0800. While the counter is in quarter q and
+quarter q-1 (modulo 4) still holds live entries, the renumbering engine
+(``mle_renumber``) moves them into q's reserved block one at a time, youngest
+first. Each move finds the youngest entry left in quarter q-1 and gives it the
+sequence base(q) + c - 1, where c is the number of live entries in quarter
+q-1 at that moment, its own included. Live means linked, so exhausted entries
+with messages out move too.
+
+The count c only falls. A move takes one entry out of quarter q-1 and an
+unlink another, and no new entry can join it once the counter has left it.
+The numbers given therefore fall strictly, the survivors keep their order
+among themselves, and all of them stay before every post of quarter q, whose
+numbers start at base(q) + 2,048. The block holds at most 1,030 live entries
+(1,024 ways and 6 wildcard slots), so the 2,048 reserved values are enough.
+If no entry of quarter q-1 unlinks meanwhile, n survivors take base(q) to
+base(q) + n - 1 in posting order.
+
+For example, take entries A, B and C, posted in that order with sequences in
+quarter 0, still live when a post takes 0x4000_0800. The engine first finds
+C and gives it 0x4000_0002. B then gets 0x4000_0001 and A 0x4000_0000. A
+header with a snapshot of 0x4000_0900 sees all three before its snapshot, in
+the order it saw them before.
+
+Operations
+''''''''''
+
+A move is made of one pass of 256 scan operations and one rewrite operation.
+Both are issued at stage 0 like a post and carry their set in place of the
+hash.
+
+* A scan reads one set of all four ways at stage 2 and registers the set's
+  in-use flags. At stage 3 the engine takes the youngest way that is in use
+  and holds a sequence in quarter q-1, with its whole 128-bit word, and in
+  the next cycle keeps it if it is younger than the pass's youngest so far.
+  The scan then leaves the pipeline. It changes no state, and takes no
+  result credit, message ID or event slot.
+* After the last scan the engine checks the six wildcard slots from their
+  flops, one a cycle, without an operation.
+* A rewrite then takes the kept entry. At stage 2 it writes the kept word,
+  with the new sequence in bits 95:64, back into its way, because the way
+  macro has no write mask and its port serves one access a cycle. For a
+  wildcard slot it writes only the slot's sequence flops. It then passes
+  stages 3 to 6 as a placed post does. The header lane reads the entry's
+  offset word at stage 5, with forwarding, and at stage 6 writes it back with
+  the new sequence bits 31:30 and 18:0, keeping offset, count and the
+  exhausted flag. Retirements keep clear of its bank while it is at stages 3
+  and 4, as they do for a post. One cycle after stage 6 the quarter counters
+  move the entry from quarter q-1 to quarter q.
+
+After each rewrite a new pass starts from set 0. A pass also starts again,
+once the engine's operations of the old pass have left stage 3, when:
+
+* the counter's quarter changes,
+* the kept entry, or an entry that a scan has just taken, unlinks (the engine
+  watches every unlink from the cycle a scan reads the entry's in-use flag),
+* a hold condition below appears.
+
+At stage 2 a rewrite checks again that the kept entry has not unlinked, that
+the counter is still in quarter q and that no hold condition stands. If any
+check fails it writes nothing and passes as an empty slot.
+
+A move must not change what any header sees. A header sees an entry only when
+the entry's sequence is before its snapshot, and a header whose snapshot lies
+in quarter q-1 would lose an entry moved past it. The engine therefore issues
+nothing, and a rewrite at stage 2 writes nothing, while a header with a
+snapshot outside quarter q waits at the head of the header skid buffer or
+holds a slot of the header buffer (stages 1 to 6 and replays). A post with a
+sequence outside quarter q, waiting at the head of the post skid buffer or in
+stage 1 or 2, holds the engine too. Such a post is younger than every entry of
+quarter q-1, so it must be placed before any of them moves. Both kinds exist
+only for a few cycles after the counter enters a quarter. A header taken
+since then has its snapshot at base(q) + 2,048 or later and sees a moved
+entry as it saw it before the move. A header ahead of a rewrite compares the
+old word or slot flops and one behind it compares the new ones, and both
+give the same hits in the same order.
+
+An unlink reports the sequence held in the entry's offset word at the moment
+of the unlink and lowers that quarter's counter. If the entry unlinks before
+the rewrite reaches stage 6, the lane finds the word exhausted with a count
+of 0 and moves no count. When a retirement unlinks a wildcard slot in the
+cycle that the rewrite reaches it, the event carries the new sequence and the
+move is counted. The counters stay exact in both cases.
+
+Issue and cost
+''''''''''''''
+
+The engine issues an operation when no replay, header or post can issue.
+Once an operation has waited 1,024 cycles it goes first and takes one header
+slot, so the engine gets at least one operation in every 1,024 cycles under
+any load. An idle pipeline takes one a cycle, and a move then takes about 270
+cycles.
+
+A move costs 257 operations. A pass that starts again wastes at most 256
+more. It starts again at most once for each unlink of a kept entry and once
+for the quarter change, so the worst case for one quarter is 1,030 moves and
+1,030 restarts, or about 2,060 x 257 = 529,000 operations. At one in 1,024
+cycles that is 5.4 x 10^8 cycles (0.58 s). The counter needs 2^30 - 2,048
+posts, at least 1.07 x 10^9 cycles at one post a cycle, to reach the next
+quarter, so every move is done before then. Under a full header load the
+engine takes one header slot in 1,024 (0.1%) from the quarter crossing until
+quarter q-1 is empty, at most 529,000 slots for each 2^30 posts. While
+quarter q-1 holds no live entry it takes none.
+
 Sequence-quarter guard
-^^^^^^^^^^^^^^^^^^^^^^
+''''''''''''''''''''''
 
-Ages are compared by serial-number arithmetic, which is exact only while all
-live entries were posted within 2^31 posts of each other. Four counters hold
-the number of live entries in each quarter of the sequence space (sequence
-bits 31:30). A post whose quarter is two quarters after a quarter with a live
-entry is refused and disables matching. Live entries then span at most two
-neighbouring quarters, less than 2^31 apart.
+Four counters hold the number of live entries in each quarter. A post whose
+quarter is two quarters after a quarter with a live entry is refused with
+code 2 and disables matching. Live entries then span at most two
+neighbouring quarters, less than 2^31 apart. With the engine the guard fires
+only when the counter enters quarter q+1 before quarter q-1 is empty, which
+posts alone cannot bring about (see above). A test reaches it through the
+ring as follows:
 
-The counters change a cycle after a post is placed and a cycle after an entry
-unlinks. The next post's test cannot miss a placement, because consecutive
-sequences are never two quarters apart, and a late unlink only keeps a quarter
-blocked for one more cycle. A write to ``SEQUENCE`` lets the testbench start
-the counter just below a quarter boundary. It follows the same rule as a seed
-write (see Register ring node and crossing).
+1. With no entry live, write ``SEQUENCE`` = 0x0000_1000 and post an entry E.
+2. Write ``SEQUENCE`` = 0x7FFF_FFF0. The write is applied, because E lies in
+   quarter 0, the quarter before the new value's.
+3. Post 17 entries back to back. The first 16 take 0x7FFF_FFF0 to
+   0x7FFF_FFFF, and the 17th takes 0x8000_0800 in quarter 2 while E is still
+   in quarter 0, since its move takes at least 263 cycles. That post is
+   refused with code 2 and matching is disabled.
+
+The counters change a cycle after a post is placed, an entry unlinks or a
+rewrite reaches stage 6. The next post's test cannot miss a placement,
+because consecutive sequences are never two quarters apart, and a late unlink
+or move only keeps a quarter blocked for one more cycle.
 
 Oldest-hit select
 ~~~~~~~~~~~~~~~~~
@@ -813,10 +949,24 @@ While it is low, every access is answered at once with status 1.
 A write to ``SEED_LO`` only stages the low half of the seed. A write to
 ``SEED_HI`` or ``SEQUENCE`` takes two core cycles, during which the post skid
 buffer is held, so ``post_ready`` falls and no post issues. At the end of the
-second cycle the write is applied if ``IN_USE`` is 0 and no post is in the
-skid buffer's head, in stages 1 and 2, or placed and not yet counted.
-Otherwise it is refused and flagged in ``STATUS``, because entries already
-stored depend on the old seed or the old sequence count.
+second cycle the write can be applied only if no post is in the skid buffer's
+head, in stages 1 and 2, or placed and not yet counted. A seed write also
+needs ``IN_USE`` to be 0, because stored entries depend on the old seed. A
+sequence write with value V is applied if ``IN_USE`` is 0, or if all of these
+hold:
+
+* V[29:0] is at least 2,048, so no later post takes a reserved value,
+* V is not before the counter (V minus the counter, modulo 2^32, is below
+  2^31),
+* every quarter with a live entry is V's quarter or the one before it.
+
+The last two keep every live entry within 2^31 of every later snapshot, and
+the first keeps moved entries before every later post. A write that is not
+applied is flagged in ``STATUS``. The rule lets a testbench bring the counter
+just below a quarter boundary with entries live, so that it can watch
+entries being renumbered and can reach the sequence-quarter guard. The quarter
+counters may lag an unlink or a move by a cycle, which can only refuse a
+write that would have been allowed a cycle later.
 
 The counters in "Sakata-MLE interface", section Registers, count these
 events. ``HEADERS`` counts transfers on the header port and ``COMPLETIONS``
@@ -885,6 +1035,12 @@ cells. The outline was computed from the first synthesis (see Floorplan).
 The frozen RTL below synthesizes to 74,942 cells by the synthesis log, and
 sign-off counts 74,928 in the same netlist (run full2), which is within the
 specification's bar of 1.5 times 96,000.
+
+Sequence renumbering adds the engine, whose main cost is two 128-bit words
+with their handles and sequences (the set's youngest and the pass's youngest),
+the six 30-bit compares among the ways of a set and about 40 flops of
+control, and a 128-bit write-data select in front of the way SRAMs. We
+estimate it at about 330 flops and 2,500 to 3,500 cells in all.
 
 The wildcard list is not where most of the cells go. A hierarchical synthesis
 of the 8-entry RTL puts them as below. The figures are approximate, because
@@ -1230,9 +1386,12 @@ let a header miss an older live entry.
   (refused posts take no value) does not fit a design that numbers posts at the
   port. It is left open and stated in the interface as a rule for software.
 
-Neither case can be reached in simulation at 32 bits, since both need about
-2^31 posts and ``SEQUENCE`` can be written only with the table empty.
-``make -C models as-written`` replays both on the models' 3-bit counter.
+Neither case can be reached in simulation at 32 bits as the models found
+them, since both need about 2^31 posts. ``make -C models as-written`` replays
+both on the models' 3-bit counter. Sequence renumbering has since closed the
+second case in hardware, because entries are moved on at every quarter
+crossing whether the posts in between are placed or refused. The models do
+not contain the renumbering engine.
 
 The models also settled points that the plan left open, and the RTL follows
 them. A post writes its entry only as it leaves stage 2, because a write while
@@ -1421,6 +1580,9 @@ are lost to the following:
    * - Reselection (an exhaustion at stage 6 with a younger header on the
        entry)
      - 1, plus any wait for a bank
+   * - Renumbering operation
+     - 1 in 1,024 at most, only while the quarter before the counter's holds
+       live entries (see Sequence renumbering)
    * - Completion
      - 0 (two per cycle on their own paths)
 
