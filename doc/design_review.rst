@@ -286,9 +286,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
        an entry stays live carry the counter past it, and it no longer
        matches (message model counterexample).
      - Minor
-     - Closed by the fix of S3, since renumbering moves old entries on at
-       every quarter crossing, whether the posts in between are placed or
-       refused.
+     - Closed by the fix of S3 for posts alone, since renumbering moves old
+       entries on at every quarter crossing, whether the posts in between are
+       placed or refused. After a ``SEQUENCE`` write has brought on the
+       quarter guard, entries left two quarters back are not moved and stop
+       matching 2^31 after their sequence unless they unlink first.
      - ``make -C models as-written`` (the models do not contain the
        renumbering)
 
@@ -305,7 +307,9 @@ still describes the replay and has not been brought up to date.
 S3 adds a cost of the same kind. While entries are being renumbered, the
 engine takes at most one header slot in 1,024 when headers and posts leave it
 no gap, which is within the 0.3% of headroom that the smallest frames leave
-but is not on the requirement's list either.
+but is not on the requirement's list either. Neither protocol model contains
+the renumbering engine, so its rules are checked only by the testbench and by
+assertions in the engine.
 
 The bench does not yet replay the models' three pipeline traces as separate
 directed cases with their exact timing; ``+test=order`` covers the same

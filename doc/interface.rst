@@ -248,8 +248,9 @@ Handles
 Every live entry has an 11-bit handle, unique among live entries. A table
 entry's handle is ``{1'b0, way[1:0], set[7:0]}``. A wildcard-list entry's
 handle is ``{1'b1, 6'b0, slot[3:0]}`` (slots 0 to 5). A handle is reused once its entry has
-unlinked. The bench identifies an entry by its posting sequence and checks
-that handles are consistent; which way or slot a post takes is not part of the
+unlinked. An entry's handle never changes while it lives, but its sequence
+can (see Posting sequence), so a testbench follows an entry by its handle
+from its first result on. Which way or slot a post takes is not part of the
 interface.
 
 Posting sequence
@@ -264,12 +265,15 @@ before a header's snapshot never matches that header. Sequences are compared
 by serial-number arithmetic: ``a`` is before ``b`` when ``b - a``, taken
 modulo 2^32, lies between 1 and 2^31.
 
-The counter never gives a post a value whose bits 29:0 are below 2,048. These
-values form the reserved block at the start of each quarter (bits 31:30). An
+The values whose bits 29:0 are below 2,048 form the reserved block at the
+start of each quarter (bits 31:30). An increment never enters it: an
 increment that would enter a new quarter goes to the quarter's base plus
 2,048, so the post after ``0x3FFF_FFFF`` takes ``0x4000_0800`` and the post
-after ``0xFFFF_FFFF`` takes ``0x0000_0800``. A ``SEQUENCE`` write with no
-entry live may set any value, and the posts after it count up from there.
+after ``0xFFFF_FFFF`` takes ``0x0000_0800``. The counter holds a reserved
+value only after a core reset, which sets it to 0, or after a ``SEQUENCE``
+write of such a value with no entry live, and the posts after that count up
+from there. No entry can be renumbered into that quarter before the counter
+has left it, because the quarter before it is empty.
 
 An entry stays matchable, in posting order, however many posts follow it.
 When the counter is in quarter q, the entries still live in quarter q-1
@@ -290,9 +294,21 @@ and it goes on while matching is disabled and posts are refused. On an idle
 block each entry takes about 270 cycles, and under a full header load at most
 about 1,024 x 257 cycles. ``STATUS`` bit 2 is 1 while quarter q-1 still holds
 a live entry. A result and an unlink event carry the entry's sequence as it
-stands, which is the renumbered one once the entry has been renumbered.
-Whether a result of a header in flight while its entry is renumbered carries
-the old or the new sequence is free.
+stands. A testbench cannot see the cycle of each renumbering, so it checks
+these properties, entry by entry:
+
+* every result and unlink event of the entry carries either the sequence it
+  was posted with or a value that a renumbering gave it, and a renumbering
+  into quarter q gives a value between base(q) and base(q) + 1,029,
+* of two entries renumbered into one quarter, the one posted first has the
+  lower value,
+* a header taken after ``STATUS`` bit 2 has been read as 0 gets the
+  renumbered value of every entry that was live in quarter q-1,
+* if no entry of quarter q-1 unlinks between the crossing and that read, the
+  values are exactly base(q) to base(q) + n - 1 as above.
+
+Whether a header taken while ``STATUS`` bit 2 is 1 gets the old or the new
+sequence of an entry is free.
 
 Posts
 -----
@@ -588,10 +604,12 @@ Where requests meet
    * - A renumbering and the unlink of the same entry
      - The entry unlinks once. Its event carries the sequence it has at the
        unlink, old or new, and ``IN_USE`` and the quarter rule stay exact.
-   * - A sequence write that changes the counter's quarter during a
-       renumbering
-     - Only possible when the rule allows it. Renumbering goes on from the new
-       quarter.
+   * - A sequence write while ``STATUS`` bit 2 is 1
+     - Applied only if V lies in the counter's quarter, because quarter q-1
+       still holds an entry. The renumbering goes on.
+   * - A sequence write into the next quarter with entries live
+     - The entries of the counter's old quarter are renumbered into the new
+       one, as after a crossing by posts.
    * - A completion for an ID not in flight, or on the wrong channel
      - Dropped and counted in ``CPL_DROPPED``. No state changes.
    * - A completion larger than the bytes remaining

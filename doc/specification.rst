@@ -140,9 +140,9 @@ therefore go header first. Latency is counted from the edge that takes a
 header to the edge that takes its result with ``res_ready`` high.
 
 The renumbering engine (see Sequence renumbering) uses the same pipeline for
-its scan and rewrite operations. Stage 0 issues one when no replay, header or
-post can issue, and also lets one go ahead of a waiting header or post once
-an operation has waited 1,024 cycles.
+its scan and rewrite operations. Stage 0 issues one when no header or post
+can issue, and also lets one go ahead of a waiting header or post once an
+operation has waited 1,024 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +289,9 @@ tracker's offered ID, the bank claims, stage 4's hit and age flops, and the
 reselection flags of stages 5 and 6), because the stall fans out to every
 register of stages 0 to 3. While the pipeline holds, the way SRAMs are not
 enabled and keep their read data, and stage 4 drops any hit on an entry that
-is exhausted in the meantime. A post never writes at stage 2 in a held cycle.
-Stages 5 and 6 never hold for a stall of stage 4.
+is exhausted in the meantime. A post or a rewrite never writes at stage 2 in
+a held cycle, and a scan reads only in the cycle it leaves stage 2. Stages 5
+and 6 never hold for a stall of stage 4.
 
 Reselection
 ~~~~~~~~~~~
@@ -487,7 +488,9 @@ unlinks. The gap is covered where it matters:
   stage 4 holds, its hits are masked with every new exhaustion and with the
   new winners of a reselection.
 * The hits carried in stage 5 are masked as described under Reselection.
-* An unlink that has not landed only keeps a way in use a cycle longer.
+* An unlink that has not landed only keeps a way in use a cycle longer. The
+  renumbering engine masks its scans' in-use reads with such unlinks (see
+  Sequence renumbering).
 
 The wildcard list takes its placements at once and its other flag writes on
 the same late schedule.
@@ -610,30 +613,47 @@ hash.
   stages 3 to 6 as a placed post does. The header lane reads the entry's
   offset word at stage 5, with forwarding, and at stage 6 writes it back with
   the new sequence bits 31:30 and 18:0, keeping offset, count and the
-  exhausted flag. Retirements keep clear of its bank while it is at stages 3
-  and 4, as they do for a post. One cycle after stage 6 the quarter counters
-  move the entry from quarter q-1 to quarter q.
+  exhausted flag. A rewrite of a table entry keeps retirements clear of its
+  bank under the same rule as a placed table post, so no retirement issues
+  on that bank while the rewrite is at stage 3 or 4 or is held in stage 5 by
+  a reselection. Its read, which it presents when the header lane is free,
+  then never meets a retirement's read or write on the bank, and forwarding
+  gives it any word not yet landed. One cycle after stage 6 the quarter
+  counters move the entry from quarter q-1 to quarter q.
+
+The engine sees each unlink in the cycle before its in-use clear lands,
+which is the last cycle in which a stage-2 read still finds the flag set. A
+scan's in-use read at stage 2 is masked with the unlinks of that cycle, and
+while the scan is at stage 3 its flags are masked with the unlinks of every
+cycle it spends there. An entry that has unlinked is therefore never taken,
+and an entry that unlinks after it was taken is caught by the watch below,
+always before its way or slot can be given to a new post.
 
 After each rewrite a new pass starts from set 0. A pass also starts again,
 once the engine's operations of the old pass have left stage 3, when:
 
 * the counter's quarter changes,
-* the kept entry, or an entry that a scan has just taken, unlinks (the engine
-  watches every unlink from the cycle a scan reads the entry's in-use flag),
+* an unlink or a placement hits the handle of the kept entry, or of the
+  entry that the last scan has just taken,
 * a hold condition below appears.
 
-At stage 2 a rewrite checks again that the kept entry has not unlinked, that
-the counter is still in quarter q and that no hold condition stands. If any
-check fails it writes nothing and passes as an empty slot.
+A placement on the kept handle cannot happen without an unlink of that
+handle first, so the second watch only backs up the first. At stage 2 a
+rewrite checks again that the kept entry is still valid and not unlinking
+in that cycle, that the counter is still in quarter q and that no hold
+condition stands. If any check fails it writes nothing and passes as an
+empty slot.
 
 A move must not change what any header sees. A header sees an entry only when
 the entry's sequence is before its snapshot, and a header whose snapshot lies
 in quarter q-1 would lose an entry moved past it. The engine therefore issues
 nothing, and a rewrite at stage 2 writes nothing, while a header with a
-snapshot outside quarter q waits at the head of the header skid buffer or
-holds a slot of the header buffer (stages 1 to 6 and replays). A post with a
-sequence outside quarter q, waiting at the head of the post skid buffer or in
-stage 1 or 2, holds the engine too. Such a post is younger than every entry of
+snapshot outside quarter q waits at the head of the header skid buffer or is
+in stages 1 to 3, where it has yet to compare against the table. A header
+past stage 3 carries its hits and the sequences it read, and never compares
+again, so it needs no hold. A post with a sequence outside quarter q, waiting
+at the head of the post skid buffer or in stage 1 or 2, holds the engine
+too. Such a post is younger than every entry of
 quarter q-1, so it must be placed before any of them moves. Both kinds exist
 only for a few cycles after the counter enters a quarter. A header taken
 since then has its snapshot at base(q) + 2,048 or later and sees a moved
@@ -651,7 +671,7 @@ move is counted. The counters stay exact in both cases.
 Issue and cost
 ''''''''''''''
 
-The engine issues an operation when no replay, header or post can issue.
+The engine issues an operation when no header or post can issue.
 Once an operation has waited 1,024 cycles it goes first and takes one header
 slot, so the engine gets at least one operation in every 1,024 cycles under
 any load. An idle pipeline takes one a cycle, and a move then takes about 270
@@ -676,8 +696,8 @@ quarter is two quarters after a quarter with a live entry is refused with
 code 2 and disables matching. Live entries then span at most two
 neighbouring quarters, less than 2^31 apart. With the engine the guard fires
 only when the counter enters quarter q+1 before quarter q-1 is empty, which
-posts alone cannot bring about (see above). A test reaches it through the
-ring as follows:
+posts alone cannot bring about (see above), so it takes a ``SEQUENCE``
+write. A test reaches it through the ring as follows:
 
 1. With no entry live, write ``SEQUENCE`` = 0x0000_1000 and post an entry E.
 2. Write ``SEQUENCE`` = 0x7FFF_FFF0. The write is applied, because E lies in
@@ -686,6 +706,15 @@ ring as follows:
    0x7FFF_FFFF, and the 17th takes 0x8000_0800 in quarter 2 while E is still
    in quarter 0, since its move takes at least 263 cycles. That post is
    refused with code 2 and matching is disabled.
+
+Once the guard has fired, the engine moves only quarter q-1 (quarter 1 in
+the example), so an entry left in quarter q-2 stays there. It still matches
+headers whose snapshot is at most 2^31 after its sequence, up to 0x8000_1000
+for E, and it stops matching after that. The block leaves this state when
+the stranded entries unlink, by headers after software sets the enable
+again while they can still match, or at a core reset. A test can go on from
+step 3 by writing ``CONTROL`` = 1, sending a header that uses E up, and then
+posting again, which is placed.
 
 The counters change a cycle after a post is placed, an entry unlinks or a
 rewrite reaches stage 6. The next post's test cannot miss a placement,
