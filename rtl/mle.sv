@@ -77,12 +77,16 @@ module mle #(
   );
 
   // Posting sequence
+  // The first 2,048 values of each quarter are kept for renumbered entries,
+  // so an increment into a new quarter jumps past them.
   logic        cfg_sequence_load;
   logic [31:0] cfg_sequence_value;
   logic [31:0] sequence_q;
+  logic [31:0] sequence_next;
   logic        post_arriving;
 
   assign post_arriving = post_valid & post_ready;
+  assign sequence_next = sequence_q + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n_port) begin
@@ -90,7 +94,7 @@ module mle #(
     end else if (cfg_sequence_load) begin
       sequence_q <= cfg_sequence_value;
     end else if (post_arriving) begin
-      sequence_q <= sequence_q + 32'd1;
+      sequence_q <= (sequence_next[29:0] == 30'd0) ? {sequence_next[31:30], 30'd2048} : sequence_next;
     end
   end
 
@@ -187,6 +191,8 @@ module mle #(
   logic [63:0] cfg_seed;
   logic        flow_disable;
   logic        update_window;
+  logic        post_quiet;
+  logic [3:0]  quarter_live;
   logic [10:0] in_use_count;
   logic [3:0]  count_header;
   logic [3:0]  count_match;
@@ -213,11 +219,14 @@ module mle #(
     .post_take             (post_take),
     .post_arriving         (post_arriving),
     .post_hold             (update_request),
+    .counter_quarter       (sequence_q[31:30]),
     .cfg_enable            (cfg_enable),
     .cfg_min_free          (cfg_min_free),
     .cfg_seed              (cfg_seed),
     .flow_disable          (flow_disable),
     .update_window         (update_window),
+    .post_quiet            (post_quiet),
+    .quarter_live_out      (quarter_live),
     .in_use_count          (in_use_count),
     .alloc_ready           (alloc_ready),
     .alloc_id              (alloc_id),
@@ -287,6 +296,8 @@ module mle #(
     .in_use_count          (in_use_count),
     .update_request        (update_request),
     .update_window         (update_window),
+    .post_quiet            (post_quiet),
+    .quarter_live          (quarter_live),
     .count_header          (count_header),
     .count_match           (count_match),
     .count_miss            (count_miss),

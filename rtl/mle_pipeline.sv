@@ -23,6 +23,7 @@ module mle_pipeline #(
   output logic              post_take,
   input  logic              post_arriving,
   input  logic              post_hold,
+  input  logic [1:0]        counter_quarter,
 
   // Configuration
   input  logic              cfg_enable,
@@ -30,6 +31,8 @@ module mle_pipeline #(
   input  logic [63:0]       cfg_seed,
   output logic              flow_disable,
   output logic              update_window,
+  output logic              post_quiet,
+  output logic [3:0]        quarter_live_out,
   output logic [10:0]       in_use_count,
 
   // Tracker
@@ -122,15 +125,30 @@ module mle_pipeline #(
   logic [10:0] redo_handle6;
 
   // Stage 0: arbitration
-  logic issue_header;
-  logic issue_post;
-  logic post_first;
+  logic       issue_header;
+  logic       issue_post;
+  logic       issue_engine;
+  logic       post_first;
+  logic       header_ready0;
+  logic       post_ready0;
+  logic       engine_first;
+  logic       engine_request;
+  logic       engine_urgent;
+  logic       engine_rewrite;
+  logic [7:0] engine_set;
 
   // A post goes first unless the header was taken at or before the post's edge
   assign post_first = post_valid & (~header_valid | (post_data[159:128] != header_data[191:160]));
 
-  assign issue_header = advance & header_valid & ~post_first;
-  assign issue_post = advance & post_first & ~post_hold;
+  // A renumbering operation takes a slot that no header or post wants, or
+  // goes first once it has waited 1,024 cycles
+  assign header_ready0 = header_valid & ~post_first;
+  assign post_ready0 = post_first & ~post_hold;
+  assign engine_first = engine_request & (engine_urgent | ~(header_ready0 | post_ready0));
+
+  assign issue_header = advance & header_ready0 & ~engine_first;
+  assign issue_post = advance & post_ready0 & ~engine_first;
+  assign issue_engine = advance & engine_first;
 
   assign header_take = issue_header;
   assign post_take = issue_post;
@@ -171,6 +189,8 @@ module mle_pipeline #(
   // Stage 1: seeded hash
   logic        s1_valid_q;
   logic        s1_post_q;
+  logic        s1_engine_q;
+  logic        s1_rewrite_q;
   logic [63:0] s1_key_q;
   logic [31:0] s1_first_q;
   logic [31:0] s1_second_q;
@@ -184,14 +204,22 @@ module mle_pipeline #(
     if (!rst_n_sync) begin
       s1_valid_q <= 1'b0;
     end else if (advance) begin
-      s1_valid_q <= issue_header | issue_post;
+      s1_valid_q <= issue_header | issue_post | issue_engine;
     end
   end
 
   // Key with length and snapshot for a header, or with limit and ignore bits for a post
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (issue_post) begin
+      s1_engine_q <= issue_engine;
+      s1_rewrite_q <= engine_rewrite;
+      if (issue_engine) begin
+        s1_post_q <= 1'b0;
+        s1_key_q <= {56'd0, engine_set};
+        s1_first_q <= 32'd0;
+        s1_second_q <= 32'd0;
+        s1_sequence_q <= 32'd0;
+      end else if (issue_post) begin
         s1_post_q <= 1'b1;
         s1_key_q <= post_data[63:0];
         s1_first_q <= post_data[95:64];
@@ -216,6 +244,8 @@ module mle_pipeline #(
   // Stage 2: table access and post placement
   logic        s2_valid_q;
   logic        s2_post_q;
+  logic        s2_engine_q;
+  logic        s2_rewrite_q;
   logic [63:0] s2_key_q;
   logic [31:0] s2_first_q;
   logic [31:0] s2_second_q;
@@ -236,11 +266,13 @@ module mle_pipeline #(
   always_ff @(posedge clk) begin
     if (advance) begin
       s2_post_q <= s1_post_q;
+      s2_engine_q <= s1_engine_q;
+      s2_rewrite_q <= s1_rewrite_q;
       s2_key_q <= s1_key_q;
       s2_first_q <= s1_first_q;
       s2_second_q <= s1_second_q;
       s2_sequence_q <= s1_sequence_q;
-      s2_set_q <= set1;
+      s2_set_q <= s1_engine_q ? s1_key_q[7:0] : set1;
     end
   end
 
@@ -251,7 +283,7 @@ module mle_pipeline #(
   logic post_go2;
 
   assign disabled2 = ~enable_effective;
-  assign header_go2 = live2 & ~s2_post_q & advance;
+  assign header_go2 = live2 & ~s2_post_q & ~s2_engine_q & advance;
   assign post_go2 = live2 & s2_post_q & advance;
 
   // Post placement
@@ -316,34 +348,53 @@ module mle_pipeline #(
   assign enable_effective = cfg_enable & ~disable_pending_q;
   assign flow_disable = flow_disable_q;
 
+  // Renumbering operations at stage 2
+  // A scan reads its set like a header. A rewrite writes the kept word into
+  // its way, or the new sequence into its slot, only as it leaves stage 2.
+  logic         scan_go2;
+  logic         rewrite_go2;
+  logic         rewrite_write2;
+  logic         rewrite_ok;
+  logic [10:0]  rewrite_handle;
+  logic [127:0] rewrite_word;
+  logic [31:0]  rewrite_sequence;
+
+  assign scan_go2 = live2 & s2_engine_q & ~s2_rewrite_q & advance;
+  assign rewrite_go2 = live2 & s2_engine_q & s2_rewrite_q & advance;
+  assign rewrite_write2 = rewrite_go2 & rewrite_ok;
+
   // Match table
   logic [3:0][127:0] way_word;
   logic [127:0]      post_word;
+  logic [127:0]      write_word2;
   logic              header_read2;
   logic              table_write2;
 
-  assign header_read2 = header_go2;
+  assign header_read2 = header_go2 | scan_go2;
   assign table_write2 = post_go2 & place_table;
   assign post_word = {s2_first_q, s2_sequence_q, s2_key_q};
+  assign write_word2 = s2_engine_q ? rewrite_word : post_word;
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic write_here;
-    assign write_here = table_write2 & (free_way == 2'(way));
+    assign write_here = (table_write2 & (free_way == 2'(way)))
+                      | (rewrite_write2 & ~rewrite_handle[10] & (rewrite_handle[9:8] == 2'(way)));
 
     mle_sram_table u_way (
       .clk   (clk),
       .ce    (header_read2 | write_here),
       .we    (write_here),
       .addr  (s2_set_q),
-      .wdata (post_word),
+      .wdata (write_word2),
       .rdata (way_word[way])
     );
   end
 
-
   // Stage 3: compare
   logic        s3_valid_q;
   logic        s3_post_q;
+  logic        s3_scan_q;
+  logic        s3_renumber_q;
   logic [63:0] s3_key_q;
   logic [31:0] s3_snapshot_q;
   logic [31:0] s3_length_q;
@@ -371,18 +422,20 @@ module mle_pipeline #(
   // MIN_FREE write in between cannot make the stages disagree
   always_ff @(posedge clk) begin
     if (advance) begin
-      s3_post_q <= s2_post_q;
+      s3_post_q <= s2_post_q | (s2_engine_q & s2_rewrite_q);
+      s3_scan_q <= s2_engine_q & ~s2_rewrite_q;
+      s3_renumber_q <= s2_engine_q & s2_rewrite_q;
       s3_key_q <= s2_key_q;
       s3_snapshot_q <= s2_second_q;
       s3_length_q <= s2_first_q;
       s3_need_q <= {1'b0, s2_first_q} + {1'b0, cfg_min_free};
       s3_set_q <= s2_set_q;
       s3_disabled_q <= disabled2;
-      s3_handle_q <= post_handle2;
-      s3_placed_q <= ~refuse2;
-      s3_refused_q <= refuse2;
+      s3_handle_q <= s2_engine_q ? rewrite_handle : post_handle2;
+      s3_placed_q <= s2_engine_q ? rewrite_ok : ~refuse2;
+      s3_refused_q <= ~s2_engine_q & refuse2;
       s3_code_q <= refuse_code2;
-      s3_sequence_q <= s2_sequence_q;
+      s3_sequence_q <= s2_engine_q ? rewrite_sequence : s2_sequence_q;
     end
   end
 
@@ -417,6 +470,7 @@ module mle_pipeline #(
   logic [WILDCARD_ENTRIES-1:0]                       wild_hit3;
   logic [WILDCARD_ENTRIES-1:0]                       wild_exhausts3;
   logic [WILDCARD_ENTRIES-1:0]                       wild_fresh;
+  logic [WILDCARD_ENTRIES-1:0]                       wild_in_use;
   logic [WILDCARD_ENTRIES-1:0][WILDCARD_ENTRIES-1:0] wild_older;
   logic [WILDCARD_ENTRIES-1:0][31:0]                 wild_sequence;
   logic [WILDCARD_ENTRIES-1:0][31:0]                 wild_limit;
@@ -507,6 +561,7 @@ module mle_pipeline #(
   // Stage 4: oldest hit and reservations
   logic                                  s4_valid_q;
   logic                                  s4_post_q;
+  logic                                  s4_renumber_q;
   logic [31:0]                           s4_length_q;
   logic                                  s4_length_nonzero_q;
   logic [32:0]                           s4_need_q;
@@ -530,13 +585,14 @@ module mle_pipeline #(
     if (!rst_n_sync) begin
       s4_valid_q <= 1'b0;
     end else if (advance) begin
-      s4_valid_q <= live3;
+      s4_valid_q <= live3 & ~s3_scan_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_post_q <= s3_post_q;
+      s4_renumber_q <= s3_renumber_q;
       s4_length_q <= s3_length_q;
       s4_length_nonzero_q <= (s3_length_q != 32'd0);
       s4_need_q <= s3_need_q;
@@ -655,6 +711,7 @@ module mle_pipeline #(
   // stage 6, and in a cycle in which it waits it picks its winner again.
   logic                                  s5_valid_q;
   logic                                  s5_post_q;
+  logic                                  s5_renumber_q;
   logic                                  s5_matched_q;
   logic                                  s5_event_taken_q;
   logic [1:0]                            s5_status_q;
@@ -827,6 +884,7 @@ module mle_pipeline #(
       end
     end else begin
       s5_post_q <= s4_post_q;
+      s5_renumber_q <= s4_renumber_q;
       s5_matched_q <= matched4;
       s5_event_taken_q <= matched4;
       s5_status_q <= s4_disabled_q ? 2'd3 : 2'd2;
@@ -939,13 +997,15 @@ module mle_pipeline #(
   // Header lane read: the reselected stage-6 header, or stage 5
   logic        op5_valid;
   logic        op5_init;
+  logic        op5_renumber;
   logic [10:0] op5_handle;
   logic [31:0] op5_length;
   logic [31:0] op5_limit;
   logic [32:0] op5_need;
 
   assign op5_valid = redo_present6 ? s6_alt_matched_q : present5 & (s5_matched_q | (s5_post_q & s5_placed_q));
-  assign op5_init = ~redo_present6 & s5_post_q;
+  assign op5_init = ~redo_present6 & s5_post_q & ~s5_renumber_q;
+  assign op5_renumber = ~redo_present6 & s5_renumber_q;
   assign op5_handle = redo_present6 ? s6_alt_handle_q : s5_handle_q;
   assign op5_length = redo_present6 ? s6_length_q : s5_length_q;
   assign op5_limit = redo_present6 ? s6_alt_limit_q : s5_limit_q;
@@ -963,6 +1023,9 @@ module mle_pipeline #(
   logic [2:0][31:0] unlink_offset;
   logic [1:0]       retire_event_take;
   logic [1:0]       retire_event_return;
+  logic             move;
+  logic [1:0]       move_from;
+  logic [1:0]       move_to;
 
   // The first read of a reselected header is dropped at stage 6, so it
   // neither writes nor forwards
@@ -973,6 +1036,7 @@ module mle_pipeline #(
     .rst_n_sync          (rst_n_sync),
     .op5_valid           (op5_valid),
     .op5_init            (op5_init),
+    .op5_renumber        (op5_renumber),
     .op5_handle          (op5_handle),
     .op5_length          (op5_length),
     .op5_limit           (op5_limit),
@@ -984,6 +1048,9 @@ module mle_pipeline #(
     .op6_truncated       (truncated6),
     .op6_exhausted       (exhausted6),
     .op6_nonzero         (nonzero6),
+    .move_valid          (move),
+    .move_from           (move_from),
+    .move_to             (move_to),
     .unlink_valid        (unlink),
     .unlink_handle       (unlink_handle),
     .unlink_sequence     (unlink_sequence),
@@ -1368,6 +1435,9 @@ module mle_pipeline #(
     .place_ignore         (s2_second_q),
     .place_sequence       (s2_sequence_q),
     .place_limit          (s2_first_q),
+    .renumber_enable      (rewrite_write2 & rewrite_handle[10]),
+    .renumber_slot        (rewrite_handle[3:0]),
+    .renumber_sequence    (rewrite_sequence),
     .select_enable        (flag_write_q & flag_handle_q[10]),
     .select_slot          (flag_handle_q[3:0]),
     .select_clear_valid   (flag_clear_valid_q),
@@ -1384,6 +1454,7 @@ module mle_pipeline #(
     .hit                  (wild_hit3),
     .exhausts_fresh       (wild_exhausts3),
     .fresh                (wild_fresh),
+    .in_use               (wild_in_use),
     .older                (wild_older),
     .slot_sequence        (wild_sequence),
     .slot_limit           (wild_limit)
@@ -1414,6 +1485,24 @@ module mle_pipeline #(
   end
   assign unlink_total = 2'(unlink_q[0]) + 2'(unlink_q[1]) + 2'(unlink_q[2]);
 
+  // A rewrite moves its entry between quarters a cycle after stage 6
+  logic       move_q;
+  logic [1:0] move_from_q;
+  logic [1:0] move_to_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      move_q <= 1'b0;
+    end else begin
+      move_q <= move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    move_from_q <= move_from;
+    move_to_q <= move_to;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       in_use_q <= 11'd0;
@@ -1426,7 +1515,9 @@ module mle_pipeline #(
                 + 2'(unlink_q[1] && unlink_quarter_q[1] == 2'(quarter))
                 + 2'(unlink_q[2] && unlink_quarter_q[2] == 2'(quarter));
         quarter_count_q[quarter] <= quarter_count_q[quarter]
-                                  + 11'(placed_q && placed_quarter_q == 2'(quarter)) - 11'(leaving);
+                                  + 11'(placed_q && placed_quarter_q == 2'(quarter))
+                                  + 11'(move_q && move_to_q == 2'(quarter))
+                                  - 11'(move_q && move_from_q == 2'(quarter)) - 11'(leaving);
       end
     end
   end
@@ -1438,6 +1529,7 @@ module mle_pipeline #(
   end
 
   assign in_use_count = in_use_q;
+  assign quarter_live_out = quarter_live;
 
   // Seed and sequence writes need an empty table and no post ahead of stage 3
   logic update_window_q;
@@ -1452,6 +1544,89 @@ module mle_pipeline #(
   end
 
   assign update_window = update_window_q;
+
+  // A sequence write with entries live needs only the posts out of the way
+  logic post_quiet_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      post_quiet_q <= 1'b0;
+    end else begin
+      post_quiet_q <= ~placed2 & ~placed_q & ~post_valid & ~post_arriving
+                    & ~(s1_valid_q & s1_post_q) & ~(s2_valid_q & s2_post_q);
+    end
+  end
+
+  assign post_quiet = post_quiet_q;
+
+  // Quarters of the headers and posts still waiting or in flight
+  // A header matters up to stage 3, where it compares, and a post until it
+  // is placed. Past stage 3 a header carries its hits and never compares again.
+  logic [3:0] pending_quarters;
+
+  always_comb begin
+    pending_quarters = 4'd0;
+    if (header_valid) begin
+      pending_quarters[header_data[191:190]] = 1'b1;
+    end
+    if (s1_valid_q && !s1_post_q && !s1_engine_q) begin
+      pending_quarters[s1_second_q[31:30]] = 1'b1;
+    end
+    if (s2_valid_q && !s2_post_q && !s2_engine_q) begin
+      pending_quarters[s2_second_q[31:30]] = 1'b1;
+    end
+    if (s3_valid_q && !s3_post_q && !s3_scan_q) begin
+      pending_quarters[s3_snapshot_q[31:30]] = 1'b1;
+    end
+    if (post_valid) begin
+      pending_quarters[post_data[159:158]] = 1'b1;
+    end
+    if (s1_valid_q && s1_post_q) begin
+      pending_quarters[s1_sequence_q[31:30]] = 1'b1;
+    end
+    if (s2_valid_q && s2_post_q) begin
+      pending_quarters[s2_sequence_q[31:30]] = 1'b1;
+    end
+  end
+
+  // Renumbering engine
+  logic scan3_go;
+  logic engine_leave3;
+
+  assign scan3_go = s3_valid_q & s3_scan_q & advance;
+  assign engine_leave3 = s3_valid_q & (s3_scan_q | s3_renumber_q) & advance;
+
+  mle_renumber #(
+    .WILDCARD_ENTRIES (WILDCARD_ENTRIES)
+  ) u_renumber (
+    .clk              (clk),
+    .rst_n_sync       (rst_n_sync),
+    .counter_quarter  (counter_quarter),
+    .quarter_count    (quarter_count_q),
+    .pending_quarters (pending_quarters),
+    .op_request       (engine_request),
+    .op_urgent        (engine_urgent),
+    .op_rewrite       (engine_rewrite),
+    .op_set           (engine_set),
+    .op_issue         (issue_engine),
+    .scan2_go         (scan_go2),
+    .scan2_set        (s2_set_q),
+    .scan2_in_use     (set_in_use),
+    .rewrite2_go      (rewrite_go2),
+    .rewrite_ok       (rewrite_ok),
+    .rewrite_handle   (rewrite_handle),
+    .rewrite_word     (rewrite_word),
+    .rewrite_sequence (rewrite_sequence),
+    .scan3_go         (scan3_go),
+    .op3_leave        (engine_leave3),
+    .way_word         (way_word),
+    .slot_in_use      (wild_in_use),
+    .slot_sequence    (wild_sequence),
+    .unlink_valid     (unlink_q),
+    .unlink_handle    (unlink_handle_q),
+    .place_valid      (placed2),
+    .place_handle     (post_handle2)
+  );
 
 
   // Checks

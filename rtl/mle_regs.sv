@@ -31,6 +31,8 @@ module mle_regs (
 
   output logic        update_request,
   input  logic        update_window,
+  input  logic        post_quiet,
+  input  logic [3:0]  quarter_live,
 
   input  logic [3:0]  count_header,
   input  logic [3:0]  count_match,
@@ -55,6 +57,8 @@ module mle_regs (
   localparam logic [7:0] ADDRESS_IN_USE = 8'h06;
   localparam logic [7:0] ADDRESS_COUNTERS = 8'h10;
   localparam int COUNTERS = 12;
+
+  localparam logic [29:0] RESERVE = 30'd2048;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
@@ -152,19 +156,30 @@ module mle_regs (
   end
 
   // Seed and sequence updates
-  logic update_second;
-  logic update_apply;
-  logic apply_seed;
-  logic apply_sequence;
-  logic refuse_seed;
-  logic refuse_sequence;
+  // With entries live a new sequence must keep out of the reserved block,
+  // not go back, and leave every live entry in its quarter or the one before.
+  logic        update_second;
+  logic        apply_seed;
+  logic        apply_sequence;
+  logic        refuse_seed;
+  logic        refuse_sequence;
+  logic        sequence_window;
+  logic [31:0] sequence_ahead;
+  logic [1:0]  new_quarter;
+  logic [3:0]  quarters_allowed;
+
+  assign sequence_ahead = access_data_q - sequence_now;
+  assign new_quarter = access_data_q[31:30];
+  assign quarters_allowed = (4'b0001 << new_quarter) | (4'b0001 << (new_quarter - 2'd1));
+  assign sequence_window = update_window
+                         | (post_quiet & (access_data_q[29:0] >= RESERVE) & ~sequence_ahead[31]
+                            & ((quarter_live & ~quarters_allowed) == 4'd0));
 
   assign update_second = (access_state_q == ACCESS_UPDATE_SECOND);
-  assign update_apply = update_second & update_window;
-  assign apply_seed = update_apply & (access_address_q == ADDRESS_SEED_HI);
-  assign apply_sequence = update_apply & (access_address_q == ADDRESS_SEQUENCE);
+  assign apply_seed = update_second & update_window & (access_address_q == ADDRESS_SEED_HI);
+  assign apply_sequence = update_second & sequence_window & (access_address_q == ADDRESS_SEQUENCE);
   assign refuse_seed = update_second & ~update_window & (access_address_q == ADDRESS_SEED_HI);
-  assign refuse_sequence = update_second & ~update_window & (access_address_q == ADDRESS_SEQUENCE);
+  assign refuse_sequence = update_second & ~sequence_window & (access_address_q == ADDRESS_SEQUENCE);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -363,12 +378,15 @@ module mle_regs (
 
   // Read data and answer
   logic [31:0] read_data;
+  logic        renumbering;
+
+  assign renumbering = quarter_live[sequence_now[31:30] - 2'd1];
 
   always_comb begin
     read_data = '0;
     case (access_address_q)
       ADDRESS_CONTROL: read_data = {31'd0, enable_q};
-      ADDRESS_STATUS: read_data = {30'd0, status_q};
+      ADDRESS_STATUS: read_data = {29'd0, renumbering, status_q};
       ADDRESS_MIN_FREE: read_data = min_free_q;
       ADDRESS_SEED_LO: read_data = seed_q[31:0];
       ADDRESS_SEED_HI: read_data = seed_q[63:32];

@@ -19,6 +19,7 @@ module mle_reservation #(
   // Header lane, stage 5
   input  logic             op5_valid,
   input  logic             op5_init,
+  input  logic             op5_renumber,
   input  logic [10:0]      op5_handle,
   input  logic [31:0]      op5_length,
   input  logic [31:0]      op5_limit,
@@ -32,6 +33,11 @@ module mle_reservation #(
   output logic             op6_truncated,
   output logic             op6_exhausted,
   output logic             op6_nonzero,
+
+  // Renumbering: the entry moves between quarters unless it has unlinked
+  output logic             move_valid,
+  output logic [1:0]       move_from,
+  output logic [1:0]       move_to,
 
   // Unlinks: lane 0 header, lanes 1 and 2 retirements
   output logic [2:0]       unlink_valid,
@@ -180,6 +186,7 @@ module mle_reservation #(
   // Write stage registers
   logic [2:0]       write_valid_q;
   logic             write_init_q;
+  logic             write_renumber_q;
   logic [2:0][10:0] write_handle_q;
   logic [2:0][2:0]  forward_q;
   logic [2:0][2:0]  forward_old_q;
@@ -234,6 +241,7 @@ module mle_reservation #(
   // of the stage-6 paths
   always_ff @(posedge clk) begin
     write_init_q <= op5_init;
+    write_renumber_q <= op5_renumber;
     write_handle_q <= read_handle;
     forward_q <= forward_next;
     forward_old_q <= forward_old_next;
@@ -253,8 +261,9 @@ module mle_reservation #(
     init_sequence_q <= op5_sequence;
   end
 
-  // A killed header op neither writes nor forwards. A post init always lands.
-  assign write_live[0] = write_valid_q[0] & (write_init_q | ~op6_kill);
+  // A killed header op neither writes nor forwards. A post init and a
+  // renumbering always land.
+  assign write_live[0] = write_valid_q[0] & (write_init_q | write_renumber_q | ~op6_kill);
   assign write_live[2:1] = write_valid_q[2:1];
 
   always_comb begin
@@ -421,10 +430,23 @@ module mle_reservation #(
   always_comb begin
     if (write_init_q) begin
       write_word[0] = make_word(init_sequence_q, 1'b0, 9'd0, 32'd0);
+    end else if (write_renumber_q) begin
+      write_word[0] = make_word(init_sequence_q, base_word[0][41], base_word[0][40:32], base_word[0][31:0]);
     end else begin
       write_word[0] = make_word(base_word[0][62:42], header_exhausted, header_count_next, header_offset_next);
     end
   end
+
+  // A word that is exhausted with no message out belongs to an entry that
+  // has already unlinked, so its count is not moved. For a slot the flops
+  // before this cycle's merge decide, and a retirement that unlinks the slot
+  // in this cycle reports the new sequence instead.
+  logic [63:0] renumber_base;
+
+  assign renumber_base = header_on_wildcard ? wildcard_base : base_word[0];
+  assign move_valid = write_live[0] & write_renumber_q & ~(renumber_base[41] & (renumber_base[40:32] == 9'd0));
+  assign move_from = renumber_base[62:61];
+  assign move_to = init_sequence_q[20:19];
 
   // Retirement lane update
   logic [1:0][8:0] retire_count_next;
@@ -438,15 +460,21 @@ module mle_reservation #(
   // Wildcard words merge every lane that meets a slot in one cycle, since
   // flops need no bank slot. A header changes the offset and the flag, and
   // each lane moves the count.
+  // A renumbering on lane 0 changes only the sequence bits, so it neither
+  // reports an unlink nor hides one from the retirement lanes.
   logic [2:0][WILDCARD_ENTRIES-1:0] lane_on_slot;
+  logic [2:0][WILDCARD_ENTRIES-1:0] lane_counts;
+  logic [WILDCARD_ENTRIES-1:0]      renumber_on_slot;
   logic [WILDCARD_ENTRIES-1:0]      slot_unlinks;
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       for (int slot = 0; slot < WILDCARD_ENTRIES; slot++) begin
         lane_on_slot[lane][slot] = write_live[lane] & target_slot_q[lane][slot];
+        lane_counts[lane][slot] = lane_on_slot[lane][slot] & ((lane != 0) | ~write_renumber_q);
       end
     end
+    renumber_on_slot = lane_on_slot[0] & {WILDCARD_ENTRIES{write_renumber_q}};
   end
 
   for (genvar slot = 0; slot < WILDCARD_ENTRIES; slot++) begin : g_wildcard
@@ -460,8 +488,8 @@ module mle_reservation #(
     logic [8:0]  count_down;
 
     assign init_here = lane_on_slot[0][slot] & write_init_q;
-    assign header_here = lane_on_slot[0][slot] & ~write_init_q;
-    assign any_here = |{lane_on_slot[2][slot], lane_on_slot[1][slot], lane_on_slot[0][slot]};
+    assign header_here = lane_counts[0][slot] & ~write_init_q;
+    assign any_here = |{lane_counts[2][slot], lane_counts[1][slot], lane_counts[0][slot]};
 
     assign count_up = {8'd0, header_here & wildcard_nonzero};
     assign count_down = {8'd0, lane_on_slot[1][slot]} + {8'd0, lane_on_slot[2][slot]};
@@ -482,8 +510,9 @@ module mle_reservation #(
     always_ff @(posedge clk) begin
       if (init_here) begin
         wildcard_word_q[slot] <= make_word(init_sequence_q, 1'b0, 9'd0, 32'd0);
-      end else if (any_here) begin
-        wildcard_word_q[slot] <= make_word(wildcard_word_q[slot][62:42], exhausted_next, count_next, offset_next);
+      end else if (any_here || renumber_on_slot[slot]) begin
+        wildcard_word_q[slot] <= make_word(renumber_on_slot[slot] ? init_sequence_q : wildcard_word_q[slot][62:42],
+                                           exhausted_next, count_next, offset_next);
       end
     end
   end
@@ -495,9 +524,9 @@ module mle_reservation #(
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       logic [WILDCARD_ENTRIES-1:0] reported;
-      reported = lane_on_slot[lane] & slot_unlinks;
+      reported = lane_counts[lane] & slot_unlinks;
       for (int earlier = 0; earlier < lane; earlier++) begin
-        reported = reported & ~lane_on_slot[earlier];
+        reported = reported & ~lane_counts[earlier];
       end
       unlink_handle[lane] = write_handle_q[lane];
       unlink_sequence[lane] = base_word[lane][62:42];
@@ -507,10 +536,13 @@ module mle_reservation #(
           unlink_sequence[lane] = wildcard_base[62:42];
           unlink_offset[lane] = wildcard_offset_next;
         end else begin
+          if (|(target_slot_q[lane] & renumber_on_slot)) begin
+            unlink_sequence[lane] = init_sequence_q;
+          end
           unlink_offset[lane] = base_word[lane][31:0];
         end
       end else if (lane == 0) begin
-        unlink_valid[lane] = write_live[lane] & ~write_init_q & header_exhausted & ~header_nonzero
+        unlink_valid[lane] = write_live[lane] & ~write_init_q & ~write_renumber_q & header_exhausted & ~header_nonzero
                            & (base_word[lane][40:32] == 9'd0);
         unlink_offset[lane] = header_offset_next;
       end else begin

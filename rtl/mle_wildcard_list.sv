@@ -21,6 +21,10 @@ module mle_wildcard_list #(
   input  logic [31:0]                                      place_sequence,
   input  logic [31:0]                                      place_limit,
 
+  input  logic                                             renumber_enable,
+  input  logic [3:0]                                       renumber_slot,
+  input  logic [31:0]                                      renumber_sequence,
+
   input  logic                                             select_enable,
   input  logic [3:0]                                       select_slot,
   input  logic                                             select_clear_valid,
@@ -40,6 +44,7 @@ module mle_wildcard_list #(
   output logic [WILDCARD_ENTRIES-1:0]                      hit,
   output logic [WILDCARD_ENTRIES-1:0]                      exhausts_fresh,
   output logic [WILDCARD_ENTRIES-1:0]                      fresh,
+  output logic [WILDCARD_ENTRIES-1:0]                      in_use,
   output logic [WILDCARD_ENTRIES-1:0][WILDCARD_ENTRIES-1:0] older,
   output logic [WILDCARD_ENTRIES-1:0][31:0]                slot_sequence,
   output logic [WILDCARD_ENTRIES-1:0][31:0]                slot_limit
@@ -68,12 +73,14 @@ module mle_wildcard_list #(
 
   for (genvar slot = 0; slot < WILDCARD_ENTRIES; slot++) begin : g_slot
     logic place_here;
+    logic renumber_here;
     logic select_here;
     logic clear_here;
     logic unlink_here;
     logic slot_clock;
 
     assign place_here = place_enable & (place_slot == 4'(slot));
+    assign renumber_here = renumber_enable & (renumber_slot == 4'(slot));
     assign select_here = select_enable & (select_slot == 4'(slot));
     assign clear_here = clear_enable & (clear_slot == 4'(slot));
     assign unlink_here = (unlink_enable[0] & (unlink_slot[0] == 4'(slot)))
@@ -81,9 +88,11 @@ module mle_wildcard_list #(
                        | (unlink_enable[2] & (unlink_slot[2] == 4'(slot)));
 
     // Entry fields
+    // A renumbering rewrites only the sequence, so the other fields load
+    // under place_here behind the same gate.
     mle_clock_gate u_gate (
       .clk         (clk),
-      .enable      (place_here),
+      .enable      (place_here | renumber_here),
       .test_enable (scan_en),
       .gclk        (slot_clock)
     );
@@ -94,10 +103,12 @@ module mle_wildcard_list #(
     logic [31:0] slot_limit_q;
 
     always_ff @(posedge slot_clock) begin
-      slot_key_q <= place_key;
-      slot_ignore_q <= place_ignore;
-      slot_sequence_q <= place_sequence;
-      slot_limit_q <= place_limit;
+      if (place_here) begin
+        slot_key_q <= place_key;
+        slot_ignore_q <= place_ignore;
+        slot_limit_q <= place_limit;
+      end
+      slot_sequence_q <= place_here ? place_sequence : renumber_sequence;
     end
 
     assign key_q[slot] = slot_key_q;
@@ -169,6 +180,7 @@ module mle_wildcard_list #(
   end
 
   assign fresh = fresh_q;
+  assign in_use = in_use_q;
   assign older = older_q;
   assign slot_sequence = sequence_q;
   assign slot_limit = limit_q;
