@@ -152,6 +152,9 @@ package mle_ref_pkg;
   class ref_entry;
     int unsigned uid;
     bit [31:0] seq;
+    bit [31:0] shown_seq;
+    bit [31:0] prior_seq;
+    bit renumbered = 0;
     bit [47:0] match_bits;
     bit [31:0] ignore_bits;
     bit [15:0] source;
@@ -179,6 +182,7 @@ package mle_ref_pkg;
     function new(int unsigned uid, bit [31:0] seq, bit [127:0] post);
       this.uid = uid;
       this.seq = seq;
+      this.shown_seq = seq;
       match_bits = post[47:0];
       source = post[63:48];
       limit = post[95:64];
@@ -348,6 +352,8 @@ package mle_ref_pkg;
       op.entry.taken = cycle;
       op.cycle = cycle;
       sequence_counter += 1;
+      if (sequence_counter[29:0] == 0)
+        sequence_counter[29:0] = 30'd2048;
       ops.push_back(op);
       return op.entry;
     endfunction
@@ -685,7 +691,7 @@ package mle_ref_pkg;
           end
         end
         REG_SEQUENCE: begin
-          if (live.size() == 0)
+          if (live.size() == 0 || sequence_write_allowed(data))
             sequence_counter = data;
           else
             status[1] = 1;
@@ -695,6 +701,32 @@ package mle_ref_pkg;
             counter[address - REG_HEADERS] = 0;
         end
       endcase
+    endfunction
+
+    // With entries live: out of the reserved block, not back, and every live quarter the new one or the one
+    // before it
+    function bit sequence_write_allowed(bit [31:0] data);
+      bit [31:0] ahead;
+      ahead = data - sequence_counter;
+      if (data[29:0] < 30'd2048 || ahead[31])
+        return 0;
+      foreach (live[i])
+        if (live[i].shown_seq[31:30] != data[31:30] && live[i].shown_seq[31:30] != data[31:30] - 2'd1)
+          return 0;
+      return 1;
+    endfunction
+
+    // A renumbered sequence lies in the reserved block of a later quarter. Renumbering keeps the order, so
+    // the model goes on ordering by the posted sequence and only follows the one that results show; the
+    // one before stays acceptable for headers that were in flight.
+    function void follow_renumbering(ref_entry entry, bit [31:0] seen);
+      if (seen == entry.shown_seq || (entry.renumbered && seen == entry.prior_seq))
+        return;
+      if (seen[29:0] < 30'd2048 && seen[31:30] != entry.shown_seq[31:30]) begin
+        entry.prior_seq = entry.shown_seq;
+        entry.shown_seq = seen;
+        entry.renumbered = 1;
+      end
     endfunction
 
     // Expected register content; mask gives the bits the specification defines
@@ -793,7 +825,8 @@ package mle_ref_pkg;
       expected[1:0] = result_status;
       expected[63:32] = winner.offset;
       expected[95:64] = granted;
-      expected[127:96] = winner.seq;
+      follow_renumbering(winner, seen[127:96]);
+      expected[127:96] = (winner.renumbered && seen[127:96] == winner.prior_seq) ? winner.prior_seq : winner.shown_seq;
       expected[9:2] = granted == 0 ? 8'd0 : seen[9:2];
       expected[20:10] = seen[20:10];
       if (seen !== expected)
@@ -892,7 +925,8 @@ package mle_ref_pkg;
         early = null;
         position = -1;
         foreach (live[j]) begin
-          if (live[j].seq[18:0] != seen[31:13])
+          if (live[j].seq[18:0] != seen[31:13] && live[j].shown_seq[18:0] != seen[31:13]
+              && !(seen[31:24] == 0 && live[j].handle_known && live[j].handle == seen[12:2]))
             continue;
           if (!live[j].done) begin
             if (live[j].exhausted)

@@ -2064,8 +2064,15 @@
           refused++;
           model.status[1] = 1;
         end else begin
-          racing.seq = target;
-          model.sequence_counter = target + 1;
+          // With the post's entry live the write may also land after the post
+          reg_peek(REG_SEQUENCE, value);
+          if (value == target + 1) begin
+            racing.seq = target;
+            racing.shown_seq = target;
+            model.sequence_counter = target + 1;
+          end else begin
+            model.sequence_counter = target;
+          end
         end
         reg_check(REG_SEQUENCE);
         if (status_value[1])
