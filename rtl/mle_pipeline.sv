@@ -375,6 +375,11 @@ module mle_pipeline #(
   assign post_word = {s2_first_q, s2_sequence_q, s2_key_q};
   assign write_word2 = s2_engine_q ? rewrite_word : post_word;
 
+  // Sequence for a wildcard slot, selected by operation type alone
+  logic [31:0] slot_sequence2;
+
+  assign slot_sequence2 = s2_engine_q ? rewrite_sequence : s2_sequence_q;
+
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic write_here;
     assign write_here = (table_write2 & (free_way == 2'(way)))
@@ -1433,11 +1438,10 @@ module mle_pipeline #(
     .place_slot           (wildcard_free_slot),
     .place_key            (s2_key_q),
     .place_ignore         (s2_second_q),
-    .place_sequence       (s2_sequence_q),
+    .place_sequence       (slot_sequence2),
     .place_limit          (s2_first_q),
     .renumber_enable      (rewrite_write2 & rewrite_handle[10]),
     .renumber_slot        (rewrite_handle[3:0]),
-    .renumber_sequence    (rewrite_sequence),
     .select_enable        (flag_write_q & flag_handle_q[10]),
     .select_slot          (flag_handle_q[3:0]),
     .select_clear_valid   (flag_clear_valid_q),

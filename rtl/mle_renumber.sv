@@ -77,9 +77,9 @@ module mle_renumber #(
   assign active = (quarter_count[source] != 11'd0);
 
   // A header or post from another quarter that is still waiting or in
-  // flight holds the engine. The flag is registered, which is safe because
-  // such an item exists one cycle before it can be seen here only at a
-  // quarter change, and a rewrite also checks the quarter at stage 2.
+  // flight holds the engine. The flag is registered. A new item of that kind
+  // can only appear at a quarter change, which a rewrite checks at stage 2
+  // without delay.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       quarter_q <= 2'd0;
@@ -137,13 +137,13 @@ module mle_renumber #(
   assign restart = quarter_moved | watch_hit | hold_q;
 
   // Unlinks on the set of a scan
-  function automatic logic [3:0] set_unlinks(input logic [7:0] set);
+  function automatic logic [3:0] set_unlinks(input logic [7:0] set, input logic [2:0] valid,
+                                              input logic [2:0][10:0] handle);
     logic [3:0] mask;
     mask = 4'd0;
     for (int lane = 0; lane < 3; lane++) begin
       for (int way = 0; way < 4; way++) begin
-        if (unlink_valid[lane] && !unlink_handle[lane][10] && unlink_handle[lane][7:0] == set
-            && unlink_handle[lane][9:8] == 2'(way)) begin
+        if (valid[lane] && !handle[lane][10] && handle[lane][7:0] == set && handle[lane][9:8] == 2'(way)) begin
           mask[way] = 1'b1;
         end
       end
@@ -161,13 +161,13 @@ module mle_renumber #(
   always_ff @(posedge clk) begin
     if (scan2_go) begin
       scan3_set_q <= scan2_set;
-      scan3_in_use_q <= scan2_in_use & ~set_unlinks(scan2_set);
+      scan3_in_use_q <= scan2_in_use & ~set_unlinks(scan2_set, unlink_valid, unlink_handle);
     end else begin
       scan3_in_use_q <= scan3_in_use;
     end
   end
 
-  assign scan3_in_use = scan3_in_use_q & ~set_unlinks(scan3_set_q);
+  assign scan3_in_use = scan3_in_use_q & ~set_unlinks(scan3_set_q, unlink_valid, unlink_handle);
 
   // Youngest way of quarter q-1 in the set
   // Live entries never share a sequence, and the lower way wins a tie of

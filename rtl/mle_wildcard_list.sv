@@ -23,7 +23,6 @@ module mle_wildcard_list #(
 
   input  logic                                             renumber_enable,
   input  logic [3:0]                                       renumber_slot,
-  input  logic [31:0]                                      renumber_sequence,
 
   input  logic                                             select_enable,
   input  logic [3:0]                                       select_slot,
@@ -88,13 +87,23 @@ module mle_wildcard_list #(
                        | (unlink_enable[2] & (unlink_slot[2] == 4'(slot)));
 
     // Entry fields
-    // A renumbering rewrites only the sequence, so the other fields load
-    // under place_here behind the same gate.
+    // A renumbering rewrites only the sequence, which therefore has a gate
+    // of its own. Its data comes already selected, so that the placement
+    // decision reaches only the gate enables and not the data pins.
+    logic sequence_clock;
+
     mle_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (place_here),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    mle_clock_gate u_sequence_gate (
       .clk         (clk),
       .enable      (place_here | renumber_here),
       .test_enable (scan_en),
-      .gclk        (slot_clock)
+      .gclk        (sequence_clock)
     );
 
     logic [63:0] slot_key_q;
@@ -103,12 +112,13 @@ module mle_wildcard_list #(
     logic [31:0] slot_limit_q;
 
     always_ff @(posedge slot_clock) begin
-      if (place_here) begin
-        slot_key_q <= place_key;
-        slot_ignore_q <= place_ignore;
-        slot_limit_q <= place_limit;
-      end
-      slot_sequence_q <= place_here ? place_sequence : renumber_sequence;
+      slot_key_q <= place_key;
+      slot_ignore_q <= place_ignore;
+      slot_limit_q <= place_limit;
+    end
+
+    always_ff @(posedge sequence_clock) begin
+      slot_sequence_q <= place_sequence;
     end
 
     assign key_q[slot] = slot_key_q;
