@@ -1069,7 +1069,15 @@ Sequence renumbering adds the engine, whose main cost is two 128-bit words
 with their handles and sequences (the set's youngest and the pass's youngest),
 the six 30-bit compares among the ways of a set and about 40 flops of
 control, and a 128-bit write-data select in front of the way SRAMs. We
-estimate it at about 330 flops and 2,500 to 3,500 cells in all.
+estimated it at about 330 flops and 2,500 to 3,500 cells in all. The
+synthesis of the first RTL with the engine, on the reselection RTL of commit
+c88fcfe, gave 72,003 cells and 15,626 registers, 3,824 cells more than the
+68,179 of that RTL alone (run synth_renumber). Its worst path by the
+synthesis estimate was new, from the stage-2 set through the placement
+decision into the wildcard slot fields, because loading only the sequence on
+a renumbering had put the placement select in front of every data pin of a
+slot. The sequence now has a clock gate of its own, which adds six gates,
+and that RTL has not been synthesized.
 
 The wildcard list is not where most of the cells go. A hierarchical synthesis
 of the 8-entry RTL puts them as below. The figures are approximate, because

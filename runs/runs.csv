@@ -36,3 +36,4 @@ route_port_buffers,route,14.8,0,15.0,267,0,21259
 final_port_buffers,final,20.9,0,13.1,,0,21259
 port_buffers_trial,final,17.1,0,9.9,,0,21469
 place_reselect,place,35.9,0.0,-2.7,,,19852
+synth_renumber,synth,-277.5,-47839,,,,18797
