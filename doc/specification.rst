@@ -640,9 +640,11 @@ once the engine's operations of the old pass have left stage 3, when:
 A placement on the kept handle cannot happen without an unlink of that
 handle first, so the second watch only backs up the first. At stage 2 a
 rewrite checks again that the kept entry is still valid and not unlinking
-in that cycle, that the counter is still in quarter q and that no hold
-condition stands. If any check fails it writes nothing and passes as an
-empty slot.
+in that cycle, that the counter is still in quarter q, that no hold
+condition stands and that its number is below the last one given in quarter
+q. The last check can only fail after a counting fault, and an assertion in
+the engine reports it. If any check fails the rewrite writes nothing and
+passes as an empty slot.
 
 A move must not change what any header sees. A header sees an entry only when
 the entry's sequence is before its snapshot, and a header whose snapshot lies
