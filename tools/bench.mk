@@ -12,7 +12,7 @@ BENCH_DIR := build/tb
 
 # One entry a run; commas separate the plusargs of a run
 BENCH_RUNS := test=virus test=latency test=random,seed=1 test=random,seed=2 test=order test=overflow \
-	test=completions test=reset_core test=reset_ring test=registers test=backpressure
+	test=completions test=reset_core test=reset_ring test=registers test=backpressure test=exhaustion
 
 VERILATOR ?= verilator
 POPPY ?= poppy
