@@ -70,7 +70,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=exhaustion"
     ]
   },
   "spec": "doc/specification.rst",

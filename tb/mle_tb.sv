@@ -109,6 +109,8 @@ module mle_tb;
   longint completions_seen = 0;
   longint events_seen = 0;
   longint posts_seen = 0;
+  int key_posts[bit [63:0]];
+  longint channel_completions[2] = '{0, 0};
   longint last_post_cycle = -100;
   ref_entry last_post_entry;
 
@@ -244,12 +246,17 @@ module mle_tb;
     if (post_valid && post_ready) begin
       last_post_entry = model.post_taken(post_data);
       posts_seen++;
+      if (key_posts.exists(post_data[63:0]))
+        key_posts[post_data[63:0]]++;
+      else
+        key_posts[post_data[63:0]] = 1;
       last_post_cycle = cycle;
     end
     for (int channel = 0; channel < 2; channel++)
       if (cpl_valid[channel] && cpl_ready[channel]) begin
         model.completion_taken(channel, cpl_data[channel]);
         completions_seen++;
+        channel_completions[channel]++;
       end
     if (res_valid && res_ready) begin
       if ($isunknown(res_data))
@@ -605,6 +612,7 @@ module mle_tb;
       "reset_ring":   tests.test_reset_ring();
       "registers":    tests.test_registers();
       "backpressure": tests.test_backpressure();
+      "exhaustion":   tests.test_exhaustion();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     tests.finish_bench();

@@ -2152,4 +2152,181 @@
       quiet_settings();
       check_registers();
     endtask
+
+    // Entries of a few keys used up in turn, two 4 KB messages each, with a header offered every cycle and
+    // posts refilling the keys. The second header on an entry exhausts it while younger headers to the same
+    // key are one to three cycles behind. The window runs from the first header taken to the last, and the
+    // last headers miss, so that no header of the window waits for a retirement after it closes.
+    task test_exhaustion();
+      bit [63:0] keys[6];
+      bit [63:0] spare;
+      int sent[6];
+      int stream_keys[$];
+      int stream;
+      int tail;
+      int total;
+      int current;
+      int run_left;
+      int post_turn;
+      int starved;
+      int gaps;
+      int first_header;
+      int first_result;
+      int behind[4];
+      int exhaustions;
+      longint from_cycle;
+      longint to_cycle;
+      longint window;
+      longint posts_in_window;
+      longint events_in_window;
+      longint completions_in_window[2];
+      longint posts_at[longint];
+      longint events_at[longint];
+      longint completions_at[2][longint];
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      bit [31:0] replays_before;
+      bit [31:0] replays_after;
+      real rate;
+      watchdog_ns = 80000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1024);
+      stream = 2400;
+      tail = 8;
+
+      // Four 8 KB entries of each key, and a key that nothing matches
+      foreach (keys[k]) begin
+        keys[k] = fresh_key();
+        sent[k] = 0;
+        for (int n = 0; n < 4; n++)
+          send_post(post_for(keys[k], 8192));
+      end
+      spare = fresh_key();
+      drain("exhaustion fill");
+      reg_write(REG_RETIRE_CONFLICTS, 0);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
+      reg_peek(REG_REPLAYS, replays_before);
+
+      // Stream: runs of one to five headers per key, a post whenever a key has fewer than four entries
+      first_header = header_cycles.size();
+      first_result = result_log.size();
+      total = 0;
+      current = 0;
+      run_left = 0;
+      post_turn = 0;
+      starved = 0;
+      gaps = 0;
+      from_cycle = -1;
+      while (total < stream + tail || header_items.size() > 0 || hdr_valid) begin
+        if (post_items.size() < 2 && total < stream)
+          for (int n = 0; n < 6; n++) begin
+            int k;
+            k = (post_turn + n) % 6;
+            if (key_load(keys[k], 0) < 4) begin
+              send_post(post_for(keys[k], 8192));
+              post_turn = k + 1;
+              break;
+            end
+          end
+        while (header_items.size() < 2 && total < stream + tail) begin
+          int pick;
+          pick = -1;
+          if (total < stream) begin
+            if (run_left > 0 && 2 * key_posts[keys[current]] > sent[current]) begin
+              pick = current;
+            end else begin
+              int candidates[$];
+              foreach (keys[k])
+                if (k != current && key_posts.exists(keys[k]) && 2 * key_posts[keys[k]] > sent[k])
+                  candidates.push_back(k);
+              if (candidates.size() > 0) begin
+                pick = candidates[stimulus_rng.range(0, candidates.size() - 1)];
+                run_left = stimulus_rng.range(1, 5);
+              end
+            end
+          end
+          if (pick < 0) begin
+            if (total < stream)
+              starved++;
+            send_header(header_for(spare, 4096));
+          end else begin
+            current = pick;
+            run_left--;
+            sent[pick]++;
+            send_header(header_for(keys[pick], 4096));
+          end
+          stream_keys.push_back(pick);
+          total++;
+        end
+        ticks(1);
+        posts_at[cycle] = posts_seen;
+        events_at[cycle] = events_seen;
+        completions_at[0][cycle] = channel_completions[0];
+        completions_at[1][cycle] = channel_completions[1];
+        if (from_cycle < 0 && header_cycles.size() > first_header)
+          from_cycle = header_cycles[first_header];
+        if (from_cycle >= 0 && header_cycles.size() < first_header + stream + tail && !hdr_valid)
+          gaps++;
+      end
+      to_cycle = header_cycles[first_header + stream + tail - 1];
+      drain("exhaustion stream");
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
+      reg_peek(REG_REPLAYS, replays_after);
+
+      // Exhaustions of a used entry, by the number of headers to its key right behind, each taken at most
+      // two cycles after the one before it (a post may sit between them)
+      foreach (behind[n])
+        behind[n] = 0;
+      for (int i = 0; i < stream; i++) begin
+        bit [191:0] result;
+        int younger;
+        result = result_log[first_result + i];
+        if (stream_keys[i] < 0 || result[1:0] != ST_MATCHED || result[63:32] != 4096)
+          continue;
+        younger = 0;
+        for (int j = i + 1; j <= i + 3 && j < stream; j++) begin
+          if (stream_keys[j] != stream_keys[i]
+              || header_cycles[first_header + j] - header_cycles[first_header + j - 1] > 2)
+            break;
+          younger++;
+        end
+        behind[younger]++;
+      end
+      exhaustions = behind[1] + behind[2] + behind[3];
+
+      window = to_cycle - from_cycle + 1;
+      posts_in_window = posts_at[to_cycle] - posts_at[from_cycle - 1];
+      events_in_window = events_at[to_cycle] - events_at[from_cycle - 1];
+      for (int channel = 0; channel < 2; channel++)
+        completions_in_window[channel] = completions_at[channel][to_cycle] - completions_at[channel][from_cycle - 1];
+      rate = 100.0 * (stream + tail) / (window - posts_in_window - events_in_window
+                                        - (conflicts_after - conflicts_before));
+      $display("exhaustion window: C %0d cycles, H %0d headers, P %0d posts, U %0d unlink events, R %0d retirement conflicts",
+               window, stream + tail, posts_in_window, events_in_window, conflicts_after - conflicts_before);
+      $display("exhaustion window: %0d and %0d completions on channels 0 and 1, %0d headers with no entry left",
+               completions_in_window[0], completions_in_window[1], starved);
+      $display("exhaustions of a used entry with younger headers behind: %0d (1 behind %0d, 2 behind %0d, 3 behind %0d, none %0d)",
+               exhaustions, behind[1], behind[2], behind[3], behind[0]);
+      $display("REPLAYS over the stream: %0d", replays_after - replays_before);
+      $display("exhaustion window: header rate %0.2f%% with no slot allowed for the unlinks",
+               100.0 * (stream + tail) / (window - posts_in_window - (conflicts_after - conflicts_before)));
+      $display("FIGURE exhaustion_header_rate_pct %0.2f", rate);
+
+      if (window < 2000)
+        fail($sformatf("exhaustion window holds %0d cycles, fewer than 2000", window));
+      if (gaps > 0)
+        fail($sformatf("exhaustion window: hdr_valid low in %0d cycles", gaps));
+      if (exhaustions < 100 || behind[1] == 0 || behind[2] == 0 || behind[3] == 0)
+        fail($sformatf("exhaustion stream built %0d exhaustions with younger headers behind (1, 2, 3: %0d %0d %0d)",
+                       exhaustions, behind[1], behind[2], behind[3]));
+      if (completions_in_window[0] == 0 || completions_in_window[1] == 0)
+        fail("exhaustion window: a completion channel retired nothing");
+
+      // What is left of each key, then the registers
+      foreach (keys[k])
+        for (int n = 0; n < 4; n++)
+          send_header(header_for(keys[k], 32'hFFFF_FFFF));
+      drain("exhaustion end");
+      check_registers();
+    endtask
   endclass
