@@ -164,6 +164,7 @@ package mle_ref_pkg;
     bit [31:0] offset = 0;
     int outstanding = 0;
     bit exhausted = 0;
+    bit exhaustion_open = 0;
     bit done = 0;
     bit unlinked = 0;
     int results = 0;
@@ -235,6 +236,8 @@ package mle_ref_pkg;
     ref_entry entry = null;
     bit [7:0] address = 0;
     bit [31:0] data = 0;
+    bit racing = 0;
+    bit [31:0] racing_min_free = 0;
   endclass
 
   // A result as it was taken
@@ -253,6 +256,10 @@ package mle_ref_pkg;
     bit [31:0] sequence_counter;
     bit [1:0] status;
     bit [31:0] counter[12];
+
+    // A MIN_FREE write on its way through the ring, which headers taken meanwhile may or may not use
+    bit min_free_racing = 0;
+    bit [31:0] racing_min_free = 0;
 
     // Entries and messages
     ref_entry live[$];
@@ -318,6 +325,7 @@ package mle_ref_pkg;
       expected_refusals.delete();
       expected_codes.delete();
       claims.delete();
+      min_free_racing = 0;
 
       // Results of headers still in the pipeline are lost
       results_taken = headers_taken;
@@ -335,6 +343,8 @@ package mle_ref_pkg;
       op.header = data;
       op.snapshot = sequence_counter;
       op.cycle = cycle;
+      op.racing = min_free_racing;
+      op.racing_min_free = racing_min_free;
       ops.push_back(op);
       headers_taken++;
       count(REG_HEADERS);
@@ -428,6 +438,32 @@ package mle_ref_pkg;
       if (entry.exhausted && entry.outstanding == 0 && !entry.done) begin
         entry.done = 1;
         count(REG_UNLINKS);
+      end
+    endfunction
+
+    // A MIN_FREE write has been sent. The design applies it at some edge before its answer, and a header
+    // uses the value in force when it enters stage 3, so every header from a few cycles before the request
+    // to the answer may use either value. Such a header may leave its entry's exhaustion open, to be
+    // settled by the next result on the entry or by its unlink event.
+    function void min_free_sent(bit [31:0] data);
+      min_free_racing = 1;
+      racing_min_free = data;
+      foreach (ops[i])
+        if (ops[i].kind == OP_HEADER && ops[i].cycle + 8 >= cycle) begin
+          ops[i].racing = 1;
+          ops[i].racing_min_free = data;
+        end
+    endfunction
+
+    function void min_free_settled();
+      min_free_racing = 0;
+    endfunction
+
+    function void settle_exhaustion(ref_entry entry, bit exhausted);
+      entry.exhaustion_open = 0;
+      if (exhausted) begin
+        entry.exhausted = 1;
+        check_done(entry);
       end
     endfunction
 
@@ -769,7 +805,14 @@ package mle_ref_pkg;
         return;
       end
 
-      winner = find_winner(op.header, op.snapshot);
+      // An entry whose exhaustion is open is settled by what this header got
+      forever begin
+        winner = find_winner(op.header, op.snapshot);
+        if (winner == null || !winner.exhaustion_open)
+          break;
+        settle_exhaustion(winner, !((seen[1:0] == ST_MATCHED || seen[1:0] == ST_TRUNCATED)
+                                    && seen[127:96] == winner.seq));
+      end
       if (winner == null) begin
         count(REG_MISSES);
         expected[1:0] = ST_NO_MATCH;
@@ -803,8 +846,14 @@ package mle_ref_pkg;
 
       winner.offset += granted;
       winner.results++;
-      if (result_status == ST_TRUNCATED || free_space - granted < min_free)
-        winner.exhausted = 1;
+      if (result_status == ST_TRUNCATED || free_space - granted < min_free) begin
+        if (op.racing && free_space - granted >= op.racing_min_free && result_status != ST_TRUNCATED)
+          winner.exhaustion_open = 1;
+        else
+          winner.exhausted = 1;
+      end else if (op.racing && free_space - granted < op.racing_min_free) begin
+        winner.exhaustion_open = 1;
+      end
       if (granted != 0) begin
         if (result.msg == null) begin
           drop_message(result);
@@ -894,8 +943,10 @@ package mle_ref_pkg;
         foreach (live[j]) begin
           if (live[j].seq[18:0] != seen[31:13])
             continue;
+          if (live[j].exhaustion_open && live[j].outstanding == 0)
+            settle_exhaustion(live[j], 1);
           if (!live[j].done) begin
-            if (live[j].exhausted)
+            if (live[j].exhausted || live[j].exhaustion_open)
               early = live[j];
             continue;
           end
@@ -969,6 +1020,11 @@ package mle_ref_pkg;
     // Everything sent has been answered and every exhausted, idle entry has unlinked
     function void check_quiet(string where);
       settle();
+
+      // Quiet, with every message retired: an entry that was exhausted has unlinked by now
+      foreach (live[i])
+        if (live[i].exhaustion_open)
+          settle_exhaustion(live[i], 0);
       if (ops.size() > 0)
         fail($sformatf("%s: %0d requests without their result", where, ops.size()));
       if (results.size() > 0)

@@ -205,6 +205,8 @@
     task reg_write(bit [7:0] address, bit [31:0] data);
       bit [5:0] status;
       bit [31:0] value;
+      if (address == REG_MIN_FREE)
+        model.min_free_sent(data);
       ring_access(1, address, data, status, value);
       if (!is_register(address)) begin
         if (status != RING_NO_REG)
@@ -214,6 +216,7 @@
       if (status != RING_DONE)
         fail($sformatf("write of %s: status %0d", reg_name(address), status));
       model.write_taken(address, data);
+      model.min_free_settled();
     endtask
 
     // Every register but the two that count pipeline events
@@ -1891,6 +1894,84 @@
       check_registers();
     endtask
 
+    // MIN_FREE written while fresh entries are predicted. Each key has two entries of 1,000 bytes, and a
+    // header of 600 bytes on the first is followed at once by one of 100 bytes. With 500 stage 4 sees the
+    // first entry exhausted and with 100 it does not, so the second header shows which value the first one
+    // used. The write lands somewhere in the stream: every header before that point must use the old
+    // value and every one after it the new, each entry must unlink once its messages retire if and only if
+    // it was exhausted, and a fresh entry never replays.
+    task min_free_race(bit lowering, int offset);
+      bit [63:0] keys[12];
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [47:0] answer;
+      bit found;
+      bit [31:0] replays;
+      bit [31:0] value;
+      bit used_new[12];
+      int first;
+      int old_count;
+      old_value = lowering ? 500 : 100;
+      new_value = lowering ? 100 : 500;
+      reg_write(REG_MIN_FREE, old_value);
+      foreach (keys[k]) begin
+        keys[k] = fresh_key();
+        send_post(post_for(keys[k], 1000));
+        send_post(post_for(keys[k], 1000));
+      end
+      drain("MIN_FREE race posts");
+      reg_peek(REG_REPLAYS, replays);
+
+      // The write, then the stream. The write has landed 22 to 28 cycles after the ring edge that sends it.
+      first = result_log.size();
+      model.min_free_sent(new_value);
+      ring_send(make_ring_request(1, REG_MIN_FREE, new_value));
+      @(posedge ring_clk);
+      ticks(10 + offset);
+      foreach (keys[k]) begin
+        send_header(header_for(keys[k], 600));
+        send_header(header_for(keys[k], 100));
+      end
+      wait_inputs_idle();
+      ring_wait_answer(answer, found, 64);
+      if (!found || answer[39:32] != REG_MIN_FREE || !answer[46] || answer[45:40] != RING_DONE)
+        fail($sformatf("MIN_FREE write racing headers answered %h", answer));
+      model.write_taken(REG_MIN_FREE, new_value);
+      model.min_free_settled();
+      drain("MIN_FREE race");
+      reg_check(REG_IN_USE);
+      reg_peek(REG_REPLAYS, value);
+      if (value != replays)
+        fail($sformatf("MIN_FREE race: %0d replays on fresh entries", value - replays));
+
+      // Which value each first header used, in arrival order
+      old_count = 0;
+      foreach (keys[k]) begin
+        bit [191:0] head;
+        bit [191:0] next;
+        head = result_log[first + 2 * k];
+        next = result_log[first + 2 * k + 1];
+        used_new[k] = lowering == (next[127:96] == head[127:96]);
+        if (!used_new[k])
+          old_count++;
+        if (k > 0 && used_new[k - 1] && !used_new[k])
+          fail($sformatf("MIN_FREE race: header %0d used the new value and header %0d after it the old", k - 1, k));
+      end
+      $display("MIN_FREE %0d to %0d, stream %0d cycles after the ring edge: %0d of 12 first headers used the old value",
+               old_value, new_value, 10 + offset, old_count);
+      if (old_count == 0 || old_count == 12)
+        fail($sformatf("MIN_FREE race: the write did not land within the stream (%0d of 12 used the old value)",
+                       old_count));
+
+      // What is left of each key, one header at a time
+      foreach (keys[k]) begin
+        send_header(header_for(keys[k], 32'hFFFF_FFFF));
+        send_header(header_for(keys[k], 32'hFFFF_FFFF), 8);
+      end
+      drain("MIN_FREE race end");
+      reg_check(REG_IN_USE);
+    endtask
+
     // Register map, ring protocol and refused seed and sequence writes
     task test_registers();
       bit [31:0] value;
@@ -2074,6 +2155,13 @@
         drain("sequence race");
       end
       $display("sequence writes racing a post: %0d of 8 refused", refused);
+      check_registers();
+
+      // MIN_FREE raised and lowered while the first header on each fresh entry is predicted
+      for (int offset = 0; offset < 2; offset++) begin
+        min_free_race(1, offset);
+        min_free_race(0, offset);
+      end
       check_registers();
 
       // Requests for other nodes and answers from them pass through
