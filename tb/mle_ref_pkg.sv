@@ -83,6 +83,42 @@ package mle_ref_pkg;
     return difference != 0 && (!difference[31] || difference[30:0] == 0);
   endfunction
 
+  // Set hash: the key {source, match bits} XORed with the seed, two rounds of rotate-and-XOR followed by
+  // chi, and each set bit the parity of the mixed word under its own mask. The specification does not list
+  // the eight masks, so these are the hash unit's.
+  localparam bit [63:0] HASH_MASKS[8] = '{
+    64'h8511_4002_08C1_1382,
+    64'h5806_6600_8140_0845,
+    64'h4000_8342_F08C_2480,
+    64'h10D0_0298_4500_3031,
+    64'h4481_0228_401C_B030,
+    64'h1000_1008_1A43_5CA1,
+    64'h010C_0808_4881_40BD,
+    64'h8095_0801_1201_7504
+  };
+
+  function automatic bit [63:0] rotate_left(bit [63:0] word, int amount);
+    return (word << amount) | (word >> (64 - amount));
+  endfunction
+
+  function automatic bit [63:0] hash_round(bit [63:0] word, int first, int second);
+    bit [63:0] spread;
+    bit [63:0] mixed;
+    spread = word ^ rotate_left(word, first) ^ rotate_left(word, second);
+    for (int i = 0; i < 64; i++)
+      mixed[i] = spread[i] ^ (~spread[(i + 1) % 64] & spread[(i + 2) % 64]);
+    return mixed;
+  endfunction
+
+  function automatic bit [7:0] hash_set(bit [63:0] key, bit [63:0] seed);
+    bit [63:0] mixed;
+    bit [7:0] set;
+    mixed = hash_round(hash_round(key ^ seed, 19, 41), 7, 50);
+    for (int i = 0; i < 8; i++)
+      set[i] = ^(mixed & HASH_MASKS[i]);
+    return set;
+  endfunction
+
   function automatic bit is_counter(bit [7:0] address);
     return address >= REG_HEADERS && address <= REG_CPL_ERRORS;
   endfunction
@@ -897,6 +933,9 @@ package mle_ref_pkg;
         else if (!entry.table_possible)
           fail($sformatf("%s puts %s in the table, but its set was full", where, entry.describe()));
         if (entry.exact) begin
+          if (handle[7:0] != hash_set(entry.key, seed))
+            fail($sformatf("%s puts key %h in set %0d, but the hash under seed %h gives set %0d", where,
+                           entry.key, handle[7:0], seed, hash_set(entry.key, seed)));
           if (key_set.exists(entry.key) && key_set[entry.key] != handle[7:0])
             fail($sformatf("%s puts key %h in set %0d, earlier in set %0d", where, entry.key, handle[7:0],
                            key_set[entry.key]));

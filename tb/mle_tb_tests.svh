@@ -942,6 +942,49 @@
       check_registers();
     endtask
 
+    // Five exact keys that the hash puts in one set under the seed in force, posted into an empty table.
+    // The first four take ways 0 to 3 of that set and the fifth takes wildcard slot 0.
+    task hash_collisions();
+      bit [63:0] keys[5];
+      bit [7:0] set;
+      int found;
+      int first;
+      keys[0] = fresh_key();
+      set = hash_set(keys[0], model.seed);
+      found = 1;
+      for (int tries = 0; tries < 20000 && found < 5; tries++) begin
+        bit [63:0] key;
+        key = fresh_key();
+        if (hash_set(key, model.seed) == set)
+          keys[found++] = key;
+      end
+      if (found < 5) begin
+        fail($sformatf("only %0d keys found in set %0d", found, set));
+        return;
+      end
+      foreach (keys[i])
+        send_post(post_for(keys[i], 100));
+      wait_inputs_idle();
+      ticks(6);
+      first = result_log.size();
+      foreach (keys[i])
+        send_header(header_for(keys[i], 10));
+      drain("five keys in one set");
+      foreach (keys[i]) begin
+        bit [10:0] expected;
+        expected = i < 4 ? {1'b0, 2'(i), set} : 11'h400;
+        if (handle_of(first + i) != expected)
+          fail($sformatf("key %0d of five in set %0d has handle 0x%03h, expected 0x%03h", i, set,
+                         handle_of(first + i), expected));
+      end
+      $display("five keys in set %0d under seed %h: handles %03h %03h %03h %03h %03h", set, model.seed,
+               handle_of(first), handle_of(first + 1), handle_of(first + 2), handle_of(first + 3),
+               handle_of(first + 4));
+      foreach (keys[i])
+        send_header(header_for(keys[i], 32'hFFFF_FFFF));
+      drain("five keys used up");
+    endtask
+
     // Overflow: a key past its set, a full wildcard list, flow control, a full unlink queue, sequences
     task test_overflow();
       bit [63:0] key;
@@ -955,6 +998,15 @@
       watchdog_ns = 80000.0;
       quiet_settings();
       reg_write(REG_MIN_FREE, 1);
+
+      // Five keys of one set, under the reset seed and under another
+      hash_collisions();
+      reg_write(REG_SEED_LO, 32'h0F0F_1234);
+      reg_write(REG_SEED_HI, 32'hC001_D00D);
+      hash_collisions();
+      reg_write(REG_SEED_LO, 0);
+      reg_write(REG_SEED_HI, 0);
+      check_configuration();
 
       // Six posts of one key before any match: four ways, then the wildcard list
       key = fresh_key();
