@@ -224,7 +224,7 @@
       for (int address = 0; address <= REG_IN_USE; address++)
         reg_check(address);
       for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++)
-        if (address != REG_REPLAYS && address != REG_RETIRE_CONFLICTS)
+        if (address != REG_RESELECTS && address != REG_RETIRE_CONFLICTS)
           reg_check(address);
     endtask
 
@@ -444,6 +444,41 @@
           fail($sformatf("header %0d of a short burst took %0d cycles, the first alone %0d", i, other, latency));
       end
       drain("latency");
+
+      // Four entries of 8,192 bytes for one key and eight headers of 4,096 bytes on consecutive edges, with
+      // MIN_FREE at 1,024. Every second header exhausts its entry with the next two on it, so each pair
+      // takes a cycle longer than the one before, and RESELECTS counts 3.
+      reg_write(REG_MIN_FREE, 1024);
+      reg_write(REG_RESELECTS, 0);
+      key = fresh_key();
+      for (int i = 0; i < 4; i++)
+        send_post(post_for(key, 8192));
+      wait_inputs_idle();
+      ticks(16);
+      first = header_cycles.size();
+      for (int i = 0; i < 8; i++)
+        send_header(header_for(key, 4096));
+      wait_results();
+      for (int i = 0; i < 8; i++) begin
+        other = result_cycles[first + i] - header_cycles[first + i];
+        if (header_cycles[first + i] != header_cycles[first] + i)
+          fail($sformatf("header %0d of eight on one key taken at +%0d", i, header_cycles[first + i] - header_cycles[first]));
+        if (other != latency + i / 2)
+          fail($sformatf("header %0d of eight on four entries took %0d cycles, expected %0d", i, other, latency + i / 2));
+      end
+      drain("latency with reselections");
+      begin
+        bit [31:0] reselects;
+        reg_peek(REG_RESELECTS, reselects);
+        $display("eight headers on four entries: latencies %0d %0d %0d %0d %0d %0d %0d %0d, RESELECTS %0d",
+                 result_cycles[first] - header_cycles[first], result_cycles[first + 1] - header_cycles[first + 1],
+                 result_cycles[first + 2] - header_cycles[first + 2], result_cycles[first + 3] - header_cycles[first + 3],
+                 result_cycles[first + 4] - header_cycles[first + 4], result_cycles[first + 5] - header_cycles[first + 5],
+                 result_cycles[first + 6] - header_cycles[first + 6], result_cycles[first + 7] - header_cycles[first + 7],
+                 reselects);
+        if (reselects != 3)
+          fail($sformatf("RESELECTS counts %0d for three exhaustions with younger headers on the entry", reselects));
+      end
       check_registers();
       $display("FIGURE header_latency_cycles %0d", latency);
       if (latency > 9)
@@ -678,17 +713,17 @@
         end
       end
       drain("random end");
-      reg_peek(REG_REPLAYS, value);
-      $display("replays seen: %0d", value);
+      reg_peek(REG_RESELECTS, value);
+      $display("reselections seen: %0d", value);
       check_registers();
     endtask
 
-    // Arrival order: same-edge and next-cycle posts, streams, replays, forwarding, zero lengths
+    // Arrival order: same-edge and next-cycle posts, streams, reselections, forwarding, zero lengths
     task test_order();
       bit [63:0] key;
       bit [63:0] other;
       bit [31:0] value;
-      bit [31:0] replays;
+      bit [31:0] reselects;
       int first;
       int hits;
       int zero_lengths[6] = '{0, 60, 0, 40, 0, 5};
@@ -744,8 +779,8 @@
         fail($sformatf("only %0d of 6 headers came in the cycle after their post", hits));
       drain("next cycle");
 
-      // A stream of headers to one key over use-once entries: one result per cycle, no replay
-      reg_peek(REG_REPLAYS, replays);
+      // A stream of headers to one key over use-once entries: one result per cycle, no reselection
+      reg_peek(REG_RESELECTS, reselects);
       key = fresh_key();
       for (int i = 0; i < 10; i++)
         send_post(post_for(key, 64));
@@ -759,9 +794,9 @@
         if (result_cycles[first + i] != result_cycles[first] + i || header_cycles[first + i] != header_cycles[first] + i)
           fail($sformatf("use-once stream: header %0d taken at +%0d and its result at +%0d", i,
                          header_cycles[first + i] - header_cycles[first], result_cycles[first + i] - result_cycles[first]));
-      reg_peek(REG_REPLAYS, value);
-      if (value != replays)
-        fail($sformatf("use-once stream caused %0d replays", value - replays));
+      reg_peek(REG_RESELECTS, value);
+      if (value != reselects)
+        fail($sformatf("use-once stream caused %0d reselections", value - reselects));
 
       // A managed entry exhausted with a header one, two and three cycles behind
       for (int gap = 1; gap <= 3; gap++) begin
@@ -897,10 +932,10 @@
         quiet_settings();
       end
 
-      // A non-fresh entry exhausted with the next header on it and a fresh entry behind. The squashed
-      // header on the fresh entry cleared its fresh bit, which the replay must restore, so that the header
-      // after it skips the entry at once and causes no second replay.
-      reg_write(REG_REPLAYS, 0);
+      // A non-fresh entry exhausted with the next header on it and a fresh entry behind. The header on the
+      // fresh entry is held while the other selects again, and the header after it must still skip the
+      // entry at once and cause no second reselection.
+      reg_write(REG_RESELECTS, 0);
       cpl_split_percent = 30;
       for (int rep = 0; rep < 200; rep++) begin
         bit [63:0] fresh;
@@ -915,12 +950,12 @@
         send_header(header_for(fresh, rep % 3 == 0 ? 0 : 25));
         wait_inputs_idle();
       end
-      drain("replays");
+      drain("reselections");
       quiet_settings();
-      reg_peek(REG_REPLAYS, value);
-      $display("replays after 200 exhaustions with a header behind: %0d", value);
+      reg_peek(REG_RESELECTS, value);
+      $display("reselections after 200 exhaustions with a header behind: %0d", value);
       if (value != 200)
-        fail($sformatf("REPLAYS counts %0d after 200 replays", value));
+        fail($sformatf("RESELECTS counts %0d after 200 exhaustions with a header behind", value));
       check_registers();
 
       // Nothing leaked: every ID and slot can still be used
@@ -934,11 +969,11 @@
         send_header(header_for(key, 4));
       ticks(500);
       if (model.results_taken - first != 256)
-        fail($sformatf("after the replays, %0d results came with no completions, expected 256",
+        fail($sformatf("after the reselections, %0d results came with no completions, expected 256",
                        model.results_taken - first));
       dma_mode = DMA_RANDOM;
       send_header(header_for(key, 32'hFFFF_FFFF));
-      drain("after replays");
+      drain("after reselections");
       check_registers();
     endtask
 
@@ -1309,11 +1344,10 @@
     endtask
 
     // Each probed entry is exhausted at the reservation, as it is not fresh, with a header right behind
-    // it, so the pipeline replays. Once all probed entries of a set have unlinked, the set's keys are
+    // it, which must select again. Once all probed entries of a set have unlinked, the set's keys are
     // posted again in one go as fresh entries with real limits, and they take its ways in order. A header
-    // that uses up such an entry rides in a squashed window, and the undo must restore the entry's valid
-    // and fresh bits. When the header runs again, the next header to the key then skips the entry without
-    // a second replay. REPLAYS must count exactly one replay for each probed entry.
+    // that uses up such an entry is held while the reselection before it runs, and the next header to
+    // the key must still skip the entry at once. RESELECTS must count exactly one for each probed entry.
     task cycle_table();
       bit [63:0] order[$];
       bit [63:0] set_keys[256][$];
@@ -1321,11 +1355,11 @@
       int full_sets[$];
       bit [63:0] ready[$];
       bit [31:0] limits[bit [63:0]];
-      int squashes;
+      int exhaustions;
       int used;
       int groups;
       longint group_start;
-      bit [31:0] replays;
+      bit [31:0] reselects;
       foreach (killed[set])
         killed[set] = 0;
       foreach (table_keys[i])
@@ -1352,17 +1386,17 @@
             order.push_back(keys[k]);
         end
       end
-      reg_write(REG_REPLAYS, 0);
+      reg_write(REG_RESELECTS, 0);
       quiet_settings();
       dma_mode = DMA_HOLD;
       cpl_split_percent = 40;
-      squashes = 0;
+      exhaustions = 0;
       used = 0;
       groups = 0;
       group_start = 0;
       while (order.size() > 0 || full_sets.size() > 0 || ready.size() > 0) begin
         // Completions only between groups of headers, because a retirement on the bank of the header
-        // that uses a fresh entry would stall it at stage 4 and keep it out of the squashed window
+        // that uses a fresh entry would stall it at stage 4 and keep it out of the held window
         groups++;
         if (groups % 24 == 0) begin
           wait_results();
@@ -1373,9 +1407,9 @@
           ticks(6);
           dma_mode = DMA_HOLD;
         end
-        // The pair that squashes must enter the pipeline back to back. A header held in the skid buffer
-        // while the last replay runs could trail its pair by a cycle, and stage 4 would then drop the
-        // exhausted entry without a replay, so each group waits until the last one has replayed.
+        // The pair that reselects must enter the pipeline back to back. A header held in the skid buffer
+        // while the last reselection runs could trail its pair by a cycle, and stage 4 would then drop the
+        // exhausted entry without a reselection, so each group waits until the last one is done.
         wait_inputs_idle();
         while (cycle < group_start + 12)
           ticks(1);
@@ -1386,13 +1420,13 @@
           key = order.pop_front();
           send_header(header_for(key, 1));
           send_header(header_for(key, 0));
-          squashes++;
+          exhaustions++;
           set = model.key_set_of(key);
           killed[set]++;
           if (killed[set] == set_keys[set].size())
             full_sets.push_back(set);
         end else if (ready.size() > 0) begin
-          // Wildcard entries, touched once, squash for the last fresh entries
+          // Wildcard entries, touched once, reselect for the last fresh entries
           bit [63:0] key;
           key = fresh_key();
           send_post(post_for(key, 0, 32'h0000_000F));
@@ -1401,7 +1435,7 @@
           wait_results();
           send_header(header_for(key, 1));
           send_header(header_for(key, 0));
-          squashes++;
+          exhaustions++;
         end
         if (ready.size() > 0) begin
           bit [63:0] key;
@@ -1435,11 +1469,11 @@
       end
       quiet_settings();
       drain("table cycled");
-      reg_peek(REG_REPLAYS, replays);
-      $display("table cycled by cycle %0d: %0d replays for %0d squashing headers, %0d fresh entries used up",
-               cycle, replays, squashes, used);
-      if (replays != squashes)
-        fail($sformatf("REPLAYS counts %0d after %0d exhaustions with a header behind", replays, squashes));
+      reg_peek(REG_RESELECTS, reselects);
+      $display("table cycled by cycle %0d: %0d reselections for %0d exhaustions with a header behind, %0d fresh entries used up",
+               cycle, reselects, exhaustions, used);
+      if (reselects != exhaustions)
+        fail($sformatf("RESELECTS counts %0d after %0d exhaustions with a header behind", reselects, exhaustions));
     endtask
 
     function void shuffle(ref bit [63:0] keys[$]);
@@ -1951,14 +1985,14 @@
     // first entry exhausted and with 100 it does not, so the second header shows which value the first one
     // used. The write lands somewhere in the stream: every header before that point must use the old
     // value and every one after it the new, each entry must unlink once its messages retire if and only if
-    // it was exhausted, and a fresh entry never replays.
+    // it was exhausted, and a fresh entry never causes a reselection.
     task min_free_race(bit lowering, int offset);
       bit [63:0] keys[12];
       bit [31:0] old_value;
       bit [31:0] new_value;
       bit [47:0] answer;
       bit found;
-      bit [31:0] replays;
+      bit [31:0] reselects;
       bit [31:0] value;
       bit used_new[12];
       int first;
@@ -1972,7 +2006,7 @@
         send_post(post_for(keys[k], 1000));
       end
       drain("MIN_FREE race posts");
-      reg_peek(REG_REPLAYS, replays);
+      reg_peek(REG_RESELECTS, reselects);
 
       // The write, then the stream. The write has landed 22 to 28 cycles after the ring edge that sends it.
       first = result_log.size();
@@ -1992,9 +2026,9 @@
       model.min_free_settled();
       drain("MIN_FREE race");
       reg_check(REG_IN_USE);
-      reg_peek(REG_REPLAYS, value);
-      if (value != replays)
-        fail($sformatf("MIN_FREE race: %0d replays on fresh entries", value - replays));
+      reg_peek(REG_RESELECTS, value);
+      if (value != reselects)
+        fail($sformatf("MIN_FREE race: %0d reselections on fresh entries", value - reselects));
 
       // Which value each first header used, in arrival order
       old_count = 0;
@@ -2325,8 +2359,8 @@
       longint completions_at[2][longint];
       bit [31:0] conflicts_before;
       bit [31:0] conflicts_after;
-      bit [31:0] replays_before;
-      bit [31:0] replays_after;
+      bit [31:0] reselects_before;
+      bit [31:0] reselects_after;
       real rate;
       watchdog_ns = 80000.0;
       quiet_settings();
@@ -2345,7 +2379,7 @@
       drain("exhaustion fill");
       reg_write(REG_RETIRE_CONFLICTS, 0);
       reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
-      reg_peek(REG_REPLAYS, replays_before);
+      reg_peek(REG_RESELECTS, reselects_before);
 
       // Stream: runs of one to five headers per key, a post whenever a key has fewer than four entries
       first_header = header_cycles.size();
@@ -2411,7 +2445,7 @@
       to_cycle = header_cycles[first_header + stream + tail - 1];
       drain("exhaustion stream");
       reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
-      reg_peek(REG_REPLAYS, replays_after);
+      reg_peek(REG_RESELECTS, reselects_after);
 
       // Exhaustions of a used entry, by the number of headers to its key right behind, each taken at most
       // two cycles after the one before it (a post may sit between them)
@@ -2447,7 +2481,7 @@
                completions_in_window[0], completions_in_window[1], starved);
       $display("exhaustions of a used entry with younger headers behind: %0d (1 behind %0d, 2 behind %0d, 3 behind %0d, none %0d)",
                exhaustions, behind[1], behind[2], behind[3], behind[0]);
-      $display("REPLAYS over the stream: %0d", replays_after - replays_before);
+      $display("RESELECTS over the stream: %0d", reselects_after - reselects_before);
       $display("exhaustion window: header rate %0.2f%% with no slot allowed for the unlinks",
                100.0 * (stream + tail) / (window - posts_in_window - (conflicts_after - conflicts_before)));
       $display("FIGURE exhaustion_header_rate_pct %0.2f", rate);
