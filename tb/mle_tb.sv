@@ -119,6 +119,13 @@ module mle_tb;
   bit ring_reset_acted = 0;
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
+  int core_release_edges = 8;
+  int ring_release_edges = 8;
+
+  // Transfers at the three edges after rst_n falls, which take place and are then lost: headers, posts,
+  // completions on channels 0 and 1, results and events
+  int reset_transfers[6] = '{default: 0};
+  longint last_cpl_cycle[2] = '{-1, -1};
 
   // Input queues
   typedef struct {
@@ -219,14 +226,29 @@ module mle_tb;
     end
     if (!rst_n) begin
       core_reset_edges++;
-      if (core_reset_edges >= 2)
+      core_release_edges = 0;
+      if (core_reset_edges >= 4)
         core_reset_acted = 1;
-      if (core_reset_acted && (hdr_ready !== 0 || post_ready !== 0 || cpl_ready !== 0 || res_valid !== 0
-                               || unlink_valid !== 0))
-        fail($sformatf("core in reset, but a ready or valid is not 0 (hdr %b post %b cpl %b res %b unlink %b)",
-                       hdr_ready, post_ready, cpl_ready, res_valid, unlink_valid));
+      if (core_reset_edges <= 3) begin
+        reset_transfers[0] += hdr_valid && hdr_ready === 1'b1;
+        reset_transfers[1] += post_valid && post_ready === 1'b1;
+        reset_transfers[2] += cpl_valid[0] && cpl_ready[0] === 1'b1;
+        reset_transfers[3] += cpl_valid[1] && cpl_ready[1] === 1'b1;
+        reset_transfers[4] += res_valid === 1'b1 && res_ready;
+        reset_transfers[5] += unlink_valid === 1'b1 && unlink_ready;
+      end else if (hdr_ready !== 0 || post_ready !== 0 || cpl_ready !== 0 || res_valid !== 0
+                   || unlink_valid !== 0) begin
+        fail($sformatf("edge %0d after rst_n fell: a ready or valid is not 0 (hdr %b post %b cpl %b res %b unlink %b)",
+                       core_reset_edges, hdr_ready, post_ready, cpl_ready, res_valid, unlink_valid));
+      end
     end else begin
       core_reset_edges = 0;
+      if (core_release_edges < 8)
+        core_release_edges++;
+      if (core_reset_acted && core_release_edges <= 4
+          && (hdr_ready !== 0 || post_ready !== 0 || cpl_ready !== 0 || res_valid !== 0 || unlink_valid !== 0))
+        fail($sformatf("edge %0d after rst_n rose: a ready or valid is not 0 (hdr %b post %b cpl %b res %b unlink %b)",
+                       core_release_edges, hdr_ready, post_ready, cpl_ready, res_valid, unlink_valid));
       if (core_reset_acted && $isunknown({hdr_ready, post_ready, cpl_ready, res_valid, unlink_valid}))
         fail("a core ready or valid is unknown after reset");
       observe();
@@ -257,6 +279,7 @@ module mle_tb;
         model.completion_taken(channel, cpl_data[channel]);
         completions_seen++;
         channel_completions[channel]++;
+        last_cpl_cycle[channel] = cycle;
       end
     if (res_valid && res_ready) begin
       if ($isunknown(res_data))
@@ -519,12 +542,19 @@ module mle_tb;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 2)
+      ring_release_edges = 0;
+      if (ring_reset_edges >= 4)
         ring_reset_acted = 1;
-      if (ring_reset_acted && ring_out_valid !== 0)
-        fail("ring in reset, but ring_out_valid is not 0");
+      if (ring_reset_edges <= 3 && ring_reset_acted && ring_out_valid === 1'b1)
+        ring_observe(ring_out_data);
+      else if (ring_reset_edges >= 4 && ring_out_valid !== 0)
+        fail($sformatf("ring edge %0d after ring_rst_n fell: ring_out_valid is not 0", ring_reset_edges));
     end else begin
       ring_reset_edges = 0;
+      if (ring_release_edges < 8)
+        ring_release_edges++;
+      if (ring_reset_acted && ring_release_edges <= 4 && ring_out_valid !== 0)
+        fail($sformatf("ring edge %0d after ring_rst_n rose: ring_out_valid is not 0", ring_release_edges));
       if (ring_reset_acted && $isunknown(ring_out_valid))
         fail("ring_out_valid is unknown after reset");
       if (ring_out_valid === 1'b1)

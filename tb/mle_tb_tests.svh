@@ -249,8 +249,8 @@
       ticks(3);
       #0.4;
       rst_n = 1;
-      ticks(4);
-      ring_ticks(3);
+      ticks(5);
+      ring_ticks(4);
       if (hdr_ready !== 1'b1 || post_ready !== 1'b1 || cpl_ready !== 2'b11)
         fail($sformatf("readies not up after reset (hdr %b post %b cpl %b)", hdr_ready, post_ready, cpl_ready));
     endtask
@@ -1827,6 +1827,276 @@
       $display("wildcard round %0d: %0d pairs retired in one cycle", round, pairs);
     endtask
 
+    function string port_name(int port);
+      case (port)
+        0: return "header";
+        1: return "post";
+        2: return "completion 0";
+        3: return "completion 1";
+        4: return "result";
+        default: return "unlink";
+      endcase
+    endfunction
+
+    // A reset input changes 0.3 core cycles after a core edge and at least 0.6 ns before the next ring edge,
+    // so that both domains count their edges from the next one
+    task reset_moment();
+      real phase;
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        phase = $realtime - 3.3 - 10.0 * $floor(($realtime - 3.3) / 10.0);
+        if (phase > 0.2 && phase < 9.4)
+          break;
+      end
+    endtask
+
+    // A ring reset input changes 2.7 ns after a ring edge
+    task ring_reset_moment();
+      @(posedge ring_clk);
+      #2.7;
+    endtask
+
+    // Every core port busy as rst_n falls: a header, a post and a completion on each channel offered, a
+    // result and an event waiting. All of them are transferred at the three edges after the fall and then
+    // lost, every ready and valid is 0 from the fourth edge on and for the first four edges after rst_n
+    // rises, and a header, a post and a completion on each channel waiting then are taken at the fifth. The
+    // ring node answers status 1 to a request taken at the third ring edge after the rise, and carries one
+    // taken at the fourth to the core.
+    task core_reset_ports(int rep);
+      bit [63:0] key;
+      bit [63:0] used_up;
+      bit [47:0] answer;
+      bit found;
+      int earlier[6];
+      longint firsts[4];
+      longint counts[4];
+      longint release_cycle;
+      longint header_count;
+      quiet_settings();
+      key = fresh_key();
+      used_up = fresh_key();
+      send_post(post_for(key, 1000000));
+      send_post(post_for(used_up, 0));
+      drain("ports before core reset");
+
+      // A result and an event held at the port
+      res_ready_mode = READY_OFF;
+      unlink_ready_mode = READY_OFF;
+      dma_mode = DMA_HOLD;
+      send_header(header_for(key, 10));
+      send_header(header_for(used_up, 5));
+      wait_inputs_idle();
+      ticks(16);
+      if (res_valid !== 1'b1 || unlink_valid !== 1'b1)
+        fail("no result and event waiting before the core reset");
+
+      // Input ports offered on every edge
+      for (int i = 0; i < 10; i++) begin
+        send_header(header_for(key, 10));
+        send_post(post_for(fresh_key(), 100));
+      end
+      for (int n = 0; n < 8; n++) begin
+        cpl_forced[0].push_back(make_completion(8'd5, 1));
+        cpl_forced[1].push_back(make_completion(8'd133, 1));
+      end
+      ticks(1 + rep);
+      foreach (earlier[i])
+        earlier[i] = reset_transfers[i];
+      reset_moment();
+      core_reset_begin();
+      res_ready_mode = READY_ON;
+      unlink_ready_mode = READY_ON;
+      res_ready <= 1;
+      unlink_ready <= 1;
+      ticks(6);
+      for (int port = 0; port < 6; port++)
+        if (reset_transfers[port] == earlier[port])
+          fail($sformatf("no transfer on the %s port in the three edges after rst_n fell", port_name(port)));
+      $display("core reset %0d: transfers in the three edges after the fall %0d %0d %0d %0d %0d %0d", rep,
+               reset_transfers[0] - earlier[0], reset_transfers[1] - earlier[1], reset_transfers[2] - earlier[2],
+               reset_transfers[3] - earlier[3], reset_transfers[4] - earlier[4], reset_transfers[5] - earlier[5]);
+      header_items.delete();
+      post_items.delete();
+      dma_flush();
+      dma_mode = DMA_RANDOM;
+
+      // Waiting for the first cycle after the reset
+      ticks(4);
+      send_header(header_for(key, 10));
+      send_post(post_for(key, 100));
+      cpl_forced[0].push_back(make_completion(8'd7, 1));
+      cpl_forced[1].push_back(make_completion(8'd140, 1));
+      header_count = model.headers_taken;
+      ring_ticks(2);
+      reset_moment();
+      core_reset_end();
+      release_cycle = cycle;
+      fork
+        begin
+          @(posedge ring_clk);
+          repeat (rep)
+            @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_send(make_ring_request(0, REG_CONTROL, 0));
+        end
+      join_none
+
+      // The first transfer on each input port after the rise, by edge
+      firsts = '{-1, -1, -1, -1};
+      counts = '{posts_seen, completions_seen, channel_completions[0], channel_completions[1]};
+      ticks(1);
+      for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+        ticks(1);
+        if (firsts[0] < 0 && model.headers_taken != header_count)
+          firsts[0] = edge_count;
+        if (firsts[1] < 0 && posts_seen != counts[0])
+          firsts[1] = edge_count;
+        if (firsts[2] < 0 && channel_completions[0] != counts[2])
+          firsts[2] = edge_count;
+        if (firsts[3] < 0 && channel_completions[1] != counts[3])
+          firsts[3] = edge_count;
+      end
+      for (int port = 0; port < 4; port++)
+        if (firsts[port] != 5)
+          fail($sformatf("first transfer on the %s port after the core reset at edge %0d, expected 5", port_name(port),
+                         firsts[port]));
+      ring_wait_answer(answer, found, 30);
+      if (!found)
+        fail("no answer to the access right after the core reset");
+      else if (rep == 0 && answer != {1'b1, 1'b0, RING_IN_RESET, REG_CONTROL, 32'h0})
+        fail($sformatf("request taken at the third ring edge after rst_n rose answered %h, expected status 1", answer));
+      else if (rep == 1 && answer != {1'b1, 1'b0, RING_DONE, REG_CONTROL, 32'h1})
+        fail($sformatf("request taken at the fourth ring edge after rst_n rose answered %h, expected CONTROL as 1",
+                       answer));
+      drain("ports after core reset");
+      check_configuration();
+      $display("core reset %0d with every port busy: first transfers at edge 5, ring answer %h", rep, answer);
+    endtask
+
+    // A core reset at one ring cycle of a register write or read. The access gets exactly one answer, the
+    // normal one or status 1 with data 0, a request taken while the node sees the core in reset gets
+    // status 1 at once, and afterwards every register holds its reset value.
+    task core_reset_during_access(bit write, int offset);
+      bit [47:0] answer;
+      bit found;
+      longint fall_ring;
+      reg_write(REG_MIN_FREE, 32'h0000_5A5A);
+      ring_send(make_ring_request(write, REG_MIN_FREE, 32'h0000_A5A5));
+      ring_ticks(offset);
+      reset_moment();
+      core_reset_begin();
+      fall_ring = ring_cycle;
+      ring_wait_answer(answer, found, 20);
+      if (!found)
+        fail($sformatf("no answer to a %s when a core reset came %0d ring cycles after it",
+                       write ? "write" : "read", offset));
+      else if (answer[39:32] != REG_MIN_FREE || answer[46] != write
+               || !(answer[45:40] == RING_IN_RESET && answer[31:0] == 0
+                    || answer[45:40] == RING_DONE && answer[31:0] == (write ? 0 : 32'h5A5A)))
+        fail($sformatf("%s with a core reset %0d ring cycles after it answered %h", write ? "write" : "read",
+                       offset, answer));
+      while (ring_cycle < fall_ring + 4)
+        ring_ticks(1);
+      ring_send(make_ring_request(0, REG_SEQUENCE, 0));
+      ring_wait_answer(answer, found, 4);
+      if (!found || answer != {1'b1, 1'b0, RING_IN_RESET, REG_SEQUENCE, 32'h0})
+        fail($sformatf("request during a core reset answered %h, expected status 1 at once", found ? answer : 48'h0));
+      reset_moment();
+      core_reset_end();
+      ticks(6);
+      ring_ticks(4);
+      foreach (ring_answers[i])
+        fail($sformatf("second answer %h to an access met by a core reset", ring_answers[i]));
+      ring_answers.delete();
+      reg_check(REG_MIN_FREE);
+      reg_check(REG_CONTROL);
+    endtask
+
+    // A ring reset at one ring cycle of a register access (0 a write of MIN_FREE, 1 a read of it, 2 a write
+    // that clears COMPLETIONS). The access gets no answer unless the answer left before the reset's third
+    // edge, a write is either lost or performed with the data sent, and a read changes nothing. A request
+    // taken at the fourth edge after the rise gets the normal answer.
+    task ring_reset_during_access(int kind, int offset);
+      bit [47:0] answer;
+      bit found;
+      bit [47:0] request;
+      bit [31:0] old_value;
+      bit [31:0] value;
+      bit [7:0] address;
+      bit [5:0] status;
+      address = kind == 2 ? REG_COMPLETIONS : REG_MIN_FREE;
+      if (kind == 2) begin
+        reg_peek(REG_COMPLETIONS, old_value);
+      end else begin
+        old_value = 32'h0000_5A5A + offset;
+        reg_write(REG_MIN_FREE, old_value);
+      end
+      request = make_ring_request(kind != 1, address, 32'h00A5_A5A5);
+      if (kind == 0)
+        model.min_free_sent(32'h00A5_A5A5);
+      ring_send(request);
+      ring_ticks(offset);
+      ring_reset_moment();
+      ring_rst_n = 0;
+      ring_ticks(6);
+      ring_rst_n = 1;
+
+      // What left the node before the reset acted, then a read taken at the fourth edge after the rise
+      if (ring_answers.size() > 1)
+        fail($sformatf("%0d answers to one access met by a ring reset", ring_answers.size()));
+      if (ring_answers.size() > 0) begin
+        answer = ring_answers.pop_front();
+        if (answer[39:32] != address || answer[46] != (kind != 1) || answer[45:40] != RING_DONE
+            || answer[31:0] != (kind == 1 ? old_value : 0))
+          fail($sformatf("access met by a ring reset %0d cycles after it answered %h", offset, answer));
+      end
+      repeat (2)
+        @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_send(make_ring_request(0, address, 0));
+      ring_wait_answer(answer, found, 40);
+      if (!found || answer[39:32] != address || answer[46] || answer[45:40] != RING_DONE) begin
+        fail($sformatf("read taken at the fourth edge after a ring reset answered %h", answer));
+        return;
+      end
+      value = answer[31:0];
+      case (kind)
+        0: begin
+          if (value != old_value && value != 32'h00A5_A5A5)
+            fail($sformatf("MIN_FREE reads %h after a write of 00a5a5a5 met a ring reset, was %h", value, old_value));
+          model.write_taken(REG_MIN_FREE, value);
+          model.min_free_settled();
+        end
+        1: begin
+          if (value != old_value)
+            fail($sformatf("MIN_FREE reads %h after a read met a ring reset, was %h", value, old_value));
+        end
+        default: begin
+          if (value != old_value && value != 0)
+            fail($sformatf("COMPLETIONS reads %0d after a write met a ring reset, was %0d", value, old_value));
+          model.counter[REG_COMPLETIONS - REG_HEADERS] = value;
+        end
+      endcase
+    endtask
+
+    // Words for other nodes taken at the first two ring edges after ring_rst_n falls are passed on, and
+    // those taken at the third and fourth are not
+    task ring_reset_pass_on();
+      @(negedge ring_clk);
+      ring_send_pass(make_ring_request(0, 8'h51, 32'h0000_0051, 6'd2), make_ring_request(0, 8'h51, 32'h0000_0051, 6'd1));
+      ring_send_pass(make_ring_request(1, 8'h52, 32'h0000_0052, 6'd3), make_ring_request(1, 8'h52, 32'h0000_0052, 6'd2));
+      ring_send(make_ring_request(0, 8'h53, 32'h0000_0053, 6'd2));
+      ring_send(make_ring_request(0, 8'h54, 32'h0000_0054, 6'd2));
+      ring_reset_moment();
+      ring_rst_n = 0;
+      ring_ticks(6);
+      ring_rst_n = 1;
+      ring_ticks(6);
+      if (ring_pass_expected.size() != 0)
+        fail($sformatf("%0d words taken before the ring reset acted were not passed on", ring_pass_expected.size()));
+    endtask
+
     // Core reset alone, in mid-traffic, twice
     task test_reset_core();
       bit [5:0] status;
@@ -1855,8 +2125,7 @@
           stale = dma_ids[0][0];
         else if (dma_ids[1].size() > 0)
           stale = dma_ids[1][0];
-        @(posedge clk);
-        #(period_ns * 0.3);
+        reset_moment();
         core_reset_begin();
         ticks(rep == 0 ? 12 : 3);
 
@@ -1878,14 +2147,14 @@
         post_count = posts_seen;
         completion_count = completions_seen;
         ticks(2);
-        #(period_ns * 0.2);
+        reset_moment();
         core_reset_end();
         release_cycle = cycle;
         ticks(6);
         if (model.headers_taken == header_count || posts_seen == post_count || completions_seen == completion_count)
           fail("a header, post or completion waiting at the end of the core reset was not taken");
-        else if (header_cycles[header_count] - release_cycle > 4)
-          fail($sformatf("first header taken %0d cycles after the core reset ended",
+        else if (header_cycles[header_count] - release_cycle != 5)
+          fail($sformatf("first header taken at edge %0d after the core reset ended, expected 5",
                          header_cycles[header_count] - release_cycle));
         else
           $display("core reset %0d: first header taken %0d cycles after the reset input rose", rep,
@@ -1902,13 +2171,22 @@
         quiet_settings();
         check_registers();
       end
+
+      // Every port busy at the fall, and the first transfers after the rise
+      for (int rep = 0; rep < 2; rep++)
+        core_reset_ports(rep);
+
+      // A core reset at every ring cycle of a write and of a read
+      for (int offset = 0; offset < 10; offset++) begin
+        core_reset_during_access(1, offset);
+        core_reset_during_access(0, offset);
+      end
+      check_registers();
     endtask
 
-    // Ring reset alone, with an access crossing and traffic running
+    // Ring reset alone: at every ring cycle of a write, a read and a counter clear, in mid-traffic, and with
+    // words for other nodes passing
     task test_reset_ring();
-      bit [47:0] answer;
-      bit found;
-      bit [31:0] value;
       watchdog_ns = 60000.0;
       make_pool(16);
       quiet_settings();
@@ -1918,60 +2196,25 @@
       reg_write(REG_SEQUENCE, 32'h0000_1000);
       check_registers();
 
+      // Headers, posts and completions run on while the ring resets
       for (int rep = 0; rep < 2; rep++) begin
         random_settings(80, 80);
         fork
           random_traffic(300);
         join_none
         ticks(100);
-
-        // A write of the value MIN_FREE already has is crossing when the ring reset arrives
-        ring_send(make_ring_request(1, REG_MIN_FREE, 5));
-        ring_ticks(rep + 1);
-        #2.7;
-        ring_rst_n = 0;
-        ring_answers.delete();
-        ring_ticks(3);
-        ring_send(make_ring_request(0, REG_CONTROL, 0));
-        ring_ticks(4);
-        #1.9;
-        ring_rst_n = 1;
-
-        // An access in the first cycle after the ring reset ends
-        @(posedge ring_clk);
-        @(negedge ring_clk);
-        ring_send(make_ring_request(0, REG_MIN_FREE, 0));
-        ring_wait_answer(answer, found, 40);
-        if (!found)
-          fail("no answer to the access in the first cycle after the ring reset");
-        else if (answer[39:32] != REG_MIN_FREE || answer[46] || answer[45:40] != RING_DONE || answer[31:0] != 5)
-          fail($sformatf("first answer after the ring reset is %h, expected MIN_FREE read as 5", answer));
-        ring_ticks(20);
-        foreach (ring_answers[i])
-          fail($sformatf("answer %h after a ring reset belongs to no access", ring_answers[i]));
-        ring_answers.delete();
-
-        // The core ran on: check it and read every register
+        ring_reset_during_access(0, 1 + rep);
         wait_traffic();
         drain("ring reset");
         quiet_settings();
         check_registers();
       end
 
-      // A write that changes MIN_FREE, crossing at the reset with the core idle
-      ring_send(make_ring_request(1, REG_MIN_FREE, 9));
-      ring_ticks(2);
-      #1.3;
-      ring_rst_n = 0;
-      ring_ticks(5);
-      ring_rst_n = 1;
-      ring_ticks(3);
-      ring_answers.delete();
-      reg_peek(REG_MIN_FREE, value);
-      if (value != 5 && value != 9)
-        fail($sformatf("MIN_FREE reads %0d after a write crossed at a ring reset", value));
-      $display("write crossing at a ring reset: MIN_FREE is %0d", value);
-      model.min_free = value;
+      // Every ring cycle of an access, with the core idle
+      for (int offset = 0; offset < 10; offset++)
+        for (int kind = 0; kind < 3; kind++)
+          ring_reset_during_access(kind, offset);
+      ring_reset_pass_on();
       check_registers();
       random_settings(70, 70);
       random_traffic(100);
