@@ -119,6 +119,15 @@ package mle_ref_pkg;
     return set;
   endfunction
 
+  // The counter skips the reserved block, the first 2,048 values of each quarter
+  function automatic bit [31:0] next_sequence(bit [31:0] value);
+    bit [31:0] next;
+    next = value + 1;
+    if (next[29:0] == 0)
+      next[29:0] = 30'd2048;
+    return next;
+  endfunction
+
   function automatic bit is_counter(bit [7:0] address);
     return address >= REG_HEADERS && address <= REG_CPL_ERRORS;
   endfunction
@@ -197,6 +206,14 @@ package mle_ref_pkg;
 
     bit placed = 0;
     bit refused = 0;
+
+    // Renumbering: earlier sequences that results may still carry, and the group the entry moved with
+    bit [31:0] earlier_seqs[$];
+    bit renumber_pending = 0;
+    int renumber_group = -1;
+    longint confirmed_cycle = 0;
+    bit [31:0] seen_seq = 0;
+    bit seen_renumbered = 0;
     bit [31:0] offset = 0;
     int outstanding = 0;
     bit exhausted = 0;
@@ -293,6 +310,12 @@ package mle_ref_pkg;
     bit [1:0] status;
     bit [31:0] counter[12];
 
+    // Renumbering groups: the quarter base each group moved to, and whether an unlink in the group made the
+    // exact values unknown
+    bit [1:0] applied_quarter = 0;
+    bit [31:0] group_base[$];
+    bit group_inexact[$];
+
     // A MIN_FREE write on its way through the ring, which headers taken meanwhile may or may not use
     bit min_free_racing = 0;
     bit [31:0] racing_min_free = 0;
@@ -362,6 +385,9 @@ package mle_ref_pkg;
       expected_codes.delete();
       claims.delete();
       min_free_racing = 0;
+      applied_quarter = 0;
+      group_base.delete();
+      group_inexact.delete();
 
       // Results of headers still in the pipeline are lost
       results_taken = headers_taken;
@@ -393,7 +419,7 @@ package mle_ref_pkg;
       op.entry = new(next_uid++, sequence_counter, data);
       op.entry.taken = cycle;
       op.cycle = cycle;
-      sequence_counter += 1;
+      sequence_counter = next_sequence(sequence_counter);
       ops.push_back(op);
       return op.entry;
     endfunction
@@ -474,7 +500,85 @@ package mle_ref_pkg;
       if (entry.exhausted && entry.outstanding == 0 && !entry.done) begin
         entry.done = 1;
         count(REG_UNLINKS);
+        if (entry.renumber_pending)
+          group_inexact[entry.renumber_group] = 1;
       end
+    endfunction
+
+    // The counter has entered quarter q: the entries live in quarter q-1 move to q's reserved block, in
+    // posting order. The design moves them one at a time, so until STATUS bit 2 has been read as 0 a result
+    // may carry either sequence. The model gives them their new numbers at once, which keeps their order
+    // and what every header matches.
+    function void enter_quarter(bit [1:0] quarter);
+      int group;
+      int moved;
+      if (quarter == applied_quarter)
+        return;
+      applied_quarter = quarter;
+      group = group_base.size();
+      group_base.push_back({quarter, 30'd0});
+      group_inexact.push_back(0);
+      moved = 0;
+      foreach (live[i])
+        if (live[i].seq[31:30] == quarter - 2'd1) begin
+          if (live[i].done)
+            group_inexact[group] = 1;
+          live[i].earlier_seqs.push_back(live[i].seq);
+          live[i].seq = {quarter, 30'd0} + moved;
+          live[i].renumber_pending = 1;
+          live[i].renumber_group = group;
+          live[i].seen_renumbered = 0;
+          moved++;
+        end
+    endfunction
+
+    function bit renumbering();
+      foreach (live[i])
+        if (live[i].renumber_pending)
+          return 1;
+      return 0;
+    endfunction
+
+    // STATUS bit 2 has been read as 0: headers taken from now on see every new number
+    function void renumber_confirmed();
+      foreach (live[i])
+        if (live[i].renumber_pending) begin
+          live[i].renumber_pending = 0;
+          live[i].confirmed_cycle = cycle;
+        end
+    endfunction
+
+    // A sequence that a result or event of the entry may carry, for a header taken at the given cycle
+    function bit seq_accepted(ref_entry entry, bit [31:0] value, longint taken, bit low_bits_only = 0);
+      bit [31:0] mask;
+      mask = low_bits_only ? 32'h0007_FFFF : 32'hFFFF_FFFF;
+      if (((value ^ entry.seq) & mask) == 0)
+        return 1;
+      if (entry.renumber_pending || taken < entry.confirmed_cycle)
+        foreach (entry.earlier_seqs[i])
+          if (((value ^ entry.earlier_seqs[i]) & mask) == 0)
+            return 1;
+      if (entry.renumber_group >= 0 && group_inexact[entry.renumber_group]) begin
+        bit [31:0] offset;
+        offset = (value - group_base[entry.renumber_group]) & mask;
+        if (offset < 1030 && (low_bits_only || value[31:30] == group_base[entry.renumber_group][31:30]))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A new number seen in a result: entries renumbered into one quarter keep their posting order
+    function void renumber_seen(ref_entry entry, bit [31:0] value);
+      if (entry.renumber_group < 0 || value[31:30] != group_base[entry.renumber_group][31:30]
+          || value[29:0] >= 1030)
+        return;
+      entry.seen_seq = value;
+      entry.seen_renumbered = 1;
+      foreach (live[i])
+        if (live[i] != entry && live[i].renumber_group == entry.renumber_group && live[i].seen_renumbered
+            && (live[i].uid < entry.uid) != (live[i].seen_seq < value))
+          fail($sformatf("renumbered sequences out of posting order: 0x%08h for %s, 0x%08h for %s", value,
+                         entry.describe(), live[i].seen_seq, live[i].describe()));
     endfunction
 
     // A MIN_FREE write has been sent. The design applies it at some edge before its answer, and a header
@@ -608,6 +712,10 @@ package mle_ref_pkg;
             view.quarter = 2;
           else if (view.quarter == 0)
             view.quarter = 1;
+        end else if (entry.renumber_pending && view.quarter == 0) begin
+          foreach (entry.earlier_seqs[k])
+            if (entry.earlier_seqs[k][31:30] == behind)
+              view.quarter = 1;
         end
         if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
           int other;
@@ -645,6 +753,7 @@ package mle_ref_pkg;
       post_view_t view;
       bit certain_refuse;
       bit certain_place;
+      enter_quarter(entry.seq[31:30]);
       if (!enable)
         return DECIDE_REFUSE;
       view = post_view(entry);
@@ -757,16 +866,39 @@ package mle_ref_pkg;
           end
         end
         REG_SEQUENCE: begin
-          if (live.size() == 0)
+          if (sequence_write_allowed(data)) begin
             sequence_counter = data;
-          else
+            enter_quarter(data[31:30]);
+          end else begin
             status[1] = 1;
+          end
         end
         default: begin
           if (is_counter(address))
             counter[address - REG_HEADERS] = 0;
         end
       endcase
+    endfunction
+
+    // A SEQUENCE write with entries live needs a value past the reserved block, not before the counter,
+    // and in the quarter of every live entry or the one after it. An entry still being renumbered may be
+    // in its old quarter.
+    function bit sequence_write_allowed(bit [31:0] value);
+      bit [31:0] ahead;
+      if (live.size() == 0)
+        return 1;
+      ahead = value - sequence_counter;
+      if (value[29:0] < 2048 || ahead[31])
+        return 0;
+      foreach (live[i]) begin
+        if (live[i].seq[31:30] != value[31:30] && live[i].seq[31:30] != value[31:30] - 2'd1)
+          return 0;
+        if (live[i].renumber_pending)
+          foreach (live[i].earlier_seqs[k])
+            if (live[i].earlier_seqs[k][31:30] != value[31:30] && live[i].earlier_seqs[k][31:30] != value[31:30] - 2'd1)
+              return 0;
+      end
+      return 1;
     endfunction
 
     // Expected register content; mask gives the bits the specification defines
@@ -778,7 +910,7 @@ package mle_ref_pkg;
           return {31'b0, enable};
         end
         REG_STATUS: begin
-          mask = 32'h3;
+          mask = renumbering() ? 32'h3 : 32'h7;
           return {30'b0, status};
         end
         REG_MIN_FREE: return min_free;
@@ -872,7 +1004,9 @@ package mle_ref_pkg;
       expected[1:0] = result_status;
       expected[63:32] = winner.offset;
       expected[95:64] = granted;
-      expected[127:96] = winner.seq;
+      expected[127:96] = seq_accepted(winner, seen[127:96], op.cycle) ? seen[127:96] : winner.seq;
+      if (seen[127:96] != winner.seq || winner.renumber_group >= 0)
+        renumber_seen(winner, seen[127:96]);
       expected[9:2] = granted == 0 ? 8'd0 : seen[9:2];
       expected[20:10] = seen[20:10];
       if (seen !== expected)
@@ -980,7 +1114,7 @@ package mle_ref_pkg;
         early = null;
         position = -1;
         foreach (live[j]) begin
-          if (live[j].seq[18:0] != seen[31:13])
+          if (!seq_accepted(live[j], {13'b0, seen[31:13]}, cycle, 1))
             continue;
           if (live[j].exhaustion_open && live[j].outstanding == 0)
             settle_exhaustion(live[j], 1);

@@ -1200,8 +1200,13 @@
         reg_check(REG_SEQUENCE);
         send_header(header_for(old, 32'hFFFF_FFFF));
         drain("sequence boundary end");
+        wait_renumbered("sequence boundary");
       end
       check_registers();
+
+      // Survivors across two quarter boundaries, then the quarter guard
+      survivors_across_quarters();
+      quarter_guard();
 
       // Nearly every table slot filled, used and filled again, then a core reset
       reg_write(REG_MIN_FREE, 0);
@@ -1211,6 +1216,132 @@
       cycle_table();
       check_registers();
       stale_after_reset();
+    endtask
+
+    // Poll STATUS until no entry is left to renumber; headers taken after that see the new numbers
+    task wait_renumbered(string where, int limit = 60);
+      bit [31:0] value;
+      for (int n = 0; n < limit; n++) begin
+        reg_peek(REG_STATUS, value);
+        if (!value[2]) begin
+          model.renumber_confirmed();
+          return;
+        end
+        ticks(200);
+      end
+      fail($sformatf("%s: STATUS bit 2 still 1 after %0d reads", where, limit));
+    endtask
+
+    // An entry and five survivors of one key stay matchable, in posting order, while SEQUENCE writes just
+    // below a boundary and four posts carry the counter into quarter 1 and then into quarter 2. Headers
+    // run while the entries are renumbered, none of them unlinks an entry then, so the new numbers must be
+    // exact, and matching is never disabled.
+    task survivors_across_quarters();
+      bit [63:0] old;
+      bit [63:0] key;
+      bit [63:0] crossing[$];
+      bit [31:0] refusals;
+      bit [31:0] value;
+      bit [31:0] targets[2] = '{32'h3FFF_FFFE, 32'h7FFF_FFFE};
+      reg_write(REG_MIN_FREE, 1);
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      old = fresh_key();
+      key = fresh_key();
+      send_post(post_for(old, 1000000));
+      for (int i = 0; i < 5; i++)
+        send_post(post_for(key, 200));
+      wait_inputs_idle();
+      ticks(4);
+      send_header(header_for(old, 10));
+      send_header(header_for(key, 100));
+      drain("survivors posted");
+      reg_peek(REG_REFUSALS, refusals);
+
+      foreach (targets[n]) begin
+        reg_write(REG_SEQUENCE, targets[n]);
+        reg_check(REG_SEQUENCE);
+        reg_check(REG_STATUS);
+        for (int i = 0; i < 4; i++) begin
+          crossing.push_back(fresh_key());
+          send_post(post_for(crossing[crossing.size() - 1], 100));
+        end
+        wait_inputs_idle();
+        send_header(header_for(old, 10));
+        send_header(header_for(key, 10));
+        wait_results();
+        reg_peek(REG_STATUS, value);
+        if (!value[2])
+          fail($sformatf("STATUS bit 2 is 0 right after the counter entered quarter %0d with old entries live",
+                         targets[n][31:30] + 1));
+        wait_renumbered("survivors");
+        send_header(header_for(old, 10));
+        send_header(header_for(key, 10));
+        drain("survivors across a boundary");
+        reg_check(REG_SEQUENCE);
+      end
+
+      // Every survivor in posting order, then the rest
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(key, 100));
+      foreach (crossing[i])
+        send_header(header_for(crossing[i], 1000));
+      send_header(header_for(old, 32'hFFFF_FFFF));
+      drain("survivors used up");
+      reg_check(REG_CONTROL);
+      reg_check(REG_IN_USE);
+      reg_peek(REG_REFUSALS, value);
+      if (value != refusals)
+        fail($sformatf("%0d posts refused while survivors crossed two quarter boundaries", value - refusals));
+    endtask
+
+    // The quarter guard through the ring: with E live at 0x0000_1000, SEQUENCE goes to 0x7FFF_FFF0 and 17
+    // posts follow at once. The 17th takes 0x8000_0800, two quarters after E, before E can have moved, so
+    // it is refused with code 2 and disables matching. E still matches once matching is enabled again, and
+    // once it is used up a post is placed.
+    task quarter_guard();
+      bit [63:0] e_key;
+      bit [63:0] keys[17];
+      bit [63:0] late;
+      bit [31:0] refusals;
+      bit [31:0] value;
+      int first;
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      e_key = fresh_key();
+      send_post(post_for(e_key, 1000000));
+      drain("guard entry");
+      reg_peek(REG_REFUSALS, refusals);
+      reg_write(REG_SEQUENCE, 32'h7FFF_FFF0);
+      foreach (keys[i]) begin
+        keys[i] = fresh_key();
+        send_post(post_for(keys[i], 100));
+      end
+      drain("guard posts");
+      reg_peek(REG_REFUSALS, value);
+      if (value - refusals != 1)
+        fail($sformatf("quarter guard: %0d refusals for the post at 0x80000800, expected 1", value - refusals));
+      reg_peek(REG_CONTROL, value);
+      if (value[0])
+        fail("quarter guard: matching still enabled after the refused post");
+      $display("quarter guard: post at 0x80000800 refused, CONTROL %0d", value[0]);
+
+      // Matching again: E is still before the counter, then a new post is placed
+      reg_write(REG_CONTROL, 1);
+      first = result_log.size();
+      send_header(header_for(e_key, 32'hFFFF_FFFF));
+      drain("guard entry used up");
+      if (result_log[first][1:0] != ST_TRUNCATED || result_log[first][127:96] != 32'h0000_1000)
+        fail($sformatf("quarter guard: E answered %h", result_log[first]));
+      late = fresh_key();
+      send_post(post_for(late, 100));
+      first = result_log.size();
+      send_header(header_for(late, 100), 2);
+      for (int i = 0; i < 16; i++)
+        send_header(header_for(keys[i], 100));
+      drain("guard cleared");
+      if (result_log[first][1:0] != ST_MATCHED)
+        fail("quarter guard: the post after E unlinked was not placed");
+      wait_renumbered("guard");
+      check_registers();
     endtask
 
     // Wildcard-list slots that may be taken, counting every post whose place is not yet known
