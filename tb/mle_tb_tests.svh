@@ -455,10 +455,14 @@
         send_post(post_for(key, 8192));
       wait_inputs_idle();
       ticks(16);
+
+      // No completion while the eight run, so that no retirement claims their bank
+      dma_mode = DMA_HOLD;
       first = header_cycles.size();
       for (int i = 0; i < 8; i++)
         send_header(header_for(key, 4096));
       wait_results();
+      dma_mode = DMA_RANDOM;
       for (int i = 0; i < 8; i++) begin
         other = result_cycles[first + i] - header_cycles[first + i];
         if (header_cycles[first + i] != header_cycles[first] + i)
@@ -2605,8 +2609,14 @@
           refused++;
           model.status[1] = 1;
         end else begin
-          racing.seq = target;
-          model.sequence_counter = target + 1;
+          // Once the post's entry is live, the write may also be applied after it
+          reg_peek(REG_SEQUENCE, value);
+          if (value == target + 1) begin
+            racing.seq = target;
+            model.sequence_counter = target + 1;
+          end else begin
+            model.sequence_counter = target;
+          end
         end
         reg_check(REG_SEQUENCE);
         if (status_value[1])
