@@ -1323,10 +1323,10 @@
       reg_peek(REG_REFUSALS, value);
       if (value - refusals != 1)
         fail($sformatf("quarter guard: %0d refusals for the post at 0x80000800, expected 1", value - refusals));
+      $display("quarter guard: %0d refusals for the 17 posts", value - refusals);
       reg_peek(REG_CONTROL, value);
       if (value[0])
         fail("quarter guard: matching still enabled after the refused post");
-      $display("quarter guard: post at 0x80000800 refused, CONTROL %0d", value[0]);
 
       // Matching again: E is still before the counter, then a new post is placed
       reg_write(REG_CONTROL, 1);
@@ -2364,7 +2364,11 @@
     // used. The write lands somewhere in the stream: every header before that point must use the old
     // value and every one after it the new, each entry must unlink once its messages retire if and only if
     // it was exhausted, and a fresh entry never causes a reselection.
-    task min_free_race(bit lowering, int offset);
+    //
+    // With reselect set, the first entry has 400 bytes used, and a header of 600 bytes exhausts it at
+    // stage 6 right in front of the predicting one, which then selects again onto the fresh second entry
+    // and predicts there with the sum it formed at stage 3.
+    task min_free_race(bit lowering, int offset, bit reselect = 0);
       bit [63:0] keys[12];
       bit [31:0] old_value;
       bit [31:0] new_value;
@@ -2375,6 +2379,8 @@
       bit used_new[12];
       int first;
       int old_count;
+      string how;
+      how = reselect ? "reselecting" : "plain";
       old_value = lowering ? 500 : 100;
       new_value = lowering ? 100 : 500;
       reg_write(REG_MIN_FREE, old_value);
@@ -2383,6 +2389,11 @@
         send_post(post_for(keys[k], 1000));
         send_post(post_for(keys[k], 1000));
       end
+      wait_inputs_idle();
+      ticks(4);
+      if (reselect)
+        foreach (keys[k])
+          send_header(header_for(keys[k], 400));
       drain("MIN_FREE race posts");
       reg_peek(REG_RESELECTS, reselects);
 
@@ -2393,6 +2404,8 @@
       @(posedge ring_clk);
       ticks(10 + offset);
       foreach (keys[k]) begin
+        if (reselect)
+          send_header(header_for(keys[k], 600));
         send_header(header_for(keys[k], 600));
         send_header(header_for(keys[k], 100));
       end
@@ -2405,24 +2418,24 @@
       drain("MIN_FREE race");
       reg_check(REG_IN_USE);
       reg_peek(REG_RESELECTS, value);
-      if (value != reselects)
+      if (!reselect && value != reselects)
         fail($sformatf("MIN_FREE race: %0d reselections on fresh entries", value - reselects));
 
-      // Which value each first header used, in arrival order
+      // Which value each predicting header used, in arrival order
       old_count = 0;
       foreach (keys[k]) begin
         bit [191:0] head;
         bit [191:0] next;
-        head = result_log[first + 2 * k];
-        next = result_log[first + 2 * k + 1];
+        head = result_log[first + (reselect ? 3 * k + 1 : 2 * k)];
+        next = result_log[first + (reselect ? 3 * k + 2 : 2 * k + 1)];
         used_new[k] = lowering == (next[127:96] == head[127:96]);
         if (!used_new[k])
           old_count++;
         if (k > 0 && used_new[k - 1] && !used_new[k])
           fail($sformatf("MIN_FREE race: header %0d used the new value and header %0d after it the old", k - 1, k));
       end
-      $display("MIN_FREE %0d to %0d, stream %0d cycles after the ring edge: %0d of 12 first headers used the old value",
-               old_value, new_value, 10 + offset, old_count);
+      $display("MIN_FREE %0d to %0d, %s stream %0d cycles after the ring edge: %0d of 12 predicting headers used the old value, %0d reselections",
+               old_value, new_value, how, 10 + offset, old_count, value - reselects);
       if (old_count == 0 || old_count == 12)
         fail($sformatf("MIN_FREE race: the write did not land within the stream (%0d of 12 used the old value)",
                        old_count));
@@ -2631,6 +2644,8 @@
       for (int offset = 0; offset < 2; offset++) begin
         min_free_race(1, offset);
         min_free_race(0, offset);
+        min_free_race(1, offset, 1);
+        min_free_race(0, offset, 1);
       end
       check_registers();
 
