@@ -63,5 +63,38 @@ throughput target allows, although the block loses none to an unlink. Without
 that allowance the same window gives 44.31%. Once replays are gone the figure
 can therefore exceed 100%.
 
-Only the Verilator run was made. The run was not repeated in the four-state
+The same run was repeated on a scratch merge of main (commit e641b3d, with
+the reset change) and the renumbering branch (commit e407bd4), whose RTL
+selects again at stages 5 and 6 instead of replaying (commit c88fcfe). The
+bench there is this branch's, built with assertions on::
+
+    exhaustion window: C 4537 cycles, H 2408 headers, P 1191 posts, U 1195 unlink events, R 303 retirement conflicts
+    RESELECTS over the stream: 667
+    exhaustion window: header rate 79.13% with no slot allowed for the unlinks
+    FIGURE exhaustion_header_rate_pct 130.30
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - C
+     - Replays or reselections
+     - ``exhaustion_header_rate_pct``
+     - Without the unlink allowance
+   * - Frozen (6c45ac5)
+     - 6,995
+     - 693 replays
+     - 56.81
+     - 44.31%
+   * - Reselection (main and renumbering merged)
+     - 4,537
+     - 667 reselections
+     - 130.30
+     - 79.13%
+
+With reselection the goal is met as the figure is defined. The 635 slots left
+over after headers, posts and conflicts match the one slot that each
+reselection costs.
+
+Only the Verilator runs were made. The run was not repeated in the four-state
 simulator, and nothing was run on a netlist.
