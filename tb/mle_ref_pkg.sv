@@ -28,7 +28,7 @@ package mle_ref_pkg;
   localparam bit [7:0] REG_POSTS            = 8'h14;
   localparam bit [7:0] REG_REFUSALS         = 8'h15;
   localparam bit [7:0] REG_UNLINKS          = 8'h16;
-  localparam bit [7:0] REG_REPLAYS          = 8'h17;
+  localparam bit [7:0] REG_RESELECTS        = 8'h17;
   localparam bit [7:0] REG_RETIRE_CONFLICTS = 8'h18;
   localparam bit [7:0] REG_COMPLETIONS      = 8'h19;
   localparam bit [7:0] REG_CPL_DROPPED      = 8'h1A;
@@ -83,6 +83,51 @@ package mle_ref_pkg;
     return difference != 0 && (!difference[31] || difference[30:0] == 0);
   endfunction
 
+  // Set hash: the key {source, match bits} XORed with the seed, two rounds of rotate-and-XOR followed by
+  // chi, and each set bit the parity of the mixed word under its own mask. The specification does not list
+  // the eight masks, so these are the hash unit's.
+  localparam bit [63:0] HASH_MASKS[8] = '{
+    64'h8511_4002_08C1_1382,
+    64'h5806_6600_8140_0845,
+    64'h4000_8342_F08C_2480,
+    64'h10D0_0298_4500_3031,
+    64'h4481_0228_401C_B030,
+    64'h1000_1008_1A43_5CA1,
+    64'h010C_0808_4881_40BD,
+    64'h8095_0801_1201_7504
+  };
+
+  function automatic bit [63:0] rotate_left(bit [63:0] word, int amount);
+    return (word << amount) | (word >> (64 - amount));
+  endfunction
+
+  function automatic bit [63:0] hash_round(bit [63:0] word, int first, int second);
+    bit [63:0] spread;
+    bit [63:0] mixed;
+    spread = word ^ rotate_left(word, first) ^ rotate_left(word, second);
+    for (int i = 0; i < 64; i++)
+      mixed[i] = spread[i] ^ (~spread[(i + 1) % 64] & spread[(i + 2) % 64]);
+    return mixed;
+  endfunction
+
+  function automatic bit [7:0] hash_set(bit [63:0] key, bit [63:0] seed);
+    bit [63:0] mixed;
+    bit [7:0] set;
+    mixed = hash_round(hash_round(key ^ seed, 19, 41), 7, 50);
+    for (int i = 0; i < 8; i++)
+      set[i] = ^(mixed & HASH_MASKS[i]);
+    return set;
+  endfunction
+
+  // The counter skips the reserved block, the first 2,048 values of each quarter
+  function automatic bit [31:0] next_sequence(bit [31:0] value);
+    bit [31:0] next;
+    next = value + 1;
+    if (next[29:0] == 0)
+      next[29:0] = 30'd2048;
+    return next;
+  endfunction
+
   function automatic bit is_counter(bit [7:0] address);
     return address >= REG_HEADERS && address <= REG_CPL_ERRORS;
   endfunction
@@ -107,7 +152,7 @@ package mle_ref_pkg;
       REG_POSTS:            return "POSTS";
       REG_REFUSALS:         return "REFUSALS";
       REG_UNLINKS:          return "UNLINKS";
-      REG_REPLAYS:          return "REPLAYS";
+      REG_RESELECTS:        return "RESELECTS";
       REG_RETIRE_CONFLICTS: return "RETIRE_CONFLICTS";
       REG_COMPLETIONS:      return "COMPLETIONS";
       REG_CPL_DROPPED:      return "CPL_DROPPED";
@@ -152,9 +197,6 @@ package mle_ref_pkg;
   class ref_entry;
     int unsigned uid;
     bit [31:0] seq;
-    bit [31:0] shown_seq;
-    bit [31:0] prior_seq;
-    bit renumbered = 0;
     bit [47:0] match_bits;
     bit [31:0] ignore_bits;
     bit [15:0] source;
@@ -164,9 +206,18 @@ package mle_ref_pkg;
 
     bit placed = 0;
     bit refused = 0;
+
+    // Renumbering: earlier sequences that results may still carry, and the group the entry moved with
+    bit [31:0] earlier_seqs[$];
+    bit renumber_pending = 0;
+    int renumber_group = -1;
+    longint confirmed_cycle = 0;
+    bit [31:0] seen_seq = 0;
+    bit seen_renumbered = 0;
     bit [31:0] offset = 0;
     int outstanding = 0;
     bit exhausted = 0;
+    bit exhaustion_open = 0;
     bit done = 0;
     bit unlinked = 0;
     int results = 0;
@@ -182,7 +233,6 @@ package mle_ref_pkg;
     function new(int unsigned uid, bit [31:0] seq, bit [127:0] post);
       this.uid = uid;
       this.seq = seq;
-      this.shown_seq = seq;
       match_bits = post[47:0];
       source = post[63:48];
       limit = post[95:64];
@@ -239,6 +289,8 @@ package mle_ref_pkg;
     ref_entry entry = null;
     bit [7:0] address = 0;
     bit [31:0] data = 0;
+    bit racing = 0;
+    bit [31:0] racing_min_free = 0;
   endclass
 
   // A result as it was taken
@@ -257,6 +309,16 @@ package mle_ref_pkg;
     bit [31:0] sequence_counter;
     bit [1:0] status;
     bit [31:0] counter[12];
+
+    // Renumbering groups: the quarter base each group moved to, and whether an unlink in the group made the
+    // exact values unknown
+    bit [1:0] applied_quarter = 0;
+    bit [31:0] group_base[$];
+    bit group_inexact[$];
+
+    // A MIN_FREE write on its way through the ring, which headers taken meanwhile may or may not use
+    bit min_free_racing = 0;
+    bit [31:0] racing_min_free = 0;
 
     // Entries and messages
     ref_entry live[$];
@@ -322,6 +384,10 @@ package mle_ref_pkg;
       expected_refusals.delete();
       expected_codes.delete();
       claims.delete();
+      min_free_racing = 0;
+      applied_quarter = 0;
+      group_base.delete();
+      group_inexact.delete();
 
       // Results of headers still in the pipeline are lost
       results_taken = headers_taken;
@@ -339,6 +405,8 @@ package mle_ref_pkg;
       op.header = data;
       op.snapshot = sequence_counter;
       op.cycle = cycle;
+      op.racing = min_free_racing;
+      op.racing_min_free = racing_min_free;
       ops.push_back(op);
       headers_taken++;
       count(REG_HEADERS);
@@ -351,9 +419,7 @@ package mle_ref_pkg;
       op.entry = new(next_uid++, sequence_counter, data);
       op.entry.taken = cycle;
       op.cycle = cycle;
-      sequence_counter += 1;
-      if (sequence_counter[29:0] == 0)
-        sequence_counter[29:0] = 30'd2048;
+      sequence_counter = next_sequence(sequence_counter);
       ops.push_back(op);
       return op.entry;
     endfunction
@@ -434,6 +500,110 @@ package mle_ref_pkg;
       if (entry.exhausted && entry.outstanding == 0 && !entry.done) begin
         entry.done = 1;
         count(REG_UNLINKS);
+        if (entry.renumber_pending)
+          group_inexact[entry.renumber_group] = 1;
+      end
+    endfunction
+
+    // The counter has entered quarter q: the entries live in quarter q-1 move to q's reserved block, in
+    // posting order. The design moves them one at a time, so until STATUS bit 2 has been read as 0 a result
+    // may carry either sequence. The model gives them their new numbers at once, which keeps their order
+    // and what every header matches.
+    function void enter_quarter(bit [1:0] quarter);
+      int group;
+      int moved;
+      if (quarter == applied_quarter)
+        return;
+      applied_quarter = quarter;
+      group = group_base.size();
+      group_base.push_back({quarter, 30'd0});
+      group_inexact.push_back(0);
+      moved = 0;
+      foreach (live[i])
+        if (live[i].seq[31:30] == quarter - 2'd1) begin
+          if (live[i].done)
+            group_inexact[group] = 1;
+          live[i].earlier_seqs.push_back(live[i].seq);
+          live[i].seq = {quarter, 30'd0} + moved;
+          live[i].renumber_pending = 1;
+          live[i].renumber_group = group;
+          live[i].seen_renumbered = 0;
+          moved++;
+        end
+    endfunction
+
+    function bit renumbering();
+      foreach (live[i])
+        if (live[i].renumber_pending)
+          return 1;
+      return 0;
+    endfunction
+
+    // STATUS bit 2 has been read as 0: headers taken from now on see every new number
+    function void renumber_confirmed();
+      foreach (live[i])
+        if (live[i].renumber_pending) begin
+          live[i].renumber_pending = 0;
+          live[i].confirmed_cycle = cycle;
+        end
+    endfunction
+
+    // A sequence that a result or event of the entry may carry, for a header taken at the given cycle
+    function bit seq_accepted(ref_entry entry, bit [31:0] value, longint taken, bit low_bits_only = 0);
+      bit [31:0] mask;
+      mask = low_bits_only ? 32'h0007_FFFF : 32'hFFFF_FFFF;
+      if (((value ^ entry.seq) & mask) == 0)
+        return 1;
+      if (entry.renumber_pending || taken < entry.confirmed_cycle)
+        foreach (entry.earlier_seqs[i])
+          if (((value ^ entry.earlier_seqs[i]) & mask) == 0)
+            return 1;
+      if (entry.renumber_group >= 0 && group_inexact[entry.renumber_group]) begin
+        bit [31:0] offset;
+        offset = (value - group_base[entry.renumber_group]) & mask;
+        if (offset < 1030 && (low_bits_only || value[31:30] == group_base[entry.renumber_group][31:30]))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A new number seen in a result: entries renumbered into one quarter keep their posting order
+    function void renumber_seen(ref_entry entry, bit [31:0] value);
+      if (entry.renumber_group < 0 || value[31:30] != group_base[entry.renumber_group][31:30]
+          || value[29:0] >= 1030)
+        return;
+      entry.seen_seq = value;
+      entry.seen_renumbered = 1;
+      foreach (live[i])
+        if (live[i] != entry && live[i].renumber_group == entry.renumber_group && live[i].seen_renumbered
+            && (live[i].uid < entry.uid) != (live[i].seen_seq < value))
+          fail($sformatf("renumbered sequences out of posting order: 0x%08h for %s, 0x%08h for %s", value,
+                         entry.describe(), live[i].seen_seq, live[i].describe()));
+    endfunction
+
+    // A MIN_FREE write has been sent. The design applies it at some edge before its answer, and a header
+    // uses the value in force when it enters stage 3, so every header from a few cycles before the request
+    // to the answer may use either value. Such a header may leave its entry's exhaustion open, to be
+    // settled by the next result on the entry or by its unlink event.
+    function void min_free_sent(bit [31:0] data);
+      min_free_racing = 1;
+      racing_min_free = data;
+      foreach (ops[i])
+        if (ops[i].kind == OP_HEADER && ops[i].cycle + 8 >= cycle) begin
+          ops[i].racing = 1;
+          ops[i].racing_min_free = data;
+        end
+    endfunction
+
+    function void min_free_settled();
+      min_free_racing = 0;
+    endfunction
+
+    function void settle_exhaustion(ref_entry entry, bit exhausted);
+      entry.exhaustion_open = 0;
+      if (exhausted) begin
+        entry.exhausted = 1;
+        check_done(entry);
       end
     endfunction
 
@@ -542,6 +712,10 @@ package mle_ref_pkg;
             view.quarter = 2;
           else if (view.quarter == 0)
             view.quarter = 1;
+        end else if (entry.renumber_pending && view.quarter == 0) begin
+          foreach (entry.earlier_seqs[k])
+            if (entry.earlier_seqs[k][31:30] == behind)
+              view.quarter = 1;
         end
         if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
           int other;
@@ -579,6 +753,7 @@ package mle_ref_pkg;
       post_view_t view;
       bit certain_refuse;
       bit certain_place;
+      enter_quarter(entry.seq[31:30]);
       if (!enable)
         return DECIDE_REFUSE;
       view = post_view(entry);
@@ -691,10 +866,12 @@ package mle_ref_pkg;
           end
         end
         REG_SEQUENCE: begin
-          if (live.size() == 0 || sequence_write_allowed(data))
+          if (sequence_write_allowed(data)) begin
             sequence_counter = data;
-          else
+            enter_quarter(data[31:30]);
+          end else begin
             status[1] = 1;
+          end
         end
         default: begin
           if (is_counter(address))
@@ -703,30 +880,25 @@ package mle_ref_pkg;
       endcase
     endfunction
 
-    // With entries live: out of the reserved block, not back, and every live quarter the new one or the one
-    // before it
-    function bit sequence_write_allowed(bit [31:0] data);
+    // A SEQUENCE write with entries live needs a value past the reserved block, not before the counter,
+    // and in the quarter of every live entry or the one after it. An entry still being renumbered may be
+    // in its old quarter.
+    function bit sequence_write_allowed(bit [31:0] value);
       bit [31:0] ahead;
-      ahead = data - sequence_counter;
-      if (data[29:0] < 30'd2048 || ahead[31])
+      if (live.size() == 0)
+        return 1;
+      ahead = value - sequence_counter;
+      if (value[29:0] < 2048 || ahead[31])
         return 0;
-      foreach (live[i])
-        if (live[i].shown_seq[31:30] != data[31:30] && live[i].shown_seq[31:30] != data[31:30] - 2'd1)
+      foreach (live[i]) begin
+        if (live[i].seq[31:30] != value[31:30] && live[i].seq[31:30] != value[31:30] - 2'd1)
           return 0;
-      return 1;
-    endfunction
-
-    // A renumbered sequence lies in the reserved block of a later quarter. Renumbering keeps the order, so
-    // the model goes on ordering by the posted sequence and only follows the one that results show; the
-    // one before stays acceptable for headers that were in flight.
-    function void follow_renumbering(ref_entry entry, bit [31:0] seen);
-      if (seen == entry.shown_seq || (entry.renumbered && seen == entry.prior_seq))
-        return;
-      if (seen[29:0] < 30'd2048 && seen[31:30] != entry.shown_seq[31:30]) begin
-        entry.prior_seq = entry.shown_seq;
-        entry.shown_seq = seen;
-        entry.renumbered = 1;
+        if (live[i].renumber_pending)
+          foreach (live[i].earlier_seqs[k])
+            if (live[i].earlier_seqs[k][31:30] != value[31:30] && live[i].earlier_seqs[k][31:30] != value[31:30] - 2'd1)
+              return 0;
       end
+      return 1;
     endfunction
 
     // Expected register content; mask gives the bits the specification defines
@@ -738,7 +910,7 @@ package mle_ref_pkg;
           return {31'b0, enable};
         end
         REG_STATUS: begin
-          mask = 32'h3;
+          mask = renumbering() ? 32'h3 : 32'h7;
           return {30'b0, status};
         end
         REG_MIN_FREE: return min_free;
@@ -801,7 +973,14 @@ package mle_ref_pkg;
         return;
       end
 
-      winner = find_winner(op.header, op.snapshot);
+      // An entry whose exhaustion is open is settled by what this header got
+      forever begin
+        winner = find_winner(op.header, op.snapshot);
+        if (winner == null || !winner.exhaustion_open)
+          break;
+        settle_exhaustion(winner, !((seen[1:0] == ST_MATCHED || seen[1:0] == ST_TRUNCATED)
+                                    && seen[127:96] == winner.seq));
+      end
       if (winner == null) begin
         count(REG_MISSES);
         expected[1:0] = ST_NO_MATCH;
@@ -825,8 +1004,9 @@ package mle_ref_pkg;
       expected[1:0] = result_status;
       expected[63:32] = winner.offset;
       expected[95:64] = granted;
-      follow_renumbering(winner, seen[127:96]);
-      expected[127:96] = (winner.renumbered && seen[127:96] == winner.prior_seq) ? winner.prior_seq : winner.shown_seq;
+      expected[127:96] = seq_accepted(winner, seen[127:96], op.cycle) ? seen[127:96] : winner.seq;
+      if (seen[127:96] != winner.seq || winner.renumber_group >= 0)
+        renumber_seen(winner, seen[127:96]);
       expected[9:2] = granted == 0 ? 8'd0 : seen[9:2];
       expected[20:10] = seen[20:10];
       if (seen !== expected)
@@ -836,8 +1016,14 @@ package mle_ref_pkg;
 
       winner.offset += granted;
       winner.results++;
-      if (result_status == ST_TRUNCATED || free_space - granted < min_free)
-        winner.exhausted = 1;
+      if (result_status == ST_TRUNCATED || free_space - granted < min_free) begin
+        if (op.racing && free_space - granted >= op.racing_min_free && result_status != ST_TRUNCATED)
+          winner.exhaustion_open = 1;
+        else
+          winner.exhausted = 1;
+      end else if (op.racing && free_space - granted < op.racing_min_free) begin
+        winner.exhaustion_open = 1;
+      end
       if (granted != 0) begin
         if (result.msg == null) begin
           drop_message(result);
@@ -881,6 +1067,9 @@ package mle_ref_pkg;
         else if (!entry.table_possible)
           fail($sformatf("%s puts %s in the table, but its set was full", where, entry.describe()));
         if (entry.exact) begin
+          if (handle[7:0] != hash_set(entry.key, seed))
+            fail($sformatf("%s puts key %h in set %0d, but the hash under seed %h gives set %0d", where,
+                           entry.key, handle[7:0], seed, hash_set(entry.key, seed)));
           if (key_set.exists(entry.key) && key_set[entry.key] != handle[7:0])
             fail($sformatf("%s puts key %h in set %0d, earlier in set %0d", where, entry.key, handle[7:0],
                            key_set[entry.key]));
@@ -925,11 +1114,12 @@ package mle_ref_pkg;
         early = null;
         position = -1;
         foreach (live[j]) begin
-          if (live[j].seq[18:0] != seen[31:13] && live[j].shown_seq[18:0] != seen[31:13]
-              && !(seen[31:24] == 0 && live[j].handle_known && live[j].handle == seen[12:2]))
+          if (!seq_accepted(live[j], {13'b0, seen[31:13]}, cycle, 1))
             continue;
+          if (live[j].exhaustion_open && live[j].outstanding == 0)
+            settle_exhaustion(live[j], 1);
           if (!live[j].done) begin
-            if (live[j].exhausted)
+            if (live[j].exhausted || live[j].exhaustion_open)
               early = live[j];
             continue;
           end
@@ -1003,6 +1193,11 @@ package mle_ref_pkg;
     // Everything sent has been answered and every exhausted, idle entry has unlinked
     function void check_quiet(string where);
       settle();
+
+      // Quiet, with every message retired: an entry that was exhausted has unlinked by now
+      foreach (live[i])
+        if (live[i].exhaustion_open)
+          settle_exhaustion(live[i], 0);
       if (ops.size() > 0)
         fail($sformatf("%s: %0d requests without their result", where, ops.size()));
       if (results.size() > 0)

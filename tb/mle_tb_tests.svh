@@ -205,6 +205,8 @@
     task reg_write(bit [7:0] address, bit [31:0] data);
       bit [5:0] status;
       bit [31:0] value;
+      if (address == REG_MIN_FREE)
+        model.min_free_sent(data);
       ring_access(1, address, data, status, value);
       if (!is_register(address)) begin
         if (status != RING_NO_REG)
@@ -214,6 +216,7 @@
       if (status != RING_DONE)
         fail($sformatf("write of %s: status %0d", reg_name(address), status));
       model.write_taken(address, data);
+      model.min_free_settled();
     endtask
 
     // Every register but the two that count pipeline events
@@ -221,7 +224,7 @@
       for (int address = 0; address <= REG_IN_USE; address++)
         reg_check(address);
       for (int address = REG_HEADERS; address <= REG_CPL_ERRORS; address++)
-        if (address != REG_REPLAYS && address != REG_RETIRE_CONFLICTS)
+        if (address != REG_RESELECTS && address != REG_RETIRE_CONFLICTS)
           reg_check(address);
     endtask
 
@@ -441,6 +444,45 @@
           fail($sformatf("header %0d of a short burst took %0d cycles, the first alone %0d", i, other, latency));
       end
       drain("latency");
+
+      // Four entries of 8,192 bytes for one key and eight headers of 4,096 bytes on consecutive edges, with
+      // MIN_FREE at 1,024. Every second header exhausts its entry with the next two on it, so each pair
+      // takes a cycle longer than the one before, and RESELECTS counts 3.
+      reg_write(REG_MIN_FREE, 1024);
+      reg_write(REG_RESELECTS, 0);
+      key = fresh_key();
+      for (int i = 0; i < 4; i++)
+        send_post(post_for(key, 8192));
+      wait_inputs_idle();
+      ticks(16);
+
+      // No completion while the eight run, so that no retirement claims their bank
+      dma_mode = DMA_HOLD;
+      first = header_cycles.size();
+      for (int i = 0; i < 8; i++)
+        send_header(header_for(key, 4096));
+      wait_results();
+      dma_mode = DMA_RANDOM;
+      for (int i = 0; i < 8; i++) begin
+        other = result_cycles[first + i] - header_cycles[first + i];
+        if (header_cycles[first + i] != header_cycles[first] + i)
+          fail($sformatf("header %0d of eight on one key taken at +%0d", i, header_cycles[first + i] - header_cycles[first]));
+        if (other != latency + i / 2)
+          fail($sformatf("header %0d of eight on four entries took %0d cycles, expected %0d", i, other, latency + i / 2));
+      end
+      drain("latency with reselections");
+      begin
+        bit [31:0] reselects;
+        reg_peek(REG_RESELECTS, reselects);
+        $display("eight headers on four entries: latencies %0d %0d %0d %0d %0d %0d %0d %0d, RESELECTS %0d",
+                 result_cycles[first] - header_cycles[first], result_cycles[first + 1] - header_cycles[first + 1],
+                 result_cycles[first + 2] - header_cycles[first + 2], result_cycles[first + 3] - header_cycles[first + 3],
+                 result_cycles[first + 4] - header_cycles[first + 4], result_cycles[first + 5] - header_cycles[first + 5],
+                 result_cycles[first + 6] - header_cycles[first + 6], result_cycles[first + 7] - header_cycles[first + 7],
+                 reselects);
+        if (reselects != 3)
+          fail($sformatf("RESELECTS counts %0d for three exhaustions with younger headers on the entry", reselects));
+      end
       check_registers();
       $display("FIGURE header_latency_cycles %0d", latency);
       if (latency > 9)
@@ -675,17 +717,17 @@
         end
       end
       drain("random end");
-      reg_peek(REG_REPLAYS, value);
-      $display("replays seen: %0d", value);
+      reg_peek(REG_RESELECTS, value);
+      $display("reselections seen: %0d", value);
       check_registers();
     endtask
 
-    // Arrival order: same-edge and next-cycle posts, streams, replays, forwarding, zero lengths
+    // Arrival order: same-edge and next-cycle posts, streams, reselections, forwarding, zero lengths
     task test_order();
       bit [63:0] key;
       bit [63:0] other;
       bit [31:0] value;
-      bit [31:0] replays;
+      bit [31:0] reselects;
       int first;
       int hits;
       int zero_lengths[6] = '{0, 60, 0, 40, 0, 5};
@@ -741,8 +783,8 @@
         fail($sformatf("only %0d of 6 headers came in the cycle after their post", hits));
       drain("next cycle");
 
-      // A stream of headers to one key over use-once entries: one result per cycle, no replay
-      reg_peek(REG_REPLAYS, replays);
+      // A stream of headers to one key over use-once entries: one result per cycle, no reselection
+      reg_peek(REG_RESELECTS, reselects);
       key = fresh_key();
       for (int i = 0; i < 10; i++)
         send_post(post_for(key, 64));
@@ -756,9 +798,9 @@
         if (result_cycles[first + i] != result_cycles[first] + i || header_cycles[first + i] != header_cycles[first] + i)
           fail($sformatf("use-once stream: header %0d taken at +%0d and its result at +%0d", i,
                          header_cycles[first + i] - header_cycles[first], result_cycles[first + i] - result_cycles[first]));
-      reg_peek(REG_REPLAYS, value);
-      if (value != replays)
-        fail($sformatf("use-once stream caused %0d replays", value - replays));
+      reg_peek(REG_RESELECTS, value);
+      if (value != reselects)
+        fail($sformatf("use-once stream caused %0d reselections", value - reselects));
 
       // A managed entry exhausted with a header one, two and three cycles behind
       for (int gap = 1; gap <= 3; gap++) begin
@@ -894,10 +936,10 @@
         quiet_settings();
       end
 
-      // A non-fresh entry exhausted with the next header on it and a fresh entry behind. The squashed
-      // header on the fresh entry cleared its fresh bit, which the replay must restore, so that the header
-      // after it skips the entry at once and causes no second replay.
-      reg_write(REG_REPLAYS, 0);
+      // A non-fresh entry exhausted with the next header on it and a fresh entry behind. The header on the
+      // fresh entry is held while the other selects again, and the header after it must still skip the
+      // entry at once and cause no second reselection.
+      reg_write(REG_RESELECTS, 0);
       cpl_split_percent = 30;
       for (int rep = 0; rep < 200; rep++) begin
         bit [63:0] fresh;
@@ -912,12 +954,12 @@
         send_header(header_for(fresh, rep % 3 == 0 ? 0 : 25));
         wait_inputs_idle();
       end
-      drain("replays");
+      drain("reselections");
       quiet_settings();
-      reg_peek(REG_REPLAYS, value);
-      $display("replays after 200 exhaustions with a header behind: %0d", value);
+      reg_peek(REG_RESELECTS, value);
+      $display("reselections after 200 exhaustions with a header behind: %0d", value);
       if (value != 200)
-        fail($sformatf("REPLAYS counts %0d after 200 replays", value));
+        fail($sformatf("RESELECTS counts %0d after 200 exhaustions with a header behind", value));
       check_registers();
 
       // Nothing leaked: every ID and slot can still be used
@@ -931,12 +973,55 @@
         send_header(header_for(key, 4));
       ticks(500);
       if (model.results_taken - first != 256)
-        fail($sformatf("after the replays, %0d results came with no completions, expected 256",
+        fail($sformatf("after the reselections, %0d results came with no completions, expected 256",
                        model.results_taken - first));
       dma_mode = DMA_RANDOM;
       send_header(header_for(key, 32'hFFFF_FFFF));
-      drain("after replays");
+      drain("after reselections");
       check_registers();
+    endtask
+
+    // Five exact keys that the hash puts in one set under the seed in force, posted into an empty table.
+    // The first four take ways 0 to 3 of that set and the fifth takes wildcard slot 0.
+    task hash_collisions();
+      bit [63:0] keys[5];
+      bit [7:0] set;
+      int found;
+      int first;
+      keys[0] = fresh_key();
+      set = hash_set(keys[0], model.seed);
+      found = 1;
+      for (int tries = 0; tries < 20000 && found < 5; tries++) begin
+        bit [63:0] key;
+        key = fresh_key();
+        if (hash_set(key, model.seed) == set)
+          keys[found++] = key;
+      end
+      if (found < 5) begin
+        fail($sformatf("only %0d keys found in set %0d", found, set));
+        return;
+      end
+      foreach (keys[i])
+        send_post(post_for(keys[i], 100));
+      wait_inputs_idle();
+      ticks(6);
+      first = result_log.size();
+      foreach (keys[i])
+        send_header(header_for(keys[i], 10));
+      drain("five keys in one set");
+      foreach (keys[i]) begin
+        bit [10:0] expected;
+        expected = i < 4 ? {1'b0, 2'(i), set} : 11'h400;
+        if (handle_of(first + i) != expected)
+          fail($sformatf("key %0d of five in set %0d has handle 0x%03h, expected 0x%03h", i, set,
+                         handle_of(first + i), expected));
+      end
+      $display("five keys in set %0d under seed %h: handles %03h %03h %03h %03h %03h", set, model.seed,
+               handle_of(first), handle_of(first + 1), handle_of(first + 2), handle_of(first + 3),
+               handle_of(first + 4));
+      foreach (keys[i])
+        send_header(header_for(keys[i], 32'hFFFF_FFFF));
+      drain("five keys used up");
     endtask
 
     // Overflow: a key past its set, a full wildcard list, flow control, a full unlink queue, sequences
@@ -952,6 +1037,15 @@
       watchdog_ns = 80000.0;
       quiet_settings();
       reg_write(REG_MIN_FREE, 1);
+
+      // Five keys of one set, under the reset seed and under another
+      hash_collisions();
+      reg_write(REG_SEED_LO, 32'h0F0F_1234);
+      reg_write(REG_SEED_HI, 32'hC001_D00D);
+      hash_collisions();
+      reg_write(REG_SEED_LO, 0);
+      reg_write(REG_SEED_HI, 0);
+      check_configuration();
 
       // Six posts of one key before any match: four ways, then the wildcard list
       key = fresh_key();
@@ -1110,8 +1204,13 @@
         reg_check(REG_SEQUENCE);
         send_header(header_for(old, 32'hFFFF_FFFF));
         drain("sequence boundary end");
+        wait_renumbered("sequence boundary");
       end
       check_registers();
+
+      // Survivors across two quarter boundaries, then the quarter guard
+      survivors_across_quarters();
+      quarter_guard();
 
       // Nearly every table slot filled, used and filled again, then a core reset
       reg_write(REG_MIN_FREE, 0);
@@ -1121,6 +1220,132 @@
       cycle_table();
       check_registers();
       stale_after_reset();
+    endtask
+
+    // Poll STATUS until no entry is left to renumber; headers taken after that see the new numbers
+    task wait_renumbered(string where, int limit = 60);
+      bit [31:0] value;
+      for (int n = 0; n < limit; n++) begin
+        reg_peek(REG_STATUS, value);
+        if (!value[2]) begin
+          model.renumber_confirmed();
+          return;
+        end
+        ticks(200);
+      end
+      fail($sformatf("%s: STATUS bit 2 still 1 after %0d reads", where, limit));
+    endtask
+
+    // An entry and five survivors of one key stay matchable, in posting order, while SEQUENCE writes just
+    // below a boundary and four posts carry the counter into quarter 1 and then into quarter 2. Headers
+    // run while the entries are renumbered, none of them unlinks an entry then, so the new numbers must be
+    // exact, and matching is never disabled.
+    task survivors_across_quarters();
+      bit [63:0] old;
+      bit [63:0] key;
+      bit [63:0] crossing[$];
+      bit [31:0] refusals;
+      bit [31:0] value;
+      bit [31:0] targets[2] = '{32'h3FFF_FFFE, 32'h7FFF_FFFE};
+      reg_write(REG_MIN_FREE, 1);
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      old = fresh_key();
+      key = fresh_key();
+      send_post(post_for(old, 1000000));
+      for (int i = 0; i < 5; i++)
+        send_post(post_for(key, 200));
+      wait_inputs_idle();
+      ticks(4);
+      send_header(header_for(old, 10));
+      send_header(header_for(key, 100));
+      drain("survivors posted");
+      reg_peek(REG_REFUSALS, refusals);
+
+      foreach (targets[n]) begin
+        reg_write(REG_SEQUENCE, targets[n]);
+        reg_check(REG_SEQUENCE);
+        reg_check(REG_STATUS);
+        for (int i = 0; i < 4; i++) begin
+          crossing.push_back(fresh_key());
+          send_post(post_for(crossing[crossing.size() - 1], 100));
+        end
+        wait_inputs_idle();
+        send_header(header_for(old, 10));
+        send_header(header_for(key, 10));
+        wait_results();
+        reg_peek(REG_STATUS, value);
+        if (!value[2])
+          fail($sformatf("STATUS bit 2 is 0 right after the counter entered quarter %0d with old entries live",
+                         targets[n][31:30] + 1));
+        wait_renumbered("survivors");
+        send_header(header_for(old, 10));
+        send_header(header_for(key, 10));
+        drain("survivors across a boundary");
+        reg_check(REG_SEQUENCE);
+      end
+
+      // Every survivor in posting order, then the rest
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(key, 100));
+      foreach (crossing[i])
+        send_header(header_for(crossing[i], 1000));
+      send_header(header_for(old, 32'hFFFF_FFFF));
+      drain("survivors used up");
+      reg_check(REG_CONTROL);
+      reg_check(REG_IN_USE);
+      reg_peek(REG_REFUSALS, value);
+      if (value != refusals)
+        fail($sformatf("%0d posts refused while survivors crossed two quarter boundaries", value - refusals));
+    endtask
+
+    // The quarter guard through the ring: with E live at 0x0000_1000, SEQUENCE goes to 0x7FFF_FFF0 and 17
+    // posts follow at once. The 17th takes 0x8000_0800, two quarters after E, before E can have moved, so
+    // it is refused with code 2 and disables matching. E still matches once matching is enabled again, and
+    // once it is used up a post is placed.
+    task quarter_guard();
+      bit [63:0] e_key;
+      bit [63:0] keys[17];
+      bit [63:0] late;
+      bit [31:0] refusals;
+      bit [31:0] value;
+      int first;
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      e_key = fresh_key();
+      send_post(post_for(e_key, 1000000));
+      drain("guard entry");
+      reg_peek(REG_REFUSALS, refusals);
+      reg_write(REG_SEQUENCE, 32'h7FFF_FFF0);
+      foreach (keys[i]) begin
+        keys[i] = fresh_key();
+        send_post(post_for(keys[i], 100));
+      end
+      drain("guard posts");
+      reg_peek(REG_REFUSALS, value);
+      if (value - refusals != 1)
+        fail($sformatf("quarter guard: %0d refusals for the post at 0x80000800, expected 1", value - refusals));
+      $display("quarter guard: %0d refusals for the 17 posts", value - refusals);
+      reg_peek(REG_CONTROL, value);
+      if (value[0])
+        fail("quarter guard: matching still enabled after the refused post");
+
+      // Matching again: E is still before the counter, then a new post is placed
+      reg_write(REG_CONTROL, 1);
+      first = result_log.size();
+      send_header(header_for(e_key, 32'hFFFF_FFFF));
+      drain("guard entry used up");
+      if (result_log[first][1:0] != ST_TRUNCATED || result_log[first][127:96] != 32'h0000_1000)
+        fail($sformatf("quarter guard: E answered %h", result_log[first]));
+      late = fresh_key();
+      send_post(post_for(late, 100));
+      first = result_log.size();
+      send_header(header_for(late, 100), 2);
+      for (int i = 0; i < 16; i++)
+        send_header(header_for(keys[i], 100));
+      drain("guard cleared");
+      if (result_log[first][1:0] != ST_MATCHED)
+        fail("quarter guard: the post after E unlinked was not placed");
+      wait_renumbered("guard");
+      check_registers();
     endtask
 
     // Wildcard-list slots that may be taken, counting every post whose place is not yet known
@@ -1254,11 +1479,10 @@
     endtask
 
     // Each probed entry is exhausted at the reservation, as it is not fresh, with a header right behind
-    // it, so the pipeline replays. Once all probed entries of a set have unlinked, the set's keys are
+    // it, which must select again. Once all probed entries of a set have unlinked, the set's keys are
     // posted again in one go as fresh entries with real limits, and they take its ways in order. A header
-    // that uses up such an entry rides in a squashed window, and the undo must restore the entry's valid
-    // and fresh bits. When the header runs again, the next header to the key then skips the entry without
-    // a second replay. REPLAYS must count exactly one replay for each probed entry.
+    // that uses up such an entry is held while the reselection before it runs, and the next header to
+    // the key must still skip the entry at once. RESELECTS must count exactly one for each probed entry.
     task cycle_table();
       bit [63:0] order[$];
       bit [63:0] set_keys[256][$];
@@ -1266,11 +1490,11 @@
       int full_sets[$];
       bit [63:0] ready[$];
       bit [31:0] limits[bit [63:0]];
-      int squashes;
+      int exhaustions;
       int used;
       int groups;
       longint group_start;
-      bit [31:0] replays;
+      bit [31:0] reselects;
       foreach (killed[set])
         killed[set] = 0;
       foreach (table_keys[i])
@@ -1297,17 +1521,17 @@
             order.push_back(keys[k]);
         end
       end
-      reg_write(REG_REPLAYS, 0);
+      reg_write(REG_RESELECTS, 0);
       quiet_settings();
       dma_mode = DMA_HOLD;
       cpl_split_percent = 40;
-      squashes = 0;
+      exhaustions = 0;
       used = 0;
       groups = 0;
       group_start = 0;
       while (order.size() > 0 || full_sets.size() > 0 || ready.size() > 0) begin
         // Completions only between groups of headers, because a retirement on the bank of the header
-        // that uses a fresh entry would stall it at stage 4 and keep it out of the squashed window
+        // that uses a fresh entry would stall it at stage 4 and keep it out of the held window
         groups++;
         if (groups % 24 == 0) begin
           wait_results();
@@ -1318,9 +1542,9 @@
           ticks(6);
           dma_mode = DMA_HOLD;
         end
-        // The pair that squashes must enter the pipeline back to back. A header held in the skid buffer
-        // while the last replay runs could trail its pair by a cycle, and stage 4 would then drop the
-        // exhausted entry without a replay, so each group waits until the last one has replayed.
+        // The pair that reselects must enter the pipeline back to back. A header held in the skid buffer
+        // while the last reselection runs could trail its pair by a cycle, and stage 4 would then drop the
+        // exhausted entry without a reselection, so each group waits until the last one is done.
         wait_inputs_idle();
         while (cycle < group_start + 12)
           ticks(1);
@@ -1331,13 +1555,13 @@
           key = order.pop_front();
           send_header(header_for(key, 1));
           send_header(header_for(key, 0));
-          squashes++;
+          exhaustions++;
           set = model.key_set_of(key);
           killed[set]++;
           if (killed[set] == set_keys[set].size())
             full_sets.push_back(set);
         end else if (ready.size() > 0) begin
-          // Wildcard entries, touched once, squash for the last fresh entries
+          // Wildcard entries, touched once, reselect for the last fresh entries
           bit [63:0] key;
           key = fresh_key();
           send_post(post_for(key, 0, 32'h0000_000F));
@@ -1346,7 +1570,7 @@
           wait_results();
           send_header(header_for(key, 1));
           send_header(header_for(key, 0));
-          squashes++;
+          exhaustions++;
         end
         if (ready.size() > 0) begin
           bit [63:0] key;
@@ -1380,11 +1604,11 @@
       end
       quiet_settings();
       drain("table cycled");
-      reg_peek(REG_REPLAYS, replays);
-      $display("table cycled by cycle %0d: %0d replays for %0d squashing headers, %0d fresh entries used up",
-               cycle, replays, squashes, used);
-      if (replays != squashes)
-        fail($sformatf("REPLAYS counts %0d after %0d exhaustions with a header behind", replays, squashes));
+      reg_peek(REG_RESELECTS, reselects);
+      $display("table cycled by cycle %0d: %0d reselections for %0d exhaustions with a header behind, %0d fresh entries used up",
+               cycle, reselects, exhaustions, used);
+      if (reselects != exhaustions)
+        fail($sformatf("RESELECTS counts %0d after %0d exhaustions with a header behind", reselects, exhaustions));
     endtask
 
     function void shuffle(ref bit [63:0] keys[$]);
@@ -1738,6 +1962,276 @@
       $display("wildcard round %0d: %0d pairs retired in one cycle", round, pairs);
     endtask
 
+    function string port_name(int port);
+      case (port)
+        0: return "header";
+        1: return "post";
+        2: return "completion 0";
+        3: return "completion 1";
+        4: return "result";
+        default: return "unlink";
+      endcase
+    endfunction
+
+    // A reset input changes 0.3 core cycles after a core edge and at least 0.6 ns before the next ring edge,
+    // so that both domains count their edges from the next one
+    task reset_moment();
+      real phase;
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        phase = $realtime - 3.3 - 10.0 * $floor(($realtime - 3.3) / 10.0);
+        if (phase > 0.2 && phase < 9.4)
+          break;
+      end
+    endtask
+
+    // A ring reset input changes 2.7 ns after a ring edge
+    task ring_reset_moment();
+      @(posedge ring_clk);
+      #2.7;
+    endtask
+
+    // Every core port busy as rst_n falls: a header, a post and a completion on each channel offered, a
+    // result and an event waiting. All of them are transferred at the three edges after the fall and then
+    // lost, every ready and valid is 0 from the fourth edge on and for the first four edges after rst_n
+    // rises, and a header, a post and a completion on each channel waiting then are taken at the fifth. The
+    // ring node answers status 1 to a request taken at the third ring edge after the rise, and carries one
+    // taken at the fourth to the core.
+    task core_reset_ports(int rep);
+      bit [63:0] key;
+      bit [63:0] used_up;
+      bit [47:0] answer;
+      bit found;
+      int earlier[6];
+      longint firsts[4];
+      longint counts[4];
+      longint release_cycle;
+      longint header_count;
+      quiet_settings();
+      key = fresh_key();
+      used_up = fresh_key();
+      send_post(post_for(key, 1000000));
+      send_post(post_for(used_up, 0));
+      drain("ports before core reset");
+
+      // A result and an event held at the port
+      res_ready_mode = READY_OFF;
+      unlink_ready_mode = READY_OFF;
+      dma_mode = DMA_HOLD;
+      send_header(header_for(key, 10));
+      send_header(header_for(used_up, 5));
+      wait_inputs_idle();
+      ticks(16);
+      if (res_valid !== 1'b1 || unlink_valid !== 1'b1)
+        fail("no result and event waiting before the core reset");
+
+      // Input ports offered on every edge
+      for (int i = 0; i < 10; i++) begin
+        send_header(header_for(key, 10));
+        send_post(post_for(fresh_key(), 100));
+      end
+      for (int n = 0; n < 8; n++) begin
+        cpl_forced[0].push_back(make_completion(8'd5, 1));
+        cpl_forced[1].push_back(make_completion(8'd133, 1));
+      end
+      ticks(1 + rep);
+      foreach (earlier[i])
+        earlier[i] = reset_transfers[i];
+      reset_moment();
+      core_reset_begin();
+      res_ready_mode = READY_ON;
+      unlink_ready_mode = READY_ON;
+      res_ready <= 1;
+      unlink_ready <= 1;
+      ticks(6);
+      for (int port = 0; port < 6; port++)
+        if (reset_transfers[port] == earlier[port])
+          fail($sformatf("no transfer on the %s port in the three edges after rst_n fell", port_name(port)));
+      $display("core reset %0d: transfers in the three edges after the fall %0d %0d %0d %0d %0d %0d", rep,
+               reset_transfers[0] - earlier[0], reset_transfers[1] - earlier[1], reset_transfers[2] - earlier[2],
+               reset_transfers[3] - earlier[3], reset_transfers[4] - earlier[4], reset_transfers[5] - earlier[5]);
+      header_items.delete();
+      post_items.delete();
+      dma_flush();
+      dma_mode = DMA_RANDOM;
+
+      // Waiting for the first cycle after the reset
+      ticks(4);
+      send_header(header_for(key, 10));
+      send_post(post_for(key, 100));
+      cpl_forced[0].push_back(make_completion(8'd7, 1));
+      cpl_forced[1].push_back(make_completion(8'd140, 1));
+      header_count = model.headers_taken;
+      ring_ticks(2);
+      reset_moment();
+      core_reset_end();
+      release_cycle = cycle;
+      fork
+        begin
+          @(posedge ring_clk);
+          repeat (rep)
+            @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_send(make_ring_request(0, REG_CONTROL, 0));
+        end
+      join_none
+
+      // The first transfer on each input port after the rise, by edge
+      firsts = '{-1, -1, -1, -1};
+      counts = '{posts_seen, completions_seen, channel_completions[0], channel_completions[1]};
+      ticks(1);
+      for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+        ticks(1);
+        if (firsts[0] < 0 && model.headers_taken != header_count)
+          firsts[0] = edge_count;
+        if (firsts[1] < 0 && posts_seen != counts[0])
+          firsts[1] = edge_count;
+        if (firsts[2] < 0 && channel_completions[0] != counts[2])
+          firsts[2] = edge_count;
+        if (firsts[3] < 0 && channel_completions[1] != counts[3])
+          firsts[3] = edge_count;
+      end
+      for (int port = 0; port < 4; port++)
+        if (firsts[port] != 5)
+          fail($sformatf("first transfer on the %s port after the core reset at edge %0d, expected 5", port_name(port),
+                         firsts[port]));
+      ring_wait_answer(answer, found, 30);
+      if (!found)
+        fail("no answer to the access right after the core reset");
+      else if (rep == 0 && answer != {1'b1, 1'b0, RING_IN_RESET, REG_CONTROL, 32'h0})
+        fail($sformatf("request taken at the third ring edge after rst_n rose answered %h, expected status 1", answer));
+      else if (rep == 1 && answer != {1'b1, 1'b0, RING_DONE, REG_CONTROL, 32'h1})
+        fail($sformatf("request taken at the fourth ring edge after rst_n rose answered %h, expected CONTROL as 1",
+                       answer));
+      drain("ports after core reset");
+      check_configuration();
+      $display("core reset %0d with every port busy: first transfers at edge 5, ring answer %h", rep, answer);
+    endtask
+
+    // A core reset at one ring cycle of a register write or read. The access gets exactly one answer, the
+    // normal one or status 1 with data 0, a request taken while the node sees the core in reset gets
+    // status 1 at once, and afterwards every register holds its reset value.
+    task core_reset_during_access(bit write, int offset);
+      bit [47:0] answer;
+      bit found;
+      longint fall_ring;
+      reg_write(REG_MIN_FREE, 32'h0000_5A5A);
+      ring_send(make_ring_request(write, REG_MIN_FREE, 32'h0000_A5A5));
+      ring_ticks(offset);
+      reset_moment();
+      core_reset_begin();
+      fall_ring = ring_cycle;
+      ring_wait_answer(answer, found, 20);
+      if (!found)
+        fail($sformatf("no answer to a %s when a core reset came %0d ring cycles after it",
+                       write ? "write" : "read", offset));
+      else if (answer[39:32] != REG_MIN_FREE || answer[46] != write
+               || !(answer[45:40] == RING_IN_RESET && answer[31:0] == 0
+                    || answer[45:40] == RING_DONE && answer[31:0] == (write ? 0 : 32'h5A5A)))
+        fail($sformatf("%s with a core reset %0d ring cycles after it answered %h", write ? "write" : "read",
+                       offset, answer));
+      while (ring_cycle < fall_ring + 4)
+        ring_ticks(1);
+      ring_send(make_ring_request(0, REG_SEQUENCE, 0));
+      ring_wait_answer(answer, found, 4);
+      if (!found || answer != {1'b1, 1'b0, RING_IN_RESET, REG_SEQUENCE, 32'h0})
+        fail($sformatf("request during a core reset answered %h, expected status 1 at once", found ? answer : 48'h0));
+      reset_moment();
+      core_reset_end();
+      ticks(6);
+      ring_ticks(4);
+      foreach (ring_answers[i])
+        fail($sformatf("second answer %h to an access met by a core reset", ring_answers[i]));
+      ring_answers.delete();
+      reg_check(REG_MIN_FREE);
+      reg_check(REG_CONTROL);
+    endtask
+
+    // A ring reset at one ring cycle of a register access (0 a write of MIN_FREE, 1 a read of it, 2 a write
+    // that clears COMPLETIONS). The access gets no answer unless the answer left before the reset's third
+    // edge, a write is either lost or performed with the data sent, and a read changes nothing. A request
+    // taken at the fourth edge after the rise gets the normal answer.
+    task ring_reset_during_access(int kind, int offset);
+      bit [47:0] answer;
+      bit found;
+      bit [47:0] request;
+      bit [31:0] old_value;
+      bit [31:0] value;
+      bit [7:0] address;
+      bit [5:0] status;
+      address = kind == 2 ? REG_COMPLETIONS : REG_MIN_FREE;
+      if (kind == 2) begin
+        reg_peek(REG_COMPLETIONS, old_value);
+      end else begin
+        old_value = 32'h0000_5A5A + offset;
+        reg_write(REG_MIN_FREE, old_value);
+      end
+      request = make_ring_request(kind != 1, address, 32'h00A5_A5A5);
+      if (kind == 0)
+        model.min_free_sent(32'h00A5_A5A5);
+      ring_send(request);
+      ring_ticks(offset);
+      ring_reset_moment();
+      ring_rst_n = 0;
+      ring_ticks(6);
+      ring_rst_n = 1;
+
+      // What left the node before the reset acted, then a read taken at the fourth edge after the rise
+      if (ring_answers.size() > 1)
+        fail($sformatf("%0d answers to one access met by a ring reset", ring_answers.size()));
+      if (ring_answers.size() > 0) begin
+        answer = ring_answers.pop_front();
+        if (answer[39:32] != address || answer[46] != (kind != 1) || answer[45:40] != RING_DONE
+            || answer[31:0] != (kind == 1 ? old_value : 0))
+          fail($sformatf("access met by a ring reset %0d cycles after it answered %h", offset, answer));
+      end
+      repeat (2)
+        @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_send(make_ring_request(0, address, 0));
+      ring_wait_answer(answer, found, 40);
+      if (!found || answer[39:32] != address || answer[46] || answer[45:40] != RING_DONE) begin
+        fail($sformatf("read taken at the fourth edge after a ring reset answered %h", answer));
+        return;
+      end
+      value = answer[31:0];
+      case (kind)
+        0: begin
+          if (value != old_value && value != 32'h00A5_A5A5)
+            fail($sformatf("MIN_FREE reads %h after a write of 00a5a5a5 met a ring reset, was %h", value, old_value));
+          model.write_taken(REG_MIN_FREE, value);
+          model.min_free_settled();
+        end
+        1: begin
+          if (value != old_value)
+            fail($sformatf("MIN_FREE reads %h after a read met a ring reset, was %h", value, old_value));
+        end
+        default: begin
+          if (value != old_value && value != 0)
+            fail($sformatf("COMPLETIONS reads %0d after a write met a ring reset, was %0d", value, old_value));
+          model.counter[REG_COMPLETIONS - REG_HEADERS] = value;
+        end
+      endcase
+    endtask
+
+    // Words for other nodes taken at the first two ring edges after ring_rst_n falls are passed on, and
+    // those taken at the third and fourth are not
+    task ring_reset_pass_on();
+      @(negedge ring_clk);
+      ring_send_pass(make_ring_request(0, 8'h51, 32'h0000_0051, 6'd2), make_ring_request(0, 8'h51, 32'h0000_0051, 6'd1));
+      ring_send_pass(make_ring_request(1, 8'h52, 32'h0000_0052, 6'd3), make_ring_request(1, 8'h52, 32'h0000_0052, 6'd2));
+      ring_send(make_ring_request(0, 8'h53, 32'h0000_0053, 6'd2));
+      ring_send(make_ring_request(0, 8'h54, 32'h0000_0054, 6'd2));
+      ring_reset_moment();
+      ring_rst_n = 0;
+      ring_ticks(6);
+      ring_rst_n = 1;
+      ring_ticks(6);
+      if (ring_pass_expected.size() != 0)
+        fail($sformatf("%0d words taken before the ring reset acted were not passed on", ring_pass_expected.size()));
+    endtask
+
     // Core reset alone, in mid-traffic, twice
     task test_reset_core();
       bit [5:0] status;
@@ -1766,8 +2260,7 @@
           stale = dma_ids[0][0];
         else if (dma_ids[1].size() > 0)
           stale = dma_ids[1][0];
-        @(posedge clk);
-        #(period_ns * 0.3);
+        reset_moment();
         core_reset_begin();
         ticks(rep == 0 ? 12 : 3);
 
@@ -1789,14 +2282,14 @@
         post_count = posts_seen;
         completion_count = completions_seen;
         ticks(2);
-        #(period_ns * 0.2);
+        reset_moment();
         core_reset_end();
         release_cycle = cycle;
         ticks(6);
         if (model.headers_taken == header_count || posts_seen == post_count || completions_seen == completion_count)
           fail("a header, post or completion waiting at the end of the core reset was not taken");
-        else if (header_cycles[header_count] - release_cycle > 5)
-          fail($sformatf("first header taken %0d cycles after the core reset ended",
+        else if (header_cycles[header_count] - release_cycle != 5)
+          fail($sformatf("first header taken at edge %0d after the core reset ended, expected 5",
                          header_cycles[header_count] - release_cycle));
         else
           $display("core reset %0d: first header taken %0d cycles after the reset input rose", rep,
@@ -1813,13 +2306,22 @@
         quiet_settings();
         check_registers();
       end
+
+      // Every port busy at the fall, and the first transfers after the rise
+      for (int rep = 0; rep < 2; rep++)
+        core_reset_ports(rep);
+
+      // A core reset at every ring cycle of a write and of a read
+      for (int offset = 0; offset < 10; offset++) begin
+        core_reset_during_access(1, offset);
+        core_reset_during_access(0, offset);
+      end
+      check_registers();
     endtask
 
-    // Ring reset alone, with an access crossing and traffic running
+    // Ring reset alone: at every ring cycle of a write, a read and a counter clear, in mid-traffic, and with
+    // words for other nodes passing
     task test_reset_ring();
-      bit [47:0] answer;
-      bit found;
-      bit [31:0] value;
       watchdog_ns = 60000.0;
       make_pool(16);
       quiet_settings();
@@ -1829,66 +2331,122 @@
       reg_write(REG_SEQUENCE, 32'h0000_1000);
       check_registers();
 
+      // Headers, posts and completions run on while the ring resets
       for (int rep = 0; rep < 2; rep++) begin
         random_settings(80, 80);
         fork
           random_traffic(300);
         join_none
         ticks(100);
-
-        // A write of the value MIN_FREE already has is crossing when the ring reset arrives
-        ring_send(make_ring_request(1, REG_MIN_FREE, 5));
-        ring_ticks(rep + 1);
-        #2.7;
-        ring_rst_n = 0;
-        ring_answers.delete();
-        ring_ticks(3);
-        ring_send(make_ring_request(0, REG_CONTROL, 0));
-        ring_ticks(4);
-        #1.9;
-        ring_rst_n = 1;
-
-        // An access in the first cycle after the ring reset ends, taken at the fourth edge
-        repeat (2) @(posedge ring_clk);
-        @(negedge ring_clk);
-        ring_send(make_ring_request(0, REG_MIN_FREE, 0));
-        ring_wait_answer(answer, found, 40);
-        if (!found)
-          fail("no answer to the access in the first cycle after the ring reset");
-        else if (answer[39:32] != REG_MIN_FREE || answer[46] || answer[45:40] != RING_DONE || answer[31:0] != 5)
-          fail($sformatf("first answer after the ring reset is %h, expected MIN_FREE read as 5", answer));
-        ring_ticks(20);
-        foreach (ring_answers[i])
-          fail($sformatf("answer %h after a ring reset belongs to no access", ring_answers[i]));
-        ring_answers.delete();
-
-        // The core ran on: check it and read every register
+        ring_reset_during_access(0, 1 + rep);
         wait_traffic();
         drain("ring reset");
         quiet_settings();
         check_registers();
       end
 
-      // A write that changes MIN_FREE, crossing at the reset with the core idle
-      ring_send(make_ring_request(1, REG_MIN_FREE, 9));
-      ring_ticks(2);
-      #1.3;
-      ring_rst_n = 0;
-      ring_ticks(5);
-      ring_rst_n = 1;
-      ring_ticks(3);
-      ring_answers.delete();
-      reg_peek(REG_MIN_FREE, value);
-      if (value != 5 && value != 9)
-        fail($sformatf("MIN_FREE reads %0d after a write crossed at a ring reset", value));
-      $display("write crossing at a ring reset: MIN_FREE is %0d", value);
-      model.min_free = value;
+      // Every ring cycle of an access, with the core idle
+      for (int offset = 0; offset < 10; offset++)
+        for (int kind = 0; kind < 3; kind++)
+          ring_reset_during_access(kind, offset);
+      ring_reset_pass_on();
       check_registers();
       random_settings(70, 70);
       random_traffic(100);
       drain("after ring reset");
       quiet_settings();
       check_registers();
+    endtask
+
+    // MIN_FREE written while fresh entries are predicted. Each key has two entries of 1,000 bytes, and a
+    // header of 600 bytes on the first is followed at once by one of 100 bytes. With 500 stage 4 sees the
+    // first entry exhausted and with 100 it does not, so the second header shows which value the first one
+    // used. The write lands somewhere in the stream: every header before that point must use the old
+    // value and every one after it the new, each entry must unlink once its messages retire if and only if
+    // it was exhausted, and a fresh entry never causes a reselection.
+    //
+    // With reselect set, the first entry has 400 bytes used, and a header of 600 bytes exhausts it at
+    // stage 6 right in front of the predicting one, which then selects again onto the fresh second entry
+    // and predicts there with the sum it formed at stage 3.
+    task min_free_race(bit lowering, int offset, bit reselect = 0);
+      bit [63:0] keys[12];
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [47:0] answer;
+      bit found;
+      bit [31:0] reselects;
+      bit [31:0] value;
+      bit used_new[12];
+      int first;
+      int old_count;
+      string how;
+      how = reselect ? "reselecting" : "plain";
+      old_value = lowering ? 500 : 100;
+      new_value = lowering ? 100 : 500;
+      reg_write(REG_MIN_FREE, old_value);
+      foreach (keys[k]) begin
+        keys[k] = fresh_key();
+        send_post(post_for(keys[k], 1000));
+        send_post(post_for(keys[k], 1000));
+      end
+      wait_inputs_idle();
+      ticks(4);
+      if (reselect)
+        foreach (keys[k])
+          send_header(header_for(keys[k], 400));
+      drain("MIN_FREE race posts");
+      reg_peek(REG_RESELECTS, reselects);
+
+      // The write, then the stream. The write has landed 22 to 28 cycles after the ring edge that sends it.
+      first = result_log.size();
+      model.min_free_sent(new_value);
+      ring_send(make_ring_request(1, REG_MIN_FREE, new_value));
+      @(posedge ring_clk);
+      ticks(10 + offset);
+      foreach (keys[k]) begin
+        if (reselect)
+          send_header(header_for(keys[k], 600));
+        send_header(header_for(keys[k], 600));
+        send_header(header_for(keys[k], 100));
+      end
+      wait_inputs_idle();
+      ring_wait_answer(answer, found, 64);
+      if (!found || answer[39:32] != REG_MIN_FREE || !answer[46] || answer[45:40] != RING_DONE)
+        fail($sformatf("MIN_FREE write racing headers answered %h", answer));
+      model.write_taken(REG_MIN_FREE, new_value);
+      model.min_free_settled();
+      drain("MIN_FREE race");
+      reg_check(REG_IN_USE);
+      reg_peek(REG_RESELECTS, value);
+      if (!reselect && value != reselects)
+        fail($sformatf("MIN_FREE race: %0d reselections on fresh entries", value - reselects));
+
+      // Which value each predicting header used, in arrival order
+      old_count = 0;
+      foreach (keys[k]) begin
+        bit [191:0] head;
+        bit [191:0] next;
+        head = result_log[first + (reselect ? 3 * k + 1 : 2 * k)];
+        next = result_log[first + (reselect ? 3 * k + 2 : 2 * k + 1)];
+        used_new[k] = lowering == (next[127:96] == head[127:96]);
+        if (!used_new[k])
+          old_count++;
+        if (k > 0 && used_new[k - 1] && !used_new[k])
+          fail($sformatf("MIN_FREE race: header %0d used the new value and header %0d after it the old", k - 1, k));
+      end
+      $display("MIN_FREE %0d to %0d, %s stream %0d cycles after the ring edge: %0d of 12 predicting headers used the old value, %0d reselections",
+               old_value, new_value, how, 10 + offset, old_count, value - reselects);
+      if (old_count == 0 || old_count == 12)
+        fail($sformatf("MIN_FREE race: the write did not land within the stream (%0d of 12 used the old value)",
+                       old_count));
+
+      // What is left of each key, one header at a time
+      foreach (keys[k]) begin
+        send_header(header_for(keys[k], 32'hFFFF_FFFF));
+        send_header(header_for(keys[k], 32'hFFFF_FFFF), 8);
+      end
+      drain("MIN_FREE race end");
+      reg_check(REG_IN_USE);
     endtask
 
     // Register map, ring protocol and refused seed and sequence writes
@@ -2064,11 +2622,10 @@
           refused++;
           model.status[1] = 1;
         end else begin
-          // With the post's entry live the write may also land after the post
+          // Once the post's entry is live, the write may also be applied after it
           reg_peek(REG_SEQUENCE, value);
           if (value == target + 1) begin
             racing.seq = target;
-            racing.shown_seq = target;
             model.sequence_counter = target + 1;
           end else begin
             model.sequence_counter = target;
@@ -2081,6 +2638,15 @@
         drain("sequence race");
       end
       $display("sequence writes racing a post: %0d of 8 refused", refused);
+      check_registers();
+
+      // MIN_FREE raised and lowered while the first header on each fresh entry is predicted
+      for (int offset = 0; offset < 2; offset++) begin
+        min_free_race(1, offset);
+        min_free_race(0, offset);
+        min_free_race(1, offset, 1);
+        min_free_race(0, offset, 1);
+      end
       check_registers();
 
       // Requests for other nodes and answers from them pass through
@@ -2157,6 +2723,183 @@
         drain("events held");
       end
       quiet_settings();
+      check_registers();
+    endtask
+
+    // Entries of a few keys used up in turn, two 4 KB messages each, with a header offered every cycle and
+    // posts refilling the keys. The second header on an entry exhausts it while younger headers to the same
+    // key are one to three cycles behind. The window runs from the first header taken to the last, and the
+    // last headers miss, so that no header of the window waits for a retirement after it closes.
+    task test_exhaustion();
+      bit [63:0] keys[6];
+      bit [63:0] spare;
+      int sent[6];
+      int stream_keys[$];
+      int stream;
+      int tail;
+      int total;
+      int current;
+      int run_left;
+      int post_turn;
+      int starved;
+      int gaps;
+      int first_header;
+      int first_result;
+      int behind[4];
+      int exhaustions;
+      longint from_cycle;
+      longint to_cycle;
+      longint window;
+      longint posts_in_window;
+      longint events_in_window;
+      longint completions_in_window[2];
+      longint posts_at[longint];
+      longint events_at[longint];
+      longint completions_at[2][longint];
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      bit [31:0] reselects_before;
+      bit [31:0] reselects_after;
+      real rate;
+      watchdog_ns = 80000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1024);
+      stream = 2400;
+      tail = 8;
+
+      // Four 8 KB entries of each key, and a key that nothing matches
+      foreach (keys[k]) begin
+        keys[k] = fresh_key();
+        sent[k] = 0;
+        for (int n = 0; n < 4; n++)
+          send_post(post_for(keys[k], 8192));
+      end
+      spare = fresh_key();
+      drain("exhaustion fill");
+      reg_write(REG_RETIRE_CONFLICTS, 0);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
+      reg_peek(REG_RESELECTS, reselects_before);
+
+      // Stream: runs of one to five headers per key, a post whenever a key has fewer than four entries
+      first_header = header_cycles.size();
+      first_result = result_log.size();
+      total = 0;
+      current = 0;
+      run_left = 0;
+      post_turn = 0;
+      starved = 0;
+      gaps = 0;
+      from_cycle = -1;
+      while (total < stream + tail || header_items.size() > 0 || hdr_valid) begin
+        if (post_items.size() < 2 && total < stream)
+          for (int n = 0; n < 6; n++) begin
+            int k;
+            k = (post_turn + n) % 6;
+            if (key_load(keys[k], 0) < 4) begin
+              send_post(post_for(keys[k], 8192));
+              post_turn = k + 1;
+              break;
+            end
+          end
+        while (header_items.size() < 2 && total < stream + tail) begin
+          int pick;
+          pick = -1;
+          if (total < stream) begin
+            if (run_left > 0 && 2 * key_posts[keys[current]] > sent[current]) begin
+              pick = current;
+            end else begin
+              int candidates[$];
+              foreach (keys[k])
+                if (k != current && key_posts.exists(keys[k]) && 2 * key_posts[keys[k]] > sent[k])
+                  candidates.push_back(k);
+              if (candidates.size() > 0) begin
+                pick = candidates[stimulus_rng.range(0, candidates.size() - 1)];
+                run_left = stimulus_rng.range(1, 5);
+              end
+            end
+          end
+          if (pick < 0) begin
+            if (total < stream)
+              starved++;
+            send_header(header_for(spare, 4096));
+          end else begin
+            current = pick;
+            run_left--;
+            sent[pick]++;
+            send_header(header_for(keys[pick], 4096));
+          end
+          stream_keys.push_back(pick);
+          total++;
+        end
+        ticks(1);
+        posts_at[cycle] = posts_seen;
+        events_at[cycle] = events_seen;
+        completions_at[0][cycle] = channel_completions[0];
+        completions_at[1][cycle] = channel_completions[1];
+        if (from_cycle < 0 && header_cycles.size() > first_header)
+          from_cycle = header_cycles[first_header];
+        if (from_cycle >= 0 && header_cycles.size() < first_header + stream + tail && !hdr_valid)
+          gaps++;
+      end
+      to_cycle = header_cycles[first_header + stream + tail - 1];
+      drain("exhaustion stream");
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
+      reg_peek(REG_RESELECTS, reselects_after);
+
+      // Exhaustions of a used entry, by the number of headers to its key right behind, each taken at most
+      // two cycles after the one before it (a post may sit between them)
+      foreach (behind[n])
+        behind[n] = 0;
+      for (int i = 0; i < stream; i++) begin
+        bit [191:0] result;
+        int younger;
+        result = result_log[first_result + i];
+        if (stream_keys[i] < 0 || result[1:0] != ST_MATCHED || result[63:32] != 4096)
+          continue;
+        younger = 0;
+        for (int j = i + 1; j <= i + 3 && j < stream; j++) begin
+          if (stream_keys[j] != stream_keys[i]
+              || header_cycles[first_header + j] - header_cycles[first_header + j - 1] > 2)
+            break;
+          younger++;
+        end
+        behind[younger]++;
+      end
+      exhaustions = behind[1] + behind[2] + behind[3];
+
+      window = to_cycle - from_cycle + 1;
+      posts_in_window = posts_at[to_cycle] - posts_at[from_cycle - 1];
+      events_in_window = events_at[to_cycle] - events_at[from_cycle - 1];
+      for (int channel = 0; channel < 2; channel++)
+        completions_in_window[channel] = completions_at[channel][to_cycle] - completions_at[channel][from_cycle - 1];
+      rate = 100.0 * (stream + tail) / (window - posts_in_window - events_in_window
+                                        - (conflicts_after - conflicts_before));
+      $display("exhaustion window: C %0d cycles, H %0d headers, P %0d posts, U %0d unlink events, R %0d retirement conflicts",
+               window, stream + tail, posts_in_window, events_in_window, conflicts_after - conflicts_before);
+      $display("exhaustion window: %0d and %0d completions on channels 0 and 1, %0d headers with no entry left",
+               completions_in_window[0], completions_in_window[1], starved);
+      $display("exhaustions of a used entry with younger headers behind: %0d (1 behind %0d, 2 behind %0d, 3 behind %0d, none %0d)",
+               exhaustions, behind[1], behind[2], behind[3], behind[0]);
+      $display("RESELECTS over the stream: %0d", reselects_after - reselects_before);
+      $display("exhaustion window: header rate %0.2f%% with no slot allowed for the unlinks",
+               100.0 * (stream + tail) / (window - posts_in_window - (conflicts_after - conflicts_before)));
+      $display("FIGURE exhaustion_header_rate_pct %0.2f", rate);
+
+      if (window < 2000)
+        fail($sformatf("exhaustion window holds %0d cycles, fewer than 2000", window));
+      if (gaps > 0)
+        fail($sformatf("exhaustion window: hdr_valid low in %0d cycles", gaps));
+      if (exhaustions < 100 || behind[1] == 0 || behind[2] == 0 || behind[3] == 0)
+        fail($sformatf("exhaustion stream built %0d exhaustions with younger headers behind (1, 2, 3: %0d %0d %0d)",
+                       exhaustions, behind[1], behind[2], behind[3]));
+      if (completions_in_window[0] == 0 || completions_in_window[1] == 0)
+        fail("exhaustion window: a completion channel retired nothing");
+
+      // What is left of each key, then the registers
+      foreach (keys[k])
+        for (int n = 0; n < 4; n++)
+          send_header(header_for(keys[k], 32'hFFFF_FFFF));
+      drain("exhaustion end");
       check_registers();
     endtask
   endclass
