@@ -326,8 +326,9 @@ A post is refused, and raises an event, in three cases.
 * The post fits neither in its set nor in the wildcard list. Matching is then
   disabled (``CONTROL.enable`` is cleared) and the event code is 2.
 * Its sequence lies in the quarter of the sequence space (bits 31:30) that is
-  two quarters after a quarter that still holds a live entry. Matching is
-  disabled and the event code is 2. Since renumbering keeps up with any rate
+  two quarters after a quarter that still holds a live entry, or it is the
+  last value of a quarter (bits 29:0 all ones) and the quarter before it
+  still holds a live entry. Matching is disabled and the event code is 2. Since renumbering keeps up with any rate
   of posts, this happens only after a ``SEQUENCE`` write has moved the
   counter close to the next quarter before the renumbering was done.
 

@@ -743,10 +743,17 @@ quarter q-1 holds no live entry it takes none.
 Sequence-quarter guard
 ''''''''''''''''''''''
 
-Four counters hold the number of live entries in each quarter. A post whose
-quarter is two quarters after a quarter with a live entry is refused with
-code 2 and disables matching. Live entries then span at most two
-neighbouring quarters, less than 2^31 apart. With the engine the guard fires
+Four counters hold the number of live entries in each quarter. A post is
+refused with code 2 and disables matching when its quarter is two quarters
+after a quarter with a live entry, or when it takes the last value of a
+quarter and the quarter before it holds a live entry, because the counter,
+and with it the snapshot of every later header, then moves into the next
+quarter. While matching is enabled the counter's quarter is therefore never
+two quarters after a live entry's, so every live entry lies less than 2^31
+before every snapshot, whatever its place in its quarter. Without the second
+term an entry in the reserved block of quarter q-1 would fall 2^31 or more
+behind the counter once the last value of quarter q is taken, and headers
+would miss it with matching still enabled (found by the sequence model). With the engine the guard fires
 only when the counter enters quarter q+1 before quarter q-1 is empty, which
 posts alone cannot bring about (see above), so it takes a ``SEQUENCE``
 write. A test reaches it through the ring as follows:
@@ -754,10 +761,12 @@ write. A test reaches it through the ring as follows:
 1. With no entry live, write ``SEQUENCE`` = 0x0000_1000 and post an entry E.
 2. Write ``SEQUENCE`` = 0x7FFF_FFF0. The write is applied, because E lies in
    quarter 0, the quarter before the new value's.
-3. Post 17 entries back to back. The first 16 take 0x7FFF_FFF0 to
-   0x7FFF_FFFF, and the 17th takes 0x8000_0800 in quarter 2 while E is still
-   in quarter 0, since its move takes at least 263 cycles. That post is
-   refused with code 2 and matching is disabled.
+3. Post 17 entries back to back. The first 15 take 0x7FFF_FFF0 to
+   0x7FFF_FFFE and are placed. The 16th takes 0x7FFF_FFFF, which would move
+   the counter to 0x8000_0800 in quarter 2 while E is still in quarter 0,
+   since its move takes at least 263 cycles. That post is refused with code 2
+   and matching is disabled, so the 17th, at 0x8000_0800, is refused with
+   code 1.
 
 Once the guard has fired, the engine moves only quarter q-1 (quarter 1 in
 the example), so an entry left in quarter q-2 stays there. It still matches

@@ -301,6 +301,7 @@ module mle_pipeline #(
   logic [1:0]  refuse_code2;
   logic [10:0] post_handle2;
   logic [1:0]  quarter2;
+  logic        quarter_last2;
 
   assign exact2 = (s2_second_q == 32'd0) & (s2_key_q[63:48] != 16'hFFFF);
 
@@ -315,9 +316,12 @@ module mle_pipeline #(
     end
   end
 
-  // A post may not open the quarter that lies two quarters after a live one
+  // A post may not open the quarter that lies two quarters after a live one,
+  // nor move the counter there. The post that takes the last value of a
+  // quarter leaves the counter, and with it every later snapshot, in the next.
   assign quarter2 = s2_sequence_q[31:30];
-  assign quarter_blocked = quarter_live[quarter2 + 2'd2];
+  assign quarter_last2 = &s2_sequence_q[29:0];
+  assign quarter_blocked = quarter_live[quarter2 + 2'd2] | (quarter_last2 & quarter_live[quarter2 + 2'd3]);
 
   assign place_table = enable_effective & ~quarter_blocked & exact2 & way_free;
   assign place_wildcard = enable_effective & ~quarter_blocked & ~place_table & wildcard_free;

@@ -696,9 +696,13 @@ package mle_ref_pkg;
       post_view_t view;
       int set;
       bit [1:0] behind;
+      bit [1:0] behind_next;
+      bit [31:0] next;
       view = '{default: 0};
       set = post.exact ? key_set_of(post.key) : -1;
       behind = post.seq[31:30] - 2'd2;
+      next = next_sequence(post.seq);
+      behind_next = next[31:30] - 2'd2;
       foreach (live[i]) begin
         ref_entry entry;
         entry = live[i];
@@ -707,14 +711,14 @@ package mle_ref_pkg;
           if (!entry.done && entry.placement == PLACE_LIST)
             view.list_lower++;
         end
-        if (entry.seq[31:30] == behind) begin
+        if (entry.seq[31:30] == behind || entry.seq[31:30] == behind_next) begin
           if (!entry.done)
             view.quarter = 2;
           else if (view.quarter == 0)
             view.quarter = 1;
         end else if (entry.renumber_pending && view.quarter == 0) begin
           foreach (entry.earlier_seqs[k])
-            if (entry.earlier_seqs[k][31:30] == behind)
+            if (entry.earlier_seqs[k][31:30] == behind || entry.earlier_seqs[k][31:30] == behind_next)
               view.quarter = 1;
         end
         if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
@@ -736,7 +740,7 @@ package mle_ref_pkg;
           continue;
         if (entry.placement != PLACE_TABLE)
           view.list_upper++;
-        if (entry.seq[31:30] == behind && view.quarter == 0)
+        if ((entry.seq[31:30] == behind || entry.seq[31:30] == behind_next) && view.quarter == 0)
           view.quarter = 1;
         if (post.exact && entry.exact && entry.placement != PLACE_LIST) begin
           int other;

@@ -1299,9 +1299,10 @@
     endtask
 
     // The quarter guard through the ring: with E live at 0x0000_1000, SEQUENCE goes to 0x7FFF_FFF0 and 17
-    // posts follow at once. The 17th takes 0x8000_0800, two quarters after E, before E can have moved, so
-    // it is refused with code 2 and disables matching. E still matches once matching is enabled again, and
-    // once it is used up a post is placed.
+    // posts follow at once. The 16th takes 0x7FFF_FFFF and would move the counter to 0x8000_0800, two
+    // quarters after E, before E can have moved, so it is refused with code 2 and disables matching, and the
+    // 17th is refused with code 1. E still matches once matching is enabled again, and once it is used up
+    // a post is placed.
     task quarter_guard();
       bit [63:0] e_key;
       bit [63:0] keys[17];
@@ -1321,8 +1322,9 @@
       end
       drain("guard posts");
       reg_peek(REG_REFUSALS, value);
-      if (value - refusals != 1)
-        fail($sformatf("quarter guard: %0d refusals for the post at 0x80000800, expected 1", value - refusals));
+      if (value - refusals != 2)
+        fail($sformatf("quarter guard: %0d refusals for the posts at 0x7FFFFFFF and 0x80000800, expected 2",
+                       value - refusals));
       $display("quarter guard: %0d refusals for the 17 posts", value - refusals);
       reg_peek(REG_CONTROL, value);
       if (value[0])
