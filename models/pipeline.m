@@ -10,9 +10,12 @@ const
   MAX_LIMIT : 3;
   RETIRE_DEPTH : 2;
   STALLS : 1;
+  SLOT_CREDIT : 3;
 
-  -- 1 forwarding off, 2 replay leaves valid and fresh bits cleared,
-  -- 3 post written while the pipeline is held, 4 retirement queue stuck
+  -- 1 forwarding off, 3 post written while the pipeline is held,
+  -- 4 retirement queue stuck, 5 a younger header reselects without the
+  -- older one's new valid clear, 6 stages 0 to 4 not held for a
+  -- reselection, 7 carried hits not masked with a stage-6 exhaustion
   FAULT : 0;
 
   GHOSTS : ENTRIES + POSTS;
@@ -42,6 +45,7 @@ type
   retire_index_t : 0..RETIRE_DEPTH - 1;
   retire_count_t : 0..RETIRE_DEPTH;
   kind_t : enum { EMPTY, HEADER, POST };
+  phase_t : enum { GO, SELECT, PRESENT };
   status_t : enum { MATCHED, TRUNCATED, NO_MATCH };
   flags_t : array [handle_t] of boolean;
   id_flags_t : array [id_t] of boolean;
@@ -69,12 +73,17 @@ type
     snapshot : snapshot_t;
     entry : ghost_t;
     hits : flags_t;
+    fresh_bits : flags_t;
     selected : handle_t;
+    runner : choice_t;
+    runner_fresh : boolean;
     fresh : boolean;
     predicted : boolean;
     id : id_t;
     data : word_t;
     written : boolean;
+    phase : phase_t;
+    again : boolean;
     result : result_t;
   end;
 
@@ -113,6 +122,7 @@ type
     message : array [id_t] of message_t;
     unlinked : array [ghost_t] of boolean;
     results : header_count_t;
+    exhausted_last : choice_t;
   end;
 
   atomic_t : record
@@ -132,6 +142,7 @@ var
   headers_taken : header_count_t;
   posts_taken : post_count_t;
   stalls_left : 0..STALLS;
+  slot_allowance : 0..SLOT_CREDIT;
 
 function bank_of(h : handle_t) : bank_t;
 begin
@@ -304,36 +315,38 @@ begin
   return IDS;
 end;
 
-function stream_slot(s : slot_t) : slot_t;
+-- Stage-4 work on a winner: fresh bit cleared, and the valid bit too when
+-- the message will exhaust the fresh entry
+procedure take_winner(var op : slot_t; h : handle_t; fresh : boolean;
+                      limit : offset_t; var valid_clear : choice_t;
+                      var fresh_clear : choice_t);
 var
-  t : slot_t;
+  granted : offset_t;
+  truncated : boolean;
+  exhausted : boolean;
 begin
-  t := empty_slot();
-  t.kind := s.kind;
-  t.header := s.header;
-  t.key := s.key;
-  t.length := s.length;
-  t.snapshot := s.snapshot;
-  return t;
-end;
-
--- Undo of a squashed header's stage-4 work; the restore wins over a clear
--- made at the same edge
-procedure undo(op : slot_t);
-begin
-  if !isundefined(op.selected) then
-    dut.id_free[op.id] := true;
-    if FAULT != 2 then
-      if op.fresh then
-        dut.fresh[op.selected] := true;
-        cover "a replay restores a fresh bit" true;
-      end;
-      if op.predicted then
-        dut.valid[op.selected] := true;
-        cover "a replay restores a valid bit" true;
-      end;
+  op.selected := h;
+  op.fresh := fresh;
+  op.predicted := false;
+  if fresh then
+    dut.fresh[h] := false;
+    fresh_clear := h;
+    reserve(limit, 0, op.length, granted, truncated, exhausted);
+    if exhausted then
+      op.predicted := true;
+      dut.valid[h] := false;
+      valid_clear := h;
     end;
   end;
+end;
+
+function without(hits : flags_t; h : handle_t) : flags_t;
+var
+  rest : flags_t;
+begin
+  rest := hits;
+  rest[h] := false;
+  return rest;
 end;
 
 -- One clock cycle of the pipeline and its tables
@@ -349,12 +362,19 @@ var
   truncated : boolean;
   exhausted : boolean;
   advance : boolean;
-  squash : boolean;
-  squash_handle : handle_t;
-  squash_from : 0..5;
-  busy : array [bank_t] of boolean;
-  replay : array [stream_index_t] of slot_t;
-  replay_count : stream_count_t;
+  hold : boolean;
+  moving : boolean;
+  reselect : boolean;
+  waiting : boolean;
+  leave6 : boolean;
+  leave5 : boolean;
+  read5 : boolean;
+  last : choice_t;
+  valid_clear : choice_t;
+  fresh_clear : choice_t;
+  unused_clear : choice_t;
+  claim : array [bank_t] of boolean;
+  stage6 : slot_t;
   stage5 : slot_t;
   stage4 : slot_t;
   stage3 : slot_t;
@@ -369,6 +389,7 @@ begin
     undefine dut.last_write[k];
     dut.last_write[k].valid := false;
   end;
+  dut.exhausted_last := NONE;
 
   -- stage 7, result out
   op := now.stage[7];
@@ -397,19 +418,76 @@ begin
     end;
   end;
 
+  -- carried hits lose last cycle's stage-6 exhaustion
+  last := now.exhausted_last;
+  stage6 := now.stage[6];
+  stage5 := now.stage[5];
+  if last != NONE & FAULT != 7 then
+    if stage5.kind = HEADER then
+      stage5.hits[last] := false;
+      stage5.fresh_bits[last] := false;
+    end;
+    if stage6.kind = HEADER & stage6.phase = GO then
+      if stage6.runner = last then
+        stage6.runner := NONE;
+      end;
+    end;
+  end;
+
+  -- Reselection when that exhaustion took the winner of the header now at
+  -- stage 6 (it read its winner last cycle) or of the header at stage 5
+  reselect := false;
+  if last != NONE then
+    if stage6.kind = HEADER & stage6.phase = GO & !isundefined(stage6.selected) then
+      if stage6.selected = last then
+        reselect := true;
+        stage6.phase := SELECT;
+      end;
+    end;
+    if stage5.kind = HEADER & !isundefined(stage5.selected) then
+      if stage5.selected = last then
+        reselect := true;
+        cover "a reselection takes the winner of the header at stage 5"
+          stage5.phase = GO;
+        cover "a stage-5 header loses its new winner before it reads"
+          stage5.phase = PRESENT;
+      end;
+    end;
+  end;
+
+  -- bank claims of queued retirements
+  leave6 := !(stage6.kind = HEADER & stage6.phase != GO);
+  read5 := leave6 & !reselect & stage5.kind = HEADER & stage5.phase = GO
+           & !isundefined(stage5.selected);
+  for b : bank_t do
+    claim[b] := now.retire_queue[b].count > 0 & FAULT != 4;
+  end;
+  if read5 then
+    claim[bank_of(stage5.selected)] := false;
+  end;
+  if stage5.kind = POST then
+    claim[bank_of(stage5.selected)] := false;
+  end;
+
   -- stage 6, forward, add, compare, write back
-  op := now.stage[6];
-  squash := false;
+  waiting := false;
+  valid_clear := NONE;
+  fresh_clear := NONE;
+  op := stage6;
   if op.kind = POST then
     word.offset := 0;
     word.count := 0;
     word.exhausted := false;
     write_word(bank_of(op.selected), op.selected, word);
     op := empty_slot();
-  elsif op.kind = HEADER then
+  elsif op.kind = HEADER & op.phase = GO then
     undefine op.result;
     if isundefined(op.selected) then
       op.result.status := NO_MATCH;
+      if !isundefined(op.id) then
+        cover "a reselected header ends with no match" true;
+        dut.id_free[op.id] := true;
+      end;
     else
       h := op.selected;
       assert now.in_use[h] "reservation on a free handle";
@@ -434,44 +512,136 @@ begin
         dut.id_free[op.id] := true;
       end;
       write_word(bank_of(h), h, word);
-      if exhausted & !op.predicted then
+      if exhausted then
         dut.valid[h] := false;
-        squash := true;
-        squash_handle := h;
+        dut.exhausted_last := h;
       end;
       if exhausted & word.count = 0 then
         cover "an entry unlinks at a reservation that takes no ID" true;
         unlink(h, word);
       end;
     end;
+    cover "a reselected header reserves" op.again & op.result.status != NO_MATCH;
     op.kind := HEADER;
     undefine op.key;
     undefine op.length;
     undefine op.snapshot;
     undefine op.hits;
+    undefine op.fresh_bits;
     undefine op.selected;
+    undefine op.runner;
     undefine op.fresh;
     undefine op.predicted;
     undefine op.id;
     undefine op.data;
+    undefine op.phase;
+    undefine op.again;
+  elsif op.kind = HEADER then
+    -- The header's first read is dropped and it reads its runner-up in
+    -- place of stage 5. Its flag clears are seen by stage 5 in this cycle.
+    if op.phase = SELECT then
+      op.again := true;
+      if op.runner = NONE then
+        undefine op.selected;
+        undefine op.fresh;
+        undefine op.predicted;
+      else
+        cover "a reselected header takes its runner-up" true;
+        take_winner(op, op.runner, op.runner_fresh, now.limit[op.runner],
+                    valid_clear, fresh_clear);
+        cover "a reselected header clears the valid bit of a fresh runner-up"
+          valid_clear != NONE;
+      end;
+      op.runner := NONE;
+      undefine op.runner_fresh;
+      op.phase := PRESENT;
+    end;
+    if isundefined(op.selected) then
+      op.phase := GO;
+    elsif claim[bank_of(op.selected)] then
+      cover "a reselected header at stage 6 waits for a retirement" true;
+      waiting := true;
+    else
+      op.data := now.word[op.selected];
+      op.phase := GO;
+    end;
+    stage6 := op;
+    op := empty_slot();
   end;
   dut.stage[7] := op;
 
-  -- stage 5, bank read, and retirement reads on idle banks
-  stage5 := now.stage[5];
-  for b : bank_t do
-    busy[b] := false;
-  end;
-  if stage5.kind != EMPTY & !isundefined(stage5.selected) then
-    busy[bank_of(stage5.selected)] := true;
-    if stage5.kind = HEADER then
+  -- stage 5, bank read, or a new selection from the carried hits
+  leave5 := true;
+  if stage5.kind = POST then
+    leave5 := leave6;
+  elsif stage5.kind = HEADER & reselect then
+    leave5 := false;
+    stage5.again := true;
+    if fresh_clear != NONE then
+      stage5.fresh_bits[fresh_clear] := false;
+    end;
+    if valid_clear != NONE & FAULT != 5 then
+      stage5.hits[valid_clear] := false;
+    end;
+    if !isundefined(stage5.selected) then
+      if stage5.hits[stage5.selected] then
+        cover "a younger header keeps its winner through a reselection" true;
+        if fresh_clear = stage5.selected then
+          cover "the older header's new winner is the younger one's winner" true;
+          stage5.fresh := false;
+        end;
+      else
+        choice := oldest(stage5.hits, stage5.hits, now.entry);
+        if choice = NONE then
+          undefine stage5.selected;
+          undefine stage5.fresh;
+          undefine stage5.predicted;
+        else
+          cover "a younger header takes a new winner" true;
+          cover "a younger header takes a new winner that stage 6 exhausts in the same cycle"
+            choice = dut.exhausted_last;
+          unused_clear := NONE;
+          take_winner(stage5, choice, stage5.fresh_bits[choice], now.limit[choice],
+                      unused_clear, unused_clear);
+        end;
+      end;
+    end;
+    stage5.phase := PRESENT;
+  elsif stage5.kind = HEADER then
+    if !leave6 then
+      leave5 := false;
+    elsif isundefined(stage5.selected) then
+      leave5 := true;
+    elsif stage5.phase = PRESENT & claim[bank_of(stage5.selected)] then
+      cover "a reselected header at stage 5 waits for a retirement" true;
+      waiting := true;
+      leave5 := false;
+    else
       stage5.data := now.word[stage5.selected];
+      leave5 := true;
     end;
   end;
+
+  -- the runner-up and its fresh bit go on to stage 6
+  if stage5.kind = HEADER & leave5 then
+    if isundefined(stage5.selected) then
+      stage5.runner := NONE;
+    else
+      stage5.runner := oldest(without(stage5.hits, stage5.selected), stage5.hits, now.entry);
+    end;
+    if stage5.runner != NONE then
+      stage5.runner_fresh := stage5.fresh_bits[stage5.runner];
+    end;
+    undefine stage5.hits;
+    undefine stage5.fresh_bits;
+    stage5.phase := GO;
+  end;
+
+  -- retirement reads on claimed banks
   for b : bank_t do
     undefine dut.retire_write[b];
     dut.retire_write[b].valid := false;
-    if !busy[b] & now.retire_queue[b].count > 0 & FAULT != 4 then
+    if claim[b] then
       h := now.retire_queue[b].handle[0];
       dut.retire_write[b].valid := true;
       dut.retire_write[b].handle := h;
@@ -513,84 +683,55 @@ begin
     end;
   end;
 
-  -- stage 4 work: message ID, fresh-entry prediction
-  if stage4.kind = HEADER & advance then
+  -- Stages 0 to 4 hold in the cycle after the exhaustion, so that the header
+  -- at stage 4 selects only after the reselected headers' flag clears
+  hold := !leave5 | waiting | (reselect & FAULT != 6);
+  moving := advance & !hold;
+  cover "stage 4 is held for a reselection with stage 5 empty"
+    reselect & leave5 & stage4.kind = HEADER;
+
+  -- lost header slots, one for each reselection and each wait for a bank
+  if reselect & slot_allowance < SLOT_CREDIT then
+    slot_allowance := slot_allowance + 1;
+  end;
+  if waiting & slot_allowance < SLOT_CREDIT then
+    slot_allowance := slot_allowance + 1;
+  end;
+  if !hold then
+    slot_allowance := 0;
+  elsif advance then
+    assert slot_allowance > 0 "a reselection costs more than one header slot";
+    slot_allowance := slot_allowance - 1;
+  end;
+
+  -- stage 4 work: message ID, fresh-entry prediction, hits carried on
+  if stage4.kind = HEADER & moving then
     if choice != NONE then
       id := free_id(now.id_free);
       dut.id_free[id] := false;
       stage4.id := id;
-      stage4.selected := choice;
-      stage4.fresh := now.fresh[choice];
       cover "a header selects the entry placed by the post just ahead"
         stage5.kind = POST & stage5.selected = choice;
-      stage4.predicted := false;
-      if stage4.fresh then
-        dut.fresh[choice] := false;
-        reserve(now.limit[choice], 0, stage4.length, granted, truncated, exhausted);
-        if exhausted then
-          stage4.predicted := true;
-          cover "stage 4 clears the valid bit of a fresh entry" true;
-          dut.valid[choice] := false;
-        end;
+      unused_clear := NONE;
+      take_winner(stage4, choice, now.fresh[choice], now.limit[choice],
+                  unused_clear, unused_clear);
+      for k : handle_t do
+        stage4.hits[k] := stage4.hits[k] & now.valid[k];
+        stage4.fresh_bits[k] := stage4.hits[k] & now.fresh[k];
+      end;
+    else
+      for k : handle_t do
+        stage4.hits[k] := false;
+        stage4.fresh_bits[k] := false;
       end;
     end;
-    undefine stage4.hits;
-  end;
-
-  -- Squash on an exhaustion that stage 4 did not foresee. The stage-4 work
-  -- of this cycle is not gated by the squash, so it is undone with the rest.
-  -- A header still waiting at stage 4 selects again and is not squashed.
-  squash_from := 0;
-  if squash then
-    if stage5.kind = HEADER & !isundefined(stage5.selected) then
-      if stage5.selected = squash_handle then
-        squash_from := 5;
-        cover "a replay squashes a header at stage 5" true;
-      end;
-    end;
-    if squash_from = 0 & stage4.kind = HEADER & advance & choice = squash_handle then
-      squash_from := 4;
-      cover "a replay squashes a header at stage 4" true;
-    end;
+    stage4.phase := GO;
+    stage4.again := false;
   end;
 
   stage3 := now.stage[3];
   stage2 := now.stage[2];
   stage1 := now.stage[1];
-  replay_count := 0;
-  undefine replay;
-  if squash_from > 0 then
-    if squash_from = 5 then
-      undo(stage5);
-      replay[replay_count] := stream_slot(stage5);
-      replay_count := replay_count + 1;
-      stage5 := empty_slot();
-    end;
-    if stage4.kind = HEADER then
-      if advance then
-        undo(stage4);
-      end;
-      replay[replay_count] := stream_slot(stage4);
-      replay_count := replay_count + 1;
-      stage4 := empty_slot();
-    end;
-    if stage3.kind = HEADER then
-      replay[replay_count] := stream_slot(stage3);
-      replay_count := replay_count + 1;
-      stage3 := empty_slot();
-    end;
-    if stage2.kind = HEADER then
-      replay[replay_count] := stream_slot(stage2);
-      replay_count := replay_count + 1;
-      stage2 := empty_slot();
-    end;
-    if stage1.kind = HEADER then
-      replay[replay_count] := stream_slot(stage1);
-      replay_count := replay_count + 1;
-      stage1 := empty_slot();
-    end;
-  end;
-  dut.stage[6] := stage5;
 
   -- stage 3, compare against valid flags as they stand
   if stage3.kind = HEADER then
@@ -606,7 +747,7 @@ begin
 
   -- Stage 2, post writes its entry. It writes only in the cycle it leaves
   -- stage 2, because a write while stage 4 holds can revive a stale hit there.
-  if stage2.kind = POST & !stage2.written & (advance | FAULT = 3) then
+  if stage2.kind = POST & !stage2.written & (moving | FAULT = 3) then
     found := false;
     for k : handle_t do
       if !found & !now.in_use[k] then
@@ -625,22 +766,17 @@ begin
     stage2.written := true;
   end;
 
-  -- replayed headers go back ahead of the skid buffer
-  if replay_count > 0 then
-    for i : stream_index_t do
-      if i < replay_count then
-        dut.stream[i] := replay[i];
-      elsif i - replay_count < now.stream_count then
-        dut.stream[i] := now.stream[i - replay_count];
-      else
-        undefine dut.stream[i];
-      end;
+  -- advance or hold stages 1 to 6
+  if leave6 then
+    if leave5 then
+      dut.stage[6] := stage5;
+    else
+      dut.stage[6] := empty_slot();
     end;
-    dut.stream_count := now.stream_count + replay_count;
+  else
+    dut.stage[6] := stage6;
   end;
-
-  -- advance or hold stages 1 to 4
-  if advance then
+  if moving then
     dut.stage[5] := stage4;
     dut.stage[4] := stage3;
     dut.stage[3] := stage2;
@@ -659,7 +795,7 @@ begin
       dut.stage[1] := empty_slot();
     end;
   else
-    dut.stage[5] := empty_slot();
+    dut.stage[5] := leave5 ? empty_slot() : stage5;
     dut.stage[4] := stage4;
     dut.stage[3] := stage3;
     dut.stage[2] := stage2;
@@ -669,7 +805,8 @@ begin
   -- the forwarding register matters only to the next cycle's writers
   for k : bank_t do
     reader := dut.retire_write[k].valid;
-    if dut.stage[6].kind = HEADER & !isundefined(dut.stage[6].selected) then
+    if dut.stage[6].kind = HEADER & dut.stage[6].phase = GO
+       & !isundefined(dut.stage[6].selected) then
       reader := reader | bank_of(dut.stage[6].selected) = k;
     end;
     if dut.last_write[k].valid & !reader then
@@ -733,7 +870,7 @@ end;
 
 -- Start: E0 (key 0, maybe carved, maybe one message out) and E1 (any key, fresh)
 procedure start(limit0 : offset_t; offset0 : offset_t; pending : boolean;
-                limit1 : offset_t; threshold : min_free_t);
+                limit1 : offset_t; carved1 : boolean; threshold : min_free_t);
   var
     s : slot_t;
     w : word_t;
@@ -765,6 +902,8 @@ procedure start(limit0 : offset_t; offset0 : offset_t; pending : boolean;
       atomic.unlinked[g] := false;
     end;
     dut.results := 0;
+    dut.exhausted_last := NONE;
+    slot_allowance := 0;
 
     w.offset := (offset0 + min_free <= limit0) ? offset0 : 0;
     w.count := (pending & w.offset > 0) ? 1 : 0;
@@ -785,11 +924,11 @@ procedure start(limit0 : offset_t; offset0 : offset_t; pending : boolean;
 
     dut.in_use[1] := true;
     dut.valid[1] := true;
-    dut.fresh[1] := true;
     dut.key[1] := ANY_KEY;
     dut.limit[1] := limit1;
     dut.entry[1] := 1;
-    dut.word[1].offset := 0;
+    dut.word[1].offset := (carved1 & 1 + min_free <= limit1) ? 1 : 0;
+    dut.fresh[1] := dut.word[1].offset = 0;
     dut.word[1].count := 0;
     dut.word[1].exhausted := false;
 
@@ -803,10 +942,10 @@ procedure start(limit0 : offset_t; offset0 : offset_t; pending : boolean;
   end;
 
 ruleset limit0 : 2..MAX_LIMIT; offset0 : 0..2; pending : boolean;
-        limit1 : 1..2; threshold : min_free_t do
+        limit1 : 1..2; carved1 : boolean; threshold : min_free_t do
   startstate "entries"
   begin
-    start(limit0, offset0, pending, limit1, threshold);
+    start(limit0, offset0, pending, limit1, carved1, threshold);
   end;
 end;
 
@@ -821,7 +960,7 @@ rule "restart"
   finished()
 ==>
 begin
-  start(MAX_LIMIT, 1, true, 1, 1);
+  start(MAX_LIMIT, 1, true, 1, false, 1);
 end;
 
 ruleset stall : boolean; retire : id_choice_t do
