@@ -6,13 +6,15 @@ THREADS ?= 4
 MODEL_CFLAGS = -std=c11 -O2 -mcx16
 
 BROKEN = messages-fault1 messages-fault2 messages-fault3 \
-         pipeline-fault1 pipeline-fault2 pipeline-fault3 pipeline-fault4
-AS_WRITTEN = messages-serial messages-refusal
+         pipeline-fault1 pipeline-fault3 pipeline-fault4 pipeline-fault5 \
+         pipeline-fault6 pipeline-fault7 \
+         sequence-fault1 sequence-fault2 sequence-fault3
+AS_WRITTEN = messages-serial messages-refusal sequence-write sequence-stuck
 
-.PHONY: all messages pipeline broken as-written clean
+.PHONY: all messages pipeline sequence broken as-written clean
 .SECONDARY:
 
-all: messages pipeline
+all: messages pipeline sequence
 
 $(BUILD):
 	mkdir -p $@
@@ -29,6 +31,10 @@ $(BUILD)/pipeline-fault%.m: pipeline.m | $(BUILD)
 	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
 	grep -q '^  FAULT : $*;' $@
 
+$(BUILD)/sequence-fault%.m: sequence.m | $(BUILD)
+	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
+	grep -q '^  FAULT : $*;' $@
+
 $(BUILD)/messages-serial.m: messages.m | $(BUILD)
 	sed 's/^  SERIAL_AS_WRITTEN : 0;/  SERIAL_AS_WRITTEN : 1;/' $< > $@
 	grep -q '^  SERIAL_AS_WRITTEN : 1;' $@
@@ -37,9 +43,19 @@ $(BUILD)/messages-refusal.m: messages.m | $(BUILD)
 	sed 's/^  REFUSAL_TAKES_SEQUENCE : 0;/  REFUSAL_TAKES_SEQUENCE : 1;/' $< > $@
 	grep -q '^  REFUSAL_TAKES_SEQUENCE : 1;' $@
 
+$(BUILD)/sequence-write.m: sequence.m | $(BUILD)
+	sed 's/^  WRITE_AS_WRITTEN : 0;/  WRITE_AS_WRITTEN : 1;/' $< > $@
+	grep -q '^  WRITE_AS_WRITTEN : 1;' $@
+
+$(BUILD)/sequence-stuck.m: sequence.m | $(BUILD)
+	sed 's/^  STUCK_AS_WRITTEN : 0;/  STUCK_AS_WRITTEN : 1;/' $< > $@
+	grep -q '^  STUCK_AS_WRITTEN : 1;' $@
+
 # The message model runs without end, so its progress is a liveness property.
 # The pipeline model restarts after a finished run, so a stuck state is a deadlock.
+# The sequence model checks order only.
 $(BUILD)/messages%: DEADLOCK = off
+$(BUILD)/sequence%: DEADLOCK = off
 $(BUILD)/pipeline%: DEADLOCK = stuttering
 
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -49,7 +65,7 @@ $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 # Checks
-messages pipeline: %: $(BUILD)/%
+messages pipeline sequence: %: $(BUILD)/%
 	@echo "$(BUILD)/$* > $(BUILD)/$*.log"
 	@$(BUILD)/$* > $(BUILD)/$*.log 2>&1; status=$$?; \
 	grep -v -e 'states explored' -e 'further liveness' $(BUILD)/$*.log; \

@@ -123,6 +123,7 @@ type
     unlinked : array [ghost_t] of boolean;
     results : header_count_t;
     exhausted_last : choice_t;
+    unforeseen_last : boolean;
   end;
 
   atomic_t : record
@@ -390,6 +391,7 @@ begin
     dut.last_write[k].valid := false;
   end;
   dut.exhausted_last := NONE;
+  dut.unforeseen_last := false;
 
   -- stage 7, result out
   op := now.stage[7];
@@ -434,10 +436,11 @@ begin
     end;
   end;
 
-  -- Reselection when that exhaustion took the winner of the header now at
-  -- stage 6 (it read its winner last cycle) or of the header at stage 5
+  -- Reselection when an exhaustion that stage 4 did not foresee took the
+  -- winner of the header now at stage 6 (it read its winner last cycle) or
+  -- of the header at stage 5
   reselect := false;
-  if last != NONE then
+  if last != NONE & now.unforeseen_last then
     if stage6.kind = HEADER & stage6.phase = GO & !isundefined(stage6.selected) then
       if stage6.selected = last then
         reselect := true;
@@ -515,6 +518,7 @@ begin
       if exhausted then
         dut.valid[h] := false;
         dut.exhausted_last := h;
+        dut.unforeseen_last := !op.predicted;
       end;
       if exhausted & word.count = 0 then
         cover "an entry unlinks at a reservation that takes no ID" true;
@@ -903,6 +907,7 @@ procedure start(limit0 : offset_t; offset0 : offset_t; pending : boolean;
     end;
     dut.results := 0;
     dut.exhausted_last := NONE;
+    dut.unforeseen_last := false;
     slot_allowance := 0;
 
     w.offset := (offset0 + min_free <= limit0) ? offset0 : 0;
