@@ -7,7 +7,7 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 
 BROKEN = messages-fault1 messages-fault2 messages-fault3 \
          pipeline-fault1 pipeline-fault3 pipeline-fault4 pipeline-fault5 \
-         pipeline-fault6 pipeline-fault7 \
+         pipeline-fault6 pipeline-fault7 pipeline-fault8 \
          sequence-fault1 sequence-fault2 sequence-fault3
 AS_WRITTEN = messages-serial messages-refusal sequence-write sequence-stuck
 

@@ -15,7 +15,8 @@ const
   -- 1 forwarding off, 3 post written while the pipeline is held,
   -- 4 retirement queue stuck, 5 a younger header reselects without the
   -- older one's new valid clear, 6 stages 0 to 4 not held for a
-  -- reselection, 7 carried hits not masked with a stage-6 exhaustion
+  -- reselection, 7 carried hits not masked with a stage-6 exhaustion,
+  -- 8 a reselected header reads its runner-up a cycle late
   FAULT : 0;
 
   GHOSTS : ENTRIES + POSTS;
@@ -367,6 +368,7 @@ var
   moving : boolean;
   reselect : boolean;
   waiting : boolean;
+  late : boolean;
   leave6 : boolean;
   leave5 : boolean;
   read5 : boolean;
@@ -474,6 +476,7 @@ begin
 
   -- stage 6, forward, add, compare, write back
   waiting := false;
+  late := false;
   valid_clear := NONE;
   fresh_clear := NONE;
   op := stage6;
@@ -559,9 +562,12 @@ begin
       op.runner := NONE;
       undefine op.runner_fresh;
       op.phase := PRESENT;
+      late := FAULT = 8;
     end;
     if isundefined(op.selected) then
       op.phase := GO;
+    elsif late then
+      op.phase := PRESENT;
     elsif claim[bank_of(op.selected)] then
       cover "a reselected header at stage 6 waits for a retirement" true;
       waiting := true;
