@@ -4,7 +4,7 @@ GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
 EQCHECK = eqcheck
 POPPY = poppy
-THREADS = 4
+THREADS = 6
 
 # Synthesis
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
