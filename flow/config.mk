@@ -22,7 +22,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Run settings
-export NUM_CORES = 4
+export NUM_CORES = 6
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 
