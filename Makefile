@@ -188,7 +188,7 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
-signoff: gds views check-floorplan-final slvt equivalence
+signoff: gds views check-floorplan-final check-bumps check-bumps-fails slvt equivalence
 	signoff run signoff/mle.toml; status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
@@ -202,6 +202,34 @@ ir-maps:
 	mkdir -p $(IR_FIGURES)
 	$(PYTHON) flow/ir/irmap.py --net VDD --nominal 0.7 $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IR_FIGURES)/VDD.png
 	$(PYTHON) flow/ir/irmap.py --net VSS --nominal 0.0 --supply 0.7 $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_FIGURES)/VSS.png
+
+# Bump feed points
+# The grid is fed at the bumps of the final die, so the committed feed points
+# are made from the final DEF, and check-bumps fails while they differ from
+# what that DEF gives. BUMP_SOURCES names the file that is compared.
+BUMP_DEF = $(RESULTS)/6_final.def
+BUMP_SOURCES ?= flow/ir/mle_sources.toml
+BUMP_DIR = $(BUILD)/bumps
+
+.PHONY: bumps check-bumps check-bumps-fails
+
+bumps: $(BUMP_DEF)
+	$(PYTHON) flow/ir/bumps.py $(BUMP_DEF) flow/ir/mle_sources.toml
+
+check-bumps: $(BUMP_DEF)
+	mkdir -p $(BUMP_DIR)
+	$(PYTHON) flow/ir/bumps.py $(BUMP_DEF) $(BUMP_DIR)/mle_sources.toml
+	@diff -u $(BUMP_SOURCES) $(BUMP_DIR)/mle_sources.toml > $(BUMP_DIR)/sources.diff \
+	  || (head -20 $(BUMP_DIR)/sources.diff; echo "check-bumps: $(BUMP_SOURCES) differs from the feed points of $(BUMP_DEF); run make bumps"; exit 1)
+	@echo "check-bumps: $(BUMP_SOURCES) matches $(BUMP_DEF)"
+
+# A copy without one feed point must fail the same check.
+check-bumps-fails: $(BUMP_DEF)
+	mkdir -p $(BUMP_DIR)
+	sed -f tests/cases/bumps_dropped.sed flow/ir/mle_sources.toml > $(BUMP_DIR)/dropped.toml
+	! $(MAKE) --no-print-directory check-bumps BUMP_SOURCES=$(BUMP_DIR)/dropped.toml > $(BUMP_DIR)/dropped.log 2>&1
+	grep "check-bumps: $(BUMP_DIR)/dropped.toml differs" $(BUMP_DIR)/dropped.log
+	@echo "check-bumps-fails: the edited copy fails as it must"
 
 model:
 	$(MAKE) -C models

@@ -31,24 +31,24 @@ about twice the die's average density.
 Bumps
 -----
 
-On the 269.5 x 136.9 um die a full array of 6 columns and 3 rows fits, centred
-on the die, with pads at x = 9.76 + 50 i and y = 18.45 + 50 j um. A bump is VDD
-where i + j is even. Each net gets 9 bumps, about 16 mA each at 100 mW. We
-assume a 16 um pad, so 2 or 3 straps of the bump's own net lie under it, and
-the pad feeds them over their whole overlap.
+On the final 267.894 x 136.080 um die a full array of 6 columns and 3 rows
+fits, centred on the die, with pads at x = 8.947 + 50 i and y = 18.040 + 50 j
+um. A bump is VDD where i + j is even. Each net gets 9 bumps, about 16 mA each
+at 100 mW. We assume a 16 um pad, so 2 or 3 straps of the bump's own net lie
+under it, and the pad feeds them over their whole overlap.
 
 ``flow/ir/bumps.py`` reads the die and the M9 straps from a DEF, places the
 array and writes the feed points (every 2 um along each strap under a pad) as
-the ``[power]`` sources of ``signoff/mle.toml``:
+the ``[power]`` sources of ``signoff/mle.toml``. The result,
+``flow/ir/mle_sources.toml``, is committed, and its header names the DEF it
+was made from. ``make bumps`` writes it from the final DEF, and
+``make check-bumps`` fails while the committed file differs from what the
+final DEF gives, so a change of the die or of the M8 and M9 straps cannot go
+unnoticed. ``make signoff`` runs the check first. ``make check-bumps-fails``
+runs it on a copy without one feed point, which must fail.
 
-.. code-block:: sh
-
-   python3 flow/ir/bumps.py build/orfs/results/asap7/mle/base/6_final.def flow/ir/mle_sources.toml
-
-The result, ``flow/ir/mle_sources.toml``, is committed and is included by the
-sign-off configuration. It must be made again whenever the die or the M8 and
-M9 straps change. The chip's array may fall on the die another way. Swapping
-the checkerboard (``--phase 1``) moved the worst figures by less than 0.1%.
+The chip's array may fall on the die another way. Swapping the checkerboard
+(``--phase 1``) moved the worst figures by less than 0.1%.
 
 Grid
 ----
