@@ -40,6 +40,38 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.376 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+
+# Offset-bank channels
+# The reservation logic between facing offset banks draws the most current
+# per area, and the clock buffers there had the worst drop, most of it on the
+# rails and the M2 to M5 stacks. Each channel gets a second set of M5 straps
+# half a pitch from the first, kept 2 um off the banks' pin edges, so its
+# rails are fed every 1.344 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set bank_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $bank_masters} continue
+  if {[string match -nocase $::env(TRACKER_BANK_PATTERN) [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend bank_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set bank_spans [lsort -real -index 0 -unique $bank_spans]
+set strap_pitch 2.688
+set channel_margin 2.0
+foreach west [lrange $bank_spans 0 end-1] east [lrange $bank_spans 1 end] {
+  set low [expr {[lindex $west 1] + $channel_margin}]
+  set high [expr {[lindex $east 0] - $channel_margin}]
+  if {$high - $low < $strap_pitch} continue
+  set offset [expr {0.3 + $strap_pitch / 2}]
+  set offset [expr {$offset + ceil(($low - $core_x0 - $offset) / $strap_pitch) * $strap_pitch}]
+  set count [expr {int(floor(($high - $core_x0 - $offset) / $strap_pitch)) + 1}]
+  puts [format "grid: %d more M5 straps per net from x %.3f in the channel %.3f to %.3f" \
+    $count [expr {$core_x0 + $offset}] [lindex $west 1] [lindex $east 0]]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset \
+    -number_of_straps $count -snap_to_grid
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
