@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -123,13 +123,25 @@ gds: $(RESULTS)/6_final.gds
 # Checks
 # The flow through placement, held to its constraints, macros and supplies
 ci-checks: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_place
+	$(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_place
 
-ci-flow: place ci-checks check-floorplan check-floorplan-fails slvt slvt-fails equivalence early
+# Continuous integration
+# Sign-off's groups that read only the sources run beside the flow, and the
+# checks of the placed layout run two at a time once it is there. Sign-off
+# takes 7 cores and the flow 6, then equivalence 6 and each other check 2, so
+# the run stays within the machine's 15 cores.
+CI_SIGNOFF_CORES = 7
+CHECK_CORES = 2
 
 ci:
-	signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-checks check-floorplan check-floorplan-fails \
+	  slvt slvt-fails equivalence early
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	mkdir -p $(dir $@)
@@ -137,10 +149,10 @@ $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	  NETLIST_STAGE=$* NETLIST_OUT=$(abspath $@)
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/mle.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/mle.toml -j $(CHECK_CORES) --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	$(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
 # The same on the final layout, whose routes it holds to M2 to M7
@@ -152,7 +164,7 @@ check-floorplan-final: $(RESULTS)/6_final.odb
 # must fail, and for each of the four faults planted there.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spoiled \
+	! $(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spoiled \
 	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	  CHECK_SPOIL=$(CURDIR)/tests/cases/floorplan_spoiled.tcl > $(REPORTS)/check_floorplan_spoiled.log 2>&1
 	grep -q "is turned R90" $(REPORTS)/check_floorplan_spoiled.log
