@@ -127,10 +127,11 @@ ci-checks: $(RESULTS)/3_place.odb
 
 # Continuous integration
 # Sign-off's groups that read only the sources run beside the flow, and the
-# checks of the placed layout run two at a time once it is there. Sign-off
-# takes 7 cores and the flow 6, then equivalence 6 and each other check 2, so
-# the run stays within the machine's 15 cores.
+# checks of the placed layout follow in two rounds. Sign-off takes 7 cores
+# and the flow 6. The early sign-off then takes 6 beside the other checks at
+# 2 each, and equivalence 6 last, so the run stays within the machine's 15.
 CI_SIGNOFF_CORES = 7
+EARLY_CORES = 6
 CHECK_CORES = 2
 
 ci:
@@ -140,8 +141,8 @@ ci-signoff:
 	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-checks check-floorplan check-floorplan-fails \
-	  slvt slvt-fails equivalence early
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
+	$(MAKE) --no-print-directory equivalence
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	mkdir -p $(dir $@)
@@ -149,7 +150,7 @@ $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	  NETLIST_STAGE=$* NETLIST_OUT=$(abspath $@)
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/mle.toml -j $(CHECK_CORES) --early $(RESULTS)/3_place.def
+	signoff run signoff/mle.toml -j $(EARLY_CORES) --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
