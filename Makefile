@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -123,13 +123,26 @@ gds: $(RESULTS)/6_final.gds
 # Checks
 # The flow through placement, held to its constraints, macros and supplies
 ci-checks: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_place
+	$(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_place
 
-ci-flow: place ci-checks check-floorplan check-floorplan-fails slvt slvt-fails equivalence early
+# Continuous integration
+# Sign-off's groups that read only the sources run beside the flow, and the
+# checks of the placed layout follow in two rounds. Sign-off takes 7 cores
+# and the flow 6. The early sign-off then takes 6 beside the other checks at
+# 2 each, and equivalence 6 last, so the run stays within the machine's 15.
+CI_SIGNOFF_CORES = 7
+EARLY_CORES = 6
+CHECK_CORES = 2
 
 ci:
-	signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
+	$(MAKE) --no-print-directory equivalence
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	mkdir -p $(dir $@)
@@ -137,10 +150,10 @@ $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	  NETLIST_STAGE=$* NETLIST_OUT=$(abspath $@)
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/mle.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/mle.toml -j $(EARLY_CORES) --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	$(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
 # The same on the final layout, whose routes it holds to M2 to M7
@@ -152,7 +165,7 @@ check-floorplan-final: $(RESULTS)/6_final.odb
 # must fail, and for each of the four faults planted there.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spoiled \
+	! $(ORFS) run NUM_CORES=$(CHECK_CORES) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spoiled \
 	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	  CHECK_SPOIL=$(CURDIR)/tests/cases/floorplan_spoiled.tcl > $(REPORTS)/check_floorplan_spoiled.log 2>&1
 	grep -q "is turned R90" $(REPORTS)/check_floorplan_spoiled.log
@@ -188,7 +201,7 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
-signoff: gds views check-floorplan-final slvt equivalence
+signoff: gds views check-floorplan-final check-bumps check-bumps-fails slvt equivalence
 	signoff run signoff/mle.toml; status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
@@ -202,6 +215,34 @@ ir-maps:
 	mkdir -p $(IR_FIGURES)
 	$(PYTHON) flow/ir/irmap.py --net VDD --nominal 0.7 $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IR_FIGURES)/VDD.png
 	$(PYTHON) flow/ir/irmap.py --net VSS --nominal 0.0 --supply 0.7 $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_FIGURES)/VSS.png
+
+# Bump feed points
+# The grid is fed at the bumps of the final die, so the committed feed points
+# are made from the final DEF, and check-bumps fails while they differ from
+# what that DEF gives. BUMP_SOURCES names the file that is compared.
+BUMP_DEF = $(RESULTS)/6_final.def
+BUMP_SOURCES ?= flow/ir/mle_sources.toml
+BUMP_DIR = $(BUILD)/bumps
+
+.PHONY: bumps check-bumps check-bumps-fails
+
+bumps: $(BUMP_DEF)
+	$(PYTHON) flow/ir/bumps.py $(BUMP_DEF) flow/ir/mle_sources.toml
+
+check-bumps: $(BUMP_DEF)
+	mkdir -p $(BUMP_DIR)
+	$(PYTHON) flow/ir/bumps.py $(BUMP_DEF) $(BUMP_DIR)/mle_sources.toml
+	@diff -u $(BUMP_SOURCES) $(BUMP_DIR)/mle_sources.toml > $(BUMP_DIR)/sources.diff \
+	  || (head -20 $(BUMP_DIR)/sources.diff; echo "check-bumps: $(BUMP_SOURCES) differs from the feed points of $(BUMP_DEF); run make bumps"; exit 1)
+	@echo "check-bumps: $(BUMP_SOURCES) matches $(BUMP_DEF)"
+
+# A copy without one feed point must fail the same check.
+check-bumps-fails: $(BUMP_DEF)
+	mkdir -p $(BUMP_DIR)
+	sed -f tests/cases/bumps_dropped.sed flow/ir/mle_sources.toml > $(BUMP_DIR)/dropped.toml
+	! $(MAKE) --no-print-directory check-bumps BUMP_SOURCES=$(BUMP_DIR)/dropped.toml > $(BUMP_DIR)/dropped.log 2>&1
+	grep "check-bumps: $(BUMP_DIR)/dropped.toml differs" $(BUMP_DIR)/dropped.log
+	@echo "check-bumps-fails: the edited copy fails as it must"
 
 model:
 	$(MAKE) -C models
