@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the case that failed, its severity as found, the fix as it was
 built (described in "Sakata-MLE specification" and "Sakata-MLE interface"),
 and the test or run that covers it. Findings R1 to R21 come from the first
-review. S1 to S3 come from a second review of the changed architecture. V2,
-V4, V10 and V12 come from a review of the change from replay to reselection.
+review. S1 to S6 come from a second review of the changed architecture. V1
+to V13 come from a review of the specification as changed for S3 to S5. M1
+to M3 come from the protocol models.
 Runs written as ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -250,7 +251,8 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - Minor
      - The difference is formed from the sum carried from stage 3, for a
        new winner too.
-     - none yet
+     - ``+test=registers`` (``MIN_FREE`` raised and lowered during a
+       reselection onto a fresh entry)
    * - V12
      - How ``RETIRE_CONFLICTS`` counts while a reselection holds stage 4 was
        not stated.
@@ -270,10 +272,124 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
        moves them, youngest first, into the reserved block, through scan and
        rewrite operations in the pipeline. The quarter guard stays, and
        ``SEQUENCE`` can be written with entries live under a stated rule.
-     - ``+test=overflow`` crosses quarter boundaries with entries live.
-       Directed runs that check the new numbers and reach the guard through
-       the ring are still to be written.
-
+     - ``+test=overflow`` (an entry and five same-key survivors stay
+       matchable in posting order across two quarter boundaries reached by
+       ``SEQUENCE`` writes, with exact new numbers, then the quarter guard
+       reached through the ring); ``make -C models`` (sequence model)
+   * - S4
+     - An exhaustion cost up to six header slots where the requirement
+       allows one per unlink. With MIN_FREE at 1 KB, four 8 KB entries of
+       one key and 4 KB messages back to back, three replays lose up to 18
+       slots over eight headers.
+     - Serious
+     - No replay. Each header carries its hits, their age order and their
+       fresh bits to stages 5 and 6 and selects again from them when an
+       older header exhausts its winner, at one header slot for each
+       exhausted entry. Header buffer, squash and undo are gone (67,903
+       cells against 74,942 in synthesis).
+     - ``+test=exhaustion`` (exhaustion_header_rate_pct 56.81 on the frozen
+       RTL, 130.30 after, goal 99), ``+test=latency`` (the four-entry case,
+       8 to 11 cycles, RESELECTS 3), ``make -C models`` (pipeline model)
+   * - S5
+     - A reset input asserted asynchronously reached the synchronous-reset
+       gates of different flops at an untimed moment, so a ring register
+       write could be loaded with a cleared or mixed address and data, and
+       rst_n could drop hdr_ready or res_valid inside a neighbour's setup
+       window.
+     - Serious
+     - Each domain has one synchronizer of two plain flops whose registered
+       copies drive the logic and the port gating, so both change on one
+       timed edge. Assertion now takes effect at the fourth edge after the
+       input falls. The reset inputs are bounded to the first stages only.
+     - ``+test=reset_core`` and ``+test=reset_ring`` (each reset at every
+       cycle of a ring write and read, in mid-traffic on every port, a
+       transfer in the first cycle after reset)
+   * - S6
+     - A MIN_FREE write between stage 4, which predicts the exhaustion of a
+       fresh entry, and stage 6 could make stage 6 write the entry as not
+       exhausted after its valid flag was cleared, so it never unlinks.
+     - Serious
+     - Already handled: length plus MIN_FREE is formed once as the header
+       enters stage 3 and carried down, and a reselected header judges its
+       new winner with the same sum.
+     - ``+test=registers`` (MIN_FREE raised and lowered while predicting
+       headers are between stages 4 and 6, with and without a reselection)
+   * - V1
+     - A rewrite of the renumbering engine held in stage 5 by a reselection
+       was not kept clear of retirements, so a retirement and the rewrite
+       could read and write one offset bank together and lose an update.
+     - Serious
+     - A rewrite travels as a placed post, so a held rewrite keeps
+       retirements off its bank like a held post.
+     - none yet (no directed case)
+   * - V3
+     - The engine could miss an unlink by a cycle and rewrite a way that a
+       new post had taken.
+     - Serious
+     - The engine watches the registered unlink in the cycle before its in-
+       use clear lands, masks scans with it, and restarts when a placement
+       lands on the kept handle.
+     - assertion in the engine (not seen to fail on a bad input); no
+       directed case
+   * - V5
+     - The interface's latency and throughput statements did not cover
+       chains of reselections.
+     - Minor
+     - Reselection is stated as contention for the 9-cycle budget: 8 cycles
+       plus one for each reselection or bank wait that the header meets.
+     - ``+test=latency`` (the four-entry case)
+   * - V6
+     - Text from the replay design remained, and the models had not been
+       brought up to date.
+     - Minor
+     - Text removed. The pipeline model holds reselection and a sequence
+       model holds renumbering.
+     - ``make -C models``
+   * - V7
+     - The reset value of SEQUENCE and a free SEQUENCE write let posts take
+       reserved values.
+     - Minor
+     - Stated as the only way a post takes a reserved value. No entry can be
+       renumbered into that quarter before the counter has left it.
+     - ``+test=overflow``
+   * - V8
+     - A testbench could not predict renumbered sequences.
+     - Minor
+     - Entries are followed by handle. The interface lists what is exact
+       (order, the reserved range, exact values when nothing of the quarter
+       unlinks) and what is free.
+     - ``+test=overflow``
+   * - V9
+     - The integration notes gave the old reset timing and did not say that
+       transfers in the three edges after rst_n falls are void.
+     - Minor
+     - Integration notes and interface follow the new edges and state the
+       neighbours' duty.
+     - ``+test=reset_core``
+   * - V11
+     - Nothing stopped a rewrite from writing a way at stage 2 in a held
+       cycle.
+     - Minor
+     - A post or a rewrite writes only in the cycle it leaves stage 2.
+     - none yet (no directed case)
+   * - V13
+     - After the quarter guard fires, entries two quarters back are never
+       renumbered, and one collision row could not be reached.
+     - Minor
+     - The guard section states the stranded state and how the block leaves
+       it. The row was replaced by two reachable ones.
+     - ``+test=overflow`` (guard phase)
+   * - M3
+     - A SEQUENCE write to the end of a quarter, as the interface words the
+       rule, let the next post move the counter two quarters past an entry
+       in the reserved block of the quarter before, so headers missed it
+       with matching still enabled (sequence model counterexample).
+     - Serious
+     - The guard also refuses a post that takes the last value of a quarter
+       while the quarter before it holds a live entry, so the counter never
+       reaches a quarter two after a live entry's while matching is enabled.
+     - ``make -C models`` and its broken variant, ``+test=overflow`` (guard
+       phase: the 16th post refused with code 2)
    * - M1
      - A header whose snapshot is exactly 2^31 after a live entry's sequence
        took a younger entry, because a signed distance of 2^31 is negative
@@ -297,20 +413,18 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
 Open items
 ----------
 
-R2 is fixed only in part. The replay has given way to reselection, which
-costs one header slot for each exhaustion at stage 6 that meets a younger
-header on its entry, against up to six before. The throughput target allows
-slots to be lost only to posts, unlinks and retirements that meet a header on
-its offset bank, so this one slot stays open against it. The pipeline model
-still describes the replay and has not been brought up to date.
+R2 and S4 are closed as far as the throughput rule reads. A reselection costs
+one header slot for each exhausted entry, and every exhausted entry unlinks
+once, so the loss stays within the slot that the requirement allows for each
+unlink. ``+test=exhaustion`` measures it (exhaustion_header_rate_pct 130.30,
+goal 99). Without the unlink allowance the header rate of that load is 79%.
 
-S3 adds a cost of the same kind. While entries are being renumbered, the
-engine takes at most one header slot in 1,024 when headers and posts leave it
-no gap, which is within the 0.3% of headroom that the smallest frames leave
-but is not on the requirement's list either. Neither protocol model contains
-the renumbering engine, so its rules are checked only by the testbench and by
-assertions in the engine.
+S3 adds a cost that is not on the requirement's list. While entries are being
+renumbered, the engine takes at most one header slot in 1,024 when headers
+and posts leave it no gap. That happens only in the first part of a quarter
+in which entries of the quarter before are still live.
 
-The bench does not yet replay the models' three pipeline traces as separate
-directed cases with their exact timing; ``+test=order`` covers the same
-patterns with its own timing.
+V1, V2, V3, V11 and V12 have no directed case yet; their rules are covered by
+the random runs and by assertions only. The pipeline model has one bank and
+no wildcard slot, and no model holds renumbering operations meeting
+reselection or retirements inside the pipeline.
