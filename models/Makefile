@@ -8,8 +8,8 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 BROKEN = messages-fault1 messages-fault2 messages-fault3 \
          pipeline-fault1 pipeline-fault3 pipeline-fault4 pipeline-fault5 \
          pipeline-fault6 pipeline-fault7 pipeline-fault8 \
-         sequence-fault1 sequence-fault2 sequence-fault3
-AS_WRITTEN = messages-serial messages-refusal sequence-write sequence-stuck
+         sequence-fault1 sequence-fault2 sequence-fault3 sequence-guard
+AS_WRITTEN = messages-serial messages-refusal sequence-stuck
 
 .PHONY: all messages pipeline sequence broken as-written clean
 .SECONDARY:
@@ -43,9 +43,9 @@ $(BUILD)/messages-refusal.m: messages.m | $(BUILD)
 	sed 's/^  REFUSAL_TAKES_SEQUENCE : 0;/  REFUSAL_TAKES_SEQUENCE : 1;/' $< > $@
 	grep -q '^  REFUSAL_TAKES_SEQUENCE : 1;' $@
 
-$(BUILD)/sequence-write.m: sequence.m | $(BUILD)
-	sed 's/^  WRITE_AS_WRITTEN : 0;/  WRITE_AS_WRITTEN : 1;/' $< > $@
-	grep -q '^  WRITE_AS_WRITTEN : 1;' $@
+$(BUILD)/sequence-guard.m: sequence.m | $(BUILD)
+	sed 's/^  GUARD_LAST_VALUE : 1;/  GUARD_LAST_VALUE : 0;/' $< > $@
+	grep -q '^  GUARD_LAST_VALUE : 0;' $@
 
 $(BUILD)/sequence-stuck.m: sequence.m | $(BUILD)
 	sed 's/^  STUCK_AS_WRITTEN : 0;/  STUCK_AS_WRITTEN : 1;/' $< > $@

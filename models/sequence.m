@@ -6,12 +6,13 @@ const
   RESERVED : 3;
   DEPTH : 2;
 
-  -- Sequence write and re-enable as the interface words them: a write may
-  -- leave an entry of the quarter before the new value's inside its reserved
-  -- block, and once an entry lies two quarters or more behind the counter,
-  -- matching may be enabled again and SEQUENCE written
-  WRITE_AS_WRITTEN : 0;
+  -- Re-enable as the interface words it: once an entry lies two quarters or
+  -- more behind the counter, matching may be enabled again and SEQUENCE
+  -- written
   STUCK_AS_WRITTEN : 0;
+
+  -- 0 drops the guard term for a post at the last value of a quarter
+  GUARD_LAST_VALUE : 1;
 
   -- 1 oldest entry first with rising numbers, 2 a move while a header with a
   -- snapshot in the quarter before is in flight, 3 no reserved block
@@ -197,14 +198,16 @@ end;
 -- waits for it to unlink before it enables matching or writes SEQUENCE, and
 -- the 2^30 refused posts that would take the counter into the next quarter
 -- are left out.
+function stranded(h : handle_t) : boolean;
+begin
+  return entry[h].in_use
+       & quarter(entry[h].sequence) != quarter(counter)
+       & quarter(entry[h].sequence) != previous(quarter(counter));
+end;
+
 function stuck() : boolean;
 begin
-  return STUCK_AS_WRITTEN = 0
-       & exists h : handle_t do
-           entry[h].in_use
-           & quarter(entry[h].sequence) != quarter(counter)
-           & quarter(entry[h].sequence) != previous(quarter(counter))
-         end;
+  return STUCK_AS_WRITTEN = 0 & exists h : handle_t do stranded(h) end;
 end;
 
 -- Headers and posts enter the pipeline in arrival order
@@ -275,11 +278,18 @@ begin
       cover "a post is refused while matching is disabled" true;
     elsif slot = NONE then
       enabled := false;
+    -- The first term fires only once matching is enabled again with an entry
+    -- stranded, which software never does here, so it has no cover point.
+    -- The last-value term refuses the post before such a one.
     elsif exists h : handle_t do
             entry[h].in_use
             & quarter(operation.sequence) = (quarter(entry[h].sequence) + 2) % 4
           end then
-      cover "the quarter guard refuses a post" true;
+      enabled := false;
+    elsif GUARD_LAST_VALUE = 1
+          & operation.sequence % QUARTER = QUARTER - 1
+          & in_quarter(previous(quarter(operation.sequence))) > 0 then
+      cover "the guard refuses a post at the last value of a quarter" true;
       enabled := false;
     else
       entry[slot].in_use := true;
@@ -357,10 +367,7 @@ begin
   enabled := true;
 end;
 
--- A write of SEQUENCE with no post in flight. With entries live, an entry
--- of the quarter before the new value's must lie outside that quarter's
--- reserved block, or headers taken once the counter has crossed into the
--- next quarter no longer see it.
+-- A write of SEQUENCE with no post in flight
 ruleset value : sequence_t do
   rule "SEQUENCE write"
     value != counter & !stuck()
@@ -378,11 +385,16 @@ ruleset value : sequence_t do
                  & forall h : handle_t do
                      entry[h].in_use ->
                        (quarter(entry[h].sequence) = quarter(value)
-                        | (quarter(entry[h].sequence) = previous(quarter(value))
-                           & (entry[h].sequence % QUARTER >= RESERVED
-                              | WRITE_AS_WRITTEN = 1)))
+                        | quarter(entry[h].sequence) = previous(quarter(value)))
                    end;
       cover "a sequence write with entries live is applied" applied;
+      cover "a sequence write leaves an entry in the reserved block before"
+        applied
+        & exists h : handle_t do
+            entry[h].in_use
+            & quarter(entry[h].sequence) = previous(quarter(value))
+            & entry[h].sequence % QUARTER < RESERVED
+          end;
     end;
     if applied then
       changes_quarter := quarter(value) != quarter(counter);
@@ -397,10 +409,14 @@ ruleset value : sequence_t do
   end;
 end;
 
+-- A stranded entry from the reserved block can lie more than half the space
+-- behind an entry renumbered after the guard fired. Matching stays disabled
+-- until it unlinks, so the order check leaves it out.
 invariant "live entries keep their posting order"
   forall h : handle_t do
     forall k : handle_t do
-      (entry[h].in_use & entry[k].in_use & entry[h].rank < entry[k].rank)
+      (entry[h].in_use & entry[k].in_use & entry[h].rank < entry[k].rank
+       & !stranded(h) & !stranded(k))
         -> before(entry[h].sequence, entry[k].sequence)
     end
   end;
