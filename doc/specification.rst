@@ -1490,16 +1490,27 @@ flops in each ``clk`` chain, and one pattern shifts in about 22 us at 100 MHz
 Protocol models
 ---------------
 
-The matching, reservation and unlink rules are checked in two Murphi models at
-the smallest size at which requests collide (see the models' own README for
-sizes, properties and what they leave out). The message model takes every
-request whole and in arrival order. A message that a state does not expect is
-an error. The pipeline model runs stages 1 to 7 cycle by cycle with the flags,
-the offset words, forwarding, the retirement queue and the replay with its
-undo that the frozen RTL used, and compares every result and unlink with an
-atomic reference. Both pass
-(``make model``: 840,820 and 6,425,610 states, 41 to 110 s each on 4 threads),
-and seven deliberately broken variants each give a counterexample.
+The matching, reservation, unlink and sequence rules are checked in three
+Murphi models at the smallest size at which requests collide (see the models'
+own README for sizes, properties and what they leave out). The message model
+takes every request whole and in arrival order. A message that a state does
+not expect is an error. The pipeline model runs stages 1 to 7 cycle by cycle
+with the flags, the offset words, forwarding, the retirement queue and
+reselection from carried hits, and compares every result and unlink with an
+atomic reference. The sequence model runs the posting sequence with its
+reserved blocks, the renumbering engine, both terms of the sequence-quarter
+guard and ``SEQUENCE`` writes under the interface's rule, and checks that
+every header with matching enabled sees every live entry posted before it.
+All three pass (``make model`` at commit d29dc38: 840,820, 9,536,647 and
+1,832,110 states, 58 to 183 s each on 4 threads), and 14 deliberately broken
+variants each give a counterexample.
+
+The sequence model found that a ``SEQUENCE`` write to the end of a quarter
+let the next post carry the counter two quarters past an entry in the
+reserved block of the quarter before, so headers missed that entry with
+matching still enabled. The guard's second term, which refuses the post that
+takes the last value of a quarter while the quarter before holds a live
+entry, closes the case (see Sequence-quarter guard).
 
 The message model found two cases where the sequence rules as first written
 let a header miss an older live entry.
@@ -1511,31 +1522,28 @@ let a header miss an older live entry.
   is disabled can carry the counter more than 2^31 past an entry that stays
   live. This needs over 2^30 refused posts, and the fix the model proposes
   (refused posts take no value) does not fit a design that numbers posts at the
-  port. It is left open and stated in the interface as a rule for software.
+  port.
 
 Neither case can be reached in simulation at 32 bits as the models found
 them, since both need about 2^31 posts. ``make -C models as-written`` replays
 both on the models' 3-bit counter. Sequence renumbering has since closed the
 second case in hardware, because entries are moved on at every quarter
-crossing whether the posts in between are placed or refused. The models do
-not contain the renumbering engine.
+crossing whether the posts in between are placed or refused. The message
+model has no renumbering and keeps refused posts off the counter, while the
+sequence model gives them values as the hardware does.
 
 The models also settled points that the plan left open, and the RTL follows
 them. A post writes its entry only as it leaves stage 2, because a write while
 stage 4 holds would revive a stale hit. A waiting header selects again every
-cycle and does its stage-4 work only when it leaves. The undo of a replay
-restores fresh bits as well as valid bits, and a restore wins over a clear at
-the same edge. Reselection has replaced the replay, and the pipeline model
-has not yet been brought up to date with it, so reselection is checked only
-by the testbench. Any selection clears the fresh bit, zero-length messages
-included. A "live" entry for the quarter rule is a linked one, exhausted
-entries with messages out included. Each header carries the ``MIN_FREE`` it
-used at prediction on to stage 6, so a threshold written in between cannot
-clear a valid bit that stage 6 does not confirm.
+cycle and does its stage-4 work only when it leaves. Any selection clears the
+fresh bit, zero-length messages included. A "live" entry for the quarter rule
+is a linked one, exhausted entries with messages out included. Each header
+carries the ``MIN_FREE`` it used at prediction on to stage 6, so a threshold
+written in between cannot clear a valid bit that stage 6 does not confirm.
 
-The models' three pipeline traces (forwarding from a header's write to a
-retirement's read, the E, E, F replay with undo, and a post written while the
-pipeline is held) are directed cases of ``+test=order``.
+The models' pipeline traces of forwarding from a header's write to a
+retirement's read and of a post written while the pipeline is held are
+directed cases of ``+test=order``.
 
 Sizes and margins
 -----------------
