@@ -63,6 +63,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 50
 export HOLD_SLACK_MARGIN = 15
+# Repair aims 15 ps past the setup limit: a layout built to 0 read -3.6 ps at
+# sign-off's extraction on the stage-6 result path.
+export SETUP_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2

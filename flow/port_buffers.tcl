@@ -31,3 +31,39 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "port buffers: $kept ports keep theirs, [llength $bare] have none: [lrange $bare 0 9]"
+
+# Buffers for bare inputs
+# Global placement leaves an input without a buffer when it reaches only a
+# reset synchronizer and its scan bypass (ring_rst_n). Such a port gets a
+# buffer here on a net of its own: every load moves to the new net, and the
+# port's net keeps its name with the buffer's input alone on it. The buffer
+# starts on the pin, and detailed placement legalizes it.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added {}
+foreach name $bare {
+  if {$name in $clock_ports} continue
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set net [odb::dbNet_create [ord::get_db_block] "${name}_port"]
+  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master "${name}_port_buffer"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend added $name
+}
+puts "port buffers: added to [llength $added] bare inputs: $added"
