@@ -172,15 +172,31 @@ constraints/mle_views.sdc: constraints/mle_func.sdc
 	  -e '1s/.*/# Sakata-MLE functional mode for timing views, without port drivers/' $< > $@
 
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist
-# and constraints
+# and the constraints of each mode. RESULTS may point at another layout.
 VIEWS = $(BUILD)/views
-views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS))
+
+$(VIEWS)/shift_views.sdc: constraints/mle_shift.sdc
 	mkdir -p $(VIEWS)
+	sed -e '/^# Drivers and loads/,/^set_load/{/set_driving_cell/d}' $< > $@
+
+views: $(RESULTS)/6_final.gds constraints/mle_views.sdc $(VIEWS)/shift_views.sdc
 	for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc VIEW_DIR=$(abspath $(VIEWS)) || exit 1; \
+	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc || exit 1; \
 	done
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift VIEW_CORNER=typical VIEW_MODE=shift VIEW_SDC=$(abspath $(VIEWS)/shift_views.sdc)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
+
+# Each view read back in a fresh session: the abstract and every model with
+# the netlist, each SPEF against it, each mode's SDC, and the GDS.
+VIEW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: views-check
+views-check:
+	$(PYTHON) scripts/views_check.py --views $(VIEWS) --report $(VIEWS)/views_check.txt \
+	  --tech-lef $(firstword $(SCAN_LEFS)) --cell-lefs $(wordlist 2,99,$(SCAN_LEFS)) \
+	  --liberty-slow $(call VIEW_LIBERTY,SS) --liberty-typical $(call VIEW_LIBERTY,TT) --liberty-fast $(call VIEW_LIBERTY,FF)
 
 # The whole sign-off, then the project's own checks on its results: the
 # drop at every clock buffer and an IR map of each rail from its voltage

@@ -1,0 +1,44 @@
+# Read a Liberty model, a SPEF or an SDC back against the netlist
+
+foreach lib $::env(VIEWS_LIBERTY) {
+  read_liberty $lib
+}
+read_verilog $::env(VIEWS_NETLIST)
+link_design mle
+
+foreach port [get_ports *] {
+  puts "netlist port [get_full_name $port] [get_property $port direction]"
+}
+
+# Parasitics of one corner
+if {[info exists ::env(VIEWS_SPEF)]} {
+  read_spef $::env(VIEWS_SPEF)
+  report_parasitic_annotation
+}
+
+# The block's own timing model
+if {[info exists ::env(VIEWS_MODEL)]} {
+  read_liberty $::env(VIEWS_MODEL)
+  set cell [get_lib_cells -quiet */mle]
+  if {$cell eq ""} {
+    puts "error: the model has no cell mle"
+    exit 1
+  }
+  foreach pin [get_lib_pins -of_objects $cell] {
+    puts "model pin [get_name $pin] [get_property $pin direction]"
+  }
+  set arcs 0
+  foreach arc_set [$cell timing_arc_sets] {
+    incr arcs
+  }
+  puts "model arcs $arcs"
+}
+
+# Constraints of one mode
+if {[info exists ::env(VIEWS_SDC)]} {
+  read_sdc $::env(VIEWS_SDC)
+  foreach clock [all_clocks] {
+    puts "sdc clock [get_name $clock] [get_property $clock period]"
+  }
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock
+}
