@@ -162,7 +162,8 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	@echo "check-floorplan-fails: the spoiled database fails as it must"
 
 slvt: $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
-	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v | tee $(REPORTS)/slvt.txt
 
 slvt-fails:
 	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v; test $$? -eq 1
@@ -219,6 +220,11 @@ ir-maps:
 	$(PYTHON) flow/ir/irmap.py --net VDD --nominal 0.7 $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IR_FIGURES)/VDD.png
 	$(PYTHON) flow/ir/irmap.py --net VSS --nominal 0.0 --supply 0.7 $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_FIGURES)/VSS.png
 
+# The README's table of targets and results, from the sign-off run and our
+# own checks on it
+results-table:
+	$(PYTHON) scripts/results_table.py $(SIGNOFF_OUT) --own $(IR_FIGURES)/power_report.txt --slvt $(REPORTS)/slvt.txt
+
 model:
 	$(MAKE) -C models
 
@@ -235,7 +241,7 @@ SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --macros $(wildcard rtl/macros/*.sv) \
   --testbench scripts/scan/scan_shift_tb.sv --threads 4
 
-.PHONY: scan-shift scan-shift-fails clock-drop ir-maps
+.PHONY: scan-shift scan-shift-fails clock-drop ir-maps results-table
 
 $(SCAN_DIR)/mle.v: $(RESULTS)/$(SCAN_STAGE).def scripts/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
