@@ -14,36 +14,68 @@ Placement
 The die is 267.894 x 136.080 um, with the long edges north and south, and
 the core sits 2.16 um inside it on every side. The exact outline, pin
 positions and obstructions are in the LEF. The block uses every routing layer
-from M1 to M9 (M8 and M9 for power only), so no chip wiring can pass over it.
+from M1 to M9 (M8 and M9 for power only), and the LEF obstructs each of them
+over the whole outline, so no chip wiring can pass over it.
+
+Pins on the west and east edges are on M4, those on the north and south
+edges on M5. The stretches are shares of the edge, from its south or west end.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
+     - Stretch
      - Neighbour
    * - West
+     - M4
      - ``hdr_*``
+     - 10% to 90%
      - receive parser
-   * - South, west half
+   * - South
+     - M5
      - ``post_*``
+     - 8% to 45%
      - command processor
-   * - South, east half
+   * - South
+     - M5
      - ``cpl0_*``, ``cpl1_*``
+     - 62% to 96%
      - DMA write engines 0 and 1
    * - East
+     - M4
      - ``res_*``
+     - 30% to 95%
      - DMA engine
    * - East
+     - M4
      - ``unlink_*``
+     - 5% to 28%
      - command processor
    * - North
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
-       ``scan_*``
-     - clock and reset controller, register ring, scan controller
+     - M5
+     - ``clk``
+     - 1% to 2%
+     - clock controller
+   * - North
+     - M5
+     - ``rst_n``, ``scan_en``, ``scan_mode``
+     - 3% to 6%
+     - reset and scan controllers
+   * - North
+     - M5
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 6% to 20%
+     - scan controller
+   * - North
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 22% to 55%
+     - clock and reset controller, register ring
 
-Each port group is spread evenly over a stretch of its edge, as listed in
-"Sakata-MLE specification", section Pins. The header bus is the tight one. The
+Each port group is spread evenly over its stretch ("Sakata-MLE
+specification", section Pins). The header bus is the tight one. The
 parser's last stage has 694 ps of the 1,067 ps cycle, so its output flops
 should sit close to the block's west edge, where the header pins cover the
 middle 80% of the edge. The block may be placed at R0, MX, MY or R180. These
@@ -55,31 +87,77 @@ east.
 Clocks
 ------
 
-``clk`` is the port's core clock at 937.5 MHz and enters at the west end of
-the north edge. ``ring_clk`` runs at 100 MHz and needs no phase relation to
-``clk``. In scan shift both clocks run at 100 MHz.
+The block has two clock domains. ``clk`` is the port's core clock at
+937.5 MHz and enters at the west end of the north edge. ``ring_clk`` runs at
+100 MHz and needs no phase relation to ``clk``. In scan shift both clocks run
+at 100 MHz.
 
-The external delays in the table below are the parts of the cycle left to
-each neighbour. They are counted from the mean arrival of ``clk`` at the
-block's port flops, which the Liberty model gives as the clock insertion
-delay. The chip's clock tree must balance each neighbour's port flops
-against that point.
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock, func and shift
+     - Reset
+     - Ports timed on it
+     - Scan chains
+   * - Core
+     - ``clk``, 1,067 ps and 10 ns
+     - ``rst_n``
+     - ``hdr_*``, ``post_*``, ``cpl0_*``, ``cpl1_*``, ``res_*``,
+       ``unlink_*``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``,
+       ``scan_out[6:0]``
+     - 0 to 6
+   * - Ring
+     - ``ring_clk``, 10 ns in both
+     - ``ring_rst_n``
+     - ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``
+     - 7
+
+The logic of each domain is reset on edges of its own clock, so each clock
+must run whenever its reset is low (see Resets for the cycle counts).
+
+The external delays below are the parts of the cycle left to each neighbour.
+They are counted from the mean arrival of the port's clock at the block's
+port flops, which the Liberty model gives as the clock insertion delay. The
+chip's clock tree must balance each neighbour's port flops against that
+point.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Neighbour's part of the cycle, in and out
+     - Clock
+     - func mode, in and out
+     - shift mode, in and out
    * - ``hdr_*``
+     - ``clk``
      - 694 ps
+     - 2 ns
    * - ``post_*``, ``cpl0_*``, ``cpl1_*``
+     - ``clk``
      - 480 ps
+     - 2 ns
    * - ``res_*``, ``unlink_*``
+     - ``clk``
      - 427 ps
+     - 2 ns
+   * - ``scan_*`` of chains 0 to 6, ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 213.4 ps (20% of the period)
+     - 2 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 2 ns
+     - 2 ns
    * - ``ring_*``
+     - ``ring_clk``
      - 4 ns
-   * - ``scan_*``
-     - 20% of the period
+     - 4 ns
+
+In func mode ``scan_en`` and ``scan_mode`` must be held low, and the
+constraints fix them at 0. In shift mode both are held high. ``rst_n`` and
+``ring_rst_n`` are bounded to 1 ns from the port to every flop in func mode,
+with no hold check, and are ordinary inputs at 2 ns in shift mode.
 
 Every input goes straight into a flop and every output comes from a flop,
 except for the reset gating of readies and valids. ``res_ready`` and
@@ -160,10 +238,26 @@ What the neighbours must do
 A count above zero points at a fault in a write engine or at a reset that was
 not followed through.
 
-A receive that stays posted while the sequence counter moves on into the
-second quarter after its own (between 2^30 and 2^31 later posts) blocks
-posting. The next post is then refused with code 2 and matching is disabled,
-so software should not leave a receive posted that long.
+Software rules
+--------------
+
+The command processor's software must keep two rules on the posting
+sequence ("Sakata-MLE interface", section Posting sequence). The block
+cannot enforce either of them.
+
+* A receive must not stay posted while the sequence counter moves on into
+  the second quarter after its own (between 2^30 and 2^31 later posts).
+  Such a receive blocks posting: the next post is refused with code 2 and
+  matching is disabled.
+* Fewer than 2^30 posts may be refused while any entry stays live. Refused
+  posts take sequence values too, so a longer flood of refusals carries the
+  counter past an old entry, which then no longer matches any header. After
+  an event with code 2, software should post nothing until it has
+  re-enabled matching through ``CONTROL`` bit 0, because every post in
+  between is refused with code 1 and takes a sequence value. This is open
+  item M2 of "Sakata-MLE design review", which has no fix in
+  hardware because posts are numbered at the port before the refusal is
+  known.
 
 Register ring
 -------------
@@ -179,56 +273,114 @@ the ``ring_in_*`` ports of the next, and the ring has no ready.
 Scan
 ----
 
-The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and
-chain 7 by ``ring_clk``, and each has its own ``scan_in`` and ``scan_out``
-bit. The chip's scan controller drives ``scan_en`` and ``scan_mode`` high for
-shift, at 100 MHz on both clocks. Capture uses the functional timing.
+The block has full scan with eight chains. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. The chip's scan controller drives
+``scan_en`` and ``scan_mode`` high for shift, at 100 MHz on both clocks.
+Capture uses the functional timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Shift cycles a pattern
+   * - 0 to 6
+     - ``clk``
+     - |FIGURE scan_chain_core_flops|
+     - |FIGURE scan_chain_core_flops|
+   * - 7
+     - ``ring_clk``
+     - |FIGURE scan_chain_ring_flops|
+     - |FIGURE scan_chain_ring_flops|
+
+The ``clk`` flops are split evenly over chains 0 to 6 by position, each chain
+covering a vertical strip of the core, and chain 7 holds the ring node's
+flops. No chain crosses between the clocks, and falling-edge flops come last
+in their chain, so the chains need no lockup latch. The reset synchronizers'
+flops stay off the chains. The flow writes the order of every chain to
+``scan_chains.rpt`` among its reports, and ``make scan-shift`` flushes all
+chains through the final netlist in shift mode.
 
 Power and IR drop
 -----------------
 
-The block expects VDD and VSS bumps on a 50 um checkerboard directly above it,
-feeding its M9 straps. Strap positions and the bump alignment are given in
-"Sakata-MLE power grid". The M8 and M9 straps of each net cover a third of
-their layer. We estimate 75 to 100 mW per instance under the virus load, or
-about 134 to 179 mA per rail at 1.25 times that power and 0.7 V.
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, 2 um wide on
+a 6 um pitch per net and running north to south over the whole core. The
+block expects VDD and VSS bumps on a 50 um checkerboard directly above it,
+each landing on the M9 straps of its own net under its pad. The bump
+alignment and the feed points that our analysis assumes are given in
+"Sakata-MLE power grid", section Bumps. A chip array that falls on the block
+another way must be checked again with the real feed points.
 
-The static drop of the block and the drop above it add up. The specification's
-limit for the block is 3% per rail at 1.25 times its virus power, and 2% at
-every clock buffer, measured from ideal supplies at its bump pads. The chip
-must keep its own drop up to those pads (package, bumps and any redistribution
-layer) within what the chip's total budget leaves after the block's 3%. For
-example, a 5% chip budget leaves 2% for everything above the pads. The two
-instances have separate bumps, so neither adds to the other's drop inside the
-block.
+Under the virus load the block draws |FIGURE virus_power_mw| mW, which is
+|FIGURE rail_current_ma_125| mA on each rail at 1.25 times that power and
+0.7 V. The two instances have separate bumps, so neither adds to the other's
+drop inside the block, but the package carries both currents.
+
+The static drop of the block and the drop above it add up. The
+specification's limit for the block is 3% per rail (21 mV) at 1.25 times
+its virus power, and 2% (14 mV) at every clock buffer, measured from ideal
+supplies at its bump pads. The block reaches |FIGURE ir_drop_worst_pct_125|%
+per rail and |FIGURE clock_buffer_drop_pct_125|% at the worst clock buffer
+at 1.25 times. The chip must keep its own drop up to those pads (package,
+bumps and any redistribution layer) within what its total budget leaves
+after the block's 3%. For example, a 5% chip budget leaves 2% for everything
+above the pads.
 
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a checkout.
+``make views`` builds every view from a checkout and the final layout, and
+``make views-check`` reads each one back in a fresh session and writes
+``views_check.txt`` beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``mle.gds``
      - Layout with the cells and macros merged in
    * - LEF
-     - Outline, pins, routing obstructions from M1 to M9, power pins on M9
+     - ``mle.lef``
+     - Outline, pins, obstructions over the whole outline from M1 to M9,
+       ``VDD`` and ``VSS`` pins on M9
    * - Liberty
-     - Port timing at SS (setup and hold) and FF (hold), with the clock
-       insertion delay
+     - ``mle_slow.lib``, ``mle_typical.lib``, ``mle_fast.lib``
+     - Port timing of func mode at each corner (see below)
    * - Netlist
-     - Routed Verilog netlist
+     - ``mle.v``
+     - Routed Verilog netlist without taps, fill and decaps
    * - SPEF
-     - Parasitics of the routed block
+     - ``mle_slow.spef``, ``mle_typical.spef``, ``mle_fast.spef``
+     - Parasitics of the routed block at each corner
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - ``mle_func.sdc``, ``mle_shift.sdc``
+     - Constraints of each mode, written out resolved and without port
+       drivers
    * - IR maps
-     - Static drop of each rail under the virus load, as pictures and
-       figures
+     - ``ir/VDD.png``, ``ir/VSS.png`` (``make ir-maps``)
+     - Static drop of each rail under the virus load, with the figures in
+       "Sakata-MLE power grid"
 
-The SRAMs have only a typical timing view, so internal figures that run
-through them are estimates. No port path runs through an SRAM, so the port
-arcs in the Liberty model do not depend on them.
+Each Liberty model is written in a session of its own corner from the func
+constraints. It holds, for every port, the setup and hold checks against
+``clk`` or ``ring_clk`` and the clock-to-output arcs, with the clock
+insertion delay folded in, and the clock insertion delay, minimum period and
+pulse width of both clocks. It leaves out the following:
+
+* shift mode, which the chip should time flat from the netlist, the SPEF and
+  ``mle_shift.sdc``,
+* path exceptions given with ``-through`` or ``-to``, so a model arc can be
+  tighter than the block's own timing,
+* the header and completion bits that the block does not read, which have
+  no arcs and no load,
+* internal paths and power.
+
+The SRAMs have only a typical timing view, which serves every corner. Every
+figure on a path through an SRAM, in the models and in our own reports, is
+therefore an estimate. No port path runs through an SRAM, so the port arcs
+do not depend on them.
