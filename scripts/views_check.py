@@ -145,11 +145,16 @@ def check_timing(report, lines, corner):
     annotated = [line for line in lines if re.search(r"Found \d+ (partially )?unannotated", line)]
     for line in annotated:
         report.say(f"  {line.strip()}")
-    unannotated = [int(n) for line in annotated for n in re.findall(r"Found (\d+) ", line)]
+    # A driver with no load has no wire and so no parasitics, such as an
+    # unused SRAM read bit or an adder's internal carry output.
+    unannotated = fields(lines, "spef unannotated")
+    loaded = [row for row in unannotated if int(row[1]) > 0]
     if not annotated:
         report.fail(f"spef {corner}: no annotation report read")
-    elif any(unannotated):
-        report.fail(f"spef {corner}: {sum(unannotated)} drivers are not annotated")
+    else:
+        report.say(f"  {len(unannotated) - len(loaded)} unannotated drivers have no load")
+    for row in loaded[:10]:
+        report.fail(f"spef {corner}: driver {row[0]} with {row[1]} loads is not annotated")
 
     model = {row[0]: row[1] for row in fields(lines, "model pin")}
     buses = bus_names(ports)

@@ -13,7 +13,25 @@ foreach port [get_ports *] {
 # Parasitics of one corner
 if {[info exists ::env(VIEWS_SPEF)]} {
   read_spef $::env(VIEWS_SPEF)
-  report_parasitic_annotation
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation "\n"] {
+    if {[string match "Found *" $line]} {
+      puts $line
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    set loads 0
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+    }
+    puts "spef unannotated $name $loads"
+  }
 }
 
 # The block's own timing model
