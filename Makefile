@@ -104,6 +104,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=def_$* DEF_STAGE=$*
 
 $(REPORTS)/%.png: $(RESULTS)/%.def
+	mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
@@ -220,6 +221,50 @@ ir-maps:
 	$(PYTHON) flow/ir/irmap.py --net VDD --nominal 0.7 $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IR_FIGURES)/VDD.png
 	$(PYTHON) flow/ir/irmap.py --net VSS --nominal 0.0 --supply 0.7 $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_FIGURES)/VSS.png
 
+# Virus window, its power by part, and the drop on each rail and at every
+# clock buffer at the virus power and at 1.25 times it, on the DEF that the
+# sign-off run read
+POWER_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+POWER_REPORT = $(PYTHON) flow/ir/power_report.py --lef $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+
+power-report:
+	mkdir -p $(IR_FIGURES)
+	$(POWER_REPORT) --report $(IR_FIGURES)/power_report.txt --buffers $(IR_FIGURES)/clock_buffers.csv \
+	  $(SIGNOFF_OUT) $(POWER_DEF)
+
+# Feed points under the bump array of the final die, for the sign-off's drop
+# check
+bumps: $(RESULTS)/6_final.def
+	$(PYTHON) flow/ir/bumps.py $< flow/ir/mle_sources.toml
+
+# Spoiled copies of the run's outputs must fail: a garbled voltage line, a
+# missing rail, and VSS 30 mV up everywhere.
+SPOILED = $(IR_FIGURES)/spoiled
+power-report-fails:
+	$(PYTHON) tests/cases/power_spoiled.py $(SIGNOFF_OUT) $(SPOILED)
+	! $(POWER_REPORT) --report $(SPOILED)/garbled.txt $(SPOILED)/garbled $(POWER_DEF) > /dev/null
+	grep "^FAIL: .*VDD.voltage.csv line [0-9]*: cannot read 'garbled'" $(SPOILED)/garbled.txt
+	! $(POWER_REPORT) --report $(SPOILED)/missing.txt $(SPOILED)/missing $(POWER_DEF) > /dev/null
+	grep "^FAIL: cannot read .*VSS.voltage.csv" $(SPOILED)/missing.txt
+	! $(POWER_REPORT) --report $(SPOILED)/hot.txt $(SPOILED)/hot $(POWER_DEF) > /dev/null
+	grep "^FAIL: VSS drops .* over 3%" $(SPOILED)/hot.txt
+	grep "^FAIL: [0-9]* clock buffers over 2%" $(SPOILED)/hot.txt
+	@echo "power-report-fails: the spoiled outputs fail as they must"
+
+# Pictures of the final layout and of the sign-off run for the documents,
+# and the scan chain lengths for the integration notes
+FIGURES_DIR ?= doc/figures
+
+figures: $(REPORTS)/6_final.png ir-maps
+	mkdir -p $(FIGURES_DIR)
+	cp $(REPORTS)/6_final.png $(FIGURES_DIR)/layout.png
+	cp $(IR_FIGURES)/VDD.png $(FIGURES_DIR)/ir_VDD.png
+	cp $(IR_FIGURES)/VSS.png $(FIGURES_DIR)/ir_VSS.png
+	$(PYTHON) flow/congestion_map.py $(ORFS_REPORTS)/congestion.rpt $(RESULTS)/6_final.def $(FIGURES_DIR)/congestion.png
+
+scan-chains:
+	grep "^chain" $(ORFS_REPORTS)/scan_chains.rpt
+
 # The README's table of targets and results, from the sign-off run and our
 # own checks on it
 results-table:
@@ -241,7 +286,7 @@ SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --macros $(wildcard rtl/macros/*.sv) \
   --testbench scripts/scan/scan_shift_tb.sv --threads 4
 
-.PHONY: scan-shift scan-shift-fails clock-drop ir-maps results-table
+.PHONY: scan-shift scan-shift-fails clock-drop ir-maps results-table power-report power-report-fails bumps figures scan-chains
 
 $(SCAN_DIR)/mle.v: $(RESULTS)/$(SCAN_STAGE).def scripts/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
