@@ -230,7 +230,7 @@ POWER_REPORT = $(PYTHON) flow/ir/power_report.py --lef $(ASAP7)/lef/fakeram_256x
 power-report:
 	mkdir -p $(IR_FIGURES)
 	$(POWER_REPORT) --report $(IR_FIGURES)/power_report.txt --buffers $(IR_FIGURES)/clock_buffers.csv \
-	  $(SIGNOFF_OUT) $(POWER_DEF)
+	  --worst-table $(IR_FIGURES)/clock_buffers_worst.rst $(SIGNOFF_OUT) $(POWER_DEF)
 
 # Feed points under the bump array of the final die, for the sign-off's drop
 # check

@@ -249,6 +249,7 @@ def main():
     parser.add_argument("--radius", type=float, default=1.5)
     parser.add_argument("--report", required=True)
     parser.add_argument("--buffers", help="write every clock buffer's drop here")
+    parser.add_argument("--worst-table", help="write the ten worst clock buffers here as a table")
     args = parser.parse_args()
 
     out = []
@@ -381,6 +382,19 @@ def main():
             say(f"  {name:36s} {components[name][0]:22s} {x:8.2f} {y:8.2f} {drops['VDD'][name] * 1e3:7.2f} "
                 f"{drops['VSS'][name] * 1e3:7.2f} {100 * worst / args.supply:7.2f} "
                 f"{100 * args.scale * worst / args.supply:7.2f}")
+        if args.worst_table:
+            with open(args.worst_table, "w") as stream:
+                stream.write(f".. list-table:: Ten worst clock buffers (run {run})\n   :header-rows: 1\n\n")
+                header = ("Buffer", "Cell", "x, y (um)", "VDD drop (mV)", "VSS rise (mV)",
+                          f"Worst at {args.scale:g} times")
+                stream.write("".join(f"   {'*' if i == 0 else ' '} - {cell}\n" for i, cell in enumerate(header)))
+                for name in ranked[:10]:
+                    x, y = clock_cells[name]
+                    worst = max(drops["VDD"][name], drops["VSS"][name])
+                    cells = (f"``{name}``", components[name][0], f"{x:.1f}, {y:.1f}",
+                             f"{drops['VDD'][name] * 1e3:.2f}", f"{drops['VSS'][name] * 1e3:.2f}",
+                             f"{100 * args.scale * worst / args.supply:.2f}%")
+                    stream.write("".join(f"   {'*' if i == 0 else ' '} - {cell}\n" for i, cell in enumerate(cells)))
         if over:
             failures.append(f"{len(over)} clock buffers over {args.buffer_limit_pct:g}% at {args.scale:g} times, "
                             f"worst {ranked[0]} at {worst_pct * args.scale:.2f}%")
