@@ -9,49 +9,189 @@ to the M4 supply pins of the 14 SRAMs. The grid is written in ``flow/pdn.tcl``
 and finds the macros by their masters, so it follows the floorplan without
 edits.
 
-All figures below are estimates. The virus power is not yet simulated, the SRAM
-powers are the specification's fixed values, and the drops come from OpenROAD's
-static analysis on the placed and clocked design, not from sign-off.
+The specification limits the static drop to 3% per rail at 1.25 times the
+virus power, and to 2% at every clock buffer. The drop is judged at the
+typical corner, where the supply is 0.7 V, so the limits are 21 mV per rail
+and 14 mV at a clock buffer. VDD drop and VSS rise are each held to them.
 
-Supply and budget
------------------
+Every figure below comes from the sign-off run |FIGURE ir_run| on the
+layout of commit |FIGURE ir_commit|, through ``make power-report``. The
+SRAMs' power rests on the specification's fixed estimates, and the SRAMs
+have only a typical view, so every figure here is an estimate.
 
-The drop is judged at the typical corner, where the supply is 0.7 V. The
-specification's limit is 3% per rail at 1.25 times the virus power, which is
-2.4% (16.8 mV) at the virus power. At every clock buffer the limit is 2% at
-1.25 times, or 1.6% (11.2 mV) at the virus power. VDD drop and VSS rise are
-each held to these figures.
+Virus window
+------------
 
-We design at 100 mW, the top of the 75 to 100 mW estimate. The SRAMs take
-50 mW of it (four ways at 5 mW and ten register files at 3 mW), the clock tree
-cells about 12 mW, and the logic the rest. That is 143 mA on each rail. The
-bank column, the offset banks and the reservation unit between them, draws
-about twice the die's average density.
+The virus run of the testbench (``+test=virus``) posts its entries first and
+then sends a header every cycle to a distinct entry, with every header field
+inverting each cycle, in four phases of 128 headers. Each phase's messages
+complete during the next phase on both completion channels. The first phase
+has no completions yet, so the bench takes its window from the first header
+of phase 1 to the clock edge after the last header of phase 3 (384 cycles),
+and prints the window as ``FIGURE virus_from_ns`` and ``FIGURE
+virus_to_ns``. The ``[power]`` table of the locked limits names these
+figures as ``from_ns`` and ``to_ns``, so the sign-off's power check averages
+the run's activity over exactly this window on the final netlist with its
+extracted parasitics.
 
-Bumps
------
+"Evaluation of methodologies for the estimation of power consumption in
+integrated digital systems" (section 3.1.3, Dynamic vector-based analysis
+with critical cycle selection) picks the interval of a fixed length with the
+highest average power out of a long simulation, and section 5.4 of the same
+document shows that the peak-power interval need not be the one with the
+worst drop. We place the window by construction instead. Inside phases 1 to
+3 every cycle carries a header with every field toggling and two
+completions, and no retirement meets a header on its bank, so the load does
+not change from cycle to cycle and any window inside the span has about the
+span's average power. Taking the whole span gives the highest-power window of
+that length and smooths out the phase changes. The sign-off reports only the
+window's average, not a power trace, so this rests on the bench's
+construction and not on a ranking of intervals.
 
-On the 269.5 x 136.9 um die a full array of 6 columns and 3 rows fits, centred
-on the die, with pads at x = 9.76 + 50 i and y = 18.45 + 50 j um. A bump is VDD
-where i + j is even. Each net gets 9 bumps, about 16 mA each at 100 mW. We
-assume a 16 um pad, so 2 or 3 straps of the bump's own net lie under it, and
-the pad feeds them over their whole overlap.
+.. list-table:: Virus window (run |FIGURE ir_run|)
+   :header-rows: 1
+
+   * - Window
+     - Length
+     - Power
+     - Current per rail
+     - At 1.25 times
+   * - |FIGURE virus_from_ns| to |FIGURE virus_to_ns| ns
+     - 384 cycles
+     - |FIGURE virus_power_mw| mW
+     - |FIGURE rail_current_ma| mA
+     - |FIGURE rail_current_ma_125| mA
+
+Power by part
+-------------
+
+``make power-report`` splits the window's power into three parts. The clock
+tree is every cell between two clock nets of the final DEF, so clock gates
+and the SRAM clock buffers count. Logic is the rest, flops included.
+
+The SRAMs get the specification's estimate of 5 mW for each 256x128 way and
+3 mW for each 1R1W register file, 50 mW in all, which the sign-off adds to
+each macro instance. It adds them on top of the power that the SRAMs' own
+Liberty views give for the window's activity, so the run counts the SRAMs
+twice, once from their views and once at the fixed estimate. The figures
+below, and the drop that follows from them, are pessimistic by the views'
+share. Giving the sign-off copies of the SRAM views without power tables
+would leave the fixed estimate alone.
+
+.. list-table:: Power in the virus window (run |FIGURE ir_run|)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAMs at the fixed estimate, 4 x 5 mW and 10 x 3 mW
+     - |FIGURE sram_fixed_power_mw|
+   * - SRAMs from their Liberty views
+     - |FIGURE sram_liberty_power_mw|
+   * - Clock tree
+     - |FIGURE clock_tree_power_mw|
+   * - Logic
+     - |FIGURE logic_power_mw|
+   * - Total
+     - |FIGURE virus_power_mw|
+
+Drop per rail
+-------------
+
+The sign-off's drop check solves each rail as a resistive network fed at the
+bump feed points, with each instance drawing its window power as a current
+at the nominal supply. The network is linear and the feed points are fixed,
+so every node's drop is proportional to the load currents, and 1.25 times
+the power gives exactly 1.25 times the drop. We therefore scale the
+sign-off's voltages by 1.25 and do not run it again. A rerun at a higher
+power is not possible in any case, because the sign-off's ``[power]`` keys
+set the macro powers, the corner and the feed points but cannot scale the
+power of the cells.
+
+.. list-table:: Worst static drop (run |FIGURE ir_run|)
+   :header-rows: 1
+
+   * - Rail
+     - At the virus power
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Place
+   * - VDD
+     - |FIGURE ir_drop_vdd_mv| mV (|FIGURE ir_drop_vdd_pct|%)
+     - |FIGURE ir_drop_vdd_mv_125| mV (|FIGURE ir_drop_vdd_pct_125|%)
+     - 21 mV (3%)
+     - |FIGURE ir_drop_vdd_place|
+   * - VSS
+     - |FIGURE ir_drop_vss_mv| mV (|FIGURE ir_drop_vss_pct|%)
+     - |FIGURE ir_drop_vss_mv_125| mV (|FIGURE ir_drop_vss_pct_125|%)
+     - 21 mV (3%)
+     - |FIGURE ir_drop_vss_place|
+
+.. image:: figures/ir_VDD.png
+   :width: 600
+   :alt: Static drop map of VDD under the virus load
+
+.. image:: figures/ir_VSS.png
+   :width: 600
+   :alt: Static rise map of VSS under the virus load
+
+The maps are drawn by ``make ir-maps`` from the same run's voltage files, at
+the virus power. At 1.25 times every value in the legend scales by 1.25.
+
+Clock buffers
+-------------
+
+A clock buffer is any cell between two clock nets of the final DEF, so clock
+gates and the SRAM clock buffers count. Its drop is the worst deviation of
+the rail nodes that belong to it, or of those within 1.5 um where the
+voltage file names no instance.
+
+.. list-table:: Worst drop at a clock buffer (run |FIGURE ir_run|)
+   :header-rows: 1
+
+   * - Rail
+     - At the virus power
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Buffer
+   * - VDD
+     - |FIGURE clock_buffer_drop_vdd_pct|%
+     - |FIGURE clock_buffer_drop_vdd_pct_125|%
+     - 2%
+     - |FIGURE clock_buffer_drop_vdd_place|
+   * - VSS
+     - |FIGURE clock_buffer_drop_vss_pct|%
+     - |FIGURE clock_buffer_drop_vss_pct_125|%
+     - 2%
+     - |FIGURE clock_buffer_drop_vss_place|
+
+|FIGURE clock_buffers_over_limit| clock buffers are over 2% at 1.25 times.
+The ten worst, by the larger of the two rails:
+
+|FIGURE clock_buffer_ten_worst|
+
+Bumps and feed points
+---------------------
+
+On the 267.894 x 136.080 um die a full array of 6 columns and 3 rows fits,
+centred on the die, with pads at x = 8.947 + 50 i and y = 18.04 + 50 j um. A
+bump is VDD where i + j is even. Each net gets 9 bumps, so at 1.25 times the
+virus power each bump carries about a ninth of |FIGURE rail_current_ma_125|
+mA. We assume a 16 um pad, so 2 or 3 straps of the bump's own net lie under
+it, and the pad feeds them over their whole overlap.
 
 ``flow/ir/bumps.py`` reads the die and the M9 straps from a DEF, places the
-array and writes the feed points (every 2 um along each strap under a pad) as
-the ``[power]`` sources of ``signoff/mle.toml``:
-
-.. code-block:: sh
-
-   python3 flow/ir/bumps.py build/orfs/results/asap7/mle/base/6_final.def flow/ir/mle_sources.toml
-
-The result, ``flow/ir/mle_sources.toml``, is committed and is included by the
-sign-off configuration. It must be made again whenever the die or the M8 and
-M9 straps change. The chip's array may fall on the die another way. Swapping
-the checkerboard (``--phase 1``) moved the worst figures by less than 0.1%.
+array and writes the feed points (every 2 um along each strap under a pad)
+as the ``[power]`` sources of the sign-off configuration, in
+``flow/ir/mle_sources.toml``. ``make bumps`` writes them again from the final
+DEF, which must be done whenever the die or the M8 and M9 straps change and
+before the final sign-off run. The chip's array may fall on the die another
+way. Swapping the checkerboard (``--phase 1``) moved the worst figures by
+less than 0.1% on an earlier placement.
 
 Grid
 ----
+
+The strap widths and pitches below are those of ``flow/pdn.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -114,12 +254,12 @@ Grid
 The M9 straps are the block's supply pins. Vias between M6 and M7 use a cut
 pitch of 0.078 um, because the default arrays break the deck's V6 spacing.
 Vias between M8 and M9 use 0.114 um, because the default arrays fail the
-check of the GDS against the database. Each macro grid keeps a
-halo of 0.5 um, less than the 1 um by which the rows are cut back from a
-macro, so that the core's M5 straps reach every rail end beside a macro.
+check of the GDS against the database. Each macro grid keeps a halo of
+0.5 um, less than the 1 um by which the rows are cut back from a macro, so
+that the core's M5 straps reach every rail end beside a macro.
 
 Mesh
-----
+~~~~
 
 The plan asked for 40% of M8 and M9 per net. The deck does not allow it. It
 wants 1 um between any two M8 (or M9) edges longer than 1 um and allows no
@@ -130,15 +270,14 @@ With 0.4 ohm a square on M8 and M9, a net's straps at a third of each layer
 act as a sheet of 1.2 ohm a square in both directions. Each same-net bump
 feeds 5,000 um2, a disc of about 40 um radius, through a pad of about 8 um
 half-width. For a uniform load the spreading drop is about
-I R / 2 pi (ln(40 / 8) - 1/2), which for 16 mA is 3.4 mV (0.5%). The analysis
-gives 2.3 mV on average and 3.4 to 5.2 mV at the worst points.
-
-We also tried narrower straps (1.4 um at 4.8 um pitch, 29% per net), which put
-3 straps under every pad. The drop rose by about 10%, so coverage counts for
-more than the number of straps under a pad.
+I R / 2 pi (ln(40 / 8) - 1/2), which is 0.21 mV for each mA that a bump
+carries. For example, at 20 mA a bump the mesh takes about 4.2 mV (0.6%).
+Narrower straps (1.4 um at 4.8 um pitch, 29% per net), which put 3 straps
+under every pad, raised the drop by about 10%, so coverage counts for more
+than the number of straps under a pad.
 
 Straps, vias and rails
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The rails are the weakest link for a single strong cell. M1 and M2 rails of
 0.018 um have 70 and 46 ohm per um, 28 ohm per um together. With M5 straps
@@ -146,73 +285,28 @@ every 2.688 um per net, no cell is more than 1.34 um from a strap on either
 side. A 100 uW clock buffer (143 uA) midway then sees about 19 ohm, or 2.7 mV.
 At a row end it is fed from one side only, up to 75 ohm and 10.7 mV, which is
 why the core's straps must reach the row ends. With M5 at 5.4 um, as in the
-kit's own grid, the first trial (on an early floorplan with 100 uW trunk
-buffers) had clock buffers at 22 mV.
+kit's own grid, the first trial had clock buffers at 22 mV.
 
 Each M5 strap meets each rail of its net through a stack of V2, V3 and V4
 (3, 2 and 2 cuts), about 20 ohm. Even at twice the average density a stack
-carries about 10 uA, so stacks cost well under 1 mV except under a strong cell.
+carries about 10 uA, so stacks cost well under 1 mV except under a strong
+cell. A way SRAM draws 7.1 mA through its 110 VDD pins on M4, and the ways'
+grid crosses each pin with 3 M5 straps of each net. A register file draws
+4.3 mA through 45 pins and 3 straps.
 
-A way SRAM draws 7.1 mA through its 110 VDD pins on M4, and the ways' grid
-crosses each pin with 3 M5 straps of each net. A register file draws 4.3 mA
-through 45 pins and 3 straps.
-
-The share of each part in the drop was found by lowering that part's
-resistance by 10%. The drop is linear and of first degree in the resistances,
-so ten times the change is the part's share, and the shares add up to the
-drop. At 100 mW:
-
-.. list-table:: Shares of the drop in mV (estimate, 100 mW)
-   :header-rows: 1
-
-   * - Part
-     - Cells, mean (VDD)
-     - Bank column, mean (VDD)
-     - Worst cell (VSS)
-     - Worst clock cell (VSS)
-     - Worst macro (VDD)
-   * - M8, M9 and V8
-     - 2.3
-     - 3.1
-     - 5.2
-     - 4.0
-     - 3.0
-   * - M5 to M7 and V5 to V7
-     - 0.8
-     - 1.2
-     - 1.6
-     - 1.6
-     - 4.2
-   * - V2 to V4 stacks
-     - 0.1
-     - 0.2
-     - 0.5
-     - 1.4
-     - 1.2
-   * - M1 and M2 rails
-     - 0.1
-     - 0.2
-     - 0.6
-     - 1.7
-     - 0.0
-   * - Total
-     - 3.3
-     - 4.6
-     - 7.9
-     - 8.6
-     - 8.5
-
-The mesh takes at most 0.75% and the straps, vias and rails below it at most
-0.8%. The plan allowed about 1% for the mesh and the rest of the 2.4% for the
-layers below. The worst macro is way 3, where the thin M6 over the ways shows.
+On the clocked placement, at 100 mW, the share of each part in the drop was
+found by lowering that part's resistance by 10%. The drop is linear and of
+first degree in the resistances, so ten times the change is the part's
+share. The mesh took at most 0.75% and the straps, vias and rails below it
+at most 0.8%, with the clock cells hit hardest by the rails and stacks.
 
 Macro field
------------
+~~~~~~~~~~~
 
 Over the ways the grid is thinned, because the compare fanout crosses the
 macros east to west on M6 and needs M5 and M7 as well. The bank column keeps
-the full core grid and was checked at twice the average density. The share of
-signal tracks that the grid takes, measured on the placed design:
+the full core grid. The share of signal tracks that the grid takes, measured
+on the placed design:
 
 .. list-table:: Tracks taken by the grid
    :header-rows: 1
@@ -238,74 +332,44 @@ signal tracks that the grid takes, measured on the placed design:
      - 13%
      - 21%
 
-Estimated drop
---------------
+Share of the chip's budget
+--------------------------
 
-On the clocked placement of the flow (72,900 cells, 991 clock cells), with the
-bank column at twice the average density and the clock cells' power split by
-their area:
-
-.. list-table:: Worst static drop, estimate
-   :header-rows: 1
-
-   * - Case
-     - VDD
-     - VSS
-     - Worst clock cell
-   * - 100 mW, clock cells 12 mW
-     - 8.3 mV (1.19%)
-     - 8.4 mV (1.20%)
-     - 1.20%
-   * - 100 mW, clock cells 8 mW
-     - 8.3 mV (1.19%)
-     - 8.0 mV (1.14%)
-     - 1.07%
-   * - 75 mW, clock cells 6 mW
-     - 6.2 mV (0.89%)
-     - 6.0 mV (0.85%)
-     - 0.80%
-   * - 100 mW, checkerboard swapped
-     - 8.0 mV (1.14%)
-     - 8.3 mV (1.18%)
-     - 1.18%
-   * - 100 mW, 12 um pads
-     - 9.9 mV (1.41%)
-     - 9.0 mV (1.29%)
-     - 1.41%
-
-Every case is within the specification's limits of 2.4% per rail and 1.6% at
-the clock buffers. The worst clock cells sit in the tracker corner, where the
-clock gates of the tracker entries are.
+The die holds two of these blocks, one per port, and the drop of the chip's
+grid up to the bump pads adds to the block's own. The block's limit of 3%
+per rail at 1.25 times its virus power is therefore its share of the chip's
+budget, measured from ideal supplies at its pads, and it uses
+|FIGURE ir_drop_worst_pct_125|% of it. Each block draws
+|FIGURE rail_current_ma_125| mA per rail at 1.25 times from its own bumps,
+so the package carries twice that. The chip must hold the drop of the
+package, the bumps and any redistribution layer to what its total budget
+leaves after 3%. For example, a 5% chip budget leaves 2% (14 mV) above the
+pads.
 
 Checks
 ------
 
-After sign-off has written ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``,
-the drop at every clock buffer is checked against 1.6%, and each rail is drawn
-as a map:
+After the sign-off run has written its report and voltage files, these
+targets read them from ``SIGNOFF_OUT`` (``build/signoff/mle`` by default):
 
-.. code-block:: sh
+.. list-table::
+   :header-rows: 1
 
-   python3 flow/ir/clock_drop.py build/orfs/results/asap7/mle/base/6_final.def \
-       --power-csv build/signoff/mle/ir/VDD.voltage.csv \
-       --ground-csv build/signoff/mle/ir/VSS.voltage.csv
-   python3 flow/ir/irmap.py build/signoff/mle/ir/VDD.voltage.csv vdd_drop.png --net VDD --nominal 0.7
-   python3 flow/ir/irmap.py build/signoff/mle/ir/VSS.voltage.csv vss_drop.png --net VSS --nominal 0 --supply 0.7
+   * - Target
+     - Writes
+   * - ``make power-report``
+     - ``build/mle/ir/power_report.txt`` with the window, the split, both
+       rails and the ten worst clock buffers, with a ``FIGURE`` or
+       ``PLACE`` line for every figure of this page,
+       ``clock_buffers_worst.rst`` with the table of the ten worst, and
+       ``clock_buffers.csv`` with every clock buffer
+   * - ``make ir-maps``
+     - ``build/mle/ir/VDD.png`` and ``VSS.png``
+   * - ``make power-report-fails``
+     - spoiled copies of the run's outputs (a garbled voltage line, a
+       missing rail, VSS 30 mV up everywhere), each of which must fail
 
-A clock buffer is any cell between two clock nets of the DEF, so clock gates
-count too. The script prints ``FIGURE clock_buffer_ir_drop_pct`` and fails on
-any cell above the limit, on a DEF without clock nets and on a file it cannot
-read.
-
-Note that OpenROAD's drop analysis adds the power that its timing engine
-finds for every instance with a Liberty view to the powers set by hand. Cells
-with floating inputs read as much as 1 W that way, so our estimates load no
-Liberty view of the design's own cells.
-
-Sign-off's own drop check has not been run yet, because the routed database
-and the virus workload do not exist. The grid layers of the placed design were
-run through the kit's KLayout deck (rules for M4 to M9 and V4 to V8 only). It
-found no width or spacing fault. It marks cut arrays that are not exactly as
-wide as the metal above them (V6 under M7 and V7 under M8), as it does for
-every wide strap, and edges of stack pads and strap ends off the M4 to M7
-grids, which the kit's own grid has too.
+``make power-report`` fails on a rail over 3% or a clock buffer over 2% at
+1.25 times, on a missing file, on a line that it cannot read, on instance
+powers that do not add up to the run's total, and on a clock buffer without
+a rail node nearby.
