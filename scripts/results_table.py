@@ -86,6 +86,9 @@ def verify_commit(report, commit):
     """Inputs whose hash in the run differs from the file at the commit."""
     differing = []
     for path, digest in sorted(report.get("inputs", {}).items()):
+        # Built files, such as the netlist and the DEF, are not in the history.
+        if path.startswith("build/"):
+            continue
         try:
             blob = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True, check=True).stdout
         except subprocess.CalledProcessError:
