@@ -194,11 +194,26 @@ views: $(RESULTS)/6_final.gds constraints/mle_views.sdc $(VIEWS)/shift_views.sdc
 VIEW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
   $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: views-check
+.PHONY: views-check views-check-fails
 views-check:
 	$(PYTHON) scripts/views_check.py --views $(VIEWS) --report $(VIEWS)/views_check.txt \
 	  --tech-lef $(firstword $(SCAN_LEFS)) --cell-lefs $(wordlist 2,99,$(SCAN_LEFS)) \
 	  --liberty-slow $(call VIEW_LIBERTY,SS) --liberty-typical $(call VIEW_LIBERTY,TT) --liberty-fast $(call VIEW_LIBERTY,FF)
+
+# A copy of the views with hdr_valid moved to the north edge on M5 and the
+# fast SPEF left out must fail on both.
+SPOILED_VIEWS = $(VIEWS)/spoiled
+views-check-fails:
+	rm -rf $(SPOILED_VIEWS)
+	mkdir -p $(SPOILED_VIEWS)
+	for view in $(VIEWS)/mle.gds $(VIEWS)/mle.v $(VIEWS)/mle_*.lib $(VIEWS)/mle_slow.spef $(VIEWS)/mle_typical.spef $(VIEWS)/mle_*.sdc; do \
+	  ln -s $$(realpath $$view) $(SPOILED_VIEWS)/; \
+	done
+	sed -f tests/cases/views_hdr_valid_moved.sed $(VIEWS)/mle.lef > $(SPOILED_VIEWS)/mle.lef
+	! $(MAKE) --no-print-directory views-check VIEWS=$(SPOILED_VIEWS) > $(SPOILED_VIEWS)/check.log 2>&1
+	grep "^fail: missing view mle_fast.spef" $(SPOILED_VIEWS)/views_check.txt
+	grep "^fail: lef: pin hdr_valid is on M5 at north, not M4 at west" $(SPOILED_VIEWS)/views_check.txt
+	@echo "views-check-fails: the spoiled views fail as they must"
 
 # The whole sign-off, then the project's own checks on its results: the
 # drop at every clock buffer and an IR map of each rail from its voltage

@@ -148,7 +148,7 @@ def check_timing(report, lines, corner):
     # A driver with no load has no wire and so no parasitics, such as an
     # unused SRAM read bit or an adder's internal carry output.
     unannotated = fields(lines, "spef unannotated")
-    loaded = [row for row in unannotated if int(row[1]) > 0]
+    loaded = [row for row in unannotated if not row[1].isdigit() or int(row[1]) > 0]
     if not annotated:
         report.fail(f"spef {corner}: no annotation report read")
     else:

@@ -21,14 +21,15 @@ if {[info exists ::env(VIEWS_SPEF)]} {
     }
     set name [string trim $line]
     if {$name eq ""} continue
+    # A pin that cannot be found counts as loaded, so that the check fails.
     set pin [get_pins -quiet $name]
     set loads 0
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-      }
+    if {$pin eq ""} {
+      set loads unknown
+    } elseif {[$pin net] ne "NULL"} {
+      set net [get_nets -of_objects $pin]
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
     puts "spef unannotated $name $loads"
   }

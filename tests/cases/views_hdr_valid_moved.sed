@@ -1,0 +1,5 @@
+# hdr_valid moved to M5 on the north edge of the abstract
+/^  PIN hdr_valid$/,/^  END hdr_valid$/{
+s/LAYER M4 ;/LAYER M5 ;/
+s/RECT  0 122.256 0.084 122.28 ;/RECT  40.0 135.996 40.024 136.08 ;/
+}
