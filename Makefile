@@ -217,13 +217,15 @@ views-check-fails:
 
 # The whole sign-off, then the project's own checks on its results: the
 # drop at every clock buffer and an IR map of each rail from its voltage
-# files, and the scan shift through every chain of the final netlist.
+# files, the power report at 1.25 times the virus power, the views read back,
+# and the scan shift through every chain of the final netlist.
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
 signoff: gds views check-floorplan-final slvt equivalence
 	signoff run signoff/mle.toml; status=$$?; \
-	$(MAKE) --no-print-directory clock-drop ir-maps clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
+	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
 
 clock-drop:
