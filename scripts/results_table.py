@@ -134,15 +134,17 @@ def main():
         states = [(name, src.status(name)) for name in names]
         if any(state is None for _, state in states):
             return f"not in this run ({tag})"
-        failed = [name for name, state in states if state != "pass"]
+        failed = [f"{name} {'fails' if state == 'fail' else state}" for name, state in states if state != "pass"]
         if failed:
-            return f"**{', '.join(failed)} {'fails' if len(failed) == 1 else 'fail'}** ({tag})"
+            return f"**{', '.join(failed)}** ({tag})"
         return f"{', '.join(f'``{name}``' for name in names)} {'passes' if len(names) == 1 else 'pass'} ({tag})"
 
     def own(name, unit="%", limit=None):
         number, run = src.own_figure(name)
         if number is None:
             return "not in this run"
+        if run != src.run:
+            src.missing.append(f"own figure {name} of run {run}, not {src.run}")
         text = f"{number:.2f}{unit}"
         if limit is not None and number > limit:
             text = f"**{text}, missed**"
