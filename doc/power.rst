@@ -169,8 +169,8 @@ The ten worst, by the larger of the two rails:
 
 |FIGURE clock_buffer_ten_worst|
 
-Bumps and feed points
----------------------
+Bumps
+-----
 
 On the 267.894 x 136.080 um die a full array of 6 columns and 3 rows fits,
 centred on the die, with pads at x = 8.947 + 50 i and y = 18.04 + 50 j um. A

@@ -1079,8 +1079,9 @@ checked at twice the average current density.
 The specification's limits are 3% static drop per rail at 1.25 times the
 virus power (2.4% at the virus power itself) and 2% at every clock buffer
 (1.6% at the virus power). The estimate on an earlier clocked placement, at
-100 mW, is a worst drop of 1.19% on VDD and 1.20% on VSS, and 1.20% at the
-worst clock cell ("Sakata-MLE power grid", section Estimated drop).
+100 mW, was a worst drop of 1.19% on VDD and 1.20% on VSS, and 1.20% at the
+worst clock cell. The sign-off figures are in "Sakata-MLE power grid",
+sections Drop per rail and Clock buffers.
 
 Test
 ----
