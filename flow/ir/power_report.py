@@ -186,15 +186,23 @@ def window(report):
             lines.append(f"  {name} = {figures[name]}")
     if "power_mw" not in figures:
         raise Fault("the run has no power_mw figure")
-    return lines, figures
+    # A check that failed still leaves its figures; one that could not run does not.
+    failed = []
+    for name in ("power", "ir"):
+        status = report.get("checks", {}).get(name, {}).get("status")
+        if status == "fail":
+            failed.append(f"the run's {name} check failed")
+        elif status != "pass":
+            raise Fault(f"the run's {name} check is {status or 'missing'}, not pass")
+    return lines, figures, failed
 
 
 def split_power(path, components, clock_cells):
     """Window power of each instance, summed into SRAMs, clock tree and logic, in mW."""
     header, rows = read_table(path, "\t")
     name_col = column(header, path, "instance", "inst", "name")
-    power_col = column(header, path, "totalmw", "total", "totalw", "powermw", "power", "totalpowermw")
-    scale = 1000.0 if normal(header[power_col]) in ("totalw", "total", "power") else 1.0
+    power_col = column(header, path, "totalw", "totalmw")
+    scale = 1000.0 if normal(header[power_col]) == "totalw" else 1.0
     parts = {"sram": 0.0, "clock": 0.0, "logic": 0.0}
     srams = {}
     unplaced = 0
@@ -267,7 +275,8 @@ def main():
         report = read_json(os.path.join(args.signoff_out, "report.json"))
 
         # Window
-        lines, figures = window(report)
+        lines, figures, failed = window(report)
+        failures.extend(failed)
         say("")
         say("Virus window")
         out.extend(lines)
