@@ -155,9 +155,8 @@ point.
      - 4 ns
 
 In func mode ``scan_en`` and ``scan_mode`` must be held low, and the
-constraints fix them at 0. In shift mode both are held high. ``rst_n`` and
-``ring_rst_n`` are bounded to 1 ns from the port to every flop in func mode,
-with no hold check, and are ordinary inputs at 2 ns in shift mode.
+constraints fix them at 0. In shift mode both are held high. The reset
+inputs are covered under Resets.
 
 Every input goes straight into a flop and every output comes from a flop,
 except for the reset gating of readies and valids. ``res_ready`` and
