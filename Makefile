@@ -104,6 +104,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=def_$* DEF_STAGE=$*
 
 $(REPORTS)/%.png: $(RESULTS)/%.def
+	mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
@@ -175,7 +176,8 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	@echo "check-floorplan-fails: the spoiled database fails as it must"
 
 slvt: $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
-	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) $(EQUIV_DIR)/3_place/net/mle.v | tee $(REPORTS)/slvt.txt
 
 slvt-fails:
 	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v; test $$? -eq 1
@@ -185,25 +187,58 @@ constraints/mle_views.sdc: constraints/mle_func.sdc
 	  -e '1s/.*/# Sakata-MLE functional mode for timing views, without port drivers/' $< > $@
 
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist
-# and constraints
+# and the constraints of each mode. RESULTS may point at another layout.
 VIEWS = $(BUILD)/views
-views: $(RESULTS)/6_final.gds constraints/mle_views.sdc
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS))
+
+$(VIEWS)/shift_views.sdc: constraints/mle_shift.sdc
 	mkdir -p $(VIEWS)
+	sed -e '/^# Drivers and loads/,/^set_load/{/set_driving_cell/d}' $< > $@
+
+views: $(RESULTS)/6_final.gds constraints/mle_views.sdc $(VIEWS)/shift_views.sdc
 	for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc VIEW_DIR=$(abspath $(VIEWS)) || exit 1; \
+	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc || exit 1; \
 	done
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift VIEW_CORNER=typical VIEW_MODE=shift VIEW_SDC=$(abspath $(VIEWS)/shift_views.sdc)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
+
+# Each view read back in a fresh session: the abstract and every model with
+# the netlist, each SPEF against it, each mode's SDC, and the GDS.
+VIEW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: views-check views-check-fails
+views-check:
+	$(PYTHON) scripts/views_check.py --views $(VIEWS) --report $(VIEWS)/views_check.txt \
+	  --tech-lef $(firstword $(SCAN_LEFS)) --cell-lefs $(wordlist 2,99,$(SCAN_LEFS)) \
+	  --liberty-slow $(call VIEW_LIBERTY,SS) --liberty-typical $(call VIEW_LIBERTY,TT) --liberty-fast $(call VIEW_LIBERTY,FF)
+
+# A copy of the views with hdr_valid moved to the north edge on M5 and the
+# fast SPEF left out must fail on both.
+SPOILED_VIEWS = $(VIEWS)/spoiled
+views-check-fails:
+	rm -rf $(SPOILED_VIEWS)
+	mkdir -p $(SPOILED_VIEWS)
+	for view in $(VIEWS)/mle.gds $(VIEWS)/mle.v $(VIEWS)/mle_*.lib $(VIEWS)/mle_slow.spef $(VIEWS)/mle_typical.spef $(VIEWS)/mle_*.sdc; do \
+	  ln -s $$(realpath $$view) $(SPOILED_VIEWS)/; \
+	done
+	sed -f tests/cases/views_hdr_valid_moved.sed $(VIEWS)/mle.lef > $(SPOILED_VIEWS)/mle.lef
+	! $(MAKE) --no-print-directory views-check VIEWS=$(SPOILED_VIEWS) > $(SPOILED_VIEWS)/check.log 2>&1
+	grep "^fail: missing view mle_fast.spef" $(SPOILED_VIEWS)/views_check.txt
+	grep "^fail: lef: pin hdr_valid is on M5 at north, not M4 at west" $(SPOILED_VIEWS)/views_check.txt
+	@echo "views-check-fails: the spoiled views fail as they must"
 
 # The whole sign-off, then the project's own checks on its results: the
 # drop at every clock buffer and an IR map of each rail from its voltage
-# files, and the scan shift through every chain of the final netlist.
+# files, the power report at 1.25 times the virus power, the views read back,
+# and the scan shift through every chain of the final netlist.
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
 signoff: gds views check-floorplan-final check-bumps check-bumps-fails slvt equivalence
 	signoff run signoff/mle.toml; status=$$?; \
-	$(MAKE) --no-print-directory clock-drop ir-maps clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
+	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
 
 clock-drop:
@@ -244,6 +279,50 @@ check-bumps-fails: $(BUMP_DEF)
 	grep "check-bumps: $(BUMP_DIR)/dropped.toml differs" $(BUMP_DIR)/dropped.log
 	@echo "check-bumps-fails: the edited copy fails as it must"
 
+# Virus window, its power by part, and the drop on each rail and at every
+# clock buffer at the virus power and at 1.25 times it, on the DEF that the
+# sign-off run read
+POWER_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+POWER_REPORT = $(PYTHON) flow/ir/power_report.py --lef $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+
+power-report:
+	mkdir -p $(IR_FIGURES)
+	$(POWER_REPORT) --report $(IR_FIGURES)/power_report.txt --buffers $(IR_FIGURES)/clock_buffers.csv \
+	  --worst-table $(IR_FIGURES)/clock_buffers_worst.rst $(SIGNOFF_OUT) $(POWER_DEF)
+
+# Spoiled copies of the run's outputs must fail: a garbled voltage line, a
+# missing rail, and VSS 30 mV up everywhere.
+SPOILED = $(IR_FIGURES)/spoiled
+power-report-fails:
+	$(PYTHON) tests/cases/power_spoiled.py $(SIGNOFF_OUT) $(SPOILED)
+	! $(POWER_REPORT) --report $(SPOILED)/garbled.txt $(SPOILED)/garbled $(POWER_DEF) > /dev/null
+	grep "^FAIL: .*VDD.voltage.csv line [0-9]*: cannot read 'garbled'" $(SPOILED)/garbled.txt
+	! $(POWER_REPORT) --report $(SPOILED)/missing.txt $(SPOILED)/missing $(POWER_DEF) > /dev/null
+	grep "^FAIL: cannot read .*VSS.voltage.csv" $(SPOILED)/missing.txt
+	! $(POWER_REPORT) --report $(SPOILED)/hot.txt $(SPOILED)/hot $(POWER_DEF) > /dev/null
+	grep "^FAIL: VSS drops .* over 3%" $(SPOILED)/hot.txt
+	grep "^FAIL: [0-9]* clock buffers over 2%" $(SPOILED)/hot.txt
+	@echo "power-report-fails: the spoiled outputs fail as they must"
+
+# Pictures of the final layout and of the sign-off run for the documents,
+# and the scan chain lengths for the integration notes
+FIGURES_DIR ?= doc/figures
+
+figures: $(REPORTS)/6_final.png ir-maps
+	mkdir -p $(FIGURES_DIR)
+	cp $(REPORTS)/6_final.png $(FIGURES_DIR)/layout.png
+	cp $(IR_FIGURES)/VDD.png $(FIGURES_DIR)/ir_VDD.png
+	cp $(IR_FIGURES)/VSS.png $(FIGURES_DIR)/ir_VSS.png
+	$(PYTHON) flow/congestion_map.py $(ORFS_REPORTS)/congestion.rpt $(RESULTS)/6_final.def $(FIGURES_DIR)/congestion.png
+
+scan-chains:
+	grep "^chain" $(ORFS_REPORTS)/scan_chains.rpt
+
+# The README's table of targets and results, from the sign-off run and our
+# own checks on it
+results-table:
+	$(PYTHON) scripts/results_table.py $(SIGNOFF_OUT) --own $(IR_FIGURES)/power_report.txt --slvt $(REPORTS)/slvt.txt
+
 model:
 	$(MAKE) -C models
 
@@ -260,7 +339,7 @@ SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --macros $(wildcard rtl/macros/*.sv) \
   --testbench scripts/scan/scan_shift_tb.sv --threads 4
 
-.PHONY: scan-shift scan-shift-fails clock-drop ir-maps
+.PHONY: scan-shift scan-shift-fails clock-drop ir-maps results-table power-report power-report-fails bumps figures scan-chains
 
 $(SCAN_DIR)/mle.v: $(RESULTS)/$(SCAN_STAGE).def scripts/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
