@@ -96,10 +96,73 @@ dict for {key entries} $pins_by_macro {
   }
   incr index
 }
+
+
 global_connect
 detailed_placement
-estimate_parasitics -placement
 puts "clock tree: $index SRAM clock buffers"
+
+# Clock buffers out of the register-file channels
+# The logic between facing register files draws the densest current of the
+# die next to the banks' own, and clock buffers there read the worst drop.
+# Every clock buffer inside such a channel, over the height of the bank row,
+# moves straight out of the row towards the middle of the core, and the
+# legalizer places it from there. This runs after the first legalization,
+# which pushes an SRAM clock buffer from its pin on the bank edge into the
+# channel.
+set register_files {}
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    lappend register_files [$inst getBBox]
+  }
+}
+set channels {}
+foreach west $register_files {
+  foreach east $register_files {
+    set low [$west xMax]
+    set high [$east xMin]
+    set bottom [expr {max([$west yMin], [$east yMin])}]
+    set top [expr {min([$west yMax], [$east yMax])}]
+    if {$high - $low < 2 * $dbu || $high - $low > 40 * $dbu || $top <= $bottom} continue
+    set between 0
+    foreach other $register_files {
+      if {[$other xMin] >= $low && [$other xMax] <= $high && [$other yMax] > $bottom && [$other yMin] < $top} {
+        set between 1
+      }
+    }
+    if {!$between} {
+      lappend channels [list $low $bottom $high $top]
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel low bottom high top
+    if {[$box xMax] <= $low || [$box xMin] >= $high || [$box yMax] <= $bottom || [$box yMin] >= $top} continue
+    lassign [$inst getLocation] x y
+    if {($bottom + $top) / 2 < $core_middle} {
+      set y [expr {$top + $row_height}]
+    } else {
+      set y [expr {$bottom - $row_height - [$box dy]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    break
+  }
+}
+puts "clock tree: [llength $channels] register-file channels, $moved clock buffers moved out of them"
+detailed_placement
+estimate_parasitics -placement
 
 # Timing repair with the constraints read again, now against the built tree
 set ::clock_tree_built 1
