@@ -75,6 +75,12 @@ Grid
      - 2.688
      - 4.5%
    * - M5
+     - offset-bank channels
+     - 0.12
+     - 0.072
+     - 1.344
+     - 9%
+   * - M5
      - over the ways
      - 0.12
      - 0.072
@@ -237,6 +243,22 @@ signal tracks that the grid takes, measured on the placed design:
      - 12%
      - 13%
      - 21%
+
+Register-file channels
+----------------------
+
+The logic between two facing offset banks (banks 0 and 1, 4 and 5) lies
+about 50 um from the nearest VDD bump and beside three register files of
+4.3 mA each, and it read the worst drop of the die in sign-off (about 10 to
+11.5 mV on VDD over the whole bank row, against under 5 mV for logic as far
+from a bump elsewhere). ``flow/pdn.tcl`` gives each channel between facing
+offset banks a second set of M5 straps, half a pitch from the first and 2 um
+clear of the banks' pin edges, so its rails are fed every 1.344 um. That
+took about 0.2 mV off there, which shows that most of that drop is shared
+with the banks above the rails. So ``flow/cts_post.tcl`` also moves every
+clock buffer out of the channels between facing register files, to the edge
+of the bank row nearer the middle of the core, where the drop is 7 to 9 mV.
+The runs are in ``runs/clock_drop_channel_straps.rst``.
 
 Estimated drop
 --------------

@@ -35,3 +35,6 @@ cts_port_buffers,cts,30.8,0,14.9,,,
 route_port_buffers,route,14.8,0,15.0,267,0,21259
 final_port_buffers,final,20.9,0,13.1,,0,21259
 port_buffers_trial,final,17.1,0,9.9,,0,21469
+frozen_base,final,,,,254,0,21469
+channel_straps,final,,,,183,0,21306
+clock_keepout,final,20.0,0,9.9,283,0,21308
