@@ -115,8 +115,11 @@ An SRAM clock buffer is created on its bank's clock pin, which lies on the
 bank's edge, so it was outside the channel box when the buffers were moved,
 and the legalizer then pushed it off the macro into the channel. The move
 now runs after that first legalization, followed by another
-(run clock_keepout2). That layout was built and routed, but its drop, timing
-and routing have not been judged by sign-off yet.
+(run clock_keepout2). On that layout the move took 113 clock buffers out,
+the SRAM clock buffers of banks 0, 1 and 5 among them (sram_clock_5_buf now
+at 163.67, 99.90 um, where clock_keepout read 7.5 to 8.7 mV), and the router
+closed with no violation. Its drop, timing and routing have not been judged
+by sign-off yet.
 
 Timing and routing
 ------------------

@@ -68,3 +68,36 @@ same drops as full2, within 0.05 mV::
 The power group alone took 1,187 s, most of it in building and running the
 final netlist in the simulator, so one power and ir run costs about half an
 hour.
+
+Port buffers
+------------
+
+Each port net that switches ends on one buffer or inverter, which drives a
+net of its own, in every layout of these runs. From the final DEF of
+clock_keepout2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Cell on the port net
+     - Net it drives
+   * - res_ready
+     - rebuffer5439 (INVx4, SLVT)
+     - net5431
+   * - hdr_valid
+     - input345 (BUFx2, LVT)
+     - net345
+   * - post_valid
+     - hold20404 (BUFx4, RVT)
+     - net18134
+   * - cpl0_valid
+     - hold18360 (BUFx2, RVT)
+     - net16110
+   * - res_valid (output)
+     - output732 (BUFx2, LVT)
+     - res_valid alone
+
+Sign-off's ``electrical`` group passed ``port_buffers`` and ``structure``
+passed on clock_keepout (run clock_keepout_check). Neither was run on
+clock_keepout2, whose port cells are the same kind.

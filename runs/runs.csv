@@ -38,3 +38,4 @@ port_buffers_trial,final,17.1,0,9.9,,0,21469
 frozen_base,final,,,,254,0,21469
 channel_straps,final,,,,183,0,21306
 clock_keepout,final,20.0,0,9.9,283,0,21308
+clock_keepout2,final,,,,242,0,21298
