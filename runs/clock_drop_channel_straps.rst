@@ -96,20 +96,23 @@ layout with the new points, to separate that change.
      - 2
    * - clock_keepout_ir
      - clock_keepout
-     - see below
+     - 146.66
      - 14.8 mV (2.12%)
-     - see below
-     - 1.627% on VDD (sram_clock_5_buf)
-     - 1 on VDD
+     - 14.4 mV (2.06%)
+     - 1.627% (sram_clock_5_buf)
+     - 1
 
 On clock_keepout every leaf buffer that left the channels reads 8.5 to
-8.7 mV (1.22 to 1.24%), against 10.5 to 11.5 mV before. Two SRAM clock
-buffers did not move: sram_clock_5_buf (bank 1) still reads 11.39 mV on VDD
-and sram_clock_9_buf (bank 5) 9.66 mV::
+8.7 mV (1.22 to 1.24%), against 10.5 to 11.5 mV before. The SRAM clock
+buffers did not move, and four of them are now the worst of the layout::
 
-    sram_clock_5_buf      163.67  132.03  11.39 mV  1.627%
-    sram_clock_9_buf      163.67   33.21   9.66 mV  1.380%
-    clkbuf_leaf_208_clk   160.97   35.91   8.64 mV  1.235%
+    sram_clock_5_buf      163.67  132.03   11.39 mV VDD   2.30 mV VSS   1.63%
+    sram_clock_7_buf      200.39  131.76    6.05         10.13          1.45%
+    sram_clock_11_buf     200.39   34.02    6.85         10.06          1.44%
+    sram_clock_9_buf      163.67   33.21    9.66          4.05          1.38%
+    clkbuf_leaf_426_clk   197.37   36.18    6.37          8.72          1.25%
+    FIGURE clock_buffer_ir_drop_pct 1.627
+    FAIL: 1 clock buffers above 1.6%
 
 An SRAM clock buffer is created on its bank's clock pin, which lies on the
 bank's edge, so it was outside the channel box when the buffers were moved,
@@ -161,8 +164,8 @@ round on clock_keepout: ``Number of violations = 0``).
 Not run or still open
 ---------------------
 
-* The VSS voltage file of clock_keepout_ir, the ``routing`` and ``clocks``
-  groups of clock_keepout_check and every group on clock_keepout2 had not
-  finished when this record was written.
+* The ``routing`` and ``clocks`` groups of clock_keepout_check, and every
+  sign-off group on clock_keepout2, had not finished when this record was
+  written.
 * The drop at sram_clock_5_buf (1.627%) still misses the 1.6% limit until
   clock_keepout2 is judged.
