@@ -102,8 +102,8 @@ layout with the new points, to separate that change.
      - 1.627% (sram_clock_5_buf)
      - 1
 
-On clock_keepout every leaf buffer that left the channels reads 8.5 to
-8.7 mV (1.22 to 1.24%), against 10.5 to 11.5 mV before. The SRAM clock
+On clock_keepout the leaf buffers that left the channels read at most
+8.7 mV (1.24%), against 10.5 to 11.5 mV before. The SRAM clock
 buffers did not move, and four of them are now the worst of the layout::
 
     sram_clock_5_buf      163.67  132.03   11.39 mV VDD   2.30 mV VSS   1.63%
