@@ -159,13 +159,13 @@ corner and passed ``structure``. ``electrical`` passed every item,
      - +9.9
 
 The router closed every layout here with no violation of its own (its last
-round on clock_keepout: ``Number of violations = 0``).
+round on clock_keepout: ``Number of violations = 0``), and sign-off's
+``routing`` group passed on clock_keepout (6 of 6 items).
 
 Not run or still open
 ---------------------
 
-* The ``routing`` and ``clocks`` groups of clock_keepout_check, and every
-  sign-off group on clock_keepout2, had not finished when this record was
-  written.
+* The ``clocks`` group of clock_keepout_check, and every sign-off group on
+  clock_keepout2, had not finished when this record was written.
 * The drop at sram_clock_5_buf (1.627%) still misses the 1.6% limit until
   clock_keepout2 is judged.
