@@ -37,3 +37,7 @@ final_port_buffers,final,20.9,0,13.1,,0,21259
 port_buffers_trial,final,17.1,0,9.9,,0,21469
 place_reselect,place,35.9,0.0,-2.7,,,19852
 synth_renumber,synth,-277.5,-47839,,,,18797
+frozen_base,final,,,,254,0,21469
+channel_straps,final,,,,183,0,21306
+clock_keepout,final,20.0,0,9.9,283,0,21308
+clock_keepout2,final,,,,242,0,21298
