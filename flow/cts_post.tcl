@@ -54,8 +54,9 @@ proc tree_taps {root} {
 # nearest tap whose arrival lies within 25 ps of the aim less the buffer's own
 # delay. The pins' 25 fF then load no tree net, and their 50 ps of hold are
 # met without buffers on every input.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set buffer_delay 25.0
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffer_delay 30.0
+set sram_roots [dict create]
 set pins_by_macro [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm old_net_name
@@ -87,6 +88,7 @@ dict for {key entries} $pins_by_macro {
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${index}_buf"]
+  dict set sram_roots [$buffer getName] $old_net_name
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
@@ -169,6 +171,85 @@ set ::clock_tree_built 1
 unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ fake*}] -filter {lib_pin_name =~ *clk}]
 source $::env(MLE_FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock taps again, now that the buffers have their places
+# Moved out of the channels, a buffer drives a longer wire than its first tap
+# allowed for, and its SRAM's clock came up to 75 ps late instead of 50 ps
+# early, on the stage-6 read path. Each buffer's input moves once to the tap
+# that brings its pins nearest the aim, with the delay of the buffer and its
+# wires as now measured.
+set retapped 0
+dict for {buffer_name root_name} $sram_roots {
+  set inst [$block findInst $buffer_name]
+  set load ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      break
+    }
+  }
+  set pin_arrival [rise_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  set tap_arrival [rise_arrival [get_pins $buffer_name/A]]
+  if {$pin_arrival eq "" || $tap_arrival eq ""} {
+    error "no clock arrival at $buffer_name"
+  }
+  set stage_delay [expr {$pin_arrival - $tap_arrival}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set best ""
+  set best_cost 1e18
+  foreach tap [tree_taps [$block findNet $root_name]] {
+    lassign $tap net x y arrival
+    set lateness [expr {abs($arrival + $stage_delay - $target)}]
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    if {$lateness * 4.0 + $distance < $best_cost} {
+      set best $net
+      set best_cost [expr {$lateness * 4.0 + $distance}]
+    }
+  }
+  set input [$inst findITerm A]
+  if {$best ne "" && [$best getName] ne [[$input getNet] getName]} {
+    $input disconnect
+    $input connect $best
+    incr retapped
+  }
+  puts [format "clock tree: %s pins at %.1f ps before its new tap" $buffer_name $pin_arrival]
+}
+puts "clock tree: $retapped SRAM clock buffers moved to another tap"
+
+# Reset synchronizer first stages
+# In shift the reset inputs are timed ports, and hold at the first stage of
+# the core synchronizer missed by up to 18 ps at sign-off, where the input's
+# reference is the mean clock arrival and this flop sits on a later branch.
+# Repair pads it only in part, so three buffers go in front of every first
+# stage that a reset input reaches. Their 400 ps bound keeps ample room.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set padded 0
+foreach port {rst_n ring_rst_n} {
+  foreach pin [all_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set flop [$iterm getInst]
+    lassign [$flop getLocation] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set stage 0} {$stage < 3} {incr stage} {
+      set name "reset_hold_${padded}_$stage"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm Y] connect $net
+    }
+    $iterm connect $net
+    incr padded
+  }
+}
+puts "reset: $padded synchronizer first stages padded"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -21,9 +21,3 @@ set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 # synchronizers' first stages is checked there. The flow times it here too, so
 # that hold repair pads those paths.
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
-
-# The shift mode checks hold at the reset synchronizers' first stages against
-# the mean clock arrival, while their own clock may come later on the tree.
-# The flow asks for 40 ps more so that hold repair pads those two inputs.
-set_input_delay {*}$core_edge -min -40 [get_ports rst_n]
-set_input_delay {*}$ring_edge -min -40 [get_ports ring_rst_n]
