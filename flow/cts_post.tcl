@@ -225,27 +225,35 @@ puts "clock tree: $retapped SRAM clock buffers moved to another tap"
 # stage that a reset input reaches. Their 400 ps bound keeps ample room.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set padded 0
+set first_stages {}
 foreach port {rst_n ring_rst_n} {
-  foreach pin [all_fanout -from [get_ports $port] -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] ne "D"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set flop [$iterm getInst]
-    lassign [$flop getLocation] x y
-    set net [$iterm getNet]
-    $iterm disconnect
-    for {set stage 0} {$stage < 3} {incr stage} {
-      set name "reset_hold_${padded}_$stage"
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "${name}_net"]
-      [$buffer findITerm Y] connect $net
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only -levels 8] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend first_stages $pin
     }
-    $iterm connect $net
-    incr padded
   }
+}
+if {[llength $first_stages] > 8} {
+  error "reset: [llength $first_stages] first stages found; the scan bypass is not held off"
+}
+foreach pin $first_stages {
+  set iterm [sta::sta_to_db_pin $pin]
+  set flop [$iterm getInst]
+  lassign [$flop getLocation] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set name "reset_hold_${padded}_$stage"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+  incr padded
 }
 puts "reset: $padded synchronizer first stages padded"
 global_connect
