@@ -225,6 +225,7 @@ puts "clock tree: $retapped SRAM clock buffers moved to another tap"
 # stage that a reset input reaches. Their 400 ps bound keeps ample room.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set padded 0
+set reset_buffers {}
 set first_stages {}
 foreach port {rst_n ring_rst_n} {
   foreach pin [get_fanout -from [get_ports $port] -endpoints_only -levels 8] {
@@ -247,13 +248,16 @@ foreach pin $first_stages {
     set buffer [odb::dbInst_create $block $delay_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
+    lappend reset_buffers $buffer
   }
   $iterm connect $net
   incr padded
+}
+foreach buffer $reset_buffers {
+  $buffer setDoNotTouch 1
 }
 puts "reset: $padded synchronizer first stages padded"
 global_connect
