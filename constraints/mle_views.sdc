@@ -89,11 +89,13 @@ set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 
 # A first stage samples its reset input at any moment and may go metastable,
 # which the second stage absorbs, so it has no setup or hold relation to the
-# clock. The wire to it is bounded at 400 ps, so that a change is taken at
-# the edge that the interface counts from, or the next, and it has no hold
-# check. The bench's reset_core and reset_ring runs change the inputs between
-# edges and check the edge at which the ports fall and rise.
-set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# clock. The wire to it is bounded, so that a change is taken at the edge
+# that the interface counts from, or the next, and it has no hold check. The
+# input delay places the change at the mean clock arrival (about 320 ps into
+# the tree), and the bound counts from the clock's source, so 700 ps leaves
+# the wire about 380 ps. The bench's reset_core and reset_ring runs change the
+# inputs between edges and check the edge at which the ports fall and rise.
+set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk

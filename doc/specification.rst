@@ -147,8 +147,8 @@ After ``rst_n`` rises, the copies rise at edge 3 and the core runs from edge
 4 and the first transfer can be taken at edge 5. The ring node and its view
 of the core follow the same count on ``ring_clk``. An input that changes less
 than 0.5 ns before an edge (the wire from the pin to the first flop, bounded
-at 400 ps, plus its setup) may be taken at that edge or at the next, so every count can be
-one edge later. In ``scan_mode`` every copy passes its reset input straight
+at about 380 ps, plus its setup) may be taken at that edge or at the next, so
+every count can be one edge later. In ``scan_mode`` every copy passes its reset input straight
 through, to give the tester control of reset. The bypass is built from kit
 cells so that synthesis cannot turn the select into a hazard-covered mux,
 whose cover term would let the raw reset reach the logic in functional mode.

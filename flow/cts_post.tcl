@@ -222,7 +222,7 @@ puts "clock tree: $retapped SRAM clock buffers moved to another tap"
 # the core synchronizer missed by up to 18 ps at sign-off, where the input's
 # reference is the mean clock arrival and this flop sits on a later branch.
 # Repair pads it only in part, so three buffers go in front of every first
-# stage that a reset input reaches. Their 400 ps bound keeps ample room.
+# stage that a reset input reaches, well inside their delay bound.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set padded 0
 set reset_buffers {}
