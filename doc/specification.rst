@@ -1164,8 +1164,10 @@ c88fcfe, gave 72,003 cells and 15,626 registers, 3,824 cells more than the
 synthesis estimate was new, from the stage-2 set through the placement
 decision into the wildcard slot fields, because loading only the sequence on
 a renumbering had put the placement select in front of every data pin of a
-slot. The sequence now has a clock gate of its own, which adds six gates,
-and that RTL has not been synthesized.
+slot. The sequence now has a clock gate of its own, which adds six gates.
+The RTL as laid out for sign-off (reselection, renumbering, synchronous reset
+assertion and the later quarter-guard term) synthesizes to 69,878 cells and
+15,627 registers (run full3).
 
 The wildcard list is not where most of the cells go. A hierarchical synthesis
 of the 8-entry RTL puts them as below. The figures are approximate, because
