@@ -10,6 +10,7 @@
     "rtl/mle_oldest_select.sv",
     "rtl/mle_pipeline.sv",
     "rtl/mle_regs.sv",
+    "rtl/mle_renumber.sv",
     "rtl/mle_reservation.sv",
     "rtl/mle_reset_sync.sv",
     "rtl/mle_ring_node.sv",
