@@ -323,12 +323,12 @@ Capture uses the functional timing.
      - Shift cycles a pattern
    * - 0 to 6
      - ``clk``
-     - |FIGURE scan_chain_core_flops|
-     - |FIGURE scan_chain_core_flops|
+     - 2,200 to 2,205 (run full4)
+     - 2,205
    * - 7
      - ``ring_clk``
-     - |FIGURE scan_chain_ring_flops|
-     - |FIGURE scan_chain_ring_flops|
+     - 186
+     - 186
 
 The ``clk`` flops are split evenly over chains 0 to 6 by position, each chain
 covering a vertical strip of the core, and chain 7 holds the ring node's

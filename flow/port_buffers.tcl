@@ -66,4 +66,7 @@ foreach name $bare {
   $buffer setDoNotTouch 1
   lappend added $name
 }
+if {[llength $added]} {
+  global_connect
+}
 puts "port buffers: added to [llength $added] bare inputs: $added"
