@@ -14,8 +14,8 @@ virus power, and to 2% at every clock buffer. The drop is judged at the
 typical corner, where the supply is 0.7 V, so the limits are 21 mV per rail
 and 14 mV at a clock buffer. VDD drop and VSS rise are each held to them.
 
-Every figure below comes from the sign-off run |FIGURE ir_run| on the
-layout of commit |FIGURE ir_commit|, through ``make power-report``. The
+Every figure below comes from the sign-off run full4 on the
+layout of commit 4150304, through ``make power-report``. The
 SRAMs' power rests on the specification's fixed estimates, and the SRAMs
 have only a typical view, so every figure here is an estimate.
 
@@ -48,7 +48,7 @@ that length and smooths out the phase changes. The sign-off reports only the
 window's average, not a power trace, so this rests on the bench's
 construction and not on a ranking of intervals.
 
-.. list-table:: Virus window (run |FIGURE ir_run|)
+.. list-table:: Virus window (run full4)
    :header-rows: 1
 
    * - Window
@@ -56,11 +56,11 @@ construction and not on a ranking of intervals.
      - Power
      - Current per rail
      - At 1.25 times
-   * - |FIGURE virus_from_ns| to |FIGURE virus_to_ns| ns
+   * - 2,186.5 to 2,596.3 ns
      - 384 cycles
-     - |FIGURE virus_power_mw| mW
-     - |FIGURE rail_current_ma| mA
-     - |FIGURE rail_current_ma_125| mA
+     - 146.5 mW
+     - 209.3 mA
+     - 261.6 mA
 
 Power by part
 -------------
@@ -78,21 +78,21 @@ below, and the drop that follows from them, are pessimistic by the views'
 share. Giving the sign-off copies of the SRAM views without power tables
 would leave the fixed estimate alone.
 
-.. list-table:: Power in the virus window (run |FIGURE ir_run|)
+.. list-table:: Power in the virus window (run full4)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - SRAMs at the fixed estimate, 4 x 5 mW and 10 x 3 mW
-     - |FIGURE sram_fixed_power_mw|
+     - 50.0
    * - SRAMs from their Liberty views
-     - |FIGURE sram_liberty_power_mw|
+     - 63.1
    * - Clock tree
-     - |FIGURE clock_tree_power_mw|
+     - 6.7
    * - Logic
-     - |FIGURE logic_power_mw|
+     - 26.7
    * - Total
-     - |FIGURE virus_power_mw|
+     - 146.5
 
 Drop per rail
 -------------
@@ -107,7 +107,7 @@ power is not possible in any case, because the sign-off's ``[power]`` keys
 set the macro powers, the corner and the feed points but cannot scale the
 power of the cells.
 
-.. list-table:: Worst static drop (run |FIGURE ir_run|)
+.. list-table:: Worst static drop (run full4)
    :header-rows: 1
 
    * - Rail
@@ -116,15 +116,15 @@ power of the cells.
      - Limit at 1.25 times
      - Place
    * - VDD
-     - |FIGURE ir_drop_vdd_mv| mV (|FIGURE ir_drop_vdd_pct|%)
-     - |FIGURE ir_drop_vdd_mv_125| mV (|FIGURE ir_drop_vdd_pct_125|%)
+     - 15.24 mV (2.18%)
+     - 19.05 mV (2.72%)
      - 21 mV (3%)
-     - |FIGURE ir_drop_vdd_place|
+     - (169.37, 117.26) um M1 over u_pipeline.u_reservation.g_bank[1].u_bank.u_macro (fakeregfile_128x64)
    * - VSS
-     - |FIGURE ir_drop_vss_mv| mV (|FIGURE ir_drop_vss_pct|%)
-     - |FIGURE ir_drop_vss_mv_125| mV (|FIGURE ir_drop_vss_pct_125|%)
+     - 14.28 mV (2.04%)
+     - 17.84 mV (2.55%)
      - 21 mV (3%)
-     - |FIGURE ir_drop_vss_place|
+     - (206.09, 18.72) um M1 over u_pipeline.u_reservation.g_bank[7].u_bank.u_macro (fakeregfile_128x64)
 
 .. image:: figures/ir_VDD.png
    :width: 600
@@ -145,7 +145,7 @@ gates and the SRAM clock buffers count. Its drop is the worst deviation of
 the rail nodes that belong to it, or of those within 1.5 um where the
 voltage file names no instance.
 
-.. list-table:: Worst drop at a clock buffer (run |FIGURE ir_run|)
+.. list-table:: Worst drop at a clock buffer (run full4)
    :header-rows: 1
 
    * - Rail
@@ -154,20 +154,88 @@ voltage file names no instance.
      - Limit at 1.25 times
      - Buffer
    * - VDD
-     - |FIGURE clock_buffer_drop_vdd_pct|%
-     - |FIGURE clock_buffer_drop_vdd_pct_125|%
+     - 1.36%
+     - 1.70%
      - 2%
-     - |FIGURE clock_buffer_drop_vdd_place|
+     - sram_clock_4_buf (146.77, 99.90) um
    * - VSS
-     - |FIGURE clock_buffer_drop_vss_pct|%
-     - |FIGURE clock_buffer_drop_vss_pct_125|%
+     - 1.46%
+     - 1.83%
      - 2%
-     - |FIGURE clock_buffer_drop_vss_place|
+     - clkbuf_leaf_7_clk (199.48, 36.18) um
 
-|FIGURE clock_buffers_over_limit| clock buffers are over 2% at 1.25 times.
+No clock buffers are over 2% at 1.25 times.
 The ten worst, by the larger of the two rails:
 
-|FIGURE clock_buffer_ten_worst|
+.. list-table:: Ten worst clock buffers (run full4)
+   :header-rows: 1
+
+   * - Buffer
+     - Cell
+     - x, y (um)
+     - VDD drop (mV)
+     - VSS rise (mV)
+     - Worst at 1.25 times
+   * - ``clkbuf_leaf_7_clk``
+     - BUFx8_ASAP7_75t_L
+     - 199.5, 36.2
+     - 5.50
+     - 10.23
+     - 1.83%
+   * - ``clkbuf_0__016804_``
+     - BUFx8_ASAP7_75t_L
+     - 200.1, 36.2
+     - 5.49
+     - 10.22
+     - 1.82%
+   * - ``sram_clock_11_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 199.0, 35.9
+     - 6.86
+     - 10.19
+     - 1.82%
+   * - ``sram_clock_4_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 146.8, 99.9
+     - 9.52
+     - 5.06
+     - 1.70%
+   * - ``sram_clock_6_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 183.5, 99.9
+     - 9.13
+     - 8.24
+     - 1.63%
+   * - ``sram_clock_5_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 162.9, 100.4
+     - 9.12
+     - 4.12
+     - 1.63%
+   * - ``clkbuf_leaf_212_clk``
+     - BUFx8_ASAP7_75t_L
+     - 148.3, 100.2
+     - 8.93
+     - 3.86
+     - 1.59%
+   * - ``u_tracker.g_channel[0].g_entry[5].u_gate.u_icg``
+     - ICGx1_ASAP7_75t_R
+     - 199.3, 28.6
+     - 4.35
+     - 8.88
+     - 1.59%
+   * - ``clkbuf_3_0__f_clk``
+     - BUFx16f_ASAP7_75t_L
+     - 149.4, 99.9
+     - 8.86
+     - 4.19
+     - 1.58%
+   * - ``clkbuf_leaf_211_clk``
+     - BUFx8_ASAP7_75t_L
+     - 148.9, 100.2
+     - 8.81
+     - 3.80
+     - 1.57%
 
 Bumps
 -----
@@ -175,7 +243,7 @@ Bumps
 On the final 267.894 x 136.080 um die a full array of 6 columns and 3 rows
 fits, centred on the die, with pads at x = 8.947 + 50 i and y = 18.040 + 50 j
 um. A bump is VDD where i + j is even. Each net gets 9 bumps, so at 1.25 times
-the virus power each bump carries about a ninth of |FIGURE rail_current_ma_125|
+the virus power each bump carries about a ninth of 261.6
 mA. We assume a 16 um pad, so 2 or 3 straps of the bump's own net lie under
 it, and the pad feeds them over their whole overlap.
 
@@ -366,8 +434,8 @@ The die holds two of these blocks, one per port, and the drop of the chip's
 grid up to the bump pads adds to the block's own. The block's limit of 3%
 per rail at 1.25 times its virus power is therefore its share of the chip's
 budget, measured from ideal supplies at its pads, and it uses
-|FIGURE ir_drop_worst_pct_125|% of it. Each block draws
-|FIGURE rail_current_ma_125| mA per rail at 1.25 times from its own bumps,
+2.72% of it. Each block draws
+261.6 mA per rail at 1.25 times from its own bumps,
 so the package carries twice that. The chip must hold the drop of the
 package, the bumps and any redistribution layer to what its total budget
 leaves after 3%. For example, a 5% chip budget leaves 2% (14 mV) above the

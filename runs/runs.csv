@@ -41,3 +41,6 @@ frozen_base,final,,,,254,0,21469
 channel_straps,final,,,,183,0,21306
 clock_keepout,final,20.0,0,9.9,283,0,21308
 clock_keepout2,final,,,,242,0,21298
+signoff_slack_s1,final,-3.6,,-14.6,,0,
+signoff_slack_s2,final,-25.5,,-17.6,,0,
+signoff_full4,signoff,50.8,0,7.8,,0,
