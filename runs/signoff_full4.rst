@@ -96,4 +96,10 @@ Other figures
   unannotated SPEF drivers that have no load, and 2,720 endpoints that the
   shift SDC leaves unconstrained, all as warnings).
 
+Commit bc5f5b5 makes the port-buffer step connect the supplies of the
+buffers it adds at placement, which the placed checks of continuous
+integration had found unconnected (later stages connected them). The flow of
+that commit rebuilt the layout from the floorplan into a final DEF equal to
+this run's line for line apart from its header.
+
 Not run on this layout: ``make scan-shift`` and ``make clock-report``.
