@@ -102,4 +102,17 @@ integration had found unconnected (later stages connected them). The flow of
 that commit rebuilt the layout from the floorplan into a final DEF equal to
 this run's line for line apart from its header.
 
-Not run on this layout: ``make scan-shift`` and ``make clock-report``.
+``make scan-shift`` and ``make clock-report`` were run afterwards on the
+same final DEF (rebuilt equal, as above)::
+
+    traced 15616 scan flops in 11 s
+    flops and latches without scan: 10 DFFHQNx1, 1 DFFHQNx3
+    SCAN SHIFT PASS
+    FIGURE clk_insertion_mean_ps 282.6
+    FIGURE clk_skew_ps 43.7
+    FIGURE clk_sram_insertion_mean_ps 235.0
+    FIGURE port_register_skew_ps 28.9
+
+The eleven flops without scan are the reset synchronizers' stages and copies.
+The SRAM clock pins arrive 47.6 ps before the registers' mean, against the
+plan's 50 ps (design review R16).
