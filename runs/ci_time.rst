@@ -90,3 +90,19 @@ therefore about as long as both halves of the old run together, and the
 20-minute aim was not shown on this loaded machine. Starting equivalence
 as soon as the sign-off groups end, beside the early sign-off, would save
 its minute and a half, and was not tried.
+
+Dry run on a clean clone
+------------------------
+
+A clean clone of commit bc5f5b5 (the changed RTL, twelve bench runs) ran
+``.ci/run`` with an empty ``HOME`` on a machine where only one other
+sign-off run was busy. The first dry run, at commit 4150304, failed in the
+placed checks on the supply pins of a port buffer that the new port-buffer
+step had added without connecting them::
+
+    FAULT: supply pin scan_mode_port_buffer/VDD is not on a POWER net
+    FAULT: supply pin scan_mode_port_buffer/VSS is not on a GROUND net
+
+Commit bc5f5b5 connects them, and the second dry run passed every step in
+11 min 45 s (``real 11m45.017s``), with the placed netlist proved equivalent
+to the RTL at the end.
