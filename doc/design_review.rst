@@ -193,11 +193,13 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - Minor
      - The bank field keeps the full grid and is checked at twice the
        average density. The M8 and M9 straps cover a third of each layer per
-       net, the most that the deck's width and spacing rules allow.
+       net, the most that the deck's width and spacing rules allow. The
+       channels between facing offset banks get twice the M5 straps, and no
+       clock buffer stays in them.
      - The sign-off static drop and the clock-buffer drop script. In run
-       full2 the rails dropped 2.12% and 2.07% against 2.4%, but six clock
-       buffers beside the offset banks reached 1.66% against 1.6%, which
-       stays open.
+       full2 six clock buffers beside the offset banks reached 1.66% against
+       1.6%. In run full4 the rails drop 2.18% and 2.04% against 2.4%, and
+       the worst clock buffer 1.46%.
    * - R20
      - A result loaded at edge 8 and taken at edge 9 meets the 9-cycle
        budget with no margin.
