@@ -116,3 +116,14 @@ same final DEF (rebuilt equal, as above)::
 The eleven flops without scan are the reset synchronizers' stages and copies.
 The SRAM clock pins arrive 47.6 ps before the registers' mean, against the
 plan's 50 ps (design review R16).
+
+Release bars
+------------
+
+``signoff run signoff/mle.toml --release`` on the same final DEF at commit
+2ca934a (run ``release``, eight cores, about 65 minutes) ended::
+
+    SIGNOFF PASS mle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures, and its ``record`` check found them equal to those
+that run full4 wrote to ``runs/signoff.csv``.
