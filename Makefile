@@ -213,8 +213,8 @@ views-check:
 	  --tech-lef $(firstword $(SCAN_LEFS)) --cell-lefs $(wordlist 2,99,$(SCAN_LEFS)) \
 	  --liberty-slow $(call VIEW_LIBERTY,SS) --liberty-typical $(call VIEW_LIBERTY,TT) --liberty-fast $(call VIEW_LIBERTY,FF)
 
-# A copy of the views with hdr_valid moved to the north edge on M5 and the
-# fast SPEF left out must fail on both.
+# A copy of the views with hdr_valid moved to the north edge on M5, M9
+# obstructed and the fast SPEF left out must fail on all three.
 SPOILED_VIEWS = $(VIEWS)/spoiled
 views-check-fails:
 	rm -rf $(SPOILED_VIEWS)
@@ -226,6 +226,7 @@ views-check-fails:
 	! $(MAKE) --no-print-directory views-check VIEWS=$(SPOILED_VIEWS) > $(SPOILED_VIEWS)/check.log 2>&1
 	grep "^fail: missing view mle_fast.spef" $(SPOILED_VIEWS)/views_check.txt
 	grep "^fail: lef: pin hdr_valid is on M5 at north, not M4 at west" $(SPOILED_VIEWS)/views_check.txt
+	grep "^fail: lef: obstruction on M9 covers 100% of the outline" $(SPOILED_VIEWS)/views_check.txt
 	@echo "views-check-fails: the spoiled views fail as they must"
 
 # The whole sign-off, then the project's own checks on its results: the

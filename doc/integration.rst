@@ -14,8 +14,11 @@ Placement
 The die is 267.894 x 136.080 um, with the long edges north and south, and
 the core sits 2.16 um inside it on every side. The exact outline, pin
 positions and obstructions are in the LEF. The block uses every routing layer
-from M1 to M9 (M8 and M9 for power only), and the LEF obstructs each of them
-over the whole outline, so no chip wiring can pass over it.
+from M1 to M9 (M8 and M9 for power only). The LEF obstructs M1 to M7 over the
+whole outline, and M8 only where the block's 22 M8 straps of each net lie
+(63% of the outline). The M9 straps are the ``VDD`` and ``VSS`` pins. Chip
+wiring may cross the block on M8 and M9 in the gaps between the straps,
+which are about 1 um wide on each layer.
 
 Pins on the west and east edges are on M4, those on the north and south
 edges on M5. The stretches are shares of the edge, from its south or west end.
@@ -382,8 +385,8 @@ Hand-off views
      - Layout with the cells and macros merged in
    * - LEF
      - ``mle.lef``
-     - Outline, pins, obstructions over the whole outline from M1 to M9,
-       ``VDD`` and ``VSS`` pins on M9
+     - Outline, pins, obstructions over the whole outline from M1 to M7
+       and over the M8 straps, ``VDD`` and ``VSS`` pins on M9
    * - Liberty
      - ``mle_slow.lib``, ``mle_typical.lib``, ``mle_fast.lib``
      - Port timing of func mode at each corner (see below)

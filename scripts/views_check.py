@@ -88,7 +88,7 @@ def bus_names(ports):
     return {port.split("[")[0] for port in ports if "[" in port}
 
 
-def check_lef(report, lines, top_supply_layer, obs_layers):
+def check_lef(report, lines, top_supply_layer, obs_layers, open_layers):
     size = fields(lines, "lef size")
     if not size:
         report.fail("lef: no macro size read")
@@ -137,6 +137,10 @@ def check_lef(report, lines, top_supply_layer, obs_layers):
     for layer in obs_layers:
         if obs.get(layer, 0.0) < 0.9:
             report.fail(f"lef: obstruction on {layer} covers {100 * obs.get(layer, 0.0):.0f}% of the outline")
+    for layer in open_layers:
+        if obs.get(layer, 0.0) >= 0.9:
+            report.fail(f"lef: obstruction on {layer} covers {100 * obs.get(layer, 0.0):.0f}% of the outline, "
+                        f"where the chip routes over the block")
     return float(size[0][0]), float(size[0][1])
 
 
@@ -208,6 +212,7 @@ def main():
     parser.add_argument("--liberty-fast", nargs="+", required=True)
     parser.add_argument("--top-supply-layer", default="M9")
     parser.add_argument("--obs-layers", nargs="+", default=[f"M{n}" for n in range(1, 8)])
+    parser.add_argument("--open-layers", nargs="+", default=["M8", "M9"])
     parser.add_argument("--threads", default="3")
     args = parser.parse_args()
 
@@ -241,7 +246,7 @@ def main():
                             {"VIEWS_TECH_LEF": args.tech_lef, "VIEWS_CELL_LEFS": " ".join(args.cell_lefs),
                              "VIEWS_LEF": os.path.join(views, "mle.lef"), "VIEWS_NETLIST": netlist},
                             os.path.join(logs, "lef.log"))
-        size = check_lef(report, lines, args.top_supply_layer, args.obs_layers)
+        size = check_lef(report, lines, args.top_supply_layer, args.obs_layers, args.open_layers)
 
     # Each corner's model and parasitics with the netlist
     for corner in CORNERS:
