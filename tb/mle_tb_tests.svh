@@ -447,7 +447,7 @@
 
       // Four entries of 8,192 bytes for one key and eight headers of 4,096 bytes on consecutive edges, with
       // MIN_FREE at 1,024. Every second header exhausts its entry with the next two on it, so each pair
-      // takes a cycle longer than the one before, and RESELECTS counts 3.
+      // takes a cycle longer than the one counter_was, and RESELECTS counts 3.
       reg_write(REG_MIN_FREE, 1024);
       reg_write(REG_RESELECTS, 0);
       key = fresh_key();
@@ -979,6 +979,268 @@
       send_header(header_for(key, 32'hFFFF_FFFF));
       drain("after reselections");
       check_registers();
+
+      // Review cases: a held post, retirement conflicts and a retirement in a reselection, and a fresh
+      // winner cleared through the exhaustion port
+      post_held_at_stage2();
+      for (int offset = 0; offset <= 4; offset++)
+        conflicts_in_reselection(offset);
+      for (int offset = 0; offset <= 2; offset++)
+        retire_after_reselection(offset);
+      fresh_clear_on_exhaust_port();
+      check_registers();
+    endtask
+
+    // Sets that no live entry uses, looked up under the seed in force
+    function bit set_idle(bit [7:0] set);
+      foreach (model.live[i])
+        if (model.live[i].exact && hash_set(model.live[i].key, model.seed) == set)
+          return 0;
+      return 1;
+    endfunction
+
+    // A new key whose set is idle and not in taken, in the given offset bank unless bank is negative
+    function bit [63:0] key_in_bank(int bank, ref bit [7:0] taken[$]);
+      bit [63:0] key;
+      bit [7:0] set;
+      bit clash;
+      for (int tries = 0; tries < 5000; tries++) begin
+        key = fresh_key();
+        set = hash_set(key, model.seed);
+        clash = !set_idle(set) || (bank >= 0 && set[2:0] != 3'(bank));
+        foreach (taken[i])
+          clash |= taken[i] == set;
+        if (!clash) begin
+          taken.push_back(set);
+          return key;
+        end
+      end
+      fail($sformatf("no key found for an idle set in bank %0d", bank));
+      return key;
+    endfunction
+
+    // Headers queued now are taken from the second edge on, and a completion forced in cycle c is taken at
+    // edge c + 2, so a negative offset queues the completion first
+    task launch_with_completion(bit [255:0] headers[$], int gaps[$], bit [7:0] id, bit [31:0] bytes, int offset,
+                                output longint first_edge);
+      ticks(1);
+      if (offset < 0) begin
+        complete_now(id, bytes);
+        ticks(-offset);
+      end
+      first_edge = cycle + 2;
+      foreach (headers[i])
+        send_header(headers[i], gaps[i]);
+      if (offset >= 0) begin
+        ticks(offset);
+        complete_now(id, bytes);
+      end
+      wait_results();
+      if (last_cpl_cycle[id[7]] != first_edge + offset)
+        fail($sformatf("completion of ID %0d taken at edge %0d, expected %0d", id, last_cpl_cycle[id[7]],
+                       first_edge + offset));
+    endtask
+
+    // A header held at stage 3 behind a stage-4 stall, with a post at stage 2 that takes the same way of
+    // another set. Were the post to write in a held cycle, the way's read data under the header would
+    // change and the header would miss.
+    task post_held_at_stage2();
+      bit [7:0] sets[$];
+      bit [63:0] held_key;
+      bit [63:0] post_key;
+      int first;
+      held_key = key_in_bank(-1, sets);
+      post_key = key_in_bank(-1, sets);
+      send_post(post_for(held_key, 1000));
+      wait_inputs_idle();
+      ticks(8);
+
+      // Six misses fill the result places, the seventh waits at stage 4
+      res_ready_mode = READY_OFF;
+      ticks(2);
+      first = result_log.size();
+      for (int i = 0; i < 7; i++)
+        send_header(header_for(fresh_key(), 10));
+      send_header(header_for(held_key, 100));
+      send_post(post_for(post_key, 300), 8);
+      wait_inputs_idle();
+      ticks(24);
+      res_ready_mode = READY_ON;
+      send_header(header_for(post_key, 300), 4);
+      send_header(header_for(held_key, 900));
+      drain("post held at stage 2");
+      if (handle_of(first + 7) != {1'b0, 2'd0, sets[0]} || handle_of(first + 8) != {1'b0, 2'd0, sets[1]})
+        fail($sformatf("held header and post behind it: handles %03h and %03h, expected %03h and %03h",
+                       handle_of(first + 7), handle_of(first + 8), {1'b0, 2'd0, sets[0]}, {1'b0, 2'd0, sets[1]}));
+    endtask
+
+    // Wildcard E and table entries F (key K1) and G (key K2) in bank b, and R in the same bank with one
+    // message out. H0 has used E, so A exhausts it at stage 6, and B, one cycle behind A, moves its read to
+    // F. X follows after one empty slot and waits at stage 4 for G while the reselection holds. R's
+    // retirement, from a completion taken at edge a + offset for A taken at edge a, claims bank b in cycle
+    // a + offset + 5 alone. A exhausts E in cycle t = a + 6.
+    //   offset 1: B's moved read meets the claim and waits a cycle (one conflict, X two cycles late)
+    //   offset 2: X's winner is claimed while the reselection holds stage 4 (one conflict, no delay)
+    //   offset 3: X waits for the claim once the reselection is over (one conflict, X one more cycle)
+    //   offsets 0 and 4: nothing meets the claim
+    task conflicts_in_reselection(int offset);
+      bit [7:0] sets[$];
+      bit [63:0] k1;
+      bit [63:0] k2;
+      bit [63:0] kr;
+      bit [255:0] headers[$];
+      int gaps[$];
+      int first;
+      int bank;
+      longint a;
+      bit [7:0] id;
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      bit [31:0] reselects_before;
+      bit [31:0] reselects_after;
+      int expected_count;
+      int expected_x;
+      k1 = key_in_bank(-1, sets);
+      bank = sets[0][2:0];
+      k2 = key_in_bank(bank, sets);
+      kr = key_in_bank(bank, sets);
+      send_post(post_for(k1, 200, 32'h0000_000F));
+      send_post(post_for(k1, 5000));
+      send_post(post_for(k2, 5000));
+      send_post(post_for(kr, 5000));
+      wait_inputs_idle();
+      ticks(4);
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      send_header(header_for(k1 | 64'h3, 100));
+      send_header(header_for(kr, 100));
+      wait_results();
+      id = result_log[first + 1][9:2];
+      ticks(8);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
+      reg_peek(REG_RESELECTS, reselects_before);
+
+      headers.push_back(header_for(k1 | 64'h5, 100));
+      headers.push_back(header_for(k1, 50));
+      headers.push_back(header_for(k2, 10));
+      gaps.push_back(0);
+      gaps.push_back(0);
+      gaps.push_back(1);
+      first = result_log.size();
+      launch_with_completion(headers, gaps, id, 100, offset, a);
+      ticks(8);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
+      reg_peek(REG_RESELECTS, reselects_after);
+
+      expected_count = offset >= 1 && offset <= 3;
+      expected_x = 9 + (offset == 1) + (offset == 3);
+      if (header_cycles[header_cycles.size() - 3] != a || header_cycles[header_cycles.size() - 1] != a + 3)
+        fail($sformatf("conflicts, offset %0d: headers taken at +0 and +%0d, expected +0 and +3", offset,
+                       header_cycles[header_cycles.size() - 1] - header_cycles[header_cycles.size() - 3]));
+      if (conflicts_after - conflicts_before != expected_count)
+        fail($sformatf("RETIRE_CONFLICTS counts %0d with the claim %0d cycles after A, expected %0d",
+                       conflicts_after - conflicts_before, offset + 5, expected_count));
+      if (reselects_after - reselects_before != 1)
+        fail($sformatf("RESELECTS counts %0d for one exhaustion with B behind", reselects_after - reselects_before));
+      if (result_cycles[result_cycles.size() - 1] - header_cycles[header_cycles.size() - 1] != expected_x)
+        fail($sformatf("conflicts, offset %0d: X took %0d cycles, expected %0d", offset,
+                       result_cycles[result_cycles.size() - 1] - header_cycles[header_cycles.size() - 1], expected_x));
+      if (handle_of(first + 1) != {1'b0, 2'd0, sets[0]})
+        fail($sformatf("conflicts, offset %0d: B took handle %03h, expected F at %03h", offset, handle_of(first + 1),
+                       {1'b0, 2'd0, sets[0]}));
+      $display("claim %0d cycles after A: RETIRE_CONFLICTS %0d, X %0d cycles", offset + 5,
+               conflicts_after - conflicts_before, result_cycles[result_cycles.size() - 1] - a - 3);
+
+      dma_mode = DMA_RANDOM;
+      send_header(header_for(k1, 32'hFFFF_FFFF));
+      send_header(header_for(k2, 32'hFFFF_FFFF));
+      send_header(header_for(kr, 32'hFFFF_FFFF));
+      drain("conflicts in a reselection");
+    endtask
+
+    // Table entries E and F of one key in bank b. H0 leaves a message on E, and with MIN_FREE at 64 A
+    // exhausts E at stage 6 with 50 bytes left, so B's dropped work on E, right behind, would have added a
+    // message. B selects F again. H0's retirement reads E in cycle a + offset + 6, which for offset 1 is
+    // the cycle after the reselection, when the write stage holds B's dropped word for E. E must still
+    // reach a count of 0 and unlink once A's message retires too.
+    task retire_after_reselection(int offset);
+      bit [7:0] sets[$];
+      bit [63:0] key;
+      bit [255:0] headers[$];
+      int gaps[$];
+      int first;
+      longint a;
+      bit [7:0] id;
+      key = key_in_bank(-1, sets);
+      reg_write(REG_MIN_FREE, 64);
+      send_post(post_for(key, 250));
+      send_post(post_for(key, 5000));
+      wait_inputs_idle();
+      ticks(4);
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      send_header(header_for(key, 100));
+      wait_results();
+      id = result_log[first][9:2];
+      ticks(8);
+      headers.push_back(header_for(key, 100));
+      headers.push_back(header_for(key, 20));
+      gaps.push_back(0);
+      gaps.push_back(0);
+      first = result_log.size();
+      launch_with_completion(headers, gaps, id, 100, offset, a);
+      if (handle_of(first) != {1'b0, 2'd0, sets[0]} || handle_of(first + 1) != {1'b0, 2'd1, sets[0]})
+        fail($sformatf("retirement after a reselection, offset %0d: handles %03h and %03h", offset,
+                       handle_of(first), handle_of(first + 1)));
+      dma_mode = DMA_RANDOM;
+      send_header(header_for(key, 32'hFFFF_FFFF));
+      drain("retirement after a reselection");
+      reg_write(REG_MIN_FREE, 1);
+    endtask
+
+    // C's new winner F2 is fresh and its flags go through the exhaustion port while B reselects. H, sent
+    // once those flags have landed, must find F2 no longer fresh, so it exhausts F2 at stage 6 and H',
+    // right behind it, selects again: two reselections in all.
+    task fresh_clear_on_exhaust_port();
+      bit [63:0] k1;
+      bit [63:0] k2;
+      bit [31:0] reselects_before;
+      bit [31:0] reselects_after;
+      int first;
+      k1 = fresh_key();
+      k2 = k1 | 64'h9;
+      while (!set_idle(hash_set(k1, model.seed)) || !set_idle(hash_set(k2, model.seed))) begin
+        k1 = fresh_key();
+        k2 = k1 | 64'h9;
+      end
+      send_post(post_for(k1, 200, 32'h0000_000F));
+      send_post(post_for(k1, 5000));
+      send_post(post_for(k2, 300));
+      send_post(post_for(k2, 5000));
+      wait_inputs_idle();
+      ticks(4);
+      send_header(header_for(k1, 100));
+      wait_results();
+      ticks(8);
+      reg_peek(REG_RESELECTS, reselects_before);
+      first = result_log.size();
+      send_header(header_for(k1 | 64'h2, 100));
+      send_header(header_for(k1, 50));
+      send_header(header_for(k2, 100));
+      send_header(header_for(k2, 300), 6);
+      send_header(header_for(k2, 10));
+      wait_results();
+      ticks(8);
+      reg_peek(REG_RESELECTS, reselects_after);
+      if (reselects_after - reselects_before != 2)
+        fail($sformatf("RESELECTS counts %0d for C's fresh winner exhausted later, expected 2",
+                       reselects_after - reselects_before));
+      if (result_cycles[first + 4] - header_cycles[first + 4] != 9)
+        fail($sformatf("H' behind the exhaustion of F2 took %0d cycles, expected 9",
+                       result_cycles[first + 4] - header_cycles[first + 4]));
+      send_header(header_for(k1, 32'hFFFF_FFFF));
+      send_header(header_for(k2, 32'hFFFF_FFFF));
+      drain("fresh clear on the exhaustion port");
     endtask
 
     // Five exact keys that the hash puts in one set under the seed in force, posted into an empty table.
@@ -1220,6 +1482,176 @@
       cycle_table();
       check_registers();
       stale_after_reset();
+
+      // The renumbering engine's kept entry unlinks and its way is taken again, and a rewrite is held in
+      // stage 5 by a reselection
+      renumber_kept_unlinks();
+      rewrite_held_by_reselection();
+    endtask
+
+    // A rewrite held in stage 5 by a reselection, with a retirement waiting for its bank. Y posts as the
+    // counter leaves its quarter, under a stream of misses that leaves the engine no slot of its own. The
+    // stream then opens one-cycle gaps for the 256 scans (two spare), and the next gap, right behind A and
+    // B, carries the rewrite of Y. A exhausts E at stage 6 and B selects F again. H0's retirement, on the
+    // bank of E and F, makes B wait a cycle, so the rewrite stays in stage 5 for two cycles, and a
+    // retirement of a message on Y is ready to issue in both. It must wait until the rewrite has read, or
+    // the two writes meet at Y's bank.
+    task rewrite_held_by_reselection();
+      bit [7:0] sets[$];
+      bit [63:0] k1;
+      bit [63:0] held;
+      bit [63:0] miss;
+      bit [7:0] ids[$];
+      bit [7:0] first_id;
+      bit [31:0] target;
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      int first;
+      int index;
+      longint a;
+      k1 = key_in_bank(-1, sets);
+      held = key_in_bank(-1, sets);
+      while (sets[1][2:0] == sets[0][2:0]) begin
+        void'(sets.pop_back());
+        held = key_in_bank(-1, sets);
+      end
+      miss = fresh_key();
+      reg_write(REG_MIN_FREE, 1);
+      target = {model.sequence_counter[31:30], 30'h3FFF_FFFF};
+      reg_write(REG_SEQUENCE, target);
+      reg_check(REG_SEQUENCE);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
+      dma_mode = DMA_HOLD;
+
+      // Y carries the counter over, then E and F, H0 and six messages on Y
+      first = result_log.size();
+      for (int i = 0; i < 20; i++)
+        send_header(header_for(miss, 10));
+      send_post(post_for(held, 100000), 4);
+      send_post(post_for(k1, 200));
+      send_post(post_for(k1, 5000));
+      send_header(header_for(k1, 100));
+      for (int i = 0; i < 6; i++)
+        send_header(header_for(held, 10));
+      for (int i = 0; i < 20; i++)
+        send_header(header_for(miss, 10));
+
+      // Scans, then A and B with the rewrite behind them
+      for (int i = 0; i < 258; i++)
+        send_header(header_for(miss, 10), 1);
+      for (int i = 0; i < 14; i++)
+        send_header(header_for(miss, 10));
+      index = first + 47 + 258 + 14;
+      send_header(header_for(k1, 100));
+      send_header(header_for(k1, 50));
+      send_header(header_for(miss, 10), 1);
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(miss, 10));
+
+      // H0's retirement at edge a + 1 and one on Y at a + 2, both on one channel, queued in cycle a - 1
+      while (header_cycles.size() < index)
+        ticks(1);
+      a = header_cycles[index - 1] + 1;
+      if (cycle != a - 1)
+        fail($sformatf("rewrite held: the header before A seen %0d cycles late", cycle - a + 1));
+      first_id = result_log[first + 20][9:2];
+      complete_now(first_id, 100);
+      for (int i = 0; i < 6; i++)
+        if (result_log[first + 21 + i][9] == first_id[7])
+          ids.push_back(result_log[first + 21 + i][9:2]);
+      if (ids.size() == 0)
+        fail("no message on Y shares a channel with H0's");
+      else
+        complete_now(ids[0], 10);
+      wait_results();
+      if (header_cycles[index] != a || header_cycles[index + 1] != a + 1)
+        fail($sformatf("rewrite held: A and B taken at edges %0d and %0d, expected %0d and %0d", header_cycles[index],
+                       header_cycles[index + 1], a, a + 1));
+      if (last_cpl_cycle[first_id[7]] != a + 2)
+        fail($sformatf("rewrite held: completions end at edge %0d, expected %0d", last_cpl_cycle[first_id[7]], a + 2));
+      if (result_cycles[index + 1] - header_cycles[index + 1] != 10)
+        fail($sformatf("rewrite held: B took %0d cycles, expected 10 with one wait for its bank",
+                       result_cycles[index + 1] - header_cycles[index + 1]));
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
+      if (conflicts_after - conflicts_before != 1)
+        fail($sformatf("rewrite held: RETIRE_CONFLICTS counts %0d, expected 1", conflicts_after - conflicts_before));
+      wait_renumbered("rewrite held");
+      dma_mode = DMA_RANDOM;
+      drain("rewrite held, messages done");
+      send_header(header_for(held, 32'hFFFF_FFFF));
+      send_header(header_for(k1, 32'hFFFF_FFFF));
+      drain("rewrite held, entries used up");
+      reg_check(REG_IN_USE);
+    endtask
+
+    // A key that the seed in force puts in the given set
+    function bit [63:0] key_in_set(bit [7:0] set);
+      bit [63:0] key;
+      key = fresh_key();
+      for (int tries = 0; tries < 20000 && hash_set(key, model.seed) != set; tries++)
+        key = fresh_key();
+      if (hash_set(key, model.seed) != set)
+        fail($sformatf("no key found for set %0d", set));
+      return key;
+    endfunction
+
+    // The entry that the renumbering engine has kept unlinks, and a new post takes its way at once. K is
+    // the youngest entry of quarter 0, placed by the post that carries the counter into quarter 1, in way
+    // 0 of a low set, so the first pass keeps it early. A header of K's key then truncates K to 0 bytes,
+    // which unlinks it, and a post of another key in K's set follows. The engine must start again, move O
+    // to exactly 0x4000_0000 and leave the new entry's sequence alone.
+    task renumber_kept_unlinks();
+      bit [63:0] old;
+      bit [63:0] kept;
+      bit [63:0] taker;
+      bit [7:0] set;
+      bit [7:0] sets[$];
+      int first;
+      longint crossing;
+      reg_write(REG_MIN_FREE, 0);
+      reg_write(REG_SEQUENCE, 32'h0000_1000);
+      old = key_in_bank(-1, sets);
+      kept = fresh_key();
+      set = hash_set(kept, model.seed);
+      while (set > 40 || set == sets[0] || !set_idle(set)) begin
+        kept = fresh_key();
+        set = hash_set(kept, model.seed);
+      end
+      taker = key_in_set(set);
+      send_post(post_for(old, 1000));
+      wait_inputs_idle();
+      reg_write(REG_SEQUENCE, 32'h3FFF_FFFF);
+      reg_check(REG_SEQUENCE);
+
+      send_post(post_for(kept, 0));
+      wait_inputs_idle();
+      crossing = last_post_cycle;
+      while (cycle < crossing + set + 40)
+        ticks(1);
+      first = result_log.size();
+      send_header(header_for(kept, 10));
+      send_post(post_for(taker, 500), 10);
+      wait_inputs_idle();
+      wait_results();
+      if (cycle > crossing + 240)
+        fail($sformatf("kept entry unlinked %0d cycles after the crossing, too late for the first pass",
+                       cycle - crossing));
+      wait_renumbered("kept entry unlinked");
+      send_header(header_for(taker, 100));
+      send_header(header_for(old, 100));
+      drain("kept entry unlinked");
+      if (handle_of(first) != {1'b0, 2'd0, set} || handle_of(first + 1) != {1'b0, 2'd0, set})
+        fail($sformatf("kept entry at %03h, the post after its unlink at %03h, expected both at %03h",
+                       handle_of(first), handle_of(first + 1), {1'b0, 2'd0, set}));
+      if (result_log[first + 1][127:96] != 32'h4000_0800)
+        fail($sformatf("post after the kept entry's unlink has sequence %08h, expected 40000800",
+                       result_log[first + 1][127:96]));
+      if (result_log[first + 2][127:96] != 32'h4000_0000)
+        fail($sformatf("O renumbered to %08h, expected 40000000", result_log[first + 2][127:96]));
+      send_header(header_for(taker, 32'hFFFF_FFFF));
+      send_header(header_for(old, 32'hFFFF_FFFF));
+      drain("kept entry case used up");
+      reg_check(REG_IN_USE);
     endtask
 
     // Poll STATUS until no entry is left to renumber; headers taken after that see the new numbers
@@ -2451,6 +2883,114 @@
       reg_check(REG_IN_USE);
     endtask
 
+    // Wait for a ring edge at a fixed phase of the core clock, so that what follows keeps one timing to
+    // the core edges. The phase moves by 0.397 ns every ring cycle, so a window of 0.45 ns is met within
+    // three ring cycles.
+    task ring_align();
+      real core_period;
+      real phase;
+      core_period = high_ns + low_ns;
+      forever begin
+        @(posedge ring_clk);
+        phase = ($realtime - 0.25) - $floor(($realtime - 0.25) / core_period) * core_period;
+        if (phase >= 0.3 && phase < 0.75)
+          break;
+      end
+      #1;
+    endtask
+
+    // A SEQUENCE write two quarters ahead of the counter into an empty table, with one post offered a
+    // given number of core cycles after the request. A post taken before the write leaves an entry that
+    // refuses it, and a post that arrives while it is applied waits and takes the new value. A post that
+    // took the old value while the counter took the new one would leave a live entry two quarters back.
+    task sequence_write_with_post(int delay, output int outcome);
+      bit [63:0] key;
+      bit [31:0] counter_was;
+      bit [31:0] target;
+      bit [31:0] status_value;
+      bit [31:0] value;
+      bit [47:0] answer;
+      bit found;
+      ref_entry racing;
+      key = fresh_key();
+      counter_was = model.sequence_counter;
+      target = {counter_was[31:30] + 2'd2, 30'h0000_1000};
+      ring_align();
+      ring_send(make_ring_request(1, REG_SEQUENCE, target));
+      ticks(delay);
+      send_post(post_for(key, 40));
+      wait_inputs_idle();
+      racing = last_post_entry;
+      ring_wait_answer(answer, found, 64);
+      if (!found || answer[45:40] != RING_DONE)
+        fail($sformatf("sequence write with a post answered %h", answer));
+      reg_peek(REG_STATUS, status_value);
+      reg_peek(REG_SEQUENCE, value);
+      outcome = 0;
+      if (status_value[1] && value == counter_was + 1) begin
+        outcome = 1;
+        model.status[1] = 1;
+        reg_write(REG_STATUS, 2);
+      end else if (!status_value[1] && value == target + 1) begin
+        outcome = 2;
+        racing.seq = target;
+        model.sequence_counter = target + 1;
+        model.applied_quarter = target[31:30];
+      end else begin
+        fail($sformatf("sequence write of %08h with a post %0d cycles later: STATUS %0d and SEQUENCE %08h, expected %08h refused or %08h applied",
+                       target, delay, status_value, value, counter_was + 1, target + 1));
+      end
+      send_header(header_for(key, 40));
+      drain("sequence write with a post");
+    endtask
+
+    // The post skid buffer is held for the two update cycles of a SEQUENCE write. The cycles in which
+    // post_ready falls are found with no post offered, and a post is then offered at each cycle around
+    // them.
+    task sequence_write_held_posts();
+      bit [31:0] target;
+      bit [47:0] answer;
+      bit found;
+      int low_first;
+      int low_cycles;
+      int outcomes[3];
+      if (model.live_count() != 0)
+        fail($sformatf("%0d entries live before the held-post phase", model.live_count()));
+      target = {model.sequence_counter[31:30] + 2'd2, 30'h0000_1000};
+      ring_align();
+      ring_send(make_ring_request(1, REG_SEQUENCE, target));
+      low_first = -1;
+      low_cycles = 0;
+      for (int delay = 0; delay < 120; delay++) begin
+        ticks(1);
+        if (post_ready !== 1'b1) begin
+          low_cycles++;
+          if (low_first < 0)
+            low_first = delay;
+        end
+      end
+      ring_wait_answer(answer, found, 64);
+      if (!found || answer[45:40] != RING_DONE)
+        fail($sformatf("sequence write answered %h", answer));
+      model.write_taken(REG_SEQUENCE, target);
+      reg_check(REG_SEQUENCE);
+      if (low_cycles != 2) begin
+        fail($sformatf("post_ready low in %0d cycles of a SEQUENCE write, expected 2", low_cycles));
+        low_first = 30;
+      end
+
+      outcomes = '{0, 0, 0};
+      for (int delay = low_first - 4; delay <= low_first + 3; delay++) begin
+        int outcome;
+        sequence_write_with_post(delay, outcome);
+        outcomes[outcome]++;
+      end
+      $display("sequence writes with a post around the update: %0d refused, %0d applied with the post after",
+               outcomes[1], outcomes[2]);
+      if (outcomes[1] == 0 || outcomes[2] == 0)
+        fail("the posts around the update did not meet both outcomes");
+    endtask
+
     // Register map, ring protocol and refused seed and sequence writes
     task test_registers();
       bit [31:0] value;
@@ -2640,6 +3180,10 @@
         drain("sequence race");
       end
       $display("sequence writes racing a post: %0d of 8 refused", refused);
+      check_registers();
+
+      // Posts held while a SEQUENCE write is applied
+      sequence_write_held_posts();
       check_registers();
 
       // MIN_FREE raised and lowered while the first header on each fresh entry is predicted
