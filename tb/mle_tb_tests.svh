@@ -1298,6 +1298,10 @@
       bit [31:0] starts[3] = '{32'h3FFF_FFFA, 32'h7FFF_FFFC, 32'hFFFF_FFFC};
       watchdog_ns = 80000.0;
       quiet_settings();
+
+      // The renumbering engine's kept entry unlinks and its way is taken again. This comes first, so that
+      // a copy of the RTL whose engine misses the unlink fails here and on the assertion for this case.
+      renumber_kept_unlinks();
       reg_write(REG_MIN_FREE, 1);
 
       // Five keys of one set, under the reset seed and under another
@@ -1483,10 +1487,93 @@
       check_registers();
       stale_after_reset();
 
-      // The renumbering engine's kept entry unlinks and its way is taken again, and a rewrite is held in
-      // stage 5 by a reselection
-      renumber_kept_unlinks();
+      // A rewrite held in stage 5 by a reselection and at stage 2 by a stall
       rewrite_held_by_reselection();
+      rewrite_held_at_stage2();
+    endtask
+
+    // A rewrite held at stage 2 behind a stage-4 stall, with a header at stage 3 that reads the same way
+    // of another set. The stream of misses gives the engine exactly its scan slots and then the slot right
+    // behind W and H. W's winner G sits in a bank that four retirements claim one after another, so W
+    // waits four cycles at stage 4. Were the rewrite of Y to write way 0 in a held cycle, the read data
+    // under H, whose entry is in way 0 of its own set, would change and H would miss.
+    task rewrite_held_at_stage2();
+      bit [7:0] sets[$];
+      bit [63:0] held;
+      bit [63:0] waiter;
+      bit [63:0] reader;
+      bit [63:0] miss;
+      bit [7:0] ids[$];
+      bit [31:0] target;
+      int first;
+      int index;
+      longint w;
+      held = key_in_bank(-1, sets);
+      waiter = key_in_bank(-1, sets);
+      while (sets[1][2:0] == sets[0][2:0]) begin
+        void'(sets.pop_back());
+        waiter = key_in_bank(-1, sets);
+      end
+      reader = key_in_bank(-1, sets);
+      miss = fresh_key();
+      target = {model.sequence_counter[31:30], 30'h3FFF_FFFF};
+      reg_write(REG_SEQUENCE, target);
+      reg_check(REG_SEQUENCE);
+      dma_mode = DMA_HOLD;
+
+      // Y carries the counter over, then G and H's entry, and four messages on G
+      first = result_log.size();
+      for (int i = 0; i < 20; i++)
+        send_header(header_for(miss, 10));
+      send_post(post_for(held, 100000), 4);
+      send_post(post_for(waiter, 100000));
+      send_post(post_for(reader, 100000));
+      for (int i = 0; i < 8; i++)
+        send_header(header_for(waiter, 10));
+      for (int i = 0; i < 20; i++)
+        send_header(header_for(miss, 10));
+      for (int i = 0; i < 258; i++)
+        send_header(header_for(miss, 10), 1);
+      for (int i = 0; i < 14; i++)
+        send_header(header_for(miss, 10));
+      index = first + 48 + 258 + 14;
+      send_header(header_for(waiter, 10));
+      send_header(header_for(reader, 10));
+      send_header(header_for(miss, 10), 1);
+      for (int i = 0; i < 10; i++)
+        send_header(header_for(miss, 10));
+
+      // Four retirements on G's bank from edge w - 1 on, queued in cycle w - 3
+      while (header_cycles.size() < index - 2)
+        ticks(1);
+      w = header_cycles[index - 3] + 3;
+      if (cycle != w - 3)
+        fail($sformatf("rewrite at stage 2: the third header before W seen %0d cycles late", cycle - w + 3));
+      for (int i = 0; i < 8; i++)
+        if (result_log[first + 20 + i][9] == result_log[first + 20][9] && ids.size() < 4)
+          ids.push_back(result_log[first + 20 + i][9:2]);
+      if (ids.size() < 4)
+        fail("fewer than four messages on G share a channel");
+      foreach (ids[i])
+        complete_now(ids[i], 10);
+      wait_results();
+      if (header_cycles[index] != w || header_cycles[index + 1] != w + 1)
+        fail($sformatf("rewrite at stage 2: W and H taken at edges %0d and %0d, expected %0d and %0d",
+                       header_cycles[index], header_cycles[index + 1], w, w + 1));
+      if (result_cycles[index] - header_cycles[index] != 12)
+        fail($sformatf("rewrite at stage 2: W took %0d cycles, expected 12 with four waits for its bank",
+                       result_cycles[index] - header_cycles[index]));
+      if (handle_of(index + 1) != {1'b0, 2'd0, sets[2]})
+        fail($sformatf("rewrite at stage 2: H took handle %03h, expected %03h", handle_of(index + 1),
+                       {1'b0, 2'd0, sets[2]}));
+      wait_renumbered("rewrite at stage 2");
+      dma_mode = DMA_RANDOM;
+      drain("rewrite at stage 2, messages done");
+      send_header(header_for(held, 32'hFFFF_FFFF));
+      send_header(header_for(waiter, 32'hFFFF_FFFF));
+      send_header(header_for(reader, 32'hFFFF_FFFF));
+      drain("rewrite at stage 2, entries used up");
+      reg_check(REG_IN_USE);
     endtask
 
     // A rewrite held in stage 5 by a reselection, with a retirement waiting for its bank. Y posts as the
@@ -2953,6 +3040,8 @@
       bit found;
       int low_first;
       int low_cycles;
+      int first_delay;
+      int last_delay;
       int outcomes[3];
       if (model.live_count() != 0)
         fail($sformatf("%0d entries live before the held-post phase", model.live_count()));
@@ -2974,19 +3063,20 @@
         fail($sformatf("sequence write answered %h", answer));
       model.write_taken(REG_SEQUENCE, target);
       reg_check(REG_SEQUENCE);
-      if (low_cycles != 2) begin
+      if (low_cycles != 2)
         fail($sformatf("post_ready low in %0d cycles of a SEQUENCE write, expected 2", low_cycles));
-        low_first = 30;
-      end
 
+      // Without the two low cycles the post goes to every cycle of the access
+      first_delay = low_cycles == 2 ? low_first - 4 : 0;
+      last_delay = low_cycles == 2 ? low_first + 3 : 80;
       outcomes = '{0, 0, 0};
-      for (int delay = low_first - 4; delay <= low_first + 3; delay++) begin
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
         int outcome;
         sequence_write_with_post(delay, outcome);
         outcomes[outcome]++;
       end
-      $display("sequence writes with a post around the update: %0d refused, %0d applied with the post after",
-               outcomes[1], outcomes[2]);
+      $display("post_ready low %0d cycles after the SEQUENCE request; posts around it: %0d refused, %0d applied with the post after",
+               low_first, outcomes[1], outcomes[2]);
       if (outcomes[1] == 0 || outcomes[2] == 0)
         fail("the posts around the update did not meet both outcomes");
     endtask
