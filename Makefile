@@ -228,6 +228,25 @@ views-check-fails:
 	grep "^fail: lef: pin hdr_valid is on M5 at north, not M4 at west" $(SPOILED_VIEWS)/views_check.txt
 	@echo "views-check-fails: the spoiled views fail as they must"
 
+# Bench on a broken renumbering engine
+# A copy of the RTL whose engine ignores the unlink of its kept entry
+# (tests/cases/renumber_unlink_missed.sed) must fail test=overflow, and on
+# the engine's assertion that no placement meets the kept handle.
+V3_DIR = build/tb/unlink_missed
+V3_RTL = $(addprefix $(V3_DIR)/,$(BENCH_RTL))
+
+.PHONY: bench-v3-fails
+bench-v3-fails:
+	rm -rf $(V3_DIR)
+	mkdir -p $(V3_DIR)/rtl/macros
+	for file in $(BENCH_RTL); do cp $$file $(V3_DIR)/$$file || exit 1; done
+	sed -f tests/cases/renumber_unlink_missed.sed rtl/mle_renumber.sv > $(V3_DIR)/rtl/mle_renumber.sv
+	! cmp -s rtl/mle_renumber.sv $(V3_DIR)/rtl/mle_renumber.sv
+	! $(MAKE) --no-print-directory bench-run BENCH_DIR=$(V3_DIR)/tb BENCH_RTL="$(V3_RTL)" RUN=test=overflow \
+	  > $(V3_DIR)/run.log 2>&1
+	grep -E "mle_renumber.sv:383.*Assertion failed|Assertion failed.*mle_renumber.sv:383" $(V3_DIR)/run.log
+	@echo "bench-v3-fails: the broken engine fails on its kept-handle assertion as it must"
+
 # The whole sign-off, then the project's own checks on its results: the
 # drop at every clock buffer and an IR map of each rail from its voltage
 # files, the power report at 1.25 times the virus power, the views read back,
