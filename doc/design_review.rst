@@ -238,7 +238,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - Serious
      - A dropped stage-6 computation loads no write register and is no
        forwarding source.
-     - none yet
+     - ``+test=order`` (with MIN_FREE at 64, A exhausts table entry E with
+       50 bytes left, so B's dropped work on E carries one more message. An
+       older message's retirement reads E in the cycle after the
+       reselection, one cycle before and one after, and E must unlink once
+       A's message retires too)
    * - V4
      - The reselection text said that a held stage-5 header selects again
        only after a bank wait, and that a fresh entry never causes a
@@ -261,7 +265,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - Minor
      - One count a cycle in which a moved read waits for a claim or the
        stage-4 winner's bank is claimed.
-     - none yet
+     - ``+test=order`` (a single retirement claim moved across a
+       reselection in five steps. ``RETIRE_CONFLICTS`` must count exactly
+       0, 1, 1, 1 and 0, for a moved read that waits, a claimed stage-4
+       winner held by the reselection and one held by the claim alone, and
+       the header behind must take 9, 10, 9, 10 and 9 cycles)
    * - S3
      - A receive stays posted while others are posted and consumed. After
        2^30 to 2^31 posts (107 to 215 s at 10 million posts a second) the
@@ -323,7 +331,10 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - Serious
      - A rewrite travels as a placed post, so a held rewrite keeps
        retirements off its bank like a held post.
-     - none yet (no directed case)
+     - ``+test=overflow`` (a stream of misses gives the engine exactly its
+       scan slots and then the slot right behind A and B. B's moved read
+       waits once for a claim, so the rewrite stays in stage 5 for two
+       cycles while a retirement on its bank is ready to issue)
    * - V3
      - The engine could miss an unlink by a cycle and rewrite a way that a
        new post had taken.
@@ -331,8 +342,13 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
      - The engine watches the registered unlink in the cycle before its in-
        use clear lands, masks scans with it, and restarts when a placement
        lands on the kept handle.
-     - assertion in the engine (not seen to fail on a bad input); no
-       directed case
+     - ``+test=overflow``, first case (the kept entry, the youngest of
+       quarter 0, unlinks during the first pass and a post takes its way at
+       once. The engine
+       must move the other entry to exactly 0x4000_0000 and leave the new
+       entry at 0x4000_0800), and ``make bench-v3-fails``, in which the
+       engine's assertion fires on a copy of the RTL that ignores the
+       unlink
    * - V5
      - The interface's latency and throughput statements did not cover
        chains of reselections.
@@ -373,7 +389,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
        cycle.
      - Minor
      - A post or a rewrite writes only in the cycle it leaves stage 2.
-     - none yet (no directed case)
+     - ``+test=order`` for a post (held at stage 2 for 24 cycles behind a
+       stage-4 stall on result credits) and ``+test=overflow`` for a rewrite
+       (held at stage 2 for four cycles behind a header that waits for a
+       claimed bank). In both a header at stage 3 reads the same way of
+       another set and must still match
    * - V13
      - After the quarter guard fires, entries two quarters back are never
        renumbered, and one collision row could not be reached.
@@ -426,7 +446,77 @@ renumbered, the engine takes at most one header slot in 1,024 when headers
 and posts leave it no gap. That happens only in the first part of a quarter
 in which entries of the quarter before are still live.
 
-V1, V2, V3, V11 and V12 have no directed case yet; their rules are covered by
-the random runs and by assertions only. The pipeline model has one bank and
-no wildcard slot, and no model holds renumbering operations meeting
-reselection or retirements inside the pipeline.
+V1, V2, V3, V11 and V12 each have a directed case now, listed in the table.
+Each case was seen to fail on a copy of the RTL with its rule taken out, as
+below. The pipeline model has one bank and no wildcard slot, and no model
+holds renumbering operations meeting reselection or retirements inside the
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Rule taken out of the copy
+     - Run and what failed
+   * - V1
+     - the held-in-stage-5 term of the banks kept from retirements
+     - ``+test=overflow``, no unlink event for the rewritten entry
+   * - V2
+     - the kill of a dropped stage-6 word as a forwarding source
+     - ``+test=order``, no unlink event for E
+   * - V3
+     - the engine's restart on an unlink of its kept entry
+     - ``+test=overflow``, the engine's assertion that no placement meets
+       the kept handle (``make bench-v3-fails``)
+   * - V11
+     - the advance gate of a post's table write
+     - ``+test=order``, the held header misses its entry
+   * - V11
+     - the advance gate of a rewrite's table write
+     - ``+test=overflow``, the held header misses its entry
+   * - V12
+     - counting a claimed stage-4 winner while a reselection holds stage 4
+     - ``+test=order``, ``RETIRE_CONFLICTS`` one short
+
+Surviving mutants
+-----------------
+
+Three mutants survived the mutant check of sign-off run full4. Two of them
+change an output, and the bench now has a case for each. Each case was seen
+to fail with the mutant applied by hand to a copy of the RTL.
+
+* Mutant 26 holds the fresh clear of the exhaustion port at 0 in
+  ``mle_slot_flags``. That port clears a fresh flag only for the new winner
+  of a header in stage 5 while the header in stage 6 selects again. Such an
+  entry then stays fresh in the flag array, so a later header that would use
+  it up predicts its exhaustion at stage 4, and the header behind it does not
+  select again. ``+test=order`` builds this case and expects two reselections
+  and 9 cycles for the last header. The mutant gives one and 8.
+* Mutant 103 keeps ``update_request`` at 0 in normal operation, so the post
+  skid buffer is never held during a ``SEQUENCE`` or ``SEED_HI`` write. A
+  post taken in the second update cycle then keeps the old sequence while
+  the counter takes the written value, and the increment is lost.
+  ``+test=registers`` finds the two cycles in which ``post_ready`` falls and
+  offers a post at each cycle around them, with a write two quarters ahead
+  into an empty table. The write must be refused with the post's entry
+  live, or applied with the post after it. The mutant fails both checks.
+  ``post_ready`` never falls, and a post offered 41 cycles after the request
+  (in the second update cycle) keeps its old sequence while ``SEQUENCE``
+  reads back the value written.
+
+Mutant 100 holds ``below_floor`` at 1 in the renumbering engine, and no
+legal input can make it change an output. The guard only matters when a new
+number is not below the last number given in the same quarter. The number is
+the live count of quarter q-1 less one, taken in the cycle after the last
+wildcard slot is checked. That count never rises while the counter stays in
+quarter q. Posts take numbers in quarter q, a ``SEQUENCE`` write while
+quarter q-1 is live must stay in quarter q, and a post or header of an older
+quarter holds the engine until it has gone. Each rewrite lowers the count by
+one a cycle after it reaches stage 6, and an unlink lowers it too. The next
+number is taken only after a whole new pass of 256 scans. These scans issue
+behind the rewrite and cannot overtake it, so the next number is at most the
+last one less one. A quarter change sets the floor back to 2,048, above any
+number (at most 1,029). ``rewrite_ok`` reaches no other state through a
+scan, because stage 3 drops a scan before its placed bit is read. The guard
+is therefore reached only after a counting fault, which the first assertion
+in the engine reports.
