@@ -447,7 +447,7 @@
 
       // Four entries of 8,192 bytes for one key and eight headers of 4,096 bytes on consecutive edges, with
       // MIN_FREE at 1,024. Every second header exhausts its entry with the next two on it, so each pair
-      // takes a cycle longer than the one counter_was, and RESELECTS counts 3.
+      // takes a cycle longer than the one before, and RESELECTS counts 3.
       reg_write(REG_MIN_FREE, 1024);
       reg_write(REG_RESELECTS, 0);
       key = fresh_key();
