@@ -1200,18 +1200,27 @@
 
     // C's new winner F2 is fresh and its flags go through the exhaustion port while B reselects. H, sent
     // once those flags have landed, must find F2 no longer fresh, so it exhausts F2 at stage 6 and H',
-    // right behind it, selects again: two reselections in all.
+    // right behind it, selects again: two reselections in all. F2 goes to way 2 of set 14, after two
+    // fillers, because the sign-off mutant check takes out the fresh clear of that slot alone.
     task fresh_clear_on_exhaust_port();
       bit [63:0] k1;
       bit [63:0] k2;
+      bit [63:0] fillers[2];
       bit [31:0] reselects_before;
       bit [31:0] reselects_after;
       int first;
       k1 = fresh_key();
       k2 = k1 | 64'h9;
-      while (!set_idle(hash_set(k1, model.seed)) || !set_idle(hash_set(k2, model.seed))) begin
+      while (hash_set(k2, model.seed) != 14 || hash_set(k1, model.seed) == 14
+             || !set_idle(hash_set(k1, model.seed))) begin
         k1 = fresh_key();
         k2 = k1 | 64'h9;
+      end
+      if (!set_idle(14))
+        fail("set 14 is not idle before the fresh-clear case");
+      foreach (fillers[i]) begin
+        fillers[i] = key_in_set(14);
+        send_post(post_for(fillers[i], 1000));
       end
       send_post(post_for(k1, 200, 32'h0000_000F));
       send_post(post_for(k1, 5000));
@@ -1238,19 +1247,24 @@
       if (result_cycles[first + 4] - header_cycles[first + 4] != 9)
         fail($sformatf("H' behind the exhaustion of F2 took %0d cycles, expected 9",
                        result_cycles[first + 4] - header_cycles[first + 4]));
+      if (handle_of(first + 3) != 11'h20E)
+        fail($sformatf("H took handle %03h, expected F2 at 20e", handle_of(first + 3)));
       send_header(header_for(k1, 32'hFFFF_FFFF));
       send_header(header_for(k2, 32'hFFFF_FFFF));
+      foreach (fillers[i])
+        send_header(header_for(fillers[i], 32'hFFFF_FFFF));
       drain("fresh clear on the exhaustion port");
     endtask
 
     // Five exact keys that the hash puts in one set under the seed in force, posted into an empty table.
-    // The first four take ways 0 to 3 of that set and the fifth takes wildcard slot 0.
-    task hash_collisions();
+    // The first four take ways 0 to 3 of that set and the fifth takes wildcard slot 0. The set is the
+    // first key's unless one is given.
+    task hash_collisions(int wanted_set = -1);
       bit [63:0] keys[5];
       bit [7:0] set;
       int found;
       int first;
-      keys[0] = fresh_key();
+      keys[0] = wanted_set < 0 ? fresh_key() : key_in_set(wanted_set);
       set = hash_set(keys[0], model.seed);
       found = 1;
       for (int tries = 0; tries < 20000 && found < 5; tries++) begin
@@ -1312,6 +1326,9 @@
       reg_write(REG_SEED_LO, 0);
       reg_write(REG_SEED_HI, 0);
       check_configuration();
+
+      // Set 142 as well, because the sign-off mutant check takes out the in-use set of its way 3 alone
+      hash_collisions(142);
 
       // Six posts of one key before any match: four ways, then the wildcard list
       key = fresh_key();
