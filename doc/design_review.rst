@@ -389,11 +389,11 @@ Runs written as ``+test=NAME`` are runs of the top-level testbench.
        cycle.
      - Minor
      - A post or a rewrite writes only in the cycle it leaves stage 2.
-     - ``+test=order`` for a post (held at stage 2 for 24 cycles behind a
-       stage-4 stall on result credits) and ``+test=overflow`` for a rewrite
-       (held at stage 2 for four cycles behind a header that waits for a
-       claimed bank). In both a header at stage 3 reads the same way of
-       another set and must still match
+     - ``+test=order`` for a post (held at stage 2 for over 20 cycles
+       behind a stage-4 stall on result credits) and ``+test=overflow`` for
+       a rewrite (held at stage 2 for four cycles behind a header that waits
+       for a claimed bank). In both a header at stage 3 reads the same way
+       of another set and must still match
    * - V13
      - After the quarter guard fires, entries two quarters back are never
        renumbered, and one collision row could not be reached.
