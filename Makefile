@@ -235,6 +235,7 @@ views-check-fails:
 # the engine's assertion that no placement meets the kept handle.
 V3_DIR = build/tb/unlink_missed
 V3_RTL = $(addprefix $(V3_DIR)/,$(BENCH_RTL))
+V3_LINE = $(shell grep -n -B1 '!(best_valid_q && place_valid_q && place_handle_q == best_handle_q)' rtl/mle_renumber.sv | head -n 1 | cut -d- -f1)
 
 .PHONY: bench-v3-fails
 bench-v3-fails:
@@ -245,7 +246,8 @@ bench-v3-fails:
 	! cmp -s rtl/mle_renumber.sv $(V3_DIR)/rtl/mle_renumber.sv
 	! $(MAKE) --no-print-directory bench-run BENCH_DIR=$(V3_DIR)/tb BENCH_RTL="$(V3_RTL)" RUN=test=overflow \
 	  > $(V3_DIR)/run.log 2>&1
-	grep -E "mle_renumber.sv:383.*Assertion failed|Assertion failed.*mle_renumber.sv:383" $(V3_DIR)/run.log
+	test -n "$(V3_LINE)"
+	grep -E "mle_renumber.sv:$(V3_LINE).*Assertion failed|Assertion failed.*mle_renumber.sv:$(V3_LINE)" $(V3_DIR)/run.log
 	@echo "bench-v3-fails: the broken engine fails on its kept-handle assertion as it must"
 
 # The whole sign-off, then the project's own checks on its results: the

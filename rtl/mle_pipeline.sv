@@ -1641,15 +1641,17 @@ module mle_pipeline #(
   // The header lane takes one read a cycle, so a reselecting stage 6 and
   // stage 5 never present together, and stage 4 never leaves while either
   // of them selects again, because the flag port and its masks are theirs.
-  assert property (@(posedge clk) disable iff (!rst_n_sync) !(present5 && redo_present6));
-  assert property (@(posedge clk) disable iff (!rst_n_sync) !(redo_trigger && s6_redo_q));
-  assert property (@(posedge clk) disable iff (!rst_n_sync) !(advance4 && (s6_redo_q || hold5)));
-  assert property (@(posedge clk) disable iff (!rst_n_sync) !(exhaust6 && s6_redo_q));
+  // The reset synchronizers have no reset of their own and read X until
+  // clocked, so the checks stay off until rst_n_sync is a known 1.
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !(present5 && redo_present6));
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !(redo_trigger && s6_redo_q));
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !(advance4 && (s6_redo_q || hold5)));
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) !(exhaust6 && s6_redo_q));
 
   // Results stay in arrival order: nothing is loaded while stage 6 reselects,
   // and a header that has presented its read leaves stage 6 next cycle.
-  assert property (@(posedge clk) disable iff (!rst_n_sync) result_push |-> !s6_redo_q);
-  assert property (@(posedge clk) disable iff (!rst_n_sync) redo_present6 |=> header6);
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) result_push |-> !s6_redo_q);
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1) redo_present6 |=> header6);
 
   // Counter increments
   // A retirement conflict is a cycle in which the stage-4 winner's bank is

@@ -373,20 +373,22 @@ module mle_renumber #(
   // The clamp by the floor never acts, no rewrite passes stage 2 while a
   // header or post of another quarter is in flight, a placement never meets
   // the kept handle, and a kept entry is always counted in its quarter.
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  // The reset synchronizers have no reset of their own and read X until
+  // clocked, so the checks stay off until rst_n_sync is a known 1.
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     (rewrite2_go && best_valid_q && !best_hit && !hold_q && counter_quarter == quarter_q
      && rewrite_sequence_q[31:30] == counter_quarter) |-> below_floor);
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     rewrite_given |-> ((pending_quarters & ~counter_onehot) == 4'd0));
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(best_valid_q && place_valid_q && place_handle_q == best_handle_q));
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     (phase_q == PHASE_NUMBER && best_valid_q) |-> active);
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     in_flight_q <= 3'd3);
 
 endmodule

@@ -75,15 +75,22 @@ both halves of V11, and mutants 26 and 103 were also seen to fail on a copy
 of the RTL with the rule or the mutant put in by hand. ``make bench-v3-fails``
 passed, with the engine's assertion firing 483 ns into ``test=overflow``.
 
-In Poppy with four states, ``test=order``, ``test=registers`` and
+In the four-state simulator, ``test=order``, ``test=registers`` and
 ``test=overflow`` end in BENCH PASS with the same figures (post_ready low 41
 cycles after the ``SEQUENCE`` request, 4 posts refused and 4 applied after).
 Every run there also reports failed concurrent assertions of
 ``mle_pipeline`` and ``mle_renumber`` at 250 ps and 1,317 ps, before the reset
-synchronizers have a known value, so ``make bench-poppy`` judges each run as
+synchronizers have a known value, so the four-state bench target of
+``tools/bench.mk`` judges each run as
 failed. The bench of commit 28cb5a9 shows the same 11 reports in
-``test=latency``, so they do not come from the new cases, and they were left
-alone.
+``test=latency``, so they do not come from the new cases.
 
-Not run: all twelve runs in Poppy, gate simulation, and every sign-off group
+The assertions were enabled by ``disable iff (!rst_n_sync)``, which does not
+disable them while the synchronizer reads X. They now use
+``disable iff (rst_n_sync !== 1'b1)``. With that change, the four-state
+bench target passes all twelve runs in 38 s, ``make bench`` passes them in the
+two-state simulator, and ``make bench-v3-fails`` still sees the kept-handle
+assertion fire at 483 ns.
+
+Not run in runs tests2 and tests2b: gate simulation and every sign-off group
 that needs a layout.
