@@ -44,3 +44,4 @@ clock_keepout2,final,,,,242,0,21298
 signoff_slack_s1,final,-3.6,,-14.6,,0,
 signoff_slack_s2,final,-25.5,,-17.6,,0,
 signoff_full4,signoff,50.8,0,7.8,,0,
+release_1_0,signoff,50.8,0,7.8,,0,
