@@ -479,6 +479,31 @@ with the AND of the next bit inverted and the bit after that. Each of the 8
 set bits is then the parity of the mixed word under its own fixed mask of 16
 bits, and the eight masks are linearly independent.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Set bit
+     - Fold mask
+   * - 0
+     - ``0x8511_4002_08C1_1382``
+   * - 1
+     - ``0x5806_6600_8140_0845``
+   * - 2
+     - ``0x4000_8342_F08C_2480``
+   * - 3
+     - ``0x10D0_0298_4500_3031``
+   * - 4
+     - ``0x4481_0228_401C_B030``
+   * - 5
+     - ``0x1000_1008_1A43_5CA1``
+   * - 6
+     - ``0x010C_0808_4881_40BD``
+   * - 7
+     - ``0x8095_0801_1201_7504``
+
+Bit 0 of a mask is bit 0 of the key, whose low 48 bits are the match bits and
+high 16 bits the source. A rotation moves bit i to bit (i + n) mod 64.
+
 The chi steps are the nonlinear part, and they must be there. With a linear
 hash a new seed would only move a group of colliding keys together to another
 set. At commit 106003a the hash spread 256 sequential tags over about 162

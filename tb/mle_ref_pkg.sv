@@ -84,8 +84,7 @@ package mle_ref_pkg;
   endfunction
 
   // Set hash: the key {source, match bits} XORed with the seed, two rounds of rotate-and-XOR followed by
-  // chi, and each set bit the parity of the mixed word under its own mask. The specification does not list
-  // the eight masks, so these are the hash unit's.
+  // chi, and each set bit the parity of the mixed word under its own mask from the specification's table.
   localparam bit [63:0] HASH_MASKS[8] = '{
     64'h8511_4002_08C1_1382,
     64'h5806_6600_8140_0845,
