@@ -941,16 +941,26 @@ package mle_ref_pkg;
       foreach (candidates[i]) begin
         ref_entry entry;
         entry = candidates[i];
-        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot))
-          if (winner == null || seq_before(entry.seq, winner.seq))
+        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot)) begin
+          // A handle that may be null is tested apart from any read through it:
+          // a line-coverage build evaluates both sides of || and &&
+          if (winner == null)
             winner = entry;
+          else if (seq_before(entry.seq, winner.seq))
+            winner = entry;
+        end
       end
       foreach (wild[i]) begin
         ref_entry entry;
         entry = wild[i];
-        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot))
-          if (winner == null || seq_before(entry.seq, winner.seq))
+        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot)) begin
+          // A handle that may be null is tested apart from any read through it:
+          // a line-coverage build evaluates both sides of || and &&
+          if (winner == null)
             winner = entry;
+          else if (seq_before(entry.seq, winner.seq))
+            winner = entry;
+        end
       end
       return winner;
     endfunction
@@ -979,7 +989,9 @@ package mle_ref_pkg;
       // An entry whose exhaustion is open is settled by what this header got
       forever begin
         winner = find_winner(op.header, op.snapshot);
-        if (winner == null || !winner.exhaustion_open)
+        if (winner == null)
+          break;
+        if (!winner.exhaustion_open)
           break;
         settle_exhaustion(winner, !((seen[1:0] == ST_MATCHED || seen[1:0] == ST_TRUNCATED)
                                     && seen[127:96] == winner.seq));
@@ -1044,8 +1056,9 @@ package mle_ref_pkg;
 
     // A result that should not carry a message frees what result_taken set up
     function void drop_message(ref_result result);
-      if (result.msg != null && msgs[result.msg.id] == result.msg)
-        msgs[result.msg.id] = null;
+      if (result.msg != null)
+        if (msgs[result.msg.id] == result.msg)
+          msgs[result.msg.id] = null;
     endfunction
 
     // The way or slot is the design's choice, so the model learns each handle at its first result and
