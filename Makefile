@@ -23,6 +23,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/flow.mk
 include tools/bench.mk
+include tools/eco.mk
 
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
@@ -33,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci ci-signoff synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff signoff-base synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -138,8 +139,12 @@ CHECK_CORES = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
 
-ci-signoff:
-	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+# The function groups judge release 1.1's patched RTL and bench. The 1.0
+# bench runs too, and the broken counter copy must fail.
+ci-signoff: eco1-patch
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco1-bench-slots-fails
+	signoff run signoff/mle_eco1.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
@@ -187,20 +192,23 @@ constraints/mle_views.sdc: constraints/mle_func.sdc
 	  -e '1s/.*/# Sakata-MLE functional mode for timing views, without port drivers/' $< > $@
 
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist
-# and the constraints of each mode. RESULTS may point at another layout.
+# and the constraints of each mode. They are release 1.1's, from the ECO's
+# layout, unless VIEW_RESULTS points at another one (the 1.0 layout is
+# RESULTS).
 VIEWS = $(BUILD)/views
-VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS))
+VIEW_RESULTS = $(ECO1_RESULTS)
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RESULTS_DIR=$(abspath $(VIEW_RESULTS)) VIEW_DIR=$(abspath $(VIEWS))
 
 $(VIEWS)/shift_views.sdc: constraints/mle_shift.sdc
 	mkdir -p $(VIEWS)
 	sed -e '/^# Drivers and loads/,/^set_load/{/set_driving_cell/d}' $< > $@
 
-views: $(RESULTS)/6_final.gds constraints/mle_views.sdc $(VIEWS)/shift_views.sdc
+views: $(VIEW_RESULTS)/6_final.gds constraints/mle_views.sdc $(VIEWS)/shift_views.sdc
 	for corner in slow typical fast; do \
 	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/mle_views.sdc || exit 1; \
 	done
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_shift VIEW_CORNER=typical VIEW_MODE=shift VIEW_SDC=$(abspath $(VIEWS)/shift_views.sdc)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mle.gds
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/mle.gds
 
 # Each view read back in a fresh session: the abstract and every model with
 # the netlist, each SPEF against it, each mode's SDC, and the GDS.
@@ -257,10 +265,21 @@ bench-v3-fails:
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
-signoff: gds views check-floorplan-final check-bumps check-bumps-fails slvt equivalence
+# Release 1.1: the 1.0 layout, ECO 1 on it, the views, and the sign-off of
+# configuration mle_eco1 with the same own checks
+signoff: eco1 views eco1-check-floorplan eco1-check-bumps eco1-slvt
+	signoff run signoff/mle_eco1.toml; status=$$?; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
+# Release 1.0 alone, with its views under build/mle/views_1_0
+BASE_VIEWS = $(BUILD)/views_1_0
+
+signoff-base: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RESULTS) VIEWS=$(BASE_VIEWS)
 	signoff run signoff/mle.toml; status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
-	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
+	  clock-report clock-report-fails scan-shift scan-shift-fails VIEWS=$(BASE_VIEWS) || status=1; \
 	exit $$status
 
 clock-drop:
