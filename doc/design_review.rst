@@ -8,7 +8,8 @@ built (described in "Sakata-MLE specification" and "Sakata-MLE interface"),
 and the test or run that covers it. Findings R1 to R21 come from the first
 review. S1 to S6 come from a second review of the changed architecture. V1
 to V13 come from a review of the specification as changed for S3 to S5. M1
-to M3 come from the protocol models.
+to M3 come from the protocol models. E1 to E12 come from the review of the
+counter that release 1.1 adds, and have a section of their own at the end.
 Runs written as ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -443,8 +444,10 @@ goal 99). Without the unlink allowance the header rate of that load is 79%.
 
 S3 adds a cost that is not on the requirement's list. While entries are being
 renumbered, the engine takes at most one header slot in 1,024 when headers
-and posts leave it no gap. That happens only in the first part of a quarter
-in which entries of the quarter before are still live.
+and posts leave it no gap. That happens while the quarter before the
+counter's holds live entries, and for up to one more pass of 256 operations
+after the last one has moved (E9). From release 1.1 each such slot is counted
+in ``RENUMBER_SLOTS``, so software can see the cost, but the item stays open.
 
 V1, V2, V3, V11 and V12 each have a directed case now, listed in the table.
 Each case was seen to fail on a copy of the RTL with its rule taken out, as
@@ -529,3 +532,234 @@ number (at most 1,029). ``rewrite_ok`` reaches no other state through a
 scan, because stage 3 drops a scan before its placed bit is read. The guard
 is therefore reached only after a counting fault, which the first assertion
 in the engine reports.
+
+Release 1.1: RENUMBER_SLOTS
+---------------------------
+
+Release 1.1 adds the event counter ``RENUMBER_SLOTS`` (address 0x1C) to
+release 1.0 by an ECO. The pipeline registers a pulse
+(``count_renumber_slot``) for each urgent renumbering operation that stage 0
+issues ahead of a header or post that was ready to issue. The register block
+registers the pulse once more in its own increment flop
+(``renumber_increment_q``) and adds it into a register of its own
+(``renumber_slots_q``), so the counter array of release 1.0 is unchanged. An
+event therefore reaches the counter at the third ``clk`` edge, counting as the
+first the edge that ends the cycle in which the operation issued. Below, that
+edge is called C.
+
+The first text for the counter was reviewed independently and case by case
+against the RTL and the changed sections: "Sakata-MLE interface", sections
+Registers, Resets, Where requests meet and Throughput and latency, and
+"Sakata-MLE specification", sections Register ring node and crossing, Sequence
+renumbering and Throughput. The review worked on a first form of the ECO, in
+which the counter was a thirteenth entry of the counter array. That form takes
+its increment and its clear at the same edges as the register that was built,
+so the findings carry over. The runs named in the table are these:
+
+* ``eco1-bench`` is the testbench as patched for the ECO, run on the patched
+  RTL (``make eco1-bench``, the twelve runs of the testbench in Verilator).
+  The directed case for the counter is part of ``+test=registers``. It
+  predicts the counter exactly from the bench's own count of urgent
+  operations, which it sees at the header port as lost slots less posts and
+  reselections. It also checks a clear followed by a read of 0, a pause with
+  free slots that is not counted, an urgent operation on a reselection hold
+  that is counted once and one cycle late, the kept entry's unlink that
+  starts the pass again, posts refused by the quarter guard on an urgent
+  operation, and the first read after a ring reset (unchanged) and after a
+  core reset (0).
+* ``eco1-bench-slots-fails`` runs ``+test=registers`` on a broken copy whose
+  counter also counts operations in free slots. The run must fail, and does,
+  on the exact count after the pause.
+* ``review probe`` is the review's own scratch testbench, outside the
+  repository. It drove the ports and the ring of ``mle`` in Verilator on the
+  first form of the ECO, with internal probes used only to time events. It
+  made three runs of about 10 us. In the first, one entry was moved with the
+  pipeline idle. In the second, headers came with gaps until the quarter had
+  emptied and without gaps afterwards. In the third, ``res_ready`` was held
+  low for 1,100 cycles and a header was offered 5 cycles before it rose.
+
+The review ran nothing but the review probe, and neither the models nor
+sign-off are among the runs named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Case and outcome
+     - Severity
+     - Change to the text
+     - Covered by
+   * - E1
+     - ``RENUMBER_SLOTS`` at 0xFFFF_FFFF takes one increment and reads 0,
+       with status 0. ``UNLINKS`` can rise by 3 at one edge, and
+       ``COMPLETIONS``, ``CPL_DROPPED`` and ``CPL_ERRORS`` by 2, so for them
+       "wrap from 0xFFFF_FFFF to 0" was not exact.
+     - Minor
+     - The interface (Registers) says that counters count modulo 2^32.
+     - No run. Argued from the RTL only (a 32-bit add with the carry
+       dropped). A write cannot load a counter, so the wrap needs 2^32
+       events, at least 4.4 x 10^12 cycles for this counter.
+   * - E2
+     - A clear at edge C-1 or C keeps the event, which is the first counted
+       after the clear. A clear at C+1 erases it with the older events. The
+       first text gave only the middle case and said that none is lost.
+     - Minor
+     - The interface (Registers) gives the edge rule, and a row of Where
+       requests meet gives all three cases.
+     - ``eco1-bench`` (a clear then a read of 0, and a clear placed on an
+       urgent operation, which must read 0 or 1). The exact edge is argued
+       from the RTL only, because the ports do not show the ``clk`` edge at
+       which a ring write lands. A copy whose clear drops the increment of
+       its own edge was run by hand through ``+test=registers`` and passed.
+   * - E3
+     - A ring reset while a clear of the counter is open may still clear it,
+       because an access that has launched crosses whatever the ring reset
+       does, and counting goes on throughout. The first text said that a ring
+       reset leaves the counters unchanged, against the Resets table. A core
+       reset clears the counter, both flops before it and the engine, and the
+       first access afterwards reads 0.
+     - Minor
+     - The interface (Registers) says that a ring reset does not stop the
+       counters and that an accepted clear may still be performed.
+     - ``eco1-bench`` (``+test=registers``: the first read after a ring reset
+       unchanged, after a core reset 0. ``+test=reset_ring`` sweeps a ring
+       reset over a clear of ``COMPLETIONS``, through the same node). No run
+       sweeps a ring reset over a clear of 0x1C, or applies a core reset
+       while operations are urgent.
+   * - E4
+     - The wait counts every cycle in which the operation is not issued,
+       stalled cycles included, and stays at 1,023 through a stall. A stall
+       of any length gives one count, in the first cycle that advances. The
+       first text predicted no count after a long stall with no header
+       waiting, yet a header offered just before the stall ends loses its
+       slot. A post held first in line by a ``SEED_HI`` or ``SEQUENCE`` write
+       lets the operation issue without urgency, and it is not counted.
+     - Minor
+     - The interface (Throughput and latency) and the specification (Issue
+       and cost) state the rule as the RTL has it.
+     - ``eco1-bench`` (a reselection hold and a pause with free slots).
+       ``review probe``, third run: the late header lost its slot and the
+       counter read 1. The held post is covered by no run.
+   * - E5
+     - An operation counts when it takes the slot. An unlink of the kept
+       entry in the cycle of an urgent rewrite, or up to two cycles after it,
+       starts the pass again and the rewrite writes nothing, but it stays
+       counted. So do the scans of a pass that starts again, and an
+       operation issued as the counter's quarter changes.
+     - Minor
+     - The specification (Register ring node and crossing) says so, and the
+       interface (Throughput and latency) says that a wasted operation stays
+       counted.
+     - ``eco1-bench`` (the kept entry's unlink starts the pass again, and the
+       count stays exact). No run covers a rewrite that writes nothing.
+   * - E6
+     - The quarter guard decides at stage 2, so a post that it refuses was
+       ready at stage 0, and an urgent operation ahead of it is counted. A
+       post that takes the last value of a quarter while the last entry of
+       the quarter before is being renumbered is refused with code 2 if the
+       quarter counters have not yet seen the move, which can happen up to
+       five slots behind the rewrite, and is placed otherwise. Either way
+       the entry is moved again into the new quarter and nothing is
+       stranded. The interface gave no outcome.
+     - Minor
+     - A new row in the interface (Where requests meet).
+     - ``eco1-bench`` (posts refused by the quarter guard on an urgent
+       operation, counted). The race with the last move is covered by no
+       run.
+   * - E7
+     - Software still cannot set every lost header slot against a counter.
+       After the ECO, ``POSTS`` and ``REFUSALS``, ``RESELECTS``,
+       ``RETIRE_CONFLICTS`` and ``RENUMBER_SLOTS`` cover the known costs, and
+       ``RENUMBER_SLOTS`` never counts a slot that another counts. The gaps
+       are listed below the table.
+     - Minor
+     - The interface (Registers) tells software to take differences of
+       reads rather than clear. The other gaps are unchanged, and S3 stays
+       open (Open items).
+     - ``eco1-bench`` sets lost slots against posts, reselections and urgent
+       operations, under a load that avoids the gaps. No run checks the
+       gaps.
+   * - E8
+     - The first text said "three ``clk`` edges after stage 0" without
+       naming the first edge. The rule is the same for every counter, as
+       stated above. A read loads its answer from the counter as it stood
+       after one edge and holds it, so a read that races an event returns N
+       or N+1, never a mixture.
+     - Minor
+     - The interface (Registers) gives one edge rule for all counters, with
+       ``HEADERS`` and ``RENUMBER_SLOTS`` as examples, and a row of Where
+       requests meet gives the read race.
+     - Argued from the RTL only. ``review probe`` saw the third-edge timing
+       on the first form of the ECO. ``eco1-bench`` places every exact read
+       between two urgent operations, so no run covers a read that races an
+       increment.
+   * - E9
+     - The engine tests whether to start a pass from the fourth edge after a
+       rewrite issues, but the quarter counters move the entry only at the
+       eighth. After the last move one more pass of 256 scans runs and finds
+       nothing, and under a gapless load every scan of it is urgent and
+       counted, after ``STATUS`` bit 2 has fallen. The rest of a pass in which
+       the last entry unlinks before its scan behaves the same way. The
+       first text said that no slot is taken once bit 2 is 0. The cost is at
+       most 256 slots for each quarter crossing.
+     - Serious
+     - The RTL is not changed for this in release 1.1. Ending a pass when
+       the count falls would remove the cost, but it has not been tried. The
+       text now says what the RTL does, in the interface (Throughput and
+       latency), the specification (Throughput table, and Issue and cost) and
+       S3 under Open items.
+     - ``review probe``. Moving one entry on an idle pipeline took 513
+       operations. With gapless headers after the quarter emptied,
+       ``RENUMBER_SLOTS`` read 8 and ``STATUS`` 0 after 8 x 1,024 cycles.
+       ``eco1-bench`` empties its quarter by unlinks and does not reach this
+       case.
+   * - E10
+     - The urgent wait is 1,023, so an operation goes first in the 1,024th
+       cycle of its wait, after waiting 1,023 cycles. Urgent operations are
+       at least 1,024 cycles apart, exactly 1,024 under a gapless stream. The
+       specification said "waited 1,024 cycles" in three places.
+     - Minor
+     - The specification (Pipeline, Issue and cost, and the counters in
+       Register ring node and crossing) says 1,023 cycles. The interface
+       says at most one slot in every 1,024 cycles.
+     - ``eco1-bench`` (an urgent operation exactly 2,048 edges after the
+       previous one, across the quarter guard). ``review probe``, second run
+       (urgent operations every 1,024 cycles).
+   * - E11
+     - The committed testbench listed 0x1C as an address with no register
+       and expected status 2, and no run read or cleared it, so
+       ``+test=registers`` failed on the ECO.
+     - Serious (testbench)
+     - None. The bench patch makes 0x1D the first unused address checked,
+       takes the counter checks and clears to 0x1C, and predicts the
+       counter where the bench counts the urgent operations.
+     - ``eco1-bench`` (``+test=registers``), and ``eco1-bench-slots-fails``
+   * - E12
+     - The release note was given three times, in the register table, in
+       the interface and in the specification, and the table row spoke of
+       stage 0, which the interface does not define.
+     - Minor
+     - The note stands once, in the interface (Registers). The row now reads
+       "renumbering operations that took the slot of a waiting header or
+       post", and the specification's paragraph and the note in its
+       Throughput table are gone.
+     - None needed (text only)
+
+The gaps of E7 are these:
+
+* A ``SEED_HI`` or ``SEQUENCE`` write that holds a post first in line costs
+  that post, and the header behind it, up to two slots. No counter records
+  this, and the specification's Throughput table does not list it.
+* Stage-4 waits for a result credit, an event slot or a message ID, and a
+  refused post waiting for an event slot, are not counted. Most come from the
+  neighbours' backpressure, but software cannot tell them from idle cycles.
+* ``RETIRE_CONFLICTS`` counts a cycle even while a reselection also holds
+  stage 4, so ``RESELECTS`` and ``RETIRE_CONFLICTS`` together can count one
+  slot twice (V12, third step).
+* No access reads and clears at once, so events between a read and a later
+  clear are lost unless software takes differences of reads instead.
+
+E9 is the one finding in which the RTL and the text disagreed, and it was
+settled by changing the text. The renumbering cost stays outside the
+requirement's list, which keeps S3 open.

@@ -507,9 +507,32 @@ carries accesses to them.
      - RC
      - 0
      - completions larger than the bytes remaining
+   * - 0x1C
+     - ``RENUMBER_SLOTS``
+     - RC
+     - 0
+     - renumbering operations that took the slot of a waiting header or post
 
-RC counters wrap and are cleared by a write of any value. A read of any other
-address answers status 2 with data 0, and a write there changes nothing.
+RC counters count modulo 2^32 and are cleared by a write of any value. A
+counter takes an event at the third ``clk`` edge, counting as the first the
+edge that ends the cycle of the event. For ``HEADERS`` that is the edge that
+takes the header, and for ``RENUMBER_SLOTS`` the edge at which the operation
+is taken into the pipeline ahead of a header or post that was ready to be
+taken. A read takes the counter as it stands after one ``clk`` edge, and a
+clear acts at one ``clk`` edge, between the node taking the request and
+sending the answer. No access reads and clears at once, so software that must
+see every event should take differences of successive reads, modulo 2^32,
+rather than clear.
+
+A core reset sets every counter to 0, and the first access after the reset
+returns 0 for each counter that has had no event since. A ring reset does not
+stop the counters, and a clear that the node accepted before the ring reset
+acted may still be performed (see Resets). A read of any other address
+answers status 2 with data 0, and a write there changes nothing.
+
+``RENUMBER_SLOTS`` exists from release 1.1. In release 1.0 address 0x1C was
+one of the other addresses, so a read answered status 2 with data 0. Software
+that must run on both can tell them apart by the answer status.
 
 A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
 applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
@@ -692,6 +715,19 @@ Where requests meet
    * - A sequence write into the next quarter with entries live
      - The entries of the counter's old quarter are renumbered into the new
        one, as after a crossing by posts.
+   * - A post that takes the last value of a quarter while the last entry
+       of the quarter before is being renumbered
+     - Placed, or refused with code 2 and matching disabled if the entry
+       still counts in the quarter before when the post is judged. Either
+       way the entry is renumbered again into the new quarter, and it
+       matches as before while matching is enabled.
+   * - A read of a counter that holds N and an event of that counter
+     - The read returns N or N+1, never a mixture of the two.
+   * - A clear of a counter and an event that the counter takes at edge C
+       (see Registers)
+     - A clear at edge C-1 or at edge C keeps the event, which is then the
+       first counted after the clear. A clear at edge C+1 erases it with the
+       older events.
    * - A completion for an ID not in flight, or on the wrong channel
      - Dropped and counted in ``CPL_DROPPED``. No state changes.
    * - A completion larger than the bytes remaining
@@ -717,5 +753,17 @@ wait for a retirement's claim, which adds a cycle for each cycle waited, it
 is contention for the 9-cycle budget. A header's latency is 8 cycles plus one
 for each reselection or stall it meets, so a header that is reselected with
 nothing else in its way takes 9 cycles (see the specification, section
-Reselection). While ``STATUS`` bit 2 is 1, renumbering may take one header slot in every
-1,024 cycles in which headers or posts wait without a gap.
+Reselection).
+
+Renumbering takes at most one header slot in every 1,024 cycles. Its
+operations use free slots. An operation's wait counts every cycle in which it
+is not issued, whether a header or post took the slot or the pipeline was
+stalled. Once it has waited 1,023 cycles, the operation goes ahead of a header
+or post that was ready to be taken into the pipeline, in the next cycle in
+which the pipeline moves. A header offered at the end of a long ``res_ready``
+stall can therefore lose its slot. This happens while ``STATUS`` bit 2 is 1,
+and for up to one more pass of 256 operations (a scan of every set) after it
+falls, because the engine decides whether to start a new pass before the last
+entry's move shows in ``STATUS``. Each slot so taken counts once in
+``RENUMBER_SLOTS``, even if the operation turns out to be wasted. An operation
+that takes a slot no header or post wanted costs nothing and is not counted.

@@ -192,7 +192,7 @@ header to the edge that takes its result with ``res_ready`` high.
 The renumbering engine (see Sequence renumbering) uses the same pipeline for
 its scan and rewrite operations. Stage 0 issues one when no header or post
 can issue, and also lets one go ahead of a waiting header or post once an
-operation has waited 1,024 cycles.
+operation has waited 1,023 cycles (see Issue and cost).
 
 .. list-table::
    :header-rows: 1
@@ -748,22 +748,38 @@ move is counted. The counters stay exact in both cases.
 Issue and cost
 ''''''''''''''
 
-The engine issues an operation when no header or post can issue.
-Once an operation has waited 1,024 cycles it goes first and takes one header
-slot, so the engine gets at least one operation in every 1,024 cycles under
-any load. An idle pipeline takes one a cycle, and a move then takes about 270
-cycles.
+The engine issues an operation when no header or post can issue. Its wait
+counter (``wait_q``) counts every cycle in which the engine requests an
+operation and stage 0 does not issue it, stalled cycles included, and clears
+when an operation issues or the engine has none to request. At 1,023 the
+counter stops and the operation is urgent. It goes first in the next cycle in
+which stage 0 advances, which is the 1,024th cycle of its wait when nothing
+stalls, and takes one header slot. The engine therefore gets at least one
+operation in every 1,024 cycles under any load, and urgent operations are at
+least 1,024 cycles apart. An idle pipeline takes one a cycle, and a move then
+takes about 270 cycles.
 
-A move costs 257 operations. A pass that starts again wastes at most 256
-more. It starts again at most once for each unlink of a kept entry and once
-for the quarter change, so the worst case for one quarter is 1,030 moves and
-1,030 restarts, or about 2,060 x 257 = 529,000 operations. At one in 1,024
-cycles that is 5.4 x 10^8 cycles (0.58 s). The counter needs 2^30 - 2,048
-posts, at least 1.07 x 10^9 cycles at one post a cycle, to reach the next
-quarter, so every move is done before then. Under a full header load the
-engine takes one header slot in 1,024 (0.1%) from the quarter crossing until
-quarter q-1 is empty, at most 529,000 slots for each 2^30 posts. While
-quarter q-1 holds no live entry it takes none.
+A move costs 257 operations. A pass that starts again wastes at most 256 more.
+It starts again at most once for each unlink of a kept entry and once for the
+quarter change, so the worst case for one quarter is 1,030 moves and 1,030
+restarts, or about 2,060 x 257 = 529,000 operations, and the pass after the
+last move (below) adds 256. At one in 1,024 cycles that is 5.4 x 10^8 cycles
+(0.58 s). The counter needs 2^30 - 2,048 posts, at least 1.07 x 10^9 cycles at
+one post a cycle, to reach the next quarter, so every move is done before
+then. Under a full header load the engine takes one header slot in 1,024
+(0.1%) from the quarter crossing until its last pass ends, at most about
+530,000 slots for each 2^30 posts.
+
+The last pass comes after quarter q-1 is empty. The engine tests whether to
+start a pass from the fourth edge after a rewrite issues, once the rewrite has
+left stage 3, while the quarter counters move the entry only at the eighth
+edge. After the last move a new pass therefore starts. It finds nothing but
+still issues its 256 scans, because nothing ends a pass when the count falls
+(``restart`` does not look at it). The rest of a pass in which the last entry
+of quarter q-1 unlinks before it is scanned is issued in the same way. Under a
+full header load these scans take up to 256 more slots after ``STATUS`` bit 2
+has fallen, each counted in ``RENUMBER_SLOTS``. The engine then takes no more
+slots until the counter enters a new quarter.
 
 Sequence-quarter guard
 ''''''''''''''''''''''
@@ -1118,9 +1134,15 @@ stage 2, and ``UNLINKS`` when an unlink is found in any lane. ``RESELECTS``
 counts once each exhaustion that causes a reselection, and
 ``RETIRE_CONFLICTS`` once a cycle in which a matching header at stage 4, or a
 reselected header, waits for a retirement's claim on its bank.
-``CPL_DROPPED`` and ``CPL_ERRORS`` count in the tracker's second step. Every
-increment is registered before the counters' adders, and a clear keeps the
-increment of its own cycle.
+``CPL_DROPPED`` and ``CPL_ERRORS`` count in the tracker's second step.
+``RENUMBER_SLOTS`` counts each cycle in which stage 0 issues an urgent
+renumbering operation (see Issue and cost) while a header or post was ready
+to issue in its place. An operation that takes a free slot is not counted. A
+counted operation stays counted even if its pass then starts again or its
+rewrite writes nothing. This counter is a register of its own
+(``renumber_slots_q``), beside the array of the other counters, with its own
+increment flop. Every increment is registered before the counters' adders,
+and a clear keeps the increment of its own cycle.
 
 Memories
 --------
@@ -1744,8 +1766,9 @@ are lost to the following:
        entry)
      - 1, plus any wait for a bank
    * - Renumbering operation
-     - 1 in 1,024 at most, only while the quarter before the counter's holds
-       live entries (see Sequence renumbering)
+     - 1 in 1,024 at most, while the quarter before the counter's holds live
+       entries and for up to one more pass of 256 operations after (see
+       Sequence renumbering), counted in ``RENUMBER_SLOTS``
    * - Completion
      - 0 (two per cycle on their own paths)
 
