@@ -2,8 +2,8 @@
 """Functional ECO patch between two synthesized netlists of one design.
 
 Pairs the nets of the old and the new netlist by function. Both netlists are
-simulated over the same 32,768 random vectors on ports, register outputs and
-macro outputs (registers pair by name), and nets with equal results are
+simulated over the same 49,152 random vectors on ports, register outputs and
+macro outputs (registers pair by name), a third of them sparse or dense, and nets with equal results are
 taken as one net, or as a net and its complement at the cost of an
 inverter. A register whose input cone reaches a new register counts as
 changed even where the vectors show no difference.
@@ -30,13 +30,14 @@ import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram|fakeregfile)")
 CONSTANTS = {"1'b0": "const0", "1'b1": "const1", "1'h0": "const0", "1'h1": "const1"}
-WIDTH = 32768
+WIDTH = 49152
 MASK = (1 << WIDTH) - 1
 
 # A net that the vectors set to one value nearly everywhere (a wide decode,
 # a counter's terminal count) pairs with no old net: its gate is copied and
 # the walk goes on behind it.
 MINIMUM_ONES = 256
+EXHAUSTIVE_INPUTS = 15
 
 
 def read_directions(lef_files):
@@ -74,7 +75,7 @@ def read_functions(liberty_files):
                 pin = re.match(r"\s*\"?(\w+)", chunk).group(1)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
                 if function and re.search(r"direction\s*:\s*output", chunk):
-                    outputs[pin] = to_python(function.group(1))
+                    outputs[pin] = (to_python(function.group(1)), " ".join(function.group(1).split()))
             functions[cell_match.group(1)] = outputs
     return functions
 
@@ -143,23 +144,27 @@ def read_netlist(path):
     return ports, instances
 
 
-def read_names(path):
-    """Instance and net names of a netlist, without reading its structure."""
-    text = open(path).read()
-    instances = set()
-    for match in re.finditer(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", text, flags=re.M):
-        name = match.group(1)
-        instances.add(name[1:] if name.startswith("\\") else name)
-    nets = set()
-    for match in re.finditer(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\S+?)\s*;", text, flags=re.M):
-        name = match.group(1)
-        nets.add(name[1:] if name.startswith("\\") else name)
-    return instances, nets
+# Vectors by density of ones: 32,768 uniform, then 16,384 sparse or dense,
+# so that wide compares (two fields equal, a counter at its top value),
+# which uniform vectors never make true, are exercised too. A sparse word is
+# the AND of uniform words, a dense one their OR.
+UNIFORM = 32768
+BIASED = [(4096, "and", 5), (4096, "or", 5), (4096, "and", 2), (4096, "or", 2)]
 
 
 def source_word(key, seed):
     digest = hashlib.sha256(f"{seed}:{key}".encode()).digest()
-    return random.Random(digest).getrandbits(WIDTH)
+    generator = random.Random(digest)
+    word = generator.getrandbits(UNIFORM)
+    position = UNIFORM
+    for count, kind, terms in BIASED:
+        part = generator.getrandbits(count)
+        for _ in range(terms - 1):
+            other = generator.getrandbits(count)
+            part = part & other if kind == "and" else part | other
+        word |= part << position
+        position += count
+    return word
 
 
 class Design:
@@ -240,6 +245,56 @@ class Design:
     def is_sequential(self, name):
         return bool(SEQUENTIAL.match(self.instances[name][0]))
 
+    def shape(self, net):
+        """A name for a net's logic that ignores drive strength, threshold
+        voltage and buffers: equal shapes are equal functions."""
+        if not hasattr(self, "shapes"):
+            self.shapes = {"const0": "const0", "const1": "const1"}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.shapes:
+                stack.pop()
+                continue
+            if current not in self.driver or self.is_sequential(self.driver[current][0]):
+                self.shapes[current] = self.source_key(current)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            cell, pins = self.instances[name]
+            inputs = sorted((p, n) for p, n in pins.items() if not self.is_output(cell, p))
+            missing = [n for _, n in inputs if n not in self.shapes]
+            if missing:
+                stack.extend(missing)
+                continue
+            text = self.functions[cell][pin][1]
+            if text == "A" and len(inputs) == 1:
+                self.shapes[current] = self.shapes[inputs[0][1]]
+            else:
+                key = text + "|" + ",".join(f"{p}={self.shapes[n]}" for p, n in inputs)
+                self.shapes[current] = "gate:" + hashlib.sha1(key.encode()).hexdigest()
+            stack.pop()
+        return self.shapes[net]
+
+    def fanout_nets(self, sources):
+        """Nets that the outputs of the given registers reach through gates."""
+        nets = set()
+        stack = []
+        for name in sources:
+            cell, pins = self.instances[name]
+            stack.extend(net for pin, net in pins.items() if self.is_output(cell, pin))
+        while stack:
+            net = stack.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            for load, pin in self.loads.get(net, []):
+                if self.is_sequential(load):
+                    continue
+                cell, pins = self.instances[load]
+                stack.extend(n for p, n in pins.items() if self.is_output(cell, p))
+        return nets
+
     def fanout_registers(self, sources):
         """Registers whose input cones reach the outputs of the given ones."""
         found = set()
@@ -287,7 +342,7 @@ class Design:
             if function is None:
                 raise SystemExit(f"eco_cones.py: no function for {cell}/{pin}")
             values = {p: self.value[n] for p, n in inputs.items()}
-            self.value[current] = eval(function, {"M": MASK}, {"v": values}) & MASK
+            self.value[current] = eval(function[0], {"M": MASK}, {"v": values}) & MASK
             stack.pop()
         return self.value[net]
 
@@ -337,38 +392,32 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
-    parser.add_argument("--layout-netlist", required=True, help="the 1.0 layout's netlist, for the names it still has")
+    parser.add_argument("--layout-netlist", required=True, help="the 1.0 layout's netlist, whose nets the patch uses")
     parser.add_argument("--tcl", help="the patch as Tcl lists for the layout script")
     parser.add_argument("--seed", default="1")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
     functions = read_functions(args.liberty)
-    old = Design(args.old, directions, functions, args.seed)
+    synthesized = Design(args.old, directions, functions, args.seed)
     new = Design(args.new, directions, functions, args.seed)
 
-    # Old nets by their simulated words, a driven net ahead of a port. Only
-    # nets that the 1.0 layout still has can be partners, because repair may
-    # have removed or merged the synthesized gate that drove a net.
-    layout_instances, layout_nets = read_names(args.layout_netlist)
-
-    def in_layout(net):
-        if net in old.driver:
-            return old.driver[net][0] in layout_instances or net in layout_nets
-        return net in layout_nets or net in old.ports
-
-    old_by_value = {}
+    # Partners come from the 1.0 layout's own netlist. Its repair kept
+    # instance and net names but moved loads and inverted some nets, so a
+    # name of the synthesized netlist does not name the same function there.
+    old = Design(args.layout_netlist, directions, functions, args.seed)
+    old_by_value = collections.defaultdict(list)
     for net in old.driver:
         name, _ = old.driver[net]
-        if not old.is_sequential(name) and in_layout(net):
-            old_by_value.setdefault(old.value[net], net)
+        if not old.is_sequential(name):
+            old_by_value[old.value[net]].append(net)
     for net in old.ports:
-        if old.ports[net] == "input" and in_layout(net):
+        if old.ports[net] == "input":
             old.evaluate(net)
-            old_by_value.setdefault(old.value[net], net)
+            old_by_value[old.value[net]].append(net)
 
-    # Registers: added, changed
-    old_registers = {n for n in old.instances if old.is_sequential(n)}
+    # Registers: added, and changed against 1.0's synthesized netlist
+    old_registers = {n for n in synthesized.instances if synthesized.is_sequential(n)}
     new_registers = {n for n in new.instances if new.is_sequential(n)}
     added = sorted(new_registers - old_registers)
     removed = sorted(old_registers - new_registers)
@@ -378,19 +427,54 @@ def main():
     changed = []
     for name in sorted(new_registers & old_registers):
         new_cell, new_pins = new.instances[name]
-        old_cell, old_pins = old.instances[name]
+        old_cell, old_pins = synthesized.instances[name]
         for pin, net in new_pins.items():
             if new.is_output(new_cell, pin):
                 continue
-            if pin not in old_pins or old.evaluate(old_pins[pin]) != new.evaluate(net) or name in reaches_new:
+            if pin not in old_pins or synthesized.evaluate(old_pins[pin]) != new.evaluate(net) or name in reaches_new:
                 changed.append(name)
                 break
 
     # New gates: back from the inputs of added and changed registers to nets
     # that the old netlist has
+    # A net behind a new register has no partner, whatever the vectors show
+    behind_new = new.fanout_nets(added)
+
+    # Equal vectors only propose a partner. It is taken if both nets have
+    # the same shape, or if their functions agree on every assignment of
+    # their inputs, for up to 15 inputs; else the gate is copied. Vectors
+    # alone once paired nets that differ only when a 10-bit wait count is
+    # full and everything else is 0.
+    exhaustive = [sum(1 << lane for lane in range(WIDTH) if lane >> bit & 1) for bit in range(EXHAUSTIVE_INPUTS)]
+
+    def proved(new_net, old_net, invert):
+        if not invert and new.shape(new_net) == old.shape(old_net):
+            return True
+        keys = sorted(new.support([new_net]) | old.support([old_net]))
+        if len(keys) > EXHAUSTIVE_INPUTS:
+            return False
+        overrides = {key: exhaustive[index] for index, key in enumerate(keys)}
+        words = []
+        for design, net in ((new, new_net), (old, old_net)):
+            copy = object.__new__(Design)
+            copy.__dict__.update(design.__dict__)
+            copy.value = {"const0": 0, "const1": MASK}
+            copy.overrides = overrides
+            words.append(copy.evaluate(net))
+        return words[0] == words[1] ^ (MASK if invert else 0)
+
+    partners = {}
+
     def partner(net):
+        if net not in partners:
+            partners[net] = find_partner(net)
+        return partners[net]
+
+    def find_partner(net):
         if net in ("const0", "const1"):
             return {"const": int(net == "const1")}
+        if net in behind_new:
+            return None
         value = new.evaluate(net)
         if net in new.driver:
             name, pin = new.driver[net]
@@ -403,17 +487,18 @@ def main():
         if not MINIMUM_ONES <= bin(value).count("1") <= WIDTH - MINIMUM_ONES:
             return None
         for word, invert in ((value, False), (value ^ MASK, True)):
-            if word not in old_by_value:
-                continue
-            old_net = old_by_value[word]
-            if old_net in old.driver:
-                driver, pin = old.driver[old_net]
-                found = {"old_driver": driver, "pin": pin, "old_net": old_net}
-            else:
-                found = {"port": old_net}
-            if invert:
-                found["invert"] = True
-            return found
+            candidates = sorted(old_by_value.get(word, []), key=lambda old_net: old.shape(old_net) != new.shape(net))
+            for old_net in candidates[:8]:
+                if not proved(net, old_net, invert):
+                    continue
+                if old_net in old.driver:
+                    driver, pin = old.driver[old_net]
+                    found = {"old_driver": driver, "pin": pin, "old_net": old_net}
+                else:
+                    found = {"port": old_net}
+                if invert:
+                    found["invert"] = True
+                return found
         return None
 
     new_gates = set()
@@ -664,7 +749,7 @@ def main():
         for pin, net in sorted(pins.items()):
             if new.is_output(cell, pin):
                 continue
-            if pin not in old_pins or old.evaluate(old_pins[pin]) != new.evaluate(net):
+            if pin not in old_pins or old.evaluate(old_pins[pin]) != new.evaluate(net) or net in behind_new:
                 rewired.append({"instance": name, "pin": pin, "to": connection(net)})
 
     # Complement partners get one inverter each
@@ -691,7 +776,8 @@ def main():
 
     counts = collections.Counter(new.instances[g][0] for g in new_gates)
     lines = [
-        f"old netlist: {len(old.instances)} cells, {len(old_registers)} registers",
+        f"1.0 synthesized netlist: {len(synthesized.instances)} cells, {len(old_registers)} registers",
+        f"1.0 layout netlist: {len(old.instances)} cells",
         f"new netlist: {len(new.instances)} cells, {len(new_registers)} registers",
         f"registers added {len(added)}, changed {len(changed)}; new gates {len(new_gates)}"
         f" and {len(cells) - len(new_gates) - len(added)} select cells; rewired pins {len(rewired)}",
