@@ -128,3 +128,59 @@ Not run
 commit 17c4e34 ran ``.ci/run`` with an empty ``HOME`` and passed in 12 min
 27 s. The SRAM paths are timed on typical-only views, so every
 figure through an SRAM stays an estimate.
+
+Release 1.0.1
+-------------
+
+A clean-clone ``make signoff`` of commit 23d9333, on another machine with
+the same tools (sign-off 1.6d, Verilator 5.046), gave every figure of the
+README and 27 passing groups, but the ``coverage`` group failed::
+
+    error run: run test=latency of mle_tb does not pass:
+      %Error: tb/mle_ref_pkg.sv:982: Null pointer dereferenced
+
+The same build of 17c4e34 failed the same way there, at line 983. The line is
+``if (winner == null || !winner.exhaustion_open)`` in the reference model.
+In the line-coverage build the simulator writes it as
+``(VlNull{} == winner) | (~ VL_NULL_CHECK(winner, ...)->exhaustion_open)``,
+so both sides are evaluated and a header that finds no winner stops the run.
+The ordinary bench build keeps the short circuit, which is why ``bench``
+passed. (The ``lock`` group failed in that run too, only on a locked file
+that the project did not have yet.)
+
+Here, the coverage group of 17c4e34 passed on a clean clone (``signoff run
+signoff/mle.toml --only coverage,bench``, run ``coverage_17c4e34``), although
+its generated code has the same form at line 983. We did not find why the
+two machines differ. The pattern is unsafe either way, so the reference model
+and the bench were searched for every handle that can be null and is read in
+the same expression that tests it. There were four: the two winner searches,
+the exhaustion loop and ``drop_message``. Each now tests the handle in an
+``if`` of its own (commit 695c6e2). No other file of ``tb/`` tests a handle
+against null.
+
+Release 1.0.1 is commit 695c6e2, tagged ``v1.0.1``. It changes only the
+reference model; the RTL, the constraints, the flow and the layout are those
+of 1.0. ``make signoff`` on a clean clone of it (run ``release_1_0_1``, the
+lock of that day copied in) rebuilt the layout, whose final DEF equals run
+release_1_0's apart from its header, and ended in SIGNOFF PASS with the same
+29 groups, ``coverage`` and ``bench`` among them, and the same figures::
+
+    PASS  lock, placement, size, structure, design, grid, bench, macros,
+          crossings, equiv, coverage, parasitics, electrical, slack, corners,
+          lvs, gatesim, rtl, drc, mutants, routing, power, ir, exceptions,
+          clocks, constrained, sdc, goals, record
+    N/A   frozen, rebuilt, antenna, levels, faults
+    figures: ... power_mw=146.52 period_ns=1.067 setup_slack_ns=0.050769
+      hold_slack_ns=0.007813 ...
+    SIGNOFF PASS mle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    PASS: every rail and every clock buffer within its limit
+    VIEWS CHECK PASS: 0 faults
+    SCAN SHIFT PASS
+    Elapsed (wall clock) time: 1:33:06
+    make signoff exit 0
+
+Every own check passed as in run release_1_0 (clock-drop, ir-maps,
+power-report and its spoiled copies, views-check and its spoiled copy,
+clock-report with clk insertion 282.6 ps and skew 43.7 ps, and its
+untreed layout, scan-shift through all 8 chains and its broken netlists).
