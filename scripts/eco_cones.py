@@ -468,7 +468,8 @@ def main():
     def partner(net):
         if net not in partners:
             partners[net] = find_partner(net)
-        return partners[net]
+        found = partners[net]
+        return dict(found) if found is not None else None
 
     def find_partner(net):
         if net in ("const0", "const1"):
