@@ -125,8 +125,14 @@ eco1-check-floorplan: $(ECO1_RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_eco1 \
 	  CHECK_DB=$(ECO1_RESULTS)/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
+# The committed feed points name the 1.0 DEF in their first line, so the
+# comparison starts at the second
 eco1-check-bumps: $(ECO1_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-bumps check-bumps-fails BUMP_DEF=$(ECO1_RESULTS)/6_final.def BUMP_DIR=$(ECO1)/bumps
+	mkdir -p $(ECO1)/bumps
+	$(PYTHON) flow/ir/bumps.py $(ECO1_RESULTS)/6_final.def $(ECO1)/bumps/mle_sources.toml
+	@diff -u <(tail -n +2 flow/ir/mle_sources.toml) <(tail -n +2 $(ECO1)/bumps/mle_sources.toml) > $(ECO1)/bumps/sources.diff \
+	  || (head -20 $(ECO1)/bumps/sources.diff; echo "eco1-check-bumps: the ECO layout's feed points differ from 1.0's"; exit 1)
+	@echo "eco1-check-bumps: the ECO layout's feed points equal 1.0's"
 
 eco1-slvt: $(ECO1_RESULTS)/6_final.v
 	$(PYTHON) scripts/slvt_share.py $(ECO1_SYNTH) $(ECO1_RESULTS)/6_final.v | tee $(ECO1)/slvt.txt
