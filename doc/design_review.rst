@@ -607,11 +607,16 @@ sign-off are among the runs named here.
      - Minor
      - The interface (Registers) gives the edge rule, and a row of Where
        requests meet gives all three cases.
-     - ``eco1-bench`` (a clear then a read of 0, and a clear placed on an
-       urgent operation, which must read 0 or 1). The exact edge is argued
-       from the RTL only, because the ports do not show the ``clk`` edge at
-       which a ring write lands. A copy whose clear drops the increment of
-       its own edge was run by hand through ``+test=registers`` and passed.
+     - ``eco1-bench`` and ``eco1-bench-clear-lost-fails``. The bench first
+       finds the ``clk`` edge at which a ring write clears, with clears and
+       reads of ``HEADERS`` against single headers at both ends of a 15 ps
+       window of the clock phase, and checks the C-1, C and C+1 rule on
+       ``HEADERS``. It then places clears of ``RENUMBER_SLOTS`` at C-1, C and
+       C+1 of urgent operations and requires 1, 1 and 0. A copy whose clear
+       drops the increment of its own edge passed the first form of the bench
+       and fails this one, as must a copy of the counter array that does the
+       same. The check assumes that reads and writes cross into the core
+       alike, as they do in ``mle_regs``.
    * - E3
      - A ring reset while a clear of the counter is open may still clear it,
        because an access that has launched crosses whatever the ring reset

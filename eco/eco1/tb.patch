@@ -106,10 +106,45 @@ index 50ecf4f..bcdc607 100644
            if (is_counter(address))
              return counter[address - REG_HEADERS];
 diff --git a/tb/mle_tb.sv b/tb/mle_tb.sv
-index e2f9a8f..d2a4d21 100644
+index e2f9a8f..72a4732 100644
 --- a/tb/mle_tb.sv
 +++ b/tb/mle_tb.sv
-@@ -114,6 +114,10 @@ module mle_tb;
+@@ -65,6 +65,9 @@ module mle_tb;
+   );
+ 
+   // Core clock from +period_ns, ring clock at 10 ns with an offset
++  localparam real CORE_START_NS = 0.25;
++  localparam real RING_START_NS = 3.3;
++  localparam real RING_PERIOD_NS = 10.0;
+   real period_ns = 1.067;
+   real high_ns = 0.533;
+   real low_ns = 0.534;
+@@ -74,7 +77,7 @@ module mle_tb;
+       period_ns = 1.067;
+     high_ns = $floor(period_ns * 500.0) / 1000.0;
+     low_ns = $floor((period_ns - high_ns) * 1000.0 + 0.5) / 1000.0;
+-    #0.25;
++    #(CORE_START_NS);
+     forever begin
+       clk = 1;
+       #(high_ns);
+@@ -84,12 +87,12 @@ module mle_tb;
+   end
+ 
+   initial begin
+-    #3.3;
++    #(RING_START_NS);
+     forever begin
+       ring_clk = 1;
+-      #5.0;
++      #(RING_PERIOD_NS / 2);
+       ring_clk = 0;
+-      #5.0;
++      #(RING_PERIOD_NS / 2);
+     end
+   end
+ 
+@@ -114,6 +117,10 @@ module mle_tb;
    longint last_post_cycle = -100;
    ref_entry last_post_entry;
  
@@ -120,7 +155,17 @@ index e2f9a8f..d2a4d21 100644
    // Reset tracking, for judging outputs only once reset has acted
    bit core_reset_acted = 0;
    bit ring_reset_acted = 0;
-@@ -259,6 +263,8 @@ module mle_tb;
+@@ -142,6 +149,9 @@ module mle_tb;
+   post_item_t post_items[$];
+   int gap_percent = 0;
+ 
++  // Edges at which no header is offered, whatever is queued
++  longint header_gaps[$];
++
+   // Ready policies
+   localparam int READY_ON = 0;
+   localparam int READY_RANDOM = 1;
+@@ -259,6 +269,8 @@ module mle_tb;
    task automatic observe();
      if (verbose)
        trace();
@@ -129,8 +174,22 @@ index e2f9a8f..d2a4d21 100644
      if (hdr_valid && hdr_ready) begin
        if (virus_on && model.headers_taken == virus_first_header)
          virus_t0 = cycle;
+@@ -318,7 +330,12 @@ module mle_tb;
+ 
+     // Headers
+     if (!hdr_valid || hdr_ready === 1'b1) begin
+-      if (header_items.size() > 0 && header_items[0].gap > 0) begin
++      while (header_gaps.size() > 0 && header_gaps[0] <= cycle)
++        void'(header_gaps.pop_front());
++      if (header_gaps.size() > 0 && header_gaps[0] == cycle + 1) begin
++        void'(header_gaps.pop_front());
++        hdr_valid <= 0;
++      end else if (header_items.size() > 0 && header_items[0].gap > 0) begin
+         header_items[0].gap--;
+         hdr_valid <= 0;
+       end else if (header_items.size() > 0) begin
 diff --git a/tb/mle_tb_tests.svh b/tb/mle_tb_tests.svh
-index 8357b16..2fa6215 100644
+index 8357b16..e721aeb 100644
 --- a/tb/mle_tb_tests.svh
 +++ b/tb/mle_tb_tests.svh
 @@ -223,7 +223,7 @@
@@ -151,7 +210,25 @@ index 8357b16..2fa6215 100644
          reg_write(address, stimulus_rng.next());
      endtask
  
-@@ -3098,7 +3098,360 @@
+@@ -2518,7 +2518,7 @@
+       forever begin
+         @(posedge clk);
+         #(period_ns * 0.3);
+-        phase = $realtime - 3.3 - 10.0 * $floor(($realtime - 3.3) / 10.0);
++        phase = $realtime - RING_START_NS - RING_PERIOD_NS * $floor(($realtime - RING_START_NS) / RING_PERIOD_NS);
+         if (phase > 0.2 && phase < 9.4)
+           break;
+       end
+@@ -2996,7 +2996,7 @@
+       core_period = high_ns + low_ns;
+       forever begin
+         @(posedge ring_clk);
+-        phase = ($realtime - 0.25) - $floor(($realtime - 0.25) / core_period) * core_period;
++        phase = ($realtime - CORE_START_NS) - $floor(($realtime - CORE_START_NS) / core_period) * core_period;
+         if (phase >= 0.3 && phase < 0.75)
+           break;
+       end
+@@ -3098,7 +3098,578 @@
          fail("the posts around the update did not meet both outcomes");
      endtask
  
@@ -166,6 +243,9 @@ index 8357b16..2fa6215 100644
 +    longint count_posts;
 +    bit [31:0] count_reselects;
 +    int forced_given;
++
++    // Edges from the first header after a pause to the next forced operation
++    int forced_lead;
 +
 +    task stream_feed();
 +      while (streaming) begin
@@ -283,13 +363,226 @@ index 8357b16..2fa6215 100644
 +               edge_lost - sent, answered - edge_lost, value);
 +    endtask
 +
++    // Timed ring accesses
++    function longint core_period_ps();
++      return longint'(high_ns * 1000.0) + longint'(low_ns * 1000.0);
++    endfunction
++
++    function longint ring_edge_ps(longint ring_edge);
++      return longint'(RING_START_NS * 1000.0) + (ring_edge - 1) * longint'(RING_PERIOD_NS * 1000.0);
++    endfunction
++
++    // Core edges up to a ring edge, and the time from the last of them to the ring edge
++    function longint core_edges_at(longint ring_edge);
++      return (ring_edge_ps(ring_edge) - longint'(CORE_START_NS * 1000.0)) / core_period_ps() + 1;
++    endfunction
++
++    function longint core_phase_ps(longint ring_edge);
++      return (ring_edge_ps(ring_edge) - longint'(CORE_START_NS * 1000.0)) % core_period_ps();
++    endfunction
++
++    // A request that the ring master drives at the given ring edge
++    task ring_send_at(longint ring_edge, bit [47:0] word);
++      while (ring_cycle < ring_edge - 1)
++        @(negedge ring_clk);
++      if (ring_cycle != ring_edge - 1 || ring_words.size() != 0)
++        fail($sformatf("ring edge %0d passed before its request could be queued", ring_edge));
++      ring_send(word);
++    endtask
++
++    task ring_answer(input string what, input bit write, output bit [31:0] value);
++      bit [47:0] answer;
++      bit found;
++      ring_wait_answer(answer, found, 64);
++      if (!found || answer[45:40] != RING_DONE || answer[46] != write || (write && answer[31:0] != 0))
++        fail($sformatf("%s answered %h", what, answer));
++      value = answer[31:0];
++    endtask
++
++    function int headers_from(longint edge_from);
++      int count;
++      count = 0;
++      for (int i = header_cycles.size() - 1; i >= 0 && header_cycles[i] >= edge_from; i--)
++        count++;
++      return count;
++    endfunction
++
++    // Edge at which a counter access splits the headers before header_cycles[index] from that one on. A slot
++    // left empty right before it would leave the edge open by one, which gives -1.
++    function longint split_edge(int index);
++      if (index < 1 || index >= header_cycles.size() || header_cycles[index - 1] != header_cycles[index] - 1)
++        return -1;
++      return header_cycles[index] + 2;
++    endfunction
++
++    // A clear of HEADERS, a read at the next step and a read in a pause of the stream. Whatever the edge of
++    // the last read, it holds every header kept by the clear, which gives the clear's edge, and the read in
++    // the stream gives its own from there. The pause leaves 16 edges either way around the 32 that the
++    // crossing takes now.
++    task clear_and_read(input longint clear_at, input longint read_at, input longint quiet_at,
++                        output longint clear_lead, output longint read_lead);
++      bit [31:0] cleared;
++      bit [31:0] read_value;
++      bit [31:0] quiet_value;
++      longint pause_first;
++      longint pause_last;
++      longint clear_edge;
++      longint read_edge;
++      longint due;
++      int kept_first;
++      string fates[3];
++      clear_lead = -1;
++      read_lead = -1;
++      pause_first = core_edges_at(quiet_at) + 16;
++      pause_last = core_edges_at(quiet_at) + 48;
++      for (longint gap = pause_first; gap <= pause_last; gap++)
++        header_gaps.push_back(gap);
++      ring_send_at(clear_at, make_ring_request(1, REG_HEADERS, 32'(clear_at)));
++      ring_answer("clear of HEADERS", 1, cleared);
++      ring_send_at(read_at, make_ring_request(0, REG_HEADERS, 0));
++      ring_answer("read of HEADERS", 0, read_value);
++      ring_send_at(quiet_at, make_ring_request(0, REG_HEADERS, 0));
++      ring_answer("read of HEADERS in a pause", 0, quiet_value);
++      model.counter[0] = quiet_value + headers_from(pause_last);
++
++      // Edges from the headers kept
++      kept_first = header_cycles.size() - headers_from(pause_last) - int'(quiet_value);
++      clear_edge = split_edge(kept_first);
++      read_edge = split_edge(kept_first + int'(read_value));
++      if (clear_edge < 0 || read_edge < 0) begin
++        fail($sformatf("clear of HEADERS from ring edge %0d and reads of %0d and %0d: no edge found with a header on each side",
++                       clear_at, read_value, quiet_value));
++        return;
++      end
++      clear_lead = clear_edge - core_edges_at(clear_at);
++      read_lead = read_edge - core_edges_at(read_at);
++      if (core_edges_at(quiet_at) + read_lead < pause_first + 2 || core_edges_at(quiet_at) + read_lead > pause_last + 3
++          || headers_from(pause_first) != headers_from(pause_last + 1))
++        fail($sformatf("read of HEADERS from ring edge %0d takes its count outside the pause from edge %0d to %0d", quiet_at,
++                       pause_first, pause_last));
++
++      // A clear at C-1, C and C+1 of a header's event
++      due = core_edges_at(clear_at) + read_lead;
++      for (int i = 0; i < 3; i++)
++        fates[i] = due + 1 - i >= clear_edge ? "keeps" : "erases";
++      $display("HEADERS read from ring edge %0d, core phase %0d ps: returns the count after edge %0d, %0d core edges after the ring edge",
++               read_at, core_phase_ps(read_at), read_edge - 1, read_lead - 1);
++      $display("HEADERS clear from ring edge %0d, core phase %0d ps: acts at edge %0d, %0d core edges after the ring edge; a clear at C-1, C and C+1 of a header's event %s, %s, %s it",
++               clear_at, core_phase_ps(clear_at), clear_edge, clear_lead, fates[0], fates[1], fates[2]);
++      if (clear_lead != read_lead)
++        fail($sformatf("HEADERS cleared at edge %0d, though a read from the same phase returns the count after edge %0d: a clear at C-1, C and C+1 of a header's event %s, %s, %s it, expected keeps, keeps, erases",
++                       clear_edge, due - 1, fates[0], fates[1], fates[2]));
++    endtask
++
++    // A clear of RENUMBER_SLOTS at a ring edge, at the given offset from the edge C that counts a forced
++    // operation. The operation takes its slot at edge C-2, and as the header skid buffer's ready is a
++    // register, the port refuses a header at C-1. The caller queues the header gap that places the
++    // operation, and no other can be counted before the read.
++    task timed_clear_slots(input longint ring_edge, input longint lead, input int offset);
++      bit [31:0] value;
++      bit [31:0] expected;
++      longint due;
++      longint lost;
++      int losses;
++      int forced;
++      int reselected;
++      bit placed;
++      string name;
++      name = offset < 0 ? "C-1" : offset > 0 ? "C+1" : "C";
++      due = core_edges_at(ring_edge) + lead;
++      lost = due - offset - 1;
++      losses = slot_losses.size();
++      ring_send_at(ring_edge, make_ring_request(1, REG_RENUMBER_SLOTS, 32'(ring_edge)));
++      ring_answer("clear of RENUMBER_SLOTS", 1, value);
++      placed = slot_losses.size() == losses + 1 && slot_losses[losses] == lost;
++      if (!placed)
++        fail($sformatf("clear at %s: header refused for the forced operation at edge %0d, but %0d refused since (first at %0d)",
++                       name, lost, slot_losses.size() - losses,
++                       slot_losses.size() > losses ? slot_losses[losses] : -1));
++      reg_peek(REG_RENUMBER_SLOTS, value);
++      expected = offset > 0 ? 0 : 1;
++      if (placed && value != expected)
++        fail($sformatf("RENUMBER_SLOTS cleared at %s (edge %0d) of a forced operation, header refused at edge %0d: reads %0d, expected %0d",
++                       name, due, lost, value, expected));
++      count_forced(forced, reselected);
++      model.counter[REG_RENUMBER_SLOTS - REG_HEADERS] = value;
++      $display("RENUMBER_SLOTS cleared at %s (edge %0d) of a forced operation, header refused at edge %0d: reads %0d",
++               name, due, lost, value);
++    endtask
++
++    // Clears on exact edges
++    // An access that the ring master drives at a ring edge acts a fixed number of core edges later for a
++    // given core phase at that edge, as both clocks run free. Over the window the phase moves by 1 ps a
++    // step, so that number can change at most once, and the measurements at the two ends would differ.
++    // HEADERS gives the number for clears and reads. A read returns the count as it stood after one edge,
++    // and the node hands reads and writes to the core alike, so a clear from the same phase must act at the
++    // next edge. The clears of RENUMBER_SLOTS then land at C-1, C and C+1 of forced operations placed by
++    // header gaps. The pauses are kept short because every free slot moves the engine's pass on.
++    task clear_edges(output longint loss);
++      longint period;
++      longint drift;
++      longint first;
++      longint edges[16];
++      longint clear_lead;
++      longint read_lead;
++      longint clear_end;
++      longint read_end;
++      int step;
++      int offsets[3] = '{-1, 0, 1};
++      int slot_steps[3] = '{5, 8, 11};
++
++      // Ring cycles between accesses
++      period = core_period_ps();
++      step = 0;
++      for (int cycles = 40; cycles < 4000 && step == 0; cycles++) begin
++        drift = (cycles * longint'(RING_PERIOD_NS * 1000.0)) % period;
++        if (drift <= 1 || drift >= period - 1)
++          step = cycles;
++      end
++      if (step == 0) begin
++        fail("clear edges: no step of 40 to 4,000 ring cycles keeps the core phase within 1 ps");
++        next_loss(cycle, loss, "clear edges");
++        return;
++      end
++
++      // Window in the first half of the core period, with no forced operation before the first pause
++      header_gaps.push_back(cycle + 4);
++      first = ring_cycle + 8;
++      while (core_phase_ps(first) < period / 4 || core_phase_ps(first) > period / 2)
++        first++;
++      foreach (edges[k])
++        edges[k] = first + k * step;
++      $display("clear edges: ring edges %0d to %0d, %0d apart, core phase %0d ps to %0d ps", edges[0], edges[15],
++               step, core_phase_ps(edges[0]), core_phase_ps(edges[15]));
++
++      clear_and_read(edges[0], edges[1], edges[2], clear_lead, read_lead);
++      if (clear_lead < 0 || read_lead < 0) begin
++        next_loss(cycle, loss, "clear edges");
++        return;
++      end
++
++      // A gap in the stream puts off the next forced operation to a fixed distance after it
++      foreach (slot_steps[i])
++        header_gaps.push_back(core_edges_at(edges[slot_steps[i]]) + clear_lead - offsets[i] - 1 - forced_lead - 1);
++      foreach (slot_steps[i])
++        timed_clear_slots(edges[slot_steps[i]], clear_lead, offsets[i]);
++
++      // The other end of the window
++      clear_and_read(edges[13], edges[14], edges[15], clear_end, read_end);
++      if (clear_end != clear_lead || read_end != read_lead)
++        fail($sformatf("clear edges: clears act %0d and %0d core edges after their ring edges at the two ends of the window, reads %0d and %0d",
++                       clear_lead, clear_end, read_lead, read_end));
++      next_loss(cycle, loss, "after the clear edges");
++    endtask
++
 +    // RENUMBER_SLOTS against the bench's own count of forced operations. O and K live in quarter 0 when K's
 +    // post carries the counter into quarter 1 under the stream, so the engine gets a slot only by the 1,024-cycle
 +    // rule. K, in way 0 of set 0, is the entry that the first scan keeps, and it unlinks right after that scan.
-+    // Then come a pause in the stream, posts and reselection holds placed on forced operations, clears whose
-+    // crossing a forced operation falls in, and posts refused by the quarter guard while M, posted in quarter 1,
-+    // keeps the engine busy. Once M and O have unlinked no slot is taken. Last, a ring reset leaves the counter
-+    // and a core reset clears it, each seen by the first read that the node takes after it.
++    // Then come a pause in the stream, clears on exact edges around forced operations, posts and reselection
++    // holds placed on forced operations, clears whose crossing a forced operation falls in, and posts refused
++    // by the quarter guard while M, posted in quarter 1, keeps the engine busy. Once M and O have unlinked no
++    // slot is taken. Last, a ring reset leaves the counter and a core reset clears it, each seen by the first
++    // read that the node takes after it.
 +    task renumber_slots();
 +      bit [63:0] kept;
 +      bit [63:0] old;
@@ -371,7 +664,9 @@ index 8357b16..2fa6215 100644
 +      if (loss < edge_taken + 1024)
 +        fail($sformatf("forced operation at edge %0d, less than 1,024 cycles after a pause ended at %0d", loss,
 +                       edge_taken));
++      forced_lead = int'(loss - edge_taken);
 +      check_slots("after a pause");
++      clear_edges(loss);
 +
 +      // Each round: four posts on one forced operation and the entries' eight headers behind it, then posts
 +      // and eight headers whose reselection hold falls on the next, then a clear on the one after. A post
@@ -513,7 +808,7 @@ index 8357b16..2fa6215 100644
      task test_registers();
        bit [31:0] value;
        bit [5:0] status;
-@@ -3108,7 +3461,7 @@
+@@ -3108,7 +3679,7 @@
        bit [63:0] old_seed;
        int refused;
        bit [31:0] patterns[2] = '{32'hA5A5_A5A5, 32'h5A5A_5A5A};
@@ -522,7 +817,7 @@ index 8357b16..2fa6215 100644
        watchdog_ns = 150000.0;
        quiet_settings();
        check_registers();
-@@ -3187,11 +3540,11 @@
+@@ -3187,11 +3758,11 @@
        drain("refusal");
        reg_write(REG_CONTROL, 1);
        check_registers();
@@ -536,7 +831,7 @@ index 8357b16..2fa6215 100644
          reg_check(address);
  
        // A second request before the first is answered is busy
-@@ -3321,6 +3674,9 @@
+@@ -3321,6 +3892,9 @@
        if (ring_pass_expected.size() != 0)
          fail($sformatf("%0d ring words were not passed on", ring_pass_expected.size()));
        $display("ring words pass in %0d ring cycles", ring_pass_latency);
