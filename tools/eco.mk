@@ -14,7 +14,7 @@ ECO1_SYNTH = $(ECO1)/synth/mle.v
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)
 ECO1_LEFS = $(wordlist 2,99,$(SCAN_LEFS))
 
-.PHONY: eco1 eco1-patch eco1-synth eco1-bench eco1-bench-poppy eco1-bench-slots-fails eco1-record
+.PHONY: eco1 eco1-patch eco1-synth eco1-bench eco1-bench-poppy eco1-bench-slots-fails eco1-bench-clear-lost-fails
 
 # Patched copies
 $(STAMPS)/eco1_patch.sha: FORCE
@@ -59,6 +59,26 @@ eco1-bench-slots-fails: eco1-patch
 	grep -v '^- ' $(SLOTS_DIR)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
 	grep "ERROR.*after a pause: RENUMBER_SLOTS reads" $(SLOTS_DIR)/run.log
 	@echo "eco1-bench-slots-fails: the broken counter fails the exact count as it must"
+
+# A copy of the patched RTL whose clear of RENUMBER_SLOTS drops the increment
+# that lands at its own edge (tests/cases/renumber_slots_clear_lost.sed) must
+# fail test=registers on the clear placed at C of a forced operation. The
+# bench ends such a run normally, so its verdict is read from the log.
+CLEAR_LOST_DIR = $(ECO1)/slots_clear_lost
+CLEAR_LOST_RTL = $(addprefix $(CLEAR_LOST_DIR)/,$(BENCH_RTL))
+
+eco1-bench-clear-lost-fails: eco1-patch
+	rm -rf $(CLEAR_LOST_DIR)
+	mkdir -p $(CLEAR_LOST_DIR)/rtl/macros
+	for file in $(BENCH_RTL); do cp $(ECO1)/$$file $(CLEAR_LOST_DIR)/$$file || exit 1; done
+	sed -f tests/cases/renumber_slots_clear_lost.sed $(ECO1)/rtl/mle_regs.sv > $(CLEAR_LOST_DIR)/rtl/mle_regs.sv
+	! cmp -s $(ECO1)/rtl/mle_regs.sv $(CLEAR_LOST_DIR)/rtl/mle_regs.sv
+	$(ECO1_BENCH) bench-run BENCH_DIR=$(CLEAR_LOST_DIR)/tb BENCH_RTL="$(CLEAR_LOST_RTL)" RUN=test=registers \
+	  > $(CLEAR_LOST_DIR)/run.log 2>&1 || true
+	grep -v '^- ' $(CLEAR_LOST_DIR)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
+	grep "ERROR.*RENUMBER_SLOTS cleared at C (edge [0-9]*) of a forced operation, header refused at edge [0-9]*: reads 0, expected 1" \
+	  $(CLEAR_LOST_DIR)/run.log
+	@echo "eco1-bench-clear-lost-fails: the counter that drops the increment of its clear's edge fails as it must"
 
 # Synthesis of the patched RTL with 1.0's settings
 $(STAMPS)/eco1_synth.sha: $(ECO1)/rtl/mle.sv FORCE
