@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci ci-signoff signoff-base synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff ci-function signoff-base synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -139,11 +139,12 @@ CHECK_CORES = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
 
-# The function groups judge release 1.1's patched RTL and bench. The 1.0
-# bench runs too, and the broken counter copy must fail.
+# The function groups judge release 1.1's patched RTL and bench, and both
+# broken counter copies must fail beside them.
 ci-signoff: eco1-patch
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory eco1-bench-slots-fails
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function eco1-bench-slots-fails eco1-bench-clear-lost-fails
+
+ci-function: eco1-patch
 	signoff run signoff/mle_eco1.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
