@@ -30,11 +30,19 @@ proc touch {net} {
   }
 }
 
+# The database keeps the brackets of a netlist name escaped, as a name
+# read from Verilog has them; a new name must follow, or the layout's own
+# name and the one in the parasitics part.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_net {name} {
   set block [ord::get_db_block]
-  set net [$block findNet eco1_$name]
+  set name [database_name eco1_$name]
+  set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco1_$name]
+    set net [odb::dbNet_create $block $name]
   }
   return $net
 }
@@ -159,7 +167,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master for $master_name"
   }
-  set inst_name [expr {$register ? $name : "eco1_$name"}]
+  set inst_name [database_name [expr {$register ? $name : "eco1_$name"}]]
   set inst [odb::dbInst_create $block $master $inst_name]
   lappend new_cells $inst
   foreach pin_spec $pins {
