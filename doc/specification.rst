@@ -1250,6 +1250,12 @@ kit cells, so that no raw reset reaches the logic in functional mode). From
 then on continuous integration also runs coverage, and any later change to
 ``rtl/`` names its reason: a report, a review finding or a failing test.
 
+Release 1.1 leaves ``rtl/`` as release 1.0 has it. Its one change, the
+``RENUMBER_SLOTS`` counter, is the patch ``eco/eco1/rtl.patch``, applied by
+``make eco1`` to a copy under ``build/eco1`` and laid into the 1.0 database as
+an ECO (``runs/eco1.rst``). The testbench of release 1.1 is the patch
+``eco/eco1/tb.patch`` on the same copy.
+
 Floorplan
 ---------
 

@@ -45,3 +45,5 @@ signoff_slack_s1,final,-3.6,,-14.6,,0,
 signoff_slack_s2,final,-25.5,,-17.6,,0,
 signoff_full4,signoff,50.8,0,7.8,,0,
 release_1_0,signoff,50.8,0,7.8,,0,
+release_1_0_1,signoff,50.8,0,7.8,,0,
+eco1_record,signoff,50.7,0,8.4,,0,
