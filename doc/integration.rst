@@ -297,6 +297,11 @@ sequence ("Sakata-MLE interface", section Posting sequence).
 * After an event with code 2, software should post nothing until it has
   re-enabled matching through ``CONTROL`` bit 0, because every post in
   between is refused with code 1.
+* From release 1.1, ``RENUMBER_SLOTS`` (0x1C) counts the header slots that
+  renumbering takes. A driver that must run on release 1.0 too can tell the
+  two apart by the answer to a read of 0x1C, which is status 2 on 1.0. To see
+  every event, software should take differences of successive reads, modulo
+  2^32, rather than clear the counter.
 
 Register ring
 -------------
@@ -370,7 +375,9 @@ above the pads.
 Hand-off views
 --------------
 
-``make views`` builds every view from a checkout and the final layout, and
+``make views`` builds every view of release 1.1 from a checkout and the ECO
+layout (``make views VIEW_RESULTS=...`` takes another layout, such as 1.0's),
+and
 ``make views-check`` reads each one back in a fresh session and writes
 ``views_check.txt`` beside them.
 
