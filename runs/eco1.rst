@@ -154,3 +154,47 @@ also moved wires of neighbouring nets to make room.
    * - Mutants caught, all and control logic
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
+
+Own checks on the ECO layout
+----------------------------
+
+``make views eco1-check-floorplan eco1-check-bumps eco1-slvt`` and
+``make eco1-own-checks``, in the same checkout, on the outputs of run
+eco1_record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0 (run release_1_0_1)
+     - 1.1
+   * - Floorplan and scan targets (``scripts/check_floorplan.tcl``)
+     - clean
+     - clean; chain 1 has 2,239 flops, 34 more than 1.0's
+   * - Feed points of the grid
+     - equal to the committed ones
+     - equal to 1.0's
+   * - SLVT share of the final netlist
+     - 5.4% of 82,169
+     - 5.4% of 82,430
+   * - Drop per rail, at the virus power and at 1.25 times
+     - VDD 2.18%, 2.72%; VSS 2.04%, 2.55%
+     - VDD 2.18%, 2.72%; VSS 2.04%, 2.55%
+   * - Worst drop at a clock buffer, at the virus power and at 1.25 times
+     - VSS 1.46%, 1.83% (``clkbuf_leaf_7_clk``); VDD 1.36%, 1.70%
+       (``sram_clock_4_buf``)
+     - the same, at the same buffers
+   * - Clock tree of clk: sinks, insertion mean, skew
+     - 15,435, 282.6 ps, 43.7 ps
+     - 15,469, 282.9 ps, 43.7 ps
+   * - Views read back
+     - VIEWS CHECK PASS
+     - VIEWS CHECK PASS
+   * - Scan shift through every chain
+     - SCAN SHIFT PASS
+     - SCAN SHIFT PASS
+
+The spoiled copies of ``power-report``, ``views-check``, ``clock-report`` and
+``scan-shift`` failed as they must on the ECO's outputs too. The IR maps of
+both rails are in ``build/eco1/ir``; they look as 1.0's do, since the worst
+drops did not move.
