@@ -47,3 +47,4 @@ signoff_full4,signoff,50.8,0,7.8,,0,
 release_1_0,signoff,50.8,0,7.8,,0,
 release_1_0_1,signoff,50.8,0,7.8,,0,
 eco1_record,signoff,50.7,0,8.4,,0,
+release_1_1,signoff,50.7,0,8.4,,0,
