@@ -86,3 +86,13 @@ with no open item allowed. A first attempt beside the clean-clone run was
 killed by the kernel for lack of memory after 26 minutes; the run below was
 made with only the clean clone's own checks beside it.
 
+
+It ran on commit 4823b79 in the checkout of run eco1_record, whose layout
+is the one above, took 49 min 24 s, and ended::
+
+    PASS  lock, placement, ..., sdc, goals, record (30 groups)
+    N/A   rebuilt, antenna, levels, faults
+    SIGNOFF PASS mle_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so nothing stands open against either
+configuration.
