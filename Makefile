@@ -430,3 +430,16 @@ clock-report-fails: $(RESULTS)/3_place.def
 	grep "clock tree is not built" $(CLOCK_DIR)/3_place.log
 	test ! -e $(CLOCK_DIR)/3_place.rpt
 	@echo "clock-report-fails: the placed layout fails as it must"
+
+# Release 1.1 stays buildable from its tag: a clone of this repository at
+# v1.1 under build/, and that release's own make signoff run there (the 1.0
+# layout, ECO 1 on it and the sign-off of mle_eco1).
+RELEASE_1_1_DIR = build/release-1.1
+
+.PHONY: release-1.1
+release-1.1:
+	rm -rf $(RELEASE_1_1_DIR)
+	git clone --quiet . $(RELEASE_1_1_DIR)
+	git -C $(RELEASE_1_1_DIR) checkout --quiet v1.1
+	git -C $(RELEASE_1_1_DIR) log -1 --format='release-1.1: building %h %d'
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) signoff
