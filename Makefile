@@ -432,14 +432,18 @@ clock-report-fails: $(RESULTS)/3_place.def
 	@echo "clock-report-fails: the placed layout fails as it must"
 
 # Release 1.1 stays buildable from its tag: a clone of this repository at
-# v1.1 under build/, and that release's own make signoff run there (the 1.0
-# layout, ECO 1 on it and the sign-off of mle_eco1).
+# tag v1.1 (commit 180e9b7, named here too since a clone may come without
+# tags) under build/, and that release's own make signoff run there: the
+# 1.0 layout, ECO 1 on it and the sign-off of mle_eco1.
 RELEASE_1_1_DIR = build/release-1.1
+RELEASE_1_1_COMMIT = 180e9b77ed889d33649c8575384224d6be986551
 
 .PHONY: release-1.1
 release-1.1:
 	rm -rf $(RELEASE_1_1_DIR)
 	git clone --quiet . $(RELEASE_1_1_DIR)
-	git -C $(RELEASE_1_1_DIR) checkout --quiet v1.1
+	if git rev-parse -q --verify 'v1.1^{commit}' >/dev/null; then \
+	  test "$$(git rev-parse 'v1.1^{commit}')" = $(RELEASE_1_1_COMMIT) || { echo "release-1.1: tag v1.1 is not $(RELEASE_1_1_COMMIT)"; exit 1; }; fi
+	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
 	git -C $(RELEASE_1_1_DIR) log -1 --format='release-1.1: building %h %d'
 	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) signoff
