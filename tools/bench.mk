@@ -80,3 +80,41 @@ endif
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
+
+# Broken copies of the RENUMBER_SLOTS counter that the bench must fail. Each
+# copy is the RTL with one file edited by a sed script; the bench ends such a
+# run normally, so its verdict is read from the log.
+#
+# bench-slots-fails: the counter also takes the renumbering operations that
+# fill a free slot (tests/cases/renumber_slots_free.sed), and test=registers
+# must fail on the exact count after a pause in the header stream.
+# bench-clear-lost-fails: the clear of RENUMBER_SLOTS drops the increment
+# that lands at its own edge (tests/cases/renumber_slots_clear_lost.sed), and
+# test=registers must fail on the clear placed at C of a forced operation.
+.PHONY: bench-slots-fails bench-clear-lost-fails
+
+SLOTS_DIR = $(BENCH_DIR)/slots_free
+CLEAR_LOST_DIR = $(BENCH_DIR)/slots_clear_lost
+
+# $(1) folder, $(2) RTL file, $(3) sed script
+define broken_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl/macros
+	for file in $(BENCH_RTL); do cp $$file $(1)/$$file || exit 1; done
+	sed -f $(3) $(2) > $(1)/$(2)
+	! cmp -s $(2) $(1)/$(2)
+	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(1)/tb BENCH_RTL="$(addprefix $(1)/,$(BENCH_RTL))" \
+	  RUN=test=registers > $(1)/run.log 2>&1 || true
+	grep -v '^- ' $(1)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
+endef
+
+bench-slots-fails:
+	$(call broken_copy,$(SLOTS_DIR),rtl/mle_pipeline.sv,tests/cases/renumber_slots_free.sed)
+	grep "ERROR.*after a pause: RENUMBER_SLOTS reads" $(SLOTS_DIR)/run.log
+	@echo "bench-slots-fails: the broken counter fails the exact count as it must"
+
+bench-clear-lost-fails:
+	$(call broken_copy,$(CLEAR_LOST_DIR),rtl/mle_regs.sv,tests/cases/renumber_slots_clear_lost.sed)
+	grep "ERROR.*RENUMBER_SLOTS cleared at C (edge [0-9]*) of a forced operation, header refused at edge [0-9]*: reads 0, expected 1" \
+	  $(CLEAR_LOST_DIR)/run.log
+	@echo "bench-clear-lost-fails: the counter that drops the increment of its clear's edge fails as it must"
