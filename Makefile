@@ -23,7 +23,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/flow.mk
 include tools/bench.mk
-include tools/eco.mk
+
 
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci ci-signoff ci-function signoff-base synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff ci-function synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -55,7 +55,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth_odb.sha FORCE
 	@$(STAMP) $@ $< flow/pins.tcl flow/macros.tcl flow/port_regions.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_buffers.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
+	@$(STAMP) $@ $< flow/place_skip_io.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_buffers.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(STAMP) $@ $< flow/cts_pre.tcl flow/cts_post.tcl -- $(CTS_TOOL_ARGS)
@@ -139,13 +139,13 @@ CHECK_CORES = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
 
-# The function groups judge release 1.1's patched RTL and bench, and both
-# broken counter copies must fail beside them.
-ci-signoff: eco1-patch
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function eco1-bench-slots-fails eco1-bench-clear-lost-fails
+# The function groups judge the RTL and bench, and both broken counter
+# copies must fail beside them.
+ci-signoff:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function bench-slots-fails bench-clear-lost-fails
 
-ci-function: eco1-patch
-	signoff run signoff/mle_eco1.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-function:
+	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
@@ -193,11 +193,9 @@ constraints/mle_views.sdc: constraints/mle_func.sdc
 	  -e '1s/.*/# Sakata-MLE functional mode for timing views, without port drivers/' $< > $@
 
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist
-# and the constraints of each mode. They are release 1.1's, from the ECO's
-# layout, unless VIEW_RESULTS points at another one (the 1.0 layout is
-# RESULTS).
+# and the constraints of each mode, from the final layout.
 VIEWS = $(BUILD)/views
-VIEW_RESULTS = $(ECO1_RESULTS)
+VIEW_RESULTS = $(RESULTS)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RESULTS_DIR=$(abspath $(VIEW_RESULTS)) VIEW_DIR=$(abspath $(VIEWS))
 
 $(VIEWS)/shift_views.sdc: constraints/mle_shift.sdc
@@ -266,21 +264,13 @@ bench-v3-fails:
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
-# Release 1.1: the 1.0 layout, ECO 1 on it, the views, and the sign-off of
-# configuration mle_eco1 with the same own checks
-signoff: eco1 views eco1-check-floorplan eco1-check-bumps eco1-slvt
-	signoff run signoff/mle_eco1.toml; status=$$?; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	exit $$status
-
-# Release 1.0 alone, with its views under build/mle/views_1_0
-BASE_VIEWS = $(BUILD)/views_1_0
-
-signoff-base: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RESULTS) VIEWS=$(BASE_VIEWS)
+# Release 2.0: the layout from synthesis with its spare cells, the views,
+# the flow's own checks of the final layout, the whole sign-off of
+# configuration mle, and the own checks on its results.
+signoff: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
 	signoff run signoff/mle.toml; status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
-	  clock-report clock-report-fails scan-shift scan-shift-fails VIEWS=$(BASE_VIEWS) || status=1; \
+	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status
 
 clock-drop:

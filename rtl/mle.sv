@@ -187,6 +187,7 @@ module mle #(
   logic [3:0]  count_unlink;
   logic [3:0]  count_reselect;
   logic [3:0]  count_retire_conflict;
+  logic        count_renumber_slot;
 
   mle_pipeline #(
     .WILDCARD_ENTRIES (WILDCARD_ENTRIES)
@@ -237,7 +238,8 @@ module mle #(
     .count_refusal         (count_refusal),
     .count_unlink          (count_unlink),
     .count_reselect        (count_reselect),
-    .count_retire_conflict (count_retire_conflict)
+    .count_retire_conflict (count_retire_conflict),
+    .count_renumber_slot   (count_renumber_slot)
   );
 
   // Headers taken
@@ -291,6 +293,7 @@ module mle #(
     .count_unlink          (count_unlink),
     .count_reselect        (count_reselect),
     .count_retire_conflict (count_retire_conflict),
+    .count_renumber_slot   (count_renumber_slot),
     .count_completions     (count_completions),
     .count_dropped         (count_dropped),
     .count_errors          (count_errors)

@@ -65,7 +65,8 @@ module mle_pipeline #(
   output logic [3:0]        count_refusal,
   output logic [3:0]        count_unlink,
   output logic [3:0]        count_reselect,
-  output logic [3:0]        count_retire_conflict
+  output logic [3:0]        count_retire_conflict,
+  output logic              count_renumber_slot
 );
 
   localparam int CANDIDATES = 4 + WILDCARD_ENTRIES;
@@ -145,6 +146,11 @@ module mle_pipeline #(
   assign header_ready0 = header_valid & ~post_first;
   assign post_ready0 = post_first & ~post_hold;
   assign engine_first = engine_request & (engine_urgent | ~(header_ready0 | post_ready0));
+
+  // An operation that the 1,024-cycle rule issues ahead of a waiting header
+  // or post costs that header or post a slot (RENUMBER_SLOTS)
+  logic renumber_slot0;
+  assign renumber_slot0 = advance & engine_request & engine_urgent & (header_ready0 | post_ready0);
 
   assign issue_header = advance & header_ready0 & ~engine_first;
   assign issue_post = advance & post_ready0 & ~engine_first;
@@ -1675,6 +1681,7 @@ module mle_pipeline #(
       count_unlink <= 4'd0;
       count_reselect <= 4'd0;
       count_retire_conflict <= 4'd0;
+      count_renumber_slot <= 1'b0;
     end else begin
       count_match <= 4'(matched6);
       count_miss <= 4'(miss6);
@@ -1684,6 +1691,7 @@ module mle_pipeline #(
       count_unlink <= 4'(unlink_total);
       count_reselect <= 4'(reselect);
       count_retire_conflict <= 4'(retire_conflict4 | retire_conflict56);
+      count_renumber_slot <= renumber_slot0;
     end
   end
 

@@ -33,6 +33,7 @@ package mle_ref_pkg;
   localparam bit [7:0] REG_COMPLETIONS      = 8'h19;
   localparam bit [7:0] REG_CPL_DROPPED      = 8'h1A;
   localparam bit [7:0] REG_CPL_ERRORS       = 8'h1B;
+  localparam bit [7:0] REG_RENUMBER_SLOTS   = 8'h1C;
 
   // Ring answer status
   localparam bit [5:0] RING_DONE     = 6'd0;
@@ -128,7 +129,7 @@ package mle_ref_pkg;
   endfunction
 
   function automatic bit is_counter(bit [7:0] address);
-    return address >= REG_HEADERS && address <= REG_CPL_ERRORS;
+    return address >= REG_HEADERS && address <= REG_RENUMBER_SLOTS;
   endfunction
 
   function automatic bit is_register(bit [7:0] address);
@@ -156,6 +157,7 @@ package mle_ref_pkg;
       REG_COMPLETIONS:      return "COMPLETIONS";
       REG_CPL_DROPPED:      return "CPL_DROPPED";
       REG_CPL_ERRORS:       return "CPL_ERRORS";
+      REG_RENUMBER_SLOTS:   return "RENUMBER_SLOTS";
       default:              return $sformatf("0x%02h", address);
     endcase
   endfunction
@@ -307,7 +309,14 @@ package mle_ref_pkg;
     bit [63:0] seed;
     bit [31:0] sequence_counter;
     bit [1:0] status;
-    bit [31:0] counter[12];
+    bit [31:0] counter[13];
+
+    // RENUMBER_SLOTS counts the renumbering operations that stage 0 lets go ahead of a waiting header or post.
+    // Their cycles depend on timing that the model does not keep, so it adds what the bench counts at the
+    // ports, and it knows the counter only while every renumbering since the last clear or core reset was
+    // counted that way.
+    bit renumber_counting = 0;
+    bit renumber_slots_known = 1;
 
     // Renumbering groups: the quarter base each group moved to, and whether an unlink in the group made the
     // exact values unknown
@@ -369,6 +378,7 @@ package mle_ref_pkg;
       status = 0;
       foreach (counter[i])
         counter[i] = 0;
+      renumber_slots_known = 1;
       live.delete();
       departed.delete();
       by_key.delete();
@@ -529,6 +539,8 @@ package mle_ref_pkg;
           live[i].seen_renumbered = 0;
           moved++;
         end
+      if (moved > 0 && !renumber_counting)
+        renumber_slots_known = 0;
     endfunction
 
     function bit renumbering();
@@ -536,6 +548,23 @@ package mle_ref_pkg;
         if (live[i].renumber_pending)
           return 1;
       return 0;
+    endfunction
+
+    // The bench counts the operations that the 1,024-cycle rule puts ahead of a header or post, from the
+    // header slots it sees lost at the ports
+    function void renumber_count_begin();
+      renumber_counting = 1;
+    endfunction
+
+    function void renumber_slots_taken(int slots);
+      counter[REG_RENUMBER_SLOTS - REG_HEADERS] += slots;
+    endfunction
+
+    // Once the bench stops counting, an engine that may still be at work leaves the counter unknown
+    function void renumber_count_end();
+      renumber_counting = 0;
+      if (renumbering())
+        renumber_slots_known = 0;
     endfunction
 
     // STATUS bit 2 has been read as 0: headers taken from now on see every new number
@@ -879,6 +908,8 @@ package mle_ref_pkg;
         default: begin
           if (is_counter(address))
             counter[address - REG_HEADERS] = 0;
+          if (address == REG_RENUMBER_SLOTS)
+            renumber_slots_known = renumber_counting || !renumbering();
         end
       endcase
     endfunction
@@ -921,6 +952,11 @@ package mle_ref_pkg;
         REG_SEED_HI:  return seed[63:32];
         REG_SEQUENCE: return sequence_counter;
         REG_IN_USE:   return live.size();
+        REG_RENUMBER_SLOTS: begin
+          if (!renumber_slots_known)
+            mask = 0;
+          return counter[REG_RENUMBER_SLOTS - REG_HEADERS];
+        end
         default: begin
           if (is_counter(address))
             return counter[address - REG_HEADERS];

@@ -65,6 +65,9 @@ module mle_tb;
   );
 
   // Core clock from +period_ns, ring clock at 10 ns with an offset
+  localparam real CORE_START_NS = 0.25;
+  localparam real RING_START_NS = 3.3;
+  localparam real RING_PERIOD_NS = 10.0;
   real period_ns = 1.067;
   real high_ns = 0.533;
   real low_ns = 0.534;
@@ -74,7 +77,7 @@ module mle_tb;
       period_ns = 1.067;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = $floor((period_ns - high_ns) * 1000.0 + 0.5) / 1000.0;
-    #0.25;
+    #(CORE_START_NS);
     forever begin
       clk = 1;
       #(high_ns);
@@ -84,12 +87,12 @@ module mle_tb;
   end
 
   initial begin
-    #3.3;
+    #(RING_START_NS);
     forever begin
       ring_clk = 1;
-      #5.0;
+      #(RING_PERIOD_NS / 2);
       ring_clk = 0;
-      #5.0;
+      #(RING_PERIOD_NS / 2);
     end
   end
 
@@ -113,6 +116,10 @@ module mle_tb;
   longint channel_completions[2] = '{0, 0};
   longint last_post_cycle = -100;
   ref_entry last_post_entry;
+
+  // Edges at which a header was offered and not taken, while the watch is on
+  bit slot_watch = 0;
+  longint slot_losses[$];
 
   // Reset tracking, for judging outputs only once reset has acted
   bit core_reset_acted = 0;
@@ -141,6 +148,9 @@ module mle_tb;
   header_item_t header_items[$];
   post_item_t post_items[$];
   int gap_percent = 0;
+
+  // Edges at which no header is offered, whatever is queued
+  longint header_gaps[$];
 
   // Ready policies
   localparam int READY_ON = 0;
@@ -259,6 +269,8 @@ module mle_tb;
   task automatic observe();
     if (verbose)
       trace();
+    if (slot_watch && hdr_valid && hdr_ready === 1'b0)
+      slot_losses.push_back(cycle);
     if (hdr_valid && hdr_ready) begin
       if (virus_on && model.headers_taken == virus_first_header)
         virus_t0 = cycle;
@@ -318,7 +330,12 @@ module mle_tb;
 
     // Headers
     if (!hdr_valid || hdr_ready === 1'b1) begin
-      if (header_items.size() > 0 && header_items[0].gap > 0) begin
+      while (header_gaps.size() > 0 && header_gaps[0] <= cycle)
+        void'(header_gaps.pop_front());
+      if (header_gaps.size() > 0 && header_gaps[0] == cycle + 1) begin
+        void'(header_gaps.pop_front());
+        hdr_valid <= 0;
+      end else if (header_items.size() > 0 && header_items[0].gap > 0) begin
         header_items[0].gap--;
         hdr_valid <= 0;
       end else if (header_items.size() > 0) begin
