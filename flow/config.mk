@@ -52,10 +52,16 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CORE_CHAINS = 7
+
+# Spare groups on a 26 um array put every cell within 30 um of one: half
+# the pitch in each direction, 26.4 um, and at most 1.9 um from the group's
+# centre to its farthest cell (Specification, Spare cells).
+export SPARE_PITCH = 26
+export SPARE_REACH = 27
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

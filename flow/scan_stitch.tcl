@@ -3,24 +3,11 @@
 # ring_clk flops, as the scan ports are assigned. No chain crosses between
 # clocks, so none needs a lockup latch for that. Each core chain takes a
 # vertical strip of the core and runs down its west half and back up its east
-# half, so it starts and ends near the scan pins on the north edge.
+# half, so it starts and ends near the scan pins on the north edge. The core
+# chains differ in length by one flop at most.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# A rough placement first, as the pins are fixed and the flow skipped it
-set placed 0
-set total 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  incr total
-  if {[$inst isPlaced]} {
-    incr placed
-  }
-}
-if {$placed < $total / 2} {
-  global_placement -skip_io -density $::env(PLACE_DENSITY)
-}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -141,10 +128,12 @@ proc split_chains {flops count} {
     lappend by_x [list $inst $x]
   }
   set by_x [lsort -real -index 1 $by_x]
+  set total [llength $by_x]
   set chains {}
-  set size [expr {int(ceil([llength $by_x] / double($count)))}]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set members [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $by_x $first $last]
     if {![llength $members]} {
       lappend chains {}
       continue

@@ -329,6 +329,7 @@ foreach inst [$block getInsts] {
 set core_chains [dict get $settings SCAN_CORE_CHAINS]
 set chain_count [expr {$core_chains + 1}]
 set stitched 0
+set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wanted_domain [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
   set net [$block findNet "scan_in\[$chain\]"]
@@ -368,6 +369,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   puts "chain $chain: $length flops on $wanted_domain"
+  lappend chain_lengths $length
   incr stitched $length
   if {$last ne ""} {
     set source [source_register [$last findITerm D]]
@@ -375,6 +377,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fault "chain $chain ends on [$last getName], a synchronizer's first stage"
     }
   }
+}
+set core_lengths [lrange $chain_lengths 0 [expr {$core_chains - 1}]]
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+  fault "core chain lengths $core_lengths differ by more than one flop"
 }
 if {$stitched != [llength $scan_flops]} {
   fault "$stitched of [llength $scan_flops] scan flops are on chains"
