@@ -58,10 +58,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CORE_CHAINS = 7
 
 # Spare groups on a 26 um array put every cell within 30 um of one: half
-# the pitch in each direction, 26.4 um, and at most 1.9 um from the group's
-# centre to its farthest cell (Specification, Spare cells).
+# the pitch in each direction, 26.4 um, to the group's centre, and at most
+# 1.9 um from there to its farthest cell (Specification, Spare cells).
 export SPARE_PITCH = 26
-export SPARE_REACH = 27
+export SPARE_REACH = 28
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

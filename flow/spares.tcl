@@ -58,7 +58,7 @@ foreach row [$block getRows] {
   lappend row_list [list $row [$box yMin] [$box xMin] [$box xMax]]
 }
 set row_list [lsort -integer -index 1 $row_list]
-set row_height [expr {[[lindex [lindex $row_list 0] 0] getBBox] yMax] - [lindex $row_list 0 1]}]
+set row_height [expr {[[[lindex $row_list 0 0] getBBox] yMax] - [lindex $row_list 0 1]}]
 
 set fixed_by_y [dict create]
 foreach inst [$block getInsts] {
@@ -93,19 +93,27 @@ proc free_intervals {y x_min x_max} {
   return $intervals
 }
 
-# Row pairs with the same x extent, indexed by the lower row
-set site_width [[[lindex [lindex $row_list 0] 0] getSite] getWidth]
+# Pairs of free intervals, one above the other, wide enough for a group
+set site_width [[[lindex $row_list 0 0] getSite] getWidth]
+set segments [dict create]
+foreach entry $row_list {
+  lassign $entry row y x_min x_max
+  dict lappend segments $y [list $row $x_min $x_max]
+}
 set pairs {}
-for {set index 0} {$index + 1 < [llength $row_list]} {incr index} {
-  lassign [lindex $row_list $index] row y x_min x_max
-  lassign [lindex $row_list [expr {$index + 1}]] upper upper_y upper_min upper_max
-  if {$upper_y != $y + $row_height} continue
-  foreach lower_interval [free_intervals $y $x_min $x_max] {
-    foreach upper_interval [free_intervals $upper_y $upper_min $upper_max] {
-      set i_min [expr {max([lindex $lower_interval 0], [lindex $upper_interval 0])}]
-      set i_max [expr {min([lindex $lower_interval 1], [lindex $upper_interval 1])}]
-      if {$i_max - $i_min >= $group_width + 2 * $site_width} {
-        lappend pairs [list $index $y $i_min $i_max]
+dict for {y lower_segments} $segments {
+  set upper_y [expr {$y + $row_height}]
+  if {![dict exists $segments $upper_y]} continue
+  foreach lower $lower_segments {
+    foreach upper [dict get $segments $upper_y] {
+      foreach lower_interval [free_intervals $y [lindex $lower 1] [lindex $lower 2]] {
+        foreach upper_interval [free_intervals $upper_y [lindex $upper 1] [lindex $upper 2]] {
+          set i_min [expr {max([lindex $lower_interval 0], [lindex $upper_interval 0])}]
+          set i_max [expr {min([lindex $lower_interval 1], [lindex $upper_interval 1])}]
+          if {$i_max - $i_min >= $group_width + 2 * $site_width} {
+            lappend pairs [list [lindex $lower 0] [lindex $upper 0] $y $i_min $i_max]
+          }
+        }
       }
     }
   }
@@ -117,7 +125,7 @@ proc nearest_place {x y taken} {
   set best {}
   set best_distance -1
   foreach pair $pairs {
-    lassign $pair index row_y i_min i_max
+    lassign $pair lower upper row_y i_min i_max
     set lowest [expr {$i_min + $site_width}]
     set highest [expr {$i_max - $site_width - $group_width}]
     set left [expr {min(max($x - $group_width / 2, $lowest), $highest)}]
@@ -133,7 +141,7 @@ proc nearest_place {x y taken} {
       }
     }
     if {$clash} continue
-    set best [list $left $row_y $index]
+    set best [list $left $row_y $lower $upper]
     set best_distance $distance
   }
   return [list $best $best_distance]
@@ -168,30 +176,13 @@ for {set line 0} {$line < $lines} {incr line} {
   }
 }
 
-# Places: points on free rows first, then the moved ones, nearest first
-set taken {}
-set places {}
-foreach moved {0 1} {
-  foreach point $points {
-    lassign $point x y on
-    if {$on != $moved} continue
-    lassign [nearest_place $x $y $taken] place distance
-    if {![llength $place]} {
-      error "spares: no free place for the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
-    }
-    lassign $place left row_y
-    lappend taken [list $left $row_y]
-    lappend places [list $left $row_y $moved $x $y $distance]
-  }
-}
-
 # Reach: the Manhattan distance from row space to the nearest group centre,
-# sampled every 2 um over the free row intervals
+# sampled every 1 um on every fourth row of the free intervals
 set samples {}
-set step [um 2]
+set step [um 1]
 foreach pair $pairs {
-  lassign $pair index row_y i_min i_max
-  if {$index % 8} continue
+  lassign $pair lower upper row_y i_min i_max
+  if {(($row_y - [$core yMin]) / $row_height) % 4} continue
   for {set x $i_min} {$x < $i_max} {incr x $step} {
     lappend samples [list $x $row_y]
   }
@@ -200,6 +191,7 @@ foreach pair $pairs {
 proc worst_reach {places samples} {
   upvar group_width group_width row_height row_height
   set worst 0
+  set worst_sample {}
   foreach sample $samples {
     lassign $sample x y
     set nearest -1
@@ -209,9 +201,63 @@ proc worst_reach {places samples} {
         set nearest $distance
       }
     }
-    set worst [expr {max($worst, $nearest)}]
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_sample $sample
+    }
   }
-  return $worst
+  return [list $worst {*}$worst_sample]
+}
+
+# Places
+# A point on free rows takes the nearest free place. A point on a macro or
+# its halo tries the free places nearest to targets up to 12 um around it,
+# and takes the one that leaves the row space around it closest to a group.
+set taken {}
+set places {}
+foreach point $points {
+  lassign $point x y on
+  if {$on} continue
+  lassign [nearest_place $x $y $taken] place distance
+  if {![llength $place]} {
+    error "spares: no free place for the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  lassign $place left row_y lower upper
+  lappend taken [list $left $row_y]
+  lappend places [list $left $row_y 0 $x $y $distance $lower $upper]
+}
+
+set offsets {-12 -6 0 6 12}
+set local_range [um 40]
+foreach point $points {
+  lassign $point x y on
+  if {!$on} continue
+  set local_samples {}
+  foreach sample $samples {
+    if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $local_range} {
+      lappend local_samples $sample
+    }
+  }
+  set best {}
+  set best_reach -1
+  foreach dx $offsets {
+    foreach dy $offsets {
+      lassign [nearest_place [expr {$x + [um $dx]}] [expr {$y + [um $dy]}] $taken] place distance
+      if {![llength $place]} continue
+      lassign $place left row_y lower upper
+      set candidate [list $left $row_y 1 $x $y $distance $lower $upper]
+      set reach [lindex [worst_reach [concat $places [list $candidate]] $local_samples] 0]
+      if {$best_reach < 0 || $reach < $best_reach} {
+        set best $candidate
+        set best_reach $reach
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "spares: no free place for the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  lappend taken [lrange $best 0 1]
+  lappend places $best
 }
 
 # A moved point is dropped where its neighbours still reach all row space
@@ -220,14 +266,21 @@ set dropped 0
 foreach place [lsort -integer -decreasing -index 5 $places] {
   if {![lindex $place 2]} continue
   set others [lsearch -all -inline -not -exact $places $place]
-  if {[worst_reach $others $samples] <= $reach_limit} {
+  set local_samples {}
+  foreach sample $samples {
+    if {abs([lindex $sample 0] - [lindex $place 0]) + abs([lindex $sample 1] - [lindex $place 1]) <= $local_range} {
+      lappend local_samples $sample
+    }
+  }
+  if {[lindex [worst_reach $others $local_samples] 0] <= $reach_limit} {
     set places $others
     incr dropped
   }
 }
-set reach [worst_reach $places $samples]
+lassign [worst_reach $places $samples] reach reach_x reach_y
 if {$reach > $reach_limit} {
-  error "spares: row space lies [expr {$reach / double($dbu)}] um from the nearest group, over $::env(SPARE_REACH) um"
+  error [format "spares: row space at (%.1f, %.1f) lies %.2f um from the nearest group, over %s um" \
+    [expr {$reach_x / double($dbu)}] [expr {$reach_y / double($dbu)}] [expr {$reach / double($dbu)}] $::env(SPARE_REACH)]
 }
 
 # The group beside the ring node clocks its flops from ring_clk
@@ -253,7 +306,7 @@ if {!$ring_count} {
 set ring_x [expr {$ring_x / $ring_count}]
 set ring_y [expr {$ring_y / $ring_count}]
 
-set places [lsort -stable -integer -index 1 [lsort -integer -index 0 $places]]
+set places [lsort -integer -index 1 [lsort -integer -index 0 $places]]
 set ring_group -1
 set ring_distance -1
 set number 0
@@ -273,16 +326,13 @@ set report [open $::env(REPORTS_DIR)/spares.rpt w]
 set number 0
 set cells 0
 foreach place $places {
-  lassign $place left row_y moved x y
+  lassign $place left row_y moved x y distance lower upper
   set prefix [format "spare_group_%02d" $number]
-  set lower_row [lindex [lindex $row_list [lsearch -exact -integer -index 1 $row_list $row_y]] 0]
-  set upper_row [lindex [lindex $row_list [lsearch -exact -integer -index 1 $row_list [expr {$row_y + $row_height}]]] 0]
-  set rows [list $lower_row $upper_row]
+  set rows [list $lower $upper]
   set next_x [list $left $left]
   set tie_nets [dict create]
   foreach tie_number {1 2} {
     set net [odb::dbNet_create $block "${prefix}_tie_$tie_number"]
-    $net setDoNotTouch 1
     dict set tie_nets $tie_number $net
   }
   set clock [expr {$number == $ring_group ? $ring_net : $clock_net}]
@@ -313,6 +363,10 @@ foreach place $places {
       $inst setDoNotTouch 1
     }
     incr cells
+  }
+
+  dict for {tie_number net} $tie_nets {
+    $net setDoNotTouch 1
   }
 
   puts $report [format "%s %.3f %.3f %s %s" $prefix [expr {($left + $group_width / 2) / double($dbu)}] \
