@@ -106,8 +106,8 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 $(REPORTS)/%.png: $(RESULTS)/%.def
 	mkdir -p $(REPORTS)
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
-	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
+	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) $(if $(filter 6_final,$*),PICTURE_ZOOM_PNG=$(abspath $(REPORTS)/6_final_spares.png))
 
 $(REPORTS)/%.congestion: $(RESULTS)/%.odb
 	mkdir -p $(REPORTS)
@@ -343,6 +343,7 @@ FIGURES_DIR ?= doc/figures
 figures: $(REPORTS)/6_final.png ir-maps
 	mkdir -p $(FIGURES_DIR)
 	cp $(REPORTS)/6_final.png $(FIGURES_DIR)/layout.png
+	cp $(REPORTS)/6_final_spares.png $(FIGURES_DIR)/spares.png
 	cp $(IR_FIGURES)/VDD.png $(FIGURES_DIR)/ir_VDD.png
 	cp $(IR_FIGURES)/VSS.png $(FIGURES_DIR)/ir_VSS.png
 	$(PYTHON) flow/congestion_map.py $(ORFS_REPORTS)/congestion.rpt $(RESULTS)/6_final.def $(FIGURES_DIR)/congestion.png
