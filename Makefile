@@ -24,7 +24,6 @@ STAMP = $(PYTHON) flow/stamp.py
 include tools/flow.mk
 include tools/bench.mk
 
-
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
@@ -266,9 +265,12 @@ IR_FIGURES = build/mle/ir
 
 # Release 2.0: the layout from synthesis with its spare cells, the views,
 # the flow's own checks of the final layout, the whole sign-off of
-# configuration mle, and the own checks on its results.
+# configuration mle, and the own checks on its results. SIGNOFF_FLAGS may
+# add --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
-	signoff run signoff/mle.toml; status=$$?; \
+	signoff run signoff/mle.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
 	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
 	exit $$status

@@ -768,3 +768,75 @@ The gaps of E7 are these:
 E9 is the one finding in which the RTL and the text disagreed, and it was
 settled by changing the text. The renumbering cost stays outside the
 requirement's list, which keeps S3 open.
+
+Release 2.0: spare cells
+------------------------
+
+Release 2.0 is the function of release 1.1, rolled into ``rtl/`` and
+``tb/``, laid out anew from synthesis with spare cell groups
+("Sakata-MLE specification", section Spare cells). From 2.0 the runs named
+``eco1-bench``, ``eco1-bench-slots-fails`` and ``eco1-bench-clear-lost-fails``
+above are ``make bench``, ``make bench-slots-fails`` and
+``make bench-clear-lost-fails`` on ``rtl/`` and ``tb/`` as they stand.
+
+The plan for the spares was read case by case against the requirements, the
+whole plan and the sign-off command's documentation by one reader who had no
+part in it. It gave four findings, each fixed in the plan before the layout
+was built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Case and outcome
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan kept the spare flops off the scan chains. The stitch chains
+       every scan flop present after global placement, so the floorplan
+       check would find about 90 scan flops on no chain and the scan shift
+       check would fail, and a fix that used a spare flop for new state
+       would leave a register that can be neither loaded nor observed.
+     - Medium
+     - The groups are made right after the rough global placement and
+       before stitching, and spare flops (D tied low) are stitched into
+       their clock's chains like any flop, the seven ``clk`` chains within
+       one flop of each other.
+     - F1_COVER
+   * - F2
+     - A metal-only fix checked only on ``base_layers`` could move a pin
+       shape, add a port or hang a spare flop on a gated clock net, keep
+       every cell in place and still pass.
+     - Medium
+     - A metal-only fix keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree``, with a named exception
+       only for a spare flop that the fix moves to another clock net.
+     - The ``[frozen]`` table in "Sakata-MLE integration notes", section
+       Spare cells, for the first metal-only fix. No metal-only fix has been
+       made yet, so no run has used it. ``signoff validate`` reads a
+       configuration holding that table as valid.
+   * - F3
+     - With the port-buffer strips kept free of spares, a header register at
+       the west edge beside way macro W0 was about 36 um from the nearest
+       free place, and even without the macro a 20 um strip on a 26 um
+       array left 32.5 um.
+     - Low to medium
+     - Groups may stand inside the port-buffer regions.
+     - F3_COVER
+   * - F4
+     - The spares are cells that serve no function in 2.0, against the
+       requirement that every cell serves the function.
+     - Low
+     - The specification (Spare cells) states the spares, their count and
+       their one purpose, fixes after tapeout without new base layers, as
+       the one exception to the rule. No acceptance by anyone is claimed.
+     - The specification's section Spare cells (text only)
+
+The reader also found these parts sound and they were kept: the count and
+area (about 45 groups and 80 um2 in the same outline), the tap spacing,
+``dont_touch`` on the spare gates but not on the flops, the power of the
+spare flops' clock pins (about 0.1 mW), no sign-off entry needed for the
+spares, no unconstrained endpoint from clocked spare flops, open gate outputs
+in routing and LVS, and the hand-off views unchanged.

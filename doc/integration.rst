@@ -346,6 +346,50 @@ flops stay off the chains. The flow writes the order of every chain to
 ``scan_chains.rpt`` among its reports, and ``make scan-shift`` flushes all
 chains through the final netlist in shift mode.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cell groups for fixes after tapeout that change
+only the metal layers. Each group holds two inverters, a buffer, two NAND2,
+two NOR2, an AND2, an OR2, an AOI22, an OAI22, an XOR2 and two scan flops,
+with two tie cells, under names that say what they are
+(``spare_group_07_nand2_1``). ``make spares`` writes the list of groups with
+their places and content to ``build/mle/spares/spares.txt``, with the worst
+distance from any logic cell to the nearest spare of each function (at most
+30 um). "Sakata-MLE specification", section Spare cells, gives the mix and
+the array.
+
+A fix uses a spare in the metal layers alone:
+
+* A gate input is taken off its tie net and wired to the new signal, and the
+  gate's output is wired to its loads. Unused inputs stay tied.
+* A spare flop already has a clock and a place on a scan chain, so a fix
+  rewires only its D and QN, and the chain keeps loading and observing it.
+  Its clock is an ungated leaf of ``clk`` (the group nearest the ring node is
+  on ``ring_clk``). A fix that needs the flop on another clock net, such as a
+  gated branch, moves its clock pin and must name that flop as an exception.
+* No cell is added, moved or resized, fill included, and the routing is
+  repaired with the router in incremental mode.
+
+Such a fix is signed off with a ``[frozen]`` table against the 2.0 final
+database that keeps the base layers and everything the hand-off views
+promise:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/orfs/results/asap7/mle/base/6_final.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   # only for a spare flop that the fix moves to another clock net
+   except = ["spare_group_07_flop_1"]
+   reason = "spare flop 07_flop_1 takes the gated clock of the new register"
+
+``base_layers`` alone would let a fix move a pin shape, add a port or hang a
+spare flop on a gated clock unseen (design review, F2). With ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` kept as well, the
+chip's views of the block stay valid, and the only clock change allowed is
+the named one.
+
 Power and IR drop
 -----------------
 

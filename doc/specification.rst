@@ -1250,11 +1250,17 @@ kit cells, so that no raw reset reaches the logic in functional mode). From
 then on continuous integration also runs coverage, and any later change to
 ``rtl/`` names its reason: a report, a review finding or a failing test.
 
-Release 1.1 leaves ``rtl/`` as release 1.0 has it. Its one change, the
-``RENUMBER_SLOTS`` counter, is the patch ``eco/eco1/rtl.patch``, applied by
-``make eco1`` to a copy under ``build/eco1`` and laid into the 1.0 database as
-an ECO (``runs/eco1.rst``). The testbench of release 1.1 is the patch
-``eco/eco1/tb.patch`` on the same copy.
+Release 1.1 left ``rtl/`` as release 1.0 has it. Its one change, the
+``RENUMBER_SLOTS`` counter, is the patch ``eco/eco1/rtl.patch``, which the
+ECO laid into the 1.0 database (``runs/eco1.rst``), with the testbench patch
+``eco/eco1/tb.patch``. Tag v1.1 still builds it that way (``make
+release-1.1``).
+
+Release 2.0 has the function of release 1.1. Both patches are rolled into
+``rtl/`` and ``tb/``, so ``rtl/`` differs from tag v1.0 by exactly the lines
+of ``eco/eco1/rtl.patch``, and the layout is built anew from synthesis with
+spare cells (see Spare cells). ``eco/eco1/`` and ``scripts/eco_cones.py``
+stay in the repository as the record and pattern of a functional ECO.
 
 Floorplan
 ---------
@@ -1542,6 +1548,85 @@ so that the tester drives reset.
 The synthesis of commit 106003a has 15,830 registers, which puts about 2,200
 flops in each ``clk`` chain, and one pattern shifts in about 22 us at 100 MHz
 (estimates). The ring chain holds the ring node's flops and is much shorter.
+
+Spare cells
+-----------
+
+A block that goes to a chip needs spare cells, so that a fix after tapeout
+can be made in the metal layers alone. Release 2.0 carries SPARE_GROUPS
+groups of 16 spare cells each, SPARE_CELLS cells in all (SPARE_AREA um2, SPARE_SHARE%
+of the cell area). That is their one purpose. They are the only cells in the
+block that serve no function until a fix uses them, against the rule that
+every cell serves the function, and we accept that exception for this reason
+(design review, F4).
+
+Each group holds two tie cells and these spares, all in regular threshold
+voltage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - In a group
+   * - Inverter
+     - ``INVxp33``, ``INVx1``
+     - 2
+   * - Buffer
+     - ``BUFx2``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2xp33``, ``NOR2xp33``
+     - 2 each
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - AOI22, OAI22
+     - ``AOI22xp33``, ``OAI22xp33``
+     - 1 each
+   * - XOR2
+     - ``XOR2xp5``
+     - 1
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+
+The mix follows the 1.1 netlist's own use of functions, counted by
+``scripts/cell_use.py`` in ``doc/figures/cell_use_1_1.rst``. Inverters and
+buffers make up 29% of its logic cells and flops 19%, so every group has two
+inverters, a buffer and two flops. NAND2 and NOR2 build any small function,
+and AND2, OR2 and OAI22 are the simple gates that the netlist uses most
+(3.2%, 2.4% and 5.6%). AOI22 is rare in the netlist (54 cells) but pairs
+with OAI22 for an and-or in one cell, and XOR2 serves a parity or compare
+bit. The complex gates that make up the remaining 36% are built from these
+in a fix. Each spare is the drive strength that the netlist uses most for its
+function.
+
+The groups stand on a regular array over the standard-cell rows, about 26 um
+apart in each direction (10 columns and 5 rows over the core), so that every
+logic cell is within 30 um (Manhattan) of a spare of each function. A point
+of the array that falls on a macro or its halo is moved to a free place in
+the channel nearby, and dropped where its neighbours already reach all the
+row space around it. Groups may stand in the port-buffer strips, because the
+west strip and way macro W0 leave no other place near the header registers.
+Each group is two rows high and 3.3 um wide, with the gates in one row and
+the flops, the XOR2 and the second tie cell in the other.
+
+The flow hook ``flow/spares.tcl`` places the groups right after the rough
+global placement and before scan stitching, and fixes them, so the logic is
+legalized around them. A spare gate has every input on one of its group's
+two tie cells (low) and its output open. Gates and tie cells are
+``dont_touch``, so no repair step removes or resizes them. A spare flop is a
+scan flop with D tied low, clocked from the root of ``clk`` so that the tree
+builder hangs it on the nearest ungated leaf. The one group nearest the ring
+node's flops clocks its flops from ``ring_clk`` instead. Spare flops are
+stitched into their clock's chains like every other flop, so the design keeps
+full scan, and a fix that uses one rewires only its D and QN. ``make
+spares`` lists every group with its place and content, measures the worst
+distance from a logic cell to the nearest spare of each function, and checks
+the ties, the open outputs, the clocks and the chains. How a metal-only fix
+is made and signed off is in "Sakata-MLE integration notes", section Spare
+cells.
 
 Protocol models
 ---------------
