@@ -424,6 +424,32 @@ clock-report-fails: $(RESULTS)/3_place.def
 	test ! -e $(CLOCK_DIR)/3_place.rpt
 	@echo "clock-report-fails: the placed layout fails as it must"
 
+# Spare cells
+# Content, ties, clocks and chains of every spare group, and how far each
+# spare function lies from the logic. SPARES_DEF=$(RESULTS)/3_place.def runs
+# it on the placed layout, before the clock tree.
+SPARES_DEF ?= $(RESULTS)/6_final.def
+SPARES_DIR = $(BUILD)/spares
+SPARES_CHECK = $(PYTHON) scripts/spares.py --lef $(SCAN_LEFS)
+
+.PHONY: spares spares-fails
+
+spares: $(SPARES_DEF)
+	$(SPARES_CHECK) --report $(SPARES_DIR)/spares.txt $<
+
+# A copy with a spare output on a logic net, a spare input off its tie net,
+# a spare flop off its chain and the south-west group removed must fail on
+# all four.
+spares-fails: $(SPARES_DEF)
+	mkdir -p $(SPARES_DIR)
+	$(PYTHON) tests/cases/spares_spoiled.py $< $(SPARES_DIR)/spoiled.def
+	! $(SPARES_CHECK) --report $(SPARES_DIR)/spoiled.txt $(SPARES_DIR)/spoiled.def > $(SPARES_DIR)/spoiled.log 2>&1
+	grep -E "^fault: spare_group_[0-9]+_nand2_1 output Y is not open" $(SPARES_DIR)/spoiled.txt
+	grep -E "^fault: spare_group_[0-9]+_nor2_1 input A is not tied" $(SPARES_DIR)/spoiled.txt
+	grep -E "^fault: spare_group_[0-9]+_flop_1 is on no scan chain" $(SPARES_DIR)/spoiled.txt
+	grep -E "^fault: [a-z0-9]+: logic cell .* um from the nearest [a-z0-9]+ spare, over 30 um" $(SPARES_DIR)/spoiled.txt
+	@echo "spares-fails: the spoiled DEF fails as it must"
+
 # Release 1.1 stays buildable from its tag: a clone of this repository at
 # tag v1.1 (commit 180e9b7, named here too since a clone may come without
 # tags) under build/, and that release's own make signoff run there: the
