@@ -148,6 +148,7 @@ ci-function:
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
+	$(MAKE) --no-print-directory spares spares-fails SPARES_DEF=$(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equivalence
 
 $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
