@@ -54,7 +54,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth_odb.sha FORCE
 	@$(STAMP) $@ $< flow/pins.tcl flow/macros.tcl flow/port_regions.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(STAMP) $@ $< flow/place_skip_io.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_buffers.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
+	@$(STAMP) $@ $< flow/place_skip_io.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_global.tcl flow/spare_ring.tcl flow/port_buffers.tcl flow/place_repair.tcl -- $(PLACE_TOOL_ARGS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(STAMP) $@ $< flow/cts_pre.tcl flow/cts_post.tcl -- $(CTS_TOOL_ARGS)

@@ -1619,7 +1619,11 @@ two tie cells (low) and its output open. Gates and tie cells are
 ``dont_touch``, so no repair step removes or resizes them. A spare flop is a
 scan flop with D tied low, clocked from the root of ``clk`` so that the tree
 builder hangs it on the nearest ungated leaf. The one group nearest the ring
-node's flops clocks its flops from ``ring_clk`` instead. Spare flops are
+node's flops clocks its flops from ``ring_clk`` instead. That group is chosen
+again after global placement (``flow/spare_ring.tcl``), because the ring
+node's flops move from the north edge to the middle of the core between the
+rough placement and the final one. The chosen group's flops and the first
+choice's then trade clock nets and places on the chains. Spare flops are
 stitched into their clock's chains like every other flop, so the design keeps
 full scan, and a fix that uses one rewires only its D and QN. ``make
 spares`` lists every group with its place and content, measures the worst

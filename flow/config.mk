@@ -53,7 +53,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_skip_io.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CORE_CHAINS = 7
 

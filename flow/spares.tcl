@@ -283,7 +283,8 @@ if {$reach > $reach_limit} {
     [expr {$reach_x / double($dbu)}] [expr {$reach_y / double($dbu)}] [expr {$reach / double($dbu)}] $::env(SPARE_REACH)]
 }
 
-# The group beside the ring node clocks its flops from ring_clk
+# The group beside the ring node clocks its flops from ring_clk. The choice
+# is made again after global placement (spare_ring.tcl).
 set clock_net [$block findNet clk]
 set ring_net [$block findNet ring_clk]
 if {$clock_net eq "NULL" || $ring_net eq "NULL"} {
