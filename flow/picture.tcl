@@ -9,9 +9,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros over the lower layers, without the grid's upper straps
+# Cells and macros without the wires, so that the spare groups show
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V5 Layers/V6 Layers/V7 Layers/V8} {
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V5 Layers/V6 Layers/V7 Layers/V8} {
   lappend options -display_option [list $control false]
 }
 
