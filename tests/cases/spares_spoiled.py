@@ -4,7 +4,9 @@
 import re
 import sys
 
-SPARE = re.compile(r"^\s*- (spare_group_(\d+)_\S+) \S+ .*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM) \(\s*(-?\d+)\s+(-?\d+)\s*\)")
+SPARE = re.compile(r"^spare_group_(\d+)_")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def statements(path, section):
@@ -63,28 +65,40 @@ def read_nets(path, wanted):
 def main():
     source, target = sys.argv[1:3]
 
-    # Groups and their lower left corners
-    corners = {}
+    # Groups and placed logic cells
+    places = {}
+    logic = []
     with open(source) as stream:
         for line in stream:
-            match = SPARE.match(line)
-            if match:
-                number = int(match.group(2))
-                x, y = int(match.group(3)), int(match.group(4))
-                corners[number] = min(corners.get(number, (x, y)), (x, y), key=sum)
-    if len(corners) < 4:
-        sys.exit(f"{source} has {len(corners)} spare groups, four are needed")
+            match = COMPONENT.match(line)
+            if not match:
+                continue
+            name, master, status, x, y = match.groups()
+            spare = SPARE.match(name)
+            if spare:
+                places.setdefault(int(spare.group(1)), []).append((int(x), int(y)))
+            elif status == "PLACED" and not PHYSICAL.match(master):
+                logic.append((int(x), int(y)))
+    if len(places) < 4 or not logic:
+        sys.exit(f"{source} has {len(places)} spare groups and {len(logic)} logic cells, four groups are needed")
+    centres = {number: (sum(x for x, _y in cells) / len(cells), sum(y for _x, y in cells) / len(cells))
+               for number, cells in places.items()}
 
-    # The group nearest the die's south-west corner goes, so that the cells
-    # there lose their only near group. Three others take one fault each.
-    removed = min(corners, key=lambda number: sum(corners[number]))
-    others = sorted(number for number in corners if number != removed)
+    # The group that leaves the largest hole goes: the farthest that a logic
+    # cell nearest to it lies from the next group. Three others take one
+    # fault each.
+    hole = dict.fromkeys(centres, 0.0)
+    for x, y in logic:
+        distances = sorted((abs(x - centre[0]) + abs(y - centre[1]), number) for number, centre in centres.items())
+        hole[distances[0][1]] = max(hole[distances[0][1]], distances[1][0])
+    removed = max(hole, key=hole.get)
+    others = sorted(number for number in centres if number != removed)
     output_cell = f"spare_group_{others[0]:02d}_nand2_1"
     input_cell = f"spare_group_{others[1]:02d}_nor2_1"
     flop = f"spare_group_{others[2]:02d}_flop_1"
     prefix = f"spare_group_{removed:02d}_"
 
-    logic = []
+    logic_nets = []
 
     # Logic nets are driven by a gate (output Y) and hold no port, tie,
     # clock or scan pin.
@@ -93,14 +107,14 @@ def main():
             return True
         plain = (len(pairs) >= 2 and any(pin == "Y" for _instance, pin in pairs)
                  and all(instance != "PIN" and pin not in ("CLK", "SI", "SE", "QN", "H", "L") for instance, pin in pairs))
-        if plain and len(logic) < 2:
-            logic.append(name)
+        if plain and len(logic_nets) < 2:
+            logic_nets.append(name)
             return True
         return False
 
     nets = read_nets(source, wanted)
     original = {name: list(pairs) for name, pairs in nets.items()}
-    if len(logic) < 2:
+    if len(logic_nets) < 2:
         sys.exit(f"{source} has no two logic nets to spoil with")
 
     def net_of(instance, pin):
@@ -119,12 +133,12 @@ def main():
     for name, pairs in nets.items():
         if (output_cell, "Y") in pairs:
             pairs.remove((output_cell, "Y"))
-    nets[logic[0]].append((output_cell, "Y"))
+    nets[logic_nets[0]].append((output_cell, "Y"))
     tie = net_of(input_cell, "A")
     if tie is None:
         sys.exit(f"{input_cell} A is on no net")
     nets[tie].remove((input_cell, "A"))
-    nets[logic[1]].append((input_cell, "A"))
+    nets[logic_nets[1]].append((input_cell, "A"))
 
     # A flop off its chain, and a whole group out with its chain closed
     take_off_chain(flop)
@@ -172,9 +186,10 @@ def main():
                 rest = None
             out.write(line)
 
-    print(f"removed {prefix[:-1]} ({len(dropped_cells)} cells, {len(dropped_nets)} nets)")
-    print(f"{output_cell} Y on net {logic[0]}")
-    print(f"{input_cell} A moved from {tie} to net {logic[1]}")
+    print(f"removed {prefix[:-1]} ({len(dropped_cells)} cells, {len(dropped_nets)} nets), "
+          f"logic up to {hole[removed] / 1000:.2f} um from the next group centre")
+    print(f"{output_cell} Y on net {logic_nets[0]}")
+    print(f"{input_cell} A moved from {tie} to net {logic_nets[1]}")
     print(f"{flop} taken off its chain")
 
 
