@@ -439,8 +439,8 @@ spares: $(SPARES_DEF)
 	$(SPARES_CHECK) --report $(SPARES_DIR)/spares.txt $<
 
 # A copy with a spare output on a logic net, a spare input off its tie net,
-# a spare flop off its chain and the south-west group removed must fail on
-# all four.
+# a spare flop off its chain and the group removed whose loss leaves the
+# largest hole must fail on all four.
 spares-fails: $(SPARES_DEF)
 	mkdir -p $(SPARES_DIR)
 	$(PYTHON) tests/cases/spares_spoiled.py $< $(SPARES_DIR)/spoiled.def
