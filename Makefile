@@ -443,6 +443,7 @@ spares: $(SPARES_DEF)
 # largest hole must fail on all four.
 spares-fails: $(SPARES_DEF)
 	mkdir -p $(SPARES_DIR)
+	rm -f $(SPARES_DIR)/spoiled.def $(SPARES_DIR)/spoiled.txt $(SPARES_DIR)/spoiled.log
 	$(PYTHON) tests/cases/spares_spoiled.py $< $(SPARES_DIR)/spoiled.def
 	! $(SPARES_CHECK) --report $(SPARES_DIR)/spoiled.txt $(SPARES_DIR)/spoiled.def > $(SPARES_DIR)/spoiled.log 2>&1
 	grep -E "^fault: spare_group_[0-9]+_nand2_1 output Y is not open" $(SPARES_DIR)/spoiled.txt
