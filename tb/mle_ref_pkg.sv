@@ -651,6 +651,7 @@ package mle_ref_pkg;
     function void advance();
       while (ops.size() > 0) begin
         ref_op op;
+        bit [31:0] after;
         op = ops[0];
         if (op.kind == OP_HEADER) begin
           if (results.size() == 0)
@@ -664,6 +665,8 @@ package mle_ref_pkg;
             break;
           void'(ops.pop_front());
           apply_post(op.entry, decision);
+          after = next_sequence(op.entry.seq);
+          enter_quarter(after[31:30]);
         end else begin
           void'(ops.pop_front());
           apply_write(op.address, op.data);
