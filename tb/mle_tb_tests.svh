@@ -989,6 +989,10 @@
         retire_after_reselection(offset);
       fresh_clear_on_exhaust_port();
       check_registers();
+
+      // Wildcard slots against each other at stage 4, and a table winner among wildcard hits
+      wildcard_pairs();
+      conflicts_among_wildcards();
     endtask
 
     // Sets that no live entry uses, looked up under the seed in force
@@ -1254,6 +1258,140 @@
       foreach (fillers[i])
         send_header(header_for(fillers[i], 32'hFFFF_FFFF));
       drain("fresh clear on the exhaustion port");
+    endtask
+
+    // Six wildcard entries of one key with no room (limit 0). Slot i ignores tag bits 5:0 except bit i, so
+    // a header hits exactly the slots whose bit is 0 in its tag, and with MIN_FREE at 0 a zero-length
+    // header leaves them valid. Every pair of slots is probed with the ages in slot order, and again after
+    // slots 4 down to 0 have been used up and posted again one at a time, which reverses the ages. A
+    // header of length 1 truncates its entry to zero bytes and so unlinks it at once.
+    task wildcard_pairs();
+      bit [63:0] key;
+      bit [31:0] only[6];
+      int first;
+      int expected;
+      if (model.list_upper() != 0)
+        fail("wildcard pairs: the wildcard list is not empty");
+      reg_write(REG_MIN_FREE, 0);
+      key = fresh_key();
+      foreach (only[slot]) begin
+        only[slot] = 32'h3F & ~(32'h1 << slot);
+        send_post(post_for(key, 0, only[slot]));
+      end
+      wait_inputs_idle();
+      ticks(4);
+
+      for (int round = 0; round < 2; round++) begin
+        first = result_log.size();
+        for (int a = 0; a < 6; a++)
+          for (int b = a + 1; b < 6; b++)
+            send_header(header_for(key | 64'(only[a] & only[b]), 0));
+        wait_results();
+        for (int a = 0; a < 6; a++)
+          for (int b = a + 1; b < 6; b++) begin
+            expected = round == 0 ? a : b;
+            if (handle_of(first) != {7'b1000000, 4'(expected)})
+              fail($sformatf("wildcard pairs, %s ages: slots %0d and %0d gave handle %03h, expected %03h",
+                             round == 0 ? "rising" : "falling", a, b, handle_of(first),
+                             {7'b1000000, 4'(expected)}));
+            first++;
+          end
+
+        // Reverse the ages
+        if (round == 0)
+          for (int slot = 4; slot >= 0; slot--) begin
+            send_header(header_for(key | 64'(only[slot]), 1));
+            wait_results();
+            ticks(4);
+            send_post(post_for(key, 0, only[slot]));
+            wait_inputs_idle();
+            ticks(4);
+          end
+      end
+
+      foreach (only[slot])
+        send_header(header_for(key | 64'(only[slot]), 1));
+      drain("wildcard pairs");
+      reg_write(REG_MIN_FREE, 1);
+    endtask
+
+    // Ways 0 to 3 of one set hold E0 to E3, of one context and source, and the six wildcard slots, posted
+    // after them, match any tag of that context and source. A header of E_w therefore hits way w, which is
+    // the oldest hit, and all six slots. A message on E0 completes one edge before the header is taken, so
+    // its retirement claims the set's bank while the header is at stage 4, and the header must wait there
+    // for a cycle: 9 cycles from header to result and one count of RETIRE_CONFLICTS each.
+    task conflicts_among_wildcards();
+      bit [63:0] keys[4];
+      bit [7:0] set;
+      bit [7:0] ids[4];
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      bit [255:0] headers[$];
+      int gaps[$];
+      int first;
+      longint a;
+      if (model.list_upper() != 0)
+        fail("conflicts among wildcards: the wildcard list is not empty");
+      keys[0] = fresh_key();
+      set = hash_set(keys[0], model.seed);
+      while (!set_idle(set)) begin
+        keys[0] = fresh_key();
+        set = hash_set(keys[0], model.seed);
+      end
+      for (int way = 1; way < 4; way++) begin
+        keys[way] = fresh_key();
+        keys[way][63:32] = keys[0][63:32];
+        for (int tries = 0; tries < 20000 && hash_set(keys[way], model.seed) != set; tries++) begin
+          keys[way] = fresh_key();
+          keys[way][63:32] = keys[0][63:32];
+        end
+        if (hash_set(keys[way], model.seed) != set)
+          fail($sformatf("conflicts among wildcards: no key of that context and source in set %0d", set));
+      end
+      foreach (keys[way])
+        send_post(post_for(keys[way], 3000000));
+      for (int slot = 0; slot < 6; slot++)
+        send_post(post_for(keys[0], 3000000, 32'hFFFF_FFFF));
+      wait_inputs_idle();
+      ticks(4);
+
+      // Four messages on E0 to complete later
+      dma_mode = DMA_HOLD;
+      first = result_log.size();
+      for (int n = 0; n < 4; n++)
+        send_header(header_for(keys[0], 100));
+      wait_results();
+      for (int n = 0; n < 4; n++)
+        ids[n] = result_log[first + n][9:2];
+      ticks(8);
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_before);
+
+      for (int way = 0; way < 4; way++) begin
+        headers.delete();
+        gaps.delete();
+        headers.push_back(header_for(keys[way], 100));
+        gaps.push_back(0);
+        first = result_log.size();
+        launch_with_completion(headers, gaps, ids[way], 100, -1, a);
+        if (handle_of(first) != {1'b0, 2'(way), set})
+          fail($sformatf("conflicts among wildcards: E%0d's header took handle %03h, expected %03h", way,
+                         handle_of(first), {1'b0, 2'(way), set}));
+        if (result_cycles[first] - header_cycles[first] != 9)
+          fail($sformatf("conflicts among wildcards: E%0d's header took %0d cycles with its bank claimed, expected 9",
+                         way, result_cycles[first] - header_cycles[first]));
+        ticks(8);
+      end
+      reg_peek(REG_RETIRE_CONFLICTS, conflicts_after);
+      if (conflicts_after - conflicts_before != 4)
+        fail($sformatf("RETIRE_CONFLICTS counts %0d for four table winners among wildcard hits, expected 4",
+                       conflicts_after - conflicts_before));
+
+      dma_mode = DMA_RANDOM;
+      foreach (keys[way])
+        send_header(header_for(keys[way], 32'hFFFF_FFFF));
+      for (int slot = 0; slot < 6; slot++)
+        send_header(header_for(keys[0] ^ 64'h5A00, 32'hFFFF_FFFF));
+      drain("conflicts among wildcards");
     endtask
 
     // Five exact keys that the hash puts in one set under the seed in force, posted into an empty table.
