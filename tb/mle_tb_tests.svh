@@ -1632,6 +1632,7 @@
       // Survivors across two quarter boundaries, then the quarter guard
       survivors_across_quarters();
       quarter_guard();
+      wildcard_slots_across_quarters();
 
       // Nearly every table slot filled, used and filled again, then a core reset
       reg_write(REG_MIN_FREE, 0);
@@ -2022,6 +2023,49 @@
         fail("quarter guard: the post after E unlinked was not placed");
       wait_renumbered("guard");
       check_registers();
+    endtask
+
+    // Every wildcard slot renumbered from quarter 3 and then from quarter 0, so that each bit of each
+    // slot's quarter compare meets both values. Six wildcard posts into an empty table take the last six
+    // values of quarter 3, and the sixth carries the counter into quarter 0. Once they have moved, a table
+    // post at 0x3FFF_FFFF carries it into quarter 1, and the slots move again, ahead of that post.
+    task wildcard_slots_across_quarters();
+      bit [63:0] keys[6];
+      bit [63:0] carrier;
+      bit [31:0] bases[2] = '{32'h0000_0000, 32'h4000_0000};
+      int first;
+      if (model.live_count() != 0)
+        fail("wildcard slots across quarters: the table is not empty");
+      reg_write(REG_SEQUENCE, 32'hFFFF_FFFA);
+      foreach (keys[slot]) begin
+        keys[slot] = fresh_key();
+        send_post(post_for(keys[slot], 1000000, 32'h0000_00FF));
+      end
+      carrier = fresh_key();
+
+      foreach (bases[n]) begin
+        wait_inputs_idle();
+        wait_renumbered($sformatf("wildcard slots into quarter %0d", bases[n][31:30]), 20);
+        first = result_log.size();
+        foreach (keys[slot])
+          send_header(header_for(keys[slot], 10));
+        wait_results();
+        foreach (keys[slot])
+          if (handle_of(first + slot) != {7'b1000000, 4'(slot)}
+              || result_log[first + slot][127:96] != bases[n] + slot)
+            fail($sformatf("wildcard slot %0d after the move into quarter %0d: handle %03h, sequence %08h", slot,
+                           bases[n][31:30], handle_of(first + slot), result_log[first + slot][127:96]));
+        if (n == 0) begin
+          reg_write(REG_SEQUENCE, 32'h3FFF_FFFF);
+          send_post(post_for(carrier, 100));
+        end
+      end
+
+      foreach (keys[slot])
+        send_header(header_for(keys[slot], 32'hFFFF_FFFF));
+      send_header(header_for(carrier, 100));
+      drain("wildcard slots across quarters");
+      reg_check(REG_IN_USE);
     endtask
 
     // Wildcard-list slots that may be taken, counting every post whose place is not yet known
