@@ -1632,7 +1632,6 @@
       // Survivors across two quarter boundaries, then the quarter guard
       survivors_across_quarters();
       quarter_guard();
-      wildcard_slots_across_quarters();
 
       // Nearly every table slot filled, used and filled again, then a core reset
       reg_write(REG_MIN_FREE, 0);
@@ -1646,6 +1645,55 @@
       // A rewrite held in stage 5 by a reselection and at stage 2 by a stall
       rewrite_held_by_reselection();
       rewrite_held_at_stage2();
+
+      // Cases added last, so that the random keys of the phases above stay as they were
+      wildcard_slots_across_quarters();
+      unlinks_in_set(196);
+    endtask
+
+    // Ways 0 to 3 of one set hold A0 to A3. A0 unlinks through the retirement lane of channel 0, since an
+    // idle tracker offers an ID of bank 0 first, and A2 through the header lane, by a truncation to zero
+    // bytes. The next two posts to the set must take ways 0 and 2, and A1 and A3 must still match in ways
+    // 1 and 3. The sign-off mutant check takes out the flags of one slot at a time, so the set is chosen
+    // to suit it (set 196 in the default draw).
+    task unlinks_in_set(bit [7:0] set);
+      bit [63:0] keys[4];
+      bit [63:0] later[2];
+      int first;
+      if (!set_idle(set))
+        fail($sformatf("set %0d is not idle before the unlinks in one set", set));
+      reg_write(REG_MIN_FREE, 1);
+      foreach (keys[way]) begin
+        keys[way] = key_in_set(set);
+        send_post(post_for(keys[way], way == 2 ? 0 : 100));
+      end
+      foreach (later[i])
+        later[i] = key_in_set(set);
+      wait_inputs_idle();
+      ticks(4);
+      first = result_log.size();
+      send_header(header_for(keys[0], 100));
+      send_header(header_for(keys[2], 1));
+      wait_results();
+      if (result_log[first][9])
+        fail($sformatf("unlinks in set %0d: A0's message has ID %0d, expected an ID of bank 0", set,
+                       result_log[first][9:2]));
+      drain("unlinks in one set");
+
+      foreach (later[i])
+        send_post(post_for(later[i], 100));
+      wait_inputs_idle();
+      ticks(4);
+      first = result_log.size();
+      send_header(header_for(later[0], 100));
+      send_header(header_for(later[1], 100));
+      send_header(header_for(keys[1], 100));
+      send_header(header_for(keys[3], 100));
+      drain("set refilled");
+      if (handle_of(first) != {1'b0, 2'd0, set} || handle_of(first + 1) != {1'b0, 2'd2, set}
+          || handle_of(first + 2) != {1'b0, 2'd1, set} || handle_of(first + 3) != {1'b0, 2'd3, set})
+        fail($sformatf("unlinks in set %0d: posts after them at %03h and %03h, A1 and A3 at %03h and %03h", set,
+                       handle_of(first), handle_of(first + 1), handle_of(first + 2), handle_of(first + 3)));
     endtask
 
     // A rewrite held at stage 2 behind a stage-4 stall, with a header at stage 3 that reads the same way
