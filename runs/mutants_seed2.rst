@@ -83,7 +83,7 @@ compare thus meets both values. The reference model had to learn one thing
 for this case. It renumbered a quarter only at the first post numbered in
 the next one, whereas the interface says the counter is in quarter q, and
 renumbering starts, from the post that takes the last value of quarter q-1.
-The model now enters the quarter with that post (commit 16ab8db).
+The model now enters the quarter with that post (commit ad8a3a3).
 
 Each case was seen to fail on a copy of the RTL under ``build/mutants`` with
 the mutant applied by hand, run as ``make bench-run BENCH_DIR=... BENCH_RTL=...
@@ -152,11 +152,11 @@ would report.
 Default draw
 ------------
 
-The default draw on commit f350e5f lost mutant 25 (way 1 of set 196 freed by
+The default draw on commit 2df9f59 lost mutant 25 (way 1 of set 196 freed by
 any unlink of that set through channel 0's retirement lane). The bench of
 commit 98d77c1 catches it in ``test=overflow``, as a hand-made copy showed. The wildcard case had been
 placed in the middle of that test and changed the random keys of the table
-phase after it, which had caught the mutant by chance. Commit c9f3795 runs
+phase after it, which had caught the mutant by chance. Commit 3a1565e runs
 the new cases after the old phases, so that those keep their keys, and adds
 ``unlinks_in_set(196)``. In it A0 of set 196 unlinks through channel 0's
 retirement lane and A2 through the header lane, and the next two posts must
@@ -179,15 +179,15 @@ Results
      - 27 of 30
      - 19 of 20
      - 1, 10, 13, 108
-   * - Seed 2, ``build/signoff/mutants_seed2_after`` (c9f3795)
+   * - Seed 2, ``build/signoff/mutants_seed2_after`` (3a1565e)
      - 30 of 30
      - 19 of 20
      - 108
-   * - Default, ``build/signoff/mutants_default_f350e5f`` (f350e5f)
+   * - Default, ``build/signoff/mutants_default_2df9f59`` (2df9f59)
      - 29 of 30
      - 19 of 20
      - 25, 100
-   * - Default, ``build/signoff/mutants_default`` (c9f3795)
+   * - Default, ``build/signoff/mutants_default`` (3a1565e)
      - 30 of 30
      - 19 of 20
      - 100
@@ -197,7 +197,7 @@ The seed-2 rows come from ``signoff run signoff/mle.toml -j 4 --only mutants
 without ``--seed``. Mutants proved equivalent are replaced and not counted
 (one in each group of the seed-2 draws, one in the control group of the
 default draws). On
-commit c9f3795 ``signoff run signoff/mle.toml -j 4 --only bench,coverage
+commit 3a1565e ``signoff run signoff/mle.toml -j 4 --only bench,coverage
 --out build/signoff/cov`` passed::
 
     PASS  bench        16 of 16 items passed, 212 s
@@ -211,7 +211,7 @@ the machine. ``make bench`` passed all twelve runs in 30.9 s of run time.
 The new cases add about 1 us of simulated time to ``test=order`` (14 to 15
 us) and 4 us to ``test=overflow`` (60 to 64 us). Because the reference model
 changed, we also ran ``make bench-slots-fails bench-clear-lost-fails
-bench-v3-fails`` on commit c9f3795, and all three broken copies still fail as
+bench-v3-fails`` on commit 3a1565e, and all three broken copies still fail as
 they must, on the same messages and the same assertion.
 
 Not run: the four-state simulator's bench target, gate simulation, coverage
