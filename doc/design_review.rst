@@ -533,6 +533,53 @@ scan, because stage 3 drops a scan before its placed bit is read. The guard
 is therefore reached only after a counting fault, which the first assertion
 in the engine reports.
 
+A second draw of the mutant check, ``--seed 2``, was run on the rolled-in
+RTL of release 2.0 (``runs/mutants_seed2.rst``). It left four survivors,
+mutants 1, 10, 13 and 108. Three change an output and now have bench cases,
+each seen to fail on a copy of the RTL with the mutant applied by hand:
+
+* Mutant 1 (``mle_pipeline.sv``, line 690) lets wildcard slot 2 beat a table
+  winner in way 2 that is older. ``+test=order`` now fills the four ways of
+  one set and all six slots with entries that every header hits, and claims
+  the set's bank by a retirement while each header is at stage 4. Each header
+  must take 9 cycles and ``RETIRE_CONFLICTS`` must count 4. The mutant gives
+  8 cycles and 3.
+* Mutant 10 (``mle_renumber.sv``, line 216) holds one bit of the source
+  quarter at 0 in slot 3's compare, so slot 3 is never found in quarters 2
+  and 3. ``+test=overflow`` now renumbers all six slots out of quarter 3 and
+  then out of quarter 0. With the mutant, ``STATUS`` bit 2 never falls.
+  This case also found that the reference model started renumbering one post
+  late, at the first post numbered in the new quarter rather than at the post
+  that takes the last value of the old one, as the interface says. The model
+  was corrected.
+* Mutant 13 (``mle_oldest_select.sv``, line 18) inverts the age bit of slot
+  0 against slot 4 in the stage-4 select. ``+test=order`` now probes all 15
+  pairs of slots with the ages in slot order and again reversed. The mutant
+  answers both slots at once in the first round and neither in the second.
+
+Mutant 108 (``mle_regs.sv``, line 120) drops the idle term of the register
+access pick-up, and no legal input can make it change an output. Outside
+``ACCESS_IDLE`` the extra pick-up only loads the access fields again from the
+ring node's launch register, and these change only at a launch. A launch
+needs the crossing idle, and the request stays high from before the pick-up
+until the node has captured the core's acknowledge, which the core raises as
+it enters ``ACCESS_DONE``. The request falls early only when the node sees
+the core in reset. A legal reset holds ``rst_n`` low for at least 5
+``ring_clk`` cycles, and the core is back in ``ACCESS_IDLE`` within about
+5 ns, long before the node sees the reset (at least 20 ns). Every extra load
+therefore takes the values already held. Mutant 108 stays listed as a
+survivor.
+
+A default draw on an intermediate form of the new cases lost mutant 25 (way 1
+of set 196 freed by an unlink of any way of that set through channel 0's
+retirement lane), which the bench had caught only through the random keys of
+``+test=overflow``. The new cases now run after the old phases, and a
+directed case unlinks two ways of set 196 through the header lane and
+channel 0's retirement lane and requires the next posts to take exactly
+those ways. After the change the default draw caught 30 of 30 and 19 of 20
+(mutant 100 as before), and the seed-2 draw 30 of 30 and 19 of 20 (mutant
+108).
+
 Release 1.1: RENUMBER_SLOTS
 ---------------------------
 
@@ -804,7 +851,10 @@ was built:
        before stitching, and spare flops (D tied low) are stitched into
        their clock's chains like any flop, the seven ``clk`` chains within
        one flop of each other.
-     - F1_COVER
+     - ``make check-floorplan-final`` (every scan flop on a chain, the
+       ``clk`` chains within one flop), ``make scan-shift`` and ``make
+       spares`` (every spare flop clocked and on a chain) on the 2.0 layout,
+       run ``release_2_0``
    * - F2
      - A metal-only fix checked only on ``base_layers`` could move a pin
        shape, add a port or hang a spare flop on a gated clock net, keep
@@ -824,7 +874,10 @@ was built:
        array left 32.5 um.
      - Low to medium
      - Groups may stand inside the port-buffer regions.
-     - F3_COVER
+     - ``make spares`` on the 2.0 layout, run ``release_2_0``: the worst
+       distance from a logic cell to a spare of each function is at most
+       F3_WORST um (limit 30 um). The groups in the west strip stand at
+       x = 15.3 um.
    * - F4
      - The spares are cells that serve no function in 2.0, against the
        requirement that every cell serves the function.

@@ -331,16 +331,17 @@ Capture uses the functional timing.
      - Shift cycles a pattern
    * - 0 to 6
      - ``clk``
-     - 2,200 to 2,205 (run full4)
-     - 2,205
+     - 2,222 each, 90 spare flops among them (run release_2_0)
+     - 2,222
    * - 7
      - ``ring_clk``
-     - 186
-     - 186
+     - 188, the ring node's 186 and 2 spare flops
+     - 188
 
-The ``clk`` flops are split evenly over chains 0 to 6 by position, each chain
-covering a vertical strip of the core, and chain 7 holds the ring node's
-flops. No chain crosses between the clocks, and falling-edge flops come last
+The ``clk`` flops are split over chains 0 to 6 by position, each chain
+covering a vertical strip of the core and differing from the others by one
+flop at most, and chain 7 holds the ring node's flops. The spare flops are on
+the chains like every other flop. No chain crosses between the clocks, and falling-edge flops come last
 in their chain, so the chains need no lockup latch. The reset synchronizers'
 flops stay off the chains. The flow writes the order of every chain to
 ``scan_chains.rpt`` among its reports, and ``make scan-shift`` flushes all
@@ -419,9 +420,8 @@ above the pads.
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.1 from a checkout and the ECO
-layout (``make views VIEW_RESULTS=...`` takes another layout, such as 1.0's),
-and
+``make views`` builds every view of the release from a checkout and its
+final layout (``make views VIEW_RESULTS=...`` takes another layout), and
 ``make views-check`` reads each one back in a fresh session and writes
 ``views_check.txt`` beside them.
 

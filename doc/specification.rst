@@ -1540,7 +1540,9 @@ so the swap step leaves them out by name: a reset synchronizer must not be a
 scan cell, and a chain must never end on its first stage. The chains are
 stitched by location after global placement. Each ``clk`` chain covers a
 vertical strip of the core and starts and ends near the scan pins on the north
-edge, and no chain ends on the first stage of a synchronizer. Every clock gate
+edge, and no chain ends on the first stage of a synchronizer. The seven
+``clk`` chains differ in length by one flop at most, and the spare flops are
+stitched like the others (see Spare cells). Every clock gate
 has its test enable on ``scan_en``, which reaches its loads through a
 two-level buffer tree. In ``scan_mode`` the reset synchronizers are bypassed
 so that the tester drives reset.
