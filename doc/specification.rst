@@ -1555,9 +1555,9 @@ Spare cells
 -----------
 
 A block that goes to a chip needs spare cells, so that a fix after tapeout
-can be made in the metal layers alone. Release 2.0 carries SPARE_GROUPS
-groups of 16 spare cells each, SPARE_CELLS cells in all (SPARE_AREA um2, SPARE_SHARE%
-of the cell area). That is their one purpose. They are the only cells in the
+can be made in the metal layers alone. Release 2.0 carries 46
+groups of 16 spare cells each, 736 cells in all (77.8 um2, 0.3% of the row
+area). That is their one purpose. They are the only cells in the
 block that serve no function until a fix uses them, against the rule that
 every cell serves the function, and we accept that exception for this reason
 (design review, F4).
@@ -1604,12 +1604,19 @@ bit. The complex gates that make up the remaining 36% are built from these
 in a fix. Each spare is the drive strength that the netlist uses most for its
 function.
 
-The groups stand on a regular array over the standard-cell rows, about 26 um
-apart in each direction (10 columns and 5 rows over the core), so that every
-logic cell is within 30 um (Manhattan) of a spare of each function. A point
-of the array that falls on a macro or its halo is moved to a free place in
-the channel nearby, and dropped where its neighbours already reach all the
-row space around it. Groups may stand in the port-buffer strips, because the
+The groups stand on a regular array over the standard-cell rows, 26.36 um
+apart across and 26.35 um up (10 columns and 5 rows over the core), so that
+every logic cell is within 30 um (Manhattan) of a spare of each function.
+Half the pitch each way puts every place at most 26.4 um from the nearest
+array point, and no cell of a group is more than 1.9 um from its centre. A
+point of the array that falls on a macro or its halo is moved to a free place
+in the channel nearby. The hook tries the free places nearest to targets up
+to 12 um around the point and keeps the one that leaves the row space around
+it closest to a group. A moved point is dropped where its neighbours already
+reach all the row space within 28 um. Of the 50 points, 39 fall on free rows
+and 11 on macros or their halos, of which 7 were moved and 4 dropped. In the 2.0 layout the
+worst distance from a logic cell to a spare of a function is 26.4 um (flop)
+to 28.6 um (XOR2), by ``make spares`` in run release_2_0. Groups may stand in the port-buffer strips, because the
 west strip and way macro W0 leave no other place near the header registers.
 Each group is two rows high and 3.3 um wide, with the gates in one row and
 the flops, the XOR2 and the second tie cell in the other.

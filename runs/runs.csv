@@ -48,3 +48,8 @@ release_1_0,signoff,50.8,0,7.8,,0,
 release_1_0_1,signoff,50.8,0,7.8,,0,
 eco1_record,signoff,50.7,0,8.4,,0,
 release_1_1,signoff,50.7,0,8.4,,0,
+spares_first,place,29.2,0.0,-4.5,,,
+spares_first,route,30.1,0,14.9,,,
+spares_ring,place,34.2,0.0,-4.5,,,
+spares_ring,cts,38.6,0.0,14.8,,,
+spares_ring,route,28.5,0,14.3,,,20928
