@@ -876,7 +876,7 @@ was built:
      - Groups may stand inside the port-buffer regions.
      - ``make spares`` on the 2.0 layout, run ``release_2_0``: the worst
        distance from a logic cell to a spare of each function is at most
-       F3_WORST um (limit 30 um). The groups in the west strip stand at
+       28.6 um (limit 30 um). The groups in the west strip stand at
        x = 15.3 um.
    * - F4
      - The spares are cells that serve no function in 2.0, against the

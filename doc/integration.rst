@@ -402,17 +402,17 @@ alignment and the feed points that our analysis assumes are given in
 "Sakata-MLE power grid", section Bumps. A chip array that falls on the block
 another way must be checked again with the real feed points.
 
-Under the virus load the block draws 146.5 mW, which is
-261.6 mA on each rail at 1.25 times that power and
+Under the virus load the block draws 146.8 mW (run release_2_0), which is
+262.1 mA on each rail at 1.25 times that power and
 0.7 V. The two instances have separate bumps, so neither adds to the other's
 drop inside the block, but the package carries both currents.
 
 The static drop of the block and the drop above it add up. The
 specification's limit for the block is 3% per rail (21 mV) at 1.25 times
 its virus power, and 2% (14 mV) at every clock buffer, measured from ideal
-supplies at its bump pads. The block reaches 2.72%
-per rail and 1.83% at the worst clock buffer
-at 1.25 times. The chip must keep its own drop up to those pads (package,
+supplies at its bump pads. The block reaches 2.65%
+per rail and 1.87% at the worst clock buffer
+at 1.25 times (run release_2_0). The chip must keep its own drop up to those pads (package,
 bumps and any redistribution layer) within what its total budget leaves
 after the block's 3%. For example, a 5% chip budget leaves 2% for everything
 above the pads.

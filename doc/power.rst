@@ -15,9 +15,15 @@ typical corner, where the supply is 0.7 V, so the limits are 21 mV per rail
 and 14 mV at a clock buffer. VDD drop and VSS rise are each held to them.
 
 Every figure below comes from the sign-off run full4 on the
-layout of commit 4150304, through ``make power-report``. The
+layout of commit 4150304 (release 1.0), through ``make power-report``. The
 SRAMs' power rests on the specification's fixed estimates, and the SRAMs
 have only a typical view, so every figure here is an estimate.
+
+Release 2.0 has the same grid and a new layout, and run release_2_0 gives
+146.8 mW in the same window, a worst drop of 2.12% on VDD and 2.07% on VSS
+(2.65% and 2.59% at 1.25 times), and 1.87% at the worst clock buffer
+(``sram_clock_11_buf``, VSS) at 1.25 times. Its ten worst clock buffers are
+listed in the record of that run (``runs/release_2_0.rst``).
 
 Virus window
 ------------

@@ -5,6 +5,270 @@ Release 2.0 is the function of release 1.1, with ECO 1 rolled into ``rtl/``
 and ``tb/``, laid out anew from synthesis with spare cell groups so that the
 next fixes can be made in metal alone.
 
+Layout runs
+-----------
+
+The first layout of the rolled-in RTL with spare groups (run
+``spares_first``) took 7 minutes from synthesis to GDS on six cores. The
+spare hook put 46 groups (736 cells) on the 10 x 5 array: 39 points fell on
+free rows, 11 on macros or their halos, of which 7 were moved and 4 dropped,
+and the sampled row space lay within 27.7 um of a group centre. The stitch
+gave seven ``clk`` chains of 2,222 flops and a ring chain of 188. ``make
+spares`` passed, with a note that the ring group (``spare_group_39``, chosen
+from the rough placement at the north edge) stood 45 um from the centre of
+the ring node's flops, which global placement had drawn into the middle of
+the core.
+
+We therefore choose the ring group again right after global placement
+(``flow/spare_ring.tcl``), from the median of the ring node's flops, and let
+the two groups' flops trade clock nets and places on the chains. In run
+``spares_ring`` that moved ``ring_clk`` to ``spare_group_27``, 6.1 um from
+the median and 11.8 um from the centre, and every chain kept its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's own slow-corner report
+     - Release 1.0 layout (1.1's base)
+     - spares_first
+     - spares_ring (release 2.0)
+   * - Placement, setup WNS
+     - +33.9 ps
+     - +29.2 ps
+     - +34.2 ps
+   * - After the tree, setup WNS, hold WNS
+     - +34.7 ps, +15.0 ps
+     - +38.5 ps, +15.0 ps
+     - +38.6 ps, +14.8 ps
+   * - After routing, setup WNS, hold WNS
+     - +32.7 ps, +15.0 ps
+     - +30.1 ps, +14.9 ps
+     - +28.5 ps, +14.3 ps
+
+The 1.0 figures are the same reports, rerun on the 1.0 stages of run
+release_1_1_rebuild. Placement came back within 5 ps of 1.0's, so the spares
+cost placement nothing that we can see. The final DEF of ``make signoff`` on
+the clean clone (run ``release_2_0``) equals that of ``spares_ring`` apart
+from its header.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+97bd61b into an empty build folder (run ``release_2_0``). It built the
+layout from synthesis, ran the floorplan and scan check of the final
+database, the feed points and their spoiled copy, the SLVT share, the
+equivalence of the placed netlist with the RTL, the views, and ``make
+spares`` with ``make spares-fails``, all of which passed, then the whole
+sign-off::
+
+    PASS  lock, placement, size, design, structure, grid, bench, macros,
+          crossings, equiv, coverage, electrical, parasitics, slack, corners,
+          lvs, gatesim, rtl, routing, drc, power, mutants, ir, exceptions,
+          constrained, clocks, sdc, goals
+    N/A   frozen, rebuilt, antenna, levels, faults,
+          record (20 figures were written to runs/signoff.csv, not compared)
+    SIGNOFF PASS mle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The structure check raised nothing on the spares' constant outputs, and
+equivalence and the RTL comparison passed with the spare flops in the
+netlist, as the review of the plan expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run eco1_record and its own checks)
+     - 2.0 (run release_2_0)
+   * - Setup, func, SS / TT / FF
+     - +50.7 / +148.1 / +197.3 ps
+     - +39.1 / +143.9 / +193.9 ps
+   * - Hold, func, FF / TT / SS
+     - +8.4 / +20.5 / +30.4 ps
+     - +9.8 / +18.0 / +18.7 ps
+   * - Shift, setup SS / hold FF
+     - +670.9 / +8.4 ps
+     - +697.0 / +9.8 ps
+   * - Power in the virus window
+     - 146.57 mW
+     - 146.76 mW
+   * - Drop at the virus power and at 1.25 times, VDD
+     - 2.18%, 2.72%
+     - 2.12%, 2.65%
+   * - Drop at the virus power and at 1.25 times, VSS
+     - 2.04%, 2.55%
+     - 2.07%, 2.59%
+   * - Worst clock buffer at 1.25 times
+     - 1.83% (``clkbuf_leaf_7_clk``, VSS)
+     - 1.87% (``sram_clock_11_buf``, VSS); VDD 1.77% (``sram_clock_10_buf``)
+   * - ``clk`` insertion, skew (``make clock-report``)
+     - 282.9 ps, 43.7 ps
+     - 292.4 ps, 60.4 ps
+   * - SRAM clocks ahead of the registers
+     - 47.6 ps
+     - 44.6 ps
+   * - Cells, synthesized and final
+     - 70,892 and 82,430
+     - 70,892 and 83,725 (736 spares)
+   * - Cell area, wire length
+     - 12,162 um2, 781,340 um
+     - 12,305 um2, 800,286 um
+   * - Coverage, lines and branches
+     - 99.85%, 99.81%
+     - 100%, 100%
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20 (survivor 100)
+
+The TT and FF setup figures of 1.1 come from the report of run
+release_1_1_rebuild, whose ECO layout is the same.
+
+Setup came back 11.6 ps below 1.1's, against the aim of about 10 ps. The
+worst path of both releases is a header port path into the header skid
+buffer, and the worst register path lost as much (+56.3 ps in 1.1,
+``u_pipeline.g_way[2]`` to ``s4_older_q[27]``; +43.9 ps in 2.0,
+``u_reservation.target_slot_q[5]`` to ``wildcard_word_q[223]``), so the loss
+is not in one path::
+
+    2.0  hdr_data[157] -> hold15804, hold15805 (BUFx4) -> input308 -> AO32x1
+         -> hold18045 (BUFx4), hold18818 -> u_header_skid.spare_data_q[157]
+         launch reference 315.2 ps, capture clock 290.6 ps, data 257.4 ps, slack +39.1 ps
+    1.1  hdr_data[18] -> hold15557 (BUFx4) -> input250 -> AO32x1, AO32x1
+         -> hold18243 -> u_header_skid.out_data_q[18]
+         launch reference 302.1 ps, capture clock 253.2 ps, data 220.7 ps, slack +50.7 ps
+
+The new tree is 9.5 ps longer and 16.7 ps more skewed than 1.1's, which
+was the 1.0 tree with 34 flops added. Its header skid leaves are 37 ps later
+than 1.1's, which gives the header path 24 ps more of the cycle but also
+calls for more hold delay on it: four hold buffers (163 ps) where 1.1 had
+two (78 ps). Of the 324 header endpoints 47 are within 60 ps in 2.0, against
+5 in 1.1. The spares themselves are not on these paths. We did not iterate on
+the tree or the hold margin for 2.0, so the 11.6 ps stay as measured, with
++39.1 ps of setup margin left at SS.
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the sign-off's outputs::
+
+    PASS: every clock buffer within 1.6%
+    PASS: every rail and every clock buffer within its limit
+    VIEWS CHECK PASS: 0 faults
+    FIGURE clk_insertion_mean_ps 292.4
+    FIGURE clk_skew_ps 60.4
+    FIGURE clk_sram_insertion_mean_ps 247.8
+    SCAN_SHIFT_LINE
+
+and every spoiled or broken copy failed as it must (feed points, spares,
+power report, views, clock report, scan shift). ``make spares`` on the final
+layout::
+
+    46 groups, 736 cells; 552 spare gates and 92 spare flops checked, ring group spare_group_27
+    function  worst um            function  worst um
+    inv          27.65            oai22        28.48
+    buf          27.43            xor2         28.57
+    nand2        27.08            flop         26.38
+    nor2         27.11
+    and2         27.51
+    or2          27.84
+    aoi22        28.16
+    clk chains hold 2222 to 2222 flops, a spread of 0 (limit 1)
+    SPARES PASS
+
+The ten worst clock buffers, as ``flow/ir/clock_drop.py`` wrote them in
+run release_2_0 (``build/mle/ir/clock_buffers_worst.rst``):
+
+.. list-table:: Ten worst clock buffers (run release_2_0)
+   :header-rows: 1
+
+   * - Buffer
+     - Cell
+     - x, y (um)
+     - VDD drop (mV)
+     - VSS rise (mV)
+     - Worst at 1.25 times
+   * - ``sram_clock_11_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 199.6, 35.6
+     - 7.68
+     - 10.45
+     - 1.87%
+   * - ``sram_clock_10_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 183.5, 35.9
+     - 9.89
+     - 10.03
+     - 1.79%
+   * - ``sram_clock_12_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 222.8, 35.9
+     - 6.06
+     - 9.41
+     - 1.68%
+   * - ``clkbuf_5_22__f_clk``
+     - BUFx12f_ASAP7_75t_L
+     - 222.8, 36.2
+     - 5.85
+     - 9.30
+     - 1.66%
+   * - ``sram_clock_9_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 162.9, 35.9
+     - 9.19
+     - 4.52
+     - 1.64%
+   * - ``sram_clock_7_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 199.3, 99.6
+     - 6.72
+     - 9.05
+     - 1.62%
+   * - ``sram_clock_8_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 146.8, 35.9
+     - 9.00
+     - 4.70
+     - 1.61%
+   * - ``clkbuf_leaf_422_clk``
+     - BUFx8_ASAP7_75t_L
+     - 197.5, 36.2
+     - 5.79
+     - 8.97
+     - 1.60%
+   * - ``clkbuf_leaf_2__016816_``
+     - BUFx8_ASAP7_75t_L
+     - 146.9, 35.6
+     - 8.96
+     - 3.93
+     - 1.60%
+   * - ``clkbuf_leaf_424_clk``
+     - BUFx8_ASAP7_75t_L
+     - 198.0, 35.9
+     - 6.61
+     - 8.94
+     - 1.60%
+
+MAKE_SIGNOFF_END
+
+Release run
+-----------
+
+RELEASE_RUN
+
+Continuous integration
+----------------------
+
+A dry run of ``.ci/run`` with an empty ``HOME`` on a fresh clone of commit
+c69421d passed in 14 min 2 s, with the end of run release_2_0's sign-off and
+its own checks, and the release run, beside it::
+
+    PASS  lock, design, bench, coverage, mutants   (SIGNOFF PARTIAL, 5 passed)
+    bench-slots-fails, bench-clear-lost-fails: the broken counters fail as they must
+    floorplan check: clean; check-floorplan-fails: the spoiled database fails as it must
+    SPARES PASS; spares-fails: the spoiled DEF fails as it must
+    equivalence of the placed netlist with the RTL: EQUIVALENT
+    PASS  lock, placement, exceptions, constrained, sdc   (early sign-off)
+
 Release 1.1 from its tag
 ------------------------
 
