@@ -157,7 +157,7 @@ Own checks
     FIGURE clk_insertion_mean_ps 292.4
     FIGURE clk_skew_ps 60.4
     FIGURE clk_sram_insertion_mean_ps 247.8
-    SCAN_SHIFT_LINE
+    SCAN SHIFT PASS
 
 and every spoiled or broken copy failed as it must (feed points, spares,
 power report, views, clock report, scan shift). ``make spares`` on the final
@@ -248,7 +248,11 @@ run release_2_0 (``build/mle/ir/clock_buffers_worst.rst``):
      - 8.94
      - 1.60%
 
-MAKE_SIGNOFF_END
+``make signoff`` ended with status 0 after 1 h 53 min 48 s: the layout took
+about 8 minutes, its checks, the equivalence and the views about 4, the
+sign-off 74 minutes (the CI dry run started beside its last 6), and the own
+checks about 28, with the CI dry run and the release run beside them. We
+tagged commit 97bd61b as v2.0.
 
 Release run
 -----------
@@ -259,8 +263,8 @@ Continuous integration
 ----------------------
 
 A dry run of ``.ci/run`` with an empty ``HOME`` on a fresh clone of commit
-c69421d passed in 14 min 2 s, with the end of run release_2_0's sign-off and
-its own checks, and the release run, beside it::
+c69421d passed in 14 min 2 s, with the end of run release_2_0's sign-off, its own
+checks and the start of the release run beside it::
 
     PASS  lock, design, bench, coverage, mutants   (SIGNOFF PARTIAL, 5 passed)
     bench-slots-fails, bench-clear-lost-fails: the broken counters fail as they must
