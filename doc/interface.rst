@@ -532,7 +532,9 @@ answers status 2 with data 0, and a write there changes nothing.
 
 ``RENUMBER_SLOTS`` exists from release 1.1. In release 1.0 address 0x1C was
 one of the other addresses, so a read answered status 2 with data 0. Software
-that must run on both can tell them apart by the answer status.
+that must run on both can tell them apart by the answer status. Release 2.0
+has exactly the function of release 1.1, so everything on this page holds
+for both.
 
 A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
 applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
