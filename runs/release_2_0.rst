@@ -257,7 +257,29 @@ tagged commit 97bd61b as v2.0.
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/mle.toml --release --out build/signoff/mle_release``
+applies the release bars, with nothing allowed open. It ran in the clone of
+run release_2_0, on that run's layout and with the figures that it had
+written to ``runs/signoff.csv``, beside that run's own checks and the CI dry
+run, took 1 h 14 min 8 s, and ended::
+
+    PASS  lock, placement, size, design, structure, grid, bench, macros,
+          crossings, coverage, equiv, electrical, parasitics, slack, corners,
+          lvs, gatesim, rtl, routing, drc, mutants, power, ir, exceptions,
+          constrained, clocks, sdc, goals, record (22 of 22 items)
+    N/A   rebuilt, frozen, antenna, levels, faults
+    SIGNOFF PASS mle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so nothing stands open.
+
+Not run
+-------
+
+Tag v1.0's own ``make signoff`` was not run for this release; ``make
+release-1.1`` rebuilds the 1.0 layout on its way and signs off 1.1 only. No
+metal-only fix has been made, so the ``[frozen]`` table for one has been read
+by ``signoff validate`` but not used in a run. We made no layout iteration on
+the 11.6 ps of setup that 2.0 gives up against 1.1.
 
 Continuous integration
 ----------------------

@@ -54,3 +54,4 @@ spares_ring,place,34.2,0.0,-4.5,,,
 spares_ring,cts,38.6,0.0,14.8,,,
 spares_ring,route,28.5,0,14.3,,,20928
 release_2_0,signoff,39.1,0,9.8,,0,
+release_2_0_release,signoff,39.1,0,9.8,,0,
