@@ -23,6 +23,9 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/flow.mk
 include tools/bench.mk
+include tools/eco2.mk
+include tools/eco2_bench.mk
+include eco/eco2/checks.mk
 
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
@@ -138,13 +141,15 @@ CHECK_CORES = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
 
-# The function groups judge the RTL and bench, and both broken counter
-# copies must fail beside them.
-ci-signoff:
+# The function groups judge the patched RTL and bench of release 2.1, and
+# both broken counter copies and both copies of the end of renumbering must
+# fail beside them.
+ci-signoff: eco2-patch
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function bench-slots-fails bench-clear-lost-fails
+	$(MAKE) --no-print-directory -j 2 --output-sync=target eco2-bench-rtl20-fails eco2-bench-nogate-fails
 
-ci-function:
-	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-function: eco2-patch
+	signoff run signoff/mle_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
@@ -264,13 +269,22 @@ bench-v3-fails:
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 
-# Release 2.0: the layout from synthesis with its spare cells, the views,
-# the flow's own checks of the final layout, the whole sign-off of
-# configuration mle, and the own checks on its results. SIGNOFF_FLAGS may
-# add --record or --release.
+# Release 2.1: the 2.0 layout from synthesis, ECO 2 on it, the views, the
+# own checks of the ECO layout, the whole sign-off of configuration mle_eco2,
+# and the own checks on its results. SIGNOFF_FLAGS may add --record or
+# --release.
 SIGNOFF_FLAGS ?=
+ECO2_SIGNOFF_OUT = build/signoff/mle_eco2
+ECO2_VIEWS = $(BUILD)/views_2_1
 
-signoff: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
+signoff: eco2 eco2-layout-checks
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS)
+	signoff run signoff/mle_eco2.toml $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status
+
+# Release 2.0 alone, with its views under build/mle/views
+signoff-2.0: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
 	signoff run signoff/mle.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
 	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
@@ -452,6 +466,22 @@ spares-fails: $(SPARES_DEF)
 	grep -E "^fault: [a-z0-9]+: logic cell .* um from the nearest [a-z0-9]+ spare, over 30 um" $(SPARES_DIR)/spoiled.txt
 	@echo "spares-fails: the spoiled DEF fails as it must"
 
+# Release 2.0 stays buildable from its commit (tag v2.0): a clone under
+# build/ and that release's own make signoff run there, the layout from
+# synthesis with its spare cells and the sign-off of configuration mle.
+RELEASE_2_0_DIR = build/release-2.0
+RELEASE_2_0_COMMIT = 97bd61b54f4dc13471b7606f0520843a7fa01c99
+
+.PHONY: release-2.0
+release-2.0:
+	rm -rf $(RELEASE_2_0_DIR)
+	git clone --quiet . $(RELEASE_2_0_DIR)
+	if git rev-parse -q --verify 'v2.0^{commit}' >/dev/null; then \
+	  test "$$(git rev-parse 'v2.0^{commit}')" = $(RELEASE_2_0_COMMIT) || { echo "release-2.0: tag v2.0 is not $(RELEASE_2_0_COMMIT)"; exit 1; }; fi
+	git -C $(RELEASE_2_0_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
+	git -C $(RELEASE_2_0_DIR) log -1 --format='release-2.0: building %h %d'
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) signoff
+
 # Release 1.1 stays buildable from its tag: a clone of this repository at
 # tag v1.1 (commit 180e9b7, named here too since a clone may come without
 # tags) under build/, and that release's own make signoff run there: the
@@ -468,3 +498,57 @@ release-1.1:
 	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
 	git -C $(RELEASE_1_1_DIR) log -1 --format='release-1.1: building %h %d'
 	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) signoff
+
+# Own checks of the ECO 2 layout, as on 2.0's
+# The committed feed points name the 2.0 DEF in their first line, so the
+# comparison starts at the second. The clock report must give 2.0's sinks,
+# mean insertion and skew for every clock group.
+.PHONY: eco2-layout-checks eco2-check-floorplan eco2-check-bumps eco2-slvt eco2-clock-report eco2-scan-shift eco2-own-checks
+
+eco2-layout-checks: eco2-check-floorplan eco2-check-bumps eco2-slvt eco2-spares eco2-spares-fails \
+  eco2-clock-routes eco2-clock-routes-fails eco2-gds-layers eco2-clock-report eco2-scan-shift
+
+eco2-check-floorplan: $(ECO2_RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_eco2 \
+	  CHECK_DB=$(ECO2_RESULTS)/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
+
+eco2-check-bumps: $(ECO2_RESULTS)/6_final.def
+	mkdir -p $(ECO2)/bumps
+	$(PYTHON) flow/ir/bumps.py $(ECO2_RESULTS)/6_final.def $(ECO2)/bumps/mle_sources.toml
+	@diff -u <(tail -n +2 flow/ir/mle_sources.toml) <(tail -n +2 $(ECO2)/bumps/mle_sources.toml) > $(ECO2)/bumps/sources.diff \
+	  || (head -20 $(ECO2)/bumps/sources.diff; echo "eco2-check-bumps: the ECO layout's feed points differ from 2.0's"; exit 1)
+	@echo "eco2-check-bumps: the ECO layout's feed points equal 2.0's"
+
+eco2-slvt: $(ECO2_RESULTS)/6_final.v $(ECO2_SYNTH)
+	$(PYTHON) scripts/slvt_share.py $(ECO2_SYNTH) $(ECO2_RESULTS)/6_final.v | tee $(ECO2)/slvt.txt
+
+eco2-clock-report: $(ECO2_RESULTS)/6_final.def $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report RESULTS=$(ECO2_RESULTS) CLOCK_DIR=$(ECO2)/clock -o $(ECO2_RESULTS)/6_final.def
+	$(PYTHON) scripts/clock_report_compare.py $(CLOCK_DIR)/6_final.rpt $(ECO2)/clock/6_final.rpt
+	sed '2s/ [0-9.]*$$/ 99.9/' $(ECO2)/clock/6_final.rpt > $(ECO2)/clock/skew_changed.rpt
+	! $(PYTHON) scripts/clock_report_compare.py $(CLOCK_DIR)/6_final.rpt $(ECO2)/clock/skew_changed.rpt > $(ECO2)/clock/skew_changed.log
+	grep "^fault: clk skew_ps: 60.4 -> 99.9" $(ECO2)/clock/skew_changed.log
+	@echo "eco2-clock-report: a copy with the skew of clk changed fails as it must"
+	$(MAKE) --no-print-directory clock-report-fails CLOCK_DIR=$(ECO2)/clock
+
+eco2-scan-shift: $(ECO2_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift scan-shift-fails RESULTS=$(ECO2_RESULTS) SCAN_DIR=$(ECO2)/scan \
+	  -o $(ECO2_RESULTS)/6_final.def
+
+eco2-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
+	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) IR_FIGURES=$(ECO2)/ir VIEWS=$(ECO2_VIEWS) || status=1; \
+	exit $$status
+
+# Close view of the used spares and the nets that ECO 2 routed
+ECO2_PICTURE = $(ECO2)/eco2_spares.png
+
+$(ECO2_PICTURE): $(ECO2_RESULTS)/6_final.def flow/picture_eco2.tcl eco/eco2/spares_used.txt
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(CURDIR)/flow/picture_eco2.tcl \
+	  RUN_LOG_NAME_STEM=picture_eco2 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  ECO2_USED=$(abspath eco/eco2/spares_used.txt) ECO2_NETS_ROUTED=$(abspath $(ECO2_RESULTS)/eco2_route_nets.txt) > $(ECO2)/picture.log 2>&1 \
+	  || (tail -20 $(ECO2)/picture.log; exit 1)
+
+eco2-picture: $(ECO2_PICTURE)

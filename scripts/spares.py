@@ -470,6 +470,87 @@ class Report:
         self.notes.append(text)
 
 
+def read_used(path, groups, report):
+    """Spare cells named in the used list, checked against the groups."""
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CannotRun(f"cannot read used list {path}: {error.strerror}")
+    spares = {instance: cell for cells in groups.values() for cell, instance in cells.items()}
+    used = set()
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1:
+                raise CannotRun(f"{path} line {number}: one instance name per line, not {line.strip()[:80]}")
+            name = words[0]
+            if name in used:
+                report.note(f"{name} is listed twice in {path}")
+            elif name not in spares:
+                report.fault(f"{name} is listed as used but is not a spare cell of the layout")
+            elif spares[name].startswith("tielo"):
+                report.fault(f"{name} is listed as used but is a tie cell")
+            used.add(name)
+    return used
+
+
+def group_ties(design, cells):
+    """Nets of a group's own tie cells."""
+    nets = set()
+    for cell in ("tielo_1", "tielo_2"):
+        instance = cells.get(cell)
+        if instance is None:
+            continue
+        for pin in design.master(instance).signal_pins("OUTPUT"):
+            net = design.net_of(instance, pin)
+            if net is not None:
+                nets.add(net)
+    return nets
+
+
+def outside_scan(design, net, depth=0):
+    """Loads of a flop output that are not on the way to a scan input or scan_out port."""
+    found = []
+    for instance, pin in design.loads(net):
+        if instance is None:
+            if not pin.startswith("scan_out["):
+                found.append((instance, pin))
+            continue
+        master = design.master_name(instance)
+        if SCAN_FLOP.match(master) and pin == "SI":
+            continue
+        if (BUFFER.match(master) or INVERTER.match(master)) and depth < 64:
+            beyond = [load for output in design.master(instance).signal_pins("OUTPUT")
+                      for load in outside_scan(design, design.net_of(instance, output), depth + 1)]
+            if not beyond:
+                continue
+        found.append((instance, pin))
+    return found
+
+
+def rewiring(design, instance, ties, flop):
+    """How a spare differs from its untouched state, one phrase per pin."""
+    changes = []
+    master = design.master(instance)
+    inputs = ["D"] if flop else master.signal_pins("INPUT")
+    for pin in inputs:
+        net = design.net_of(instance, pin)
+        if net not in ties:
+            changes.append(f"input {pin} on net {net}" if net else f"input {pin} unconnected")
+    for pin in master.signal_pins("OUTPUT"):
+        net = design.net_of(instance, pin)
+        if flop:
+            others = outside_scan(design, net)
+        else:
+            others = [member for member in design.layout.nets.get(net, []) if member != (instance, pin)]
+        if others:
+            changes.append(f"output {pin} on net {net} to {design.describe(others[0])}"
+                           + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
+    return changes
+
+
 def read_groups(design, report):
     groups = collections.defaultdict(dict)
     for name, (master, status, *_place) in design.layout.components.items():
@@ -499,7 +580,7 @@ def read_groups(design, report):
     return groups
 
 
-def check_gates(design, groups, report):
+def check_gates(design, groups, report, used=None):
     checked = 0
     for number in sorted(groups):
         own_ties = {groups[number].get(cell) for cell in ("tielo_1", "tielo_2")}
@@ -507,6 +588,9 @@ def check_gates(design, groups, report):
             if cell.startswith(("tielo", "flop")):
                 continue
             checked += 1
+            if used is not None:
+                check_use(design, instance, group_ties(design, groups[number]), instance in used, False, report)
+                continue
             master = design.master(instance)
             for pin in master.signal_pins("INPUT"):
                 net = design.net_of(instance, pin)
@@ -525,6 +609,25 @@ def check_gates(design, groups, report):
     return checked
 
 
+def check_use(design, instance, ties, listed, flop, report):
+    """A listed spare must be rewired and any other left as placed."""
+    changes = rewiring(design, instance, ties, flop)
+    if listed and not changes:
+        pins = "D is" if flop else "inputs are"
+        report.fault(f"{instance} is listed as used but is not rewired: its {pins} on its group's tie nets "
+                     f"and its output {'drives only the scan chain' if flop else 'is open'}")
+    elif not listed and changes:
+        report.fault(f"{instance} is rewired but not listed as used: {', '.join(changes[:3])}")
+    if not listed:
+        return
+    master = design.master(instance)
+    for pin in ["D"] if flop else master.signal_pins("INPUT"):
+        net = design.net_of(instance, pin)
+        if net is None or not design.drivers(net):
+            report.fault(f"{instance} is listed as used and its input {pin} is "
+                         + ("unconnected" if net is None else f"on net {net}, which has no driver"))
+
+
 def tree_built(design, port):
     """Whether a clock port feeds a buffered tree rather than the flops themselves."""
     loads = design.loads(design.layout.port_net.get(port))
@@ -534,7 +637,7 @@ def tree_built(design, port):
     return bool(buffers) and not flops
 
 
-def check_flops(design, groups, report):
+def check_flops(design, groups, report, used=None):
     """Clock port and depth of each group's flops, after their D, SE and CLK checks."""
     built = {port: tree_built(design, port) for port in (CLOCK_PORT, RING_PORT)}
     report.say("clock trees: " + ", ".join(f"{port} {'built' if done else 'not built'}" for port, done in built.items()))
@@ -546,10 +649,14 @@ def check_flops(design, groups, report):
             instance = groups[number].get(cell)
             if instance is None:
                 continue
-            tie, problem = design.tie_of(design.net_of(instance, "D"))
+            if used is not None:
+                check_use(design, instance, group_ties(design, groups[number]), instance in used, True, report)
+                tie, problem = None, None
+            else:
+                tie, problem = design.tie_of(design.net_of(instance, "D"))
             if problem:
                 report.fault(f"{instance} D {problem}")
-            elif tie not in own_ties:
+            elif used is None and tie not in own_ties:
                 report.note(f"{instance} D is tied from {tie}, outside its group")
 
             port, inverted, _path, problem = design.trace_back(design.net_of(instance, "SE"), through_gates=False)
@@ -645,7 +752,7 @@ def worst_reach(design, logic, spares):
     return worst
 
 
-def check_reach(design, groups, report):
+def check_reach(design, groups, report, used=None):
     physical = 0
     macros = 0
     unplaced = []
@@ -672,25 +779,42 @@ def check_reach(design, groups, report):
         return
 
     report.say()
-    report.say(f"{'function':9s} {'spares':>6s} {'worst um':>9s}  {'logic cell (x, y um)':58s} nearest spare")
+    if used is None:
+        report.say(f"{'function':9s} {'spares':>6s} {'worst um':>9s}  {'logic cell (x, y um)':58s} nearest spare")
+    else:
+        report.say(f"{'function':9s} {'used':>4s} {'left':>6s} {'worst um':>9s}  {'logic cell (x, y um)':58s} nearest unused spare")
     for function in FUNCTIONS:
         spares = []
+        taken = 0
         for number in sorted(groups):
             for cell, instance in groups[number].items():
-                if cell.rsplit("_", 1)[0] == function:
-                    x, y = design.centre(instance)
-                    spares.append((x, y, instance))
+                if cell.rsplit("_", 1)[0] != function:
+                    continue
+                if used is not None and instance in used:
+                    taken += 1
+                    continue
+                x, y = design.centre(instance)
+                spares.append((x, y, instance))
+        counts = f"{0:6d}" if used is None else f"{taken:4d} {0:6d}"
         if not spares:
-            report.say(f"{function:9s} {0:6d} {'-':>9s}  no spare of this function")
-            report.fault(f"{function}: no spare cell of this function")
+            report.say(f"{function:9s} {counts} {'-':>9s}  no {'' if used is None else 'unused '}spare of this function")
+            report.fault(f"{function}: no {'' if used is None else 'unused '}spare cell of this function")
             continue
         distance, name, nearest = worst_reach(design, logic, spares)
         x, y = design.centre(name)
         cell = f"{name} ({design.um(x):.2f}, {design.um(y):.2f})"
-        report.say(f"{function:9s} {len(spares):6d} {design.um(distance):9.2f}  {cell:58s} {nearest}")
+        counts = f"{len(spares):6d}" if used is None else f"{taken:4d} {len(spares):6d}"
+        report.say(f"{function:9s} {counts} {design.um(distance):9.2f}  {cell:58s} {nearest}")
         if design.um(distance) > LIMIT_UM:
-            report.fault(f"{function}: logic cell {name} at ({design.um(x):.2f}, {design.um(y):.2f}) is "
-                         f"{design.um(distance):.2f} um from the nearest {function} spare, over {LIMIT_UM:g} um")
+            # Spares that an ECO has used leave holes by design: the reach
+            # left is reported, and the limit binds a layout before its ECOs.
+            kind = function if used is None else f"unused {function}"
+            text = (f"{function}: logic cell {name} at ({design.um(x):.2f}, {design.um(y):.2f}) is "
+                    f"{design.um(distance):.2f} um from the nearest {kind} spare, over {LIMIT_UM:g} um")
+            if used is None:
+                report.fault(text)
+            else:
+                report.say(f"note: {text}")
 
 
 def group_table(design, groups, clocks, on_chain, report):
@@ -708,6 +832,32 @@ def group_table(design, groups, clocks, on_chain, report):
             chain.append(f"chain {on_chain[instance]}" if instance in on_chain else "none")
         report.say(f"spare_group_{number:02d}  {design.um(x):8.2f} {design.um(y):8.2f}  "
                    f"{len(cells):5d}  {clock:12s} {chain[0]:>7s} {chain[1]:>7s}  {content}")
+
+
+def used_table(design, groups, used, report):
+    cells = {instance: cell for members in groups.values() for cell, instance in members.items()}
+    listed = sorted(name for name in used if name in cells and not cells[name].startswith("tielo"))
+    report.say(f"Used spares: {len(listed)}")
+    if not listed:
+        return
+    report.say(f"{'spare':26s} {'cell':22s} {'x um':>8s} {'y um':>8s}  pins")
+    for instance in listed:
+        master = design.master(instance)
+        x, y = design.centre(instance)
+        if cells[instance].startswith("flop"):
+            pins = ["D", "QN"]
+        else:
+            pins = master.signal_pins("INPUT") + master.signal_pins("OUTPUT")
+        wiring = []
+        for pin in pins:
+            net = design.net_of(instance, pin)
+            if master.directions.get(pin) == "OUTPUT" and net is not None:
+                loads = len(design.loads(net))
+                wiring.append(f"{pin} {net} ({loads} load{'s' * (loads != 1)})")
+            else:
+                wiring.append(f"{pin} {net or '-'}")
+        report.say(f"{instance:26s} {design.master_name(instance):22s} {design.um(x):8.2f} {design.um(y):8.2f}  "
+                   + ", ".join(wiring))
 
 
 def ring_node(design, groups, ring, chains, report):
@@ -774,8 +924,13 @@ def run(args, report):
     if not groups:
         report.fault(f"no spare groups in {args.def_file}")
 
-    gates = check_gates(design, groups, report)
-    clocks, ring = check_flops(design, groups, report)
+    used = None
+    if args.used:
+        used = read_used(args.used, groups, report)
+        report.say(f"{len(used)} spare cells listed as used in {args.used}")
+
+    gates = check_gates(design, groups, report, used)
+    clocks, ring = check_flops(design, groups, report, used)
     chains, on_chain = trace_chains(design, report)
     flops = sum(1 for cells in groups.values() for cell in cells if cell.startswith("flop"))
     report.say(f"{gates} spare gates and {flops} spare flops checked, ring group "
@@ -784,10 +939,14 @@ def run(args, report):
     if groups:
         report.say()
         group_table(design, groups, clocks, on_chain, report)
+    if used is not None:
+        report.say()
+        used_table(design, groups, used, report)
     report.say()
-    report.say(f"Reach of each function, limit {LIMIT_UM:g} um (Manhattan, between cell centres)")
+    scope = " by its unused spares" if used is not None else ""
+    report.say(f"Reach of each function{scope}, limit {LIMIT_UM:g} um (Manhattan, between cell centres)")
     if groups:
-        check_reach(design, groups, report)
+        check_reach(design, groups, report, used)
     else:
         report.say("not measured: the layout has no spare cells")
     report.say()
@@ -802,6 +961,7 @@ def main():
     parser.add_argument("def_file", help="placed or final layout")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--report", required=True, help="report file")
+    parser.add_argument("--used", help="spare cells that a metal fix uses, one name a line")
     args = parser.parse_args()
 
     report = Report()
