@@ -765,7 +765,9 @@ sign-off are among the runs named here.
        operations. With gapless headers after the quarter emptied,
        ``RENUMBER_SLOTS`` read 8 and ``STATUS`` 0 after 8 x 1,024 cycles.
        ``eco1-bench`` empties its quarter by unlinks and does not reach this
-       case.
+       case. Release 2.1 ends the pass when the count falls (ECO 2, below):
+       the last-move case is closed and the mid-pass unlink costs at most
+       one slot (G1).
    * - E10
      - The urgent wait is 1,023, so an operation goes first in the 1,024th
        cycle of its wait, after waiting 1,023 cycles. Urgent operations are
@@ -893,3 +895,87 @@ area (about 45 groups and 80 um2 in the same outline), the tap spacing,
 spare flops' clock pins (about 0.1 mW), no sign-off entry needed for the
 spares, no unconstrained endpoint from clocked spare flops, open gate outputs
 in routing and LVS, and the hand-off views unchanged.
+
+Release 2.1: ECO 2
+------------------
+
+ECO 2 ends a renumbering pass as soon as the live count of its source
+quarter is zero (E9), in the metal layers of the 2.0 layout with spare
+cells (``runs/eco2.rst``). Its plan was read against the requirements, the
+specification's section on sequence renumbering and the engine's RTL by one
+reader who had no part in it. The four findings, their fixes and the runs
+that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Case and outcome
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With gapless headers and the engine mid-pass, the last live entry of
+       quarter q-1 unlinks before its set is scanned. The count and
+       ``STATUS`` bit 2 fall at one edge, the pass state at the next, and
+       the request comes from the state. If the wait reaches 1,023 in that
+       cycle, the scan issues as urgent and is counted after bit 2 fell.
+     - Medium
+     - Planned: the request gated by the live count as well. It is not in
+       2.1. In the 2.0 layout the count's test arrives at 865 ps at SS and
+       the request must settle by about 790 ps. A copy of the test built from
+       spares missed by 216 ps (runs/eco2.rst, trials 1 and 2). The gate is
+       ``eco/eco2/request_gate.patch``, for the next layout from synthesis,
+       and the cost stays at one slot for each quarter crossing at most.
+       Open.
+     - ``make eco2-bench-nogate-fails`` on 2.1: the case fails with one
+       slot taken one edge after bit 2 fell (edge 7950, fall at 7949).
+       ``make eco2-bench-full``: the whole case passes with the gate.
+   * - G2
+     - Ending the pass through the restart branch also holds the scan and
+       slot counters where 2.0 advances them, so some 27 registers get a
+       new next state, which the spares near the engine cannot rebuild.
+     - Medium, serious if the count's test is not one net in the layout
+     - The patch forces only the pass state to waiting while the count is
+       zero, ahead of every other branch. ``find_nets.py`` found the test as
+       one net of the 2.0 layout netlist (``_032968_``) and the phase
+       registers holding the state in true polarity. The AND goes on one
+       input of each product term of the phase input gates, which keeps the
+       late enable arcs (trial 4).
+     - Equivalence of the ECO layout with the resynthesized patched RTL and
+       ``[frozen]`` (``base_layers``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``, ``clock_tree``) in run release_2_1.
+       ``make eco2-bench-rtl20-fails`` and ``+test=renumber_end
+       +part=move`` in the sign-off's bench.
+   * - G3
+     - A case that polls ``STATUS`` and then reads ``RENUMBER_SLOTS``
+       cannot see G1: ring reads are tens of cycles apart, so the extra slot
+       is already in the baseline it reads.
+     - Medium
+     - ``+test=renumber_end`` predicts ``RENUMBER_SLOTS`` cycle by cycle from
+       the bench's own count of urgent operations, with the edge at which
+       bit 2 falls from the reference model. It covers the last move and the
+       mid-pass unlink timed onto the urgent edge, with gapless headers, no
+       posts and ``res_ready`` high for 3,000 cycles after each fall.
+     - ``make eco2-bench-rtl20-fails`` (2.0: three slots after the last
+       move, 1,021 to 3,069 edges after the fall) and ``make
+       eco2-bench-nogate-fails`` (2.1 without the gate), both in CI, and
+       ``make eco2-bench-full``.
+   * - G4
+     - The router also moves neighbouring wires and clock trunks, and the
+       ``[frozen]`` ``clock_tree`` check compares only the tree's cells,
+       places and sinks. 2.0 has 60.4 ps of skew and +9.8 ps of hold at FF.
+     - Low
+     - Every net the ECO leaves alone, the clock nets among them, is held
+       as special wiring in a scratch database while the 21 changed nets
+       are routed, and only their wiring is spliced back.
+     - ``make eco2-clock-report`` (the clock report of 2.1 equals 2.0's)
+       and ``make eco2-clock-routes`` (all 775 clock nets identical in pins
+       and routing), with ``make eco2-clock-routes-fails`` failing on a copy
+       with one clock wire moved by a track, in run release_2_1.
+
+E9 is closed for the last move: no slot is taken after bit 2 falls. The
+mid-pass unlink keeps one slot at most for each quarter crossing until the
+request gate is laid out (G1). S3 stays open, since while quarter q-1 holds
+live entries the engine still takes one header slot in 1,024.

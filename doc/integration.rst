@@ -391,6 +391,16 @@ spare flop on a gated clock unseen (design review, F2). With ``ports``,
 chip's views of the block stay valid, and the only clock change allowed is
 the named one.
 
+Release 2.1 is the first such fix (ECO 2, ``runs/eco2.rst``), signed off as
+level ``mle_eco2`` with this table and no exception, since it uses no spare
+flop. It rewires 11 spare gates of groups 04, 05 and 18 and routes 21 nets.
+The router also moves the wires next to those it routes, clock trunks among
+them, so the ECO routes in a scratch database in which every other net is
+held as special wiring and takes back only the changed nets' wires. The
+ports, pins, timing arcs and power of the block are those of 2.0 within the
+figures of runs/release_2_1.rst, and its views are written again from the
+ECO layout.
+
 Power and IR drop
 -----------------
 

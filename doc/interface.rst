@@ -534,7 +534,10 @@ answers status 2 with data 0, and a write there changes nothing.
 one of the other addresses, so a read answered status 2 with data 0. Software
 that must run on both can tell them apart by the answer status. Release 2.0
 has exactly the function of release 1.1, so everything on this page holds
-for both.
+for both. Release 2.1 changes only when a renumbering pass ends (see
+Throughput and latency), which software sees as fewer ``RENUMBER_SLOTS``
+events after ``STATUS`` bit 2 falls. The ports and registers are those of
+2.0.
 
 A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
 applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
@@ -763,9 +766,15 @@ is not issued, whether a header or post took the slot or the pipeline was
 stalled. Once it has waited 1,023 cycles, the operation goes ahead of a header
 or post that was ready to be taken into the pipeline, in the next cycle in
 which the pipeline moves. A header offered at the end of a long ``res_ready``
-stall can therefore lose its slot. This happens while ``STATUS`` bit 2 is 1,
-and for up to one more pass of 256 operations (a scan of every set) after it
-falls, because the engine decides whether to start a new pass before the last
-entry's move shows in ``STATUS``. Each slot so taken counts once in
-``RENUMBER_SLOTS``, even if the operation turns out to be wasted. An operation
-that takes a slot no header or post wanted costs nothing and is not counted.
+stall can therefore lose its slot. This happens while ``STATUS`` bit 2 is 1.
+From release 2.1 a renumbering pass ends when the quarter empties, and no
+renumbering operation takes a header slot after the edge at which bit 2
+falls, with one exception: if the last live entry of the quarter unlinks at
+the edge at which an operation's wait reaches 1,023, that one operation still
+goes first in the next cycle. It happens at most once for each quarter
+crossing. In releases 1.0 to 2.0 slots could be taken for up to one more
+pass of 256 operations (a scan of every set) after bit 2 falls, because the
+engine decides whether to start a new pass before the last entry's move
+shows in ``STATUS``. Each slot so taken counts once in ``RENUMBER_SLOTS``,
+even if the operation turns out to be wasted. An operation that takes a slot
+no header or post wanted costs nothing and is not counted.

@@ -23,7 +23,10 @@ Release 2.0 has the same grid and a new layout, and run release_2_0 gives
 146.8 mW in the same window, a worst drop of 2.12% on VDD and 2.07% on VSS
 (2.65% and 2.59% at 1.25 times), and 1.87% at the worst clock buffer
 (``sram_clock_11_buf``, VSS) at 1.25 times. Its ten worst clock buffers are
-listed in the record of that run (``runs/release_2_0.rst``).
+listed in the record of that run (``runs/release_2_0.rst``). Release 2.1
+changes only 21 nets of that layout, and run release_2_1 gives the same
+figures to the reported digit: 146.76 mW, 2.12% and 2.07%, 2.65% and 2.59%
+at 1.25 times, and 1.87% at ``sram_clock_11_buf``.
 
 Virus window
 ------------

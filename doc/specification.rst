@@ -779,7 +779,29 @@ still issues its 256 scans, because nothing ends a pass when the count falls
 of quarter q-1 unlinks before it is scanned is issued in the same way. Under a
 full header load these scans take up to 256 more slots after ``STATUS`` bit 2
 has fallen, each counted in ``RENUMBER_SLOTS``. The engine then takes no more
-slots until the counter enters a new quarter.
+slots until the counter enters a new quarter. This paragraph describes
+releases 1.0 to 2.0.
+
+From release 2.1 a pass also ends as soon as the live count of its source
+quarter is zero. The pass state goes back to waiting at the next edge, ahead
+of every other branch, and the other pass registers are left as they are,
+since the next pass start clears them and nothing reads them while the engine
+waits. A pass starts only with the count above zero, so the two never meet.
+After the last move the new pass then requests scans for at most four cycles,
+from the fifth edge after the rewrite issues to the eighth, when the count
+falls. None of these scans is urgent, because the wait starts again at each
+pass, so under a full header load no renumbering operation takes a header
+slot after the last move.
+
+One case is left in 2.1. When the last live entry of quarter q-1 unlinks
+mid-pass at the very edge at which a scan's wait reaches 1,023, the request
+still stands for one cycle, because it comes from the pass state, and the
+scan goes first. It takes one header slot after ``STATUS`` bit 2 has fallen,
+counted in ``RENUMBER_SLOTS``, at most once for each quarter crossing.
+Gating the request with the count as well (``eco/eco2/request_gate.patch``)
+removes it, but in the 2.0 layout the count's test arrives too late for the
+request and cannot be rebuilt from spare cells within the clock period, so
+the gate waits for the next layout from synthesis (design review, G1).
 
 Sequence-quarter guard
 ''''''''''''''''''''''
@@ -1262,6 +1284,14 @@ of ``eco/eco1/rtl.patch``, and the layout is built anew from synthesis with
 spare cells (see Spare cells). ``eco/eco1/`` and ``scripts/eco_cones.py``
 stay in the repository as the record and pattern of a functional ECO.
 
+Release 2.1 leaves ``rtl/`` as release 2.0 has it. Its change, the end of a
+renumbering pass when the source quarter empties, is the patch
+``eco/eco2/rtl.patch``, which ECO 2 laid into the 2.0 database in the metal
+layers alone (``runs/eco2.rst``), with the testbench patch
+``eco/eco2/tb.patch``. ``eco/eco2/request_gate.patch`` holds the request gate
+that the spares could not carry. Both RTL patches go into ``rtl/`` at the
+next layout from synthesis.
+
 Floorplan
 ---------
 
@@ -1641,6 +1671,16 @@ the ties, the open outputs, the clocks and the chains. How a metal-only fix
 is made and signed off is in "Sakata-MLE integration notes", section Spare
 cells.
 
+ECO 2 (release 2.1) uses 11 spares of groups 04, 05 and 18: the buffer of
+group 05, the AND2 of groups 04 and 18, and both NAND2 and both inverters of
+groups 04 and 18 (``eco/eco2/spares_used.txt``). The holes they leave are
+where they stood: a logic cell near group 04 is now up to 38.7 um from an
+unused inverter, 38.9 um from a NAND2, 38.6 um from an AND2, and 39.5 um
+from an unused buffer near group 05, against 30 um for a layout before its
+ECOs. The other functions keep their 2.0 reach. ``make eco2-spares`` reports
+these figures and fails on a spare that is rewired but not listed, or listed
+but not rewired.
+
 Protocol models
 ---------------
 
@@ -1871,8 +1911,9 @@ are lost to the following:
      - 1, plus any wait for a bank
    * - Renumbering operation
      - 1 in 1,024 at most, while the quarter before the counter's holds live
-       entries and for up to one more pass of 256 operations after (see
-       Sequence renumbering), counted in ``RENUMBER_SLOTS``
+       entries, and from 2.1 at most 1 more after it empties (up to one more
+       pass of 256 operations in 2.0, see Sequence renumbering), counted in
+       ``RENUMBER_SLOTS``
    * - Completion
      - 0 (two per cycle on their own paths)
 
