@@ -81,8 +81,11 @@ $(ECO2_RESULTS)/eco2_1_edit.def: $(STAMPS)/eco2_edit.sha
 	  > $(ECO2)/edit.log 2>&1 || (tail -30 $(ECO2)/edit.log; exit 1)
 	cat $(ECO2_REPORTS)/eco2_edit.rpt
 
-$(STAMPS)/eco2_route.sha: $(ECO2_RESULTS)/eco2_1_edit.def FORCE
-	@$(STAMP) $@ $(STAMPS)/eco2_edit.sha eco/eco2/route.tcl -- $(ECO2_TOP_LAYER)
+$(ECO2_RESULTS)/eco2_1_trim.def: $(ECO2_RESULTS)/eco2_1_edit.def eco/eco2/trim.py
+	$(PYTHON) eco/eco2/trim.py $< $(ECO2_RESULTS)/eco2_pin_changes.txt $@
+
+$(STAMPS)/eco2_route.sha: $(ECO2_RESULTS)/eco2_1_trim.def FORCE
+	@$(STAMP) $@ $(STAMPS)/eco2_edit.sha eco/eco2/trim.py eco/eco2/route.tcl -- $(ECO2_TOP_LAYER)
 
 $(ECO2_RESULTS)/eco2_2_scratch.def: $(STAMPS)/eco2_route.sha
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2/route.tcl RUN_LOG_NAME_STEM=eco2_route ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
@@ -90,7 +93,7 @@ $(ECO2_RESULTS)/eco2_2_scratch.def: $(STAMPS)/eco2_route.sha
 	grep -E "ECO 2:|Number of violations|Total wire length" $(ECO2)/route.log | tail -6
 
 $(ECO2_RESULTS)/eco2_3_route.def: $(ECO2_RESULTS)/eco2_2_scratch.def eco/eco2/splice.py
-	$(PYTHON) eco/eco2/splice.py $(ECO2_RESULTS)/eco2_1_edit.def $< $(ECO2_RESULTS)/eco2_route_nets.txt $@ \
+	$(PYTHON) eco/eco2/splice.py $(ECO2_RESULTS)/eco2_1_trim.def $< $(ECO2_RESULTS)/eco2_route_nets.txt $(ECO2_RESULTS)/eco2_pin_changes.txt $@ \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/eco2_3_route.def eco/eco2/final.tcl
