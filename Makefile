@@ -540,6 +540,7 @@ eco2-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
 	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) IR_FIGURES=$(ECO2)/ir VIEWS=$(ECO2_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory eco2-spare-paths || status=1; \
 	exit $$status
 
 # Close view of the used spares and the nets that ECO 2 routed

@@ -61,3 +61,20 @@ eco2-spares-fails: $(ECO2_NEW_DEF)
 	grep -E "^fault: $$cell is listed as used but is not rewired" $(ECO2_CHECKS)/spares_listed.report
 	rm -f $(ECO2_CHECKS)/spares_rewired.def
 	@echo "eco2-spares-fails: both spoiled copies fail as they must"
+
+# The worst setup path (slow corner) and hold path (fast corner) through
+# each used spare, on the ECO layout with the sign-off's extraction
+ECO2_SPARE_PATH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: eco2-spare-paths
+eco2-spare-paths: $(ECO2_NEW_DEF)
+	mkdir -p $(ECO2_CHECKS)
+	for run in SS:max FF:min; do corner=$${run%%:*}; side=$${run##*:}; \
+	  test -f $(ECO2_SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "eco2-spare-paths: no sign-off extraction $(ECO2_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; \
+	  if [ $$corner = SS ]; then libs='$(call ECO2_SPARE_PATH_LIBERTY,SS)'; else libs='$(call ECO2_SPARE_PATH_LIBERTY,FF)'; fi; \
+	  SP_LEFS='$(SCAN_LEFS)' SP_LIBERTY="$$libs" SP_DEF=$(ECO2_NEW_DEF) SP_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  SP_SDC=constraints/mle_func.sdc SP_SPARES=eco/eco2/spares_used.txt SP_CORNER=$$corner SP_SIDE=$$side \
+	  openroad -no_init -no_splash -exit -threads 4 eco/eco2/spare_paths.tcl > $(ECO2_CHECKS)/spare_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO2_CHECKS)/spare_paths_$$corner.log; exit 1; }; \
+	  sed -n '/^spare paths/,$$p' $(ECO2_CHECKS)/spare_paths_$$corner.log | grep -v '^\[WARNING'; done

@@ -207,15 +207,35 @@ proc touch {net} {
   dict set changed [$net getName] $net
 }
 
-proc rewire {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    touch $old
-    $iterm disconnect
-  }
+# Pins that a routed net loses or gains. A routed net keeps its 2.0
+# wiring: only its vias onto a lost pin are cut (trim.py), and a gained pin
+# is joined to the wiring by a new branch (route.tcl), so that the layers
+# above the new wiring keep their masks.
+set pin_changes {}
+proc lose {iterm} {
+  global pin_changes
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  lappend pin_changes [list lost [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  touch $net
+  $iterm disconnect
+}
+proc gain {iterm net} {
+  global pin_changes
   $iterm connect $net
   touch $net
+  if {[$net getWire] ne "NULL"} {
+    lappend pin_changes [list gained [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+}
+
+proc rewire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lose $iterm
+  }
+  gain $iterm $net
 }
 
 proc new_net {name} {
@@ -286,9 +306,8 @@ foreach inst $phase_registers item [dict get $nets phase_registers] {
       set gate [use_cell [lindex $option 1] $role]
       rewire $gate A $middle
     }
-    touch $old
-    $iterm disconnect
-    $iterm connect [drive $gate Y eco2_gate_${index}]
+    lose $iterm
+    gain $iterm [drive $gate Y eco2_gate_${index}]
     incr index
   }
 }
@@ -297,20 +316,22 @@ foreach object $kept_untouched {
   $object setDoNotTouch 1
 }
 
-# Wires of every changed net are removed, and only those nets are routed anew
+# New nets are routed whole. A changed net that was routed in 2.0 keeps its
+# wiring, cut at its lost pins and joined to its gained ones.
 puts $report "nets changed: [dict size $changed]"
 set route_list [open $::env(RESULTS_DIR)/eco2_route_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
-  set wire [$net getWire]
-  set state [expr {$wire eq "NULL" ? "new" : "rerouted"}]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  set state [expr {[$net getWire] eq "NULL" ? "new" : "trimmed"}]
   puts $report "  $name ($state, [llength [$net getITerms]] pins)"
   puts $route_list $name
 }
 close $route_list
+set change_list [open $::env(RESULTS_DIR)/eco2_pin_changes.txt w]
+foreach change $pin_changes {
+  puts $change_list [join $change " "]
+}
+close $change_list
 
 set spare_list [open $::env(RESULTS_DIR)/eco2_spares_used.txt w]
 foreach inst $used {

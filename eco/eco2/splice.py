@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Wiring of the ECO's nets from the scratch DEF, spliced into the edited DEF.
 
-    splice.py EDIT.def SCRATCH.def NETS.txt OUT.def TECH.lef
+    splice.py EDIT.def SCRATCH.def NETS.txt PIN_CHANGES.txt OUT.def TECH.lef
 
-Every other line of the edited DEF is kept as it is. A net must have the
-same connections in both files, and every via that its wiring uses must be
-a via of the technology LEF or of the edited DEF, or is taken over from the
-scratch DEF.
+Every other line of the edited DEF is kept as it is. A new net must have
+the same connections in both files. A net that kept its 2.0 wiring keeps it,
+and the wiring of the branch that joins its gained pins (pin changes of the
+edit) is appended; in the scratch DEF it holds only those pins and their
+anchors. Every via that the new wiring uses must be a via of the technology
+LEF or of the edited DEF, or is taken over from the scratch DEF.
 """
 
 import re
@@ -50,15 +52,20 @@ def routed_vias(text):
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 7:
         raise SystemExit(__doc__)
-    edit_path, scratch_path, nets_path, out_path, lef_path = sys.argv[1:]
+    edit_path, scratch_path, nets_path, changes_path, out_path, lef_path = sys.argv[1:]
     tech_vias = set(re.findall(r"^\s*VIA\s+(\S+)", open(lef_path).read(), flags=re.M))
     if not tech_vias:
         raise SystemExit(f"splice.py: no via in {lef_path}")
     edit = open(edit_path).read().split("\n")
     scratch = open(scratch_path).read().split("\n")
     names = [line.strip() for line in open(nets_path) if line.strip()]
+    gained = {}
+    for line in open(changes_path):
+        words = line.split()
+        if words and words[0] == "gained":
+            gained.setdefault(words[1], []).append((words[2], words[3]))
 
     edit_nets = entries(edit, *sections(edit, "NETS"))
     scratch_nets = entries(scratch, *sections(scratch, "NETS"))
@@ -73,17 +80,28 @@ def main():
     new_vias = []
     for name in names:
         key = def_name(name)
-        if key not in edit_nets or key not in scratch_nets:
-            raise SystemExit(f"splice.py: net {name} is missing from {'the edited' if key not in edit_nets else 'the scratch'} DEF")
+        if key not in edit_nets:
+            raise SystemExit(f"splice.py: net {name} is missing from the edited DEF")
         first, last = edit_nets[key]
         old = "\n".join(edit[first:last])
+        kept = "+ ROUTED" in old
+        if kept and name not in gained:
+            # Wiring kept and cut only: nothing was routed for it
+            continue
+        if key not in scratch_nets:
+            raise SystemExit(f"splice.py: net {name} is missing from the scratch DEF")
         first, last = scratch_nets[key]
         new = "\n".join(scratch[first:last])
-        if "+ ROUTED" in old:
-            raise SystemExit(f"splice.py: net {name} still has wiring in the edited DEF")
         if "+ ROUTED" not in new:
             raise SystemExit(f"splice.py: net {name} has no wiring in the scratch DEF")
-        if connections(old) != connections(new):
+        if kept:
+            # The scratch net holds the gained pins and their anchors only
+            if not set(connections(new)) <= set(connections(old)):
+                raise SystemExit(f"splice.py: net {name} has other connections in the scratch DEF")
+            for cell, pin in gained[name]:
+                if (cell, pin) not in connections(new):
+                    raise SystemExit(f"splice.py: gained pin {cell}/{pin} of {name} is not in the scratch DEF")
+        elif connections(old) != connections(new):
             raise SystemExit(f"splice.py: net {name} has other connections in the scratch DEF")
         for via in routed_vias(new):
             if via in edit_vias or via in tech_vias:
@@ -92,7 +110,18 @@ def main():
                 raise SystemExit(f"splice.py: net {name} uses via {via}, defined in neither DEF")
             if via not in new_vias:
                 new_vias.append(via)
-        replacements[edit_nets[key][0]] = (edit_nets[key][1], scratch[scratch_nets[key][0]:scratch_nets[key][1]])
+        if kept:
+            # The new branch's wiring follows the kept wiring of the net
+            branch = new.split("+ ROUTED", 1)[1].rstrip()
+            if not branch.endswith(";"):
+                raise SystemExit(f"splice.py: net {name}: wiring does not end its scratch entry")
+            body = old.rstrip()
+            if not body.endswith(";"):
+                raise SystemExit(f"splice.py: net {name}: entry does not end in the edited DEF")
+            merged = body[:-1].rstrip() + "\n      NEW " + branch.strip()
+            replacements[edit_nets[key][0]] = (edit_nets[key][1], merged.split("\n"))
+        else:
+            replacements[edit_nets[key][0]] = (edit_nets[key][1], scratch[scratch_nets[key][0]:scratch_nets[key][1]])
 
     out = []
     index = 0
