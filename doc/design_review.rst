@@ -968,8 +968,9 @@ that cover them:
        places and sinks. 2.0 has 60.4 ps of skew and +9.8 ps of hold at FF.
      - Low
      - Every net the ECO leaves alone, the clock nets among them, is held
-       as special wiring in a scratch database while the 21 changed nets
-       are routed, and only their wiring is spliced back.
+       as special wiring in a scratch database while the new nets and the
+       branches to gained pins are routed, and only their wiring is spliced
+       back. The changed 2.0 nets keep their wiring, cut at the lost pins.
      - ``make eco2-clock-report`` (the clock report of 2.1 equals 2.0's)
        and ``make eco2-clock-routes`` (all 775 clock nets identical in pins
        and routing), with ``make eco2-clock-routes-fails`` failing on a copy

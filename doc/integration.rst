@@ -393,10 +393,13 @@ the named one.
 
 Release 2.1 is the first such fix (ECO 2, ``runs/eco2.rst``), signed off as
 level ``mle_eco2`` with this table and no exception, since it uses no spare
-flop. It rewires 11 spare gates of groups 04, 05 and 18 and routes 21 nets.
-The router also moves the wires next to those it routes, clock trunks among
+flop. It rewires 11 spare gates of groups 04, 05 and 18 and changes 21
+nets: eleven new nets are routed whole, and the ten 2.0 nets keep their
+wiring, cut back at the pins they lost, with a branch to each pin they
+gained, so that the GDS differs from 2.0's on M2, M3, V1 and V2 alone. The
+router also moves the wires next to those it routes, clock trunks among
 them, so the ECO routes in a scratch database in which every other net is
-held as special wiring and takes back only the changed nets' wires. The
+held as special wiring and takes back only the new wiring. The
 ports, pins, timing arcs and power of the block are those of 2.0 within the
 figures of runs/release_2_1.rst, and its views are written again from the
 ECO layout.

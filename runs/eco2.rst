@@ -8,12 +8,13 @@ its source quarter is zero (design review, E9), in the metal layers of the
 ``build/eco2``, resynthesizes the patched RTL with 2.0's script, constraints
 and thread count (``files.synth`` of level ``mle_eco2``), finds the nets the
 ECO connects to in the 2.0 layout netlist (``eco/eco2/find_nets.py``),
-rewires spares on the 2.0 final database (``eco/eco2/edit.tcl``), routes the
-changed nets in a scratch database in which every other net is held as
-special wiring (``eco/eco2/route.tcl``), splices their wires back into the
-edited DEF (``eco/eco2/splice.py``), reads the result into a database
-(``eco/eco2/final.tcl``) and runs the flow's final report and GDS merge.
-The whole chain takes about 3 minutes after the 2.0 layout.
+rewires spares on the 2.0 final database (``eco/eco2/edit.tcl``), cuts the
+2.0 wiring of each net at the pins it lost (``eco/eco2/trim.py``), routes
+the new nets and a branch to each gained pin in a scratch database in which
+every other net is held as special wiring (``eco/eco2/route.tcl``), splices
+that wiring into the edited DEF (``eco/eco2/splice.py``), reads the result
+into a database (``eco/eco2/final.tcl``) and runs the flow's final report
+and GDS merge. The whole chain takes about 2 minutes after the 2.0 layout.
 
 The plan asked for two gates: the pass state forced to waiting while the
 count is zero (review G2), and the engine's request to stage 0 gated by the
@@ -151,31 +152,64 @@ inverter, INVx1 first. Eleven spares are used (``eco/eco2/spares_used.txt``):
      - ``_021070_``, ``eco2_active``
      - ``_121657_/B2``
 
-No cell is added, moved, resized or removed. 21 nets change: the count's
-test and the six nets whose pin moved to a gate (rerouted with all their
-other pins), eleven new nets, and the three tie nets whose spare inputs
-left them.
+No cell is added, moved, resized or removed. 21 nets change: eleven new
+nets, the count's test and the six nets whose pin moved to a gate (each
+gained a spare's input), and the three tie nets whose spare inputs left
+them.
 
 Routing
 -------
 
-The router moves the wires of the nets next to those it routes, clock
-trunks among them, and a ``FIXED`` wire does not stop it. ``route.tcl``
-therefore reads the edited DEF into a scratch database, turns every net but
-the 21 into a special net whose routed shapes become special wires, and
-routes the 21 with the top signal layer at M3::
+A metal-only fix is costed by the masks it changes, so the ten 2.0 nets
+that changed keep their 2.0 wiring, and new wiring is kept to M2 and M3.
 
-    ECO 2: 85270 nets held, 21 to route
-    [INFO DRT-0199]   Number of violations = 0.
-    Total wire length = 487 um.
+* ``trim.py`` cuts each of those nets at the pins it lost: the V1 via onto
+  the pin goes, then every piece of the stub on M2 and M3 (wires, patches
+  and V2 vias) that no longer joins anything at one of its ends. Nothing on
+  M4 and up, and no V3 or higher via, is cut, nor the M3 piece on which such
+  a via lands, so a stub that climbed to M4 in 2.0 stays from there up as a
+  branch of the net that no longer reaches the pin.
+* The router moves the wires of the nets next to those it routes, clock
+  trunks among them, and a ``FIXED`` wire does not stop it. ``route.tcl``
+  therefore reads the cut DEF into a scratch database and turns every net
+  that is not routed here into a special net whose routed shapes become
+  special wires. The eleven new nets are routed whole. Each of the seven
+  kept nets that gained a pin keeps its cut wiring as special wiring of its
+  own, and is routed in the scratch database between the gained pin and the
+  nearest of its other pins only, so that the router draws just the branch
+  to the new pin. The tie nets, which only lost pins, are held. The top
+  signal layer is M3::
 
-``splice.py`` replaces the 21 nets' entries of the edited DEF with the
-scratch DEF's, after checking their connections are the same, and every
-other line of the DEF stays as 2.0 wrote it. ``check_antennas`` finds no
-violation on the spliced layout. The wires lie on M2 and M3 with their vias.
-The nets that lost a pin had wiring on M4 to M6 in 2.0, which is gone, so
-the masks that change are those of the layers listed by ``make
-eco2-gds-layers`` in runs/release_2_1.rst.
+    ECO 2: _021068_: spare_group_04_nand2_1/A joined at _076408_/Y, 20.12 um
+    ECO 2: _021069_: spare_group_18_nand2_1/A joined at _076409_/Y, 19.84 um
+    ECO 2: _021070_: spare_group_18_nand2_2/A joined at _076459_/A, 20.35 um
+    ECO 2: _021080_: spare_group_04_nand2_2/A joined at _076449_/B, 19.71 um
+    ECO 2: _032968_: spare_group_05_buf_1/A joined at _088444_/Y, 10.44 um
+    ECO 2: _051213_: spare_group_18_and2_1/A joined at _106556_/Y, 19.98 um
+    ECO 2: net6374: spare_group_04_and2_1/A joined at rebuffer6382/Y, 6.67 um
+    ECO 2: 85270 nets held, 18 to route
+    Total wire length = 375 um.
+
+* ``splice.py`` puts the new nets' entries of the scratch DEF in place of
+  the edited DEF's, after checking their connections are the same, and
+  appends each branch to its net's kept wiring, after checking that the
+  branch's pins are the gained pin and pins of that net. Every other line of
+  the DEF stays as 2.0 wrote it. ``check_antennas`` finds no violation on
+  the spliced layout.
+
+The router's last violation count in the scratch database lists M1 shorts
+and minimum-area faults on the kept nets' V1 vias over the pins that were
+taken off those nets there; every other count is zero. In the spliced
+layout those pins are on their nets again, and ``drc`` and ``lvs`` of the
+sign-off pass on it (runs/release_2_1.rst).
+
+The first layout of 2.1 routed each of the ten nets again whole: 487 um of
+new wiring, with the 2.0 wiring of those nets on M4 to M6 gone, so that ten
+layers of the GDS differed from 2.0's (M2 to M6 and V1 to V5). A first cut
+that removed only the V1 vias left the M2 stub over the pin, and the router
+found no access point for two of the moved pins (``DRT-0073``). With the
+stubs cut back on M2 and M3 the layers that differ are M2, M3, V1 and V2
+(``make eco2-gds-layers``, runs/release_2_1.rst).
 
 What was not done
 -----------------
@@ -185,5 +219,8 @@ What was not done
   quarter q-1 unlinks at the edge at which the scan's wait reaches 1,023.
   ``make eco2-bench-nogate-fails`` shows it on 2.1, and ``make
   eco2-bench-full`` shows the whole case passing with the gate.
-* The choice of the gated inputs reads 2.0's slack. Fewer loads would have
-  moved less wiring: ``net6374`` has 16 other loads, all rerouted.
+* The choice of the gated inputs reads 2.0's slack, not the wiring each
+  choice would add.
+* Where a cut stub climbed to M4 in 2.0, its M3 landing and the wiring
+  above stay on the net as a branch that ends short of the lost pin. It
+  adds no load that 2.0 did not have.

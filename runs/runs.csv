@@ -59,5 +59,9 @@ eco2_trial1,signoff_quick,-166.4,-30710,,,,
 eco2_trial2,route,-216.5,-78677.8,20.0,,0,
 eco2_trial3,route,-85.1,-182.3,20.0,,0,
 eco2_trial4,route,34.2,0.0,20.0,,0,
-release_2_1,signoff,39.1,0,9.8,,0,
-release_2_1_release,signoff,39.1,0,9.8,,0,
+eco2_whole_reroute,signoff,39.1,0,9.8,,0,
+eco2_whole_reroute_release,signoff,39.1,0,9.8,,0,
+eco2_trim_quick,signoff_quick,39.4,0,9.8,,0,
+release_2_1,signoff,39.4,0,9.8,,0,
+release_2_0_rebuild,signoff,39.1,0,9.8,,0,
+release_2_1_release,signoff,39.4,0,9.8,,0,

@@ -55,7 +55,7 @@ mle_eco2,hold_slack_ns,0.009768
 mle_eco2,max_delays_ns,1.7
 mle_eco2,period_ns,1.067
 mle_eco2,power_mw,146.764
-mle_eco2,setup_slack_ns,0.03908
+mle_eco2,setup_slack_ns,0.039355
 mle_eco2,synth_cells,71037
 mle_eco2,timed_endpoints,66081
-mle_eco2,wire_length_um,800642
+mle_eco2,wire_length_um,800660
