@@ -65,3 +65,4 @@ eco2_trim_quick,signoff_quick,39.4,0,9.8,,0,
 release_2_1,signoff,39.4,0,9.8,,0,
 release_2_0_rebuild,signoff,39.1,0,9.8,,0,
 release_2_1_release,signoff,39.4,0,9.8,,0,
+release_1_1_rebuild,signoff,50.7,0,8.4,,0,
