@@ -553,3 +553,24 @@ $(ECO2_PICTURE): $(ECO2_RESULTS)/6_final.def flow/picture_eco2.tcl eco/eco2/spar
 	  || (tail -20 $(ECO2)/picture.log; exit 1)
 
 eco2-picture: $(ECO2_PICTURE)
+
+# Release 3.0, the 1 GHz speed grade
+# The function of 3.0 is ECO 2 whole: both RTL patches and the bench patch,
+# on copies under build/eco2/whole until they are rolled into rtl/ and tb/.
+ECO2_WHOLE = $(ECO2)/whole
+ECO2_WHOLE_RTL_FILES = $(addprefix $(ECO2_WHOLE)/,$(RTL_SYNTH_FILES))
+ECO2_WHOLE_BENCH_RTL = $(addprefix $(ECO2_WHOLE)/,$(BENCH_RTL))
+
+$(STAMPS)/eco2_whole.sha: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) eco/eco2/rtl.patch eco/eco2/request_gate.patch eco/eco2/tb.patch
+
+$(ECO2_WHOLE)/rtl/mle.sv: $(STAMPS)/eco2_whole.sha
+	rm -rf $(ECO2_WHOLE)
+	mkdir -p $(ECO2_WHOLE)
+	cp -r rtl tb $(ECO2_WHOLE)/
+	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/rtl.patch
+	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/request_gate.patch
+	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/tb.patch
+
+.PHONY: eco2-whole
+eco2-whole: $(ECO2_WHOLE)/rtl/mle.sv
