@@ -466,38 +466,7 @@ spares-fails: $(SPARES_DEF)
 	grep -E "^fault: [a-z0-9]+: logic cell .* um from the nearest [a-z0-9]+ spare, over 30 um" $(SPARES_DIR)/spoiled.txt
 	@echo "spares-fails: the spoiled DEF fails as it must"
 
-# Release 2.0 stays buildable from its commit (tag v2.0): a clone under
-# build/ and that release's own make signoff run there, the layout from
-# synthesis with its spare cells and the sign-off of configuration mle.
-RELEASE_2_0_DIR = build/release-2.0
-RELEASE_2_0_COMMIT = 97bd61b54f4dc13471b7606f0520843a7fa01c99
-
-.PHONY: release-2.0
-release-2.0:
-	rm -rf $(RELEASE_2_0_DIR)
-	git clone --quiet . $(RELEASE_2_0_DIR)
-	if git rev-parse -q --verify 'v2.0^{commit}' >/dev/null; then \
-	  test "$$(git rev-parse 'v2.0^{commit}')" = $(RELEASE_2_0_COMMIT) || { echo "release-2.0: tag v2.0 is not $(RELEASE_2_0_COMMIT)"; exit 1; }; fi
-	git -C $(RELEASE_2_0_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
-	git -C $(RELEASE_2_0_DIR) log -1 --format='release-2.0: building %h %d'
-	$(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) signoff
-
-# Release 1.1 stays buildable from its tag: a clone of this repository at
-# tag v1.1 (commit 180e9b7, named here too since a clone may come without
-# tags) under build/, and that release's own make signoff run there: the
-# 1.0 layout, ECO 1 on it and the sign-off of mle_eco1.
-RELEASE_1_1_DIR = build/release-1.1
-RELEASE_1_1_COMMIT = 180e9b77ed889d33649c8575384224d6be986551
-
-.PHONY: release-1.1
-release-1.1:
-	rm -rf $(RELEASE_1_1_DIR)
-	git clone --quiet . $(RELEASE_1_1_DIR)
-	if git rev-parse -q --verify 'v1.1^{commit}' >/dev/null; then \
-	  test "$$(git rev-parse 'v1.1^{commit}')" = $(RELEASE_1_1_COMMIT) || { echo "release-1.1: tag v1.1 is not $(RELEASE_1_1_COMMIT)"; exit 1; }; fi
-	git -C $(RELEASE_1_1_DIR) checkout --quiet $(RELEASE_1_1_COMMIT)
-	git -C $(RELEASE_1_1_DIR) log -1 --format='release-1.1: building %h %d'
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) signoff
+include releases.mk
 
 # Own checks of the ECO 2 layout, as on 2.0's
 # The committed feed points name the 2.0 DEF in their first line, so the
