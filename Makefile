@@ -116,6 +116,14 @@ $(REPORTS)/%.congestion: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$* REPORT_STAGE=$* > $@ 2>&1
 	grep -E "Total|overflow" $@ | tail -4
 
+# Failing paths of a stage, grouped by start and end unit
+$(REPORTS)/paths_%/paths.tsv: $(RESULTS)/%.odb flow/trial_paths.tcl
+	mkdir -p $(dir $@)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_paths.tcl RUN_LOG_NAME_STEM=paths_$* REPORT_STAGE=$* \
+	  PATHS_OUT=$(abspath $(dir $@)) > $(dir $@)/paths.log 2>&1 || (tail -20 $(dir $@)/paths.log; exit 1)
+	grep -E "^(failing endpoints|header inputs|count registers)" $(dir $@)/paths.log
+	$(PYTHON) scripts/path_groups.py $@ | tee $(dir $@)/groups.txt
+
 synth_odb: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb $(REPORTS)/2_floorplan.png
 place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.timing $(REPORTS)/3_place.png
@@ -543,3 +551,34 @@ $(ECO2_WHOLE)/rtl/mle.sv: $(STAMPS)/eco2_whole.sha
 
 .PHONY: eco2-whole
 eco2-whole: $(ECO2_WHOLE)/rtl/mle.sv
+
+# Trial placement at 1,000 ps
+# The function of 3.0 synthesized and placed with 2.0's settings and hooks,
+# timed with the constraints of the 1 GHz grade. It runs the stage targets
+# above in a build folder of its own, with the trial netlist and the layout
+# constraints at 1,000 ps made here, so nothing of the 2.0 build is touched.
+include tools/trial_1ghz.mk
+
+TRIAL_FLOW_SDC = $(TRIAL)/mle_flow.sdc
+
+$(TRIAL_FLOW_SDC): constraints/mle_1ghz_func.sdc flow/layout.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(TRIAL)/mle STAMPS=$(TRIAL)/stamps ORFS_WORK=$(TRIAL)/orfs \
+  SYNTH_NETLIST=$(TRIAL_SYNTH) FLOW_SDC=$(TRIAL_FLOW_SDC) -o $(TRIAL_SYNTH) -o $(TRIAL_FLOW_SDC)
+TRIAL_RESULTS = $(TRIAL)/orfs/results/asap7/mle/base
+TRIAL_REPORTS = $(TRIAL)/mle/reports
+
+.PHONY: trial-1ghz-synth trial-1ghz trial-1ghz-reports
+trial-1ghz-synth: $(TRIAL_SYNTH)
+
+trial-1ghz: $(TRIAL_SYNTH) $(TRIAL_FLOW_SDC)
+	$(TRIAL_MAKE) outline | grep -E "^(cells|export)"
+	$(TRIAL_MAKE) place
+
+# Congestion from a trial global route, the SLVT share and the paths of the
+# record
+trial-1ghz-reports: trial-1ghz
+	$(TRIAL_MAKE) $(TRIAL_REPORTS)/3_place.congestion slvt
+	$(PYTHON) flow/congestion_map.py $(TRIAL_REPORTS)/3_place.congestion $(TRIAL_RESULTS)/3_place.def $(TRIAL_REPORTS)/congestion.png
