@@ -116,12 +116,17 @@ $(REPORTS)/%.congestion: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$* REPORT_STAGE=$* > $@ 2>&1
 	grep -E "Total|overflow" $@ | tail -4
 
-# Failing paths of a stage, grouped by start and end unit
-$(REPORTS)/paths_%/paths.tsv: $(RESULTS)/%.odb flow/trial_paths.tcl
+# Failing paths of a stage, grouped by start and end unit. PATHS_SLACK_MAX
+# takes in paths that pass by up to so many ps, in a folder of their own.
+PATHS_SLACK_MAX ?= 0
+PATHS_DIR = $(REPORTS)/paths_$(1)$(if $(filter 0,$(PATHS_SLACK_MAX)),,_within_$(PATHS_SLACK_MAX))
+
+$(call PATHS_DIR,%)/paths.tsv: $(RESULTS)/%.odb flow/trial_paths.tcl
 	mkdir -p $(dir $@)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_paths.tcl RUN_LOG_NAME_STEM=paths_$* REPORT_STAGE=$* \
-	  PATHS_OUT=$(abspath $(dir $@)) > $(dir $@)/paths.log 2>&1 || (tail -20 $(dir $@)/paths.log; exit 1)
-	grep -E "^(failing endpoints|header inputs|count registers)" $(dir $@)/paths.log
+	  PATHS_OUT=$(abspath $(dir $@)) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) > $(dir $@)/paths.log 2>&1 \
+	  || (tail -20 $(dir $@)/paths.log; exit 1)
+	grep -E "^(endpoints up to|header inputs|count registers)" $(dir $@)/paths.log
 	$(PYTHON) scripts/path_groups.py $@ | tee $(dir $@)/groups.txt
 
 synth_odb: $(RESULTS)/1_synth.odb

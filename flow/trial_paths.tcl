@@ -1,6 +1,7 @@
 # Failing paths of a stage at the slow corner, for the 1 GHz trial
 #   REPORT_STAGE: the stage's database, such as 3_place
 #   PATHS_OUT: folder for paths.tsv, worst.rpt, header.rpt and request.rpt
+#   PATHS_SLACK_MAX: endpoints up to this setup slack go into paths.tsv (ps)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
@@ -17,13 +18,13 @@ if {[string match {5*} $stage]} {
 set out_dir $::env(PATHS_OUT)
 file mkdir $out_dir
 
-# One line for each failing endpoint
+# One line for each endpoint up to the slack asked for
 # The depth counts the cells between the launching register, macro or port
 # and the capturing one, buffers and inverters among them, which are also
 # given alone.
 set tsv [open $out_dir/paths.tsv w]
 puts $tsv "slack_ps\tstart\tend\tdepth\tbuffers\tdata_ps"
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(PATHS_SLACK_MAX) -sort_by_slack]
 foreach path $paths {
   set points [get_property $path points]
   set ends {}
@@ -59,7 +60,7 @@ foreach path $paths {
     $depth $buffers [expr {$end_arrival - $start_arrival}]]
 }
 close $tsv
-puts "failing endpoints [llength $paths]"
+puts "endpoints up to $::env(PATHS_SLACK_MAX) ps: [llength $paths]"
 
 # The 20 worst paths in full
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
@@ -69,30 +70,33 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 set header_ports [get_ports {hdr_valid hdr_data[*]}]
 report_checks -path_delay max -from $header_ports -group_path_count 3 -endpoint_path_count 1 -digits 1 > $out_dir/header.rpt
 report_checks -path_delay min -from $header_ports -group_path_count 3 -endpoint_path_count 1 -digits 1 >> $out_dir/header.rpt
-set padded 0
-set padding_total 0.0
-set padding_worst 0.0
-set header_min_paths [find_timing_paths -path_delay min -from $header_ports -group_path_count 100000 -endpoint_path_count 1]
-foreach path $header_min_paths {
-  set padding 0.0
-  set previous 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set name [get_full_name $pin]
-    if {[string match {hold*} $name] && [get_property $pin direction] eq "output"} {
-      set padding [expr {$padding + $arrival - $previous}]
+# The hold buffers are counted on the fast-corner hold paths and on the
+# slow-corner setup paths, where their delay is paid again.
+foreach check {min max} {
+  set padded 0
+  set padding_total 0.0
+  set padding_worst 0.0
+  set header_paths [find_timing_paths -path_delay $check -from $header_ports -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $header_paths {
+    set padding 0.0
+    set previous 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[string match {hold*} [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
+        set padding [expr {$padding + $arrival - $previous}]
+      }
+      set previous $arrival
     }
-    set previous $arrival
+    if {$padding > 0.0} {
+      incr padded
+      set padding_total [expr {$padding_total + $padding}]
+      set padding_worst [expr {max($padding_worst, $padding)}]
+    }
   }
-  if {$padding > 0.0} {
-    incr padded
-    set padding_total [expr {$padding_total + $padding}]
-    set padding_worst [expr {max($padding_worst, $padding)}]
-  }
+  puts [format "header inputs, %s paths: %d endpoints, %d with hold buffers, %.1f ps of hold buffers at most on one path, %.1f ps on average" \
+    $check [llength $header_paths] $padded $padding_worst [expr {$padded ? $padding_total / $padded : 0.0}]]
 }
-puts [format "header inputs: %d paths, %d with hold buffers, %.1f ps of hold buffers at most on one path, %.1f ps in all" \
-  [llength $header_min_paths] $padded $padding_worst $padding_total]
 
 # The count's zero test in the renumbering engine, into the pass state and
 # into the request that goes to the pipeline

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Group the failing paths of paths.tsv by start and end unit.
+"""Group the paths of paths.tsv by start and end unit.
 
     path_groups.py PATHS_TSV [--worst N]
 
 A unit is the instance under u_pipeline (u_pipeline.u_reservation), the
 top-level instance elsewhere (u_tracker), a table way's SRAM (way SRAM) or
-a port group (port hdr). Each group gives its count, worst slack, total
+a port group (port hdr), and mle for registers of the top module. Each group gives its count, worst slack, total
 negative slack and the depth of its worst path.
 """
 
@@ -23,6 +23,8 @@ def unit(name):
     if re.match(r"u_pipeline\.g_way\[\d+\]\.u_way\.u_macro", name):
         return "way SRAM"
     parts = name.split(".")
+    if not parts[0].startswith("u_"):
+        return "mle"
     if parts[0] == "u_pipeline" and len(parts) > 2 and parts[1].startswith("u_"):
         return ".".join(parts[:2])
     if parts[0] == "u_pipeline" and len(parts) > 2 and parts[1].startswith("g_"):
@@ -42,7 +44,7 @@ def main():
     with open(args.paths) as stream:
         rows = list(csv.DictReader(stream, delimiter="\t"))
     if not rows:
-        print("no failing endpoints")
+        print("no endpoints")
         return 0
 
     groups = {}
@@ -51,14 +53,16 @@ def main():
         key = (unit(row["start"]), unit(row["end"]))
         groups.setdefault(key, []).append(row)
 
-    total = sum(min(row["slack"], 0.0) for row in rows)
-    print(f"failing endpoints {len(rows)}, worst {min(r['slack'] for r in rows):.1f} ps, total {total:.1f} ps")
+    failing = [row for row in rows if row["slack"] < 0.0]
+    total = sum(row["slack"] for row in failing)
+    print(f"endpoints {len(rows)}, failing {len(failing)}, worst {min(r['slack'] for r in rows):.1f} ps, "
+          f"total negative {total:.1f} ps")
     print()
-    print(f"{'start unit':34} {'end unit':34} {'paths':>6} {'worst':>8} {'total':>9} {'depth':>5}  worst path")
+    print(f"{'start unit':34} {'end unit':34} {'paths':>6} {'worst':>8} {'negative':>9} {'depth':>5}  worst path")
     order = sorted(groups.items(), key=lambda item: min(r["slack"] for r in item[1]))
     for (start, end), members in order:
         worst = min(members, key=lambda r: r["slack"])
-        total = sum(r["slack"] for r in members)
+        total = sum(min(r["slack"], 0.0) for r in members)
         print(f"{start:34} {end:34} {len(members):6d} {worst['slack']:8.1f} {total:9.1f} {int(worst['depth']):5d}"
               f"  {worst['start']} -> {worst['end']}")
     print()
