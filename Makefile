@@ -575,15 +575,37 @@ TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(TRIAL)/mle STAMPS=$(TRIAL)/sta
 TRIAL_RESULTS = $(TRIAL)/orfs/results/asap7/mle/base
 TRIAL_REPORTS = $(TRIAL)/mle/reports
 
-.PHONY: trial-1ghz-synth trial-1ghz trial-1ghz-reports
+.PHONY: trial-1ghz-synth trial-1ghz trial-1ghz-layout trial-1ghz-reports trial-1ghz-figures
 trial-1ghz-synth: $(TRIAL_SYNTH)
 
 trial-1ghz: $(TRIAL_SYNTH) $(TRIAL_FLOW_SDC)
 	$(TRIAL_MAKE) outline | grep -E "^(cells|export)"
 	$(TRIAL_MAKE) place
 
-# Congestion from a trial global route, the SLVT share and the paths of the
-# record
-trial-1ghz-reports: trial-1ghz
-	$(TRIAL_MAKE) $(TRIAL_REPORTS)/3_place.congestion slvt
-	$(PYTHON) flow/congestion_map.py $(TRIAL_REPORTS)/3_place.congestion $(TRIAL_RESULTS)/3_place.def $(TRIAL_REPORTS)/congestion.png
+# The trial taken on through the tree, routing and the final stage, with the
+# flow's own reports; no sign-off runs on it.
+trial-1ghz-layout: trial-1ghz
+	$(TRIAL_MAKE) cts route final $(TRIAL_REPORTS)/6_final.timing
+
+# Figures of the record: the failing paths at placement, the paths within
+# 50 ps at each stage, the congestion of a trial global route on the placed
+# layout and of the routed one, the SLVT share, and the clock tree
+TRIAL_STAGES = 3_place 4_cts 5_route 6_final
+TRIAL_FLOW_REPORTS = $(TRIAL)/orfs/reports/asap7/mle/base
+
+trial-1ghz-reports: trial-1ghz-layout
+	$(TRIAL_MAKE) $(TRIAL_REPORTS)/paths_3_place/paths.tsv $(TRIAL_REPORTS)/3_place.congestion slvt
+	for stage in $(TRIAL_STAGES); do \
+	  $(TRIAL_MAKE) $(TRIAL_REPORTS)/paths_$${stage}_within_50/paths.tsv PATHS_SLACK_MAX=50 || exit 1; \
+	done
+	$(PYTHON) flow/congestion_map.py $(TRIAL_FLOW_REPORTS)/congestion_3_place.rpt $(TRIAL_RESULTS)/3_place.def \
+	  $(TRIAL_REPORTS)/congestion_3_place.png
+	$(PYTHON) flow/congestion_map.py $(TRIAL_FLOW_REPORTS)/congestion.rpt $(TRIAL_RESULTS)/6_final.def \
+	  $(TRIAL_REPORTS)/congestion_5_route.png
+	$(PYTHON) scripts/slvt_share.py $(TRIAL_SYNTH) $(TRIAL_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory clock-report RESULTS=$(TRIAL_RESULTS) CLOCK_DIR=$(TRIAL)/clock -o $(TRIAL_RESULTS)/6_final.def
+
+trial-1ghz-figures: trial-1ghz-reports
+	cp $(TRIAL_REPORTS)/3_place.png doc/figures/trial_1ghz_place.png
+	cp $(TRIAL_REPORTS)/congestion_3_place.png doc/figures/trial_1ghz_congestion_place.png
+	cp $(TRIAL_REPORTS)/congestion_5_route.png doc/figures/trial_1ghz_congestion_route.png
