@@ -10,7 +10,12 @@ load_design $stage.odb $stage.sdc
 if {[string match {[4-6]*} $stage]} {
   set_propagated_clock [all_clocks]
 }
-if {[string match {5*} $stage]} {
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[string match {6*} $stage] && [file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string match {5*} $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -55,7 +60,7 @@ foreach path $paths {
   set depth [llength $cells]
   set start_arrival [get_property [lindex $points 0] arrival]
   set end_arrival [get_property [lindex $points end] arrival]
-  puts $tsv [format "%.1f\t%s\t%s\t%d\t%d\t%.1f" [get_property $path slack] \
+  puts $tsv [format "%.2f\t%s\t%s\t%d\t%d\t%.1f" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
     $depth $buffers [expr {$end_arrival - $start_arrival}]]
 }
