@@ -1778,6 +1778,59 @@ ready register. ``res_ready`` and ``unlink_ready`` have the widest fanout of
 the inputs. Each feeds a buffer tree to the enables of its output register,
 192 and 64 bits wide, which fits the 605 ps that the east budget leaves.
 
+Crossing and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between ``clk`` and ``ring_clk`` registers have no setup relation, so
+the constraints bound their delay instead, counted from the launching
+clock's source. The request fields, held stable behind a request that goes
+through a two-flop synchronizer, are taken at the second ``clk`` edge after
+the first stage has caught the request at the earliest. A field therefore
+has two core cycles less setup. We bound every crossing at 1,000 ps, one
+core cycle at 1 GHz, which leaves one cycle of margin for a first stage
+that resolves late. At 937.5 MHz the same bound is 94% of a cycle. Into the
+ring domain it is a tenth of the 10 ns period.
+
+A reset input is bounded to its first synchronizer stage at 700 ps from the
+clock's source. The input delay places the change at the mean clock arrival
+(about 320 ps into the tree), which leaves the wire about 380 ps. With the
+first stage's setup that stays well under the cycle at both grades, so a
+change less than 0.5 ns before an edge is taken at that edge or the next, as
+Clocks, modes and resets states. Both bounds are the same in the
+constraints of both grades.
+
+1 GHz speed grade
+~~~~~~~~~~~~~~~~~
+
+Level ``mle_1ghz`` times ``clk`` in ``func`` at 1,000 ps and keeps every
+other figure of ``mle``. Each interface keeps its share of the cycle,
+because the neighbours are built to the same grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left in the block (ps)
+     - After 35 ps uncertainty (ps)
+   * - ``hdr_*``
+     - 650
+     - 350
+     - 315
+   * - ``post_*``, ``cpl0_*``, ``cpl1_*``
+     - 450
+     - 550
+     - 515
+   * - ``res_*``, ``unlink_*``
+     - 400
+     - 600
+     - 565
+
+The ring keeps 4 ns on its own clock and scan shift stays at 100 MHz. The
+SRAM power estimates scale with the clock to 5.333 mW for a 256 x 128 macro
+and 3.2 mW for a 128 x 64 macro. A trial layout of the 3.0 function with
+2.0's settings is in run trial_1ghz.
+
 Latency
 ~~~~~~~
 
