@@ -64,19 +64,60 @@ module mle_tb;
     .scan_out       (scan_out)
   );
 
-  // Core clock from +period_ns, ring clock at 10 ns with an offset
+  // Core clock from +period_ns, ring clock near 10 ns with an offset
   localparam real CORE_START_NS = 0.25;
   localparam real RING_START_NS = 3.3;
-  localparam real RING_PERIOD_NS = 10.0;
   real period_ns = 1.067;
   real high_ns = 0.533;
   real low_ns = 0.534;
+  real ring_period_ns = 10.0;
+  real ring_high_ns = 5.0;
+  real ring_low_ns = 5.0;
+  longint core_ps = 1067;
+  longint ring_ps = 10000;
+
+  // Ring period
+  // The ring runs at the whole number of picoseconds nearest to 10 ns, within 1%, at which each ring edge
+  // moves at least a fortieth of the core period against the core edges, and 40 to 100 ring cycles make a
+  // whole number of core periods plus or minus 1 ps. The first keeps the ring phase sweeping the core
+  // cycle, and the second gives the timed accesses of test=registers their step. At 1.067 ns that is 10 ns
+  // itself (397 ps a ring cycle, 43 ring cycles), and at 1.000 ns it is 10.029 ns (29 ps, 69 ring cycles),
+  // where 10 ns would keep every ring edge 50 ps after a core edge. +ring_period_ns overrides the rule.
+  function automatic longint ring_period_for(longint core);
+    for (longint distance = 0; distance <= 100; distance++)
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        longint ring;
+        longint step;
+        ring = 10000 + sign * distance;
+        step = ring % core;
+        if (core - step < step)
+          step = core - step;
+        if ((distance > 0 || sign > 0) && 40 * step >= core)
+          for (longint cycles = 40; cycles <= 100; cycles++)
+            if ((cycles * ring) % core == 1 || (cycles * ring) % core == core - 1)
+              return ring;
+      end
+    return 0;
+  endfunction
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 1.067;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = $floor((period_ns - high_ns) * 1000.0 + 0.5) / 1000.0;
+    core_ps = longint'(high_ns * 1000.0) + longint'(low_ns * 1000.0);
+    if ($value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_ps = longint'(ring_period_ns * 1000.0);
+    else
+      ring_ps = ring_period_for(core_ps);
+    if (ring_ps <= 0) begin
+      $display("ERROR no ring period within 1%% of 10 ns sweeps a core period of %0d ps", core_ps);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    ring_period_ns = ring_ps / 1000.0;
+    ring_high_ns = (ring_ps / 2) / 1000.0;
+    ring_low_ns = (ring_ps - ring_ps / 2) / 1000.0;
     #(CORE_START_NS);
     forever begin
       clk = 1;
@@ -90,11 +131,70 @@ module mle_tb;
     #(RING_START_NS);
     forever begin
       ring_clk = 1;
-      #(RING_PERIOD_NS / 2);
+      #(ring_high_ns);
       ring_clk = 0;
-      #(RING_PERIOD_NS / 2);
+      #(ring_low_ns);
     end
   end
+
+  // Ring phase: time from the latest clk rise to each ring_clk rise. A ring that keeps one phase tries a
+  // single timing of the clock crossings, and the timed accesses of test=registers never find the phase
+  // they wait for. A run whose first 32 ring edges cover less than half of the core cycle ends there.
+  localparam int RING_PHASE_EDGES = 32;
+  realtime clk_rise_ns = 0.0;
+  longint ring_edges = 0;
+  longint ring_phase_min = -1;
+  longint ring_phase_max = -1;
+  longint ring_phases[$];
+
+  function automatic longint time_ps(realtime at);
+    return longint'(at * 1000.0);
+  endfunction
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge ring_clk) begin
+    realtime now;
+    longint phase;
+    now = $realtime;
+    phase = (time_ps(now) - time_ps(clk_rise_ns)) % core_ps;
+    ring_edges++;
+    if (ring_phase_min < 0 || phase < ring_phase_min)
+      ring_phase_min = phase;
+    if (phase > ring_phase_max)
+      ring_phase_max = phase;
+    if (ring_edges <= RING_PHASE_EDGES)
+      ring_phases.push_back(phase);
+    if (ring_edges == RING_PHASE_EDGES)
+      ring_phase_check();
+  end
+
+  // Arc of the core cycle that the first ring edges cover: the cycle less its largest empty gap
+  function automatic void ring_phase_check();
+    longint sorted[$];
+    longint gap;
+    longint covered;
+    sorted = ring_phases;
+    sorted.sort();
+    gap = sorted[0] + core_ps - sorted[sorted.size() - 1];
+    for (int i = 1; i < sorted.size(); i++)
+      if (sorted[i] - sorted[i - 1] > gap)
+        gap = sorted[i] - sorted[i - 1];
+    covered = core_ps - gap;
+    if (2 * covered < core_ps) begin
+      fail($sformatf("ring phase: the first %0d ring edges cover %0d ps of the %0d ps core cycle (%0d to %0d ps after a clk rise), so the ring clock of %0.3f ns does not sweep the core clock",
+                     RING_PHASE_EDGES, covered, core_ps, ring_phase_min, ring_phase_max, ring_period_ns));
+      ring_phase_report();
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  endfunction
+
+  function automatic void ring_phase_report();
+    $display("ring phase: %0d ring edges of %0.3f ns, %0d to %0d ps after a clk rise", ring_edges, ring_period_ns,
+             ring_phase_min, ring_phase_max);
+  endfunction
 
   // Bench state
   mle_ref_model model = new();
@@ -629,6 +729,7 @@ module mle_tb;
       #1000;
       if ($realtime > watchdog_ns) begin
         $display("%t ERROR watchdog: test %s still running after %0.0f ns", $realtime, test_name, watchdog_ns);
+        ring_phase_report();
         $display("BENCH FAIL");
         $finish(0);
       end

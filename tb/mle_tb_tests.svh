@@ -247,7 +247,7 @@
       #0.31;
       ring_rst_n = 1;
       ticks(3);
-      #0.4;
+      #(period_ns * 0.375);
       rst_n = 1;
       ticks(5);
       ring_ticks(4);
@@ -276,6 +276,9 @@
       $display("%t test %s: %0d headers, %0d results, %0d posts, %0d completions, %0d events, %0d cycles",
                $realtime, test_name, model.headers_taken, model.results_taken, posts_seen, completions_seen,
                events_seen, cycle);
+      if (ring_edges < RING_PHASE_EDGES)
+        fail($sformatf("ring phase: %0d ring edges, too few to judge the ring phase", ring_edges));
+      ring_phase_report();
       if (model.errors > 0) begin
         $display("%0d errors", model.errors);
         $display("BENCH FAIL");
@@ -1215,11 +1218,13 @@
       int first;
       k1 = fresh_key();
       k2 = k1 | 64'h9;
-      while (hash_set(k2, model.seed) != 14 || hash_set(k1, model.seed) == 14
-             || !set_idle(hash_set(k1, model.seed))) begin
+      for (int tries = 0; tries < 20000 && (hash_set(k2, model.seed) != 14 || hash_set(k1, model.seed) == 14
+                                             || !set_idle(hash_set(k1, model.seed))); tries++) begin
         k1 = fresh_key();
         k2 = k1 | 64'h9;
       end
+      if (hash_set(k2, model.seed) != 14 || hash_set(k1, model.seed) == 14 || !set_idle(hash_set(k1, model.seed)))
+        fail("no key pair found for the fresh-clear case");
       if (!set_idle(14))
         fail("set 14 is not idle before the fresh-clear case");
       foreach (fillers[i]) begin
@@ -1334,10 +1339,12 @@
         fail("conflicts among wildcards: the wildcard list is not empty");
       keys[0] = fresh_key();
       set = hash_set(keys[0], model.seed);
-      while (!set_idle(set)) begin
+      for (int tries = 0; tries < 20000 && !set_idle(set); tries++) begin
         keys[0] = fresh_key();
         set = hash_set(keys[0], model.seed);
       end
+      if (!set_idle(set))
+        fail("conflicts among wildcards: no key found for an idle set");
       for (int way = 1; way < 4; way++) begin
         keys[way] = fresh_key();
         keys[way][63:32] = keys[0][63:32];
@@ -1714,10 +1721,12 @@
       longint w;
       held = key_in_bank(-1, sets);
       waiter = key_in_bank(-1, sets);
-      while (sets[1][2:0] == sets[0][2:0]) begin
+      for (int tries = 0; tries < 100 && sets[1][2:0] == sets[0][2:0]; tries++) begin
         void'(sets.pop_back());
         waiter = key_in_bank(-1, sets);
       end
+      if (sets[1][2:0] == sets[0][2:0])
+        fail("rewrite held at stage 2: no key found in another offset bank");
       reader = key_in_bank(-1, sets);
       miss = fresh_key();
       target = {model.sequence_counter[31:30], 30'h3FFF_FFFF};
@@ -1802,10 +1811,12 @@
       longint a;
       k1 = key_in_bank(-1, sets);
       held = key_in_bank(-1, sets);
-      while (sets[1][2:0] == sets[0][2:0]) begin
+      for (int tries = 0; tries < 100 && sets[1][2:0] == sets[0][2:0]; tries++) begin
         void'(sets.pop_back());
         held = key_in_bank(-1, sets);
       end
+      if (sets[1][2:0] == sets[0][2:0])
+        fail("rewrite held by reselection: no key found in another offset bank");
       miss = fresh_key();
       reg_write(REG_MIN_FREE, 1);
       target = {model.sequence_counter[31:30], 30'h3FFF_FFFF};
@@ -1904,10 +1915,12 @@
       old = key_in_bank(-1, sets);
       kept = fresh_key();
       set = hash_set(kept, model.seed);
-      while (set > 40 || set == sets[0] || !set_idle(set)) begin
+      for (int tries = 0; tries < 20000 && (set > 40 || set == sets[0] || !set_idle(set)); tries++) begin
         kept = fresh_key();
         set = hash_set(kept, model.seed);
       end
+      if (set > 40 || set == sets[0] || !set_idle(set))
+        fail("renumbering with the kept entry unlinked: no key found for an idle low set");
       taker = key_in_set(set);
       send_post(post_for(old, 1000));
       wait_inputs_idle();
@@ -2748,8 +2761,8 @@
       forever begin
         @(posedge clk);
         #(period_ns * 0.3);
-        phase = $realtime - RING_START_NS - RING_PERIOD_NS * $floor(($realtime - RING_START_NS) / RING_PERIOD_NS);
-        if (phase > 0.2 && phase < 9.4)
+        phase = $realtime - RING_START_NS - ring_period_ns * $floor(($realtime - RING_START_NS) / ring_period_ns);
+        if (phase > 0.2 && phase < ring_period_ns - 0.6)
           break;
       end
     endtask
@@ -3165,7 +3178,8 @@
       drain("MIN_FREE race posts");
       reg_peek(REG_RESELECTS, reselects);
 
-      // The write, then the stream. The write has landed 22 to 28 cycles after the ring edge that sends it.
+      // The write, then the stream. The write has landed 22 to 28 cycles after the ring edge that sends it
+      // at 1.067 ns, and a few cycles later at 1.000 ns, as the ring side takes the same time.
       first = result_log.size();
       model.min_free_sent(new_value);
       ring_send(make_ring_request(1, REG_MIN_FREE, new_value));
@@ -3218,19 +3232,27 @@
     endtask
 
     // Wait for a ring edge at a fixed phase of the core clock, so that what follows keeps one timing to
-    // the core edges. The phase moves by 0.397 ns every ring cycle, so a window of 0.45 ns is met within
-    // three ring cycles.
+    // the core edges. The window runs from 0.281 to 0.703 of the core period after a core edge (0.30 to
+    // 0.75 ns at 1.067 ns). The phase moves by 397 ps every ring cycle at 1.067 ns and by 29 ps at
+    // 1.000 ns, so the window is met within three ring cycles at 1.067 ns and within 20 at 1.000 ns.
     task ring_align();
-      real core_period;
-      real phase;
-      core_period = high_ns + low_ns;
-      forever begin
+      realtime now;
+      longint phase;
+      longint from_ps;
+      longint to_ps;
+      from_ps = (core_ps * 281 + 500) / 1000;
+      to_ps = (core_ps * 703 + 500) / 1000;
+      for (int waited = 0; waited < 100; waited++) begin
         @(posedge ring_clk);
-        phase = ($realtime - CORE_START_NS) - $floor(($realtime - CORE_START_NS) / core_period) * core_period;
-        if (phase >= 0.3 && phase < 0.75)
-          break;
+        now = $realtime;
+        phase = (time_ps(now) - time_ps(CORE_START_NS)) % core_ps;
+        if (phase >= from_ps && phase < to_ps) begin
+          #1;
+          return;
+        end
       end
-      #1;
+      fail($sformatf("ring alignment: no ring edge %0d to %0d ps after a core edge in 100 ring cycles", from_ps,
+                     to_ps));
     endtask
 
     // A SEQUENCE write two quarters ahead of the counter into an empty table, with one post offered a
@@ -3460,11 +3482,11 @@
 
     // Timed ring accesses
     function longint core_period_ps();
-      return longint'(high_ns * 1000.0) + longint'(low_ns * 1000.0);
+      return core_ps;
     endfunction
 
     function longint ring_edge_ps(longint ring_edge);
-      return longint'(RING_START_NS * 1000.0) + (ring_edge - 1) * longint'(RING_PERIOD_NS * 1000.0);
+      return longint'(RING_START_NS * 1000.0) + (ring_edge - 1) * ring_ps;
     endfunction
 
     // Core edges up to a ring edge, and the time from the last of them to the ring edge
@@ -3622,15 +3644,17 @@
       longint read_lead;
       longint clear_end;
       longint read_end;
+      longint span;
       int step;
+      int apart;
       int offsets[3] = '{-1, 0, 1};
-      int slot_steps[3] = '{5, 8, 11};
+      int slot_steps[3];
 
       // Ring cycles between accesses
       period = core_period_ps();
       step = 0;
       for (int cycles = 40; cycles < 4000 && step == 0; cycles++) begin
-        drift = (cycles * longint'(RING_PERIOD_NS * 1000.0)) % period;
+        drift = (cycles * ring_ps) % period;
         if (drift <= 1 || drift >= period - 1)
           step = cycles;
       end
@@ -3640,11 +3664,34 @@
         return;
       end
 
+      // Steps from the pause to each clear of RENUMBER_SLOTS and between them (3 at 1.067 ns, 2 at 1.000 ns).
+      // The gap that places each forced operation must come after the one before, and no other operation may
+      // be forced between them, so the distance must lie between forced_lead and twice 1,024 cycles.
+      apart = 1;
+      while (apart < 3 && apart * step * ring_ps / period < forced_lead + 64)
+        apart++;
+      span = apart * step * ring_ps / period;
+      if (span < forced_lead + 64 || span > 2 * 1024 - 64) begin
+        fail($sformatf("clear edges: %0d steps of %0d ring cycles make %0d core cycles, not between %0d and %0d",
+                       apart, step, span, forced_lead + 64, 2 * 1024 - 64));
+        next_loss(cycle, loss, "clear edges");
+        return;
+      end
+      foreach (slot_steps[i])
+        slot_steps[i] = 2 + (i + 1) * apart;
+
       // Window in the first half of the core period, with no forced operation before the first pause
       header_gaps.push_back(cycle + 4);
       first = ring_cycle + 8;
-      while (core_phase_ps(first) < period / 4 || core_phase_ps(first) > period / 2)
+      for (int tries = 0; tries < step && (core_phase_ps(first) < period / 4 || core_phase_ps(first) > period / 2);
+           tries++)
         first++;
+      if (core_phase_ps(first) < period / 4 || core_phase_ps(first) > period / 2) begin
+        fail($sformatf("clear edges: no ring edge from %0d to %0d is a quarter to half a core period after a core edge",
+                       ring_cycle + 8, first));
+        next_loss(cycle, loss, "clear edges");
+        return;
+      end
       foreach (edges[k])
         edges[k] = first + k * step;
       $display("clear edges: ring edges %0d to %0d, %0d apart, core phase %0d ps to %0d ps", edges[0], edges[15],

@@ -52,7 +52,13 @@ module mle_xprop_tb;
     .scan_out       (scan_out)
   );
 
-  always #0.5335 clk = ~clk;
+  // Core clock from +period_ns, 1.067 ns by default
+  real period_ns = 1.067;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.3;

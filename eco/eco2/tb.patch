@@ -163,7 +163,7 @@ diff -ruN a/tb/mle_ref_pkg.sv b/tb/mle_ref_pkg.sv
 diff -ruN a/tb/mle_tb.sv b/tb/mle_tb.sv
 --- a/tb/mle_tb.sv
 +++ b/tb/mle_tb.sv
-@@ -102,6 +102,7 @@
+@@ -202,6 +202,7 @@
    bench_rng dma_rng;
    bench_rng ready_rng;
    string test_name;
@@ -171,7 +171,7 @@ diff -ruN a/tb/mle_tb.sv b/tb/mle_tb.sv
    int seed = 1;
  
    longint cycle = 0;
-@@ -660,8 +661,24 @@
+@@ -761,8 +762,24 @@
        "registers":    tests.test_registers();
        "backpressure": tests.test_backpressure();
        "exhaustion":   tests.test_exhaustion();
@@ -199,7 +199,7 @@ diff -ruN a/tb/mle_tb.sv b/tb/mle_tb.sv
 diff -ruN a/tb/mle_tb_tests.svh b/tb/mle_tb_tests.svh
 --- a/tb/mle_tb_tests.svh
 +++ b/tb/mle_tb_tests.svh
-@@ -4359,4 +4359,281 @@
+@@ -4406,4 +4406,281 @@
        drain("exhaustion end");
        check_registers();
      endtask
