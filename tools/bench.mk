@@ -8,7 +8,7 @@ BENCH_RTL := $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv)
 BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_PERIOD_NS := 1.067
-BENCH_DIR := build/tb
+BENCH_DIR := build/tb/$(BENCH_PERIOD_NS)ns
 
 # One entry a run; commas separate the plusargs of a run
 BENCH_RUNS := test=virus test=latency test=random,seed=1 test=random,seed=2 test=order test=overflow \
@@ -65,7 +65,7 @@ bench-poppy: $(BENCH_DIR)/poppy/files.f
 bench-xprop:
 	mkdir -p $(BENCH_DIR)/poppy
 	$(POPPY) sim $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) tb/mle_xprop_tb.sv --top mle_xprop_tb --seed 1 \
-		> $(BENCH_DIR)/poppy/xprop.log 2>&1 || true
+		+period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/xprop.log 2>&1 || true
 	@tail -n 1 $(BENCH_DIR)/poppy/xprop.log | grep -qx 'XPROP PASS' && echo "PASS xprop" \
 		|| (grep -E 'ERROR|XPROP' $(BENCH_DIR)/poppy/xprop.log | head -n 20; echo "FAIL xprop"; exit 1)
 
@@ -104,7 +104,7 @@ define broken_copy
 	sed -f $(3) $(2) > $(1)/$(2)
 	! cmp -s $(2) $(1)/$(2)
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(1)/tb BENCH_RTL="$(addprefix $(1)/,$(BENCH_RTL))" \
-	  RUN=test=registers > $(1)/run.log 2>&1 || true
+	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) RUN=test=registers > $(1)/run.log 2>&1 || true
 	grep -v '^- ' $(1)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
 endef
 
@@ -118,3 +118,40 @@ bench-clear-lost-fails:
 	grep "ERROR.*RENUMBER_SLOTS cleared at C (edge [0-9]*) of a forced operation, header refused at edge [0-9]*: reads 0, expected 1" \
 	  $(CLEAR_LOST_DIR)/run.log
 	@echo "bench-clear-lost-fails: the counter that drops the increment of its clear's edge fails as it must"
+
+# A ring clock of exactly 10 ns against a core clock of 1.000 ns keeps every
+# ring edge 50 ps after a core edge. The bench must end such a run at its
+# 32nd ring edge, on its check of the ring phase, rather than at the watchdog.
+.PHONY: bench-ring-phase-fails
+RING_PHASE_LOG = $(BENCH_DIR)/ring_phase.log
+
+bench-ring-phase-fails: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	./$< +test=registers +ring_period_ns=10 +period_ns=1.0 > $(RING_PHASE_LOG) 2>&1 || true
+	grep -v '^- ' $(RING_PHASE_LOG) | tail -n 1 | grep -qx 'BENCH FAIL'
+	! grep -q watchdog $(RING_PHASE_LOG)
+	grep "ERROR.*ring phase: the first 32 ring edges cover 0 ps of the 1000 ps core cycle (50 to 50 ps after a clk rise)" \
+	  $(RING_PHASE_LOG)
+	grep -x "ring phase: 32 ring edges of 10.000 ns, 50 to 50 ps after a clk rise" $(RING_PHASE_LOG)
+	@echo "bench-ring-phase-fails: the ring that keeps one phase fails at its 32nd edge as it must"
+
+# Every bench target of rtl/ and tb/ at one period, timed, and at both
+# periods of the levels (1.067 ns for 937.5 MHz, 1.000 ns for 1 GHz). Each
+# period builds in a folder of its own.
+BENCH_PERIODS = 1.067 1.000
+BENCH_ALL = bench bench-poppy bench-xprop bench-slots-fails bench-clear-lost-fails bench-v3-fails \
+	bench-ring-phase-fails
+.PHONY: bench-all bench-periods
+
+bench-all:
+	@mkdir -p $(BENCH_DIR); status=0; for target in $(BENCH_ALL); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$target V3_DIR=$(BENCH_DIR)/unlink_missed > $(BENCH_DIR)/$$target.log 2>&1 \
+			&& verdict=ok || { verdict=FAILED; status=1; }; \
+		grep -E '^ *[0-9]+ ms  (PASS|FAIL)|^(PASS|FAIL) xprop|as it must' $(BENCH_DIR)/$$target.log; \
+		echo "$$target at $(BENCH_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+bench-periods:
+	@status=0; for period in $(BENCH_PERIODS); do \
+		$(MAKE) --no-print-directory bench-all BENCH_PERIOD_NS=$$period || status=1; \
+	done; exit $$status

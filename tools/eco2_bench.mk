@@ -17,10 +17,10 @@
 # one edge after the fall.
 
 ECO2_BENCH_RUNS = $(filter-out test=latency,$(BENCH_RUNS)) test=latency,then=renumber_end,part=move
-ECO2_BENCH_DIR = $(ECO2)/tb_run
-ECO2_RTL20_DIR = $(ECO2)/tb_rtl20
-ECO2_NOGATE_DIR = $(ECO2)/tb_nogate
-ECO2_FULL_DIR = $(ECO2)/full
+ECO2_BENCH_DIR = $(ECO2)/tb_run/$(BENCH_PERIOD_NS)ns
+ECO2_RTL20_DIR = $(ECO2)/tb_rtl20/$(BENCH_PERIOD_NS)ns
+ECO2_NOGATE_DIR = $(ECO2)/tb_nogate/$(BENCH_PERIOD_NS)ns
+ECO2_FULL_DIR = $(ECO2)/tb_full/$(BENCH_PERIOD_NS)ns
 ECO2_FULL_RTL = $(addprefix $(ECO2_FULL_DIR)/,$(BENCH_RTL))
 
 # Simulator of the two runs that must fail (verilator or poppy)
@@ -29,23 +29,23 @@ ECO2_FAILS_SIM ?= verilator
 .PHONY: eco2-bench eco2-bench-poppy eco2-bench-xprop eco2-bench-rtl20-fails eco2-bench-nogate-fails eco2-bench-full
 
 eco2-bench: $(ECO2)/rtl/mle.sv
-	$(ECO2_BENCH) BENCH_RUNS="$(ECO2_BENCH_RUNS)" bench
+	$(ECO2_BENCH) BENCH_DIR=$(ECO2_BENCH_DIR) BENCH_RUNS="$(ECO2_BENCH_RUNS)" bench
 
 eco2-bench-poppy: $(ECO2)/rtl/mle.sv
-	$(ECO2_BENCH) BENCH_RUNS="$(ECO2_BENCH_RUNS)" bench-poppy
+	$(ECO2_BENCH) BENCH_DIR=$(ECO2_BENCH_DIR) BENCH_RUNS="$(ECO2_BENCH_RUNS)" bench-poppy
 
 # The X-propagation bench of the patched copy
 eco2-bench-xprop: $(ECO2)/rtl/mle.sv
 	mkdir -p $(ECO2_BENCH_DIR)/poppy
 	$(POPPY) sim $(ECO2_BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) $(ECO2)/tb/mle_xprop_tb.sv --top mle_xprop_tb --seed 1 \
-		> $(ECO2_BENCH_DIR)/poppy/xprop.log 2>&1 || true
+		+period_ns=$(BENCH_PERIOD_NS) > $(ECO2_BENCH_DIR)/poppy/xprop.log 2>&1 || true
 	@tail -n 1 $(ECO2_BENCH_DIR)/poppy/xprop.log | grep -qx 'XPROP PASS' && echo "PASS xprop" \
 		|| (grep -E 'ERROR|XPROP' $(ECO2_BENCH_DIR)/poppy/xprop.log | head -n 20; echo "FAIL xprop"; exit 1)
 
 # $(1) folder, $(2) RTL files, $(3) run: the patched bench on that RTL,
 # which must end with BENCH FAIL
 define eco2_must_fail
-	$(MAKE) --no-print-directory bench-run SIM=$(ECO2_FAILS_SIM) BENCH_DIR=$(1)/tb BENCH_RTL="$(2)" \
+	$(MAKE) --no-print-directory bench-run SIM=$(ECO2_FAILS_SIM) BENCH_DIR=$(1)/tb BENCH_RTL="$(2)" BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
 	  BENCH_FILES="$(addprefix $(ECO2)/,$(BENCH_FILES))" BENCH_INCLUDES="$(addprefix $(ECO2)/,$(BENCH_INCLUDES))" \
 	  BENCH_INC=$(ECO2)/tb RUN=$(3) > $(1)/run.log 2>&1 || true
 	grep -v '^- ' $(1)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
@@ -75,6 +75,48 @@ eco2-bench-full: $(ECO2)/rtl/mle.sv
 	for file in $(BENCH_RTL); do cp $(ECO2)/$$file $(ECO2_FULL_DIR)/$$file || exit 1; done
 	cd $(ECO2_FULL_DIR) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/request_gate.patch
 	$(MAKE) --no-print-directory bench-run SIM=$(ECO2_FAILS_SIM) BENCH_DIR=$(ECO2_FULL_DIR)/tb BENCH_RTL="$(ECO2_FULL_RTL)" \
-	  BENCH_FILES="$(addprefix $(ECO2)/,$(BENCH_FILES))" BENCH_INCLUDES="$(addprefix $(ECO2)/,$(BENCH_INCLUDES))" \
+	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_FILES="$(addprefix $(ECO2)/,$(BENCH_FILES))" BENCH_INCLUDES="$(addprefix $(ECO2)/,$(BENCH_INCLUDES))" \
 	  BENCH_INC=$(ECO2)/tb RUN=test=renumber_end > $(ECO2_FULL_DIR)/run.log 2>&1 || true
 	$(call bench_verdict,test=renumber_end with the request gate,$(ECO2_FULL_DIR)/run.log)
+
+# Release 3.0's list on the copy of ECO 2 whole (make eco2-whole): the 2.1
+# list with the whole end of renumbering, both the last move and the unlink
+# of the last entry, chained after test=latency.
+ECO2_WHOLE_BENCH_RUNS = $(filter-out test=latency,$(BENCH_RUNS)) test=latency,then=renumber_end
+ECO2_WHOLE_BENCH_DIR = $(ECO2)/tb_whole/$(BENCH_PERIOD_NS)ns
+ECO2_WHOLE_BENCH = $(MAKE) --no-print-directory BENCH_DIR=$(ECO2_WHOLE_BENCH_DIR) BENCH_RTL="$(ECO2_WHOLE_BENCH_RTL)" \
+  BENCH_FILES="$(addprefix $(ECO2_WHOLE)/,$(BENCH_FILES))" BENCH_INCLUDES="$(addprefix $(ECO2_WHOLE)/,$(BENCH_INCLUDES))" \
+  BENCH_INC=$(ECO2_WHOLE)/tb BENCH_RUNS="$(ECO2_WHOLE_BENCH_RUNS)"
+
+.PHONY: eco2-whole-bench eco2-whole-bench-poppy eco2-whole-bench-xprop eco2-bench-all eco2-bench-periods
+
+eco2-whole-bench: eco2-whole
+	$(ECO2_WHOLE_BENCH) bench
+
+eco2-whole-bench-poppy: eco2-whole
+	$(ECO2_WHOLE_BENCH) bench-poppy
+
+eco2-whole-bench-xprop: eco2-whole
+	mkdir -p $(ECO2_WHOLE_BENCH_DIR)/poppy
+	$(POPPY) sim $(ECO2_WHOLE_BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) $(ECO2_WHOLE)/tb/mle_xprop_tb.sv --top mle_xprop_tb \
+		--seed 1 +period_ns=$(BENCH_PERIOD_NS) > $(ECO2_WHOLE_BENCH_DIR)/poppy/xprop.log 2>&1 || true
+	@tail -n 1 $(ECO2_WHOLE_BENCH_DIR)/poppy/xprop.log | grep -qx 'XPROP PASS' && echo "PASS xprop" \
+		|| (grep -E 'ERROR|XPROP' $(ECO2_WHOLE_BENCH_DIR)/poppy/xprop.log | head -n 20; echo "FAIL xprop"; exit 1)
+
+# Every ECO 2 bench target at one period, timed, and at both periods
+ECO2_ALL = eco2-whole-bench eco2-whole-bench-poppy eco2-whole-bench-xprop eco2-bench-full eco2-bench eco2-bench-poppy \
+	eco2-bench-xprop eco2-bench-rtl20-fails eco2-bench-nogate-fails
+
+eco2-bench-all: eco2-patch eco2-whole
+	@mkdir -p $(ECO2_WHOLE_BENCH_DIR); status=0; for target in $(ECO2_ALL); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$target > $(ECO2_WHOLE_BENCH_DIR)/$$target.log 2>&1 \
+			&& verdict=ok || { verdict=FAILED; status=1; }; \
+		grep -E '^ *[0-9]+ ms  (PASS|FAIL)|^(PASS|FAIL) |as it must' $(ECO2_WHOLE_BENCH_DIR)/$$target.log; \
+		echo "$$target at $(BENCH_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+eco2-bench-periods:
+	@status=0; for period in $(BENCH_PERIODS); do \
+		$(MAKE) --no-print-directory eco2-bench-all BENCH_PERIOD_NS=$$period || status=1; \
+	done; exit $$status
