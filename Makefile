@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_ARGS) $(PLACE_TOOL_ARGS) $(CTS_TOOL_ARGS) $(ORFS_EXTRA)
 ORFS_SETTINGS = $(DONT_USE) $(ORFS_TOOL_ARGS) $(ORFS_EXTRA)
 
-.PHONY: all ci ci-signoff ci-function synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
+.PHONY: all ci ci-signoff ci-function ci-function-1ghz synth floorplan place ci-flow ci-checks early check-floorplan check-floorplan-final check-floorplan-fails \
   slvt slvt-fails cts route final gds views signoff outline model FORCE
 all: place
 
@@ -156,13 +156,21 @@ ci:
 
 # The function groups judge the patched RTL and bench of release 2.1, and
 # both broken counter copies and both copies of the end of renumbering must
-# fail beside them.
-ci-signoff: eco2-patch
+# fail beside them. The design and bench of level mle_1ghz run the 3.0 list
+# on the copy of ECO 2 whole at 1,000 ps, and the copies that must fail run
+# again at that period, with the ring that keeps one phase beside them.
+ci-signoff: eco2-patch eco2-whole
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function bench-slots-fails bench-clear-lost-fails
 	$(MAKE) --no-print-directory -j 2 --output-sync=target eco2-bench-rtl20-fails eco2-bench-nogate-fails
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-1ghz bench-ring-phase-fails
+	$(MAKE) --no-print-directory -j 4 --output-sync=target BENCH_PERIOD_NS=1.000 \
+	  bench-slots-fails bench-clear-lost-fails eco2-bench-rtl20-fails eco2-bench-nogate-fails
 
 ci-function: eco2-patch
 	signoff run signoff/mle_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-function-1ghz: eco2-whole
+	signoff run signoff/mle_1ghz.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out build/signoff/ci_1ghz
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-checks check-floorplan check-floorplan-fails slvt slvt-fails
