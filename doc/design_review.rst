@@ -980,3 +980,93 @@ E9 is closed for the last move: no slot is taken after bit 2 falls. The
 mid-pass unlink keeps one slot at most for each quarter crossing until the
 request gate is laid out (G1). S3 stays open, since while quarter q-1 holds
 live entries the engine still takes one header slot in 1,024.
+
+Release 3.0: 1 GHz speed grade
+------------------------------
+
+Release 3.0 is the same block closed at 1,000 ps (level ``mle_1ghz``) as well
+as at 937.5 MHz, from a new synthesis of ECO 2 whole, with 2.0's die and
+pins. Its plan and the limits of ``mle_1ghz`` were read against the
+requirements, the plan, the locked limits and constraints of ``mle``, the
+testbench, the Makefile and the run records by one reader who had no part in
+them. The four findings, their fixes and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Case and outcome
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The bench started ``ring_clk`` at 3.3 ns with a fixed 10 ns period.
+       At 1,000 ps a ring cycle is ten core cycles, so every ring edge fell
+       50 ps after a core edge. ``+test=registers`` waited for a ring edge
+       0.3 to 0.75 ns into the core cycle until the watchdog ended it, and
+       the search for the clear edges of ``RENUMBER_SLOTS`` would have
+       looped in zero time. Locked as it was, the bench would have failed
+       ``bench`` at ``mle_1ghz``.
+     - Serious (testbench)
+     - The bench picks the ring period within 1% of 10 ns so that the ring
+       phase sweeps the core cycle (10 ns at 1,067 ps, where every run prints
+       as before, and 10.029 ns at 1,000 ps). Every fixed delay and search
+       that assumed 1,067 ps follows the period or fails with an ERROR. Each
+       run prints the range of ring phases it saw and fails when its first
+       32 ring edges cover less than half the core cycle.
+       ``eco/eco2/tb.patch`` was rebased and applies cleanly. Closed.
+     - Every bench run at 1,067 and 1,000 ps on ``rtl/`` with ``tb/`` and on
+       the copy of ECO 2 whole, in both simulators, with the X-propagation
+       run and the copies that must fail (``make bench-periods`` and ``make
+       eco2-bench-periods``, ``runs/bench_periods.rst``). ``make
+       bench-ring-phase-fails`` (ring at exactly 10 ns, core at 1,000 ps)
+       fails at the 32nd ring edge. ``signoff run --only design,bench``
+       passes for ``mle``, ``mle_eco2`` and ``mle_1ghz``. CI runs the design
+       and bench of ``mle_1ghz`` and the copies that must fail at 1,000 ps.
+   * - H2
+     - The 2.1 sign-off bench runs only the last-move part of the
+       end-of-renumbering case, where nothing turns urgent. A 3.0 RTL that
+       gates the request with the wrong quarter's flag, or not at all, would
+       pass it and sign off with an urgent scan one edge after ``STATUS``
+       bit 2 falls. The 2.1 must-fail targets patch copies of ``rtl/`` and
+       fail outright once both patches are in ``rtl/``.
+     - Medium
+     - The sign-off bench of both levels of 3.0 runs the whole case. The
+       design file of ``mle_1ghz`` (``eco/eco2/design_1ghz.json``) already
+       lists ``+test=latency +then=renumber_end``, which passes on the copy
+       of ECO 2 whole at 1,000 ps. The must-fail copies of the 3.0 RTL,
+       with the request and separately the pass state taken off the
+       quarter's flag, wait for that RTL. Open.
+     - For the speed work: the whole case in the sign-off bench of both
+       levels, and both must-fail copies in CI.
+   * - H3
+     - The die and core are set in ``flow/config.mk``, which is not locked,
+       and the die-area goal alone holds them. A die of 267.894 x 134.0 um
+       passes that goal, while the locked pin script spreads the same pins
+       over the new edges and the bump feed points no longer fit.
+     - Low
+     - Both levels of 3.0 keep ``ports``, ``pins``, ``pin_order`` and
+       ``outline`` in a ``[frozen]`` table against a DEF of 2.0's die and
+       pins, written from the 2.0 database by a committed script. Not made
+       yet. Open. The trial placement kept 2.0's die with 84 um2 of cells
+       and macros to spare before the outline steps up (run trial_1ghz).
+     - For the speed work: ``frozen`` of both levels, seen to fail once on a
+       copy with a moved pin.
+   * - H4
+     - ``make release-2.0`` failed when tag v2.0 existed and was not the
+       named commit. The tag is on the layout commit 97bd61b, while 2.0's
+       record is in 9b16986, so naming the recording commit failed at once
+       in a clone with tags.
+     - Low
+     - ``make release-2.0`` builds 9b16986 after ``scripts/release_check.py``
+       has shown that v2.0 (or 97bd61b in a clone without tags) is its
+       ancestor and that the 13 paths between them are all documents,
+       records or the tools notes (``README.rst``, ``doc/``, ``runs/``,
+       ``tools/README.rst``). ``make release-2.1`` builds 3edd32c the same
+       way. Closed.
+     - ``make release-check-fails`` (a build input changed after the tag
+       fails, with and without the tag, as do a commit before the tag and a
+       moved tag). Run ``release_2_0_record`` (``make release-2.0``): the
+       check passed and the sign-off passed ``record`` and every group but
+       ``lock``.
