@@ -328,3 +328,33 @@ runs above beside it). The ``record`` group found all 22 figures within
 their bounds of run eco1_record, and the clock figures equal those of the
 README. The 1.0 final DEF of the build equals, apart from its header, the
 1.0 final DEF that an earlier build of the same flow left on this machine.
+
+Rebuild from the recording commit
+---------------------------------
+
+``make release-2.0`` now builds commit 9b16986, which holds the figures of
+2.0 in ``runs/signoff.csv``, instead of the tagged layout commit 97bd61b.
+``scripts/release_check.py`` first shows in the clone that tag v2.0 is an
+ancestor of it and that the 13 paths that differ between them are all
+documents, records or the tools notes, so the build inputs are 97bd61b's.
+Run ``release_2_0_record`` (``make release-2.0`` in the working checkout,
+whose tags the clone carries, 36 min 16 s)::
+
+    RELEASE CHECK PASS: 9b16986 against v2.0 (97bd61b): 13 paths changed, all documents, records or tools notes
+    release-2.0: the lock has moved on since release 2.0, so lock is expected to fail and the rebuild is judged on the other groups
+    FAIL  lock         1 of 2 items passed, 0 s
+            fail files: 2 of 54 locked files are missing or changed: signoff/mle_1ghz.limits.toml, signoff/mle_eco2.limits.toml
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL mle (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` now passes, where run ``release_2_0_rebuild`` of 97bd61b had
+failed it on 1.0's figures. ``lock`` fails because the limits of levels
+``mle_eco2`` and ``mle_1ghz`` joined the lock after 2.0, and cannot pass
+without changing the released commit. The figures are those of run
+``release_2_0``: setup +39.1 ps at SS, hold +9.8 ps at FF, 146.76 mW, drop
+2.12%, wire 800,286 um, ``bench_cycles`` 4197. Every own check passed
+(floorplan and scan check, feed points and their spoiled copy, SLVT share,
+equivalence, views, spares and their spoiled copy, clock drop, IR maps,
+power report and its spoiled copies, views read back, clock report, scan
+shift and its broken netlists). ``make release-check-fails`` fails the
+spoiled copies of the check.

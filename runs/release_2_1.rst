@@ -189,3 +189,24 @@ of both rails (VDD worst 14.84 mV, VSS 14.48 mV), the power report at 1.25
 times with its three spoiled copies failing, the views of 2.1 read back
 (VIEWS CHECK PASS, 0 faults) with the spoiled views failing, and the spare
 paths above.
+
+Rebuild by make release-2.1
+---------------------------
+
+``make release-2.1`` builds 3edd32c (tag v2.1) in a clone under ``build/``,
+as ``make release-1.1`` does, so that 2.1 stays buildable once main moves
+to 3.0. Run ``release_2_1_rebuild`` (42 min 39 s)::
+
+    RELEASE CHECK PASS: 3edd32c against v2.1 (3edd32c): no path changed
+    FAIL  lock         1 of 2 items passed, 0 s
+            fail files: 1 of 54 locked files are missing or changed: signoff/mle_1ghz.limits.toml
+    PASS  frozen       6 of 6 items passed, 224 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL mle_eco2 (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+
+Only ``lock`` fails, because the limits of ``mle_1ghz`` joined the lock after
+2.1. The figures equal run ``release_2_1``'s (setup +39.4 ps at SS, hold
++9.8 ps at FF, 146.76 mW, drop 2.12%, wire 800,660 um, 21 nets rerouted, no
+cell added), and every own check of the ECO layout and of the sign-off's
+outputs passed, the spare paths at +98.3 ps among them.

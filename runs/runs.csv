@@ -68,3 +68,5 @@ release_2_1_release,signoff,39.4,0,9.8,,0,
 release_1_1_rebuild,signoff,50.7,0,8.4,,0,
 trial_1ghz,place,-10.3,-34.4,-3.1,475,,11950
 trial_1ghz,final,34.8,0,5.9,516,0,
+release_2_0_record,signoff,39.1,0,9.8,,0,
+release_2_1_rebuild,signoff,39.4,0,9.8,,0,
