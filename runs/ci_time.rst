@@ -106,3 +106,13 @@ step had added without connecting them::
 Commit bc5f5b5 connects them, and the second dry run passed every step in
 11 min 45 s (``real 11m45.017s``), with the placed netlist proved equivalent
 to the RTL at the end.
+
+With the 1 GHz bench
+--------------------
+
+CI now also runs the design and the twelve bench runs of level ``mle_1ghz``
+at 1,000 ps on the copy of ECO 2 whole, the ring that keeps one phase, and
+the four copies that must fail again at 1,000 ps. A clean clone of commit
+6560bc3 ran ``.ci/run`` with an empty ``HOME`` on an otherwise idle machine
+and passed every step in 8 min 18 s (``real 8m17.601s``), against 5 min 25 s
+for the last 2.1 dry run.
