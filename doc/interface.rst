@@ -247,11 +247,11 @@ Handles
 
 Every live entry has an 11-bit handle, unique among live entries. A table
 entry's handle is ``{1'b0, way[1:0], set[7:0]}``. A wildcard-list entry's
-handle is ``{1'b1, 6'b0, slot[3:0]}`` (slots 0 to 5). A handle is reused once its entry has
-unlinked. An entry's handle never changes while it lives, but its sequence
-can (see Posting sequence), so a testbench follows an entry by its handle
-from its first result on. Which way or slot a post takes is not part of the
-interface.
+handle is ``{1'b1, 6'b0, slot[3:0]}``, for slots 0 to ``WILDCARD_ENTRIES`` - 1
+(6 in this block). A handle is reused once its entry has unlinked. An entry's
+handle never changes while it lives, but its sequence can (see Posting
+sequence), so a testbench follows an entry by its handle from its first
+result on.
 
 Posting sequence
 ----------------
@@ -291,15 +291,16 @@ a result:
 
 Renumbering never changes which entries a header matches or which one wins,
 and it goes on while matching is disabled and posts are refused. On an idle
-block each entry takes about 270 cycles, and under a full header load at most
-about 1,024 x 257 cycles. ``STATUS`` bit 2 is 1 while quarter q-1 still holds
-a live entry. A result and an unlink event carry the entry's sequence as it
-stands. A testbench cannot see the cycle of each renumbering, so it checks
+block each entry takes at most 300 cycles, and under a full header load at
+most about 1,024 x 257 cycles. ``STATUS`` bit 2 is 1 while quarter q-1 still
+holds a live entry. A result and an unlink event carry the entry's sequence as
+it stands. A testbench cannot see the cycle of each renumbering, so it checks
 these properties, entry by entry:
 
 * every result and unlink event of the entry carries either the sequence it
   was posted with or a value that a renumbering gave it, and a renumbering
-  into quarter q gives a value between base(q) and base(q) + 1,029,
+  into quarter q gives a value between base(q) and base(q) + 1,023 +
+  ``WILDCARD_ENTRIES``,
 * of two entries renumbered into one quarter, the one posted first has the
   lower value,
 * a header taken after ``STATUS`` bit 2 has been read as 0 gets the
@@ -316,9 +317,10 @@ Posts
 A post whose ignore bits are all 0 and whose source is not ``16'hFFFF`` is an
 exact post. It goes into the match table, in the set that the seeded hash of
 its match bits and source selects, at the lowest way of that set that holds no
-live entry. If all four ways of the set are live, it goes into the wildcard
-list as an entry with no ignore bits. Any other post is a wildcard post and
-goes into a free slot of the wildcard list. The list has 6 slots.
+live entry. If all four ways of the set are live, it goes into the lowest
+free slot of the wildcard list as an entry with no ignore bits. Any other
+post is a wildcard post and goes into the lowest free slot of the wildcard
+list. The list has ``WILDCARD_ENTRIES`` slots (6 in this block).
 
 A post is refused, and raises an event, in three cases.
 
@@ -349,8 +351,9 @@ sequence ``p`` when all of these hold.
 Of all entries that match, the one with the earliest sequence wins. While
 matching is disabled every header gets status 3 and nothing else happens.
 A header is judged enabled or disabled in arrival order with the posts
-around it. Whether a header taken within a few cycles of a ring write to
-``CONTROL`` sees the old or the new setting is free.
+around it. A header taken after the answer to a write of ``CONTROL`` or
+``MIN_FREE`` uses the new value, unless a refusal with code 2 comes between.
+One taken earlier may use either, and uses one value throughout.
 With no match the status is 2.
 
 Reservation
@@ -394,7 +397,10 @@ Results and events
 Every header gets exactly one result, and results leave in header arrival
 order. Every refused post and every unlink gets exactly one event. Events of
 refused posts leave in posting order. Each entry unlinks once. Other orders
-between events are free.
+between events are free. On an idle block with ``unlink_ready`` high, an
+unlink's event is taken at most 11 cycles after the completion that retires
+the entry's last message, or 10 cycles after the header whose zero-length
+grant unlinks it.
 
 Registers
 ---------
@@ -496,7 +502,8 @@ carries accesses to them.
      - ``COMPLETIONS``
      - RC
      - 0
-     - completions taken, dropped ones included
+     - completions that the tracker takes from its port buffers, dropped
+       ones included
    * - 0x1A
      - ``CPL_DROPPED``
      - RC
@@ -512,6 +519,9 @@ carries accesses to them.
      - RC
      - 0
      - renumbering operations that took the slot of a waiting header or post
+
+Bits that the table does not name read as 0, and writes to them are ignored.
+A write to ``IN_USE`` changes nothing and is answered with status 0.
 
 RC counters count modulo 2^32 and are cleared by a write of any value. A
 counter takes an event at the third ``clk`` edge, counting as the first the
@@ -539,10 +549,12 @@ Throughput and latency), which software sees as fewer ``RENUMBER_SLOTS``
 events after ``STATUS`` bit 2 falls. The ports and registers are those of
 2.0.
 
-A write to ``SEED_LO`` only stages the low half. A write to ``SEED_HI``
-applies the 64-bit seed ``{SEED_HI, staged low half}`` when no entry is live
-and no post is in flight in the pipeline. Otherwise the seed is unchanged and
-``STATUS`` bit 0 is set. Reads of both return the applied seed.
+A write to ``SEED_LO`` only stages the low half, which stays until the next
+``SEED_LO`` write, whether a ``SEED_HI`` write applies it or is refused. A
+write to ``SEED_HI`` applies the 64-bit seed ``{SEED_HI, staged low half}``
+when no entry is live and no post is in flight in the pipeline. Otherwise the
+seed is unchanged and ``STATUS`` bit 0 is set. Reads of both return the
+applied seed.
 
 A write of value V to ``SEQUENCE`` is applied when no post is in flight in
 the pipeline and either no entry is live or all of these hold:
@@ -566,11 +578,11 @@ Register ring node
 A request whose hop count is not 0 is passed on with the hop count reduced by
 one. A request with hop count 0 is for this node. Answers from other nodes
 are passed on unchanged. Words are passed on one ``ring_clk`` cycle after they
-arrive. The node sends its own answer in a cycle with no word to pass on. The
-ring master has at most one access outstanding at this node, and a second
-request that arrives before the first is answered gets status 3. An access
-crosses to the core domain and back, so its answer comes a few ``ring_clk``
-cycles later. The order of the answer relative to words passed on is free.
+arrive. The ring master has at most one access outstanding at this node, and
+a second request that arrives before the first is answered gets status 3. An
+access crosses to the core domain and back. The node sends the answer seven
+``ring_clk`` cycles after the request arrived, one cycle later for each word
+that it passes on in its place.
 
 Resets
 ------
@@ -632,8 +644,9 @@ one. A testbench should change the inputs away from the edges.
 The node sees the core's reset through its own synchronizer on ``ring_clk``,
 with the same count. A request for this node taken at ``ring_clk`` edge 4
 after ``rst_n`` falls, or at any edge up to edge 3 after ``rst_n`` rises, is
-answered at once with status 1. From edge 4 after ``rst_n`` rises the node
-carries accesses to the core again.
+answered with status 1 one ``ring_clk`` cycle after it arrives, in the slot
+that it leaves empty. From edge 4 after ``rst_n`` rises the node carries
+accesses to the core again.
 
 A core reset clears every entry, every message in flight, every queue and
 every register, configuration included. For the neighbours the reset counts
@@ -663,7 +676,8 @@ edge where the node takes it until its answer leaves the node.
        before the node saw the reset, otherwise status 1 with data 0.
      - Every register holds its reset value, whatever the answer.
    * - Request taken while the node sees the core in reset
-     - Status 1 with data 0, at once.
+     - Status 1 with data 0, one ``ring_clk`` cycle after the request
+       arrives.
      - Unchanged (reset values).
    * - Ring reset while an access is open
      - None, unless the answer left the node before edge 3.
@@ -751,11 +765,13 @@ With no contention a header taken at edge 0 has its result taken at edge 8 if
 ``res_ready`` is 1, which is 8 cycles of the 9-cycle budget. The block takes
 one header and one completion on each channel every cycle. A header slot is
 lost for each post, and for each retirement that meets a header on its offset
-bank. An exhaustion at stage 6 of an entry that a younger header has already
-selected (a reselection) also costs one header slot, and it adds one cycle to
-the latency of the headers then in flight behind the exhausting one. Like a
-wait for a retirement's claim, which adds a cycle for each cycle waited, it
-is contention for the 9-cycle budget. A header's latency is 8 cycles plus one
+bank. Unlinks cost no header slot while the event port keeps up with them.
+When it does not, matching headers wait for event slots. An exhaustion at
+stage 6 of an entry that a younger header has already selected (a
+reselection) also costs one header slot, and it adds one cycle to the latency
+of the headers then in flight behind the exhausting one. Like a wait for a
+retirement's claim, which adds a cycle for each cycle waited, it is
+contention for the 9-cycle budget. A header's latency is 8 cycles plus one
 for each reselection or stall it meets, so a header that is reselected with
 nothing else in its way takes 9 cycles (see the specification, section
 Reselection).

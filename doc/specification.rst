@@ -582,12 +582,13 @@ slot's handle is ``{1'b1, 6'b0, slot[3:0]}``. The slot owns its handle and its
 offset state and never borrows a table slot. Its offset word sits in flops in
 the reservation unit.
 
-A wildcard post and an exact post whose set is full both take the lowest free
-slot. Slots never move, because a handle must stay fixed while its entry
-lives. The age order among slots comes from a matrix of flops that is updated
-when a slot is written, because a new post is younger than every live entry.
-A post is written into its slot at stage 2, and the header right behind it,
-which compares against the list at stage 3, sees the post.
+An exact post takes the lowest free way of its set, else the lowest free slot,
+and a wildcard post takes the lowest free slot. Slots never move, because a
+handle must stay fixed while its entry lives. The age order among slots comes
+from a matrix of flops that is updated when a slot is written, because a new
+post is younger than every live entry. A post is written into its slot at
+stage 2, and the header right behind it, which compares against the list at
+stage 3, sees the post.
 
 Every slot compares its masked match bits, source and sequence with every
 header, and is ordered by age against the four ways.
@@ -1100,7 +1101,8 @@ and rises at the third edge after ``rst_n`` rises, which is always after the
 core has left reset at the fourth ``clk`` edge. While it is low, the crossing
 side of the node (the launch flag, the request and the acknowledge
 synchronizer's output) is cleared, an access that was open is answered with
-status 1, and every new access is answered at once with status 1.
+status 1, and every new access is answered with status 1 one ``ring_clk``
+cycle after it arrives, in the slot that it leaves empty.
 
 The crossing side is not cleared by the ring reset, and the ring side
 (pending access, answer ready, output valid) is not cleared by the core
@@ -1958,7 +1960,8 @@ are lost to the following:
    * - Retirement that meets a post on its bank
      - 0 (the retirement waits)
    * - Unlink
-     - 0 (it clears flops only)
+     - 0 while the event port keeps up, else matching headers wait for event
+       slots
    * - Reselection (an exhaustion at stage 6 with a younger header on the
        entry)
      - 1, plus any wait for a bank
