@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 48,000 cells; the bar is twice that
-cells = 96000
+# Planned size about 48,000 cells, as the requirements estimate it
+cells = 48000
 
 [limits]
 # 3% per rail at 1.25 times the virus power, judged at the virus power itself
