@@ -318,6 +318,22 @@ package mle_ref_pkg;
     bit renumber_counting = 0;
     bit renumber_slots_known = 1;
 
+    // End of renumbering. STATUS bit 2 falls at the edge at which the quarter counters
+    // see the last entry of quarter q-1 leave, by its move or by its unlink, and no renumbering operation
+    // takes a header slot after that edge: one taken into the pipeline at that very edge was granted while
+    // bit 2 still read 1. While the bench times the end it holds res_ready high and reports each forced
+    // operation by the edge at which the port refused a header, one edge after the operation was taken;
+    // RENUMBER_SLOTS takes it one edge after the refusal, the third edge from the take. The model gives
+    // the edge of the fall: for the last move, the eighth edge counting the one that took the rewrite as
+    // the first, as the quarter counters move the entry a cycle after stage 6, and for an unlink by a header
+    // that truncates the last entry to zero bytes, the edge that takes the header's result, as its count
+    // falls a cycle after stage 6 too. An operation taken after the fall is an error and is not counted.
+    bit renumber_timing = 0;
+    longint renumber_end = -1;
+    string renumber_end_how = "";
+    longint forced_counted[$];
+    int forced_late = 0;
+
     // Renumbering groups: the quarter base each group moved to, and whether an unlink in the group made the
     // exact values unknown
     bit [1:0] applied_quarter = 0;
@@ -379,6 +395,9 @@ package mle_ref_pkg;
       foreach (counter[i])
         counter[i] = 0;
       renumber_slots_known = 1;
+      renumber_timing = 0;
+      renumber_end = -1;
+      forced_counted.delete();
       live.delete();
       departed.delete();
       by_key.delete();
@@ -541,6 +560,10 @@ package mle_ref_pkg;
         end
       if (moved > 0 && !renumber_counting)
         renumber_slots_known = 0;
+      if (moved > 0) begin
+        renumber_end = -1;
+        renumber_end_how = "";
+      end
     endfunction
 
     function bit renumbering();
@@ -560,11 +583,91 @@ package mle_ref_pkg;
       counter[REG_RENUMBER_SLOTS - REG_HEADERS] += slots;
     endfunction
 
-    // Once the bench stops counting, an engine that may still be at work leaves the counter unknown
+    // Once the bench stops counting, an engine that may still be at work leaves the counter unknown. The
+    // engine takes no slot once STATUS bit 2 has fallen, so the count stays known once the
+    // quarter before the counter's is empty.
     function void renumber_count_end();
       renumber_counting = 0;
       if (renumbering())
         renumber_slots_known = 0;
+    endfunction
+
+    // The bench times the end of renumbering: res_ready stays high and every header slot lost at the port
+    // is a forced operation
+    function void renumber_timing_begin();
+      renumber_timing = 1;
+      forced_counted.delete();
+    endfunction
+
+    function void renumber_timing_end();
+      renumber_timing = 0;
+    endfunction
+
+    // A forced operation: the port refused a header at the given edge
+    function void renumber_forced(longint refused);
+      longint taken;
+      taken = refused - 1;
+      if (renumber_end >= 0 && taken > renumber_end) begin
+        renumber_late(taken);
+        return;
+      end
+      forced_counted.push_back(taken);
+      counter[REG_RENUMBER_SLOTS - REG_HEADERS] += 1;
+    endfunction
+
+    function void renumber_late(longint taken);
+      forced_late++;
+      fail($sformatf("renumbering operation took a header slot at edge %0d, %0d after STATUS bit 2 fell at edge %0d (%s)",
+                     taken, taken - renumber_end, renumber_end, renumber_end_how));
+    endfunction
+
+    // The forced operation refused at the given edge is the rewrite of the last entry of quarter q-1
+    function void renumber_last_move(longint refused);
+      renumber_end_at(refused - 1 + 7, "last move");
+    endfunction
+
+    // STATUS bit 2 falls at the given edge: headers taken from then on see every new number, and an
+    // operation already counted after it is an error
+    function void renumber_end_at(longint fall, string how);
+      int i;
+      renumber_end = fall;
+      renumber_end_how = how;
+      foreach (live[k])
+        if (live[k].renumber_pending && !live[k].done) begin
+          live[k].renumber_pending = 0;
+          live[k].confirmed_cycle = fall;
+        end
+      i = 0;
+      while (i < forced_counted.size()) begin
+        if (forced_counted[i] > fall) begin
+          renumber_late(forced_counted[i]);
+          counter[REG_RENUMBER_SLOTS - REG_HEADERS] -= 1;
+          forced_counted.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    endfunction
+
+    // RENUMBER_SLOTS as it stands after the given edge, from the operations counted so far
+    function bit [31:0] renumber_slots_after(longint after);
+      bit [31:0] value;
+      value = counter[REG_RENUMBER_SLOTS - REG_HEADERS];
+      foreach (forced_counted[i])
+        if (forced_counted[i] + 2 > after)
+          value--;
+      return value;
+    endfunction
+
+    // An entry still to be moved that unlinks in a header's result is the last of quarter q-1 when no
+    // other entry of its group is left to move
+    function bit renumber_last_entry(ref_entry entry);
+      if (!entry.renumber_pending)
+        return 0;
+      foreach (live[i])
+        if (live[i] != entry && live[i].renumber_pending && live[i].renumber_group == entry.renumber_group)
+          return 0;
+      return 1;
     endfunction
 
     // STATUS bit 2 has been read as 0: headers taken from now on see every new number
@@ -1012,6 +1115,7 @@ package mle_ref_pkg;
       bit [31:0] length;
       bit [31:0] granted;
       bit [1:0] result_status;
+      bit last;
       seen = result.data;
       expected = '0;
       expected[191:128] = op.header[159:96];
@@ -1090,7 +1194,11 @@ package mle_ref_pkg;
       end else begin
         drop_message(result);
       end
+      last = renumber_timing && granted == 0 && winner.exhausted && winner.outstanding == 0 && !winner.done
+          && renumber_last_entry(winner);
       check_done(winner);
+      if (last)
+        renumber_end_at(result.cycle, "unlink of the last entry");
     endfunction
 
     // A result that should not carry a message frees what result_taken set up

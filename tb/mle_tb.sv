@@ -202,6 +202,7 @@ module mle_tb;
   bench_rng dma_rng;
   bench_rng ready_rng;
   string test_name;
+  string then_name;
   int seed = 1;
 
   longint cycle = 0;
@@ -761,8 +762,24 @@ module mle_tb;
       "registers":    tests.test_registers();
       "backpressure": tests.test_backpressure();
       "exhaustion":   tests.test_exhaustion();
+      "renumber_end": tests.test_renumber_end();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
+
+    // A run may chain a second test after a core reset (+then=renumber_end),
+    // to keep the sign-off's bench within twelve runs
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("then test %s after a core reset", then_name);
+      tests.core_reset_begin();
+      tests.ticks(6);
+      tests.core_reset_end();
+      tests.ticks(5);
+      tests.ring_ticks(8);
+      case (then_name)
+        "renumber_end": tests.test_renumber_end();
+        default:        fail($sformatf("no test named %s to chain", then_name));
+      endcase
+    end
     tests.finish_bench();
   end
 
