@@ -41,6 +41,8 @@ package mle_ref_pkg;
   localparam bit [5:0] RING_NO_REG   = 6'd2;
   localparam bit [5:0] RING_BUSY     = 6'd3;
 
+  // Wildcard slots of the default build. The model takes the slot count from the bench (list_slots),
+  // while the tests that size arrays by the list assume this one.
   localparam int LIST_SLOTS = 6;
   localparam int TABLE_WAYS = 4;
 
@@ -245,9 +247,13 @@ package mle_ref_pkg;
       list_possible = 1;
     endfunction
 
-    function bit hits(bit [47:0] bits, bit [15:0] header_source, bit [31:0] snapshot);
+    // A header sees an entry whose post arrived before it, given as the number of posts taken before the
+    // header. A SEQUENCE write can load the counter below an earlier snapshot, so the sequence compare
+    // alone does not tell arrival order.
+    function bit hits(bit [47:0] bits, bit [15:0] header_source, bit [31:0] snapshot, int unsigned posts_before);
       return ((bits ^ match_bits) & ~{16'h0, ignore_bits}) == 0
           && (source == 16'hFFFF || source == header_source)
+          && uid < posts_before
           && seq_before(seq, snapshot);
     endfunction
 
@@ -286,12 +292,14 @@ package mle_ref_pkg;
     op_kind_e kind = OP_HEADER;
     bit [255:0] header = 0;
     bit [31:0] snapshot = 0;
+    int unsigned posts_before = 0;
     longint cycle = 0;
     ref_entry entry = null;
     bit [7:0] address = 0;
     bit [31:0] data = 0;
     bit racing = 0;
     bit [31:0] racing_min_free = 0;
+    bit applied = 0;
   endclass
 
   // A result as it was taken
@@ -302,6 +310,9 @@ package mle_ref_pkg;
   endclass
 
   class mle_ref_model;
+    // Wildcard slots of the design
+    int list_slots = LIST_SLOTS;
+
     // Configuration and status
     bit enable;
     bit [31:0] min_free;
@@ -432,6 +443,7 @@ package mle_ref_pkg;
       op.kind = OP_HEADER;
       op.header = data;
       op.snapshot = sequence_counter;
+      op.posts_before = next_uid;
       op.cycle = cycle;
       op.racing = min_free_racing;
       op.racing_min_free = racing_min_free;
@@ -692,7 +704,7 @@ package mle_ref_pkg;
       if (entry.renumber_group >= 0 && group_inexact[entry.renumber_group]) begin
         bit [31:0] offset;
         offset = (value - group_base[entry.renumber_group]) & mask;
-        if (offset < 1030 && (low_bits_only || value[31:30] == group_base[entry.renumber_group][31:30]))
+        if (offset < 1024 + list_slots && (low_bits_only || value[31:30] == group_base[entry.renumber_group][31:30]))
           return 1;
       end
       return 0;
@@ -701,7 +713,7 @@ package mle_ref_pkg;
     // A new number seen in a result: entries renumbered into one quarter keep their posting order
     function void renumber_seen(ref_entry entry, bit [31:0] value);
       if (entry.renumber_group < 0 || value[31:30] != group_base[entry.renumber_group][31:30]
-          || value[29:0] >= 1030)
+          || value[29:0] >= 1024 + list_slots)
         return;
       entry.seen_seq = value;
       entry.seen_renumbered = 1;
@@ -738,7 +750,10 @@ package mle_ref_pkg;
       end
     endfunction
 
-    // A register write that takes effect between two requests
+    // A register write that takes effect between two requests. The counter gives every later post its
+    // sequence and every later header its snapshot when they are taken, so a SEQUENCE write is judged and
+    // loaded here, even while earlier headers still wait for their results. The write's place among the
+    // requests only decides when the entries of the quarter before it are renumbered.
     function void write_taken(bit [7:0] address, bit [31:0] data);
       ref_op op;
       op = new();
@@ -746,6 +761,13 @@ package mle_ref_pkg;
       op.address = address;
       op.data = data;
       op.cycle = cycle;
+      if (address == REG_SEQUENCE) begin
+        op.applied = sequence_write_allowed(data);
+        if (op.applied)
+          sequence_counter = data;
+        else
+          status[1] = 1;
+      end
       ops.push_back(op);
       advance();
     endfunction
@@ -772,7 +794,7 @@ package mle_ref_pkg;
           enter_quarter(after[31:30]);
         end else begin
           void'(ops.pop_front());
-          apply_write(op.address, op.data);
+          apply_write(op);
         end
       end
       if (ops.size() == 0 && results.size() > 0) begin
@@ -898,11 +920,11 @@ package mle_ref_pkg;
       viewed_post = entry;
       viewed = view;
       if (!entry.exact) begin
-        certain_refuse = view.list_lower >= LIST_SLOTS;
-        certain_place = view.list_upper < LIST_SLOTS;
+        certain_refuse = view.list_lower >= list_slots;
+        certain_place = view.list_upper < list_slots;
       end else begin
-        certain_refuse = view.list_lower >= LIST_SLOTS && view.set_surely >= TABLE_WAYS;
-        certain_place = view.list_upper < LIST_SLOTS || view.set_maybe < TABLE_WAYS;
+        certain_refuse = view.list_lower >= list_slots && view.set_surely >= TABLE_WAYS;
+        certain_place = view.list_upper < list_slots || view.set_maybe < TABLE_WAYS;
       end
       if (view.quarter == 2 || certain_refuse)
         return DECIDE_REFUSE;
@@ -968,8 +990,8 @@ package mle_ref_pkg;
       entry.placed = 1;
       count(REG_POSTS);
       if (entry.exact) begin
-        entry.table_possible = !(view.list_lower < LIST_SLOTS && view.set_surely >= TABLE_WAYS);
-        entry.list_possible = view.list_lower < LIST_SLOTS && view.set_maybe >= TABLE_WAYS;
+        entry.table_possible = !(view.list_lower < list_slots && view.set_surely >= TABLE_WAYS);
+        entry.list_possible = view.list_lower < list_slots && view.set_maybe >= TABLE_WAYS;
         if (!entry.list_possible)
           entry.placement = PLACE_TABLE;
         else if (!entry.table_possible)
@@ -989,7 +1011,11 @@ package mle_ref_pkg;
       live.push_back(entry);
     endfunction
 
-    function void apply_write(bit [7:0] address, bit [31:0] data);
+    function void apply_write(ref_op op);
+      bit [7:0] address;
+      bit [31:0] data;
+      address = op.address;
+      data = op.data;
       case (address)
         REG_CONTROL:  enable = data[0];
         REG_STATUS:   status &= ~data[1:0];
@@ -1004,12 +1030,8 @@ package mle_ref_pkg;
           end
         end
         REG_SEQUENCE: begin
-          if (sequence_write_allowed(data)) begin
-            sequence_counter = data;
+          if (op.applied)
             enter_quarter(data[31:30]);
-          end else begin
-            status[1] = 1;
-          end
         end
         default: begin
           if (is_counter(address))
@@ -1022,20 +1044,27 @@ package mle_ref_pkg;
 
     // A SEQUENCE write with entries live needs a value past the reserved block, not before the counter,
     // and in the quarter of every live entry or the one after it. An entry still being renumbered may be
-    // in its old quarter.
+    // in its old quarter. A post taken earlier that the model has not placed yet, behind a header that
+    // waits for its result, was placed or refused before the design applied the write, and counts as live.
     function bit sequence_write_allowed(bit [31:0] value);
       bit [31:0] ahead;
-      if (live.size() == 0)
+      ref_entry present[$];
+      present = live;
+      foreach (ops[i])
+        if (ops[i].kind == OP_POST)
+          present.push_back(ops[i].entry);
+      if (present.size() == 0)
         return 1;
       ahead = value - sequence_counter;
       if (value[29:0] < 2048 || ahead[31])
         return 0;
-      foreach (live[i]) begin
-        if (live[i].seq[31:30] != value[31:30] && live[i].seq[31:30] != value[31:30] - 2'd1)
+      foreach (present[i]) begin
+        if (present[i].seq[31:30] != value[31:30] && present[i].seq[31:30] != value[31:30] - 2'd1)
           return 0;
-        if (live[i].renumber_pending)
-          foreach (live[i].earlier_seqs[k])
-            if (live[i].earlier_seqs[k][31:30] != value[31:30] && live[i].earlier_seqs[k][31:30] != value[31:30] - 2'd1)
+        if (present[i].renumber_pending)
+          foreach (present[i].earlier_seqs[k])
+            if (present[i].earlier_seqs[k][31:30] != value[31:30]
+                && present[i].earlier_seqs[k][31:30] != value[31:30] - 2'd1)
               return 0;
       end
       return 1;
@@ -1072,18 +1101,18 @@ package mle_ref_pkg;
     endfunction
 
     // Oldest matching entry, as the specification selects it
-    function ref_entry find_winner(bit [255:0] header, bit [31:0] snapshot);
+    function ref_entry find_winner(ref_op op);
       ref_entry winner;
       ref_entry candidates[$];
       bit [63:0] key;
       winner = null;
-      key = header[63:0];
+      key = op.header[63:0];
       if (by_key.exists(key))
         candidates = by_key[key];
       foreach (candidates[i]) begin
         ref_entry entry;
         entry = candidates[i];
-        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot)) begin
+        if (!entry.exhausted && entry.hits(op.header[47:0], op.header[63:48], op.snapshot, op.posts_before)) begin
           // A handle that may be null is tested apart from any read through it:
           // a line-coverage build evaluates both sides of || and &&
           if (winner == null)
@@ -1095,7 +1124,7 @@ package mle_ref_pkg;
       foreach (wild[i]) begin
         ref_entry entry;
         entry = wild[i];
-        if (!entry.exhausted && entry.hits(header[47:0], header[63:48], snapshot)) begin
+        if (!entry.exhausted && entry.hits(op.header[47:0], op.header[63:48], op.snapshot, op.posts_before)) begin
           // A handle that may be null is tested apart from any read through it:
           // a line-coverage build evaluates both sides of || and &&
           if (winner == null)
@@ -1131,7 +1160,7 @@ package mle_ref_pkg;
 
       // An entry whose exhaustion is open is settled by what this header got
       forever begin
-        winner = find_winner(op.header, op.snapshot);
+        winner = find_winner(op);
         if (winner == null)
           break;
         if (!winner.exhaustion_open)
@@ -1218,7 +1247,7 @@ package mle_ref_pkg;
         return;
       end
       if (handle[10]) begin
-        if (handle[9:4] != 0 || handle[3:0] >= LIST_SLOTS)
+        if (handle[9:4] != 0 || handle[3:0] >= list_slots)
           fail($sformatf("%s gives wildcard handle 0x%03h beyond the list", where, handle));
         if (!entry.list_possible)
           fail($sformatf("%s puts %s in the wildcard list, but its set had a free way", where,
@@ -1412,7 +1441,7 @@ package mle_ref_pkg;
               in_set++;
           end
         end
-        if (in_list + unknown_list < LIST_SLOTS) begin
+        if (in_list + unknown_list < list_slots) begin
           fail($sformatf("post of sequence 0x%08h was refused with at most %0d wildcard-list entries live",
                          claim.post.seq, in_list + unknown_list));
           claims.delete(i);

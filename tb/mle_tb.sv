@@ -1,7 +1,9 @@
 // Self-checking top-level testbench of the match engine
 `timescale 1ns / 1ps
 
-module mle_tb;
+module mle_tb #(
+  parameter int WILDCARD_ENTRIES = mle_ref_pkg::LIST_SLOTS
+);
   import mle_ref_pkg::*;
 
   // Clocks, resets and ports
@@ -31,7 +33,9 @@ module mle_tb;
   wire [47:0] ring_out_data;
   wire [7:0] scan_out;
 
-  mle dut (
+  mle #(
+    .WILDCARD_ENTRIES (WILDCARD_ENTRIES)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -744,6 +748,7 @@ module mle_tb;
       seed = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_errors=%d", model.max_errors));
+    model.list_slots = WILDCARD_ENTRIES;
     stimulus_rng = new(64'(seed) * 3 + 1);
     dma_rng = new(64'(seed) * 5 + 2);
     ready_rng = new(64'(seed) * 7 + 3);
@@ -751,23 +756,24 @@ module mle_tb;
              high_ns, low_ns);
     tests.start_up();
     case (test_name)
-      "virus":        tests.test_virus();
-      "latency":      tests.test_latency();
-      "random":       tests.test_random();
-      "order":        tests.test_order();
-      "overflow":     tests.test_overflow();
-      "completions":  tests.test_completions();
-      "reset_core":   tests.test_reset_core();
-      "reset_ring":   tests.test_reset_ring();
-      "registers":    tests.test_registers();
-      "backpressure": tests.test_backpressure();
-      "exhaustion":   tests.test_exhaustion();
-      "renumber_end": tests.test_renumber_end();
-      default:        fail($sformatf("no test named %s", test_name));
+      "virus":          tests.test_virus();
+      "latency":        tests.test_latency();
+      "random":         tests.test_random();
+      "order":          tests.test_order();
+      "overflow":       tests.test_overflow();
+      "completions":    tests.test_completions();
+      "reset_core":     tests.test_reset_core();
+      "reset_ring":     tests.test_reset_ring();
+      "registers":      tests.test_registers();
+      "backpressure":   tests.test_backpressure();
+      "exhaustion":     tests.test_exhaustion();
+      "renumber_end":   tests.test_renumber_end();
+      "sequence_order": tests.test_sequence_order();
+      default:          fail($sformatf("no test named %s", test_name));
     endcase
 
-    // A run may chain a second test after a core reset (+then=renumber_end),
-    // to keep the sign-off's bench within twelve runs
+    // A run may chain a second test after a core reset (+then=renumber_end or
+    // +then=sequence_order), to keep the sign-off's bench within twelve runs
     if ($value$plusargs("then=%s", then_name)) begin
       $display("then test %s after a core reset", then_name);
       tests.core_reset_begin();
@@ -776,8 +782,9 @@ module mle_tb;
       tests.ticks(5);
       tests.ring_ticks(8);
       case (then_name)
-        "renumber_end": tests.test_renumber_end();
-        default:        fail($sformatf("no test named %s to chain", then_name));
+        "renumber_end":   tests.test_renumber_end();
+        "sequence_order": tests.test_sequence_order();
+        default:          fail($sformatf("no test named %s to chain", then_name));
       endcase
     end
     tests.finish_bench();

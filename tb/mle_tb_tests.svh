@@ -4683,4 +4683,169 @@
         fail($sformatf("%0d renumbering operations took a header slot after STATUS bit 2 fell", model.forced_late));
       check_registers();
     endtask
+
+    // Sequence order
+    // With res_ready low, twelve headers fill the result credits, stages 1 to 4 and the header skid
+    // buffer. A SEQUENCE write is then applied and a post taken behind the two headers in the skid buffer.
+    // The loaded counter no longer orders those headers and the post by sequence, and the headers must
+    // still go first.
+    localparam bit [63:0] ORDER_KEY = {16'h0004, 16'h2C00, 32'h0000_4444};
+    localparam bit [31:0] ORDER_COUNTER = 32'h0010_0000;
+    localparam int ORDER_PARKED = 12;
+    localparam int ORDER_LENGTH = 10;
+
+    // Headers of the given tags on one context and source, with hdr_ready low at the end
+    task order_park(string where, bit [31:0] tags[$], output int first_result, output int first_header);
+      res_ready_mode = READY_OFF;
+      ticks(2);
+      first_result = result_log.size();
+      first_header = header_cycles.size();
+      foreach (tags[i])
+        send_header(header_for({ORDER_KEY[63:32], tags[i]}, ORDER_LENGTH));
+      wait_inputs_idle(200);
+      ticks(4);
+      if (header_cycles.size() - first_header != tags.size())
+        fail($sformatf("%s: %0d of %0d headers taken with res_ready low", where,
+                       header_cycles.size() - first_header, tags.size()));
+      if (hdr_ready !== 1'b0)
+        fail($sformatf("%s: hdr_ready is %b with %0d headers in flight, expected the header skid buffer full",
+                       where, hdr_ready, tags.size()));
+    endtask
+
+    // The counter load of a SEQUENCE write behind the parked headers, answered with STATUS bit 1 clear
+    task order_load(string where, bit [31:0] value, output longint answered);
+      bit [31:0] status_value;
+      reg_write(REG_SEQUENCE, value);
+      answered = cycle;
+      reg_peek(REG_STATUS, status_value);
+      if (status_value[1])
+        fail($sformatf("%s: SEQUENCE write of 0x%08h refused with headers in flight", where, value));
+      reg_check(REG_SEQUENCE);
+    endtask
+
+    // One result against its expected status, and for a match its handle, offset, length and sequence
+    function void order_expect(string where, int first_result, int first_header, int index, longint post_edge,
+                               bit [1:0] status, bit [10:0] handle = 0, bit [31:0] offset = 0,
+                               bit [31:0] sequence_value = 0);
+      bit [191:0] seen;
+      string expected;
+      if (first_result + index >= result_log.size()) begin
+        fail($sformatf("%s: no result for header %0d", where, index));
+        return;
+      end
+      seen = result_log[first_result + index];
+      if (status == ST_MATCHED)
+        expected = $sformatf("status 0, handle 0x%03h, offset %0d, length %0d, sequence 0x%08h", handle, offset,
+                             ORDER_LENGTH, sequence_value);
+      else
+        expected = $sformatf("status %0d", status);
+      if (seen[1:0] != status
+          || (status == ST_MATCHED && (seen[20:10] != handle || seen[63:32] != offset
+                                       || seen[95:64] != ORDER_LENGTH || seen[127:96] != sequence_value)))
+        fail($sformatf("%s: header %0d, taken at edge %0d with the post at edge %0d, gets status %0d, handle 0x%03h, offset %0d, length %0d, sequence 0x%08h, expected %s",
+                       where, index, header_cycles[first_header + index], post_edge, seen[1:0], seen[20:10],
+                       seen[63:32], seen[95:64], seen[127:96], expected));
+    endfunction
+
+    // No entry live: the write loads a counter below the parked snapshots, and the post of key K behind
+    // them must not match them
+    task order_empty_table();
+      string where;
+      bit [31:0] tags[$];
+      bit [31:0] loaded;
+      bit [10:0] handle;
+      int first_result;
+      int first_header;
+      longint answered;
+      longint post_edge;
+      where = "sequence order, no entry live";
+      loaded = 32'h000F_FF00;
+      handle = {3'b000, hash_set(ORDER_KEY, model.seed)};
+      reg_write(REG_SEQUENCE, ORDER_COUNTER);
+      reg_check(REG_SEQUENCE);
+      for (int i = 0; i < ORDER_PARKED; i++)
+        tags.push_back(ORDER_KEY[31:0]);
+      order_park(where, tags, first_result, first_header);
+      order_load(where, loaded, answered);
+      send_post(post_for(ORDER_KEY, 1000));
+      wait_inputs_idle(200);
+      post_edge = last_post_cycle;
+      ticks(20);
+      res_ready_mode = READY_ON;
+
+      // The first header that may match K, and one that uses it up
+      send_header(header_for(ORDER_KEY, ORDER_LENGTH));
+      send_header(header_for(ORDER_KEY, 32'h0000_FFFF));
+      drain(where);
+      $display("%s: headers %0d and %0d taken at edges %0d and %0d, SEQUENCE write answered at edge %0d, post at edge %0d",
+               where, ORDER_PARKED - 2, ORDER_PARKED - 1, header_cycles[first_header + ORDER_PARKED - 2],
+               header_cycles[first_header + ORDER_PARKED - 1], answered, post_edge);
+      for (int i = 0; i < ORDER_PARKED; i++)
+        order_expect(where, first_result, first_header, i, post_edge, ST_NO_MATCH);
+      order_expect(where, first_result, first_header, ORDER_PARKED, post_edge, ST_MATCHED, handle, 0, loaded);
+      reg_check(REG_IN_USE);
+    endtask
+
+    // K's set and the wildcard list full: the post of K behind the parked headers is refused and disables
+    // matching, and the headers ahead of it must still match X, the youngest wildcard entry
+    task order_full_table();
+      string where;
+      bit [7:0] set;
+      bit [31:0] tags[$];
+      bit [31:0] x_tag;
+      bit [31:0] x_sequence;
+      bit [31:0] loaded;
+      bit [10:0] x_handle;
+      int first_result;
+      int first_header;
+      longint answered;
+      longint post_edge;
+      where = "sequence order, entries live";
+      set = hash_set(ORDER_KEY, model.seed);
+      reg_check(REG_IN_USE);
+      reg_write(REG_SEQUENCE, ORDER_COUNTER);
+      reg_check(REG_SEQUENCE);
+      for (int way = 0; way < TABLE_WAYS; way++)
+        send_post(post_for(key_in_set(set), 1000));
+      for (int slot = 0; slot < model.list_slots; slot++)
+        send_post(make_post({16'h0, 8'(slot), 8'h00}, ORDER_KEY[47:32], 16'hFFFF, 32'h0010_0000,
+                            32'h0000_00FF));
+      wait_inputs_idle(200);
+      ticks(8);
+      x_tag = {16'h0, 8'(model.list_slots - 1), 8'h00};
+      x_sequence = ORDER_COUNTER + TABLE_WAYS + model.list_slots - 1;
+      x_handle = {1'b1, 6'b0, 4'(model.list_slots - 1)};
+      for (int i = 0; i < ORDER_PARKED + 1; i++)
+        tags.push_back(x_tag | 32'(i * 17));
+      order_park(where, tags[0:ORDER_PARKED - 1], first_result, first_header);
+      loaded = model.sequence_counter + 32'h100;
+      order_load(where, loaded, answered);
+      send_post(post_for(ORDER_KEY, 1000));
+      wait_inputs_idle(200);
+      post_edge = last_post_cycle;
+      ticks(20);
+      res_ready_mode = READY_ON;
+
+      // The first header taken after the refused post
+      send_header(header_for({ORDER_KEY[63:32], tags[ORDER_PARKED]}, ORDER_LENGTH));
+      drain(where);
+      $display("%s: headers %0d and %0d taken at edges %0d and %0d, SEQUENCE write answered at edge %0d, post at edge %0d",
+               where, ORDER_PARKED - 2, ORDER_PARKED - 1, header_cycles[first_header + ORDER_PARKED - 2],
+               header_cycles[first_header + ORDER_PARKED - 1], answered, post_edge);
+      for (int i = 0; i < ORDER_PARKED; i++)
+        order_expect(where, first_result, first_header, i, post_edge, ST_MATCHED, x_handle, i * ORDER_LENGTH,
+                     x_sequence);
+      order_expect(where, first_result, first_header, ORDER_PARKED, post_edge, ST_DISABLED);
+      reg_check(REG_CONTROL);
+      reg_write(REG_CONTROL, 1);
+      check_registers();
+    endtask
+
+    task test_sequence_order();
+      watchdog_ns = $realtime + 20000.0;
+      quiet_settings();
+      reg_write(REG_MIN_FREE, 1);
+      order_empty_table();
+      order_full_table();
+    endtask
   endclass
