@@ -700,6 +700,9 @@ Where requests meet
      - Outcome
    * - A header and a post taken at one edge
      - The header goes first. It does not see the post.
+   * - A header, then a post at any later edge (also after a ``SEQUENCE``
+       write)
+     - The header does not see the post.
    * - A post, then a header in the next cycle that matches it
      - The header sees the post, for a table entry and for a wildcard entry.
    * - Back-to-back headers to one entry (E, E, E), and E, F, E

@@ -183,10 +183,15 @@ Pipeline
 --------
 
 Headers and posts travel down one pipeline in arrival order, and a post costs
-exactly one header slot. At stage 0 the post goes first unless its sequence
-equals the header's snapshot, which happens only when the header was taken at
-the post's edge or earlier. A header and a post taken at the same edge
-therefore go header first. Latency is counted from the edge that takes a
+exactly one header slot. Each header and each post carries the count of
+posts taken before its edge, modulo 4, from a counter that no ``SEQUENCE``
+write loads. At stage 0 the header goes first when both heads carry the same
+count, which happens exactly when the header was taken at the post's edge or
+earlier, and otherwise the post goes first. A header and a post taken at the
+same edge therefore go header first. The post skid buffer holds two posts, so
+the post at its head is at most two posts older than the header, and two
+bits tell the cases apart. The order holds across any number of ``SEQUENCE``
+writes while a header waits. Latency is counted from the edge that takes a
 header to the edge that takes its result with ``res_ready`` high.
 
 The renumbering engine (see Sequence renumbering) uses the same pipeline for
@@ -201,7 +206,8 @@ operation has waited 1,023 cycles (see Issue and cost).
      - Work
    * - 0
      - Header and post skid buffers at their edges. A header takes its
-       snapshot of the posting sequence counter and a post its sequence. The
+       snapshot of the posting sequence counter and a post its sequence, and
+       both take the post count. The
        arbiter picks one of the two heads, or a renumbering operation, for
        stage 1. A header's opaque field waits in an 8-entry buffer until
        stage 6 loads its result.

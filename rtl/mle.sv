@@ -82,41 +82,58 @@ module mle #(
     end
   end
 
+  // Arrival order of posts
+  // A SEQUENCE write loads the counter, so stage 0 cannot order a header and
+  // a post by their sequence values. Both carry this count of posts taken
+  // instead, which nothing loads.
+  logic [1:0] post_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_port) begin
+      post_count_q <= 2'd0;
+    end else if (post_arriving) begin
+      post_count_q <= post_count_q + 2'd1;
+    end
+  end
+
   // Port skid buffers
-  // A header carries the sequence counter as its snapshot, a post as its own sequence.
+  // A header carries the sequence counter as its snapshot, a post as its own
+  // sequence, and both the post count.
   logic         header_valid;
   logic [191:0] header_data;
+  logic [1:0]   header_order;
   logic         header_take;
   logic         post_head_valid;
   logic [159:0] post_head_data;
+  logic [1:0]   post_head_order;
   logic         post_take;
   logic         update_request;
 
   mle_skid #(
-    .WIDTH (192)
+    .WIDTH (194)
   ) u_header_skid (
     .clk        (clk),
     .rst_n_sync (rst_n_port),
     .hold       (1'b0),
     .in_valid   (hdr_valid),
-    .in_data    ({sequence_q, hdr_data[159:0]}),
+    .in_data    ({post_count_q, sequence_q, hdr_data[159:0]}),
     .in_ready   (hdr_ready),
     .out_valid  (header_valid),
-    .out_data   (header_data),
+    .out_data   ({header_order, header_data}),
     .out_ready  (header_take)
   );
 
   mle_skid #(
-    .WIDTH (160)
+    .WIDTH (162)
   ) u_post_skid (
     .clk        (clk),
     .rst_n_sync (rst_n_port),
     .hold       (update_request),
     .in_valid   (post_valid),
-    .in_data    ({sequence_q, post_data}),
+    .in_data    ({post_count_q, sequence_q, post_data}),
     .in_ready   (post_ready),
     .out_valid  (post_head_valid),
-    .out_data   (post_head_data),
+    .out_data   ({post_head_order, post_head_data}),
     .out_ready  (post_take)
   );
 
@@ -198,9 +215,11 @@ module mle #(
     .scan_en               (scan_en),
     .header_valid          (header_valid),
     .header_data           (header_data),
+    .header_order          (header_order),
     .header_take           (header_take),
     .post_valid            (post_head_valid),
     .post_data             (post_head_data),
+    .post_order            (post_head_order),
     .post_take             (post_take),
     .post_arriving         (post_arriving),
     .post_hold             (update_request),

@@ -17,9 +17,11 @@ module mle_pipeline #(
   // Stage 0: skid buffer heads
   input  logic              header_valid,
   input  logic [191:0]      header_data,
+  input  logic [1:0]        header_order,
   output logic              header_take,
   input  logic              post_valid,
   input  logic [159:0]      post_data,
+  input  logic [1:0]        post_order,
   output logic              post_take,
   input  logic              post_arriving,
   input  logic              post_hold,
@@ -138,8 +140,11 @@ module mle_pipeline #(
   logic       engine_rewrite;
   logic [7:0] engine_set;
 
-  // A post goes first unless the header was taken at or before the post's edge
-  assign post_first = post_valid & (~header_valid | (post_data[159:128] != header_data[191:160]));
+  // A post goes first unless the header was taken at or before the post's
+  // edge, which is when both carry the same post count. The post skid holds
+  // two posts, so the head post is at most two posts older than the header,
+  // and two bits of the count tell the cases apart.
+  assign post_first = post_valid & (~header_valid | (post_order != header_order));
 
   // A renumbering operation takes a slot that no header or post wants, or
   // goes first once it has waited 1,024 cycles
