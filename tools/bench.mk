@@ -10,9 +10,13 @@ BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 BENCH_PERIOD_NS := 1.067
 BENCH_DIR := build/tb/$(BENCH_PERIOD_NS)ns
 
-# One entry a run; commas separate the plusargs of a run
-BENCH_RUNS := test=virus test=latency test=random,seed=1 test=random,seed=2 test=order test=overflow \
-	test=completions test=reset_core test=reset_ring test=registers test=backpressure test=exhaustion
+# One entry a run; commas separate the plusargs of a run. The sign-off's
+# list of level mle: its twelve runs chain the arrival order after a SEQUENCE
+# write after test=order, and the last move of renumbering after
+# test=latency.
+BENCH_RUNS := test=virus test=latency,then=renumber_end,part=move test=random,seed=1 test=random,seed=2 \
+	test=order,then=sequence_order test=overflow test=completions test=reset_core test=reset_ring test=registers \
+	test=backpressure test=exhaustion
 
 VERILATOR ?= verilator
 POPPY ?= poppy
@@ -96,15 +100,16 @@ bench-clean:
 SLOTS_DIR = $(BENCH_DIR)/slots_free
 CLEAR_LOST_DIR = $(BENCH_DIR)/slots_clear_lost
 
-# $(1) folder, $(2) RTL file, $(3) sed script
+# $(1) folder, $(2) RTL file, $(3) sed script, $(4) run (test=registers if
+# empty)
 define broken_copy
 	rm -rf $(1)
 	mkdir -p $(1)/rtl/macros
 	for file in $(BENCH_RTL); do cp $$file $(1)/$$file || exit 1; done
 	sed -f $(3) $(2) > $(1)/$(2)
 	! cmp -s $(2) $(1)/$(2)
-	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(1)/tb BENCH_RTL="$(addprefix $(1)/,$(BENCH_RTL))" \
-	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) RUN=test=registers > $(1)/run.log 2>&1 || true
+	$(MAKE) --no-print-directory bench-run SIM=verilator BENCH_DIR=$(1)/tb BENCH_RTL="$(addprefix $(1)/,$(BENCH_RTL))" \
+	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) RUN=$(or $(4),test=registers) > $(1)/run.log 2>&1 || true
 	grep -v '^- ' $(1)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
 endef
 
@@ -118,6 +123,71 @@ bench-clear-lost-fails:
 	grep "ERROR.*RENUMBER_SLOTS cleared at C (edge [0-9]*) of a forced operation, header refused at edge [0-9]*: reads 0, expected 1" \
 	  $(CLEAR_LOST_DIR)/run.log
 	@echo "bench-clear-lost-fails: the counter that drops the increment of its clear's edge fails as it must"
+
+# Broken copies of stage 0 and of the renumbering engine, and rtl/ itself on
+# the whole end of renumbering. The bench ends each run normally, so its
+# verdict is read from the log.
+#
+# bench-order-fails: stage 0 orders the heads by the post's sequence against
+# the header's snapshot (tests/cases/stage0_by_sequence.sed), and
+# test=sequence_order must fail on the headers that a post overtakes after a
+# SEQUENCE write.
+# bench-pass-end-fails: a pass runs on after its quarter has emptied
+# (tests/cases/renumber_pass_runs_on.sed), as 2.0's engine did, and
+# test=renumber_end must fail on a slot taken after the last move.
+# bench-nogate-fails: rtl/ has no request gate, so an urgent scan issues in
+# the cycle after the last entry's unlink lands at the edge at which its wait
+# reaches 1,023, and test=renumber_end must fail on that slot, one edge after
+# STATUS bit 2 falls. The copy with the gate passes it (make bench-gate).
+.PHONY: bench-order-fails bench-pass-end-fails bench-nogate-fails
+
+ORDER_DIR = $(BENCH_DIR)/stage0_by_sequence
+PASS_END_DIR = $(BENCH_DIR)/pass_runs_on
+NOGATE_DIR = $(BENCH_DIR)/nogate
+
+bench-order-fails:
+	$(call broken_copy,$(ORDER_DIR),rtl/mle_pipeline.sv,tests/cases/stage0_by_sequence.sed,test=sequence_order)
+	grep "ERROR.*sequence order, no entry live: header 10, taken at edge [0-9]* with the post at edge [0-9]*, gets status 0.*expected status 2" \
+	  $(ORDER_DIR)/run.log
+	grep "ERROR.*sequence order, entries live: header 10, taken at edge [0-9]* with the post at edge [0-9]*, gets status 3.*expected status 0" \
+	  $(ORDER_DIR)/run.log
+	@echo "bench-order-fails: stage 0 ordered by sequence values fails as it must"
+
+bench-pass-end-fails:
+	$(call broken_copy,$(PASS_END_DIR),rtl/mle_renumber.sv,tests/cases/renumber_pass_runs_on.sed,test=renumber_end)
+	grep "ERROR.*renumbering operation took a header slot at edge [0-9]*, [0-9]* after STATUS bit 2 fell at edge [0-9]* (last move)" \
+	  $(PASS_END_DIR)/run.log
+	@echo "bench-pass-end-fails: the pass that runs on after its quarter empties fails as it must"
+
+bench-nogate-fails:
+	rm -rf $(NOGATE_DIR)
+	mkdir -p $(NOGATE_DIR)
+	! grep -q "assign op_request = active" rtl/mle_renumber.sv
+	$(MAKE) --no-print-directory bench-run SIM=verilator BENCH_DIR=$(NOGATE_DIR)/tb BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
+	  RUN=test=renumber_end > $(NOGATE_DIR)/run.log 2>&1 || true
+	grep -v '^- ' $(NOGATE_DIR)/run.log | tail -n 1 | grep -qx 'BENCH FAIL'
+	grep "ERROR.*renumbering operation took a header slot at edge [0-9]*, 1 after STATUS bit 2 fell at edge [0-9]* (unlink of the last entry)" \
+	  $(NOGATE_DIR)/run.log
+	@echo "bench-nogate-fails: the engine without its request gate fails the end of renumbering as it must"
+
+# The 1 GHz grade's list on the copy with the request gate (make gate-copy):
+# the list of level mle with the whole end of renumbering, both the last move
+# and the unlink of the last entry, chained after test=latency.
+GATE_BENCH_RUNS = $(patsubst test=latency%,test=latency$(comma)then=renumber_end,$(BENCH_RUNS))
+GATE_BENCH_DIR = build/tb_gate/$(BENCH_PERIOD_NS)ns
+GATE_BENCH = $(MAKE) --no-print-directory BENCH_DIR=$(GATE_BENCH_DIR) BENCH_RTL="$(GATE_BENCH_RTL)" \
+  BENCH_RUNS="$(GATE_BENCH_RUNS)"
+
+.PHONY: bench-gate bench-gate-poppy bench-gate-xprop
+
+bench-gate: gate-copy
+	$(GATE_BENCH) bench
+
+bench-gate-poppy: gate-copy
+	$(GATE_BENCH) bench-poppy
+
+bench-gate-xprop: gate-copy
+	$(GATE_BENCH) bench-xprop
 
 # A ring clock of exactly 10 ns against a core clock of 1.000 ns keeps every
 # ring edge 50 ps after a core edge. The bench must end such a run at its
@@ -139,7 +209,8 @@ bench-ring-phase-fails: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 # period builds in a folder of its own.
 BENCH_PERIODS = 1.067 1.000
 BENCH_ALL = bench bench-poppy bench-xprop bench-slots-fails bench-clear-lost-fails bench-v3-fails \
-	bench-ring-phase-fails
+	bench-ring-phase-fails bench-order-fails bench-pass-end-fails bench-nogate-fails bench-gate bench-gate-poppy \
+	bench-gate-xprop
 .PHONY: bench-all bench-periods
 
 bench-all:
