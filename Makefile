@@ -23,9 +23,6 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/flow.mk
 include tools/bench.mk
-include tools/eco2.mk
-include tools/eco2_bench.mk
-include eco/eco2/checks.mk
 
 # The platform's own list overwrites a design's, so ours goes on the command
 # line. DFFHQx4 has no scan twin, and scan flops come only from the swap step.
@@ -154,22 +151,25 @@ CHECK_CORES = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff ci-flow
 
-# The function groups judge the patched RTL and bench of release 2.1, and
-# both broken counter copies and both copies of the end of renumbering must
-# fail beside them. The design and bench of level mle_1ghz run the 3.0 list
-# on the copy of ECO 2 whole at 1,000 ps, and the copies that must fail run
-# again at that period, with the ring that keeps one phase beside them.
-ci-signoff: eco2-patch eco2-whole
+# The function groups judge rtl/ and tb/, and the broken copies must fail
+# beside them: both counter copies, stage 0 ordered by sequence values, the
+# pass that runs on after its quarter empties, and rtl/ itself on the whole
+# end of renumbering, which needs the request gate. The design and bench of
+# level mle_1ghz run the 1 GHz list on the copy with the request gate at
+# 1,000 ps, and the copies that must fail run again at that period, with the
+# ring that keeps one phase beside them.
+CI_FAILS = bench-slots-fails bench-clear-lost-fails bench-order-fails bench-pass-end-fails bench-nogate-fails
+
+ci-signoff: gate-copy
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function bench-slots-fails bench-clear-lost-fails
-	$(MAKE) --no-print-directory -j 2 --output-sync=target eco2-bench-rtl20-fails eco2-bench-nogate-fails
+	$(MAKE) --no-print-directory -j 3 --output-sync=target bench-order-fails bench-pass-end-fails bench-nogate-fails
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-1ghz bench-ring-phase-fails
-	$(MAKE) --no-print-directory -j 4 --output-sync=target BENCH_PERIOD_NS=1.000 \
-	  bench-slots-fails bench-clear-lost-fails eco2-bench-rtl20-fails eco2-bench-nogate-fails
+	$(MAKE) --no-print-directory -j 5 --output-sync=target BENCH_PERIOD_NS=1.000 $(CI_FAILS)
 
-ci-function: eco2-patch
-	signoff run signoff/mle_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-function:
+	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-function-1ghz: eco2-whole
+ci-function-1ghz: gate-copy
 	signoff run signoff/mle_1ghz.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out build/signoff/ci_1ghz
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
@@ -283,29 +283,17 @@ bench-v3-fails:
 	grep -E "mle_renumber.sv:$(V3_LINE).*Assertion failed|Assertion failed.*mle_renumber.sv:$(V3_LINE)" $(V3_DIR)/run.log
 	@echo "bench-v3-fails: the broken engine fails on its kept-handle assertion as it must"
 
-# The whole sign-off, then the project's own checks on its results: the
-# drop at every clock buffer and an IR map of each rail from its voltage
-# files, the power report at 1.25 times the virus power, the views read back,
-# and the scan shift through every chain of the final netlist.
+# The layout from synthesis, its own checks and views, the whole sign-off
+# of level mle, then the own checks on its results: the drop at every clock
+# buffer and an IR map of each rail from its voltage files, the power report
+# at 1.25 times the virus power, the views read back, the clock report and
+# the scan shift through every chain of the final netlist. SIGNOFF_FLAGS may
+# add --record or --release.
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
-
-# Release 2.1: the 2.0 layout from synthesis, ECO 2 on it, the views, the
-# own checks of the ECO layout, the whole sign-off of configuration mle_eco2,
-# and the own checks on its results. SIGNOFF_FLAGS may add --record or
-# --release.
 SIGNOFF_FLAGS ?=
-ECO2_SIGNOFF_OUT = build/signoff/mle_eco2
-ECO2_VIEWS = $(BUILD)/views_2_1
 
-signoff: eco2 eco2-layout-checks
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS)
-	signoff run signoff/mle_eco2.toml $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	exit $$status
-
-# Release 2.0 alone, with its views under build/mle/views
-signoff-2.0: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
+signoff: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
 	signoff run signoff/mle.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
 	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
@@ -489,84 +477,26 @@ spares-fails: $(SPARES_DEF)
 
 include releases.mk
 
-# Own checks of the ECO 2 layout, as on 2.0's
-# The committed feed points name the 2.0 DEF in their first line, so the
-# comparison starts at the second. The clock report must give 2.0's sinks,
-# mean insertion and skew for every clock group.
-.PHONY: eco2-layout-checks eco2-check-floorplan eco2-check-bumps eco2-slvt eco2-clock-report eco2-scan-shift eco2-own-checks
+# The function of the 1 GHz grade: rtl/ with the request gate of the
+# renumbering engine, on a copy under build/gate
+GATE = build/gate
+GATE_RTL_FILES = $(addprefix $(GATE)/,$(RTL_SYNTH_FILES))
+GATE_BENCH_RTL = $(addprefix $(GATE)/,$(BENCH_RTL))
 
-eco2-layout-checks: eco2-check-floorplan eco2-check-bumps eco2-slvt eco2-spares eco2-spares-fails \
-  eco2-clock-routes eco2-clock-routes-fails eco2-gds-layers eco2-clock-report eco2-scan-shift
+$(STAMPS)/gate.sha: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/macros/*.sv)) eco/eco2/request_gate.patch
 
-eco2-check-floorplan: $(ECO2_RESULTS)/6_final.gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_eco2 \
-	  CHECK_DB=$(ECO2_RESULTS)/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/config.mk
+$(GATE)/rtl/mle.sv: $(STAMPS)/gate.sha
+	rm -rf $(GATE)/rtl
+	mkdir -p $(GATE)
+	cp -r rtl $(GATE)/
+	cd $(GATE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/request_gate.patch
 
-eco2-check-bumps: $(ECO2_RESULTS)/6_final.def
-	mkdir -p $(ECO2)/bumps
-	$(PYTHON) flow/ir/bumps.py $(ECO2_RESULTS)/6_final.def $(ECO2)/bumps/mle_sources.toml
-	@diff -u <(tail -n +2 flow/ir/mle_sources.toml) <(tail -n +2 $(ECO2)/bumps/mle_sources.toml) > $(ECO2)/bumps/sources.diff \
-	  || (head -20 $(ECO2)/bumps/sources.diff; echo "eco2-check-bumps: the ECO layout's feed points differ from 2.0's"; exit 1)
-	@echo "eco2-check-bumps: the ECO layout's feed points equal 2.0's"
-
-eco2-slvt: $(ECO2_RESULTS)/6_final.v $(ECO2_SYNTH)
-	$(PYTHON) scripts/slvt_share.py $(ECO2_SYNTH) $(ECO2_RESULTS)/6_final.v | tee $(ECO2)/slvt.txt
-
-eco2-clock-report: $(ECO2_RESULTS)/6_final.def $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory clock-report RESULTS=$(ECO2_RESULTS) CLOCK_DIR=$(ECO2)/clock -o $(ECO2_RESULTS)/6_final.def
-	$(PYTHON) scripts/clock_report_compare.py $(CLOCK_DIR)/6_final.rpt $(ECO2)/clock/6_final.rpt
-	sed '2s/ [0-9.]*$$/ 99.9/' $(ECO2)/clock/6_final.rpt > $(ECO2)/clock/skew_changed.rpt
-	! $(PYTHON) scripts/clock_report_compare.py $(CLOCK_DIR)/6_final.rpt $(ECO2)/clock/skew_changed.rpt > $(ECO2)/clock/skew_changed.log
-	grep "^fault: clk skew_ps: 60.4 -> 99.9" $(ECO2)/clock/skew_changed.log
-	@echo "eco2-clock-report: a copy with the skew of clk changed fails as it must"
-	$(MAKE) --no-print-directory clock-report-fails CLOCK_DIR=$(ECO2)/clock
-
-eco2-scan-shift: $(ECO2_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory scan-shift scan-shift-fails RESULTS=$(ECO2_RESULTS) SCAN_DIR=$(ECO2)/scan \
-	  -o $(ECO2_RESULTS)/6_final.def
-
-eco2-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
-	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) IR_FIGURES=$(ECO2)/ir VIEWS=$(ECO2_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory eco2-spare-paths || status=1; \
-	exit $$status
-
-# Close view of the used spares and the nets that ECO 2 routed
-ECO2_PICTURE = $(ECO2)/eco2_spares.png
-
-$(ECO2_PICTURE): $(ECO2_RESULTS)/6_final.def flow/picture_eco2.tcl eco/eco2/spares_used.txt
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(CURDIR)/flow/picture_eco2.tcl \
-	  RUN_LOG_NAME_STEM=picture_eco2 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
-	  ECO2_USED=$(abspath eco/eco2/spares_used.txt) ECO2_NETS_ROUTED=$(abspath $(ECO2_RESULTS)/eco2_route_nets.txt) > $(ECO2)/picture.log 2>&1 \
-	  || (tail -20 $(ECO2)/picture.log; exit 1)
-
-eco2-picture: $(ECO2_PICTURE)
-
-# Release 3.0, the 1 GHz speed grade
-# The function of 3.0 is ECO 2 whole: both RTL patches and the bench patch,
-# on copies under build/eco2/whole until they are rolled into rtl/ and tb/.
-ECO2_WHOLE = $(ECO2)/whole
-ECO2_WHOLE_RTL_FILES = $(addprefix $(ECO2_WHOLE)/,$(RTL_SYNTH_FILES))
-ECO2_WHOLE_BENCH_RTL = $(addprefix $(ECO2_WHOLE)/,$(BENCH_RTL))
-
-$(STAMPS)/eco2_whole.sha: FORCE
-	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) eco/eco2/rtl.patch eco/eco2/request_gate.patch eco/eco2/tb.patch
-
-$(ECO2_WHOLE)/rtl/mle.sv: $(STAMPS)/eco2_whole.sha
-	rm -rf $(ECO2_WHOLE)
-	mkdir -p $(ECO2_WHOLE)
-	cp -r rtl tb $(ECO2_WHOLE)/
-	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/rtl.patch
-	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/request_gate.patch
-	cd $(ECO2_WHOLE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/eco2/tb.patch
-
-.PHONY: eco2-whole
-eco2-whole: $(ECO2_WHOLE)/rtl/mle.sv
+.PHONY: gate-copy
+gate-copy: $(GATE)/rtl/mle.sv
 
 # Trial placement at 1,000 ps
-# The function of 3.0 synthesized and placed with 2.0's settings and hooks,
+# The function of the 1 GHz grade synthesized and placed with 2.0's settings and hooks,
 # timed with the constraints of the 1 GHz grade. It runs the stage targets
 # above in a build folder of its own, with the trial netlist and the layout
 # constraints at 1,000 ps made here, so nothing of the 2.0 build is touched.

@@ -62,10 +62,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus",
-      "+test=latency",
+      "+test=latency +then=renumber_end +part=move",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=order",
+      "+test=order +then=sequence_order",
       "+test=overflow",
       "+test=completions",
       "+test=reset_core",

@@ -1,10 +1,10 @@
 include = ["signoff/mle_1ghz.limits.toml", "flow/ir/mle_sources.toml"]
 name = "mle_1ghz"
-design = "eco/eco2/design_1ghz.json"
+design = "design_1ghz.json"
 
-# The function of release 3.0 is ECO 2 whole, a copy that make writes under
-# build/eco2/whole. Its layout is the trial placement at 1,000 ps, which
-# reaches placement only, so every group past the bench waits for it.
+# The function of the 1 GHz grade is rtl/ with the request gate, a copy that
+# make writes under build/gate. Its layout is the trial at 1,000 ps, on which
+# no sign-off has run, so every group past the bench waits for it.
 [files]
 synth = "build/trial1g/synth/mle.v"
 def = "build/trial1g/orfs/results/asap7/mle/base/6_final.def"
