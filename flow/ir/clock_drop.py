@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst static drop at every clock buffer, against the clock-buffer limit."""
+"""Static drop across the supply pins of every clock buffer, against the clock-buffer limit."""
 
 import argparse
 import csv
@@ -151,22 +151,24 @@ def main():
         if power_drop is None or ground_rise is None:
             missing.append(name)
             continue
-        rows.append((max(power_drop, ground_rise), power_drop, ground_rise, name, place))
+        # A buffer's delay follows the voltage between its own VDD and VSS
+        # pins, so its drop is the VDD drop plus the VSS rise at the cell.
+        rows.append((power_drop + ground_rise, power_drop, ground_rise, name, place))
     rows.sort(reverse=True)
 
     if args.report:
         with open(args.report, "w") as out:
-            out.write("instance,x_um,y_um,vdd_drop_mv,vss_rise_mv,worst_pct\n")
-            for worst, power_drop, ground_rise, name, (x, y) in rows:
+            out.write("instance,x_um,y_um,vdd_drop_mv,vss_rise_mv,supply_drop_pct\n")
+            for total, power_drop, ground_rise, name, (x, y) in rows:
                 out.write(f"{name},{x:.3f},{y:.3f},{power_drop * 1e3:.3f},"
-                          f"{ground_rise * 1e3:.3f},{100 * worst / args.supply:.3f}\n")
+                          f"{ground_rise * 1e3:.3f},{100 * total / args.supply:.3f}\n")
 
     print(f"{len(rows)} clock buffers on {clock_nets} clock nets, "
-          f"limit {args.limit_pct:g}% = {limit * 1e3:.2f} mV per rail")
+          f"limit {args.limit_pct:g}% = {limit * 1e3:.2f} mV of VDD drop plus VSS rise")
     print(f"{'instance':40s} {'x':>8s} {'y':>8s} {'VDD mV':>8s} {'VSS mV':>8s} {'%':>6s}")
-    for worst, power_drop, ground_rise, name, (x, y) in rows[:args.show]:
+    for total, power_drop, ground_rise, name, (x, y) in rows[:args.show]:
         print(f"{name:40s} {x:8.2f} {y:8.2f} {power_drop * 1e3:8.2f} "
-              f"{ground_rise * 1e3:8.2f} {100 * worst / args.supply:6.2f}")
+              f"{ground_rise * 1e3:8.2f} {100 * total / args.supply:6.2f}")
 
     over = [row for row in rows if row[0] > limit]
     worst_pct = 100 * rows[0][0] / args.supply if rows else 0.0

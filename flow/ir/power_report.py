@@ -374,20 +374,27 @@ def main():
                               f"({clock_cells[name][0]:.2f}, {clock_cells[name][1]:.2f}) um")
             figure(f"clock_buffer_drop_{rail.lower()}_pct", pct)
             figure(f"clock_buffer_drop_{rail.lower()}_pct_125", pct * args.scale)
-        ranked = sorted(clock_cells, key=lambda n: max(drops["VDD"][n], drops["VSS"][n]), reverse=True)
-        worst_pct = 100 * max(drops["VDD"][ranked[0]], drops["VSS"][ranked[0]]) / args.supply
+        # A buffer's delay follows the voltage between its own VDD and VSS pins,
+        # so its drop is the VDD drop plus the VSS rise at the cell.
+        supply_drop = {n: drops["VDD"][n] + drops["VSS"][n] for n in clock_cells}
+        ranked = sorted(clock_cells, key=lambda n: supply_drop[n], reverse=True)
+        worst_pct = 100 * supply_drop[ranked[0]] / args.supply
+        say(f"  VDD drop plus VSS rise: worst {worst_pct:.2f}%, {worst_pct * args.scale:.2f}% at "
+            f"{args.scale:g} times, at {ranked[0]}")
+        places_out.append(f"PLACE clock_buffer_drop_place {ranked[0]} "
+                          f"({clock_cells[ranked[0]][0]:.2f}, {clock_cells[ranked[0]][1]:.2f}) um")
         figure("clock_buffer_drop_pct", worst_pct)
         figure("clock_buffer_drop_pct_125", worst_pct * args.scale)
         over = [n for n in ranked
-                if 100 * args.scale * max(drops["VDD"][n], drops["VSS"][n]) / args.supply > args.buffer_limit_pct]
+                if 100 * args.scale * supply_drop[n] / args.supply > args.buffer_limit_pct]
         figure("clock_buffers_over_limit", len(over))
         say(f"  {len(over)} buffers over the limit at {args.scale:g} times")
         say("")
         say(f"  {'instance':36s} {'master':22s} {'x':>8s} {'y':>8s} {'VDD mV':>7s} {'VSS mV':>7s} "
-            f"{'worst %':>7s} {'at ' + format(args.scale, 'g'):>7s}")
+            f"{'sum %':>7s} {'at ' + format(args.scale, 'g'):>7s}")
         for name in ranked[:10]:
             x, y = clock_cells[name]
-            worst = max(drops["VDD"][name], drops["VSS"][name])
+            worst = supply_drop[name]
             say(f"  {name:36s} {components[name][0]:22s} {x:8.2f} {y:8.2f} {drops['VDD'][name] * 1e3:7.2f} "
                 f"{drops['VSS'][name] * 1e3:7.2f} {100 * worst / args.supply:7.2f} "
                 f"{100 * args.scale * worst / args.supply:7.2f}")
@@ -395,11 +402,11 @@ def main():
             with open(args.worst_table, "w") as stream:
                 stream.write(f".. list-table:: Ten worst clock buffers (run {run})\n   :header-rows: 1\n\n")
                 header = ("Buffer", "Cell", "x, y (um)", "VDD drop (mV)", "VSS rise (mV)",
-                          f"Worst at {args.scale:g} times")
+                          f"VDD drop plus VSS rise at {args.scale:g} times")
                 stream.write("".join(f"   {'*' if i == 0 else ' '} - {cell}\n" for i, cell in enumerate(header)))
                 for name in ranked[:10]:
                     x, y = clock_cells[name]
-                    worst = max(drops["VDD"][name], drops["VSS"][name])
+                    worst = supply_drop[name]
                     cells = (f"``{name}``", components[name][0], f"{x:.1f}, {y:.1f}",
                              f"{drops['VDD'][name] * 1e3:.2f}", f"{drops['VSS'][name] * 1e3:.2f}",
                              f"{100 * args.scale * worst / args.supply:.2f}%")
@@ -409,10 +416,11 @@ def main():
                             f"worst {ranked[0]} at {worst_pct * args.scale:.2f}%")
         if args.buffers:
             with open(args.buffers, "w") as stream:
-                stream.write("instance,master,x_um,y_um,vdd_drop_mv,vss_rise_mv,worst_pct,worst_pct_scaled\n")
+                stream.write("instance,master,x_um,y_um,vdd_drop_mv,vss_rise_mv,supply_drop_pct,"
+                             "supply_drop_pct_scaled\n")
                 for name in ranked:
                     x, y = clock_cells[name]
-                    worst = max(drops["VDD"][name], drops["VSS"][name])
+                    worst = supply_drop[name]
                     stream.write(f"{name},{components[name][0]},{x:.3f},{y:.3f},{drops['VDD'][name] * 1e3:.3f},"
                                  f"{drops['VSS'][name] * 1e3:.3f},{100 * worst / args.supply:.3f},"
                                  f"{100 * args.scale * worst / args.supply:.3f}\n")
