@@ -163,6 +163,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $channels] register-file channels, $moved clock buffers moved out of them"
+
+# Clock buffers off the register files' pin edges
+# The grid keeps its second set of M5 straps 2 um off the edge that carries a
+# register file's pins, so the rails there are fed only every 2.688 um, and
+# the SRAM clock buffers sit right at that edge, by the clock pins. Every
+# clock buffer over such a column moves 2.5 um out from the edge, where M5
+# feeds the rails every 1.344 um.
+set edge_columns {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    incr pins
+  }
+  set reach [expr {int(2.5 * $dbu)}]
+  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    lappend edge_columns [list [expr {[$box xMin] - $reach}] [$box xMin] west]
+  } else {
+    lappend edge_columns [list [$box xMax] [expr {[$box xMax] + $reach}] east]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set box [$inst getBBox]
+  foreach column $edge_columns {
+    lassign $column low high side
+    if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+    lassign [$inst getLocation] x y
+    if {$side eq "east"} {
+      set x $high
+    } else {
+      set x [expr {$low - [$box getDX]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    break
+  }
+}
+puts "clock tree: [llength $edge_columns] register-file pin edges, $moved clock buffers moved off them"
 detailed_placement
 estimate_parasitics -placement
 

@@ -41,35 +41,105 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.376 -of
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 
-# Offset-bank channels
-# The reservation logic between facing offset banks draws the most current
-# per area, and the clock buffers there had the worst drop, most of it on the
-# rails and the M2 to M5 stacks. Each channel gets a second set of M5 straps
-# half a pitch from the first, kept 2 um off the banks' pin edges, so its
-# rails are fed every 1.344 um.
+# Register-file field
+# The register files and the reservation logic and tracker between them draw
+# about twice the die's average current per area, and every clock buffer of
+# the field sits in it. The drop at a clock buffer is the sum of both rails,
+# and at the buffers above and below the bank rows most of it built up in
+# the rails, the M2 to M5 stacks and the M5 to M7 straps. From 4 um west of
+# the westmost register file to the core's east edge the field therefore
+# gets a second set of M5 and M7 straps half a pitch from the first, and the
+# two bank rows, with 10 um above and below, a second set of M6 straps. The
+# new M5 straps keep 2 um off the register files' pin edges, so M5 feeds the
+# rails every 1.344 um between the macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set bank_spans {}
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+set file_boxes {}
+set file_spans {}
+set file_margin 2.0
+set halo 0.5
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $bank_masters} continue
-  if {[string match -nocase $::env(TRACKER_BANK_PATTERN) [$inst getName]]} continue
   set box [$inst getBBox]
-  lappend bank_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  lappend file_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+
+  # The signal pins lie along one side of a register file
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    incr pins
+  }
+  set west_margin $halo
+  set east_margin $halo
+  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    set west_margin $file_margin
+  } else {
+    set east_margin $file_margin
+  }
+  lappend file_spans [list [expr {[$box xMin] / double($dbu) - $west_margin}] [expr {[$box xMax] / double($dbu) + $east_margin}]]
 }
-set bank_spans [lsort -real -index 0 -unique $bank_spans]
+set field_x0 [expr {[tcl::mathfunc::min {*}[lmap box $file_boxes { lindex $box 0 }]] - 4.0}]
+set south_top [tcl::mathfunc::max {*}[lmap box $file_boxes { expr {[lindex $box 1] < $core_middle ? [lindex $box 3] : $core_y0} }]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box $file_boxes { expr {[lindex $box 3] > $core_middle ? [lindex $box 1] : $core_y1} }]]
+puts [format "grid: register-file field from x %.3f, bank rows below y %.3f and above y %.3f" \
+  $field_x0 $south_top $north_bottom]
+
+# M5 between the register files
 set strap_pitch 2.688
-set channel_margin 2.0
-foreach west [lrange $bank_spans 0 end-1] east [lrange $bank_spans 1 end] {
-  set low [expr {[lindex $west 1] + $channel_margin}]
-  set high [expr {[lindex $east 0] - $channel_margin}]
+set spans [lsort -real -index 0 $file_spans]
+set gaps {}
+set low $field_x0
+foreach span $spans {
+  lassign $span west east
+  if {$west > $low} {
+    lappend gaps [list $low $west]
+  }
+  set low [expr {max($low, $east)}]
+}
+lappend gaps [list $low $core_x1]
+foreach gap $gaps {
+  lassign $gap low high
   if {$high - $low < $strap_pitch} continue
   set offset [expr {0.3 + $strap_pitch / 2}]
   set offset [expr {$offset + ceil(($low - $core_x0 - $offset) / $strap_pitch) * $strap_pitch}]
   set count [expr {int(floor(($high - $core_x0 - $offset) / $strap_pitch)) + 1}]
-  puts [format "grid: %d more M5 straps per net from x %.3f in the channel %.3f to %.3f" \
-    $count [expr {$core_x0 + $offset}] [lindex $west 1] [lindex $east 0]]
+  if {$core_x0 + $offset + ($count - 1) * $strap_pitch + 0.312 > $high} {
+    incr count -1
+  }
+  if {$count < 1} continue
+  puts [format "grid: %d more M5 straps per net from x %.3f between %.3f and %.3f" \
+    $count [expr {$core_x0 + $offset}] $low $high]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset \
+    -number_of_straps $count -snap_to_grid
+}
+
+# M7 over the field
+set strap_pitch 5.376
+set offset [expr {1.0 + $strap_pitch / 2}]
+set offset [expr {$offset + ceil(($field_x0 - $core_x0 - $offset) / $strap_pitch) * $strap_pitch}]
+set count [expr {int(floor(($core_x1 - $core_x0 - $offset - 1.184) / $strap_pitch)) + 1}]
+puts [format "grid: %d more M7 straps per net from x %.3f" $count [expr {$core_x0 + $offset}]]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset $offset \
+  -number_of_straps $count -snap_to_grid
+
+# M6 over the bank rows
+foreach {low high} [list $core_y0 [expr {$south_top + 10.0}] [expr {$north_bottom - 10.0}] $core_y1] {
+  set offset [expr {0.5 + $strap_pitch / 2}]
+  set first [expr {int(ceil(($low - $core_y0 - $offset) / $strap_pitch))}]
+  set last [expr {int(floor(($high - $core_y0 - $offset - 0.672) / $strap_pitch))}]
+  set offset [expr {$offset + $first * $strap_pitch}]
+  set count [expr {$last - $first + 1}]
+  puts [format "grid: %d more M6 straps per net from y %.3f" $count [expr {$core_y0 + $offset}]]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $offset \
     -number_of_straps $count -snap_to_grid
 }
 add_pdn_connect -grid core -layers {M1 M2}
