@@ -134,6 +134,21 @@ route: $(RESULTS)/5_route.odb $(REPORTS)/5_route.timing
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
+# SRAM views for the sign-off's power
+# The requirements take 5 mW for each 256x128 SRAM and 3 mW for each
+# register file for the drop analysis, and the sign-off adds those estimates
+# to what the macros' Liberty views give. Its configurations therefore read
+# copies of the views without power, with the same timing.
+MACRO_VIEWS = $(BUILD)/macro_views
+MACRO_VIEW_FILES = $(MACRO_VIEWS)/fakeram_256x128.lib $(MACRO_VIEWS)/fakeregfile_128x64.lib
+
+$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.py
+	mkdir -p $(MACRO_VIEWS)
+	$(PYTHON) scripts/macro_views.py $< $@
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEW_FILES)
+
 # Checks
 # The flow through placement, held to its constraints, macros and supplies
 ci-checks: $(RESULTS)/3_place.odb
@@ -166,10 +181,10 @@ ci-signoff: gate-copy
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-1ghz bench-ring-phase-fails
 	$(MAKE) --no-print-directory -j 5 --output-sync=target BENCH_PERIOD_NS=1.000 $(CI_FAILS)
 
-ci-function:
+ci-function: macro-views
 	signoff run signoff/mle.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-function-1ghz: gate-copy
+ci-function-1ghz: gate-copy macro-views
 	signoff run signoff/mle_1ghz.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out build/signoff/ci_1ghz
 
 ci-flow: place $(RESULTS)/3_place.def $(EQUIV_DIR)/3_place/net/mle.v
@@ -182,7 +197,7 @@ $(EQUIV_DIR)/%/net/mle.v: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/equiv_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist_$* \
 	  NETLIST_STAGE=$* NETLIST_OUT=$(abspath $@)
 
-early: $(RESULTS)/3_place.def
+early: $(RESULTS)/3_place.def macro-views
 	signoff run signoff/mle.toml -j $(EARLY_CORES) --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
@@ -293,7 +308,7 @@ SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
 SIGNOFF_FLAGS ?=
 
-signoff: gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
+signoff: macro-views gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
 	signoff run signoff/mle.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
 	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \

@@ -18,17 +18,19 @@ sdc = ["constraints/mle_1ghz_func.sdc"]
 name = "shift"
 sdc = ["constraints/mle_shift.sdc"]
 
-# SRAMs: the platform's abstracts and timing views, our own behavioural models
+# SRAMs: the platform's abstracts, its timing views without power (make
+# macro-views), so that each macro draws the fixed estimate of the limits,
+# and our own behavioural models
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+lib = { typical = "build/mle/macro_views/fakeram_256x128.lib" }
 model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/mle/macro_views/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Scan
