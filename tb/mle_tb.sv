@@ -1,9 +1,7 @@
 // Self-checking top-level testbench of the match engine
 `timescale 1ns / 1ps
 
-module mle_tb #(
-  parameter int WILDCARD_ENTRIES = mle_ref_pkg::LIST_SLOTS
-);
+module mle_tb;
   import mle_ref_pkg::*;
 
   // Clocks, resets and ports
@@ -33,9 +31,7 @@ module mle_tb #(
   wire [47:0] ring_out_data;
   wire [7:0] scan_out;
 
-  mle #(
-    .WILDCARD_ENTRIES (WILDCARD_ENTRIES)
-  ) dut (
+  mle dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -748,7 +744,9 @@ module mle_tb #(
       seed = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_errors=%d", model.max_errors));
-    model.list_slots = WILDCARD_ENTRIES;
+    // The model takes the slot count from the design, so a build with
+    // another WILDCARD_ENTRIES needs no change here
+    model.list_slots = dut.WILDCARD_ENTRIES;
     stimulus_rng = new(64'(seed) * 3 + 1);
     dma_rng = new(64'(seed) * 5 + 2);
     ready_rng = new(64'(seed) * 7 + 3);
