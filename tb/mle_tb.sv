@@ -744,9 +744,9 @@ module mle_tb;
       seed = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_errors=%d", model.max_errors));
-    // The model takes the slot count from the design, so a build with
-    // another WILDCARD_ENTRIES needs no change here
-    model.list_slots = dut.WILDCARD_ENTRIES;
+    // Wildcard slots of the design under test, 6 unless a build with another
+    // WILDCARD_ENTRIES gives +wildcard_entries
+    void'($value$plusargs("wildcard_entries=%d", model.list_slots));
     stimulus_rng = new(64'(seed) * 3 + 1);
     dma_rng = new(64'(seed) * 5 + 2);
     ready_rng = new(64'(seed) * 7 + 3);
