@@ -12,21 +12,17 @@ edits.
 The specification limits the static drop to 3% per rail at 1.25 times the
 virus power, and to 2% at every clock buffer. The drop is judged at the
 typical corner, where the supply is 0.7 V, so the limits are 21 mV per rail
-and 14 mV at a clock buffer. VDD drop and VSS rise are each held to them.
+and 14 mV at a clock buffer. The rail limit holds the VDD drop and the VSS
+rise each. A clock buffer's delay follows the voltage between its own VDD and
+VSS pins, so the buffer limit holds their sum at the cell, the VDD drop plus
+the VSS rise.
 
-Every figure below comes from the sign-off run full4 on the
-layout of commit 4150304 (release 1.0), through ``make power-report``. The
-SRAMs' power rests on the specification's fixed estimates, and the SRAMs
-have only a typical view, so every figure here is an estimate.
-
-Release 2.0 has the same grid and a new layout, and run release_2_0 gives
-146.8 mW in the same window, a worst drop of 2.12% on VDD and 2.07% on VSS
-(2.65% and 2.59% at 1.25 times), and 1.87% at the worst clock buffer
-(``sram_clock_11_buf``, VSS) at 1.25 times. Its ten worst clock buffers are
-listed in the record of that run (``runs/release_2_0.rst``). Release 2.1
-changes only 21 nets of that layout, and run release_2_1 gives the same
-figures to the reported digit: 146.76 mW, 2.12% and 2.07%, 2.65% and 2.59%
-at 1.25 times, and 1.87% at ``sram_clock_11_buf``.
+The figures of the tables Virus window, Power in the virus window, Worst
+static drop and the clock-buffer tables come from run release_2_2, the
+sign-off of release 2.2, through ``make power-report``. The SRAMs draw the
+requirements' estimates of 5 mW for each way and 3 mW for each register file
+(see Power by part), and they have only a typical view, so every figure here
+is an estimate. The derivations under Grid name the runs they rest on.
 
 Virus window
 ------------
@@ -297,7 +293,7 @@ The strap widths and pitches below are those of ``flow/pdn.tcl``.
      - 2.688
      - 4.5%
    * - M5
-     - offset-bank channels
+     - register-file field, between the register files
      - 0.12
      - 0.072
      - 1.344
@@ -315,6 +311,12 @@ The strap widths and pitches below are those of ``flow/pdn.tcl``.
      - 5.376
      - 5.4%
    * - M6
+     - bank rows, with 10 um beyond them
+     - 0.288
+     - 0.096
+     - 2.688
+     - 11%
+   * - M6
      - over the ways
      - 0.288
      - 0.096
@@ -326,6 +328,12 @@ The strap widths and pitches below are those of ``flow/pdn.tcl``.
      - 0.096
      - 5.376
      - 10%
+   * - M7
+     - register-file field
+     - 0.544
+     - 0.096
+     - 2.688
+     - 20%
    * - M7
      - over the ways
      - 0.544
@@ -420,21 +428,58 @@ on the placed design:
      - 13%
      - 21%
 
-Register-file channels
-----------------------
+Register-file field
+-------------------
 
-The logic between two facing offset banks (banks 0 and 1, 4 and 5) lies
-about 50 um from the nearest VDD bump and beside three register files of
-4.3 mA each, and it read the worst drop of the die in sign-off (about 10 to
-11.5 mV on VDD over the whole bank row, against under 5 mV for logic as far
-from a bump elsewhere). ``flow/pdn.tcl`` gives each channel between facing
-offset banks a second set of M5 straps, half a pitch from the first and 2 um
-clear of the banks' pin edges, so its rails are fed every 1.344 um. That
-took about 0.2 mV off there, which shows that most of that drop is shared
-with the banks above the rails. So ``flow/cts_post.tcl`` also moves every
-clock buffer out of the channels between facing register files, to the edge
-of the bank row nearer the middle of the core, where the drop is 7 to 9 mV.
-The runs are in ``runs/clock_drop_channel_straps.rst``.
+The register files, and the reservation logic and tracker between them,
+draw the densest current of the die, and every clock buffer of the field
+sits in it: the SRAM clock buffers by the clock pins on the register files'
+pin edges, and the leaf buffers that ``flow/cts_post.tcl`` moves out of the
+channels between facing register files, to the edge of the bank row nearer
+the middle of the core. On the summed reading 2.1 had 156 clock buffers over
+the limit, all in the field, the worst (``sram_clock_10_buf``) at 9.89 mV
+on VDD and 10.03 mV on VSS at the virus power, 3.56% at 1.25 times (run
+release_2_1_summed).
+
+Most of that drop is local. Within 0.3 um of ``sram_clock_11_buf`` the VDD
+rail nodes of 2.1 read 5.2 to 7.7 mV, so about a third of the buffer's drop
+lies in the rails and stacks between the cell and its nearest M5 strap. We
+tried three changes on the routed 2.1 database with 2.1's instance powers,
+solving the grid with OpenROAD's own analysis, as estimates. The scripts of
+these trials are not kept, since the figures below come from the run of the
+new layout:
+
+.. list-table:: Worst clock buffer, VDD drop plus VSS rise at 1.25 times (estimates on the 2.1 database)
+   :header-rows: 1
+
+   * - Grid and buffer places
+     - SRAMs at their views plus the estimates
+     - SRAMs at the estimates alone
+   * - 2.1
+     - 3.56%, 156 buffers over
+     - 2.32%, 2 over
+   * - second M5, M6 and M7 straps in the field, M5 kept 2 um off the pin
+       edges
+     - 3.14%, 40 over
+     - 2.09%, 1 over
+   * - the same, with clock buffers 2.5 um off the pin edges
+     - 2.61%, 44 over
+     - 1.57%, none over
+
+A second set of M6 and M7 straps alone (M5 as in 2.1) gave 3.14% with the
+views' power, and a second M5 set over the whole field, pin edges
+included, 2.49%. The M5 straps must keep off the pin edges, where the
+register files' M4 pins need the tracks above them, so the buffers move
+instead: ``flow/cts_post.tcl`` moves every clock buffer over the 2.5 um
+beside a pin edge out of that column, and the legalizer places it from
+there. The grid is built at the floorplan, so timing is closed on it.
+
+The third column is what the requirements ask: 5 mW for each way and 3 mW
+for each register file. The sign-off adds the limits' macro powers to what
+the macros' Liberty views give, so with the platform's views each register
+file drew 8.19 mW and each way 7.8 mW. ``make macro-views`` writes copies of
+the views without their power groups, with the same timing, and the
+sign-off configurations read them.
 
 Share of the chip's budget
 --------------------------

@@ -789,7 +789,7 @@ has fallen, each counted in ``RENUMBER_SLOTS``. The engine then takes no more
 slots until the counter enters a new quarter. This paragraph describes
 releases 1.0 to 2.0.
 
-From release 2.1 a pass also ends as soon as the live count of its source
+From release 2.1 on, a pass also ends as soon as the live count of its source
 quarter is zero. The pass state goes back to waiting at the next edge, ahead
 of every other branch, and the other pass registers are left as they are,
 since the next pass start clears them and nothing reads them while the engine
@@ -800,15 +800,15 @@ falls. None of these scans is urgent, because the wait starts again at each
 pass, so under a full header load no renumbering operation takes a header
 slot after the last move.
 
-One case is left in 2.1. When the last live entry of quarter q-1 unlinks
+One case is left. When the last live entry of quarter q-1 unlinks
 mid-pass at the very edge at which a scan's wait reaches 1,023, the request
 still stands for one cycle, because it comes from the pass state, and the
 scan goes first. It takes one header slot after ``STATUS`` bit 2 has fallen,
 counted in ``RENUMBER_SLOTS``, at most once for each quarter crossing.
 Gating the request with the count as well (``eco/eco2/request_gate.patch``)
-removes it, but in the 2.0 layout the count's test arrives too late for the
-request and cannot be rebuilt from spare cells within the clock period, so
-the gate waits for the next layout from synthesis (design review, G1).
+removes it. In the 2.0 layout the count's test arrived too late for the
+request to be rebuilt from spare cells within the clock period, and the gate
+changes behaviour, so it waits for the 1 GHz grade (design review, G1).
 
 Sequence-quarter guard
 ''''''''''''''''''''''
@@ -1292,13 +1292,13 @@ of ``eco/eco1/rtl.patch``, and the layout is built anew from synthesis with
 spare cells (see Spare cells). ``eco/eco1/`` and ``scripts/eco_cones.py``
 stay in the repository as the record and pattern of a functional ECO.
 
-Release 2.1 leaves ``rtl/`` as release 2.0 has it. Its change, the end of a
-renumbering pass when the source quarter empties, is the patch
-``eco/eco2/rtl.patch``, which ECO 2 laid into the 2.0 database in the metal
-layers alone (``runs/eco2.rst``), with the testbench patch
-``eco/eco2/tb.patch``. ``eco/eco2/request_gate.patch`` holds the request gate
-that the spares could not carry. Both RTL patches go into ``rtl/`` at the
-next layout from synthesis.
+Release 2.1 laid the end of a renumbering pass when the source quarter
+empties into the 2.0 database in the metal layers alone (ECO 2,
+``runs/eco2.rst``). Release 2.2 has that change in ``rtl/`` and ``tb/`` and
+is laid out anew from synthesis. ``eco/eco2/`` keeps the patches and scripts
+of ECO 2, which run at commit aaf7d42. ``eco/eco2/request_gate.patch`` holds
+the request gate of the renumbering engine, which goes into the 1 GHz grade
+and not into 2.2.
 
 Floorplan
 ---------
@@ -1558,15 +1558,19 @@ straps that carry only power. The M9 straps are fed from VDD and VSS bumps on
 a 50 um checkerboard. The M8 and M9 straps are 2 um wide at 1 um spacing and
 cover a third of each layer per net, the most that the deck's width and
 spacing rules allow. Over the ways the M5 to M7 straps are thinned to leave
-tracks for the compare fanout, while the bank field keeps the full grid and is
-checked at twice the average current density.
+tracks for the compare fanout. The register-file field draws about twice the
+average current per area and holds the SRAM clock buffers, so it gets a
+second set of M5 and M7 straps and its two bank rows a second set of M6
+straps, and no clock buffer sits on a register file's pin edge, where the
+second M5 set keeps off.
 
 The specification's limits are 3% static drop per rail at 1.25 times the
 virus power (2.4% at the virus power itself) and 2% at every clock buffer
-(1.6% at the virus power). The estimate on an earlier clocked placement, at
-100 mW, was a worst drop of 1.19% on VDD and 1.20% on VSS, and 1.20% at the
-worst clock cell. The sign-off figures are in "Sakata-MLE power grid",
-sections Drop per rail and Clock buffers.
+(1.6% at the virus power). A clock buffer's delay follows the voltage between
+its own supply pins, so its drop is the VDD drop plus the VSS rise at the
+cell. The SRAMs draw the requirements' estimates of 5 mW for each way and
+3 mW for each register file. The sign-off figures are in "Sakata-MLE power
+grid", sections Drop per rail and Clock buffers.
 
 Test
 ----
@@ -1593,7 +1597,7 @@ Spare cells
 -----------
 
 A block that goes to a chip needs spare cells, so that a fix after tapeout
-can be made in the metal layers alone. Release 2.0 carries 46
+can be made in the metal layers alone. The layout carries 46
 groups of 16 spare cells each, 736 cells in all (77.8 um2, 0.3% of the row
 area). That is their one purpose. They are the only cells in the
 block that serve no function until a fix uses them, against the rule that
@@ -1679,15 +1683,10 @@ the ties, the open outputs, the clocks and the chains. How a metal-only fix
 is made and signed off is in "Sakata-MLE integration notes", section Spare
 cells.
 
-ECO 2 (release 2.1) uses 11 spares of groups 04, 05 and 18: the buffer of
-group 05, the AND2 of groups 04 and 18, and both NAND2 and both inverters of
-groups 04 and 18 (``eco/eco2/spares_used.txt``). The holes they leave are
-where they stood: a logic cell near group 04 is now up to 38.7 um from an
-unused inverter, 38.9 um from a NAND2, 38.6 um from an AND2, and 39.5 um
-from an unused buffer near group 05, against 30 um for a layout before its
-ECOs. The other functions keep their 2.0 reach. ``make eco2-spares`` reports
-these figures and fails on a spare that is rewired but not listed, or listed
-but not rewired.
+Release 2.2 is laid out anew, so every spare of its layout is unused and
+``make spares`` holds every logic cell within 30 um of a spare of each
+function. ECO 2 of release 2.1 had used 11 spares of groups 04, 05 and 18 of
+the 2.0 layout (``eco/eco2/spares_used.txt``).
 
 Protocol models
 ---------------
@@ -1973,8 +1972,8 @@ are lost to the following:
      - 1, plus any wait for a bank
    * - Renumbering operation
      - 1 in 1,024 at most, while the quarter before the counter's holds live
-       entries, and from 2.1 at most 1 more after it empties (up to one more
-       pass of 256 operations in 2.0, see Sequence renumbering), counted in
+       entries, and at most 1 more after it empties (see Sequence
+       renumbering), counted in
        ``RENUMBER_SLOTS``
    * - Completion
      - 0 (two per cycle on their own paths)

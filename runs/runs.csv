@@ -70,3 +70,5 @@ trial_1ghz,place,-10.3,-34.4,-3.1,475,,11950
 trial_1ghz,final,34.8,0,5.9,516,0,
 release_2_0_record,signoff,39.1,0,9.8,,0,
 release_2_1_rebuild,signoff,39.4,0,9.8,,0,
+release_2_1_summed,signoff,39.4,0,9.8,,0,
+release_2_2,signoff,36.0,0,11.1,330,0,
