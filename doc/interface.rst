@@ -503,7 +503,8 @@ carries accesses to them.
      - RC
      - 0
      - completions that the tracker takes from its port buffers, dropped
-       ones included
+       ones included (at most two behind the port on each channel, since
+       each channel's buffer holds two completions)
    * - 0x1A
      - ``CPL_DROPPED``
      - RC
