@@ -302,16 +302,37 @@ bench-v3-fails:
 # of level mle, then the own checks on its results: the drop at every clock
 # buffer and an IR map of each rail from its voltage files, the power report
 # at 1.25 times the virus power, the views read back, the clock report and
-# the scan shift through every chain of the final netlist. SIGNOFF_FLAGS may
-# add --record or --release.
+# the scan shift through every chain of the final netlist. Each own check
+# runs in a make call of its own, whatever the sign-off and the checks before
+# it gave, with its log in build/mle/own/NAME.log and a line PASS or FAIL in
+# build/mle/own/results.txt; the target fails if any of them failed.
+# SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_OUT = build/signoff/mle
 IR_FIGURES = build/mle/ir
+OWN_DIR = build/mle/own
 SIGNOFF_FLAGS ?=
+OWN_CHECKS = clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
+  clock-report clock-report-fails scan-shift scan-shift-fails
 
 signoff: macro-views gds check-floorplan-final check-bumps check-bumps-fails slvt equivalence views spares spares-fails
 	signoff run signoff/mle.toml $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory clock-drop ir-maps power-report power-report-fails views-check views-check-fails \
-	  clock-report clock-report-fails scan-shift scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks:
+	rm -rf $(OWN_DIR)
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; status=1; \
+	  fi; \
+	  echo "$$result $$check" | tee -a $(OWN_DIR)/results.txt; \
+	done; \
+	test -s $(OWN_DIR)/results.txt || status=1; \
 	exit $$status
 
 clock-drop:
