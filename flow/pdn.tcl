@@ -60,33 +60,62 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
-set file_boxes {}
-set file_spans {}
 set file_margin 2.0
 set halo 0.5
+
+# West and east edge of each macro of the given masters, widened by the
+# halo, and by file_margin on the side where its signal pins lie
+proc macro_spans {block masters pin_margin halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin_box [$iterm getBBox]
+      incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr pins
+    }
+    set west_margin $halo
+    set east_margin $halo
+    if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+      set west_margin $pin_margin
+    } else {
+      set east_margin $pin_margin
+    }
+    lappend spans [list [expr {[$box xMin] / double($dbu) - $west_margin}] [expr {[$box xMax] / double($dbu) + $east_margin}]]
+  }
+  return [lsort -real -index 0 $spans]
+}
+
+# A second set of M5 straps per net, half a pitch from the core grid's,
+# between low and high
+proc second_m5 {core_x0 low high where} {
+  set strap_pitch 2.688
+  if {$high - $low < $strap_pitch} return
+  set offset [expr {0.3 + $strap_pitch / 2}]
+  set offset [expr {$offset + ceil(($low - $core_x0 - $offset) / $strap_pitch) * $strap_pitch}]
+  set count [expr {int(floor(($high - $core_x0 - $offset) / $strap_pitch)) + 1}]
+  if {$core_x0 + $offset + ($count - 1) * $strap_pitch + 0.312 > $high} {
+    incr count -1
+  }
+  if {$count < 1} return
+  puts [format "grid: %d more M5 straps per net %s from x %.3f between %.3f and %.3f" \
+    $count $where [expr {$core_x0 + $offset}] $low $high]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset \
+    -number_of_straps $count -snap_to_grid
+}
+
+set file_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $bank_masters} continue
   set box [$inst getBBox]
   lappend file_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-
-  # The signal pins lie along one side of a register file
-  set pin_x 0
-  set pins 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin_box [$iterm getBBox]
-    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    incr pins
-  }
-  set west_margin $halo
-  set east_margin $halo
-  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
-    set west_margin $file_margin
-  } else {
-    set east_margin $file_margin
-  }
-  lappend file_spans [list [expr {[$box xMin] / double($dbu) - $west_margin}] [expr {[$box xMax] / double($dbu) + $east_margin}]]
 }
+set file_spans [macro_spans $block $bank_masters $file_margin $halo]
 set field_x0 [expr {[tcl::mathfunc::min {*}[lmap box $file_boxes { lindex $box 0 }]] - 4.0}]
 set south_top [tcl::mathfunc::max {*}[lmap box $file_boxes { expr {[lindex $box 1] < $core_middle ? [lindex $box 3] : $core_y0} }]]
 set north_bottom [tcl::mathfunc::min {*}[lmap box $file_boxes { expr {[lindex $box 3] > $core_middle ? [lindex $box 1] : $core_y1} }]]
@@ -94,11 +123,9 @@ puts [format "grid: register-file field from x %.3f, bank rows below y %.3f and 
   $field_x0 $south_top $north_bottom]
 
 # M5 between the register files
-set strap_pitch 2.688
-set spans [lsort -real -index 0 $file_spans]
 set gaps {}
 set low $field_x0
-foreach span $spans {
+foreach span $file_spans {
   lassign $span west east
   if {$west > $low} {
     lappend gaps [list $low $west]
@@ -107,19 +134,7 @@ foreach span $spans {
 }
 lappend gaps [list $low $core_x1]
 foreach gap $gaps {
-  lassign $gap low high
-  if {$high - $low < $strap_pitch} continue
-  set offset [expr {0.3 + $strap_pitch / 2}]
-  set offset [expr {$offset + ceil(($low - $core_x0 - $offset) / $strap_pitch) * $strap_pitch}]
-  set count [expr {int(floor(($high - $core_x0 - $offset) / $strap_pitch)) + 1}]
-  if {$core_x0 + $offset + ($count - 1) * $strap_pitch + 0.312 > $high} {
-    incr count -1
-  }
-  if {$count < 1} continue
-  puts [format "grid: %d more M5 straps per net from x %.3f between %.3f and %.3f" \
-    $count [expr {$core_x0 + $offset}] $low $high]
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset \
-    -number_of_straps $count -snap_to_grid
+  second_m5 $core_x0 {*}$gap "in the register-file field"
 }
 
 # M7 over the field
@@ -141,6 +156,19 @@ foreach {low high} [list $core_y0 [expr {$south_top + 10.0}] [expr {$north_botto
   puts [format "grid: %d more M6 straps per net from y %.3f" $count [expr {$core_y0 + $offset}]]
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $offset \
     -number_of_straps $count -snap_to_grid
+}
+
+# Way channels
+# Between two table ways the rows are fed by the core grid's M5 straps
+# alone, at 2.688 um, since the ways' own grid stops at their halo. Where a
+# strap falls 2 um short of a channel's edge, the last stretch of each rail
+# is fed from one end only, and the clock buffers of the tree's trunk, which
+# sit in the channels of the way field, drew their current along it. Each
+# channel between two ways therefore gets the same second set of M5 straps
+# as the register-file field, again 2 um off the ways' pin edges.
+set way_spans [macro_spans $block $way_masters $file_margin $halo]
+for {set index 1} {$index < [llength $way_spans]} {incr index} {
+  second_m5 $core_x0 [lindex $way_spans [expr {$index - 1}] 1] [lindex $way_spans $index 0] "in a way channel"
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
