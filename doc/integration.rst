@@ -331,8 +331,8 @@ Capture uses the functional timing.
      - Shift cycles a pattern
    * - 0 to 6
      - ``clk``
-     - 2,222 each, 90 spare flops among them (run release_2_0)
-     - 2,222
+     - 2,223 or 2,224, 90 spare flops among them (run release_2_3)
+     - 2,224
    * - 7
      - ``ring_clk``
      - 188, the ring node's 186 and 2 spare flops
@@ -372,9 +372,9 @@ A fix uses a spare in the metal layers alone:
 * No cell is added, moved or resized, fill included, and the routing is
   repaired with the router in incremental mode.
 
-Such a fix is signed off with a ``[frozen]`` table against the 2.0 final
-database that keeps the base layers and everything the hand-off views
-promise:
+Such a fix is signed off with a ``[frozen]`` table against the final
+database of the release that it fixes, keeping the base layers and
+everything the hand-off views promise:
 
 .. code-block:: toml
 
@@ -415,20 +415,24 @@ alignment and the feed points that our analysis assumes are given in
 "Sakata-MLE power grid", section Bumps. A chip array that falls on the block
 another way must be checked again with the real feed points.
 
-Under the virus load the block draws 146.8 mW (run release_2_0), which is
-262.1 mA on each rail at 1.25 times that power and
-0.7 V. The two instances have separate bumps, so neither adds to the other's
-drop inside the block, but the package carries both currents.
+Under the virus load the block draws 84.7 mW (run release_2_3, with each
+SRAM at the requirements' estimate of 5 or 3 mW), which is 121.0 mA on each
+rail at 0.7 V and 151.2 mA at 1.25 times that power. The two instances have
+separate bumps, so neither adds to the other's drop inside the block, but
+the package carries both currents.
 
 The static drop of the block and the drop above it add up. The
 specification's limit for the block is 3% per rail (21 mV) at 1.25 times
 its virus power, and 2% (14 mV) at every clock buffer, measured from ideal
-supplies at its bump pads. The block reaches 2.65%
-per rail and 1.87% at the worst clock buffer
-at 1.25 times (run release_2_0). The chip must keep its own drop up to those pads (package,
-bumps and any redistribution layer) within what its total budget leaves
-after the block's 3%. For example, a 5% chip budget leaves 2% for everything
-above the pads.
+supplies at its bump pads. A clock buffer's delay follows the voltage
+between its own supply pins, so its figure is the VDD drop plus the VSS rise
+at the cell. At 1.25 times the virus power the block reaches 9.93 mV (1.42%)
+on VDD and 9.67 mV (1.38%) on VSS, and 1.72% at the worst clock buffer,
+``sram_clock_7_buf`` (4.62 mV of VDD drop plus 5.03 mV of VSS rise at the
+virus power; run release_2_3). The chip must keep its own drop up to those
+pads (package, bumps and any redistribution layer) within what its total
+budget leaves after the block's 3%. For example, a 5% chip budget leaves 2%
+for everything above the pads.
 
 Hand-off views
 --------------

@@ -18,8 +18,8 @@ VSS pins, so the buffer limit holds their sum at the cell, the VDD drop plus
 the VSS rise.
 
 The figures of the tables Virus window, Power in the virus window, Worst
-static drop and the clock-buffer tables come from run release_2_2, the
-sign-off of release 2.2, through ``make power-report``. The SRAMs draw the
+static drop and the clock-buffer tables come from run release_2_3, the
+sign-off of release 2.3, through ``make power-report``. The SRAMs draw the
 requirements' estimates of 5 mW for each way and 3 mW for each register file
 (see Power by part), and they have only a typical view, so every figure here
 is an estimate. The derivations under Grid name the runs they rest on.
@@ -53,7 +53,7 @@ that length and smooths out the phase changes. The sign-off reports only the
 window's average, not a power trace, so this rests on the bench's
 construction and not on a ranking of intervals.
 
-.. list-table:: Virus window (run full4)
+.. list-table:: Virus window (run release_2_3)
    :header-rows: 1
 
    * - Window
@@ -63,9 +63,9 @@ construction and not on a ranking of intervals.
      - At 1.25 times
    * - 2,186.5 to 2,596.3 ns
      - 384 cycles
-     - 146.5 mW
-     - 209.3 mA
-     - 261.6 mA
+     - 84.7 mW
+     - 121.0 mA
+     - 151.2 mA
 
 Power by part
 -------------
@@ -76,28 +76,27 @@ and the SRAM clock buffers count. Logic is the rest, flops included.
 
 The SRAMs get the specification's estimate of 5 mW for each 256x128 way and
 3 mW for each 1R1W register file, 50 mW in all, which the sign-off adds to
-each macro instance. It adds them on top of the power that the SRAMs' own
-Liberty views give for the window's activity, so the run counts the SRAMs
-twice, once from their views and once at the fixed estimate. The figures
-below, and the drop that follows from them, are pessimistic by the views'
-share. Giving the sign-off copies of the SRAM views without power tables
-would leave the fixed estimate alone.
+each macro instance (``[power]`` of the locked limits). The sign-off reads
+copies of the SRAMs' Liberty views without their power groups (``make
+macro-views``), so the estimate is not counted on top of the views' own
+power; the 0.65 mW that the run still gives the SRAM instances beyond the
+estimate is listed on its own line.
 
-.. list-table:: Power in the virus window (run full4)
+.. list-table:: Power in the virus window (run release_2_3)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - SRAMs at the fixed estimate, 4 x 5 mW and 10 x 3 mW
-     - 50.0
-   * - SRAMs from their Liberty views
-     - 63.1
-   * - Clock tree
-     - 6.7
+     - 50.00
+   * - SRAMs beyond the estimate
+     - 0.65
+   * - Clock tree (777 cells)
+     - 6.73
    * - Logic
-     - 26.7
+     - 27.28
    * - Total
-     - 146.5
+     - 84.67
 
 Drop per rail
 -------------
@@ -112,7 +111,7 @@ power is not possible in any case, because the sign-off's ``[power]`` keys
 set the macro powers, the corner and the feed points but cannot scale the
 power of the cells.
 
-.. list-table:: Worst static drop (run full4)
+.. list-table:: Worst static drop (run release_2_3)
    :header-rows: 1
 
    * - Rail
@@ -121,15 +120,15 @@ power of the cells.
      - Limit at 1.25 times
      - Place
    * - VDD
-     - 15.24 mV (2.18%)
-     - 19.05 mV (2.72%)
+     - 7.94 mV (1.13%)
+     - 9.93 mV (1.42%)
      - 21 mV (3%)
-     - (169.37, 117.26) um M1 over u_pipeline.u_reservation.g_bank[1].u_bank.u_macro (fakeregfile_128x64)
+     - (86.77, 67.82) um M1 over u_pipeline.g_way[2].u_way.u_macro (fakeram_256x128)
    * - VSS
-     - 14.28 mV (2.04%)
-     - 17.84 mV (2.55%)
+     - 7.73 mV (1.10%)
+     - 9.67 mV (1.38%)
      - 21 mV (3%)
-     - (206.09, 18.72) um M1 over u_pipeline.u_reservation.g_bank[7].u_bank.u_macro (fakeregfile_128x64)
+     - (86.77, 67.82) um M1 over u_pipeline.g_way[2].u_way.u_macro (fakeram_256x128)
 
 .. image:: figures/ir_VDD.png
    :width: 600
@@ -150,29 +149,33 @@ gates and the SRAM clock buffers count. Its drop is the worst deviation of
 the rail nodes that belong to it, or of those within 1.5 um where the
 voltage file names no instance.
 
-.. list-table:: Worst drop at a clock buffer (run full4)
+.. list-table:: Worst drop at a clock buffer (run release_2_3)
    :header-rows: 1
 
-   * - Rail
+   * - Reading
      - At the virus power
      - At 1.25 times
      - Limit at 1.25 times
      - Buffer
-   * - VDD
-     - 1.36%
-     - 1.70%
+   * - VDD drop
+     - 0.66%
+     - 0.83%
+     -
+     - ``sram_clock_7_buf`` (199.21, 99.90) um
+   * - VSS rise
+     - 0.72%
+     - 0.90%
+     -
+     - ``sram_clock_7_buf`` (199.21, 99.90) um
+   * - VDD drop plus VSS rise
+     - 1.38%
+     - 1.72%
      - 2%
-     - sram_clock_4_buf (146.77, 99.90) um
-   * - VSS
-     - 1.46%
-     - 1.83%
-     - 2%
-     - clkbuf_leaf_7_clk (199.48, 36.18) um
+     - ``sram_clock_7_buf`` (199.21, 99.90) um
 
-No clock buffers are over 2% at 1.25 times.
-The ten worst, by the larger of the two rails:
+No clock buffer is over 2% at 1.25 times. The ten worst, by the sum:
 
-.. list-table:: Ten worst clock buffers (run full4)
+.. list-table:: Ten worst clock buffers (run release_2_3)
    :header-rows: 1
 
    * - Buffer
@@ -180,67 +183,67 @@ The ten worst, by the larger of the two rails:
      - x, y (um)
      - VDD drop (mV)
      - VSS rise (mV)
-     - Worst at 1.25 times
-   * - ``clkbuf_leaf_7_clk``
-     - BUFx8_ASAP7_75t_L
-     - 199.5, 36.2
-     - 5.50
-     - 10.23
-     - 1.83%
-   * - ``clkbuf_0__016804_``
-     - BUFx8_ASAP7_75t_L
-     - 200.1, 36.2
-     - 5.49
-     - 10.22
-     - 1.82%
-   * - ``sram_clock_11_buf``
+     - VDD drop plus VSS rise at 1.25 times
+   * - ``sram_clock_7_buf``
      - BUFx16f_ASAP7_75t_L
-     - 199.0, 35.9
-     - 6.86
-     - 10.19
-     - 1.82%
-   * - ``sram_clock_4_buf``
-     - BUFx16f_ASAP7_75t_L
-     - 146.8, 99.9
-     - 9.52
-     - 5.06
-     - 1.70%
+     - 199.2, 99.9
+     - 4.62
+     - 5.03
+     - 1.72%
    * - ``sram_clock_6_buf``
      - BUFx16f_ASAP7_75t_L
-     - 183.5, 99.9
-     - 9.13
-     - 8.24
-     - 1.63%
-   * - ``sram_clock_5_buf``
-     - BUFx16f_ASAP7_75t_L
-     - 162.9, 100.4
-     - 9.12
-     - 4.12
-     - 1.63%
-   * - ``clkbuf_leaf_212_clk``
+     - 185.5, 99.9
+     - 4.27
+     - 4.18
+     - 1.51%
+   * - ``clkbuf_leaf_188_clk``
+     - BUFx12f_ASAP7_75t_L
+     - 184.6, 99.9
+     - 4.32
+     - 4.00
+     - 1.49%
+   * - ``clkbuf_leaf_331_clk``
      - BUFx8_ASAP7_75t_L
-     - 148.3, 100.2
-     - 8.93
+     - 199.0, 100.2
+     - 4.22
      - 3.86
-     - 1.59%
-   * - ``u_tracker.g_channel[0].g_entry[5].u_gate.u_icg``
-     - ICGx1_ASAP7_75t_R
-     - 199.3, 28.6
-     - 4.35
-     - 8.88
-     - 1.59%
-   * - ``clkbuf_3_0__f_clk``
+     - 1.44%
+   * - ``sram_clock_11_buf``
      - BUFx16f_ASAP7_75t_L
-     - 149.4, 99.9
-     - 8.86
-     - 4.19
-     - 1.58%
-   * - ``clkbuf_leaf_211_clk``
+     - 198.9, 35.9
+     - 3.37
+     - 4.50
+     - 1.41%
+   * - ``clkbuf_leaf_5_clk``
+     - BUFx12f_ASAP7_75t_L
+     - 188.6, 35.9
+     - 3.71
+     - 4.15
+     - 1.40%
+   * - ``clkbuf_4_1_0_clk``
+     - BUFx16f_ASAP7_75t_L
+     - 128.9, 85.0
+     - 4.20
+     - 3.56
+     - 1.39%
+   * - ``sram_clock_10_buf``
+     - BUFx16f_ASAP7_75t_L
+     - 184.8, 35.9
+     - 3.96
+     - 3.79
+     - 1.38%
+   * - ``clkbuf_leaf_410_clk``
      - BUFx8_ASAP7_75t_L
-     - 148.9, 100.2
-     - 8.81
-     - 3.80
-     - 1.57%
+     - 188.8, 36.2
+     - 3.43
+     - 4.15
+     - 1.35%
+   * - ``clkbuf_leaf_405_clk``
+     - BUFx8_ASAP7_75t_L
+     - 188.1, 36.2
+     - 3.52
+     - 4.02
+     - 1.35%
 
 Bumps
 -----
@@ -248,7 +251,7 @@ Bumps
 On the final 267.894 x 136.080 um die a full array of 6 columns and 3 rows
 fits, centred on the die, with pads at x = 8.947 + 50 i and y = 18.040 + 50 j
 um. A bump is VDD where i + j is even. Each net gets 9 bumps, so at 1.25 times
-the virus power each bump carries about a ninth of 261.6
+the virus power each bump carries about a ninth of 151.2
 mA. We assume a 16 um pad, so 2 or 3 straps of the bump's own net lie under
 it, and the pad feeds them over their whole overlap.
 
@@ -294,6 +297,12 @@ The strap widths and pitches below are those of ``flow/pdn.tcl``.
      - 4.5%
    * - M5
      - register-file field, between the register files
+     - 0.12
+     - 0.072
+     - 1.344
+     - 9%
+   * - M5
+     - channels between two ways
      - 0.12
      - 0.072
      - 1.344
@@ -402,7 +411,9 @@ Macro field
 Over the ways the grid is thinned, because the compare fanout crosses the
 macros east to west on M6 and needs M5 and M7 as well. The bank column keeps
 the full core grid. The share of signal tracks that the grid takes, measured
-on the placed design:
+on the placed design of release 2.0, before the way channels got their
+second M5 set (see Way channels), which takes as many M5 tracks there
+again:
 
 .. list-table:: Tracks taken by the grid
    :header-rows: 1
@@ -467,8 +478,8 @@ new layout:
      - 1.57%, none over
 
 A second set of M6 and M7 straps alone (M5 as in 2.1) gave 3.14% with the
-views' power, and a second M5 set over the whole field, pin edges
-included, 2.49%. The M5 straps must keep off the pin edges, where the
+views' power, and the second M5, M6 and M7 sets with M5 over the pin edges
+too, 2.49%. The M5 straps must keep off the pin edges, where the
 register files' M4 pins need the tracks above them, so the buffers move
 instead: ``flow/cts_post.tcl`` moves every clock buffer over the 2.5 um
 beside a pin edge out of that column, and the legalizer places it from
@@ -481,6 +492,46 @@ file drew 8.19 mW and each way 7.8 mW. ``make macro-views`` writes copies of
 the views without their power groups, with the same timing, and the
 sign-off configurations read them.
 
+Way channels
+------------
+
+Between two table ways the rows are fed by the core grid's M5 straps alone,
+at 2.688 um per net, since each way's own grid stops at its 0.5 um halo.
+Where a channel's width is not a multiple of that pitch, the last stretch of
+each rail, up to 2.2 um, is fed from its one strap. The channels hold buffers
+of the clock tree's upper levels, and a BUFx16f there draws its current
+along that stretch, at 28 ohm per um of M1 and M2 rail (see Straps, vias and
+rails).
+
+Release 2.2 had this grid. Its worst clock buffer, ``clkbuf_leaf_3_clk`` at
+(75.8, 86.4) um in the channel between ways 1 and 2, read 5.74 mV of VDD drop
+plus 5.89 mV of VSS rise, 2.08% at 1.25 times, and the next four buffers of
+the way field sat in the same channel, though its power density is a third
+of the die's average. With the grid regenerated on the routed 2.2 database
+and the sign-off's instance powers, OpenROAD's grid analysis (an estimate;
+the trial scripts are not kept) gave:
+
+.. list-table:: Worst clock buffer of the way field, VDD drop plus VSS rise at the virus power (estimates on the 2.2 database)
+   :header-rows: 1
+
+   * - Grid
+     - ``clkbuf_leaf_3_clk``
+     - Worst of the die
+   * - 2.2, regenerated
+     - 1.66%
+     - 1.66% (``clkbuf_leaf_3_clk``)
+   * - a second set of M5 straps in each way channel
+     - 1.10%
+     - 1.30% (register-file field)
+   * - the same, with a second set of M7 straps there
+     - 1.08%
+     - 1.30% (register-file field)
+
+So each channel between two ways gets the register-file field's second M5
+set, 2 um off the ways' pin edges, and no second M7 set. On the new layout
+(run release_2_3) the worst buffer of the way channels reads 1.08% at the
+virus power, and the die's worst is in the register-file field.
+
 Share of the chip's budget
 --------------------------
 
@@ -488,8 +539,8 @@ The die holds two of these blocks, one per port, and the drop of the chip's
 grid up to the bump pads adds to the block's own. The block's limit of 3%
 per rail at 1.25 times its virus power is therefore its share of the chip's
 budget, measured from ideal supplies at its pads, and it uses
-2.72% of it. Each block draws
-261.6 mA per rail at 1.25 times from its own bumps,
+1.42% of it. Each block draws
+151.2 mA per rail at 1.25 times from its own bumps,
 so the package carries twice that. The chip must hold the drop of the
 package, the bumps and any redistribution layer to what its total budget
 leaves after 3%. For example, a 5% chip budget leaves 2% (14 mV) above the

@@ -1294,11 +1294,11 @@ stay in the repository as the record and pattern of a functional ECO.
 
 Release 2.1 laid the end of a renumbering pass when the source quarter
 empties into the 2.0 database in the metal layers alone (ECO 2,
-``runs/eco2.rst``). Release 2.2 has that change in ``rtl/`` and ``tb/`` and
-is laid out anew from synthesis. ``eco/eco2/`` keeps the patches and scripts
+``runs/eco2.rst``). Since release 2.2 ``rtl/`` and ``tb/`` hold that change,
+laid out anew from synthesis. ``eco/eco2/`` keeps the patches and scripts
 of ECO 2, which run at commit aaf7d42. ``eco/eco2/request_gate.patch`` holds
 the request gate of the renumbering engine, which goes into the 1 GHz grade
-and not into 2.2.
+and not into 2.3.
 
 Floorplan
 ---------
@@ -1558,7 +1558,9 @@ straps that carry only power. The M9 straps are fed from VDD and VSS bumps on
 a 50 um checkerboard. The M8 and M9 straps are 2 um wide at 1 um spacing and
 cover a third of each layer per net, the most that the deck's width and
 spacing rules allow. Over the ways the M5 to M7 straps are thinned to leave
-tracks for the compare fanout. The register-file field draws about twice the
+tracks for the compare fanout, and each channel between two ways, where the
+clock tree's trunk buffers sit, gets a second set of M5 straps, kept 2 um
+off the ways' pin edges. The register-file field draws about twice the
 average current per area and holds the SRAM clock buffers, so it gets a
 second set of M5 and M7 straps and its two bank rows a second set of M6
 straps, and no clock buffer sits on a register file's pin edge, where the
@@ -1683,7 +1685,7 @@ the ties, the open outputs, the clocks and the chains. How a metal-only fix
 is made and signed off is in "Sakata-MLE integration notes", section Spare
 cells.
 
-Release 2.2 is laid out anew, so every spare of its layout is unused and
+Release 2.3 is laid out anew, so every spare of its layout is unused and
 ``make spares`` holds every logic cell within 30 um of a spare of each
 function. ECO 2 of release 2.1 had used 11 spares of groups 04, 05 and 18 of
 the 2.0 layout (``eco/eco2/spares_used.txt``).

@@ -72,3 +72,4 @@ release_2_0_record,signoff,39.1,0,9.8,,0,
 release_2_1_rebuild,signoff,39.4,0,9.8,,0,
 release_2_1_summed,signoff,39.4,0,9.8,,0,
 release_2_2,signoff,36.0,0,11.1,330,0,
+release_2_3,signoff,33.9,0,11.2,330,0,

@@ -6,19 +6,19 @@ mle,bench_header_latency_cycles,8
 mle,bench_header_rate_pct,100
 mle,bench_virus_from_ns,2186.5
 mle,bench_virus_to_ns,2596.3
-mle,cell_area_um2,12326.2
+mle,cell_area_um2,12363
 mle,core_area_um2,34728.5
 mle,die_area_um2,36455
 mle,excepted_endpoints,324
 mle,exceptions,14
-mle,hold_slack_ns,0.011118
+mle,hold_slack_ns,0.011209
 mle,max_delays_ns,1.7
 mle,period_ns,1.067
-mle,power_mw,84.4928
-mle,setup_slack_ns,0.036049
+mle,power_mw,84.6659
+mle,setup_slack_ns,0.033906
 mle,synth_cells,71054
 mle,timed_endpoints,66121
-mle,wire_length_um,802943
+mle,wire_length_um,803406
 mle_eco1,bench_completion_rate_pct,100
 mle_eco1,bench_cycles,4197
 mle_eco1,bench_exhaustion_header_rate_pct,130.3
