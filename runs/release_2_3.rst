@@ -178,3 +178,18 @@ Liberty views give, as 2.1 was judged) and the run's other instance powers,
 gives 1.98% at the worst clock buffer (``sram_clock_7_buf``), 2.48% at 1.25
 times, with 51 buffers over 2%. With the run's own powers the same script
 gives the run's 1.38% again.
+
+Release run
+-----------
+
+After the documents and records above were committed (commit 5aeb585),
+``make signoff SIGNOFF_FLAGS=--release`` in the same clone, pulled to that
+commit, took the layout as built (every stage's inputs unchanged) and ran
+the sign-off with the release bars and the own checks again, in 50 min
+0 s::
+
+    SIGNOFF PASS mle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 22 of 22 items against the committed ``runs/signoff.csv``,
+with the figures of run release_2_3, and ``build/mle/own/results.txt`` gave
+PASS for each of the ten own checks.
