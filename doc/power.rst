@@ -503,34 +503,16 @@ of the clock tree's upper levels, and a BUFx16f there draws its current
 along that stretch, at 28 ohm per um of M1 and M2 rail (see Straps, vias and
 rails).
 
-Release 2.2 had this grid. Its worst clock buffer, ``clkbuf_leaf_3_clk`` at
-(75.8, 86.4) um in the channel between ways 1 and 2, read 5.74 mV of VDD drop
-plus 5.89 mV of VSS rise, 2.08% at 1.25 times, and the next four buffers of
-the way field sat in the same channel, though its power density is a third
-of the die's average. With the grid regenerated on the routed 2.2 database
-and the sign-off's instance powers, OpenROAD's grid analysis (an estimate;
-the trial scripts are not kept) gave:
-
-.. list-table:: Worst clock buffer of the way field, VDD drop plus VSS rise at the virus power (estimates on the 2.2 database)
-   :header-rows: 1
-
-   * - Grid
-     - ``clkbuf_leaf_3_clk``
-     - Worst of the die
-   * - 2.2, regenerated
-     - 1.66%
-     - 1.66% (``clkbuf_leaf_3_clk``)
-   * - a second set of M5 straps in each way channel
-     - 1.10%
-     - 1.30% (register-file field)
-   * - the same, with a second set of M7 straps there
-     - 1.08%
-     - 1.30% (register-file field)
-
-So each channel between two ways gets the register-file field's second M5
-set, 2 um off the ways' pin edges, and no second M7 set. On the new layout
-(run release_2_3) the worst buffer of the way channels reads 1.08% at the
-virus power, and the die's worst is in the register-file field.
+Each channel between two ways therefore gets the register-file field's
+second M5 set, half a pitch from the core's, kept 2 um off the ways' pin
+edges, so that away from those edges each rail meets a strap of its net
+every 1.344 um. A
+second set of M7 straps there, tried on the routed database of release 2.2
+with OpenROAD's grid analysis, took 0.02% more off the worst buffer of the
+channel and is not built. In run release_2_3 the worst clock buffer of the
+way channels reads 1.08% at the virus power, and the die's worst is in the
+register-file field (see Clock buffers). The trials and the buffer that
+missed before the second set are in the run record of release 2.3.
 
 Share of the chip's budget
 --------------------------
